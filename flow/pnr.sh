@@ -1,5 +1,8 @@
 #!/usr/bin/env bash
 # Place and route of the full design; usage: flow/pnr.sh OUTDIR SEED [--pack-only]
+# Environment: ROUTER (router2 by default), THREADS (4), FLOORPLAN (flow/floorplan.py, or
+# "none" for a free placement). The placement is written to OUTDIR/placement_SEED.tsv before
+# routing starts, for flow/placement_png.py.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=$(cd "$1" && pwd)
@@ -10,14 +13,24 @@ cd "$root"
 args=(--85k --package CABGA554 --speed 8 --json "$out/tse_top.json"
       --lpf constraints/tse.lpf --seed "$seed" --placer static
       --report "$out/report_$seed.json" --log "$out/pnr_$seed.log")
+router=${ROUTER:-router2}
+threads=${THREADS:-4}
+floorplan=${FLOORPLAN:-flow/floorplan.py}
 if [ "$mode" = "--pack-only" ]; then
   nextpnr-ecp5 "${args[@]}" --pack-only </dev/null >/dev/null 2>&1 || true
   python3 flow/check_pack.py "$out/pnr_$seed.log" constraints/tse.lpf
   exit $?
 fi
 
+args+=(--router "$router" --threads "$threads" --pre-route flow/dump_placement.py)
+if [ "$floorplan" != "none" ]; then
+  [ -f "$floorplan" ] || { echo "no floorplan $floorplan" >&2; exit 1; }
+  args+=(--pre-place "$floorplan")
+fi
+echo "nextpnr-ecp5 ${args[*]}" > "$out/command_$seed.txt"
+
 status=0
-nextpnr-ecp5 "${args[@]}" --textcfg "$out/tse_top_$seed.config" \
+PLACEMENT_OUT="$out/placement_$seed.tsv" nextpnr-ecp5 "${args[@]}" --textcfg "$out/tse_top_$seed.config" \
   --write "$out/routed_$seed.json" </dev/null >/dev/null 2>&1 || status=$?
 grep -E "Max frequency for clock" "$out/pnr_$seed.log" || { echo "no timing in pnr_$seed.log" >&2; exit 1; }
 exit $status
