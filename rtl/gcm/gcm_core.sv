@@ -35,10 +35,11 @@ module gcm_core #(
 );
 
   localparam int KS_WORDS    = 64;
-  localparam int TAG_FRAMES  = 4;
+  localparam int FRAMES      = 8;
   localparam int DELAY_WORDS = 64;
   localparam int HASH_BLOCKS = 16;
-  localparam int GH_PENDING  = 2;
+  localparam int GH_PENDING  = 4;
+  localparam int FRAME_BITS  = $clog2(FRAMES) + 1;
 
   localparam logic [63:0] AAD_BITS = 64'd312;
 
@@ -63,22 +64,24 @@ module gcm_core #(
 
   // Frame shape for the input and output sides: empty, index of the last word, bytes in it
   logic [12:0] frame_shape, in_shape, out_shape;
-  logic [2:0]  in_frames, out_frames;
+  logic [FRAME_BITS-1:0] in_frames, out_frames;
   logic        in_frame_done, out_frame_pop;
 
   assign frame_shape = {cmd_length == 13'd0, 9'(((cmd_length + 13'd7) >> 3) - 13'd1), cmd_length[2:0]};
 
-  gcm_fifo #(.WIDTH(13), .DEPTH(4)) in_shapes (
+  gcm_fifo #(.WIDTH(13), .DEPTH(FRAMES)) in_shapes (
     .clk, .rst, .push(cmd_take), .push_data(frame_shape),
     .pop(in_frame_done), .skip(1'b0), .head(in_shape), .count(in_frames)
   );
 
-  gcm_fifo #(.WIDTH(13), .DEPTH(4)) out_shapes (
+  gcm_fifo #(.WIDTH(13), .DEPTH(FRAMES)) out_shapes (
     .clk, .rst, .push(cmd_take), .push_data(frame_shape),
     .pop(out_frame_pop), .skip(1'b0), .head(out_shape), .count(out_frames)
   );
 
-  // Hash subkey, AAD and length wait here until GHASH reaches the frame
+  // Hash subkey, AAD and length wait here until GHASH reaches the frame. A frame's first
+  // ciphertext block reaches GHASH about 53 cycles after its command, while a short frame hashes
+  // in 8 to 12, so we keep four stages to carry GHASH through a run of short frames.
   logic [GH_PENDING-1:0] pend_valid;
   logic [127:0]          pend_h [GH_PENDING];
   logic [311:0]          pend_aad [GH_PENDING];
@@ -93,7 +96,8 @@ module gcm_core #(
   logic [95:0]  next_iv;
   logic [8:0]   next_blocks;
 
-  assign cmd_ready = live && !next_valid && !pend_valid[0] && in_frames < 3'd4 && out_frames < 3'd4;
+  assign cmd_ready = live && !next_valid && !pend_valid[0] &&
+                     in_frames < FRAME_BITS'(FRAMES) && out_frames < FRAME_BITS'(FRAMES);
   assign issue_start = next_valid && !issue_busy && !issue_gap;
 
   always_ff @(posedge clk) begin
@@ -102,35 +106,48 @@ module gcm_core #(
     else if (issue_start) next_valid <= 1'b0;
   end
 
+  // The command registers load while they are empty, not on the handshake, because the
+  // handshake would fan out to some 800 enables.
   always_ff @(posedge clk) begin
-    if (cmd_take) begin
+    if (!next_valid) begin
       next_key    <= cmd_key;
       next_iv     <= cmd_iv;
       next_blocks <= 9'((cmd_length + 13'd15) >> 4) + 9'd1;
     end
   end
 
+  // Each stage moves on when the next is free. The stages are loaded only from the one before, so
+  // the chain costs flip-flops and no multiplexers.
+  logic [GH_PENDING-1:0] pend_move;
+
+  for (genvar i = 0; i < GH_PENDING - 1; i++) begin : g_pend_move
+    assign pend_move[i] = pend_valid[i] && !pend_valid[i+1];
+  end
+  assign pend_move[GH_PENDING-1] = work_load;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pend_valid <= '0;
     end else begin
-      if (cmd_take) pend_valid[0] <= 1'b1;
-      else if (!pend_valid[1]) pend_valid[0] <= 1'b0;
-      if (pend_valid[0] && !pend_valid[1]) pend_valid[1] <= 1'b1;
-      else if (work_load) pend_valid[1] <= 1'b0;
+      for (int i = 0; i < GH_PENDING; i++) begin
+        if (i == 0 ? cmd_take : pend_move[i-1]) pend_valid[i] <= 1'b1;
+        else if (pend_move[i])                 pend_valid[i] <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (cmd_take) begin
+    if (!pend_valid[0]) begin
       pend_h[0]      <= cmd_h;
       pend_aad[0]    <= cmd_aad[311:0];
       pend_length[0] <= cmd_length;
     end
-    if (pend_valid[0] && !pend_valid[1]) begin
-      pend_h[1]      <= pend_h[0];
-      pend_aad[1]    <= pend_aad[0];
-      pend_length[1] <= pend_length[0];
+    for (int i = 1; i < GH_PENDING; i++) begin
+      if (pend_move[i-1]) begin
+        pend_h[i]      <= pend_h[i-1];
+        pend_aad[i]    <= pend_aad[i-1];
+        pend_length[i] <= pend_length[i-1];
+      end
     end
   end
 
@@ -140,12 +157,12 @@ module gcm_core #(
   logic [8:0]   issue_counter, issue_left;
   logic         issue_fire, issue_j0;
   logic [6:0]   ks_outstanding;
-  logic [2:0]   j0_outstanding;
+  logic [FRAME_BITS-1:0] j0_outstanding;
   logic         ks_pop, ks_skip, tag_load;
 
   assign issue_j0 = (issue_counter == 9'd1);
   assign issue_fire = issue_busy && !issue_gap &&
-                      (issue_j0 ? j0_outstanding < 3'(TAG_FRAMES) : ks_outstanding < 7'(KS_WORDS - 1));
+                      (issue_j0 ? j0_outstanding < FRAME_BITS'(FRAMES) : ks_outstanding < 7'(KS_WORDS - 1));
 
   logic         stage_valid [15];
   logic         stage_first [15];
@@ -194,7 +211,7 @@ module gcm_core #(
       j0_outstanding <= '0;
     end else begin
       ks_outstanding <= ks_outstanding + {5'd0, issue_fire && !issue_j0, 1'b0} - 7'(ks_pop) - 7'(ks_skip);
-      j0_outstanding <= j0_outstanding + 3'(issue_fire && issue_j0) - 3'(tag_load);
+      j0_outstanding <= j0_outstanding + FRAME_BITS'(issue_fire && issue_j0) - FRAME_BITS'(tag_load);
     end
   end
 
@@ -216,7 +233,7 @@ module gcm_core #(
   /* verilator lint_off UNUSEDSIGNAL */
   logic [6:0]   ks_count;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [2:0]   j0_count;
+  logic [FRAME_BITS-1:0] j0_count;
   logic         cipher_high, cipher_first, ks_valid;
 
   always_ff @(posedge clk) begin
@@ -237,7 +254,7 @@ module gcm_core #(
     .count(ks_count)
   );
 
-  gcm_fifo #(.WIDTH(128), .DEPTH(TAG_FRAMES)) j0_fifo (
+  gcm_fifo #(.WIDTH(128), .DEPTH(FRAMES)) j0_fifo (
     .clk, .rst, .push(cipher_high && cipher_first), .push_data({cipher_half, j0_low}),
     .pop(tag_load), .skip(1'b0), .head(j0_mask), .count(j0_count)
   );
@@ -258,21 +275,25 @@ module gcm_core #(
   logic [4:0]   hash_count;
   logic [127:0] hash_head;
 
-  // one hash block may be on its way into the FIFO
-  assign hash_room = hash_count < 5'(HASH_BLOCKS - 1);
+  // One hash block may be on its way into the FIFO. Room is registered from the next count, to
+  // keep the compare off the load paths.
+  always_ff @(posedge clk) begin
+    if (rst) hash_room <= 1'b0;
+    else     hash_room <= hash_count + 5'(hash_push) - 5'(hash_pop) < 5'(HASH_BLOCKS - 1);
+  end
 
   assign in_ready = live && in_active && !in_empty && delay_count < 7'(DELAY_WORDS) &&
                     (!DECRYPT || hash_room);
   assign delay_push = in_valid && in_ready;
   assign in_next = !in_active || (delay_push && in_last) || in_empty;
-  assign in_frame_done = in_next && in_frames != 3'd0;
+  assign in_frame_done = in_next && in_frames != '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       in_active <= 1'b0;
       in_word   <= '0;
     end else begin
-      if (in_next) in_active <= in_frames != 3'd0;
+      if (in_next) in_active <= in_frames != '0;
       if (delay_push) in_word <= in_last ? 9'd0 : in_word + 9'd1;
     end
   end
@@ -298,7 +319,7 @@ module gcm_core #(
   logic [11:0] out_frame;
   logic        out_load, out_is_last, out_zero_skip, out_full;
   logic [63:0] out_next, out_mask;
-  logic [2:0]  out_done;
+  logic [FRAME_BITS-1:0] out_done;
 
   assign out_mask = out_last ? byte_mask(out_frame[2:0]) : '1;
   assign out_next = (delayed ^ keystream) & out_mask;
@@ -313,7 +334,7 @@ module gcm_core #(
   // zero-length frames pass only behind the previous frame's last word
   assign out_zero_skip = out_active && out_empty && !out_full;
   assign out_next_frame = !out_active || (out_load && out_last) || out_zero_skip;
-  assign out_frame_pop = out_next_frame && out_frames != 3'd0;
+  assign out_frame_pop = out_next_frame && out_frames != '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -321,7 +342,7 @@ module gcm_core #(
       out_word   <= '0;
       out_full   <= 1'b0;
     end else begin
-      if (out_next_frame) out_active <= out_frames != 3'd0;
+      if (out_next_frame) out_active <= out_frames != '0;
       if (out_load) begin
         out_word <= out_last ? 9'd0 : out_word + 9'd1;
         out_full <= 1'b1;
@@ -398,7 +419,7 @@ module gcm_core #(
   logic [1:0]   s_outstanding;
   logic         feed_can;
 
-  assign work_load = !work_valid && pend_valid[1];
+  assign work_load = !work_valid && pend_valid[GH_PENDING-1];
 
   always_comb begin
     feed_can  = 1'b0;
@@ -432,10 +453,10 @@ module gcm_core #(
 
   always_ff @(posedge clk) begin
     if (work_load) begin
-      work_h      <= pend_h[1];
-      work_aad    <= pend_aad[1];
-      work_length <= pend_length[1];
-      work_left   <= 9'((pend_length[1] + 13'd15) >> 4);
+      work_h      <= pend_h[GH_PENDING-1];
+      work_aad    <= pend_aad[GH_PENDING-1];
+      work_length <= pend_length[GH_PENDING-1];
+      work_left   <= 9'((pend_length[GH_PENDING-1] + 13'd15) >> 4);
       work_step   <= SEQ_AAD0;
     end else if (feed_load) begin
       case (work_step)
@@ -465,9 +486,17 @@ module gcm_core #(
     .res_valid(hash_done), .res_data(hash_result)
   );
 
+  // A hash sum that finds the FIFO empty may go to the tag in the cycle it is done
+  logic         sum_waiting, sum_valid;
+  logic [127:0] sum_next;
+
+  assign sum_waiting = s_count != 2'd0;
+  assign sum_valid = sum_waiting || hash_done;
+  assign sum_next = sum_waiting ? hash_sum : hash_result;
+
   gcm_fifo #(.WIDTH(128), .DEPTH(2)) sum_fifo (
-    .clk, .rst, .push(hash_done), .push_data(hash_result),
-    .pop(tag_load), .skip(1'b0), .head(hash_sum), .count(s_count)
+    .clk, .rst, .push(hash_done && (sum_waiting || !tag_load)), .push_data(hash_result),
+    .pop(tag_load && sum_waiting), .skip(1'b0), .head(hash_sum), .count(s_count)
   );
 
   // Tag after the frame's last word has been taken
@@ -475,16 +504,17 @@ module gcm_core #(
   assign tag_valid = tag_full && live;
 
   assign out_frame_end = (out_full && out_ready && out_is_last) || out_zero_skip;
-  assign tag_load = (!tag_full || tag_ready) && s_count != 2'd0 && j0_count != 3'd0 &&
-                    out_done != 3'd0 && tag_release;
+  assign tag_load = (!tag_full || tag_ready) && sum_valid && j0_count != '0 &&
+                    out_done != '0 && tag_release;
 
-  // When opening, the tag leaves exactly 13 cycles after the frame's last input word, the
-  // longest path through GHASH, because the hash slot phase otherwise moves it by up to two cycles.
+  // When opening, the tag leaves exactly 13 cycles after the frame's last input word, a little
+  // later than the longest path through GHASH, because the hash slot phase otherwise moves it by
+  // up to two cycles.
   localparam int RELEASE_DELAY = 11;
 
   if (DECRYPT) begin : g_fixed_latency
     logic [RELEASE_DELAY-1:0] release_line;
-    logic [2:0]               release_count;
+    logic [FRAME_BITS-1:0]    release_count;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -492,11 +522,11 @@ module gcm_core #(
         release_count <= '0;
       end else begin
         release_line  <= {release_line[RELEASE_DELAY-2:0], (delay_push && in_last) || (in_active && in_empty)};
-        release_count <= release_count + 3'(release_line[RELEASE_DELAY-1]) - 3'(tag_load);
+        release_count <= release_count + FRAME_BITS'(release_line[RELEASE_DELAY-1]) - FRAME_BITS'(tag_load);
       end
     end
 
-    assign tag_release = release_count != 3'd0;
+    assign tag_release = release_count != '0;
   end else begin : g_measured_latency
     assign tag_release = 1'b1;
   end
@@ -508,14 +538,14 @@ module gcm_core #(
       tag_full      <= 1'b0;
     end else begin
       s_outstanding <= s_outstanding + 2'(feed_load && work_step == SEQ_LENGTH) - 2'(tag_load);
-      out_done      <= out_done + 3'(out_frame_end) - 3'(tag_load);
+      out_done      <= out_done + FRAME_BITS'(out_frame_end) - FRAME_BITS'(tag_load);
       if (tag_load) tag_full <= 1'b1;
       else if (tag_ready) tag_full <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (tag_load) tag <= j0_mask ^ hash_sum;
+    if (tag_load) tag <= j0_mask ^ sum_next;
   end
 
 endmodule

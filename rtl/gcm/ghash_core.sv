@@ -5,7 +5,8 @@
 // multiplies by one, so X holds. In the slot after a last block the finished product goes to
 // the result registers while the digits start again from the new block alone, so frames
 // follow each other without an empty slot. Blocks are taken only in the second cycle of a
-// slot (blk_ready high).
+// slot (blk_ready high). The result is valid for one cycle, three cycles after the last block,
+// and holds until the next frame's result.
 module ghash_core (
   input  logic         clk,
   input  logic         rst,
@@ -49,18 +50,20 @@ module ghash_core (
   localparam logic [127:0] X64 = 128'h1 << 64;
 
   // Each digit bit meets 128 bits of H and each bit of H 64 digit bits, which is too much fanout
-  // for the loop path. Both are held twice, one copy inverted so that synthesis cannot merge
-  // them: digit_a and h_a serve the low halves of each other, the inverted copies the rest.
-  logic         phase;
-  logic [63:0]  digit_a, digit_b_inv, low_sum;
+  // for the loop path. Both are held twice: digit_a and h_a serve the low halves of each other,
+  // digit_b and h_b the rest. Synthesis must not merge the copies. The H copy is inverted, and
+  // digit_b starts a cycle after reset, when the digit input is still zero, because an inverted
+  // digit copy costs a LUT level on the loop.
+  logic         phase, started;
+  logic [63:0]  digit_a, digit_b, low_sum;
   logic [62:0]  overflow;
   logic [127:0] h_a, h_b_inv, h_next;
   logic [190:0] partial;
-  logic         last_pending, result_pending, product_enable;
+  logic         last_pending, product_enable;
   logic [63:0]  result_low, result_high;
   logic [62:0]  result_overflow;
 
-  logic [63:0]  digit_b, high_next, low_folded, digit_next, low_plain;
+  logic [63:0]  high_next, low_folded, digit_next, low_plain;
   logic [127:0] h_b, h_poly, block;
   logic [190:0] product;
   logic [62:0]  overflow_plain;
@@ -71,7 +74,6 @@ module ghash_core (
   (* keep *) logic [69:64]  late;
   (* keep *) logic [63:0]   select;
 
-  assign digit_b = ~digit_b_inv;
   assign h_b = ~h_b_inv;
 
   assign blk_ready = phase;
@@ -151,22 +153,19 @@ module ghash_core (
     if (rst) begin
       phase        <= 1'b0;
       digit_a      <= '0;
-      digit_b_inv  <= '1;
       low_sum      <= '0;
       overflow     <= '0;
       h_a          <= X64;
       h_b_inv      <= ~X64;
       h_next       <= ONE;
       last_pending   <= 1'b0;
-      result_pending <= 1'b0;
       product_enable <= 1'b0;
       res_valid      <= 1'b0;
     end else begin
       phase          <= !phase;
-      res_valid      <= !phase && result_pending;
+      res_valid      <= phase && last_pending;
       product_enable <= !phase && !last_pending;
       digit_a        <= digit_next;
-      digit_b_inv    <= ~digit_next;
       if (!phase) begin
         h_a     <= h_next;
         h_b_inv <= ~h_next;
@@ -183,7 +182,6 @@ module ghash_core (
           h_next  <= ONE;
         end
         last_pending   <= take && blk_last;
-        result_pending <= last_pending;
       end
     end
   end
@@ -201,14 +199,25 @@ module ghash_core (
     if (!phase) partial <= product;
   end
 
+  always_ff @(posedge clk) begin
+    started <= !rst;
+    if (rst)          digit_b <= '0;
+    else if (started) digit_b <= digit_next;
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (!rst && !started && digit_next != '0)
+      $error("ghash_core: digit input %h in the first cycle after reset", digit_next);
+  end
+`endif
+
   // result back in byte order, with its lower half folded
   logic [63:0] result_folded;
   assign result_folded = fold_low(result_overflow, result_low);
 
-  always_ff @(posedge clk) begin
-    if (!phase && result_pending)
-      for (int k = 0; k < 128; k++)
-        res_data[8*(k/8) + 7 - k%8] <= (k < 64) ? result_folded[k] : result_high[k-64];
-  end
+  always_comb
+    for (int k = 0; k < 128; k++)
+      res_data[8*(k/8) + 7 - k%8] = (k < 64) ? result_folded[k] : result_high[k-64];
 
 endmodule

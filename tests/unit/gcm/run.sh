@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# gcm_core, both directions: model on GCM cases 13-18, cryptography vectors, lengths, stalls, reset, back-to-back rate, tag latency
+# gcm_core, both directions: model on GCM cases 13-18, cryptography vectors, lengths, stalls, reset, back-to-back rate, tag latency; seal_pipe line rate
 set -u
 
 build=${1:?usage: run.sh BUILD_DIR}
@@ -65,5 +65,22 @@ for side in gcm_seal gcm_open; do
 done
 grep -qE '^(PASS|FAIL) gcm_open_tag_latency_fixed' "$build/sim.log" || fail "gcm_open_tag_latency_fixed: no result"
 grep -q '^FAIL' "$build/sim.log" && status=1
+
+# seal_pipe with its cipher at the line rate of 256-byte frames
+if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O0 --build-jobs 2 --top-module seal_rate_tb \
+     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Mdir "$build/seal_obj" -o Vseal_rate_tb \
+     "$root/rtl/common/tse_pkg.sv" "$root/rtl/classify/classify_queue.sv" \
+     "$rtl/aes_pkg.sv" $(ls "$rtl"/*.sv | grep -v '/aes_pkg\.sv$') "${SEAL_PIPE:-$root/rtl/seal/seal_pipe.sv}" \
+     "$here/seal_rate_tb.sv" >"$build/seal_verilate.log" 2>&1; then
+  timeout 120 "$build/seal_obj/Vseal_rate_tb" >"$build/seal_sim.log" 2>&1
+  seal_status=$?
+  grep -E '^(PASS|FAIL)|^  ' "$build/seal_sim.log"
+  [ $seal_status -eq 0 ] || fail "gcm_seal_pipe_line_rate: simulator exit status $seal_status"
+  grep -qE '^(PASS|FAIL) gcm_seal_pipe_line_rate' "$build/seal_sim.log" || fail "gcm_seal_pipe_line_rate: no result"
+  grep -q '^FAIL' "$build/seal_sim.log" && status=1
+else
+  tail -n 30 "$build/seal_verilate.log"
+  fail "gcm_seal_pipe_line_rate: testbench does not build"
+fi
 
 exit $status
