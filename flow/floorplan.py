@@ -46,15 +46,39 @@ for prefix, x0, y0, x1, y1 in REGIONS:
     ctx.createRectangularRegion(prefix, x0, y0, x1, y1)
 
 counts = {prefix: 0 for prefix, *_ in REGIONS}
+assigned = {}
 for name, cell in ctx.cells:
-    if cell.type not in PLACEABLE:
+    # carry chains are placed as one cluster, and some of their cells carry no unit name
+    if cell.type not in PLACEABLE or cell.type == "TRELLIS_FF" or "$CCU2_COMB" in name:
         continue
     entry = region_of(name)
     if entry is not None:
-        ctx.constrainCellToRegion(name, entry[0])
-        counts[entry[0]] += 1
+        assigned[name] = entry[0]
 
+# A flip-flop may share its slice with the logic cell that drives it, so it follows that cell
+for name, cell in ctx.cells:
+    if cell.type != "TRELLIS_FF":
+        continue
+    driver = None
+    if "DI" in cell.ports and cell.ports["DI"].net is not None:
+        driver = cell.ports["DI"].net.driver.cell
+    if driver is not None and driver.type == "TRELLIS_COMB":
+        if str(driver.name) in assigned:
+            assigned[name] = assigned[str(driver.name)]
+    else:
+        entry = region_of(name)
+        if entry is not None:
+            assigned[name] = entry[0]
+
+for name, prefix in assigned.items():
+    ctx.constrainCellToRegion(name, prefix)
+    counts[prefix] += 1
+
+import os
+
+with open(os.environ.get("FLOORPLAN_OUT", "/dev/stdout"), "w") as out:
+    for prefix, x0, y0, x1, y1 in REGIONS:
+        out.write("%-26s X%d-%d Y%d-%d %6d cells\n" % (prefix, x0, x1, y0, y1, counts[prefix]))
 for prefix, *_ in REGIONS:
-    print("floorplan: %-28s %6d cells" % (prefix, counts[prefix]))
     if counts[prefix] == 0:
         raise RuntimeError("floorplan: no cell matches %s" % prefix)

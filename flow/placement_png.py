@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Small PNG of a placement: nextpnr's routed JSON coloured by top-level unit,
-or its placed SVG as used and unused cells."""
+"""Small PNG of a placement coloured by top-level unit, from the placement list that
+flow/dump_placement.py writes or from nextpnr's routed JSON, or the placed SVG as used cells."""
 import json
 import re
 import struct
@@ -55,11 +55,37 @@ def from_json(netlist, cell_size):
     return width, height, pixels
 
 
+def from_list(lines, cell_size):
+    points = []
+    for line in lines:
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 4:
+            sys.exit("unparsed placement line: %r" % line)
+        name, x, y, _ = fields
+        points.append((int(x), int(y), COLOURS.get(name.split(".")[0], (170, 170, 170))))
+    if not points:
+        sys.exit("no placed cells in the list")
+    return render(points, cell_size)
+
+
+def render(points, cell_size):
+    width = (max(p[0] for p in points) + 1) * cell_size
+    height = (max(p[1] for p in points) + 1) * cell_size
+    pixels = [[(255, 255, 255)] * width for _ in range(height)]
+    for x, y, colour in points:
+        for dy in range(cell_size):
+            for dx in range(cell_size):
+                pixels[y * cell_size + dy][x * cell_size + dx] = colour
+    return width, height, pixels
+
+
 def main():
     if len(sys.argv) != 3:
-        sys.exit("usage: placement_png.py PLACED.svg|ROUTED.json OUT.png")
+        sys.exit("usage: placement_png.py PLACEMENT.tsv|ROUTED.json|PLACED.svg OUT.png")
     source = sys.argv[1]
-    if source.endswith(".json"):
+    if source.endswith(".tsv"):
+        width, height, pixels = from_list(open(source).readlines(), 4)
+    elif source.endswith(".json"):
         width, height, pixels = from_json(json.load(open(source)), 4)
     else:
         width, height, pixels = from_svg(open(source).read(), 10.0)

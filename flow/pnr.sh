@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Place and route of the full design; usage: flow/pnr.sh OUTDIR SEED [--pack-only]
-# Environment: ROUTER (router2 by default), THREADS (4), FLOORPLAN (flow/floorplan.py, or
+# Environment: PLACER (static by default), ROUTER (router2), THREADS (4), FLOORPLAN (flow/floorplan.py, or
 # "none" for a free placement). The placement is written to OUTDIR/placement_SEED.tsv before
 # routing starts, for flow/placement_png.py.
 set -euo pipefail
@@ -11,7 +11,7 @@ mode=${3:-}
 cd "$root"
 
 args=(--85k --package CABGA554 --speed 8 --json "$out/tse_top.json"
-      --lpf constraints/tse.lpf --seed "$seed" --placer static
+      --lpf constraints/tse.lpf --seed "$seed" --placer "${PLACER:-static}"
       --report "$out/report_$seed.json" --log "$out/pnr_$seed.log")
 router=${ROUTER:-router2}
 threads=${THREADS:-4}
@@ -30,7 +30,7 @@ fi
 echo "nextpnr-ecp5 ${args[*]}" > "$out/command_$seed.txt"
 
 status=0
-PLACEMENT_OUT="$out/placement_$seed.tsv" nextpnr-ecp5 "${args[@]}" --textcfg "$out/tse_top_$seed.config" \
+FLOORPLAN_OUT="$out/floorplan_$seed.txt" PLACEMENT_OUT="$out/placement_$seed.tsv" nextpnr-ecp5 "${args[@]}" --textcfg "$out/tse_top_$seed.config" \
   --write "$out/routed_$seed.json" </dev/null >/dev/null 2>&1 || status=$?
 grep -E "Max frequency for clock" "$out/pnr_$seed.log" || { echo "no timing in pnr_$seed.log" >&2; exit 1; }
 exit $status
