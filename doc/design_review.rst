@@ -37,7 +37,7 @@ Plan review
        while both sides are held.
      - Top-level scenarios reset_core, reset_tx and reset_rx with the key and
        nonce monitor on.
-     - reset_tx and reset_rx pass; reset_core loses one frame without a count after the links relock (listed miss)
+     - reset_core, reset_tx and reset_rx pass
    * - P2
      - SPI at 24 MHz: CS_n rises 20.8 ns after the last SCK edge and clears
        the pending write before the core's two-flop synchronizer takes it
@@ -61,7 +61,7 @@ Plan review
        only while both slots are invalid.
      - Scenario reset_core (traffic resumes after a new epoch without loss at
        the peer and without a repeated pair); send counter unit test.
-     - send counter unit test passes; reset_core resumes without a repeated pair but loses one frame uncounted (listed miss)
+     - send counter unit test passes; reset_core passes without a repeated pair
    * - P4
      - PLL LRC loses lock at full load. The line transmit FIFO holds about 15
        whole 256-byte frames, which are flushed, while only the partial frame
@@ -278,18 +278,26 @@ Specification review
        at both ends.
      - low
      - A transmitter always enters training with a T word.
-     - Link unit test (its partner accepts either) and the top-level
-       lost_clock scenario.
-     - open: the rule is in the specification, the port still starts with M
+     - Link unit tests host and line training_entry (every entry into
+       training after reset, 12 short retrainings and a lost forwarded
+       clock, 16 entries per port) and the top-level lost_clock scenario.
+     - fixed: the transmitter restarts its training cycle at T on every entry; training_entry fails on the earlier port (4 and 2 of 16 entries began with M) and passes now, 16 of 16
    * - R7
      - With a core that stalls 2 cycles between frames and hashes an empty
        slot per frame, sealing a 256-byte frame takes 48.0 cycles against the
-       47.5 that the line needs.
+       47.5 that the line needs. A burst of short frames also starves GHASH,
+       because a command was taken only when GHASH had started the frame two
+       ahead, and a frame's first ciphertext block reaches GHASH about 53
+       cycles after its command (1,697 cycles against 1,666).
      - medium
      - Accept the next command while the previous frame's counter blocks are
-       issued, and drop the empty GHASH slot.
-     - Cipher unit tests back_to_back, burst and sustained rate.
-     - open: listed misses
+       issued, and drop the empty GHASH slot. Hold the hash subkey, AAD and
+       length of four frames ahead of GHASH, so that commands are taken five
+       frames ahead, and give the hash sum to the tag in the cycle it is done.
+     - Cipher unit tests back_to_back, burst and sustained rate, and
+       gcm_seal_pipe_line_rate (seal pipeline on back-to-back 256-byte
+       frames, fetches at their longest allowed response).
+     - fixed: burst 1,649 cycles against 1,666; seal pipeline 46.0 cycles a frame against 47.5 (48.0 before)
    * - R8
      - The whole engine packs to 99 % of the device's logic cells (82,966 of
        83,640), against the requirements' estimate of 65,100 LUTs, so it
@@ -305,7 +313,11 @@ Specification review
        counted (42 offered, 19 delivered, 22 counted), so the counters no
        longer balance against frames sent.
      - medium
-     - None yet: the gap, in the core side or the FIFO flush, is not located.
-       It was hidden while the relock took 280 µs.
+     - Frames that a core reset discards between the receive and transmit
+       FIFOs are counted as flushed, by the receive port they came from, or
+       by the transmit port once they were counted as forwarded or taken by
+       it. Decoder drops during a flush count as flushed, and drops and cuts
+       counted in the 150 MHz domains are no longer discarded by a core
+       reset.
      - Scenario reset_core.
-     - open: listed miss
+     - fixed: reset_core passes. With the reset moved across one frame period in 16 steps (a copy of the scenario, not committed) 11 of 16 balance; the other 5 fail in the testbench's accounting (a partner frame sent wholly inside the receive domain's reset is counted as offered, and counter 35 is compared exactly although it depends on the reset's timing)

@@ -432,7 +432,10 @@ clocks can be stopped.
 Domain reset    Effect
 =============== =========================================================================
 core            Every frame in flight is discarded. Both FIFOs of each link are flushed
-                as a unit and the frames lost are counted. The epoch state is scrubbed
+                as a unit and the frames lost are counted. A frame that the core had
+                taken from a receive FIFO and not yet written into a transmit FIFO is
+                counted as flushed by the link it arrived on, or by the transmit link
+                once it was counted as forwarded. The epoch state is scrubbed
                 in 1,024 cycles, during which the receive ports drop and count frames,
                 XOFF is asserted on both links and the register bus answers busy.
                 Control and configuration registers return to their reset values.
@@ -445,6 +448,9 @@ host_rx or      The receive FIFO of that link is flushed as a unit, and the rece
 line_rx         unlocks and retrains. A frame that was partly written is ended bad.
 spi             CS_n high resets the bit counter and shift register only.
 =============== =========================================================================
+
+A frame that a receive port drops because a flush holds its FIFO is counted
+as flushed, not as an overflow.
 
 In the first cycle after any reset ends, every port is idle and can accept
 a transfer only when its ready is high, which it is not before the logic

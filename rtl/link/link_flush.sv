@@ -128,3 +128,55 @@ module link_flush_peer #(
   assign clear   = req_clear_sync;
 
 endmodule
+
+// Frames between two hand-over points of the core, which a core reset
+// discards. Each frame enters once and leaves once (up to LEAVES in a cycle),
+// and the frames held at a reset are reported once it ends, with a count that
+// a flush channel can take.
+module flight_count #(
+  parameter int LEAVES = 1
+) (
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              enter,
+  input  logic [LEAVES-1:0] leave,
+  output logic              lost_valid,
+  output logic [11:0]       lost_frames
+);
+
+  // Neither count is reset: rst moves the frames in flight to the lost count,
+  // which must survive until the reset ends and the counters take it.
+  logic [11:0] count;
+  logic [11:0] lost;
+  logic        rst_q;
+
+  initial begin
+    count = '0;
+    lost  = '0;
+    rst_q = 1'b1;
+  end
+
+  logic [11:0] leaving;
+
+  always_comb begin
+    leaving = '0;
+    for (int i = 0; i < LEAVES; i++) leaving += {11'd0, leave[i]};
+  end
+
+  // A frame can still enter in the first cycle of a reset, before the hold
+  // reaches the unit that hands it over, so it goes straight to the lost count.
+  always_ff @(posedge clk) begin
+    rst_q <= rst;
+    if (rst) begin
+      lost  <= lost + count + {11'd0, enter};
+      count <= '0;
+    end else begin
+      count <= count + {11'd0, enter} - leaving;
+      if (lost_valid) lost <= '0;
+    end
+  end
+
+  assign lost_valid  = !rst && !rst_q && (lost != '0);
+  assign lost_frames = lost;
+
+endmodule

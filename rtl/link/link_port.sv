@@ -150,6 +150,8 @@ module link_port
   logic [11:0]            rxf_rd_written;
   logic                   rx_req_hold;
   logic                   rx_req_clear;
+  logic                   rx_flush_valid;
+  logic [11:0]            rx_flush_frames;
 
   // The decoder gates its registered write with the flush hold it saw, so
   // the hold is not applied again here. Doing so would drop a write that the
@@ -197,8 +199,8 @@ module link_port
     .clear         (rxf_rd_clear),
     .req_hold      (rx_req_hold),
     .req_clear     (rx_req_clear),
-    .ev_valid      (ev_flush_valid),
-    .ev_frames     (ev_flush_frames)
+    .ev_valid      (rx_flush_valid),
+    .ev_frames     (rx_flush_frames)
   );
 
   // receive core side
@@ -299,6 +301,8 @@ module link_port
   logic [ENTRY_WIDTH-1:0] txf_rd_data;
   logic                   tx_req_hold;
   logic                   tx_req_clear;
+  logic                   tx_flush_valid;
+  logic [11:0]            tx_flush_frames;
 
   link_fifo #(.CORE_READS(1'b0)) u_tx_fifo (
     .wr_clk     (core_clk),
@@ -333,8 +337,8 @@ module link_port
     .clear         (txf_wr_clear),
     .req_hold      (tx_req_hold),
     .req_clear     (tx_req_clear),
-    .ev_valid      (ev_tx_flush_valid),
-    .ev_frames     (ev_tx_flush_frames)
+    .ev_valid      (tx_flush_valid),
+    .ev_frames     (tx_flush_frames)
   );
 
   link_flush_peer #(.ASYNC_RESET(1'b0)) u_tx_flush_peer (
@@ -386,6 +390,10 @@ module link_port
   sync_bit u_core_partner (.clk(core_clk), .arst(1'b0), .d(partner_seen), .q(partner_locked));
 
   // events
+  logic        rx_ev_counted;
+  logic        rx_unwritten_valid;
+  logic [11:0] rx_unwritten_frames;
+
   link_events #(.EVENT_BASE(7'(EVENT_BASE))) u_events (
     .clk          (core_clk),
     .rst          (core_rst),
@@ -394,8 +402,66 @@ module link_port
     .tx_abort     (tx_abort),
     .dropped_gray (dropped_gray),
     .cut_gray     (cut_gray),
+    .flushing     (rxf_rd_hold),
     .ev_valid     (ev_valid),
-    .ev_index     (ev_index)
+    .ev_index     (ev_index),
+    .ev_receive   (rx_ev_counted),
+    .flush_valid  (rx_unwritten_valid),
+    .flush_frames (rx_unwritten_frames)
   );
+
+  // frames lost in the core-side pipelines at a core reset
+  logic        rx_taken;
+  logic        rx_passed;
+  logic        rx_lost_valid;
+  logic [11:0] rx_lost_frames;
+
+  // A frame whose end has left the receive FIFO is no longer in the flush
+  // count. It is in the core's hands once its good last beat is taken or its
+  // drop event has reached the counters.
+  assign rx_taken  = rxf_rd_frame && !rxf_rd_clear;
+  assign rx_passed = rx_valid && rx_ready && rx_last && !rx_error;
+
+  flight_count #(.LEAVES(2)) u_rx_flight (
+    .clk         (core_clk),
+    .rst         (core_rst),
+    .enter       (rx_taken),
+    .leave       ({rx_ev_counted, rx_passed}),
+    .lost_valid  (rx_lost_valid),
+    .lost_frames (rx_lost_frames)
+  );
+
+  assign ev_flush_valid  = rx_flush_valid || rx_lost_valid || rx_unwritten_valid;
+  assign ev_flush_frames = (rx_flush_valid ? rx_flush_frames : 12'd0) +
+                           (rx_lost_valid ? rx_lost_frames : 12'd0) +
+                           (rx_unwritten_valid ? rx_unwritten_frames : 12'd0);
+
+  // A frame that the transmit core side has taken joins the flush count with
+  // its first FIFO entry.
+  logic        tx_started;
+  logic        tx_entered;
+  logic        tx_in_frame;
+  logic        tx_lost_valid;
+  logic [11:0] tx_lost_frames;
+
+  assign tx_started = tx_valid && tx_ready && !tx_in_frame;
+  assign tx_entered = txf_wr_en && txf_wr_frame && !txf_wr_hold && !core_rst && !txf_wr_clear;
+
+  always_ff @(posedge core_clk)
+    if (core_rst)                  tx_in_frame <= 1'b0;
+    else if (tx_valid && tx_ready) tx_in_frame <= !tx_last;
+
+  flight_count #(.LEAVES(1)) u_tx_flight (
+    .clk         (core_clk),
+    .rst         (core_rst),
+    .enter       (tx_started),
+    .leave       (tx_entered),
+    .lost_valid  (tx_lost_valid),
+    .lost_frames (tx_lost_frames)
+  );
+
+  assign ev_tx_flush_valid  = tx_flush_valid || tx_lost_valid;
+  assign ev_tx_flush_frames = (tx_flush_valid ? tx_flush_frames : 12'd0) +
+                              (tx_lost_valid ? tx_lost_frames : 12'd0);
 
 endmodule

@@ -120,20 +120,36 @@ module link_rx_train
   logic            turning;
   logic            owed;
 
-  assign turning = turn[0] || (state == S_CENTER_MOVE);
-  assign owed    = (run_length[0] != 8'd0);
+  // turn only ever holds a run of ones from bit 0, so its last turn is
+  // found from two bits rather than a nine-bit compare
+  logic last_turn;
+
+  assign turning   = turn[0] || (state == S_CENTER_MOVE);
+  assign last_turn = turn[0] && !turn[1];
 
   // A run can only grow to the best length, so the compare is an equality.
-  logic       run_empty;
-  logic       longer;
+  // Both compares of the head record are made a turn ahead, on the record
+  // that moves to the head, which keeps them off the path into the sequence.
+  logic run_empty;
+  logic longer;
+
+  always_ff @(posedge clk)
+    if (state == S_LOAD) begin
+      run_empty <= 1'b1;
+      longer    <= 1'b1;
+    end else if (turning) begin
+      run_empty <= (run_length[1] == 8'd0);
+      longer    <= (run_length[1] == best_length[1]);
+    end
+
+  assign owed = !run_empty;
+
   logic [7:0] start_next;
   logic [7:0] length_next;
   logic [7:0] best_start_next;
   logic [7:0] best_length_next;
 
   always_comb begin
-    run_empty        = (run_length[0] == 8'd0);
-    longer           = (run_length[0] == best_length[0]);
     start_next       = run_start[0];
     length_next      = run_length[0];
     best_start_next  = best_start[0];
@@ -181,10 +197,12 @@ module link_rx_train
   always_comb
     for (int i = 0; i < LANES; i++) m_now[i] = is_m(sample[i]);
 
-  always_ff @(posedge clk) begin
-    skew_ok  <= 1'b0;
-    skew_ref <= '0;
-    for (int candidate = 3; candidate >= 0; candidate--) begin
+  // The candidate test and the choice are registered in turn. The phases are
+  // settled after the first four deskew cycles, well before the choice is used.
+  logic [3:0] candidate_ok;
+
+  always_ff @(posedge clk)
+    for (int candidate = 0; candidate < 4; candidate++) begin
       logic fits;
       logic anchor;
       fits   = 1'b1;
@@ -195,11 +213,14 @@ module link_rx_train
         if (distance == 2'd3) fits = 1'b0;
         if (distance == 2'd0) anchor = 1'b1;
       end
-      if (fits && anchor) begin
-        skew_ok  <= 1'b1;
-        skew_ref <= 2'(candidate);
-      end
+      candidate_ok[candidate] <= fits && anchor;
     end
+
+  always_ff @(posedge clk) begin
+    skew_ok  <= |candidate_ok;
+    skew_ref <= '0;
+    for (int candidate = 3; candidate >= 0; candidate--)
+      if (candidate_ok[candidate]) skew_ref <= 2'(candidate);
   end
 
   // assembled word
@@ -308,7 +329,7 @@ module link_rx_train
         // the records of the previous tap are updated while the delays settle
         S_SETTLE: begin
           fail <= '0;
-          if (turn == 9'd1) tap <= tap + 1'b1;
+          if (last_turn) tap <= tap + 1'b1;
           if (done) begin
             count <= CW'(LOCK_DWELL - 1);
             state <= S_DWELL;
@@ -334,7 +355,7 @@ module link_rx_train
 
         S_LAST_TAP: begin
           empty <= 1'b0;
-          if (turn == 9'd1) begin
+          if (last_turn) begin
             turn  <= '1;
             state <= S_MIDDLE;
           end
@@ -343,7 +364,7 @@ module link_rx_train
         // the run length of every lane becomes the moves to its middle
         S_MIDDLE: begin
           if (best_length[0] == 8'd0) empty <= 1'b1;
-          if (turn == 9'd1) begin
+          if (last_turn) begin
             count <= CW'(3);
             state <= S_CENTER_LOAD;
           end
@@ -382,7 +403,7 @@ module link_rx_train
             tries <= '0;
             if (aligned && pattern_ok) begin
               if (lane == 4'(LANES - 1)) begin
-                count <= CW'(6);
+                count <= CW'(7);
                 state <= S_DESKEW;
               end else begin
                 lane  <= lane + 1'b1;

@@ -86,7 +86,10 @@ module link_tx_serial
       word        <= '0;
       code        <= {1'b1, LINK_ABORT};
     end else begin
-      train_phase <= train_phase + 1'b1;
+      // The training cycle restarts with every entry into training, because
+      // an M word is a LAST4 code to a receiver that is still in normal
+      // operation and would end its frame bad or start a false one.
+      train_phase <= '0;
 
       if (hold) begin
         // end a frame in progress; the flush counts it
@@ -97,6 +100,7 @@ module link_tx_serial
         skip     <= 1'b0;
         second   <= 1'b0;
       end else if (training) begin
+        train_phase <= train_phase + 1'b1;
         word <= (train_phase == 2'd3) ? TRAIN_M_DATA : TRAIN_T_DATA;
         code <= (train_phase == 2'd3) ? TRAIN_M_CODE : {rx_locked, LINK_ABORT};
         if (in_frame) begin

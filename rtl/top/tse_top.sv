@@ -417,6 +417,79 @@ module tse_top
     64'h0000_0000_0000_006F    // 0 host link
   };
 
+  // A core reset discards the good frames that a receive port has handed to
+  // the core and that are neither counted as dropped nor started on the
+  // transmit port. We count them as flushed, on the transmit side once they
+  // are counted as forwarded and on the receive side before, so that the drop
+  // counters still balance against the frames offered.
+  logic        seal_entered, seal_forwarded, seal_started, seal_in_frame;
+  logic        open_entered, open_forwarded, open_started, open_in_frame, open_dropped;
+  logic        seal_rx_lost_valid, seal_tx_lost_valid, open_rx_lost_valid, open_tx_lost_valid;
+  logic [11:0] seal_rx_lost_frames, seal_tx_lost_frames, open_rx_lost_frames, open_tx_lost_frames;
+
+  assign seal_entered   = host_rx_valid && host_rx_ready && host_rx_last && !host_rx_error;
+  assign seal_forwarded = seal_ev2_valid;
+  assign seal_started   = line_tx_valid && line_tx_ready && !seal_in_frame;
+  assign open_entered   = line_rx_valid && line_rx_ready && line_rx_last && !line_rx_error;
+  assign open_forwarded = open_merged_valid &&
+                          (open_merged_index == COUNT_OPENED || open_merged_index == COUNT_OPEN_CLEAR);
+  assign open_started   = host_tx_valid && host_tx_ready && !open_in_frame;
+  assign open_dropped   = open_merged_valid &&
+                          open_merged_index >= DROP_OPEN_NONIP && open_merged_index <= DROP_OPEN_REPLAY_DUP;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seal_in_frame <= 1'b0;
+      open_in_frame <= 1'b0;
+    end else begin
+      if (line_tx_valid && line_tx_ready) seal_in_frame <= !line_tx_last;
+      if (host_tx_valid && host_tx_ready) open_in_frame <= !host_tx_last;
+    end
+  end
+
+  // A frame with an uncorrectable store or hold-buffer word is counted and
+  // still sent (aborted), so it leaves when it starts, not on its ECC event.
+  core_flight #(.DROPS(2)) u_seal_flight (
+    .clk, .rst,
+    .enter          (seal_entered),
+    .drop           ({seal_ev_valid, store_ev_valid}),
+    .forward        (seal_forwarded),
+    .start          (seal_started),
+    .rx_lost_valid  (seal_rx_lost_valid),
+    .rx_lost_frames (seal_rx_lost_frames),
+    .tx_lost_valid  (seal_tx_lost_valid),
+    .tx_lost_frames (seal_tx_lost_frames)
+  );
+
+  core_flight #(.DROPS(1)) u_open_flight (
+    .clk, .rst,
+    .enter          (open_entered),
+    .drop           (open_dropped),
+    .forward        (open_forwarded),
+    .start          (open_started),
+    .rx_lost_valid  (open_rx_lost_valid),
+    .rx_lost_frames (open_rx_lost_frames),
+    .tx_lost_valid  (open_tx_lost_valid),
+    .tx_lost_frames (open_tx_lost_frames)
+  );
+
+  // flush channels, each the sum of its link port's count and ours
+  logic [3:0]       flush_valid;
+  logic [3:0][11:0] flush_frames;
+
+  assign flush_valid = {
+    line_tx_flush_valid || seal_tx_lost_valid,
+    line_rx_flush_valid || open_rx_lost_valid,
+    host_tx_flush_valid || open_tx_lost_valid,
+    host_rx_flush_valid || seal_rx_lost_valid
+  };
+  assign flush_frames = {
+    (line_tx_flush_valid ? line_tx_flush_frames : 12'd0) + (seal_tx_lost_valid ? seal_tx_lost_frames : 12'd0),
+    (line_rx_flush_valid ? line_rx_flush_frames : 12'd0) + (open_rx_lost_valid ? open_rx_lost_frames : 12'd0),
+    (host_tx_flush_valid ? host_tx_flush_frames : 12'd0) + (open_tx_lost_valid ? open_tx_lost_frames : 12'd0),
+    (host_rx_flush_valid ? host_rx_flush_frames : 12'd0) + (seal_rx_lost_valid ? seal_rx_lost_frames : 12'd0)
+  };
+
   // SPI and register bus
   logic        bus_valid, bus_write, bus_rdone, bus_rvalid, bus_refused, bus_busy;
   logic [15:0] bus_address;
@@ -457,9 +530,9 @@ module tse_top
     .open_tbl_done, .open_tbl_rd_key, .open_tbl_rd_entry, .open_tbl_rd_uncorrectable,
     .stat_rd_valid, .stat_rd_word, .stat_rd_done, .stat_rd_count,
     .ev_valid, .ev_index,
-    .flush_valid ({line_tx_flush_valid, line_rx_flush_valid, host_tx_flush_valid, host_rx_flush_valid}),
+    .flush_valid,
     .flush_index ({DROP_LINE_TX_FLUSH, DROP_LINE_RX_FLUSH, DROP_HOST_TX_FLUSH, DROP_HOST_RX_FLUSH}),
-    .flush_frames ({line_tx_flush_frames, line_rx_flush_frames, host_tx_flush_frames, host_rx_flush_frames}),
+    .flush_frames,
     .ecc_corrected
   );
 

@@ -22,6 +22,9 @@ module link_rx_ooc (
   output logic [6:0]      ev_index,
   output logic            flush_valid,
   output logic [11:0]     flush_frames,
+  output logic            unwritten_valid,
+  output logic [11:0]     unwritten_frames,
+  output logic            ev_receive,
   output logic            eclk_stop,
   output logic            divider_reset,
   output logic [3:0]      status
@@ -59,7 +62,8 @@ module link_rx_ooc (
     .fifo_data(rd_data), .fifo_take(rd_take), .fifo_frame(rd_frame), .rx_valid, .rx_ready, .rx_data, .rx_last,
     .rx_bytes, .rx_error, .ev_valid(core_ev_valid), .ev_code(core_ev_code));
   link_events #(.EVENT_BASE(7'd8)) u_events (.clk(core_clk), .rst(core_rst), .rx_valid(core_ev_valid),
-    .rx_code(core_ev_code), .tx_abort, .dropped_gray, .cut_gray, .ev_valid, .ev_index);
+    .rx_code(core_ev_code), .tx_abort, .dropped_gray, .cut_gray, .flushing(rd_hold), .ev_valid, .ev_index,
+    .ev_receive, .flush_valid(unwritten_valid), .flush_frames(unwritten_frames));
 
   always_ff @(posedge rx_sclk) status <= {locked, partner_seen, partner_xoff, buffer_xoff};
 endmodule

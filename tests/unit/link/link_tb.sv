@@ -134,12 +134,16 @@ module link_bench #(
     return n > partner_pause_delay ? port_xoff_history[n - 1 - partner_pause_delay] : 1'b1;
   endfunction
 
+  // the partner's forwarded clock and lanes stop while this is set
+  bit          partner_clock_stopped = 1'b0;
+
   initial begin
     logic [31:0] word;
     logic [3:0]  code;
     logic [35:0] entry;
     bit          pause;
     forever begin
+      while (partner_clock_stopped) #(PARTNER_UI_PS);
       // Training always restarts with T. An M word first would read as a LAST4 word at the
       // port, starting a frame that the next T word ends bad.
       if (!partner_training_now && (force_training || !partner_rx_locked || !partner_saw_port_locked))
@@ -352,6 +356,54 @@ module link_bench #(
     endcase
   endtask
 
+  // Entries of the port's transmitter into training, each of which must begin with a T word:
+  // the first word after reset, and the first training word after normal words. An M word that
+  // follows normal words is held until the next word shows whether it began training or was a
+  // LAST4 word with that data (a frame ending in FF FF FF 00, which random frames make unlikely).
+  bit          entry_first_word = 1'b1;
+  bit          entry_normal = 1'b0;
+  bit          entry_m_held = 1'b0;
+  realtime     entry_m_start;
+  int          entry_count = 0;
+  int          entry_t_count = 0;
+  string       entry_report[$];
+
+  function automatic void training_entry(bit with_t, realtime start, string where);
+    entry_count++;
+    if (with_t) entry_t_count++;
+    else entry_report.push_back($sformatf("entry %0d (%s) at %0.3f us began with M", entry_count, where,
+                                          start / 1.0e6));
+  endfunction
+
+  task automatic watch_training_entry(logic [31:0] word, logic [3:0] code, realtime start);
+    bit is_t = code[2:0] == ABORT && word == training_data(1'b0);
+    bit is_m = code == 4'b0111 && word == training_data(1'b1);
+    if (entry_first_word) begin
+      entry_first_word = 1'b0;
+      if (is_t || is_m) training_entry(is_t, start, "after reset");
+      else entry_report.push_back($sformatf("first word after reset is not training: code %h data %h", code, word));
+      entry_normal = !(is_t || is_m);
+      return;
+    end
+    if (entry_m_held) begin
+      entry_m_held = 1'b0;
+      if (is_t) begin
+        training_entry(1'b0, entry_m_start, "from normal words");
+        entry_normal = 1'b0;
+        return;
+      end
+    end
+    if (entry_normal && is_t) begin
+      training_entry(1'b1, start, "from normal words");
+      entry_normal = 1'b0;
+    end else if (entry_normal && is_m) begin
+      entry_m_held = 1'b1;
+      entry_m_start = start;
+    end else if (!is_t && !is_m) begin
+      entry_normal = 1'b1;
+    end
+  endtask
+
   always @(tx_clk_pad) begin
     realtime sample_time;
     #(RX_UI_PS / 2);
@@ -369,6 +421,7 @@ module link_bench #(
       ui++;
       if (ui == 4) begin
         ui = 0;
+        watch_training_entry(assemble_word, assemble_code, sample_time - 3.5 * RX_UI_PS);
         if (!partner_rx_locked) begin
           // lock after eight clean training cycles, or realign
           if ((assemble_code[2:0] == ABORT && assemble_word == training_data(1'b0)) ||
@@ -869,6 +922,44 @@ module link_bench #(
     // no counter is defined for a frame cut by training
     for (int i = 0; i < 128; i++) events[i] = 0;
     check_phase("retrain_inside_frame", detail);
+
+    // More entries into training: short retrainings by the partner at varied word offsets, so
+    // that they meet the port's training cycle in different phases, and a lost forwarded clock
+    for (int i = 0; i < 12; i++) begin
+      #((40 + $urandom_range(3)) * 4 * PARTNER_UI_PS);
+      force_training = 1'b1;
+      force_s_zero = 1'b1;
+      #(32 * 4 * PARTNER_UI_PS);
+      force_s_zero = 1'b0;
+      #(32 * 4 * PARTNER_UI_PS);
+      force_training = 1'b0;
+    end
+    #(100 * 4 * PARTNER_UI_PS);
+    partner_clock_stopped = 1'b1;
+    #(5_000_000);
+    if (rx_locked) error("the port is still locked 5 us after its forwarded clock stopped");
+    partner_clock_stopped = 1'b0;
+    fork
+      wait (rx_locked && partner_locked && !partner_training_now);
+      #(1_000_000_000);
+    join_any
+    disable fork;
+    if (!(rx_locked && partner_locked && !partner_training_now))
+      error($sformatf("no lock by %0.1f us after the partner's clock returned", $realtime / 1.0e6));
+    random_bytes(bytes, 300);
+    partner_frame(bytes);
+    expect_core_frame(bytes, 1'b0);
+    random_bytes(bytes, 300);
+    core_send(bytes, 1'b0, 0);
+    expect_port_frame(bytes, GOOD);
+    settle();
+
+    // every entry seen in the whole run, from reset on, began with T
+    foreach (entry_report[i]) error(entry_report[i]);
+    if (entry_count < 16)
+      error($sformatf("%0d entries into training seen, expected at least 16 (reset, 14 retrainings, a lost clock)",
+                      entry_count));
+    check_phase("training_entry", $sformatf(" (%0d entries, %0d of them with T)", entry_count, entry_t_count));
 
     finished = 1'b1;
   end
