@@ -7,7 +7,7 @@ RESULTS  = $(abspath $(BUILD))/results
 
 RTL := $(shell cat rtl/files.f 2>/dev/null)
 
-.PHONY: ci ci-stages lint test test-model test-unit test-top synth pack mutation pnr pnr-seeds ooc model release clean coverage gate-netlist gatesim fourstate signoff
+.PHONY: ci ci-stages lint test test-model test-unit test-top synth pack mutation pnr pnr-seeds ooc model release clean coverage gate-netlist gate-models gatesim fourstate fourstate-image signoff
 
 # CI: lint, unit and model tests, short top-level scenarios, synthesis and
 # packing, run side by side, then one closing count
@@ -67,13 +67,21 @@ coverage:
 gate-netlist:
 	tests/gate/netlist.sh $(BUILD)/signoff/netlist 64 16
 
-gatesim: gate-netlist
+gate-models:
+	tests/gate/ram_check.sh $(BUILD)/signoff/ram_check
+	tests/gate/cells_check.sh $(BUILD)/signoff/cells_check
+
+gatesim: gate-netlist gate-models
 	flow/gatesim.sh $(BUILD)/signoff
 
-fourstate: gate-netlist
+fourstate: gate-netlist gate-models
 	flow/fourstate.sh $(BUILD)/signoff
 
-signoff: coverage gatesim fourstate ooc
+# the shipping image's netlist, with the specification's LOCK_DWELL
+fourstate-image: synth
+	NETLIST_JSON=$(abspath $(BUILD))/synth/w$(WINDOW)/tse_top.json flow/fourstate.sh $(BUILD)/signoff/image
+
+signoff: coverage gatesim fourstate fourstate-image ooc
 
 release:
 	flow/release.sh $(BUILD)/release

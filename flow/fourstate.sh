@@ -1,5 +1,8 @@
 #!/usr/bin/env bash
 # Four-state Icarus run of the synthesized netlist through reset release; usage: flow/fourstate.sh BUILD [NS]
+# NETLIST_JSON names another synthesized netlist (the shipping image, for example),
+# FOURSTATE_NETLIST a simulation netlist ready made.
+# FOURSTATE_POWER_UP=unknown starts every flip-flop and memory word unknown instead.
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=$(mkdir -p "$1" && cd "$1" && pwd)
@@ -7,43 +10,60 @@ check_ns=${2:-10000}
 cd "$root"
 
 # Icarus does not read the RTL (package functions in constants, casts), so
-# the netlist is simulated. FOURSTATE_NETLIST can name another one.
+# the netlist is simulated. The flip-flops and memories start as
+# configuration leaves them, which the design relies on where a clock may
+# never run (the SPI shifter's request toggle, for example).
 if [ -z "${FOURSTATE_NETLIST:-}" ]; then
-  tests/gate/netlist.sh "$build/netlist" 64 16 || { echo "no netlist" >&2; exit 1; }
+  tests/gate/netlist.sh "$build/netlist" 64 16 || { echo "FAIL fourstate (no netlist)"; exit 1; }
 fi
-netlist=${FOURSTATE_NETLIST:-$build/netlist/tse_top_sim.v}
-[ -s "$netlist" ] || { echo "missing netlist $netlist" >&2; exit 1; }
+case ${FOURSTATE_POWER_UP:-configured} in
+  configured) netlist=$build/netlist/tse_top_fourstate.v; defines= ;;
+  unknown)    netlist=$build/netlist/tse_top_unknown.v; defines=-DPOWER_UP_UNKNOWN ;;
+  *) echo "FAIL fourstate (FOURSTATE_POWER_UP is configured or unknown)"; exit 1 ;;
+esac
+netlist=${FOURSTATE_NETLIST:-$netlist}
+[ -s "$netlist" ] || { echo "FAIL fourstate (missing netlist $netlist)"; exit 1; }
 for net in core_rst ref_rst; do
-  grep -qE "^ *wire .*\b$net;" "$netlist" || { echo "reset net $net is not in the netlist" >&2; exit 1; }
+  grep -qE "^ *wire .*\b$net;" "$netlist" || { echo "FAIL fourstate (reset net $net is not in the netlist)"; exit 1; }
 done
 
-# Checked signals: the outputs of tse_top and every valid and ready port of
-# the units that tse_top instantiates, as the flattened netlist names them.
-mkdir -p "$build/fourstate"
-checks=$build/fourstate/fourstate_checks.svh
+# Checked signals: the outputs of tse_top and the handshake, reset, lock,
+# flow-control and status nets of the units that tse_top instantiates, as
+# the flattened netlist names them. Only names that survive synthesis are
+# found, so a net that was merged into another name is checked under that
+# name or not at all. Side-band bits that a valid qualifies (last, error,
+# write) are data and may stay unknown while their valid is low.
+run=$build/fourstate
+mkdir -p "$run"
 {
   printf '%s\n' irq_n host_tx_clk host_tx_data host_tx_frame line_tx_clk line_tx_data line_tx_frame
-  sed -nE 's/^ *wire (\[[0-9]+:[0-9]+\] )?\\(u_[A-Za-z0-9_]+\.[A-Za-z0-9_]*(valid|ready)) ;$/\2/p' "$netlist" | sort -u
-} > "$build/fourstate/signals.txt"
-awk '{
-  name = $1
-  ref = (name ~ /\./) ? "dut.\\" name " " : name
-  printf "    if ($isunknown(%s)) report(%d, \"%s\", %s);\n", ref, NR - 1, name, ref
-}' "$build/fourstate/signals.txt" > "$checks"
-signals=$(wc -l < "$build/fourstate/signals.txt")
+  sed -nE 's/^ *wire (\[[0-9]+:[0-9]+\] )?\\(u_[A-Za-z0-9_]+\.[A-Za-z0-9_]*(valid|ready|full|empty|request|lock|locked|rst|reset|busy|done|xoff)) ;$/\2/p' "$netlist" | sort -u
+} > "$run/signals.txt"
+awk '
+  { name[NR] = $1; ref[NR] = ($1 ~ /\./) ? "dut.\\" $1 " " : $1 }
+  END {
+    print "  task automatic check_signals();"
+    for (i = 1; i <= NR; i++) printf "    if (has_x(%s, $bits(%s))) report(%d, \"%s\", %s);\n", ref[i], ref[i], i - 1, name[i], ref[i]
+    print "  endtask"
+    print "  task automatic list_signals();"
+    for (i = 1; i <= NR; i++) printf "    $display(\"%s %%b\", %s);\n    if ($isunknown(%s)) undriven++;\n", name[i], ref[i], ref[i]
+    print "  endtask"
+  }' "$run/signals.txt" > "$run/fourstate_checks.svh"
+signals=$(wc -l < "$run/signals.txt")
 echo "$signals signals from $netlist"
 
-# cell models as in flow/gatesim.sh
-cells=/usr/local/share/yosys/ecp5
-iverilog -g2012 -DNO_INCLUDES -DFOURSTATE_SIGNALS="$signals" -I "$build/fourstate" \
-  -o "$build/fourstate/fourstate.vvp" -s fourstate_tb \
-  "$cells/common_sim.vh" "$cells/ccu2c_sim.vh" /usr/local/share/yosys/simcells.v tests/gate/DP16KD.v sim/primitives/*.v \
-  "$netlist" tests/gate/fourstate_tb.sv > "$build/fourstate/build.log" 2>&1 \
-  || { tail -20 "$build/fourstate/build.log"; echo "Icarus build failed" >&2; exit 1; }
+# The flip-flop banks come from tests/gate/flop_banks.py, the logic is in
+# the netlist itself, and the memories, I/O and clock primitives have models.
+iverilog -g2012 -DNO_INCLUDES $defines -DFOURSTATE_SIGNALS="$signals" -I "$run" \
+  -o "$run/fourstate.vvp" -s fourstate_tb \
+  sim/gate/gate_flops.v sim/gate/TRELLIS_DPR16X4.v tests/gate/DP16KD.v sim/primitives/*.v \
+  "$netlist" tests/gate/fourstate_tb.sv > "$run/build.log" 2>&1 \
+  || { tail -20 "$run/build.log"; echo "Icarus build failed" >&2; exit 1; }
 
-log=$build/fourstate/run.log
-timeout "${FOURSTATE_TIMEOUT:-5400}" vvp -n "$build/fourstate/fourstate.vvp" +check_ns="$check_ns" > "$log" 2>&1
+log=$run/run.log
+timeout "${FOURSTATE_TIMEOUT:-1800}" vvp -n "$run/fourstate.vvp" +check_ns="$check_ns" > "$log" 2>&1
 status=$?
 grep -E "^(ERROR|PASS|FAIL)|reset ended" "$log" | head -60
-[ $status -eq 0 ] || { echo "vvp exit status $status" >&2; exit 1; }
-grep -q "^PASS fourstate" "$log"
+[ $status -ne 124 ] || { echo "FAIL fourstate (no verdict within ${FOURSTATE_TIMEOUT:-1800} s)"; exit 1; }
+[ $status -eq 0 ] || { echo "FAIL fourstate (vvp exit status $status)"; exit 1; }
+grep -q "^PASS fourstate" "$log" || { grep -q "^FAIL fourstate" "$log" || echo "FAIL fourstate (no verdict line)"; exit 1; }

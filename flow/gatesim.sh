@@ -1,5 +1,7 @@
 #!/usr/bin/env bash
 # Top-level scenario on the synthesized netlist; usage: flow/gatesim.sh BUILD [SCENARIO]
+# NETLIST_JSON names a netlist synthesized with LOCK_DWELL 16 to use instead of synthesizing one,
+# GATESIM_NETLIST a simulation netlist ready made.
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=$(mkdir -p "$1" && cd "$1" && pwd)
@@ -9,30 +11,45 @@ dwell=16
 cd "$root"
 
 # netlist with the testbench's LOCK_DWELL
-tests/gate/netlist.sh "$build/netlist" "$window" "$dwell" || { echo "no netlist" >&2; exit 1; }
-netlist=$build/netlist/tse_top_sim.v
+if [ -z "${GATESIM_NETLIST:-}" ]; then
+  tests/gate/netlist.sh "$build/netlist" "$window" "$dwell" || { echo "FAIL $scenario on the netlist (no netlist)"; exit 1; }
+fi
+netlist=${GATESIM_NETLIST:-$build/netlist/tse_top_sim.v}
+[ -s "$netlist" ] || { echo "FAIL $scenario on the netlist (missing $netlist)"; exit 1; }
 for net in line_tx_lock host_tx_lock; do
-  grep -qE "^ *wire .*\b$net;" "$netlist" || { echo "net $net is not in the netlist" >&2; exit 1; }
+  grep -qE "^ *wire .*\b$net;" "$netlist" || { echo "FAIL $scenario on the netlist (net $net is not in it)"; exit 1; }
 done
 
-# Yosys's cell models in place of the RTL. cells_sim.v declares DP16KD only as
-# a blackbox, so its two included parts are read with the model in tests/gate,
-# and simcells.v gives the one tristate buffer (spi_miso). The I/O, clock and
-# PDPW16KD primitives keep their models from sim/primitives.
-cells=/usr/local/share/yosys/ecp5
-mkdir -p "$build/logs"
-if ! JOBS=${JOBS:-2} make -C tb BUILD="$build/tb" \
-     RTL="$cells/common_sim.vh $cells/ccu2c_sim.vh /usr/local/share/yosys/simcells.v $root/tests/gate/DP16KD.v $netlist $root/tests/gate/tse_top.sv" \
-     DEFINES="NO_INCLUDES GATE_WINDOW=$window GATE_LOCK_DWELL=$dwell TSE_LINE_TX_LOCK=h.dut.netlist.line_tx_lock TSE_HOST_TX_LOCK=h.dut.netlist.host_tx_lock" \
-     > "$build/logs/build.log" 2>&1; then
+# The testbench is built as tb/Makefile builds it, with the netlist, its
+# cell models and tests/gate/tse_top.sv in place of the RTL. The netlist
+# gives about 200 MB of C++, which is split into small files and compiled
+# at -O1 to keep the build near ten minutes. Verilator's DFG optimizer is
+# off because it miscompiles the netlist's AES rounds: with it, four blocks
+# of the first sealed frame come out wrong while the cipher's inputs match
+# the RTL run cycle for cycle.
+mkdir -p "$build/logs" "$build/tb/obj"
+make -C tb model BUILD="$build/tb" > "$build/logs/model.log" 2>&1 \
+  || { tail -20 "$build/logs/model.log"; echo "FAIL $scenario on the netlist (model library)"; exit 1; }
+build_limit=${BUILD_TIMEOUT:-2400}
+timeout "$build_limit" verilator --binary --timing --timescale 1ps/1fs -Wno-fatal -Wno-lint -Wno-style \
+  --top-module tb_top -GWINDOW="$window" -Imodel/dpi -Irtl/common \
+  +define+NO_INCLUDES +define+GATE_WINDOW="$window" +define+GATE_LOCK_DWELL="$dwell" \
+  +define+TSE_LINE_TX_LOCK=h.dut.netlist.line_tx_lock +define+TSE_HOST_TX_LOCK=h.dut.netlist.host_tx_lock \
+  -fno-dfg --output-split 20000 -CFLAGS -O1 --verilate-jobs 1 --build-jobs "${JOBS:-2}" --Mdir "$build/tb/obj" -o Vtb_top \
+  tb/tb_pkg.sv sim/primitives/*.v sim/gate/gate_flops.v sim/gate/TRELLIS_DPR16X4.v tests/gate/DP16KD.v \
+  "$netlist" tests/gate/tse_top.sv tb/link_partner.sv tb/spi_master.sv tb/tb_harness.sv tb/scenarios.sv \
+  "$build/model/libtse_model.a" > "$build/logs/build.log" 2>&1
+status=$?
+if [ $status -ne 0 ]; then
   tail -30 "$build/logs/build.log"
-  echo "gate-level build failed, see $build/logs/build.log" >&2
+  [ $status -eq 124 ] && echo "FAIL $scenario on the netlist (build not finished within $build_limit s)" \
+                      || echo "FAIL $scenario on the netlist (build failed, see $build/logs/build.log)"
   exit 1
 fi
 
 # same verdict rule as the RTL runs: the PASS line and a zero exit status
 log=$build/logs/$scenario.log
-limit=${SCENARIO_TIMEOUT:-7200}
+limit=${SCENARIO_TIMEOUT:-1800}
 timeout "$limit" "$build/tb/obj/Vtb_top" +scenario="$scenario" +heartbeat > "$log" 2>&1
 status=$?
 tail -4 "$log"
@@ -40,6 +57,8 @@ if [ $status -eq 0 ] && grep -qx "PASS $scenario" "$log"; then
   echo "PASS $scenario on the netlist"
 elif [ $status -eq 124 ]; then
   echo "FAIL $scenario on the netlist (no verdict within $limit s)"; exit 1
+elif grep -q "^FAIL $scenario" "$log"; then
+  echo "FAIL $scenario on the netlist ($(grep -m1 "^FAIL $scenario" "$log"))"; exit 1
 else
-  echo "FAIL $scenario on the netlist (exit status $status)"; exit 1
+  echo "FAIL $scenario on the netlist (exit status $status, no verdict line)"; exit 1
 fi

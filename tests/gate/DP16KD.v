@@ -149,23 +149,36 @@ module DP16KD #(
     end
   endfunction
 
-  task write_word(input integer width, input [13:0] addr, input [17:0] data);
-    integer k, first, row;
+  // A row after a write. Writes land as nonblocking assignments, so a read
+  // on the other port in the same cycle returns the old data, as ram_sdp does
+  // and whatever the order in which a simulator runs the two ports.
+  function [17:0] written_row(input integer width, input [13:0] addr, input [17:0] data, input [17:0] row);
+    integer k, first;
     begin
-      row = row_of(width, addr);
+      written_row = row;
       case (width)
         18: begin
-          if (addr[0]) mem[row][8:0] = data[8:0];
-          if (addr[1]) mem[row][17:9] = data[17:9];
+          if (addr[0]) written_row[8:0] = data[8:0];
+          if (addr[1]) written_row[17:9] = data[17:9];
         end
-        9: if (addr[3]) mem[row][17:9] = data[8:0]; else mem[row][8:0] = data[8:0];
+        9: if (addr[3]) written_row[17:9] = data[8:0]; else written_row[8:0] = data[8:0];
         default: begin
           first = (addr[3:0] & (16 - width)) & 15;
-          for (k = 0; k < width; k = k + 1) mem[row][data_bit(first + k)] = data[k];
+          for (k = 0; k < width; k = k + 1) written_row[data_bit(first + k)] = data[k];
         end
       endcase
     end
-  endtask
+  endfunction
+
+  // the port's word after a write, for WRITETHROUGH
+  function [17:0] written_word(input integer width, input [13:0] addr, input [17:0] data);
+    reg [17:0] old;
+    begin
+      old = read_word(width, addr);
+      if (width == 18) written_word = {addr[1] ? data[17:9] : old[17:9], addr[0] ? data[8:0] : old[8:0]};
+      else written_word = data & ((18'd1 << width) - 18'd1);
+    end
+  endfunction
 
   // contents from the INITVAL parameters, 16 rows of 20 bits each
   localparam [64*320-1:0] INIT_ALL = {
@@ -234,11 +247,15 @@ module DP16KD #(
     INITVAL_01,
     INITVAL_00
   };
+  // With POWER_UP_UNKNOWN the contents and output latches start unknown
+  // instead of as configuration leaves them.
   integer init_row;
   initial begin
+`ifndef POWER_UP_UNKNOWN
     for (init_row = 0; init_row < 1024; init_row = init_row + 1)
       mem[init_row] = INIT_ALL[init_row * 20 +: 18];
     latch_a = 18'd0; out_a = 18'd0; latch_b = 36'd0; out_b = 36'd0;
+`endif
   end
 
   // port A, the write side of a 36-bit pseudo dual port
@@ -250,14 +267,12 @@ module DP16KD #(
     end else begin
       if (CEA && sela) begin
         if (DATA_WIDTH_A == 36) begin
-          if (ada[0]) mem[row_of(36, ada)][8:0] = dia[8:0];
-          if (ada[1]) mem[row_of(36, ada)][17:9] = dia[17:9];
-          if (ada[2]) mem[row_of(36, ada) + 1][8:0] = dib[8:0];
-          if (ada[3]) mem[row_of(36, ada) + 1][17:9] = dib[17:9];
+          mem[row_of(36, ada)] <= written_row(18, {12'd0, ada[1:0]}, dia, mem[row_of(36, ada)]);
+          mem[row_of(36, ada) + 1] <= written_row(18, {12'd0, ada[3:2]}, dib, mem[row_of(36, ada) + 1]);
         end else if (WEA) begin
           if (WRITEMODE_A == "READBEFOREWRITE") latch_a <= read_word(DATA_WIDTH_A, ada);
-          write_word(DATA_WIDTH_A, ada, dia);
-          if (WRITEMODE_A == "WRITETHROUGH") latch_a <= read_word(DATA_WIDTH_A, ada);
+          if (WRITEMODE_A == "WRITETHROUGH") latch_a <= written_word(DATA_WIDTH_A, ada, dia);
+          mem[row_of(DATA_WIDTH_A, ada)] <= written_row(DATA_WIDTH_A, ada, dia, mem[row_of(DATA_WIDTH_A, ada)]);
         end else begin
           latch_a <= read_word(DATA_WIDTH_A, ada);
         end
@@ -278,8 +293,8 @@ module DP16KD #(
           latch_b <= {mem[row_of(36, adb) + 1], mem[row_of(36, adb)]};
         end else if (WEB) begin
           if (WRITEMODE_B == "READBEFOREWRITE") latch_b <= {18'd0, read_word(DATA_WIDTH_B, adb)};
-          write_word(DATA_WIDTH_B, adb, dib);
-          if (WRITEMODE_B == "WRITETHROUGH") latch_b <= {18'd0, read_word(DATA_WIDTH_B, adb)};
+          if (WRITEMODE_B == "WRITETHROUGH") latch_b <= {18'd0, written_word(DATA_WIDTH_B, adb, dib)};
+          mem[row_of(DATA_WIDTH_B, adb)] <= written_row(DATA_WIDTH_B, adb, dib, mem[row_of(DATA_WIDTH_B, adb)]);
         end else begin
           latch_b <= {18'd0, read_word(DATA_WIDTH_B, adb)};
         end

@@ -28,8 +28,17 @@ module fourstate_tb;
   integer unknown = 0;
   integer signals = `FOURSTATE_SIGNALS;
   integer failing = 0;
+  integer undriven = 0;
   logic   sample = 1'b0;
   logic   seen [0:`FOURSTATE_SIGNALS];
+
+  // A high-impedance bit is a net that nothing drives. tests/gate/undriven.py
+  // fails the netlist if such a net has a load, so only unknown bits count.
+  function automatic bit has_x(input logic [255:0] value, input integer width);
+    if (!$isunknown(value)) return 1'b0;
+    for (int i = 0; i < width; i++) if (value[i] === 1'bx) return 1'b1;
+    return 1'b0;
+  endfunction
 
   // every unknown sample counts, and the first one of each signal is shown
   task automatic report(input integer index, input string name, input logic [63:0] value);
@@ -41,10 +50,13 @@ module fourstate_tb;
     end
   endtask
 
+  // check_signals and list_signals, generated from the netlist's net names
+`include "fourstate_checks.svh"
+
   always @(posedge sample) begin
     samples = samples + 1;
     if (spi_miso !== 1'bz) report(`FOURSTATE_SIGNALS, "spi_miso, which must be released while spi_cs_n is high", {63'd0, spi_miso});
-`include "fourstate_checks.svh"
+    check_signals();
   end
 
   initial begin
@@ -68,12 +80,15 @@ module fourstate_tb;
       #1000 sample = 1'b1;
       #1 sample = 1'b0;
     end
+    $display("spi_miso %b", spi_miso);
+    list_signals();
     if (signals < 20 || samples == 0)
       $display("FAIL fourstate: only %0d signals in %0d samples", signals, samples);
     else if (unknown > 0)
       $display("FAIL fourstate: %0d of %0d signals unknown after reset (%0d unknown values in %0d samples)", failing, signals + 1, unknown, samples);
     else
-      $display("PASS fourstate: %0d signals known and spi_miso released in %0d samples over %0d ns after reset", signals, samples, check_ns);
+      $display("PASS fourstate: %0d signals known (%0d with bits that nothing drives) and spi_miso released in %0d samples over %0d ns after reset",
+               signals, undriven, samples, check_ns);
     $finish;
   end
 endmodule

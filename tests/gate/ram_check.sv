@@ -22,10 +22,11 @@ module ram_check;
 
   always #5 clk = ~clk;
 
+  // filled 32 bits at a time past the top, which Verilator does not clip
   function automatic logic [WIDTH-1:0] random_word();
-    logic [WIDTH-1:0] word;
+    logic [WIDTH+31:0] word;
     for (int i = 0; i < WIDTH; i += 32) word[i +: 32] = $urandom;
-    return word;
+    return word[WIDTH-1:0];
   endfunction
 
   int checks = 0;
