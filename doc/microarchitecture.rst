@@ -293,3 +293,38 @@ the 64 counters, taking event channels from every unit. Each counter is fed
 by exactly one channel, so the two event outputs of the open pipeline, which
 can name the same counter, are merged through a short queue first, and
 corrected-ECC events from every memory go to one population count.
+
+Floorplan
+---------
+
+The LFE5U-85F has logic in tile columns 2 to 124 and rows 2 to 93. Block
+RAMs stand in rows 22, 46, 70 and 82, each row in 13 groups of four: the left
+four groups lie in columns 4 to 37, the centre five in 40 to 84 and the right
+four in 87 to 120. Bank 6 (host link) is on the left edge and bank 3 (line
+link) on the right edge, both in the lower half. The floorplan is applied by
+``flow/floorplan.py`` before placement as rectangular regions, one per unit.
+A unit is named by the first component of its cells' names (its top-level
+instance) or a longer prefix, and the longest matching prefix wins.
+
+========================== ========= ======= =======================================
+Unit                       Columns   Rows    Reason
+========================== ========= ======= =======================================
+seal cipher                2-124     2-45    upper band, runs left to right
+open cipher                2-124     47-93   lower band, runs right to left
+host link                  2-40      47-93   next to bank 6
+line link                  86-124    47-93   next to bank 3
+seal store, hold buffer,   2-40      2-93    left block-RAM groups, next to the host
+send counters, seal                          link
+classifier
+key store                  38-86     2-93    centre groups, between both ciphers
+replay tracker             76-124    2-93    right groups, next to the open
+                                             classifier; takes one centre group at
+                                             window 128 (60 blocks)
+open classifier            86-124    2-93    right groups, next to the line link
+========================== ========= ======= =======================================
+
+The remaining units (register bus, statistics, SPI port, the pipelines'
+own control outside their ciphers) are placed freely. Two rules keep the
+regions legal for the placer's clusters. A flip-flop takes the region of the
+logic cell that drives it, because the two may share a slice, and carry
+chains are left free, because some of their cells carry no unit name.
