@@ -136,7 +136,7 @@ Plan review
      - Floorplan by block-RAM row groups, the replay tracker in the right
        groups beside the open pipeline.
      - Full-device place and route of both images.
-     - open: no floorplan constraints yet; run 2 placed without them puts the pipelines far from their link banks (runs/pnr/run2.md)
+     - open: the floorplan is in flow/floorplan.py (doc/microarchitecture.rst, Floorplan); with it three of the four 150 MHz SCLKs meet their target after placement, but the shipping image does not route and the window-128 image was not placed (runs/pnr/run3.md)
 
 Second review
 -------------
@@ -306,7 +306,7 @@ Specification review
      - Reduce the cipher cores (26,500 LUT4 each against 24,000) and the link
        ports (about 3,050 each against 1,000).
      - Full-device packing and place and route.
-     - open: 91 % of the logic cells after the smaller cipher (runs/pnr/run2.md), placed but not routed
+     - open: 93 % of the logic cells at f35c718 (94 % at window 128); neither router converges, two thirds of the congestion in the ciphers (runs/pnr/run3.md)
    * - R9
      - After a core reset with traffic on both links, once the links relock
        in about 50 µs, one host-to-line frame is neither delivered nor

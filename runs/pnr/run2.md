@@ -52,7 +52,7 @@ The static placer took about 20 minutes. Estimated after placement:
 | spi_sck | 25.00 | 116.13 |
 | ref_clk | 25.00 | 111.31 |
 
-`run2_placement.png` is the placement, one pixel block per tile, coloured by
+The placement picture of this run (no longer kept, replaced by run 3's) showed one pixel block per tile, coloured by
 unit: seal pipeline and its cipher red, open pipeline and its cipher blue,
 host link green, line link teal, seal store orange, hold buffer purple, seal
 classifier yellow, key store brown, replay tracker magenta, register bus
