@@ -64,8 +64,8 @@ while both link ports sit at the bottom by their banks, so every frame
 crosses the die twice; the key store spreads between the two pipelines. A
 floorplan by block-RAM row groups, as the plan has it, is the first fix.
 
-Routing did not finish: the run was stopped at the end of the working
-session with the router's last progress line
+Routing did not finish: the run was stopped with the router's last
+progress line
 
     632000 |   164945     466274 |  486   514 |     91268|       8.84    2183.08|
 
