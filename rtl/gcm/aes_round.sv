@@ -7,6 +7,9 @@
 // each frame and is expanded for the next round two rows per cycle; its lower half is the
 // round key that the next stage adds. With SBOX_RAM the eight S-boxes of the state are four
 // block RAMs (aes_sbox_rom), whose address registers hold the half that the S-boxes take.
+// The expansion reads the previous stage's key in the two cycles after the load, so the first
+// blocks of two frames must enter at least two blocks apart (gcm_core holds a frame of one
+// block for an extra slot).
 module aes_round #(
   parameter int ROUND = 1,
   parameter bit SBOX_RAM = 0
@@ -70,23 +73,20 @@ module aes_round #(
   assign shifted = shift_rows({mixed, early} ^ in_key[127:0]);
 
   // load in the second input cycle, half 0 to the S-boxes after it, half 1 on the next
-  logic        load, load_first, step_low;
+  logic        load, load_first, step_low, step_high;
   logic        first;
   logic [63:0] state_next;
-
-  // the last round uses only the upper half, its own round key
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [255:0] key;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
     if (rst) begin
       load      <= 1'b0;
       step_low  <= 1'b0;
+      step_high <= 1'b0;
       out_valid <= 1'b0;
     end else begin
       load      <= in_valid;
       step_low  <= load;
+      step_high <= step_low;
       out_valid <= step_low;
     end
   end
@@ -96,10 +96,20 @@ module aes_round #(
     if (load) begin
       state_next <= shifted[127:64];
       first      <= load_first;
-      if (load_first) key <= in_key;
     end
     if (step_low) out_first <= first;
   end
+
+`ifndef SYNTHESIS
+  // the previous stage must hold the key from the load of a first block to its last expansion
+  logic [255:0] key_at_load;
+
+  always @(posedge clk) begin
+    if (load && load_first) key_at_load <= in_key;
+    if (!rst && (step_low || step_high) && first && in_key !== key_at_load)
+      $fatal(1, "aes_round %0d: key changed during its expansion", ROUND);
+  end
+`endif
 
   // SubBytes on one half: the half loaded with the block, then the held upper half
   logic [63:0] state_load, substituted;
@@ -130,7 +140,7 @@ module aes_round #(
 
   // Round key of this round, added by the next stage
   always_ff @(posedge clk) begin
-    if (step_low && first) out_key[127:0] <= key[255:128];
+    if (step_low && first) out_key[127:0] <= in_key[255:128];
   end
 
   // Key expansion for the next round, rows 0 and 1 then rows 2 and 3
@@ -142,13 +152,9 @@ module aes_round #(
     (* keep *) logic [31:0] sum_all;
     logic [15:0]  sbox_in, sbox_out, round_constant;
     logic [63:0]  rows_low, rows_high;
-    logic         step_high;
+    logic [127:0] key;
 
-    always_ff @(posedge clk) begin
-      if (rst) step_high <= 1'b0;
-      else     step_high <= step_low;
-    end
-
+    assign key = in_key[127:0];
     assign sum_all = key[31:0] ^ key[63:32] ^ key[95:64] ^ key[127:96];
     assign round_constant = ROTATE ? {8'h00, RCON} : 16'h0000;
 
@@ -156,9 +162,9 @@ module aes_round #(
     // basis change off the S-box path
     logic [15:0] sbox_select;
     if (ROTATE) begin : g_rotate
-      assign sbox_select = load ? in_key[247:232] : {key[231:224], key[255:248]};
+      assign sbox_select = load ? in_key[247:232] : {in_key[231:224], in_key[255:248]};
     end else begin : g_plain
-      assign sbox_select = load ? in_key[239:224] : key[255:240];
+      assign sbox_select = load ? in_key[239:224] : in_key[255:240];
     end
 
     always_ff @(posedge clk) begin

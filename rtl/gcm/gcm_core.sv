@@ -100,7 +100,12 @@ module gcm_core #(
 
   assign cmd_ready = live && !next_valid && !pend_valid[0] &&
                      in_frames < FRAME_BITS'(FRAMES) && out_frames < FRAME_BITS'(FRAMES);
-  assign issue_start = next_valid && !issue_busy && !issue_gap;
+  // Each round expands a frame's key in the two cycles after loading its first block, from
+  // the key of the stage before. So a frame starts at least four cycles after the previous
+  // frame's J0 was issued, which only holds back a frame that follows one of a single block.
+  logic [1:0] j0_age;
+
+  assign issue_start = next_valid && !issue_busy && !issue_gap && j0_age == 2'd3;
 
   always_ff @(posedge clk) begin
     if (rst)              next_valid <= 1'b0;
@@ -167,6 +172,12 @@ module gcm_core #(
   always_ff @(posedge clk) begin
     if (issue_start)    issue_j0 <= 1'b1;
     else if (issue_gap) issue_j0 <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)                          j0_age <= 2'd3;
+    else if (issue_fire && issue_j0)  j0_age <= 2'd0;
+    else if (j0_age != 2'd3)          j0_age <= j0_age + 2'd1;
   end
 
 `ifndef SYNTHESIS
