@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Place and route of the full design; usage: flow/pnr.sh OUTDIR SEED [--pack-only]
 # Environment: PLACER (static by default), ROUTER (router2), ROUTER2_WEIGHTS (alternate, or default),
-# THREADS (4), FLOORPLAN (flow/floorplan.py, or "none" for a free placement). The placement is written to OUTDIR/placement_SEED.tsv before
+# THREADS (4), FLOORPLAN (flow/floorplan.py, or "none" for a free placement), TIMING_DRIVEN (1, or 0 for --no-tmdriv,
+# wire length only; timing is still analysed and reported). The placement is written to OUTDIR/placement_SEED.tsv before
 # routing starts, for flow/placement_png.py.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -26,6 +27,12 @@ args+=(--router "$router" --threads "$threads" --pre-route flow/dump_placement.p
 # router2's alternate weights converge further on this design (runs/pnr/run5.md)
 if [ "$router" = router2 ] && [ "${ROUTER2_WEIGHTS:-alternate}" = alternate ]; then
   args+=(--router2-alt-weights)
+fi
+if [ -n "${HEATMAP:-}" ]; then
+  args+=(--router2-heatmap "$HEATMAP")   # router2 congestion maps, one set per iteration
+fi
+if [ "${TIMING_DRIVEN:-1}" = 0 ]; then
+  args+=(--no-tmdriv)
 fi
 if [ "$floorplan" != "none" ]; then
   [ -f "$floorplan" ] || { echo "no floorplan $floorplan" >&2; exit 1; }
