@@ -51,20 +51,24 @@ module ghash_core (
 
   // Each digit bit meets 128 bits of H and each bit of H 64 digit bits, which is too much fanout
   // for the loop path and too much wire for the router. The digit is held four times, copy q
-  // serving H bits 32q to 32q + 31, and H twice, h_a for digit bits 0 to 31 and h_b for the
-  // rest. Synthesis must not merge the copies. The H copy is inverted.
+  // serving H bits 32q to 32q + 31, and H four times, copy p serving digit bits 16p to
+  // 16p + 15. Synthesis must not merge the copies.
+  localparam int DIGIT_COPIES = 4;
+  localparam int H_COPIES     = 4;
+
   logic         phase;
-  logic [63:0]  digit [4];
+  logic [63:0]  digit [DIGIT_COPIES];
+  logic [127:0] h_copy [H_COPIES];
   logic [63:0]  low_sum;
   logic [62:0]  overflow;
-  logic [127:0] h_a, h_b_inv, h_next;
+  logic [127:0] h_load, h_next;
   logic [190:0] partial;
   logic         last_pending, product_enable;
   logic [63:0]  result_low, result_high;
   logic [62:0]  result_overflow;
 
   logic [63:0]  high_next, low_folded, digit_next, low_plain;
-  logic [127:0] h_b, h_poly, block;
+  logic [127:0] h_poly, block;
   logic [190:0] product;
   logic [62:0]  overflow_plain;
   logic         take;
@@ -73,8 +77,6 @@ module ghash_core (
   (* keep *) logic [127:64] early;
   (* keep *) logic [69:64]  late;
   (* keep *) logic [63:0]   select;
-
-  assign h_b = ~h_b_inv;
 
   assign blk_ready = phase;
   assign take = blk_ready && blk_valid;
@@ -99,11 +101,9 @@ module ghash_core (
       localparam int I0 = FIRST + 2*p;
       localparam int I1 = I0 + 1;
       logic term0, term1;
-      assign term0 = digit[(k - I0) / 32][I0] &
-                     ((I0 < 32) ? h_a[k - I0] : h_b[k - I0]);
+      assign term0 = digit[(k - I0) / (128 / DIGIT_COPIES)][I0] & h_copy[I0 / (64 / H_COPIES)][k - I0];
       if (I1 <= LAST) begin : g_second
-        assign term1 = digit[(k - I1) / 32][I1] &
-                       ((I1 < 32) ? h_a[k - I1] : h_b[k - I1]);
+        assign term1 = digit[(k - I1) / (128 / DIGIT_COPIES)][I1] & h_copy[I1 / (64 / H_COPIES)][k - I1];
       end else begin : g_single
         assign term1 = 1'b0;
       end
@@ -149,13 +149,14 @@ module ghash_core (
   // upper digit from the sum, from the new block alone after a last block, or the folded lower half
   assign select = !phase ? low_folded : last_pending ? block[127:64] : early[127:64];
 
+  // H for the upper digit in the first cycle of a slot, H for the lower one in the second
+  assign h_load = !phase ? h_next : take ? reduce({h_poly, 64'h0}) : X64;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       phase        <= 1'b0;
       low_sum      <= '0;
       overflow     <= '0;
-      h_a          <= X64;
-      h_b_inv      <= ~X64;
       h_next       <= ONE;
       last_pending   <= 1'b0;
       product_enable <= 1'b0;
@@ -164,24 +165,22 @@ module ghash_core (
       phase          <= !phase;
       res_valid      <= phase && last_pending;
       product_enable <= !phase && !last_pending;
-      if (!phase) begin
-        h_a     <= h_next;
-        h_b_inv <= ~h_next;
-      end else begin
+      if (phase) begin
         low_sum  <= (last_pending ? 64'h0 : low_plain) ^ block[63:0];
         overflow <= last_pending ? 63'h0 : overflow_plain;
-        if (take) begin
-          h_a     <= reduce({h_poly, 64'h0});
-          h_b_inv <= ~reduce({h_poly, 64'h0});
-          h_next  <= h_poly;
-        end else begin
-          h_a     <= X64;
-          h_b_inv <= ~X64;
-          h_next  <= ONE;
-        end
+        h_next   <= take ? h_poly : ONE;
         last_pending   <= take && blk_last;
       end
     end
+  end
+
+  for (genvar p = 0; p < H_COPIES; p++) begin : g_h_copy
+    logic [127:0] copy;
+    (* keep *) always_ff @(posedge clk) begin
+      if (rst) copy <= X64;
+      else     copy <= h_load;
+    end
+    assign h_copy[p] = copy;
   end
 
   // the finished product of the last block, taken in the slot after it
@@ -197,7 +196,7 @@ module ghash_core (
     if (!phase) partial <= product;
   end
 
-  for (genvar q = 0; q < 4; q++) begin : g_digit_copy
+  for (genvar q = 0; q < DIGIT_COPIES; q++) begin : g_digit_copy
     logic [63:0] copy;
     (* keep *) always_ff @(posedge clk) begin
       if (rst) copy <= '0;
