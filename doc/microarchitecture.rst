@@ -130,7 +130,11 @@ Port                   Dir    Meaning
 Commands may be given ahead of the previous frame's data. A new frame's
 first word may follow the previous frame's last word in the next cycle,
 under a different key, without a bubble. Throughput is one 128-bit block
-every two cycles. The decrypting core hashes its input, so its tag is ready
+every two cycles. Each round expands a frame's key from the key held by the
+round before, in the two cycles after it loads the frame's first block, so
+the counter blocks of a new frame start at least four cycles after the
+previous frame's J0. Only a frame with an empty payload, whose one block is
+its J0, is followed by an empty block slot. The decrypting core hashes its input, so its tag is ready
 a fixed number of cycles after its last input word.
 
 classifier

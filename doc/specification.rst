@@ -519,7 +519,8 @@ ciphertext blocks (174 bytes) and the length block, 15 blocks or 30 cycles.
 Each direction therefore has 8 core cycles per frame for the work that does
 not stream. Key fetch, counter
 update, pipeline fill and tag check overlap with the previous frame, and the
-cipher takes back-to-back frames under different keys without a bubble.
+cipher takes back-to-back frames under different keys without a bubble
+(after a frame with an empty payload it leaves one block slot empty).
 Frames below 256 bytes are handled correctly but need not keep up.
 
 At 4 KB the line frame is 4,136 bytes and its CRC, 1,035 words and a gap,
