@@ -27,14 +27,22 @@ module link_clock_monitor #(
   logic toggle_seen;
   sync_bit #(.STAGES(3)) u_toggle (.clk(ref_clk), .arst(1'b0), .d(divider[4]), .q(toggle_sync));
 
-  state_t      state;
-  logic [7:0]  window;
-  logic [3:0]  edges;
-  logic [15:0] running;
-  logic [3:0]  step;
-  logic        window_end;
+  // The clock has run long enough once RETURN_WINDOWS windows in a row saw
+  // two edges or more, so the monitor counts windows and caps edges at two.
+  localparam int RETURN_WINDOWS = (RETURN_CYCLES + WINDOW_CYCLES - 1) / WINDOW_CYCLES;
+  localparam int WINDOW_BITS = $clog2(WINDOW_CYCLES);
+  localparam int RUN_BITS = $clog2(RETURN_WINDOWS + 1);
 
-  assign window_end = (window == 8'(WINDOW_CYCLES - 1));
+  state_t                 state;
+  logic [WINDOW_BITS-1:0] window;
+  logic [1:0]             edges;
+  logic [RUN_BITS-1:0]    running;
+  logic [3:0]             step;
+  logic                   window_end;
+  logic                   clock_seen;
+
+  assign window_end = (window == WINDOW_BITS'(WINDOW_CYCLES - 1));
+  assign clock_seen = (edges == 2'd2);
 
   always_ff @(posedge ref_clk) begin
     toggle_seen <= toggle_sync;
@@ -52,16 +60,16 @@ module link_clock_monitor #(
       window <= window_end ? '0 : window + 1'b1;
       if (window_end)
         edges <= '0;
-      else if (toggle_sync != toggle_seen && edges != 4'hF)
+      else if (toggle_sync != toggle_seen && !clock_seen)
         edges <= edges + 1'b1;
 
       case (state)
         S_LOST: begin
           rx_reset <= 1'b1;
           if (window_end) begin
-            if (edges < 4'd2) running <= '0;
-            else              running <= running + 16'(WINDOW_CYCLES);
-            if (edges >= 4'd2 && running + 16'(WINDOW_CYCLES) >= 16'(RETURN_CYCLES)) begin
+            if (!clock_seen) running <= '0;
+            else             running <= running + 1'b1;
+            if (clock_seen && running >= RUN_BITS'(RETURN_WINDOWS - 1)) begin
               state <= S_SEQUENCE;
               step  <= '0;
             end
@@ -82,7 +90,7 @@ module link_clock_monitor #(
         end
 
         S_RUN:
-          if (window_end && edges < 4'd2) begin
+          if (window_end && !clock_seen) begin
             rx_reset <= 1'b1;
             running  <= '0;
             state    <= S_LOST;
@@ -111,10 +119,12 @@ module link_tx_clocking #(
 
   typedef enum logic [1:0] {S_WAIT, S_SEQUENCE, S_RUN} state_t;
 
-  logic        lock_sync;
-  state_t      state;
-  logic [15:0] stable;
-  logic [3:0]  step;
+  localparam int STABLE_BITS = $clog2(LOCK_CYCLES);
+
+  logic                   lock_sync;
+  state_t                 state;
+  logic [STABLE_BITS-1:0] stable;
+  logic [3:0]             step;
 
   sync_bit u_lock (.clk(ref_clk), .arst(1'b0), .d(tx_lock), .q(lock_sync));
 
@@ -130,7 +140,7 @@ module link_tx_clocking #(
       case (state)
         S_WAIT: begin
           stable <= stable + 1'b1;
-          if (stable == 16'(LOCK_CYCLES - 1)) state <= S_SEQUENCE;
+          if (stable == STABLE_BITS'(LOCK_CYCLES - 1)) state <= S_SEQUENCE;
         end
 
         S_SEQUENCE: begin

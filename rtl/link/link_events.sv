@@ -30,7 +30,7 @@ module link_events
   end
 
   logic [11:0] dropped_now;
-  logic [11:0] cut_now;
+  logic [11:0] cut_now_gray;
   logic [11:0] dropped_seen;
   logic [11:0] cut_seen;
   logic [7:0]  aborts;
@@ -40,15 +40,15 @@ module link_events
   // either. Frames dropped or cut while the core is in reset are counted after it.
   initial begin
     dropped_now  = '0;
-    cut_now      = '0;
+    cut_now_gray = '0;
     dropped_seen = '0;
     cut_seen     = '0;
   end
 
   always_ff @(posedge clk) begin
-    dropped_now <= from_gray(dropped_sync_gray);
-    cut_now     <= from_gray(cut_sync_gray);
-    rst_q       <= rst;
+    dropped_now  <= from_gray(dropped_sync_gray);
+    cut_now_gray <= cut_sync_gray;
+    rst_q        <= rst;
   end
 
   // The decoder drops a frame that has no FIFO entry yet when a flush holds
@@ -86,7 +86,7 @@ module link_events
         ev_valid <= 1'b1;
         ev_index <= EVENT_BASE + {4'd0, EV_TX_ABORT};
         aborts   <= aborts - 1'b1 + {7'd0, tx_abort};
-      end else if (cut_seen != cut_now) begin
+      end else if (to_gray(cut_seen) != cut_now_gray) begin
         ev_valid <= 1'b1;
         ev_index <= EVENT_BASE + {4'd0, EV_TX_ABORT};
         cut_seen <= cut_seen + 1'b1;

@@ -1,9 +1,9 @@
 // Core side of the receive FIFO. Entries become stream beats, and the CRC-32
 // is checked here so that it covers the FIFO RAM. A full beat goes through
-// the CRC in one cycle (its data term is computed as the entry is taken), a
-// shorter last beat one byte per cycle. Each beat is held back until the
-// next one arrives or the frame ends, and the cycle after the end compares
-// the CRC word, so that the last beat carries the frame's verdict.
+// the CRC in one cycle (the term of its upper word is computed as the entry
+// is taken), a shorter last beat one byte per cycle. Each beat is held back
+// until the next one arrives or the frame ends, and the cycle after the end
+// compares the CRC word, so that the last beat carries the frame's verdict.
 module link_rx_core
   import tse_pkg::*;
   import link_pkg::*;
@@ -31,6 +31,10 @@ module link_rx_core
   output logic                   ev_valid,
   output logic [2:0]             ev_code
 );
+
+  if (!CRC_SHARED_EXACT) begin : g_bad_terms
+    $error("link_pkg CRC term tables do not match the CRC matrices");
+  end
 
   // entry fields
   logic [2:0]  type0;
@@ -156,20 +160,21 @@ module link_rx_core
   assign h_send  = h_valid && out_room &&
                    (h_last ? (h_decided || v_valid) : (e_finish && e_beat));
 
-  // CRC, from the initial value at the first step of a frame
-  logic [31:0] crc_base;
-  assign crc_base = crc | {32{first}};
+  // CRC, from the initial value at the first step of a frame. A full step
+  // and a byte step share the XOR of the data into the register.
+  logic [31:0] crc_in;
+  assign crc_in = (crc | {32{first}}) ^ {e_full ? e_tail[31:8] : 24'd0, e_tail[7:0]};
 
   always_ff @(posedge clk) begin
     if (e_valid && !hold && e_left != 4'd0) begin
-      crc    <= e_full ? (crc_reg64(crc_base) ^ e_pre) : crc_step8(crc_base, e_tail[7:0]);
+      crc    <= e_full ? (crc_reg64(crc_in) ^ e_pre) : crc_reg8(crc_in);
       e_tail <= e_tail >> 8;
     end
     if (take) begin
       e_data  <= beat_data;
       e_bytes <= beat_bytes;
       e_word  <= ~crc_word;
-      e_pre   <= crc_data64(fifo_data[63:0]);
+      e_pre   <= crc_reg32(fifo_data[63:32]);
       e_tail  <= fifo_data[55:0];
     end
   end

@@ -51,18 +51,29 @@ module link_rx_train
   // words, rather than with the IDDRX2F ALIGNWD input. That keeps every one
   // of the four bit positions reachable whatever step ALIGNWD takes.
   logic [8:0][3:0] raw;
-  logic [8:0][3:0] raw_prev;
-  logic [8:0][1:0] slip;
   logic [8:0][3:0] sample;
   logic [8:0][3:0] hist1;
   logic [8:0][3:0] hist2;
   logic [8:0][3:0] hist3;
   logic [8:0][3:0] hist4;
 
+  // Each lane keeps its slip one-cold, and the four shifted copies of its
+  // word are registers whose synchronous reset clears all but the chosen
+  // one, so the selection is a four-input OR. The copies are formed a stage
+  // ahead from the IDDRX2F word and raw, which are the two words that the
+  // copies then stand for. A new slip therefore reaches sample one cycle
+  // later than a direct selection would, inside the alignment settle time.
+  logic [8:0][3:0]       slip_off;
+  logic [8:0][3:0][3:0]  shifted;
+
   always_ff @(posedge clk) begin
-    raw      <= lane_bits;
-    raw_prev <= raw;
-    for (int i = 0; i < LANES; i++) sample[i] <= 4'({raw[i], raw_prev[i]} >> slip[i]);
+    raw <= lane_bits;
+    for (int i = 0; i < LANES; i++)
+      for (int k = 0; k < 4; k++)
+        if (slip_off[i][k]) shifted[i][k] <= '0;
+        else                shifted[i][k] <= 4'({lane_bits[i], raw[i]} >> k);
+    for (int i = 0; i < LANES; i++)
+      sample[i] <= shifted[i][0] | shifted[i][1] | shifted[i][2] | shifted[i][3];
     hist1    <= sample;
     hist2    <= hist1;
     hist3    <= hist2;
@@ -190,7 +201,9 @@ module link_rx_train
   // deskew: the latest lane sets the word, earlier lanes wait up to two words
   logic [8:0]      m_now;
   logic [8:0][1:0] m_phase;
-  logic [8:0][1:0] skew;
+  logic [8:0]      skew_none;
+  logic [8:0]      skew1_off;
+  logic [8:0]      skew2_off;
   logic            skew_ok;
   logic [1:0]      skew_ref;
 
@@ -223,16 +236,25 @@ module link_rx_train
       if (candidate_ok[candidate]) skew_ref <= 2'(candidate);
   end
 
-  // assembled word
+  // Assembled word. The one- and two-word delays are copies of hist1 and
+  // hist2 that their synchronous reset clears unless the lane takes them, so
+  // each bit is one LUT4. They follow a new skew a cycle late, which the
+  // verification start-up hides.
+  logic [8:0][3:0] late1;
+  logic [8:0][3:0] late2;
   logic [8:0][3:0] lane_out;
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < LANES; i++) begin
+      if (skew1_off[i]) late1[i] <= '0;
+      else              late1[i] <= sample[i];
+      if (skew2_off[i]) late2[i] <= '0;
+      else              late2[i] <= hist1[i];
+    end
 
   always_comb
     for (int i = 0; i < LANES; i++)
-      case (skew[i])
-        2'd1:    lane_out[i] = hist1[i];
-        2'd2:    lane_out[i] = hist2[i];
-        default: lane_out[i] = sample[i];
-      endcase
+      lane_out[i] = (sample[i] & {4{skew_none[i]}}) | late1[i] | late2[i];
 
   always_ff @(posedge clk)
     for (int t = 0; t < 4; t++) begin
@@ -282,7 +304,7 @@ module link_rx_train
       delay_loadn     <= '1;
       delay_move      <= '0;
       delay_direction <= 1'b0;
-      slip            <= '0;
+      slip_off        <= {LANES{4'b1110}};
       locked          <= 1'b0;
       fail            <= '0;
       pass            <= '0;
@@ -292,7 +314,9 @@ module link_rx_train
       moving          <= 1'b0;
       aligned         <= 1'b0;
       m_phase         <= '0;
-      skew            <= '0;
+      skew_none       <= '1;
+      skew1_off       <= '1;
+      skew2_off       <= '1;
       since_m         <= '0;
       seen_m          <= 1'b0;
       m_words         <= '0;
@@ -316,8 +340,10 @@ module link_rx_train
           tap         <= '0;
           lane        <= '0;
           tries       <= '0;
-          slip        <= '0;
-          skew        <= '0;
+          slip_off    <= {LANES{4'b1110}};
+          skew_none   <= '1;
+          skew1_off   <= '1;
+          skew2_off   <= '1;
           turn        <= '0;
           head_lane   <= 9'd1;
           if (done) begin
@@ -414,7 +440,7 @@ module link_rx_train
               state <= S_LOAD;
             end else begin
               for (int i = 0; i < LANES; i++)
-                if (lane_hot[i]) slip[i] <= slip[i] + 1'b1;
+                if (lane_hot[i]) slip_off[i] <= {slip_off[i][2:0], slip_off[i][3]};
               tries <= tries + 1'b1;
               state <= S_ALIGN_SETTLE;
             end
@@ -427,7 +453,13 @@ module link_rx_train
             if (m_now[i]) m_phase[i] <= phase;
           if (done) begin
             if (skew_ok) begin
-              for (int i = 0; i < LANES; i++) skew[i] <= skew_ref - m_phase[i];
+              for (int i = 0; i < LANES; i++) begin
+                logic [1:0] lane_skew;
+                lane_skew    = skew_ref - m_phase[i];
+                skew_none[i] <= (lane_skew != 2'd1) && (lane_skew != 2'd2);
+                skew1_off[i] <= (lane_skew != 2'd1);
+                skew2_off[i] <= (lane_skew != 2'd2);
+              end
               count <= CW'(3);
               state <= S_VERIFY;
             end else begin

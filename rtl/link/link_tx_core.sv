@@ -1,9 +1,9 @@
 // Core side of the transmit FIFO. Beats are packed into entries and the
 // CRC-32 is generated here, so that the FIFO RAM is covered by it. Beats pass
-// an input register and a stage that computes their CRC data term, then a
-// full beat is written and stepped through the CRC in one cycle. A shorter
-// last beat is stepped one byte per cycle, and the CRC word follows it,
-// inverted when the beat carries tx_error.
+// an input register and a stage that computes the CRC term of their upper
+// word, then a full beat is written and stepped through the CRC in one cycle.
+// A shorter last beat is stepped one byte per cycle, and the CRC word follows
+// it, inverted when the beat carries tx_error.
 module link_tx_core
   import tse_pkg::*;
   import link_pkg::*;
@@ -29,6 +29,10 @@ module link_tx_core
   output logic                   ev_abort
 );
 
+  if (!CRC_SHARED_EXACT) begin : g_bad_terms
+    $error("link_pkg CRC term tables do not match the CRC matrices");
+  end
+
   typedef enum logic [1:0] {S_BEATS, S_TAIL, S_CRC} state_t;
 
   // input register
@@ -52,7 +56,7 @@ module link_tx_core
   logic        has_entry;
   logic        discard;
   logic [31:0] crc;
-  logic [55:0] tail;
+  logic [47:0] tail;
   logic [2:0]  left;
   logic        last_error;
 
@@ -99,9 +103,11 @@ module link_tx_core
 
   always_comb begin
     fifo_frame = !has_entry;
+    // The upper word of a CRC entry is never sent, so it keeps the beat
+    // data rather than taking a multiplexer of its own.
     if (state == S_CRC) begin
       fifo_write = !hold && !fifo_full;
-      fifo_data  = {1'b0, LINK_IDLE, 1'b0, LINK_CRC, 32'd0, crc_word};
+      fifo_data  = {1'b0, LINK_IDLE, 1'b0, LINK_CRC, b_data[63:32], crc_word};
     end else begin
       fifo_write = b_write;
       fifo_data  = {1'b0, b_type1, 1'b0, b_type0, b_data};
@@ -118,7 +124,7 @@ module link_tx_core
     end
     if (a_move) begin
       b_data  <= a_data;
-      b_pre   <= crc_data64(a_data);
+      b_pre   <= crc_reg32(a_data[63:32]);
       b_last  <= a_last;
       b_bytes <= a_bytes;
       b_error <= a_error;
@@ -129,16 +135,23 @@ module link_tx_core
   logic crc_restart;
   assign crc_restart = rst || (hold && has_entry) || (state == S_CRC && !hold && !fifo_full);
 
+  // a full step and a byte step share the XOR of the data into the register
+  logic        step64;
+  logic [31:0] crc_in;
+
+  assign step64 = (state == S_BEATS) && b_move && !discard && (b_bytes == 4'd8);
+  assign crc_in = crc ^ {step64 ? b_data[31:8] : 24'd0, tail_byte};
+
   always_ff @(posedge clk) begin
     if (crc_restart)
       crc <= CRC_INIT;
-    else if (state == S_BEATS && b_move && !discard && b_bytes == 4'd8)
-      crc <= crc_reg64(crc) ^ b_pre;
+    else if (step64)
+      crc <= crc_reg64(crc_in) ^ b_pre;
     else if (step8)
-      crc <= crc_step8(crc, tail_byte);
+      crc <= crc_reg8(crc_in);
 
     if (state == S_BEATS) begin
-      tail       <= b_data[63:8];
+      tail       <= b_data[55:8];
       last_error <= b_error;
     end else if (step8) begin
       tail <= tail >> 8;

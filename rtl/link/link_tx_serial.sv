@@ -83,7 +83,6 @@ module link_tx_serial
       gap         <= 1'b0;
       second      <= 1'b0;
       train_phase <= '0;
-      word        <= '0;
       code        <= {1'b1, LINK_ABORT};
     end else begin
       // The training cycle restarts with every entry into training, because
@@ -93,7 +92,6 @@ module link_tx_serial
 
       if (hold) begin
         // end a frame in progress; the flush counts it
-        word     <= '0;
         code     <= {xoff, in_frame ? LINK_ABORT : LINK_IDLE};
         gap      <= in_frame;
         in_frame <= 1'b0;
@@ -101,14 +99,12 @@ module link_tx_serial
         second   <= 1'b0;
       end else if (training) begin
         train_phase <= train_phase + 1'b1;
-        word <= (train_phase == 2'd3) ? TRAIN_M_DATA : TRAIN_T_DATA;
         code <= (train_phase == 2'd3) ? TRAIN_M_CODE : {rx_locked, LINK_ABORT};
         if (in_frame) begin
           in_frame <= 1'b0;
           skip     <= 1'b1;
         end
       end else if (send) begin
-        word   <= send_word;
         code   <= {xoff, send_type};
         second <= !entry_done;
         if (send_type == LINK_CRC || send_type == LINK_ABORT) begin
@@ -118,7 +114,6 @@ module link_tx_serial
           in_frame <= 1'b1;
         end
       end else begin
-        word <= '0;
         code <= {xoff, LINK_IDLE};
         gap  <= 1'b0;
         if (skip && fifo_valid) begin
@@ -128,6 +123,17 @@ module link_tx_serial
       end
     end
   end
+
+  // The word is cleared in one place, so that the clear maps onto the
+  // flip-flop reset and each bit keeps a single LUT4 for its data.
+  logic word_clear;
+
+  assign word_clear = rst || hold || (!training && !send);
+
+  always_ff @(posedge clk)
+    if (word_clear)    word <= '0;
+    else if (training) word <= (train_phase == 2'd3) ? TRAIN_M_DATA : TRAIN_T_DATA;
+    else               word <= send_word;
 
   // frames cut by training, in gray code for the core side; no reset, since
   // the core side takes the difference

@@ -971,6 +971,37 @@ module link_tb;
   logic host_finished, line_finished;
   int   host_failures, line_failures;
 
+  // The CRC steps of link_pkg against a bit-serial step, over values from a
+  // local generator so that the benches' random streams stay as they are
+  function automatic logic [31:0] serial_step(logic [31:0] crc, logic [63:0] data, int bits);
+    for (int i = 0; i < bits; i++) crc = (crc >> 1) ^ ((crc[0] ^ data[i]) ? 32'hEDB8_8320 : 32'h0);
+    return crc;
+  endfunction
+
+  int crc_failures = 0;
+
+  initial begin
+    logic [63:0] state = 64'h9E37_79B9_7F4A_7C15;
+    logic [31:0] crc;
+    logic [63:0] data;
+    string       check = "123456789";
+    for (int n = 0; n < 20000; n++) begin
+      state = state ^ (state << 13);
+      state = state ^ (state >> 7);
+      state = state ^ (state << 17);
+      crc   = state[63:32] ^ state[31:0];
+      data  = {state[31:0], state[63:32]} ^ {2{crc}};
+      if ((link_pkg::crc_reg64(crc ^ data[31:0]) ^ link_pkg::crc_reg32(data[63:32])) != serial_step(crc, data, 64) ||
+          link_pkg::crc_reg8(crc ^ {24'd0, data[7:0]}) != serial_step(crc, data, 8))
+        crc_failures++;
+    end
+    crc = link_pkg::CRC_INIT;
+    for (int i = 0; i < check.len(); i++) crc = link_pkg::crc_reg8(crc ^ {24'd0, check[i]});
+    if (~crc != 32'hCBF4_3926) crc_failures++;
+    if (crc_failures == 0) $display("PASS link_crc_steps (20000 random 64- and 8-bit steps, check value %h)", ~crc);
+    else $display("FAIL link_crc_steps: %0d mismatches, check value %h", crc_failures, ~crc);
+  end
+
   link_bench #(.NAME("link_host"), .MAX_BYTES(4096), .EVENT_BASE(0), .PORT_LOCKS_FIRST(1'b0),
                .TX_HALF_PS(1666), .PARTNER_UI_PS(1667))
     host (.finished(host_finished), .failures(host_failures));
@@ -985,7 +1016,7 @@ module link_tb;
       #(64'd3_000_000_000);
     join_any
     if (!(host_finished && line_finished)) $display("FAIL link_tb: simulation time-out at %0t", $realtime);
-    $display("link_tb: %0d failures", host_failures + line_failures);
+    $display("link_tb: %0d failures", host_failures + line_failures + (crc_failures != 0));
     $finish;
   end
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# link_port, host (4,096) and line (4,136): training and lock handshake both ways, rx and tx frames, framing errors, length cut, XOFF both ways, overflow, scrub, events, retraining, training entered with T; LOCK_DWELL 16
+# link_port, host (4,096) and line (4,136): CRC steps against a bit-serial step, training and lock handshake both ways, rx and tx frames, framing errors, length cut, XOFF both ways, overflow, scrub, events, retraining, training entered with T; LOCK_DWELL 16
 set -u
 
 build=${1:?usage: run.sh BUILD_DIR}
@@ -10,7 +10,7 @@ root=$(cd "$here/../../.." && pwd)
 rtl=${LINK_RTL:-$root/rtl/link}
 status=0
 
-tests="link_host_training_partner_first link_line_training_port_first"
+tests="link_crc_steps link_host_training_partner_first link_line_training_port_first"
 for side in link_host link_line; do
   for name in rx_frames tx_frames rx_errors length_limit xoff_from_partner xoff_request xoff_buffer overflow scrub retrain retrain_inside_frame training_entry; do
     tests="$tests ${side}_$name"
