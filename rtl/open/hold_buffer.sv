@@ -201,15 +201,14 @@ module hold_buffer
   logic [AW-1:0] frame_last;
   logic [2:0]    frame_last_bytes;
   logic          frame_kept;
-  logic [FW:0]   decided;
   logic [3:0]    queue_level;
-  logic [2:0]    in_flight;
+  logic [3:0]    pending;          // reads in flight plus words queued
+  logic          queue_load;
   logic          room;
   logic          issue_last;
   logic          skip;
 
-  assign decided = decide_pointer - table_pointer;
-  assign room = 4'(in_flight) + queue_level < 4'(QUEUE - 1);
+  assign room = pending < 4'(QUEUE - 1);
   assign read_enable = state == STREAM && frame_kept && room;
   assign issue_last  = read_pointer == frame_last;
   assign skip = state == STREAM && !frame_kept;
@@ -228,7 +227,7 @@ module hold_buffer
     end else begin
       case (state)
         WAIT:
-          if (decided != '0 && frames != '0) state <= LOOKUP;
+          if (decide_pointer != table_pointer && end_pointer != table_pointer) state <= LOOKUP;
         LOOKUP:
           state <= STREAM;
         STREAM:
@@ -259,10 +258,11 @@ module hold_buffer
     end else begin
       used   <= used + (AW+1)'(accept) - released;
       space    <= !rst_delayed &&
-                  used + (AW+1)'(accept) < (AW+1)'(DEPTH - 2) &&
+                  (accept ? used < (AW+1)'(DEPTH - 3) : used < (AW+1)'(DEPTH - 2)) &&
                   frames < (FW+1)'(FRAMES - 3);
-      if ((AW+1)'(DEPTH) - used < (AW+1)'(XOFF_ON))       xoff_request <= 1'b1;
-      else if ((AW+1)'(DEPTH) - used > (AW+1)'(XOFF_OFF)) xoff_request <= 1'b0;
+      // used never exceeds DEPTH, so the free-space tests become bounds on used
+      if (used > (AW+1)'(DEPTH - XOFF_ON))       xoff_request <= 1'b1;
+      else if (used < (AW+1)'(DEPTH - XOFF_OFF)) xoff_request <= 1'b0;
     end
 
   // read pipeline: memory, output register, decode, queue
@@ -285,9 +285,13 @@ module hold_buffer
     for (int i = 1; i < PIPE; i++) stage_bytes[i] <= stage_bytes[i-1];
   end
 
+  // A word leaves the read pipeline in the cycle that it enters the queue, so
+  // one count covers both and changes only on issue and on the queue's load.
+  assign queue_load = queue_level != '0 && (!queue_valid || queue_pop);
+
   always_ff @(posedge clk)
-    if (rst) in_flight <= '0;
-    else     in_flight <= in_flight + 3'(read_enable) - 3'(stage_valid[PIPE-1]);
+    if (rst) pending <= '0;
+    else     pending <= pending + 4'(read_enable) - 4'(queue_load);
 
 
 

@@ -90,7 +90,7 @@ module open_back
       hold_data  <= !layout.opened || header_left > 4'd1 ? header_beat.data : spliced;
       hold_last  <= last;
       hold_bytes <= !last ? 4'd8 :
-                    layout.opened ? {1'b0, layout.out_last_bytes} + 4'd1 : header_beat.bytes;
+                    {1'b0, layout.opened ? layout.out_last_bytes : header_beat.bytes} + 4'd1;
     end
 
 endmodule

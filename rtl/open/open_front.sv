@@ -57,7 +57,9 @@ module open_front
   logic         ended_bad;
   logic         ended_short;
   logic [63:16] carry;
-  logic [191:0] tag_window;
+  logic [63:0]  tag_first;
+  logic [63:0]  tag_second;
+  logic [55:0]  tag_third;
 
   // position inside a sealed frame, kept as counters to keep compares off
   // the step path
@@ -90,7 +92,6 @@ module open_front
   logic [12:0]  end_position;
   logic         bad;
   logic         short;
-  logic [191:0] window_next;
   logic         patch_length;
   logic         patch_checksum;
   logic         patch_port;
@@ -149,13 +150,12 @@ module open_front
   assign header_push       = step && need_header;
   assign header_beat.data  = patched;
   assign header_beat.last  = clear && beat_last;
-  assign header_beat.bytes = beat_bytes;
+  assign header_beat.bytes = 3'(beat_bytes - 4'd1);
 
   // frame end facts
   assign end_position = {beat_index[9:0], 3'd0} + 13'(beat_bytes);
   assign bad   = ended ? ended_bad   : beat_error;
   assign short = ended ? ended_short : end_position < job.end_required;
-  assign window_next = to_tag ? {word, tag_window[191:64]} : tag_window;
 
   assign verdict_push           = step && need_verdict;
   assign verdict.opened         = opened;
@@ -163,7 +163,9 @@ module open_front
   assign verdict.truncated      = opened && short;
   assign verdict.policy_ok      = job.policy_ok;
   assign verdict.tag_shift      = job.tag_shift;
-  assign verdict.tag_window     = window_next;
+  // The tag starts at most seven bytes into its first word, so the last
+  // byte of the third word is never compared.
+  assign verdict.tag_window     = {to_tag ? word[55:0] : tag_third, tag_second, tag_first};
   assign verdict.replay_index   = job.replay_index;
   assign verdict.group          = job.group;
   assign verdict.sender         = job.sender;
@@ -267,10 +269,13 @@ module open_front
 
   always_ff @(posedge clk) begin
     if (job_pop) job <= job_head;
-    if (step) begin
-      carry      <= data[63:16];
-      tag_window <= window_next;
-    end
+    if (step) carry <= data[63:16];
+    if (step && to_tag)
+      unique case (tag_left)
+        2'd3:    tag_first  <= word;
+        2'd2:    tag_second <= word;
+        default: tag_third  <= word[55:0];
+      endcase
     if (step && real_last) begin
       ended_bad   <= beat_error;
       ended_short <= end_position < job.end_required;

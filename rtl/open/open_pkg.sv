@@ -49,7 +49,7 @@ package open_pkg;
     logic         truncated;
     logic         policy_ok;
     logic [2:0]   tag_shift;
-    logic [191:0] tag_window;
+    logic [183:0] tag_window;     // the three tag words, the last without its top byte
     logic [11:0]  replay_index;
     logic [9:0]   group;
     logic [47:0]  sender;
@@ -60,7 +60,7 @@ package open_pkg;
   typedef struct packed {
     logic [63:0] data;
     logic        last;
-    logic [3:0]  bytes;
+    logic [2:0]  bytes;           // bytes in a last beat, minus one
   } beat_t;
 
   function automatic logic [15:0] be16(input logic [15:0] value);

@@ -52,7 +52,7 @@ module open_verdict
   logic         current_bad;
   logic         current_truncated;
   logic         current_policy_ok;
-  logic [191:0] window;
+  logic [183:0] window;
   logic [2:0]   shift;
   logic         tag_match;
 
@@ -77,7 +77,7 @@ module open_verdict
       window  <= verdict.tag_window;
       shift   <= verdict.tag_shift;
     end else if (state == ALIGN && shift != '0) begin
-      window <= {8'd0, window[191:8]};
+      window <= {8'd0, window[183:8]};
       shift  <= shift - 1'b1;
     end
     if (tag_ready) tag_match <= window[127:0] == tag;
