@@ -1,84 +1,108 @@
 # Floorplan of the full design, run by nextpnr-ecp5 before placement (--pre-place).
 #
-# Tile coordinates of the LFE5U-85F: logic in columns 2 to 124 and rows 2 to 93, with block-RAM
-# rows 22, 46, 70 and 82 and rows 10, 34 and 58 without logic. Block RAMs stand in 13 groups of
-# four per row; the left four groups are columns 4 to 37, the centre five 40 to 84 and the
-# right four 87 to 120. Bank 6 (host link) is on the left side and bank 3 (line link) on the
-# right side, both in the lower half.
+# Every block RAM is pinned to a site, and the logic is placed freely around them. The placer
+# left to itself spread the blocks of one unit over the whole die, with the four S-box blocks of
+# one cipher round as far as 100 columns apart. Region constraints on the logic made its
+# annealing stall and routed worse, so there are none.
 #
-# The seal cipher runs left to right in the upper band and the open cipher right to left in
-# the lower band. The host link logic sits at the lower left and the line link logic at the
-# lower right. The units that hold the seal store, send counters, hold buffer and host FIFOs
-# use the left groups, the key store the centre groups and the replay tracker the right
-# groups beside the open classifier. Cells are assigned by the first component of their name
-# (the top-level instance) or a longer prefix; the longest matching prefix wins and cells that
-# match no entry are placed freely.
-#
-# (prefix, first column, first row, last column, last row)
-REGIONS = [
-    ("u_seal_pipe.u_gcm",  2,  2, 124, 45),
-    ("u_open_pipe.u_gcm",  2, 47, 124, 93),
-    ("u_host_link",        2, 47,  40, 93),
-    ("u_line_link",       86, 47, 124, 93),
-    ("u_seal_store",       2,  2,  40, 93),
-    ("u_hold_buffer",      2,  2,  40, 93),
-    ("u_send_counters",    2,  2,  40, 93),
-    ("u_seal_classifier",  2,  2,  40, 93),
-    ("u_key_epoch",       38,  2,  86, 93),
-    ("u_replay_tracker",  76,  2, 124, 93),
-    ("u_open_pipe.u_classifier", 86, 2, 124, 93),
-]
+# The LFE5U-85F has block RAMs in rows 22, 46, 70 and 82, at the 52 columns of COLUMNS in each.
+# The seal cipher's S-box blocks run left to right along row 22 in round order and the open
+# cipher's right to left along row 82. The key store takes the centre of rows 46 and 70, three
+# SECDED words of eight blocks in each, between the two ciphers. The seal-side units and the hold
+# buffer are at the left, where the host link is, the line link FIFOs at the right, and the
+# replay tracker fills the sites left over in each row from the right-hand end of its groups.
 
-PLACEABLE = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "PDPW16KD"}
+COLUMNS = [4, 6, 8, 10, 13, 15, 17, 19, 22, 24, 26, 28, 31, 33, 35, 37, 40, 42, 44, 46, 49, 51, 53,
+           55, 58, 60, 62, 64, 69, 71, 73, 75, 78, 80, 82, 84, 87, 89, 91, 93, 96, 98, 100, 102, 105,
+           107, 109, 111, 114, 116, 118, 120]
 
+RAM_TYPES = {"DP16KD", "PDPW16KD"}
+FILL = "replay"
 
-def region_of(name):
-    best = None
-    for entry in REGIONS:
-        prefix = entry[0]
-        if (name == prefix or name.startswith(prefix + ".") or name.startswith(prefix + "_")) and \
-                (best is None or len(prefix) > len(best[0])):
-            best = entry
-    return best
-
-
-for prefix, x0, y0, x1, y1 in REGIONS:
-    ctx.createRectangularRegion(prefix, x0, y0, x1, y1)
-
-counts = {prefix: 0 for prefix, *_ in REGIONS}
-assigned = {}
+rams = {}
 for name, cell in ctx.cells:
-    # carry chains are placed as one cluster, and some of their cells carry no unit name
-    if cell.type not in PLACEABLE or cell.type == "TRELLIS_FF" or "$CCU2_COMB" in name:
-        continue
-    entry = region_of(name)
-    if entry is not None:
-        assigned[name] = entry[0]
+    if cell.type in RAM_TYPES:
+        rams[name] = cell
 
-# A flip-flop may share its slice with the logic cell that drives it, so it follows that cell
-for name, cell in ctx.cells:
-    if cell.type != "TRELLIS_FF":
-        continue
-    driver = None
-    if "DI" in cell.ports and cell.ports["DI"].net is not None:
-        driver = cell.ports["DI"].net.driver.cell
-    if driver is not None and driver.type == "TRELLIS_COMB":
-        if str(driver.name) in assigned:
-            assigned[name] = assigned[str(driver.name)]
-    else:
-        entry = region_of(name)
-        if entry is not None:
-            assigned[name] = entry[0]
+sites = {}
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) == "DP16KD":
+        loc = ctx.getBelLocation(bel)
+        sites[(loc.x, loc.y)] = str(bel)
 
-for name, prefix in assigned.items():
-    ctx.constrainCellToRegion(name, prefix)
-    counts[prefix] += 1
+
+def present(names):
+    return [name for name in names if name in rams]
+
+
+def blocks(prefix):
+    # the blocks of one inferred memory, in the order of their data slices
+    found = []
+    for name in rams:
+        if name.startswith(prefix + "."):
+            found.append((int(name.rsplit(".", 1)[1]), name))
+    if not found:
+        raise RuntimeError("floorplan: no block RAM under %s" % prefix)
+    return [name for _, name in sorted(found)]
+
+
+def sbox_rounds(side, order):
+    names = []
+    for r in order:
+        names += present(["u_%s_pipe.u_gcm.g_round[%d].round.g_sbox_ram.g_block[%d].sbox.table_rom.0.0"
+                          % (side, r, i) for i in range(4)])
+    return names
+
+
+def links(unit):
+    return ["u_%s_link.u_%s_fifo.u_ram.g_half[%d].u_ebr" % (unit, d, h) for d in ("rx", "tx") for h in (0, 1)]
+
+
+keys = blocks("u_key_epoch.u_rows.g_unchecked.mem.0")
+replay = blocks("u_replay_tracker.g_bank[1].u_entries.g_unchecked.mem.0") + \
+         blocks("u_replay_tracker.g_bank[0].u_entries.g_unchecked.mem.0")
+half = len(keys) // 2
+
+ROWS = {
+    22: sbox_rounds("seal", range(1, 15))
+        + blocks("u_seal_pipe.u_gcm.delay_line.mem.0") + blocks("u_seal_pipe.u_gcm.keystream_fifo.mem.0")
+        + [FILL],
+    46: blocks("u_seal_store.u_ram.g_unchecked.mem.0") + blocks("u_seal_classifier.u_table.g_checked.mem.0")
+        + blocks("u_send_counters.u_table.g_unchecked.mem.0") + keys[:half]
+        + ["u_key_epoch.u_seal_state.g_unchecked.mem.0.0", "u_key_epoch.u_open_state.g_unchecked.mem.0.0"]
+        + blocks("u_open_pipe.u_classifier.u_table.g_checked.mem.0") + [FILL],
+    70: blocks("u_statistics.g_side[0].u_counts.g_unchecked.mem.0")
+        + blocks("u_statistics.g_side[1].u_counts.g_unchecked.mem.0") + keys[half:] + [FILL] + links("line"),
+    82: [name for bank in range(4) for name in blocks("u_hold_buffer.g_bank[%d].u_memory.g_unchecked.mem.0" % bank)]
+        + links("host") + [FILL]
+        + blocks("u_open_pipe.u_gcm.delay_line.mem.0") + blocks("u_open_pipe.u_gcm.keystream_fifo.mem.0")
+        + sbox_rounds("open", range(14, 0, -1)),
+}
+
+# the replay blocks take the free sites of each row in turn
+pinned = {}
+for row in (22, 46, 70, 82):
+    names = ROWS[row]
+    free = len(COLUMNS) - (len(names) - 1)
+    if free < 0:
+        raise RuntimeError("floorplan: %d block RAMs for the %d sites of row %d" % (len(names) - 1, len(COLUMNS), row))
+    at = names.index(FILL)
+    names = names[:at] + replay[:free] + names[at + 1:]
+    replay = replay[free:]
+    for column, name in zip(COLUMNS, names):
+        pinned[name] = sites[(column, row)]
+
+missing = sorted(set(rams) - set(pinned))
+extra = sorted(set(pinned) - set(rams))
+if replay or missing or extra:
+    raise RuntimeError("floorplan: %d replay blocks without a site, not pinned %s, not in the design %s" %
+                       (len(replay), missing[:4], extra[:4]))
+
+for name, site in pinned.items():
+    rams[name].setAttr("BEL", site)
 
 import os
 
 with open(os.environ.get("FLOORPLAN_OUT", "/dev/stdout"), "w") as out:
-    for prefix, x0, y0, x1, y1 in REGIONS:
-        out.write("%-26s X%d-%d Y%d-%d %6d cells\n" % (prefix, x0, x1, y0, y1, counts[prefix]))
-for prefix, *_ in REGIONS:
-    if counts[prefix] == 0:
-        raise RuntimeError("floorplan: no cell matches %s" % prefix)
+    for name in sorted(pinned, key=lambda n: (pinned[n].split("/")[1], int(pinned[n].split("/")[0][1:]))):
+        out.write("%-72s %s\n" % (name, pinned[name]))
