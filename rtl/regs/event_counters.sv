@@ -131,6 +131,7 @@ module event_counters #(
   (* ram_style = "distributed" *)
   logic [32-LOW:0] high [64];   // {carry seen, upper bits}
   logic [32-LOW:0] high_value;
+  logic [31-LOW:0] high_next;
   logic [5:0]      sweep;
   logic            scan_read;
   logic            outstanding;
@@ -153,6 +154,10 @@ module event_counters #(
   assign outstanding = scan_value[LOW] != high_value[32-LOW];
   assign serve       = !rst && !scan_read && outstanding;
 
+  // The sweeper write and the host read share one incrementer, which runs in
+  // parallel with the carry check, so the late outstanding bit only selects.
+  assign high_next = high_value[31-LOW:0] + 1'b1;
+
   always_ff @(posedge clk) begin
     if (rst)            sweep <= '0;
     else if (!rd_valid) sweep <= sweep + 1'b1;
@@ -160,7 +165,7 @@ module event_counters #(
     scan_index_q <= scan_index;
     scan_read    <= rd_valid;
 
-    if (serve) high[scan_index_q] <= {scan_value[LOW], high_value[31-LOW:0] + 1'b1};
+    if (serve) high[scan_index_q] <= {scan_value[LOW], high_next};
   end
 
   // Flush channels
@@ -222,6 +227,6 @@ module event_counters #(
 
   always_ff @(posedge clk)
     if (scan_read)
-      rd_count <= {high_value[31-LOW:0] + (32-LOW)'(outstanding), scan_value[LOW-1:0]} | full_value;
+      rd_count <= {outstanding ? high_next : high_value[31-LOW:0], scan_value[LOW-1:0]} | full_value;
 
 endmodule
