@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# gcm_core, both directions: model on GCM cases 13-18, cryptography vectors, lengths, stalls, reset, back-to-back rate, tag latency; seal_pipe line rate; block-RAM S-box netlist
+# gcm_core, both directions: model on GCM cases 13-18, cryptography vectors, lengths, stalls, reset, back-to-back rate, tag latency; seal_pipe line rate; block-RAM and logic S-box netlists
 set -u
 
 build=${1:?usage: run.sh BUILD_DIR}
@@ -85,5 +85,8 @@ fi
 
 # the block-RAM S-box after synthesis against the logic S-box
 "$root/tests/gate/sbox_rom_check.sh" "$build/sbox_rom" || status=1
+
+# the logic S-box on every input, RTL and netlist
+"$here/sbox_check.sh" "$build/sbox_logic" || status=1
 
 exit $status
