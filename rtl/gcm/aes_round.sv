@@ -147,16 +147,21 @@ module aes_round #(
   if (LAST) begin : g_no_expand
     assign out_key[255:128] = '0;
   end else begin : g_expand
-    // New word w is the XOR of old words 0 to w and the S-box word. Only the four-word sum is
-    // kept as a net; the shorter sums fit into one LUT with the S-box bits, which arrive last.
-    (* keep *) logic [31:0] sum_all;
-    logic [15:0]  sbox_in, sbox_out, round_constant;
-    logic [63:0]  rows_low, rows_high;
+    // New word w is the XOR of old words 0 to w and the S-box word. The sums of the old words
+    // are kept as nets and each new bit is one LUT4 instance after the S-box, whose bits arrive
+    // last. Synthesis cannot see the depth of the S-box's LUT4 instances, so left to itself it
+    // builds the later words from the earlier ones, behind the S-box.
+    localparam logic [15:0] ROUND_CONSTANT = ROTATE ? {8'h00, RCON} : 16'h0000;
+
+    (* keep *) logic [31:0] sum_two, sum_three, sum_all;
+    logic [15:0]  sbox_in, sbox_out;
+    logic [63:0]  rows_low, rows_high, sums_low, sums_high;
     logic [127:0] key;
 
     assign key = in_key[127:0];
-    assign sum_all = key[31:0] ^ key[63:32] ^ key[95:64] ^ key[127:96];
-    assign round_constant = ROTATE ? {8'h00, RCON} : 16'h0000;
+    assign sum_two   = key[31:0] ^ key[63:32];
+    assign sum_three = sum_two ^ key[95:64];
+    assign sum_all   = sum_three ^ key[127:96];
 
     // S-box input bytes of the last word, registered in the tower basis to keep the mux and the
     // basis change off the S-box path
@@ -176,14 +181,21 @@ module aes_round #(
     aes_sbox #(.TOWER_INPUT(1)) sbox_b (.in(sbox_in[15:8]), .out(sbox_out[15:8]));
 
     // bytes b and b+1 of every new word from the same two S-box outputs
-    assign rows_low[15:0]   = key[15:0] ^ sbox_out ^ round_constant;
-    assign rows_low[31:16]  = key[15:0] ^ key[47:32] ^ sbox_out ^ round_constant;
-    assign rows_low[47:32]  = key[15:0] ^ key[47:32] ^ key[79:64] ^ sbox_out ^ round_constant;
-    assign rows_low[63:48]  = sum_all[15:0] ^ sbox_out ^ round_constant;
-    assign rows_high[15:0]  = key[31:16] ^ sbox_out;
-    assign rows_high[31:16] = key[31:16] ^ key[63:48] ^ sbox_out;
-    assign rows_high[47:32] = key[31:16] ^ key[63:48] ^ key[95:80] ^ sbox_out;
-    assign rows_high[63:48] = sum_all[31:16] ^ sbox_out;
+    assign sums_low  = {sum_all[15:0], sum_three[15:0], sum_two[15:0], key[15:0]};
+    assign sums_high = {sum_all[31:16], sum_three[31:16], sum_two[31:16], key[31:16]};
+
+    for (genvar b = 0; b < 64; b++) begin : g_row_bit
+      localparam bit FLIP = ROUND_CONSTANT[b % 16];
+`ifdef SYNTHESIS
+      (* keep *) LUT4 #(.INIT(FLIP ? 16'h9999 : 16'h6666)) low (
+        .A(sums_low[b]), .B(sbox_out[b % 16]), .C(1'b0), .D(1'b0), .Z(rows_low[b]));
+      (* keep *) LUT4 #(.INIT(16'h6666)) high (
+        .A(sums_high[b]), .B(sbox_out[b % 16]), .C(1'b0), .D(1'b0), .Z(rows_high[b]));
+`else
+      assign rows_low[b]  = sums_low[b] ^ sbox_out[b % 16] ^ FLIP;
+      assign rows_high[b] = sums_high[b] ^ sbox_out[b % 16];
+`endif
+    end
 
     always_ff @(posedge clk) begin
       if (step_low && first)
