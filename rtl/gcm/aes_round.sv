@@ -147,21 +147,19 @@ module aes_round #(
   if (LAST) begin : g_no_expand
     assign out_key[255:128] = '0;
   end else begin : g_expand
-    // New word w is the XOR of old words 0 to w and the S-box word. The sums of the old words
-    // are kept as nets and each new bit is one LUT4 instance after the S-box, whose bits arrive
-    // last. Synthesis cannot see the depth of the S-box's LUT4 instances, so left to itself it
-    // builds the later words from the earlier ones, behind the S-box.
+    // New word w is the XOR of old words 0 to w and the S-box word, one LUT4 instance a bit with
+    // the S-box bit, which arrives last, on input A (the four-word sum is a kept net). Synthesis
+    // cannot see the depth of the S-box's LUT4 instances, so left to itself it builds the later
+    // words from the earlier ones, behind the S-box.
     localparam logic [15:0] ROUND_CONSTANT = ROTATE ? {8'h00, RCON} : 16'h0000;
 
-    (* keep *) logic [31:0] sum_two, sum_three, sum_all;
+    (* keep *) logic [31:0] sum_all;
     logic [15:0]  sbox_in, sbox_out;
-    logic [63:0]  rows_low, rows_high, sums_low, sums_high;
+    logic [63:0]  rows_low, rows_high;
     logic [127:0] key;
 
     assign key = in_key[127:0];
-    assign sum_two   = key[31:0] ^ key[63:32];
-    assign sum_three = sum_two ^ key[95:64];
-    assign sum_all   = sum_three ^ key[127:96];
+    assign sum_all = key[31:0] ^ key[63:32] ^ key[95:64] ^ key[127:96];
 
     // S-box input bytes of the last word, registered in the tower basis to keep the mux and the
     // basis change off the S-box path
@@ -180,20 +178,34 @@ module aes_round #(
     aes_sbox #(.TOWER_INPUT(1)) sbox_a (.in(sbox_in[7:0]),  .out(sbox_out[7:0]));
     aes_sbox #(.TOWER_INPUT(1)) sbox_b (.in(sbox_in[15:8]), .out(sbox_out[15:8]));
 
-    // bytes b and b+1 of every new word from the same two S-box outputs
-    assign sums_low  = {sum_all[15:0], sum_three[15:0], sum_two[15:0], key[15:0]};
-    assign sums_high = {sum_all[31:16], sum_three[31:16], sum_two[31:16], key[31:16]};
-
+    // bytes b and b+1 of every new word from the same two S-box outputs; inputs B to D are old
+    // words 0 to 2 as far as word w needs them, or the four-word sum for word 3
     for (genvar b = 0; b < 64; b++) begin : g_row_bit
-      localparam bit FLIP = ROUND_CONSTANT[b % 16];
+      localparam int WORD = b / 16;
+      localparam int BIT  = b % 16;
+      localparam logic [15:0] XOR_ALL = 16'h6996;
+      // XOR of A and the inputs used, inverted for a round-constant bit
+      localparam logic [15:0] XOR_USED = (WORD == 0 || WORD == 3) ? 16'h6666 :
+                                         (WORD == 1) ? 16'h9696 : XOR_ALL;
+      logic [2:0] low_old, high_old;
+
+      if (WORD == 3) begin : g_sum
+        assign low_old  = {2'b00, sum_all[BIT]};
+        assign high_old = {2'b00, sum_all[16 + BIT]};
+      end else begin : g_words
+        for (genvar w = 0; w < 3; w++) begin : g_word
+          assign low_old[w]  = (w <= WORD) ? key[32*w + BIT] : 1'b0;
+          assign high_old[w] = (w <= WORD) ? key[32*w + 16 + BIT] : 1'b0;
+        end
+      end
 `ifdef SYNTHESIS
-      (* keep *) LUT4 #(.INIT(FLIP ? 16'h9999 : 16'h6666)) low (
-        .A(sums_low[b]), .B(sbox_out[b % 16]), .C(1'b0), .D(1'b0), .Z(rows_low[b]));
-      (* keep *) LUT4 #(.INIT(16'h6666)) high (
-        .A(sums_high[b]), .B(sbox_out[b % 16]), .C(1'b0), .D(1'b0), .Z(rows_high[b]));
+      (* keep *) LUT4 #(.INIT(ROUND_CONSTANT[BIT] ? ~XOR_USED : XOR_USED)) low (
+        .A(sbox_out[BIT]), .B(low_old[0]), .C(low_old[1]), .D(low_old[2]), .Z(rows_low[b]));
+      (* keep *) LUT4 #(.INIT(XOR_USED)) high (
+        .A(sbox_out[BIT]), .B(high_old[0]), .C(high_old[1]), .D(high_old[2]), .Z(rows_high[b]));
 `else
-      assign rows_low[b]  = sums_low[b] ^ sbox_out[b % 16] ^ FLIP;
-      assign rows_high[b] = sums_high[b] ^ sbox_out[b % 16];
+      assign rows_low[b]  = sbox_out[BIT] ^ (^low_old) ^ ROUND_CONSTANT[BIT];
+      assign rows_high[b] = sbox_out[BIT] ^ (^high_old);
 `endif
     end
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# gcm_core, both directions: model on GCM cases 13-18, cryptography vectors, lengths, stalls, reset, back-to-back rate, tag latency; seal_pipe line rate; block-RAM and logic S-box netlists
+# gcm_core, both directions: model on GCM cases 13-18, cryptography vectors, lengths, stalls, reset, back-to-back rate, tag latency; seal_pipe line rate; block-RAM and logic S-box netlists; the key expansion LUT4 instances
 set -u
 
 build=${1:?usage: run.sh BUILD_DIR}
@@ -88,5 +88,6 @@ fi
 
 # the logic S-box on every input, RTL and netlist
 "$here/sbox_check.sh" "$build/sbox_logic" || status=1
+"$here/round_lut_check.sh" "$build/round_lut" || status=1
 
 exit $status
