@@ -308,6 +308,13 @@ the 64 counters, taking event channels from every unit. Each counter is fed
 by exactly one channel, so the two event outputs of the open pipeline, which
 can name the same counter, are merged through a short queue first, and
 corrected-ECC events from every memory go to one population count.
+The staging registers and read latches of the classifiers' tables, the send
+counters, the replay tracker and the statistics sit in small stage blocks
+inside ``reg_bus``, one per unit, and the seal pipeline gets its own copy of
+the sender identifier. The placer puts each block beside its unit, so only
+the 32-bit write data, the offset, a few enables and one registered 32-bit
+read word a block cross the die. The read-write configuration words are read
+back from a LUT-RAM copy rather than through a multiplexer.
 
 Floorplan
 ---------
@@ -317,33 +324,25 @@ RAMs stand in rows 22, 46, 70 and 82, each row in 13 groups of four: the left
 four groups lie in columns 4 to 37, the centre five in 40 to 84 and the right
 four in 87 to 120. Bank 6 (host link) is on the left edge and bank 3 (line
 link) on the right edge, both in the lower half. The floorplan is applied by
-``flow/floorplan.py`` before placement as rectangular regions, one per unit.
-A unit is named by the first component of its cells' names (its top-level
-instance) or a longer prefix, and the longest matching prefix wins.
+``flow/floorplan.py`` before placement. It pins every block RAM to a site
+and leaves the logic free, because region constraints on the logic made the
+static placer's annealing stall or routed worse, while the placer left to
+itself spread one unit's block RAMs over the whole die.
 
-========================== ========= ======= =======================================
-Unit                       Columns   Rows    Reason
-========================== ========= ======= =======================================
-seal cipher                2-124     2-45    upper band, runs left to right
-open cipher                2-124     47-93   lower band, runs right to left
-host link                  2-40      47-93   next to bank 6
-line link                  86-124    47-93   next to bank 3
-seal store, hold buffer,   2-40      2-93    left block-RAM groups, next to the host
-send counters, seal                          link
-classifier
-key store                  38-86     2-93    centre groups, between both ciphers
-replay tracker             76-124    2-93    right groups, next to the open
-                                             classifier; takes one centre group at
-                                             window 128 (60 blocks)
-open classifier            86-124    2-93    right groups, next to the line link
-========================== ========= ======= =======================================
+======= ===================================================================
+Row     Block RAMs, left to right
+======= ===================================================================
+22      seal cipher S-boxes of rounds 1 to 7 in round order, its delay line
+        and keystream buffer, then replay tracker
+46      seal store, seal classifier, send counters, the first three SECDED
+        words of the key store, the epoch state, open classifier, then
+        replay tracker
+70      statistics, the last three words of the key store, replay tracker,
+        line link FIFOs
+82      hold buffer, host link FIFOs, open cipher's delay line and keystream
+        buffer, open cipher S-boxes of rounds 7 down to 1
+======= ===================================================================
 
-The remaining units (register bus, statistics, SPI port, the pipelines'
-own control outside their ciphers) are placed freely. Two rules keep the
-regions legal for the placer's clusters. A flip-flop takes the region of the
-logic cell that drives it, because the two may share a slice, and carry
-chains are left free, because some of their cells carry no unit name. The
-ciphers' S-box block RAMs take their cipher's band like the rest of it, so
-the seal cipher's 32 blocks all lie in row 22 and the open cipher's in rows
-70 and 82. Placed freely, they spread over three rows and pulled seal rounds
-across the open band. Every block of the device is in use.
+The replay tracker takes whatever sites are left in each row, 44 blocks at
+window 64 and 60 at window 128, where the ciphers have five block-RAM rounds
+instead of seven. Every block of the device is in use.
