@@ -337,12 +337,14 @@ Row     Block RAMs, left to right
 46      seal store, seal classifier, send counters, the first three SECDED
         words of the key store, the epoch state, open classifier, then
         replay tracker
-70      statistics, the last three words of the key store, replay tracker,
-        line link FIFOs
-82      hold buffer, host link FIFOs, open cipher's delay line and keystream
-        buffer, open cipher S-boxes of rounds 7 down to 1
+70      hold buffer, host link FIFOs, the last three words of the key store,
+        statistics, then replay tracker
+82      open cipher S-boxes of rounds 1 to 7 in round order, replay tracker,
+        line link FIFOs, the open cipher's delay line and keystream buffer
 ======= ===================================================================
 
-The replay tracker takes whatever sites are left in each row, 44 blocks at
-window 64 and 60 at window 128, where the ciphers have five block-RAM rounds
-instead of seven. Every block of the device is in use.
+Both ciphers run left to right, so each ends at the right edge of its band
+with its keystream buffer and GHASH in a corner, away from the units in the
+middle of the die. The replay tracker takes whatever sites are left in each
+row, 44 blocks at window 64 and 60 at window 128, where the ciphers have five
+block-RAM rounds instead of seven. Every block of the device is in use.

@@ -6,11 +6,14 @@
 # annealing stall and routed worse, so there are none.
 #
 # The LFE5U-85F has block RAMs in rows 22, 46, 70 and 82, at the 52 columns of COLUMNS in each.
-# The seal cipher's S-box blocks run left to right along row 22 in round order and the open
-# cipher's right to left along row 82. The key store takes the centre of rows 46 and 70, three
-# SECDED words of eight blocks in each, between the two ciphers. The seal-side units and the hold
-# buffer are at the left, where the host link is, the line link FIFOs at the right, and the
-# replay tracker fills the sites left over in each row from the right-hand end of its groups.
+# Both ciphers' S-box blocks run left to right in round order, the seal cipher's along row 22
+# and the open cipher's along row 82, so that each cipher ends at the right with its keystream
+# buffer and GHASH in a corner of its own band. (With the open cipher running right to left its
+# GHASH landed among the units in the middle of the die and routed worst of all.) The key store
+# takes the centre of rows 46 and 70, three SECDED words of eight blocks in each, between the
+# two ciphers. The seal-side units, the hold buffer and the host link FIFOs are at the left,
+# the line link FIFOs at the right, and the replay tracker fills the sites left over in each
+# row from the right-hand end of its groups.
 
 COLUMNS = [4, 6, 8, 10, 13, 15, 17, 19, 22, 24, 26, 28, 31, 33, 35, 37, 40, 42, 44, 46, 49, 51, 53,
            55, 58, 60, 62, 64, 69, 71, 73, 75, 78, 80, 82, 84, 87, 89, 91, 93, 96, 98, 100, 102, 105,
@@ -71,12 +74,12 @@ ROWS = {
         + blocks("u_send_counters.u_table.g_unchecked.mem.0") + keys[:half]
         + ["u_key_epoch.u_seal_state.g_unchecked.mem.0.0", "u_key_epoch.u_open_state.g_unchecked.mem.0.0"]
         + blocks("u_open_pipe.u_classifier.u_table.g_checked.mem.0") + [FILL],
-    70: blocks("u_statistics.g_side[0].u_counts.g_unchecked.mem.0")
-        + blocks("u_statistics.g_side[1].u_counts.g_unchecked.mem.0") + keys[half:] + [FILL] + links("line"),
-    82: [name for bank in range(4) for name in blocks("u_hold_buffer.g_bank[%d].u_memory.g_unchecked.mem.0" % bank)]
-        + links("host") + [FILL]
-        + blocks("u_open_pipe.u_gcm.delay_line.mem.0") + blocks("u_open_pipe.u_gcm.keystream_fifo.mem.0")
-        + sbox_rounds("open", range(14, 0, -1)),
+    70: [name for bank in range(4) for name in blocks("u_hold_buffer.g_bank[%d].u_memory.g_unchecked.mem.0" % bank)]
+        + links("host") + keys[half:]
+        + blocks("u_statistics.g_side[0].u_counts.g_unchecked.mem.0")
+        + blocks("u_statistics.g_side[1].u_counts.g_unchecked.mem.0") + [FILL],
+    82: sbox_rounds("open", range(1, 15)) + [FILL] + links("line")
+        + blocks("u_open_pipe.u_gcm.delay_line.mem.0") + blocks("u_open_pipe.u_gcm.keystream_fifo.mem.0"),
 }
 
 # the replay blocks take the free sites of each row in turn
