@@ -46,8 +46,9 @@ with `synth_ecp5`, the reset-structure, pin-plan and packing checks, and the
 planted faults of `tests/mutation/table.tsv`, then prints one count. The run
 passes only when every failing test is listed, with its reason, in
 `tests/known_misses.txt`; the listed misses still run and still show as
-failed. It took 13 minutes on the 15-core build machine at 0b68c8a, with
-other runs beside it, most of it synthesis (726 s).
+failed. It took 9 minutes on the 15-core build machine at be67be0, with
+four place-and-route runs beside it, most of it synthesis (481 s) and the
+unit tests (478 s) side by side.
 
 Full-size runs are separate targets:
 
@@ -55,7 +56,7 @@ Full-size runs are separate targets:
 |---|---|
 | `make model` | the Murphi models, and their broken variants, which must fail |
 | `make ooc` | out-of-context timing of the critical units |
-| `make pnr SEED=n` | full-device place and route with the real LPF and the floorplan, router2 with its alternate weights (`PLACER`, `ROUTER`, `ROUTER2_WEIGHTS=default`, `THREADS` and `FLOORPLAN=none` choose otherwise) |
+| `make pnr SEED=n` | full-device place and route with the real LPF and the floorplan, router2 with its alternate weights (`PLACER`, `ROUTER`, `ROUTER2_WEIGHTS=default`, `THREADS`, `FLOORPLAN=none`, `TIMING_DRIVEN=0` for wire-length placement and routing, and `HEATMAP` for router2's congestion maps choose otherwise) |
 | `make pnr-seeds` | the same on seeds 1 to 4, side by side |
 | `make coverage`, `make gatesim`, `make fourstate`, `make fourstate-image` | line coverage, the smoke scenario on the netlist and the four-state runs |
 | `make release` | every full-size result from a clean checkout of HEAD |
@@ -74,38 +75,39 @@ a run of `.ci/run` on a clean clone of the commit named.
 
 | Item | Figure | Commit |
 |---|---|---|
-| Reference model against the GCM paper's AES-256 cases 13 to 18, Python cryptography and engine cases | 2,784 passed, 0 failed | 0b68c8a |
+| Reference model against the GCM paper's AES-256 cases 13 to 18, Python cryptography and engine cases | 2,784 passed, 0 failed | be67be0 |
 | Message model (2 senders, window 2, network reordering, duplicating and dropping) | 8,931,301 states, no error, 228 s; broken variants fail | 1abcfef |
 | Pipeline model (replay read-modify-write, counter fetch-and-increment, cycle by cycle) | 394,047 and 813,150 states, no error; broken variants fail | 1abcfef |
-| Unit tests (state units, cipher with the block-RAM S-box netlist check, classifier, link port) | 105 passed, 0 failed | 0b68c8a |
-| Top-level scenarios against the model through DPI | 16 passed, 0 failed | 0b68c8a |
-| Planted faults, each caught by its check | 4 of 4 | 0b68c8a |
-| Every port with its pin, bank, standard and clock pin (`flow/check_lpf.py`) | 47 pins, 4 clock constraints | 0b68c8a |
-| No asynchronous reset on a core-domain flip-flop (`flow/check_resets.py`) | 48,924 flip-flops checked | 0b68c8a |
-| Synthesis and packing of the whole design (window 64) | 68,048 of 83,640 LUT4 (81 %), 69,315 logic cells (82 %), 208 of 208 block RAMs | 9e3736a |
-| Synthesis and packing of the field-upgrade image (window 128) | 71,451 LUT4 (85 %), 72,722 logic cells (86 %), 208 of 208 block RAMs | 9e3736a |
+| Unit tests (state units, cipher with the block-RAM and logic S-box netlist checks and the key-expansion LUT4 check, classifier, link port) | 116 passed, 0 failed | be67be0 |
+| Top-level scenarios against the model through DPI | 16 passed, 0 failed | be67be0 |
+| Planted faults, each caught by its check | 4 of 4 | be67be0 |
+| Every port with its pin, bank, standard and clock pin (`flow/check_lpf.py`) | 47 pins, 4 clock constraints | be67be0 |
+| No asynchronous reset on a core-domain flip-flop (`flow/check_resets.py`) | 43,031 flip-flops checked | be67be0 |
+| Synthesis and packing of the whole design (window 64) | 56,701 LUT4 and 46,390 flip-flops in synthesis; packed 64,837 of 83,640 LUT4 (77 %), 66,064 logic cells (78 %), 208 of 208 block RAMs | 2c069a8 |
+| Synthesis, packing and placement of the field-upgrade image (window 128) on the same pins and floorplan | 59,856 LUT4 and 47,393 flip-flops in synthesis; packed 67,994 LUT4 (81 %), 69,229 logic cells (82 %), 208 of 208 block RAMs; placed (static, wire length, seed 1), core estimate 40.71 MHz | 2c069a8 |
 | Line coverage by the top-level scenarios (runs/signoff/coverage.txt) | 93.8 % of 3,268 lines against 90 %, all 16 scenarios passing | 04bc0c6 |
 | Smoke test on the synthesized netlist (runs/signoff/gatesim.txt) | PASS with Verilator's DFG optimizer off, LOCK_DWELL 16 | 9cabbb1 |
 | Four-state run in Icarus (runs/signoff/fourstate.txt) | 191 control nets and outputs known and spi_miso released for 10 µs after reset (188 on the shipping netlist of 3437395) | 9cabbb1 (LOCK_DWELL 16) |
-| Latency, last bit in to first bit out on an idle output (top-level scenarios) | seal 1,108 ns, open 1,235 ns, limit 2 µs | 61c273d |
-| Line-rate seal of back-to-back 256-byte frames (unit test gcm_seal_pipe_line_rate) | 46.0 cycles a frame against 47.5 | 0b68c8a |
-| Cipher burst of 10 frames (unit test gcm_seal_burst_rate) | 1,649 cycles against 1,666 | 0b68c8a |
-| Out of context at 125 MHz: AES round stage | 173.2 MHz with logic S-boxes; 163.0 MHz with block-RAM S-boxes (round 2) | 5cf52c4; e4657d5 |
+| Latency, last bit in to first bit out on an idle output (top-level scenarios) | seal 1,136.9 ns, open 1,281.3 ns, limit 2 µs | be67be0 |
+| Line-rate seal of back-to-back 256-byte frames (unit test gcm_seal_pipe_line_rate) | 46.0 cycles a frame against 47.5 | be67be0 |
+| Cipher burst of 10 frames (unit test gcm_seal_burst_rate) | 1,649 cycles against 1,666 | be67be0 |
+| Out of context at 125 MHz: AES round stage | 162.3 and 160.4 MHz with the generated logic S-boxes (round 1, seeds 1 and 2); 166.5 MHz with block-RAM S-boxes (round 2) | 2c069a8 |
 | Out of context at 125 MHz: replay read-modify-write, window 64 and 128 | 191.2 and 153.6 MHz | 667040c |
 | Out of context at 125 MHz: key fetch from 48 blocks (key_epoch) | 134.7 MHz, seed 1 (160.8 and 134.2 MHz on seeds 1 and 2 at 667040c) | e4657d5 |
 | Out of context at 125 MHz: classifier seal and open side | 140.2 and 129.5 MHz | acd32dd |
-| Out of context at 125 MHz: open pipeline (cipher stand-in), hold buffer | 145.9 and 163.8 MHz | acd32dd |
-| Out of context at 200 MHz: receive 150 MHz gearing with training, decode, length cut and FIFO write | 204.8, 205.6 and 203.1 MHz, seeds 1 to 3 (seed 5: 196.5) | f35c718 |
-| Out of context at 200 MHz: transmit 150 MHz gearing | 215.4, 228.6 and 218.5 MHz, seeds 1 to 3 | f35c718 |
-| Out of context at 125 MHz: gcm_core with the GHASH loop, rounds 1 to 7 in block RAM | 128.07, 126.28, 125.98 and 126.58 MHz, seeds 1 to 4 | e4657d5 |
-| Out of context at 125 MHz: link core side with CRC-32 and FIFO | transmit 218.1, 205.9 and 190.8 MHz, seeds 1 to 3; receive 134 MHz or more, seeds 1 to 5 | f35c718 |
+| Out of context at 125 MHz: open pipeline (cipher stand-in), hold buffer | 149.3 and 128.7 MHz; 160.4 and 153.2 MHz (seeds 1 and 2) | 888445d |
+| Out of context at 125 MHz: register bus with its unit stage blocks | 140.3, 145.1, 142.6 and 150.4 MHz, seeds 1 to 4 | 64e31e3 |
+| Out of context at 200 MHz: receive 150 MHz gearing with training, decode, length cut and FIFO write | 220.2, 201.3 and 200.7 MHz, seeds 1, 3 and 5 | c4cb9ec |
+| Out of context at 200 MHz: transmit 150 MHz gearing | 209.9, 221.3 and 211.0 MHz, seeds 1 to 3 | c4cb9ec |
+| Out of context at 125 MHz: link core side with CRC-32 and FIFO | transmit 193.8, 173.7 and 175.7 MHz, seeds 1 to 3; receive 156.0, 161.6 and 163.4 MHz, seeds 1, 3 and 5 | c4cb9ec |
 
 ### Open
 
 | Item | Figure | Commit |
 |---|---|---|
-| Full-device place and route, shipping image (runs/pnr/run5.md) | not routed: router2 with alternate weights stopped after 21 iterations (71 minutes) at 29,831 overused wires (29,668 at iteration 20), levelling off; router1 stopped with 59,563 of 328,371 arcs left after 8,098 s (9e3736a); after placement core 47.84 MHz against 93.76, two of four SCLKs at 150 MHz or more | e4657d5 netlist and floorplan (run 5i) |
-| Field-upgrade image (window 128) placed and routed | not run | |
+| Full-device place and route, shipping image (runs/pnr/run6.md) | not routed: router2 with alternate weights falls to 4,000 to 4,800 overused wires after 150 iterations, lowest 3,989 at iteration 169, with both ciphers running left to right (run 6u), against a level of about 29,700 in run 5i; packed 66,064 logic cells (78 %); after wire-length placement core 38.8 to 45.0 MHz against 93.76, SCLKs 86 to 144 MHz against 150 (6l to 6u) | 2c069a8 netlist, floorplan of 7308069 (run 6u) |
+| Out of context at 125 MHz: gcm_core with the GHASH loop, rounds 1 to 7 in block RAM | 125.44, 126.87, 121.98 and 129.22 MHz, seeds 1 to 4 (seed 3 misses by 2.4 %) | 2c069a8 |
+| Field-upgrade image (window 128) routed | placed only (see Met); not routed | 2c069a8 |
 | Hold timing | not analysed: nextpnr-ecp5 0.11 reports setup only | |
 
 ## Known issues
@@ -113,19 +115,22 @@ a run of `.ci/run` on a clean clone of the commit named.
 Each item is also in `doc/design_review.rst` where it is a review finding,
 and each failing test in `tests/known_misses.txt`.
 
-1. **The full device does not route.** At 9e3736a the shipping image packs
-   to 69,315 of 83,640 logic cells (82 %) and the window-128 image to 72,722
-   (86 %), against the requirements' estimate of 65,100 LUTs, after the
-   state S-boxes of rounds 1 to 7 (1 to 5 at window 128) moved into block
-   RAM. In run 5 (runs/pnr/run5.md) no router finished. Router2 with its
-   alternate weights got furthest, to about 29,700 overused wires after 20
-   iterations, where it levelled off (run 5i), and router1 slowed as in
-   run 3. Router2's congestion maps put what remains in the GHASH
-   multipliers (about 7,300 LUT4 a core), key_epoch at the centre of the
-   die, the register bus and a set of high-fanout enables. So there are no routed timing figures, no bitstream
-   and no routed clock-crossing delays. The link ports (about 3,300 logic
-   cells for each pair of directions, against 2,000 estimated) and the logic
-   S-boxes of the other rounds (71 to 80 LUT4 each) were not made smaller.
+1. **The full device does not route.** At 2c069a8 the shipping image
+   packs to 66,064 of 83,640 logic cells (78 %), against 69,315 (82 %) at
+   9e3736a and the requirements' estimate of 65,100 LUTs. In run 6
+   (runs/pnr/run6.md) block RAMs are pinned by unit, placement and routing
+   go for wire length only, each round expands from the previous stage's
+   key, GHASH holds H in four copies, and the link port, open pipeline,
+   register bus paths and logic S-box are smaller. Router2 with its
+   alternate weights now falls to 4,000 to 4,800 overused wires (lowest
+   3,989, run 6u, both ciphers left to right) instead of about
+   29,700, where it moves up and down by a few hundred, and no router
+   finished. Most
+   of what is left sits in the open cipher's GHASH (0.23 overused wires a
+   cell in 6u, 0.39 to 0.61 where it lay in the middle of the die, against
+   0.08 for the seal GHASH in its corner), then the open rounds, the
+   cipher control and key_epoch. So there are no routed
+   timing figures, no bitstream and no routed clock-crossing delays.
 2. **No spare block RAM.** Both images use all 208 blocks, against 132 and
    148 in the requirements' estimate, because the S-box ROMs take 56 blocks
    at window 64 and 40 at window 128 (review finding B2). The replay tracker
@@ -133,23 +138,24 @@ and each failing test in `tests/known_misses.txt`.
    constant padding columns. The upgrade returns rounds 6 and 7 of each
    cipher to logic, so it costs 3,401 LUT4 instead of 996 (B3).
 3. **Full-device timing is far from met even before routing.** The
-   placement estimate for the core clock is 47.8 MHz at e4657d5 (run 5i)
-   against 93.76, up from 40.9 MHz (5a) and 34.7 MHz (5g) at 9e3736a with
-   the core reset tree, the shared key response register and the GHASH
-   digit copies. nextpnr gives no critical path before routing.
-4. **The floorplan helps the link domains only.** With it the SCLK
-   estimates after placement are 111 to 182 MHz at e4657d5 (two of four at
-   150 MHz or more, run 5i). A variant that also moved the register bus and
-   the pipelines' own logic out of the centre routed worse (5k). HeAP
-   cannot legalise with the regions (run 3), and the static placer's
-   annealing refinement stalled on four placements (runs 3g, 5h, 5j and
-   5l).
-5. **Out-of-context gcm_core figures are without margin.** It meets 125 MHz
-   on seeds 1 to 4 at e4657d5 (125.98 to 128.07 MHz), by less than 3 %. The
-   worst path is the GHASH loop, five LUT levels and about 80 % routing.
-6. **Little margin in the receive gearing.** Out of context it reaches 203.1
-   to 205.6 MHz on seeds 1 to 4 and 196.5 MHz on seed 5 at f35c718, limited
-   by the decoder's frame state; the precomputed next state is not written.
+   placement estimate for the core clock was 47.8 MHz at e4657d5 with
+   timing-driven placement (run 5i) against 93.76, and is 38.8 to 45.0 MHz in
+   run 6, whose placements ignore timing (`TIMING_DRIVEN=0`) because they
+   route further. nextpnr gives no critical path before routing.
+4. **The floorplan pins block RAMs only.** Both ciphers run left to right
+   along their block-RAM rows (7308069). Region constraints on the logic
+   stalled the static placer's annealing (runs 5h, 5j, 5l, 6b, 6d) or routed
+   worse (5k, 6c, 6o), and squeezing the cipher bands to leave the units
+   between them more room could not be legalised (6m). HeAP placed in 7
+   minutes but routed much worse (6n).
+5. **gcm_core meets 125 MHz out of context on three of four seeds.** At
+   2c069a8 it reaches 125.44, 126.87, 121.98 and 129.22 MHz on seeds 1 to
+   4. The worst path is the GHASH loop (five LUT levels, about 85 %
+   routing) or, on seed 4, the key expansion behind the generated S-box.
+6. **Little margin in the receive gearing.** Out of context it reaches
+   220.2, 201.3 and 200.7 MHz on seeds 1, 3 and 5 at c4cb9ec (seeds 2 and 4
+   not run), limited by the decoder's frame state; the precomputed next
+   state is not written.
 7. **Reset accounting in the testbench.** With the core reset moved across
    one frame period in 16 steps (a copy of reset_core, not committed), 11
    balance and 5 fail in the testbench's accounting: a partner frame sent
@@ -203,7 +209,9 @@ and each failing test in `tests/known_misses.txt`.
 16. **Model run time.** The message model takes 217 to 229 s against the
     five-minute limit and can time out on a loaded machine.
 17. **Unit sizes over their estimates:** key store 1,639 LUT4 out of context
-    at e4657d5 (1,500), the register bus unit about 2,300 (2,000).
+    at e4657d5 (1,500); the register bus with its stage blocks 2,028 logic
+    cells and 64 LUT-RAM cells at 64e31e3, beside statistics and SPI port,
+    against 2,000 for the three.
 18. **Test scope.** The seal line-rate unit test covers one frame shape (IPv4
     without options or VLAN), an ideal line and stub fetch units, and was
     written together with the cipher change that it measures. The link
@@ -212,3 +220,32 @@ and each failing test in `tests/known_misses.txt`.
     unit test runs each round in both S-box forms, but the shipping
     assignment (rounds 1 to 7 in block RAM in both ciphers) only in the
     seal-pipeline line-rate test and the top-level scenarios.
+19. **One empty block slot after an empty payload.** Each round expands a
+    frame's key from the previous stage's key, so gcm_core starts a frame's
+    counter blocks at least four cycles after the previous frame's J0
+    (fb06d93). A frame whose only block is its J0 is therefore followed by
+    one empty slot, where the specification otherwise has none between
+    frames under different keys. A simulation check in aes_round stops on a
+    key that changes during its expansion.
+20. **Register-bus read-back is checked mainly outside the committed
+    tests.** The restructured register bus (64e31e3) was compared cycle by
+    cycle with the previous one under random traffic and resets, but that
+    comparison is not committed, and the top-level scenarios read back few
+    of the staging registers. Its reset now reaches stage blocks on both
+    sides of the die (about 1,000 flip-flops on one net), `sealed_port`
+    still goes from one register to three units, and the per-unit copies
+    rely on Yosys keeping `(* keep *)` registers.
+21. **Smaller units, checked in simulation.** The link port (c4cb9ec) was
+    compared with the previous one by a trace of every core-side output
+    over the unit bench, and the open pipeline and hold buffer (888445d) by
+    a side-by-side bench on random frames; neither comparison is committed
+    and neither is a proof. The hold buffer's rewritten XOFF thresholds are
+    covered only by the top-level xoff scenario. The link port gained 170
+    flip-flops a port. open_front's unique case on the patch selects sees
+    overlapping flags in its START state, whose output is unused; it has not
+    fired in the project's tests.
+22. **The S-box generator depends on the Yosys version.** `flow/gen_sbox.py
+    --check`, run by the gcm unit test, compares `rtl/gcm/aes_sbox.sv` with
+    what ABC of Yosys 0.69 produces; another version may need the file
+    regenerated. Synthesizing `aes_sbox` alone prints an ABC error line that
+    does not stop the build.

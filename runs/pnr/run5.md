@@ -102,11 +102,7 @@ The static placer's annealing refinement stalled on three of the twelve
 placements (5h, 5j, 5l), each time with no further output, so every
 placement runs best with a second seed beside it.
 
-`run5_placement.png` is the placement of 5i, one 4-pixel block per tile,
-coloured by unit: seal pipeline and its cipher red, open pipeline and its
-cipher blue, host link green, line link teal, seal store orange, hold buffer
-purple, seal classifier yellow, key store brown, replay tracker magenta,
-register bus grey, send counters dark green, statistics olive.
+The placement picture of 5i was replaced by that of run 6 (runs/pnr/run6.md).
 
 ## What this shows
 
