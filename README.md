@@ -84,7 +84,7 @@ a run of `.ci/run` on a clean clone of the commit named.
 | Every port with its pin, bank, standard and clock pin (`flow/check_lpf.py`) | 47 pins, 4 clock constraints | be67be0 |
 | No asynchronous reset on a core-domain flip-flop (`flow/check_resets.py`) | 43,031 flip-flops checked | be67be0 |
 | Synthesis and packing of the whole design (window 64) | 56,701 LUT4 and 46,390 flip-flops in synthesis; packed 64,837 of 83,640 LUT4 (77 %), 66,064 logic cells (78 %), 208 of 208 block RAMs | 2c069a8 |
-| Synthesis, packing and placement of the field-upgrade image (window 128) on the same pins and floorplan | 59,856 LUT4 and 47,393 flip-flops in synthesis; packed 67,994 LUT4 (81 %), 69,229 logic cells (82 %), 208 of 208 block RAMs; placed (static, wire length, seed 1), core estimate 40.71 MHz | 2c069a8 |
+| Synthesis, packing and placement of the field-upgrade image (window 128) on the same pins | 59,856 LUT4 and 47,393 flip-flops in synthesis; packed 67,994 LUT4 (81 %), 69,229 logic cells (82 %), 208 of 208 block RAMs; placed with the floorplan of 8249fc0 (static, wire length, seed 1), core estimate 40.71 MHz; the floorplan of 7308069 pins its 208 blocks but was not placed with it | 2c069a8 |
 | Line coverage by the top-level scenarios (runs/signoff/coverage.txt) | 93.8 % of 3,268 lines against 90 %, all 16 scenarios passing | 04bc0c6 |
 | Smoke test on the synthesized netlist (runs/signoff/gatesim.txt) | PASS with Verilator's DFG optimizer off, LOCK_DWELL 16 | 9cabbb1 |
 | Four-state run in Icarus (runs/signoff/fourstate.txt) | 191 control nets and outputs known and spi_miso released for 10 µs after reset (188 on the shipping netlist of 3437395) | 9cabbb1 (LOCK_DWELL 16) |

@@ -62,7 +62,7 @@ placement is 40 to 47 MHz instead of 47.8.
 | 6s | 2c069a8 | as 6r seed 1 and the open GHASH in X2-44, Y56-81 | 69,402, 16,305, 11,688 | lowest 5,123 at 193, 5,806 at 229, stopped |
 | 6t | 2c069a8 | as 6r seed 2, routed with the present-congestion weight growing by 0.05 an iteration | 69,259, 15,728, 11,042 | 6,914 at 60 (7,311 for 6r seed 2), lowest 5,854 at 93, 6,325 at 107, stopped |
 | 6u | 2c069a8 | as 6r seed 2, the open cipher's S-box blocks left to right along row 82 and the hold buffer in row 70 | 68,126, 15,563, 10,619 | 7,082 at 60, 6,041 at 100, lowest 3,989 at 169, 4,737 at 189, stopped (`flow/floorplan.py` of 7308069) |
-| 6v | 2c069a8, window 128 | as 6f, place only, seed 1 | | placed with the same floorplan (60 replay blocks pinned), 69,229 logic cells (82 %), core estimate 40.71 MHz; not routed |
+| 6v | 2c069a8, window 128 | as 6f (floorplan of 8249fc0), place only, seed 1 | | placed, 60 replay blocks pinned, 69,229 logic cells (82 %), core estimate 40.71 MHz; not routed. The floorplan of 7308069 pins all 208 blocks of this netlist (run alone on it), not placed |
 
 Runs 6h to 6j, 6q and 6t routed written placements (`--no-route --write`,
 then `--no-pack --no-place` with the router settings added to the placed
