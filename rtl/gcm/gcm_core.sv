@@ -494,10 +494,16 @@ module gcm_core #(
       endcase
     end
     if (feed_load) begin
-      feed_data <= feed_next;
       feed_h    <= work_h;
       feed_last <= work_step == SEQ_LENGTH;
     end
+  end
+
+  // zero while no block waits, as ghash_core requires
+  always_ff @(posedge clk) begin
+    if (rst)                           feed_data <= '0;
+    else if (feed_load)                feed_data <= feed_next;
+    else if (feed_valid && feed_ready) feed_data <= '0;
   end
 
   logic         hash_done;

@@ -5,8 +5,9 @@
 // multiplies by one, so X holds. In the slot after a last block the finished product goes to
 // the result registers while the digits start again from the new block alone, so frames
 // follow each other without an empty slot. Blocks are taken only in the second cycle of a
-// slot (blk_ready high). The result is valid for one cycle, three cycles after the last block,
-// and holds until the next frame's result.
+// slot (blk_ready high), and blk_data must be zero while blk_valid is low, so that no gate on
+// the loop path waits for the handshake. The result is valid for one cycle, three cycles after
+// the last block, and holds until the next frame's result.
 module ghash_core (
   input  logic         clk,
   input  logic         rst,
@@ -52,7 +53,8 @@ module ghash_core (
   // Each digit bit meets 128 bits of H and each bit of H 64 digit bits, which is too much fanout
   // for the loop path and too much wire for the router. The digit is held four times, copy q
   // serving H bits 32q to 32q + 31, and H four times, copy p serving digit bits 16p to
-  // 16p + 15. Synthesis must not merge the copies.
+  // 16p + 15. Synthesis must not merge the copies. (Eight copies of H routed worse on the full
+  // device, eight of the digit load the loop.)
   localparam int DIGIT_COPIES = 4;
   localparam int H_COPIES     = 4;
 
@@ -73,6 +75,10 @@ module ghash_core (
   logic [62:0]  overflow_plain;
   logic         take;
 
+  // LUT4 tables, INIT[{D, C, B, A}]: (C & (A ^ B)) ^ D and (C & ~(A ^ B)) ^ D
+  localparam logic [15:0] DIGIT_PLAIN  = 16'h9F60;
+  localparam logic [15:0] DIGIT_FOLDED = 16'h6F90;
+
   // the digit input is (product_enable & tree) ^ select, so the tree ends in one LUT
   (* keep *) logic [127:64] early;
   (* keep *) logic [69:64]  late;
@@ -81,7 +87,14 @@ module ghash_core (
   assign blk_ready = phase;
   assign take = blk_ready && blk_valid;
   assign h_poly = to_poly(blk_h);
-  assign block = take ? to_poly(blk_data) : 128'h0;
+  // block is used only in the second cycle of a slot, where it is the taken block or zero
+  assign block = to_poly(blk_data);
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && !blk_valid && blk_data !== 128'h0)
+      $fatal(1, "ghash_core: blk_data not zero while blk_valid is low");
+`endif
 
   // The product of the digit and H is written out as XOR trees with kept nets at each level,
   // two AND terms per LUT, then four and four, because synthesis otherwise mapped the 64 terms
@@ -118,10 +131,27 @@ module ghash_core (
     end
     assign product[k] = ^tops;
 
+    // The digit bit is one LUT4 after the tops, or for the six bits with a folded term a LUT5 of
+    // two LUT4 and the slice's PFUMX, with the folded term on the mux. Left to itself synthesis
+    // takes the product bit, which it builds anyway, as an input, one LUT level more on the loop.
     if (k >= 64 && k < 70) begin : g_digit_fold
+`ifdef SYNTHESIS
+      logic plain, folded;
+      (* keep *) LUT4 #(.INIT(DIGIT_PLAIN)) u_plain (
+        .A(tops[0]), .B(tops[1]), .C(product_enable), .D(select[k - 64]), .Z(plain));
+      (* keep *) LUT4 #(.INIT(DIGIT_FOLDED)) u_folded (
+        .A(tops[0]), .B(tops[1]), .C(product_enable), .D(select[k - 64]), .Z(folded));
+      (* keep *) PFUMX u_mux (.ALUT(folded), .BLUT(plain), .C0(late[k]), .Z(digit_next[k - 64]));
+`else
       assign digit_next[k - 64] = (product_enable & (tops[0] ^ tops[1] ^ late[k])) ^ select[k - 64];
+`endif
     end else if (k >= 70 && k < 128) begin : g_digit
+`ifdef SYNTHESIS
+      (* keep *) LUT4 #(.INIT(DIGIT_PLAIN)) u_digit (
+        .A(tops[0]), .B(tops[1]), .C(product_enable), .D(select[k - 64]), .Z(digit_next[k - 64]));
+`else
       assign digit_next[k - 64] = (product_enable & (tops[0] ^ tops[1])) ^ select[k - 64];
+`endif
     end
   end
 
@@ -214,3 +244,13 @@ module ghash_core (
       res_data[8*(k/8) + 7 - k%8] = (k < 64) ? result_folded[k] : result_high[k-64];
 
 endmodule
+
+`ifdef SYNTHESIS
+// Yosys replaces this declaration with its own PFUMX cell (LUT4 is declared in aes_sbox.sv).
+(* blackbox *)
+module PFUMX (
+  input  logic ALUT, BLUT, C0,
+  output logic Z
+);
+endmodule
+`endif

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# gcm_core, both directions: model on GCM cases 13-18, cryptography vectors, lengths, stalls, reset, back-to-back rate, tag latency; seal_pipe line rate; block-RAM and logic S-box netlists; the key expansion LUT4 instances
+# gcm_core, both directions: model on GCM cases 13-18, cryptography vectors, lengths, stalls, reset, back-to-back rate, tag latency; seal_pipe line rate; block-RAM and logic S-box netlists; the key expansion LUT4 instances and the GHASH digit LUT4 and PFUMX instances
 set -u
 
 build=${1:?usage: run.sh BUILD_DIR}
@@ -89,5 +89,6 @@ fi
 # the logic S-box on every input, RTL and netlist
 "$here/sbox_check.sh" "$build/sbox_logic" || status=1
 "$here/round_lut_check.sh" "$build/round_lut" || status=1
+"$here/ghash_lut_check.sh" "$build/ghash_lut" || status=1
 
 exit $status
