@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# ghash_core's digit bits as LUT4 and PFUMX instances (the SYNTHESIS branch) against its RTL branch; usage: ghash_lut_check.sh OUTDIR
+# ghash_core's digit bits as LUT4 and PFUMX instances (the SYNTHESIS branch) against its RTL branch,
+# and its blk_data check on a breaking input; usage: ghash_lut_check.sh OUTDIR
 set -u
 out=$(mkdir -p "$1" && cd "$1" && pwd)
 here=$(cd "$(dirname "$0")" && pwd)
@@ -29,5 +30,19 @@ if grep -q "^PASS" "$out/$name.sim"; then
   grep "^PASS" "$out/$name.sim"
 else
   echo "FAIL $name: $(grep -m1 -E 'FAIL|mismatch' "$out/$name.sim" || echo no verdict)"
+  exit 1
+fi
+
+# the input-contract check must stop a simulation that breaks it
+if ! iverilog -g2012 -o "$out/ghash_idle.vvp" "$out/ghash_rtl.sv" tests/unit/gcm/ghash_idle_tb.sv \
+     >"$out/ghash_idle.iverilog" 2>&1; then
+  echo "FAIL ghash_idle_check: does not compile, see $out/ghash_idle.iverilog"
+  exit 1
+fi
+timeout 60 vvp -n "$out/ghash_idle.vvp" >"$out/ghash_idle.sim" 2>&1
+if grep -q "blk_data not zero while blk_valid is low" "$out/ghash_idle.sim" && ! grep -q "NOT STOPPED" "$out/ghash_idle.sim"; then
+  echo "PASS ghash_idle_check: non-zero blk_data while blk_valid is low stops the simulation"
+else
+  echo "FAIL ghash_idle_check: $(grep -m1 -E 'NOT STOPPED' "$out/ghash_idle.sim" || echo no stop)"
   exit 1
 fi
