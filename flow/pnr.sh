@@ -1,17 +1,21 @@
 #!/usr/bin/env bash
 # Place and route of the full design; usage: flow/pnr.sh OUTDIR SEED [--pack-only]
 # Environment: PLACER (static by default), ROUTER (router2), ROUTER2_WEIGHTS (alternate, or default),
-# THREADS (4), FLOORPLAN (flow/floorplan.py, or "none" for a free placement), TIMING_DRIVEN (1, or 0 for --no-tmdriv,
-# wire length only; timing is still analysed and reported). The placement is written to OUTDIR/placement_SEED.tsv before
-# routing starts, for flow/placement_png.py.
+# ROUTER2_ESTIMATE (router2's estimate weight, 0.6 by default here; router2's own is 1.0 with the
+# alternate weights), THREADS (4), FLOORPLAN (flow/floorplan.py, or "none" for a free placement),
+# TIMING_DRIVEN (1, or 0 for --no-tmdriv, wire length only; timing is still analysed and reported).
+# Router2's weights have no command-line option, so they go into a copy of the netlist as settings
+# (flow/json_settings.py). The placement is written to OUTDIR/placement_SEED.tsv before routing
+# starts, for flow/placement_png.py.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=$(cd "$1" && pwd)
 seed=$2
 mode=${3:-}
 cd "$root"
+netlist=tse_top.json
 
-args=(--85k --package CABGA554 --speed 8 --json "$out/tse_top.json"
+args=(--85k --package CABGA554 --speed 8 --json "$out/$netlist"
       --lpf constraints/tse.lpf --seed "$seed" --placer "${PLACER:-static}"
       --report "$out/report_$seed.json" --log "$out/pnr_$seed.log")
 router=${ROUTER:-router2}
@@ -24,9 +28,19 @@ if [ "$mode" = "--pack-only" ]; then
 fi
 
 args+=(--router "$router" --threads "$threads" --pre-route flow/dump_placement.py)
-# router2's alternate weights converge further on this design (runs/pnr/run5.md)
+# router2's alternate weights converge further on this design (runs/pnr/run5.md), and a lower
+# estimate weight, which makes its search less greedy, further still (runs/pnr/run7.md)
+settings=()
 if [ "$router" = router2 ] && [ "${ROUTER2_WEIGHTS:-alternate}" = alternate ]; then
   args+=(--router2-alt-weights)
+fi
+if [ "$router" = router2 ]; then
+  settings+=("router2/estimateWeight=${ROUTER2_ESTIMATE:-0.6}")
+fi
+if [ ${#settings[@]} -gt 0 ]; then
+  python3 flow/json_settings.py "$out/tse_top.json" "$out/tse_top_settings.json" "${settings[@]}"
+  args[6]=$out/tse_top_settings.json
+  [ "${args[5]}" = --json ] || { echo "pnr.sh: netlist argument not where expected" >&2; exit 1; }
 fi
 if [ -n "${HEATMAP:-}" ]; then
   args+=(--router2-heatmap "$HEATMAP")   # router2 congestion maps, one set per iteration
@@ -38,7 +52,7 @@ if [ "$floorplan" != "none" ]; then
   [ -f "$floorplan" ] || { echo "no floorplan $floorplan" >&2; exit 1; }
   args+=(--pre-place "$floorplan")
 fi
-echo "nextpnr-ecp5 ${args[*]}" > "$out/command_$seed.txt"
+echo "nextpnr-ecp5 ${args[*]} (settings: ${settings[*]:-none})" > "$out/command_$seed.txt"
 
 status=0
 FLOORPLAN_OUT="$out/floorplan_$seed.txt" PLACEMENT_OUT="$out/placement_$seed.tsv" nextpnr-ecp5 "${args[@]}" --textcfg "$out/tse_top_$seed.config" \
