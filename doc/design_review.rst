@@ -136,7 +136,7 @@ Plan review
      - Floorplan by block-RAM row groups, the replay tracker in the right
        groups beside the open pipeline.
      - Full-device place and route of both images.
-     - open: the floorplan is in flow/floorplan.py (doc/microarchitecture.rst, Floorplan), and the S-box block RAMs stay in their cipher's band; the shipping image does not route and the window-128 image was not placed (runs/pnr/run5.md)
+     - open: the floorplan is in flow/floorplan.py (doc/microarchitecture.rst, Floorplan), and the S-box block RAMs stay in their cipher's band; the shipping image routes with it (run 7q, runs/pnr/run7.md) but its timing is far from met, and the window-128 image is not yet routed
 
 Second review
 -------------
@@ -353,7 +353,7 @@ are these.
      - Each cipher's S-box blocks stay in the cipher's own band (row 22 for
        the seal cipher, rows 70 and 82 for the open cipher).
      - Full-device placement, block rows per cipher from the placement list.
-     - fixed: in run 5g all 28 seal S-box blocks lie in row 22 and the open cipher's in rows 70 and 82 (runs/pnr/run5.md); the design still does not route
+     - fixed: in run 5g all 28 seal S-box blocks lie in row 22 and the open cipher's in rows 70 and 82 (runs/pnr/run5.md); since 7308069 they are pinned, the open cipher's in row 82, and the design routes (run 7q, runs/pnr/run7.md)
    * - B2
      - Both images use 208 of 208 blocks. The replay tracker fits in 44
        blocks (60 at window 128) only because synthesis trims its

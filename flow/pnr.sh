@@ -1,12 +1,15 @@
 #!/usr/bin/env bash
 # Place and route of the full design; usage: flow/pnr.sh OUTDIR SEED [--pack-only]
-# Environment: PLACER (static by default), ROUTER (router2), ROUTER2_WEIGHTS (alternate, or default),
-# ROUTER2_ESTIMATE (router2's estimate weight, 0.6 by default here; router2's own is 1.0 with the
-# alternate weights), THREADS (4), FLOORPLAN (flow/floorplan.py, or "none" for a free placement),
-# TIMING_DRIVEN (1, or 0 for --no-tmdriv, wire length only; timing is still analysed and reported).
-# Router2's weights have no command-line option, so they go into a copy of the netlist as settings
-# (flow/json_settings.py). The placement is written to OUTDIR/placement_SEED.tsv before routing
-# starts, for flow/placement_png.py.
+# Environment: PLACER (static by default), ROUTER (router1 by default, or router2), THREADS (4),
+# FLOORPLAN (flow/floorplan.py, or "none" for a free placement), TIMING_DRIVEN (0 by default:
+# --no-tmdriv, placement for wire length only, timing still analysed and reported; 1 for
+# timing-driven placement). For router2: ROUTER2_WEIGHTS (alternate, or default) and
+# ROUTER2_ESTIMATE (its estimate weight, 0.6 by default here; router2's own is 1.0 with the
+# alternate weights). Router2's weights have no command-line option, so they go into a copy of the
+# netlist as settings (flow/json_settings.py). The defaults are those of the first complete route,
+# run 7 (runs/pnr/run7.md): router2 levels off at about 3,000 overused wires where router1
+# finishes. The placement is written to OUTDIR/placement_SEED.tsv before routing starts, for
+# flow/placement_png.py.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=$(cd "$1" && pwd)
@@ -18,7 +21,7 @@ netlist=tse_top.json
 args=(--85k --package CABGA554 --speed 8 --json "$out/$netlist"
       --lpf constraints/tse.lpf --seed "$seed" --placer "${PLACER:-static}"
       --report "$out/report_$seed.json" --log "$out/pnr_$seed.log")
-router=${ROUTER:-router2}
+router=${ROUTER:-router1}
 threads=${THREADS:-4}
 floorplan=${FLOORPLAN:-flow/floorplan.py}
 if [ "$mode" = "--pack-only" ]; then
@@ -45,7 +48,7 @@ fi
 if [ -n "${HEATMAP:-}" ]; then
   args+=(--router2-heatmap "$HEATMAP")   # router2 congestion maps, one set per iteration
 fi
-if [ "${TIMING_DRIVEN:-1}" = 0 ]; then
+if [ "${TIMING_DRIVEN:-0}" = 0 ]; then
   args+=(--no-tmdriv)
 fi
 if [ "$floorplan" != "none" ]; then

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Summarize a nextpnr log: clocks against their constraints, and utilization."""
+"""Summarize a nextpnr log: clocks against their constraints, utilization and the worst path of each clock."""
 import re
 import sys
 
@@ -32,6 +32,23 @@ def main():
                 continue
             seen.add(name)
             print("| %s | %s | %s | %s |" % (name, used, total, percent))
+    # worst path of each clock in the last timing report: start, end, delay and its routing share
+    paths = {}
+    for block in re.split(r"\nInfo: Critical path report for ", text)[1:]:
+        head = re.match(r"clock '([^']+)'", block)
+        if not head:
+            continue
+        points = re.findall(r"Info: +\S+ +([0-9.]+) +([0-9.]+) (Source|Sink) (\S+)", block.split("\n\n")[0])
+        split = re.search(r"([0-9.]+) ns logic, ([0-9.]+) ns routing", block)
+        if points and split:
+            paths[head.group(1)] = (points[0][3], points[-1][3], float(points[-1][1]),
+                                    float(split.group(1)), float(split.group(2)))
+    if paths:
+        print()
+        print("| Clock | Worst path from | to | ns | of it routing |")
+        print("|---|---|---|---|---|")
+        for name, (start, end, total, logic, wire) in sorted(paths.items()):
+            print("| %s | %s | %s | %.2f | %.2f |" % (name, start, end, total, wire))
     routed = "Program finished normally" in text
     print()
     print("routing %s, %d of %d clocks failing" % ("finished" if routed else "did not finish", failed, len(final)))

@@ -56,7 +56,7 @@ Full-size runs are separate targets:
 |---|---|
 | `make model` | the Murphi models, and their broken variants, which must fail |
 | `make ooc` | out-of-context timing of the critical units |
-| `make pnr SEED=n` | full-device place and route with the real LPF and the floorplan, router2 with its alternate weights (`PLACER`, `ROUTER`, `ROUTER2_WEIGHTS=default`, `THREADS`, `FLOORPLAN=none`, `TIMING_DRIVEN=0` for wire-length placement and routing, and `HEATMAP` for router2's congestion maps choose otherwise) |
+| `make pnr SEED=n` | full-device place and route with the real LPF and the floorplan, wire-length placement and router1, as in the routed run 7q (`PLACER`, `ROUTER=router2` with `ROUTER2_WEIGHTS=default` and `ROUTER2_ESTIMATE`, `THREADS`, `FLOORPLAN=none`, `TIMING_DRIVEN=1` for timing-driven placement, and `HEATMAP` for router2's congestion maps choose otherwise) |
 | `make pnr-seeds` | the same on seeds 1 to 4, side by side |
 | `make coverage`, `make gatesim`, `make fourstate`, `make fourstate-image` | line coverage, the smoke scenario on the netlist and the four-state runs |
 | `make release` | every full-size result from a clean checkout of HEAD |
@@ -78,12 +78,14 @@ a run of `.ci/run` on a clean clone of the commit named.
 | Reference model against the GCM paper's AES-256 cases 13 to 18, Python cryptography and engine cases | 2,784 passed, 0 failed | be67be0 |
 | Message model (2 senders, window 2, network reordering, duplicating and dropping) | 8,931,301 states, no error, 228 s; broken variants fail | 1abcfef |
 | Pipeline model (replay read-modify-write, counter fetch-and-increment, cycle by cycle) | 394,047 and 813,150 states, no error; broken variants fail | 1abcfef |
-| Unit tests (state units, cipher with the block-RAM and logic S-box netlist checks and the key-expansion LUT4 check, classifier, link port) | 116 passed, 0 failed | be67be0 |
+| Unit tests (state units, cipher with the block-RAM and logic S-box netlist checks, the key-expansion LUT4 check and the GHASH digit LUT4 check, classifier, link port) | 116 passed, 0 failed | be67be0 |
 | Top-level scenarios against the model through DPI | 16 passed, 0 failed | be67be0 |
 | Planted faults, each caught by its check | 4 of 4 | be67be0 |
 | Every port with its pin, bank, standard and clock pin (`flow/check_lpf.py`) | 47 pins, 4 clock constraints | be67be0 |
 | No asynchronous reset on a core-domain flip-flop (`flow/check_resets.py`) | 43,031 flip-flops checked | be67be0 |
-| Synthesis and packing of the whole design (window 64) | 56,701 LUT4 and 46,390 flip-flops in synthesis; packed 64,837 of 83,640 LUT4 (77 %), 66,064 logic cells (78 %), 208 of 208 block RAMs | 2c069a8 |
+| Synthesis and packing of the whole design (window 64) | 56,956 LUT4 and 46,390 flip-flops in synthesis; packed 65,098 of 83,640 LUT4 (77 %), 66,329 logic cells (79 %), 208 of 208 block RAMs (run 7q) | 49f4d52 |
+| Full-device place and route of the shipping image, real LPF, every clock constrained and reported (runs/pnr/run7.md, run 7q) | routed: router1, 310,655 arcs in 2,331 s after a 6-minute wire-length placement (seed 7); the bitstream packs (`ecppack`); timing not met, see Open | 49f4d52 netlist, flow of 105397f with `ROUTER=router1 TIMING_DRIVEN=0` |
+| Out of context at 125 MHz: gcm_core with the GHASH loop, rounds 1 to 7 in block RAM | 128.49, 129.25, 129.85 and 126.86 MHz, seeds 1 to 4 | 49f4d52 |
 | Synthesis, packing and placement of the field-upgrade image (window 128) on the same pins | 59,856 LUT4 and 47,393 flip-flops in synthesis; packed 67,994 LUT4 (81 %), 69,229 logic cells (82 %), 208 of 208 block RAMs; placed with the floorplan of 8249fc0 (static, wire length, seed 1), core estimate 40.71 MHz; the floorplan of 7308069 pins its 208 blocks but was not placed with it | 2c069a8 |
 | Line coverage by the top-level scenarios (runs/signoff/coverage.txt) | 93.8 % of 3,268 lines against 90 %, all 16 scenarios passing | 04bc0c6 |
 | Smoke test on the synthesized netlist (runs/signoff/gatesim.txt) | PASS with Verilator's DFG optimizer off, LOCK_DWELL 16 | 9cabbb1 |
@@ -105,8 +107,7 @@ a run of `.ci/run` on a clean clone of the commit named.
 
 | Item | Figure | Commit |
 |---|---|---|
-| Full-device place and route, shipping image (runs/pnr/run6.md) | not routed: router2 with alternate weights falls to 4,000 to 4,800 overused wires after 150 iterations, lowest 3,989 at iteration 169, with both ciphers running left to right (run 6u), against a level of about 29,700 in run 5i; packed 66,064 logic cells (78 %); after wire-length placement core 38.8 to 45.0 MHz against 93.76, SCLKs 86 to 144 MHz against 150 (6l to 6u) | 2c069a8 netlist, floorplan of 7308069 (run 6u) |
-| Out of context at 125 MHz: gcm_core with the GHASH loop, rounds 1 to 7 in block RAM | 125.44, 126.87, 121.98 and 129.22 MHz, seeds 1 to 4 (seed 3 misses by 2.4 %) | 2c069a8 |
+| Full-device timing after routing, shipping image (runs/pnr/run7.md, run 7q) | core 53.46 MHz against 93.76; receive SCLKs 118.40 (host) and 115.50 (line), line transmit SCLK 114.04 against 150.01; host transmit SCLK 153.73, ref_clk and spi_sck met; one seed routed (seed 6 had not finished when recorded) | 49f4d52 netlist, flow of 105397f |
 | Field-upgrade image (window 128) routed | placed only (see Met); not routed | 2c069a8 |
 | Hold timing | not analysed: nextpnr-ecp5 0.11 reports setup only | |
 
@@ -115,43 +116,43 @@ a run of `.ci/run` on a clean clone of the commit named.
 Each item is also in `doc/design_review.rst` where it is a review finding,
 and each failing test in `tests/known_misses.txt`.
 
-1. **The full device does not route.** At 2c069a8 the shipping image
-   packs to 66,064 of 83,640 logic cells (78 %), against 69,315 (82 %) at
-   9e3736a and the requirements' estimate of 65,100 LUTs. In run 6
-   (runs/pnr/run6.md) block RAMs are pinned by unit, placement and routing
-   go for wire length only, each round expands from the previous stage's
-   key, GHASH holds H in four copies, and the link port, open pipeline,
-   register bus paths and logic S-box are smaller. Router2 with its
-   alternate weights now falls to 4,000 to 4,800 overused wires (lowest
-   3,989, run 6u, both ciphers left to right) instead of about
-   29,700, where it moves up and down by a few hundred, and no router
-   finished. Most
-   of what is left sits in the open cipher's GHASH (0.23 overused wires a
-   cell in 6u, 0.39 to 0.61 where it lay in the middle of the die, against
-   0.08 for the seal GHASH in its corner), then the open rounds, the
-   cipher control and key_epoch. So there are no routed
-   timing figures, no bitstream and no routed clock-crossing delays.
+1. **Full-device timing is far from met.** Run 7q (runs/pnr/run7.md) routed
+   the shipping image of 49f4d52, which packs to 66,329 of 83,640 logic
+   cells (79 %) against the requirements' estimate of 65,100 LUTs, but the
+   core clock reaches 53.46 MHz against 93.76, and the receive SCLKs and the
+   line transmit SCLK 114 to 118 MHz against 150. About two thirds of each
+   worst path is routing. The core's worst path runs from the seal store's
+   block RAM, whose output is not registered, through its SECDED correction
+   to an output queue that the placer put 52 columns away. The placement
+   goes for wire length only (`TIMING_DRIVEN=0`), because that is what
+   routed; timing-driven placement was not routed with router1. So there
+   are no routed clock-crossing delays checked against their bounds yet.
 2. **No spare block RAM.** Both images use all 208 blocks, against 132 and
    148 in the requirements' estimate, because the S-box ROMs take 56 blocks
    at window 64 and 40 at window 128 (review finding B2). The replay tracker
    fits in 44 blocks (60 at window 128) only because synthesis trims its
    constant padding columns. The upgrade returns rounds 6 and 7 of each
    cipher to logic, so it costs 3,401 LUT4 instead of 996 (B3).
-3. **Full-device timing is far from met even before routing.** The
-   placement estimate for the core clock was 47.8 MHz at e4657d5 with
-   timing-driven placement (run 5i) against 93.76, and is 38.8 to 45.0 MHz in
-   run 6, whose placements ignore timing (`TIMING_DRIVEN=0`) because they
-   route further. nextpnr gives no critical path before routing.
+3. **Router2 does not finish, and router1 finished on one seed of two.**
+   Router2 with its alternate weights levels off at about 3,000 overused
+   wires on the run-7 placements (lowest 2,754), at estimate weights of 0.4
+   to 1.0 and with higher history weights; lower estimate weights only get
+   there sooner. Router1 routed two placements of seed 7 in 30 and 39
+   minutes (7r1 on 2c069a8, 7q on 49f4d52), but on seed 6 (7q2) it slowed to
+   several minutes per 1,000 arc routings with about 81,600 arcs left.
 4. **The floorplan pins block RAMs only.** Both ciphers run left to right
    along their block-RAM rows (7308069). Region constraints on the logic
    stalled the static placer's annealing (runs 5h, 5j, 5l, 6b, 6d) or routed
-   worse (5k, 6c, 6o), and squeezing the cipher bands to leave the units
-   between them more room could not be legalised (6m). HeAP placed in 7
-   minutes but routed much worse (6n).
-5. **gcm_core meets 125 MHz out of context on three of four seeds.** At
-   2c069a8 it reaches 125.44, 126.87, 121.98 and 129.22 MHz on seeds 1 to
-   4. The worst path is the GHASH loop (five LUT levels, about 85 %
-   routing) or, on seed 4, the key expansion behind the generated S-box.
+   worse (5k, 6c, 6o, 7v1), moving the open cipher's delay line, keystream
+   buffer and the statistics blocks routed worse (7v2), and squeezing the
+   cipher bands to leave the units between them more room could not be
+   legalised (6m). HeAP placed in 7 minutes but routed much worse (6n).
+5. **gcm_core's margin out of context is small.** At 49f4d52 it reaches
+   128.49, 129.25, 129.85 and 126.86 MHz on seeds 1 to 4 (1.5 to 3.9 %
+   above 125 MHz). The worst path is the key expansion behind the generated
+   S-box on seeds 1, 3 and 4 and the frame-issue control on seed 2. The
+   GHASH loop has four LUT levels since its digit bits are LUT4 and PFUMX
+   instances (49f4d52), which a gate-against-RTL unit check covers.
 6. **Little margin in the receive gearing.** Out of context it reaches
    220.2, 201.3 and 200.7 MHz on seeds 1, 3 and 5 at c4cb9ec (seeds 2 and 4
    not run), limited by the decoder's frame state; the precomputed next

@@ -103,7 +103,7 @@ right end of the lower band, and its share fell to 1,922 of 9,454 at
 iteration 190 (0.23 a cell), ahead of the open rounds (1,652), the open
 cipher's control (799), key_epoch (609) and the register bus (546).
 
-`run6_placement.png` is the placement of 6u, one 4-pixel block per
+The placement picture of 6u (no longer kept, replaced by run 7's) showed one 4-pixel block per
 tile, coloured by unit as in run 5: seal pipeline and cipher red, open
 pipeline and cipher blue, host link green, line link teal, seal store
 orange, hold buffer purple, seal classifier yellow, key store brown, replay
