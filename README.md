@@ -46,9 +46,9 @@ with `synth_ecp5`, the reset-structure, pin-plan and packing checks, and the
 planted faults of `tests/mutation/table.tsv`, then prints one count. The run
 passes only when every failing test is listed, with its reason, in
 `tests/known_misses.txt`; the listed misses still run and still show as
-failed. It took 9 minutes on the 15-core build machine at be67be0, with
-four place-and-route runs beside it, most of it synthesis (481 s) and the
-unit tests (478 s) side by side.
+failed. It took 9.5 minutes on the 15-core build machine at 40bd1f4, with
+four place-and-route runs beside it, most of it synthesis (432 s) and the
+unit tests (567 s) side by side.
 
 Full-size runs are separate targets:
 
@@ -75,14 +75,14 @@ a run of `.ci/run` on a clean clone of the commit named.
 
 | Item | Figure | Commit |
 |---|---|---|
-| Reference model against the GCM paper's AES-256 cases 13 to 18, Python cryptography and engine cases | 2,784 passed, 0 failed | be67be0 |
+| Reference model against the GCM paper's AES-256 cases 13 to 18, Python cryptography and engine cases | 2,784 passed, 0 failed | 40bd1f4 |
 | Message model (2 senders, window 2, network reordering, duplicating and dropping) | 8,931,301 states, no error, 228 s; broken variants fail | 1abcfef |
 | Pipeline model (replay read-modify-write, counter fetch-and-increment, cycle by cycle) | 394,047 and 813,150 states, no error; broken variants fail | 1abcfef |
-| Unit tests (state units, cipher with the block-RAM and logic S-box netlist checks, the key-expansion LUT4 check and the GHASH digit LUT4 check, classifier, link port) | 116 passed, 0 failed | be67be0 |
-| Top-level scenarios against the model through DPI | 16 passed, 0 failed | be67be0 |
-| Planted faults, each caught by its check | 4 of 4 | be67be0 |
-| Every port with its pin, bank, standard and clock pin (`flow/check_lpf.py`) | 47 pins, 4 clock constraints | be67be0 |
-| No asynchronous reset on a core-domain flip-flop (`flow/check_resets.py`) | 43,031 flip-flops checked | be67be0 |
+| Unit tests (state units, cipher with the block-RAM and logic S-box netlist checks, the key-expansion LUT4 check and the GHASH digit LUT4 check, classifier, link port) | 118 passed, 0 failed | 40bd1f4 |
+| Top-level scenarios against the model through DPI | 16 passed, 0 failed | 40bd1f4 |
+| Planted faults, each caught by its check | 4 of 4 | 40bd1f4 |
+| Every port with its pin, bank, standard and clock pin (`flow/check_lpf.py`) | 47 pins, 4 clock constraints | 40bd1f4 |
+| No asynchronous reset on a core-domain flip-flop (`flow/check_resets.py`) | 43,031 flip-flops checked | 40bd1f4 |
 | Synthesis and packing of the whole design (window 64) | 56,956 LUT4 and 46,390 flip-flops in synthesis; packed 65,098 of 83,640 LUT4 (77 %), 66,329 logic cells (79 %), 208 of 208 block RAMs (run 7q) | 49f4d52 |
 | Full-device place and route of the shipping image, real LPF, every clock constrained and reported (runs/pnr/run7.md, run 7q) | routed: router1, 310,655 arcs in 2,331 s after a 6-minute wire-length placement (seed 7); the bitstream packs (`ecppack`); timing not met, see Open | 49f4d52 netlist, flow of 105397f with `ROUTER=router1 TIMING_DRIVEN=0` |
 | Out of context at 125 MHz: gcm_core with the GHASH loop, rounds 1 to 7 in block RAM | 128.49, 129.25, 129.85 and 126.86 MHz, seeds 1 to 4 | 49f4d52 |
@@ -90,9 +90,9 @@ a run of `.ci/run` on a clean clone of the commit named.
 | Line coverage by the top-level scenarios (runs/signoff/coverage.txt) | 93.8 % of 3,268 lines against 90 %, all 16 scenarios passing | 04bc0c6 |
 | Smoke test on the synthesized netlist (runs/signoff/gatesim.txt) | PASS with Verilator's DFG optimizer off, LOCK_DWELL 16 | 9cabbb1 |
 | Four-state run in Icarus (runs/signoff/fourstate.txt) | 191 control nets and outputs known and spi_miso released for 10 µs after reset (188 on the shipping netlist of 3437395) | 9cabbb1 (LOCK_DWELL 16) |
-| Latency, last bit in to first bit out on an idle output (top-level scenarios) | seal 1,136.9 ns, open 1,281.3 ns, limit 2 µs | be67be0 |
-| Line-rate seal of back-to-back 256-byte frames (unit test gcm_seal_pipe_line_rate) | 46.0 cycles a frame against 47.5 | be67be0 |
-| Cipher burst of 10 frames (unit test gcm_seal_burst_rate) | 1,649 cycles against 1,666 | be67be0 |
+| Latency, last bit in to first bit out on an idle output (top-level scenarios) | seal 1,136.9 ns, open 1,281.3 ns, limit 2 µs | 40bd1f4 |
+| Line-rate seal of back-to-back 256-byte frames (unit test gcm_seal_pipe_line_rate) | 46.0 cycles a frame against 47.5 | 40bd1f4 |
+| Cipher burst of 10 frames (unit test gcm_seal_burst_rate) | 1,649 cycles against 1,666 | 40bd1f4 |
 | Out of context at 125 MHz: AES round stage | 162.3 and 160.4 MHz with the generated logic S-boxes (round 1, seeds 1 and 2); 166.5 MHz with block-RAM S-boxes (round 2) | 2c069a8 |
 | Out of context at 125 MHz: replay read-modify-write, window 64 and 128 | 191.2 and 153.6 MHz | 667040c |
 | Out of context at 125 MHz: key fetch from 48 blocks (key_epoch) | 134.7 MHz, seed 1 (160.8 and 134.2 MHz on seeds 1 and 2 at 667040c) | e4657d5 |
