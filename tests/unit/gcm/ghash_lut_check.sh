@@ -14,6 +14,8 @@ if ! yosys -q -l "$out/$name.log" -p "
     read_slang -D SYNTHESIS --empty-blackboxes $cells/cells_bb.v rtl/gcm/aes_sbox.sv rtl/gcm/ghash_core.sv --top ghash_core;
     hierarchy -top ghash_core; proc; flatten; opt_clean;
     select -assert-count 58 t:LUT4 n:*g_digit.u_digit* %i;
+    select -assert-count 6 t:LUT4 n:*g_digit_fold.u_plain* %i;
+    select -assert-count 6 t:LUT4 n:*g_digit_fold.u_folded* %i;
     select -assert-count 6 t:PFUMX;
     write_verilog -noattr $out/$name.v" </dev/null >"$out/$name.out" 2>&1; then
   echo "FAIL $name: netlist not written or instances missing, see $out/$name.log"
