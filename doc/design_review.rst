@@ -398,3 +398,40 @@ are these.
        its simulation check.
      - Synthesis of each unit with and without the flag.
      - fixed (comment)
+
+GHASH loop review
+-----------------
+
+The GHASH digit bits became LUT4 and PFUMX instances, and the block input
+lost its handshake gate in exchange for a rule that gcm_core keeps
+``blk_data`` at zero while ``blk_valid`` is low (49f4d52). The change was
+worked through case by case before it was routed. Both LUT4 tables and the
+PFUMX polarity were checked over all 32 input combinations against the RTL
+expressions. The old and new ghash_core ran side by side over 200,000
+random cycles with resets, once keeping the rule and once with random data
+and controls in every cycle where the block is not used, with no mismatch,
+and a third run that breaks the rule mismatched, as it should. The register
+clear in gcm_core was proven to keep ``blk_data`` at zero while no block
+waits (SBY, smtbmc z3, k-induction on the lines taken from gcm_core), and
+the proof fails without the clear. These benches and the proof are not
+committed. No case broke the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - G1
+     - A wrong table in one of the LUT4 pairs of the six folded digit bits
+       would be caught only by the gate-against-RTL check, which counted the
+       58 plain digit LUT4s and the PFUMXs but not the pairs.
+     - low
+     - The check counts the pairs as well (8b1b016).
+     - Unit check ghash_lut, and broken copies of each table, which it
+       fails.
+     - fixed
