@@ -405,7 +405,7 @@ GHASH loop review
 The GHASH digit bits became LUT4 and PFUMX instances, and the block input
 lost its handshake gate in exchange for a rule that gcm_core keeps
 ``blk_data`` at zero while ``blk_valid`` is low (49f4d52). The change was
-worked through case by case before it was routed. Both LUT4 tables and the
+worked through case by case after it was committed. Both LUT4 tables and the
 PFUMX polarity were checked over all 32 input combinations against the RTL
 expressions. The old and new ghash_core ran side by side over 200,000
 random cycles with resets, once keeping the rule and once with random data
