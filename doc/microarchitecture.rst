@@ -348,5 +348,5 @@ with its keystream buffer and GHASH in a corner, away from the units in the
 middle of the die. The replay tracker takes whatever sites are left in each
 row, 44 blocks at window 64 and 60 at window 128, where the ciphers have five
 block-RAM rounds instead of seven. Every block of the device is in use.
-With this floorplan, placement for wire length and router1, the shipping
-image routes (``runs/pnr/run7.md``).
+With this floorplan and router1 the shipping image routes
+(``runs/pnr/run7.md``).

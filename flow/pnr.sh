@@ -1,14 +1,13 @@
 #!/usr/bin/env bash
 # Place and route of the full design; usage: flow/pnr.sh OUTDIR SEED [--pack-only]
 # Environment: PLACER (static by default), ROUTER (router1 by default, or router2), THREADS (4),
-# FLOORPLAN (flow/floorplan.py, or "none" for a free placement), TIMING_DRIVEN (0 by default:
-# --no-tmdriv, placement for wire length only, timing still analysed and reported; 1 for
-# timing-driven placement). For router2: ROUTER2_WEIGHTS (alternate, or default) and
+# FLOORPLAN (flow/floorplan.py, or "none" for a free placement), TIMING_DRIVEN (1 by default,
+# timing-driven placement; 0 for --no-tmdriv, placement for wire length only, with timing still
+# analysed and reported). For router2: ROUTER2_WEIGHTS (alternate, or default) and
 # ROUTER2_ESTIMATE (its estimate weight, 0.6 by default here; router2's own is 1.0 with the
 # alternate weights). Router2's weights have no command-line option, so they go into a copy of the
-# netlist as settings (flow/json_settings.py). The defaults are those of the first complete route,
-# run 7 (runs/pnr/run7.md): router2 levels off at about 3,000 overused wires where router1
-# finishes. The placement is written to OUTDIR/placement_SEED.tsv before routing starts, for
+# netlist as settings (flow/json_settings.py). The defaults are those of the best routed run, 7t
+# (runs/pnr/run7.md): router2 levels off at about 3,000 overused wires where router1 finishes. The placement is written to OUTDIR/placement_SEED.tsv before routing starts, for
 # flow/placement_png.py.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -48,7 +47,7 @@ fi
 if [ -n "${HEATMAP:-}" ]; then
   args+=(--router2-heatmap "$HEATMAP")   # router2 congestion maps, one set per iteration
 fi
-if [ "${TIMING_DRIVEN:-0}" = 0 ]; then
+if [ "${TIMING_DRIVEN:-1}" = 0 ]; then
   args+=(--no-tmdriv)
 fi
 if [ "$floorplan" != "none" ]; then

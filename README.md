@@ -56,7 +56,7 @@ Full-size runs are separate targets:
 |---|---|
 | `make model` | the Murphi models, and their broken variants, which must fail |
 | `make ooc` | out-of-context timing of the critical units |
-| `make pnr SEED=n` | full-device place and route with the real LPF and the floorplan, wire-length placement and router1, as in the routed run 7q (`PLACER`, `ROUTER=router2` with `ROUTER2_WEIGHTS=default` and `ROUTER2_ESTIMATE`, `THREADS`, `FLOORPLAN=none`, `TIMING_DRIVEN=1` for timing-driven placement, and `HEATMAP` for router2's congestion maps choose otherwise) |
+| `make pnr SEED=n` | full-device place and route with the real LPF and the floorplan, timing-driven placement and router1, as in the routed run 7t (`PLACER`, `ROUTER=router2` with `ROUTER2_WEIGHTS=default` and `ROUTER2_ESTIMATE`, `THREADS`, `FLOORPLAN=none`, `TIMING_DRIVEN=0` for wire-length placement, and `HEATMAP` for router2's congestion maps choose otherwise) |
 | `make pnr-seeds` | the same on seeds 1 to 4, side by side |
 | `make coverage`, `make gatesim`, `make fourstate`, `make fourstate-image` | line coverage, the smoke scenario on the netlist and the four-state runs |
 | `make release` | every full-size result from a clean checkout of HEAD |
@@ -84,7 +84,7 @@ a run of `.ci/run` on a clean clone of the commit named.
 | Every port with its pin, bank, standard and clock pin (`flow/check_lpf.py`) | 47 pins, 4 clock constraints | 40bd1f4 |
 | No asynchronous reset on a core-domain flip-flop (`flow/check_resets.py`) | 43,031 flip-flops checked | 40bd1f4 |
 | Synthesis and packing of the whole design (window 64) | 56,956 LUT4 and 46,390 flip-flops in synthesis; packed 65,098 of 83,640 LUT4 (77 %), 66,329 logic cells (79 %), 208 of 208 block RAMs (run 7q) | 49f4d52 |
-| Full-device place and route of the shipping image, real LPF, every clock constrained and reported (runs/pnr/run7.md, run 7q) | routed: router1, 310,655 arcs in 2,331 s after a 6-minute wire-length placement (seed 7); the bitstream packs (`ecppack`); timing not met, see Open | 49f4d52 netlist, flow of 105397f with `ROUTER=router1 TIMING_DRIVEN=0` |
+| Full-device place and route of the shipping image, real LPF, every clock constrained and reported (runs/pnr/run7.md, runs 7q and 7t) | routed on seed 7: router1 in 2,331 s after wire-length placement (7q) and in 2,602 s after timing-driven placement (7t); both bitstreams pack (`ecppack`); timing not met, see Open | 49f4d52 netlist, flow of 105397f with `ROUTER=router1` and `TIMING_DRIVEN=0` (7q) or `1` (7t) |
 | Out of context at 125 MHz: gcm_core with the GHASH loop, rounds 1 to 7 in block RAM | 128.49, 129.25, 129.85 and 126.86 MHz, seeds 1 to 4 | 49f4d52 |
 | Synthesis, packing and placement of the field-upgrade image (window 128) on the same pins | 59,856 LUT4 and 47,393 flip-flops in synthesis; packed 67,994 LUT4 (81 %), 69,229 logic cells (82 %), 208 of 208 block RAMs; placed with the floorplan of 8249fc0 (static, wire length, seed 1), core estimate 40.71 MHz; the floorplan of 7308069 pins its 208 blocks but was not placed with it | 2c069a8 |
 | Line coverage by the top-level scenarios (runs/signoff/coverage.txt) | 93.8 % of 3,268 lines against 90 %, all 16 scenarios passing | 04bc0c6 |
@@ -107,7 +107,7 @@ a run of `.ci/run` on a clean clone of the commit named.
 
 | Item | Figure | Commit |
 |---|---|---|
-| Full-device timing after routing, shipping image (runs/pnr/run7.md, run 7q) | core 53.46 MHz against 93.76; receive SCLKs 118.40 (host) and 115.50 (line), line transmit SCLK 114.04 against 150.01; host transmit SCLK 153.73, ref_clk and spi_sck met; one seed routed (seed 6 had not finished when recorded) | 49f4d52 netlist, flow of 105397f |
+| Full-device timing after routing, shipping image (runs/pnr/run7.md, run 7t) | core 58.85 MHz against 93.76; receive SCLKs 113.68 (host) and 146.37 (line), line transmit SCLK 144.82 against 150.01; host transmit SCLK 154.99, ref_clk and spi_sck met (7q: core 53.46 MHz); only seed 7 routed, router1 stalled on seeds 6 and 1 after wire-length placement | 49f4d52 netlist, flow of 105397f |
 | Field-upgrade image (window 128) routed | placed only (see Met); not routed | 2c069a8 |
 | Hold timing | not analysed: nextpnr-ecp5 0.11 reports setup only | |
 
@@ -116,30 +116,33 @@ a run of `.ci/run` on a clean clone of the commit named.
 Each item is also in `doc/design_review.rst` where it is a review finding,
 and each failing test in `tests/known_misses.txt`.
 
-1. **Full-device timing is far from met.** Run 7q (runs/pnr/run7.md) routed
-   the shipping image of 49f4d52, which packs to 66,329 of 83,640 logic
-   cells (79 %) against the requirements' estimate of 65,100 LUTs, but the
-   core clock reaches 53.46 MHz against 93.76, and the receive SCLKs and the
-   line transmit SCLK 114 to 118 MHz against 150. About two thirds of each
-   worst path is routing. The core's worst path runs from the seal store's
-   block RAM, whose output is not registered, through its SECDED correction
-   to an output queue that the placer put 52 columns away. The placement
-   goes for wire length only (`TIMING_DRIVEN=0`), because that is what
-   routed; timing-driven placement was not routed with router1. So there
-   are no routed clock-crossing delays checked against their bounds yet.
+1. **Full-device timing is far from met.** Runs 7q and 7t (runs/pnr/run7.md)
+   routed the shipping image of 49f4d52, which packs to 66,329 of 83,640
+   logic cells (79 %) against the requirements' estimate of 65,100 LUTs.
+   With timing-driven placement (7t) the core clock reaches 58.85 MHz
+   against 93.76, the host receive SCLK 113.68 and the line SCLKs 144 to
+   146 MHz against 150; with wire-length placement (7q) the core reaches
+   53.46 MHz. About two thirds of each worst path is routing. The core's
+   worst path starts at the seal store's block RAM, whose output is not
+   registered, and goes through its SECDED correction to cells that the
+   placer put far away (an output queue 52 columns away in 7q, an event
+   counter of the register bus in 7t). Thousands of core endpoints fail.
+   Routing is not timing-driven. So there are no routed clock-crossing
+   delays checked against their bounds yet.
 2. **No spare block RAM.** Both images use all 208 blocks, against 132 and
    148 in the requirements' estimate, because the S-box ROMs take 56 blocks
    at window 64 and 40 at window 128 (review finding B2). The replay tracker
    fits in 44 blocks (60 at window 128) only because synthesis trims its
    constant padding columns. The upgrade returns rounds 6 and 7 of each
    cipher to logic, so it costs 3,401 LUT4 instead of 996 (B3).
-3. **Router2 does not finish, and router1 finished on one seed of two.**
-   Router2 with its alternate weights levels off at about 3,000 overused
-   wires on the run-7 placements (lowest 2,754), at estimate weights of 0.4
-   to 1.0 and with higher history weights; lower estimate weights only get
-   there sooner. Router1 routed two placements of seed 7 in 30 and 39
-   minutes (7r1 on 2c069a8, 7q on 49f4d52), but on seed 6 (7q2) it slowed to
-   several minutes per 1,000 arc routings with about 81,600 arcs left.
+3. **Router2 does not finish, and router1 not on every seed.** Router2 with
+   its alternate weights levels off at about 3,000 overused wires on the
+   run-7 placements (lowest 2,754), at estimate weights of 0.4 to 1.0 and
+   with higher history weights; lower estimate weights only get there
+   sooner. Router1 routed three placements of seed 7 in 30 to 43 minutes
+   (7r1 on 2c069a8, 7q and 7t on 49f4d52), but after wire-length placement
+   on seeds 6 and 1 (7q2, 7q3) it stalled at minutes per 1,000 arc routings
+   with 75,000 and 32,800 arcs left.
 4. **The floorplan pins block RAMs only.** Both ciphers run left to right
    along their block-RAM rows (7308069). Region constraints on the logic
    stalled the static placer's annealing (runs 5h, 5j, 5l, 6b, 6d) or routed

@@ -3,47 +3,52 @@
 Run 6 left router2 levelling off at 4,000 to 4,800 overused wires. In run 7
 router1 finished routing the shipping image, first on a placement of the
 2c069a8 netlist (7r1) and then in one pass of `flow/pnr.sh` on the 49f4d52
-netlist (7q, the record run below). Timing is far from met. Every run used
-the real LPF and the floorplan of 7308069 (block RAMs pinned by unit, logic
-free), the static placer with wire-length placement (`--no-tmdriv`), and no
-allow-fail or allow-unconstrained option.
+netlist, after wire-length placement (7q) and after timing-driven placement
+(7t). Timing is far from met. Every run used the real LPF and the floorplan
+of 7308069 (block RAMs pinned by unit, logic free), the static placer, and
+no allow-fail or allow-unconstrained option.
 
-## Record run 7q
+## Record runs 7q and 7t
 
 Netlist of 49f4d52 (`flow/synth.sh OUT 64`), `flow/pnr.sh OUT 7` of 105397f
-with `ROUTER=router1 TIMING_DRIVEN=0 THREADS=2` (the defaults of `pnr.sh`
-since this run). Placement took about 6 minutes; router1 routed 310,655 arcs
-in 2,331 s. `ecppack --compress` packed the routed configuration into a
-bitstream (1,866,129 bytes, not committed).
+with `ROUTER=router1 THREADS=2`, and `TIMING_DRIVEN=0` for 7q (wire length
+only) or `TIMING_DRIVEN=1` for 7t (timing-driven placement). The settings
+of 7t are the defaults of `pnr.sh` since these runs. For 7q placement took about 6 minutes and router1
+routed 310,655 arcs in 2,331 s; for 7t placement took about 10 minutes and
+router1 routed 310,643 arcs in 2,602 s. `ecppack --compress` packed both
+routed configurations into bitstreams (about 1.86 MB, not committed).
 
-Router1's progress (router seconds, arc routings, arcs left):
+Router1's progress (router seconds, arcs left):
 
-| Seconds | Routings | Arcs left |
+| Seconds | 7q | 7t |
 |---|---|---|
-| 301 | 240,000 | 105,062 |
-| 602 | 344,000 | 45,918 |
-| 904 | 400,000 | 30,271 |
-| 1,204 | 445,000 | 19,832 |
-| 1,535 | 478,000 | 13,095 |
-| 1,801 | 511,000 | 11,142 |
-| 2,102 | 550,000 | 8,492 |
-| 2,331 | 582,583 | 0 |
+| 300 | 105,062 | 225,890 |
+| 600 | 45,918 | 153,882 |
+| 900 | 30,271 | 74,682 |
+| 1,200 | 19,832 | 39,192 |
+| 1,500 | 13,095 | 25,199 |
+| 1,800 | 11,142 | 18,306 |
+| 2,100 | 8,492 | 11,691 |
+| 2,400 | 0 at 2,331 | 8,896 |
+| 2,602 | | 0 |
 
 Clocks after routing (`flow/summarize.py` on `pnr_7.log`); nextpnr derives
 the core, SCLK and ECLK constraints from the PLL and CLKDIVF settings and
 takes the others from the LPF:
 
-| Clock | Target MHz | Achieved MHz | Result |
+| Clock | Target MHz | 7q MHz | 7t MHz |
 |---|---|---|---|
-| clk (core) | 93.76 | 53.46 | FAIL |
-| ref_clk | 25.00 | 132.10 | PASS |
-| spi_sck | 25.00 | 180.41 | PASS |
-| u_host_link.rx_sclk | 150.01 | 118.40 | FAIL |
-| u_host_link.tx_sclk | 150.01 | 153.73 | PASS |
-| u_line_link.rx_sclk | 150.01 | 115.50 | FAIL |
-| u_line_link.tx_sclk | 150.01 | 114.04 | FAIL |
+| clk (core) | 93.76 | 53.46 FAIL | 58.85 FAIL |
+| ref_clk | 25.00 | 132.10 | 154.61 |
+| spi_sck | 25.00 | 180.41 | 214.82 |
+| u_host_link.rx_sclk | 150.01 | 118.40 FAIL | 113.68 FAIL |
+| u_host_link.tx_sclk | 150.01 | 153.73 | 154.99 |
+| u_line_link.rx_sclk | 150.01 | 115.50 FAIL | 146.37 FAIL |
+| u_line_link.tx_sclk | 150.01 | 114.04 FAIL | 144.82 FAIL |
 
-Worst path of each clock:
+Worst path of each clock in 7q (in 7t the core's runs from the same seal
+store output to an event counter of the register bus, 16.99 ns, 9.81 of it
+routing, and the SCLK paths run between the same decoder, reset and FIFO-counter registers as in 7q):
 
 | Clock | From | To | ns | of it routing |
 |---|---|---|---|---|
@@ -62,7 +67,7 @@ levels and a carry) and then 4.29 ns across 52 columns to the seal store's
 output queue, which the placer put among the seal cipher's cells. Hold timing
 is not analysed (nextpnr-ecp5 0.11 reports setup only).
 
-Lines from `pnr_7.log`:
+Lines from 7q's `pnr_7.log`:
 
     Info:     Total LUT4s:     65098/83640    77%
     Info:               DP16KD:     208/    208   100%
@@ -90,7 +95,7 @@ Against the requirements' estimates (LUT4 of the synthesized netlist of
 The pipelines' 70 blocks are the 56 S-box ROMs of rounds 1 to 7, each
 cipher's delay line and keystream buffer (8) and the seal store (6).
 
-`run7_placement.png` is the placement of 7q, one 4-pixel block per tile,
+`run7_placement.png` is the placement of 7t, one 4-pixel block per tile,
 coloured by unit as in runs 5 and 6: seal pipeline and cipher red, open
 pipeline and cipher blue, host link green, line link teal, seal store orange,
 hold buffer purple, seal classifier yellow, key store brown, replay tracker
@@ -120,7 +125,8 @@ use seed 6 (529,516), 7c seed 4 (530,881).
 | 7h | netlist with H in eight copies in GHASH, not committed (541,027) | 11,467, 7,743 | 7,049 at 81, stopped |
 | 7r1 | router1 | | routing complete, 1,812 s |
 | 7b2 | netlist 49f4d52, one pass of `pnr.sh` with router2 and estimate weight 0.6, seed 7 (the placement of 7q, 531,962) | 7,422, 3,748, 3,167 | lowest 2,754 at 207, stopped |
-| 7q2 | as 7q, seed 6 | | router1 slowed to several minutes per 1,000 routings at about 81,600 arcs left; not finished at the time of this record |
+| 7q2 | as 7q, seed 6 | | router1 stalled twice, for about 25 minutes at 81,581 arcs left and for about 30 minutes at 75,007 (over 800 s per 1,000 routings), stopped |
+| 7q3 | as 7q, seed 1 | | router1 stalled at about 32,800 arcs left (over 200 s per 1,000 routings) |
 
 A lower estimate weight makes router2's search less greedy. It cleared wires
 faster (7f, 7g, 7b2), but every router2 run still levelled off at about
@@ -134,6 +140,6 @@ packing were missing there, and its clocks were checked only against
 nextpnr's default of 12 MHz (core 51.18 MHz). That is why the record is 7q,
 one pass of `flow/pnr.sh`.
 
-Not run: timing-driven placement or routing with the new flow, hold
-analysis, and more seeds to completion. The window-128 image was placed and
+Not run: timing-driven routing, hold analysis, and more seeds to
+completion. The window-128 image was placed and
 its routing started with the same flow; see the README for its state.
