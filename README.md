@@ -84,7 +84,7 @@ a run of `.ci/run` on a clean clone of the commit named.
 | Every port with its pin, bank, standard and clock pin (`flow/check_lpf.py`) | 47 pins, 4 clock constraints | 40bd1f4 |
 | No asynchronous reset on a core-domain flip-flop (`flow/check_resets.py`) | 43,031 flip-flops checked | 40bd1f4 |
 | Synthesis and packing of the whole design (window 64) | 56,956 LUT4 and 46,390 flip-flops in synthesis; packed 65,098 of 83,640 LUT4 (77 %), 66,329 logic cells (79 %), 208 of 208 block RAMs (run 7q) | 49f4d52 |
-| Full-device place and route of the shipping image, real LPF, every clock constrained and reported (runs/pnr/run7.md, runs 7q and 7t) | routed: router1 in 2,331 s after wire-length placement (7q, seed 7), in 2,602 and 3,814 s after timing-driven placement (7t, seed 7, and 7t6, seed 6); the bitstreams pack (`ecppack`); timing not met, see Open | 49f4d52 netlist, flow of 105397f with `ROUTER=router1` and `TIMING_DRIVEN=0` (7q) or `1` (7t, 7t6) |
+| Full-device place and route of the shipping image, real LPF, every clock constrained and reported (runs/pnr/run7.md, runs 7q and 7t) | routed: router1 in 2,331 s after wire-length placement (7q, seed 7), and after timing-driven placement on seeds 7, 6 and 1 in 2,602, 3,814 and 5,161 s (7t, 7t6, 7t1); the bitstreams pack (`ecppack`); timing not met, see Open | 49f4d52 netlist, flow of 105397f with `ROUTER=router1` and `TIMING_DRIVEN=0` (7q) or `1` (7t, 7t6, 7t1) |
 | Out of context at 125 MHz: gcm_core with the GHASH loop, rounds 1 to 7 in block RAM | 128.49, 129.25, 129.85 and 126.86 MHz, seeds 1 to 4 | 49f4d52 |
 | Synthesis, packing and placement of the field-upgrade image (window 128) on the same pins | 59,856 LUT4 and 47,393 flip-flops in synthesis; packed 67,994 LUT4 (81 %), 69,229 logic cells (82 %), 208 of 208 block RAMs; placed with the floorplan of 8249fc0 (static, wire length, seed 1), core estimate 40.71 MHz; the floorplan of 7308069 pins its 208 blocks but was not placed with it | 2c069a8 |
 | Line coverage by the top-level scenarios (runs/signoff/coverage.txt) | 93.8 % of 3,268 lines against 90 %, all 16 scenarios passing | 04bc0c6 |
@@ -107,7 +107,7 @@ a run of `.ci/run` on a clean clone of the commit named.
 
 | Item | Figure | Commit |
 |---|---|---|
-| Full-device timing after routing, shipping image (runs/pnr/run7.md, run 7t) | 7t: core 58.85 MHz against 93.76; receive SCLKs 113.68 (host) and 146.37 (line), line transmit SCLK 144.82 against 150.01; host transmit SCLK 154.99, ref_clk and spi_sck met. 7t6: core 58.60, receive SCLKs 127.10 and 142.23, line transmit 149.90, host transmit 151.13. 7q: core 53.46 | 49f4d52 netlist, flow of 105397f |
+| Full-device timing after routing, shipping image (runs/pnr/run7.md, run 7t) | 7t: core 58.85 MHz against 93.76; receive SCLKs 113.68 (host) and 146.37 (line), line transmit SCLK 144.82 against 150.01; host transmit SCLK 154.99, ref_clk and spi_sck met. 7t6: core 58.60, receive SCLKs 127.10 and 142.23, line transmit 149.90, host transmit 151.13. 7t1: core 61.09, receive SCLKs 133.64 and 126.57, line transmit 143.72, host transmit 157.63. 7q: core 53.46 | 49f4d52 netlist, flow of 105397f |
 | Field-upgrade image (window 128) routed | not routed: at 49f4d52 it packs to 69,421 logic cells (82 %), and router1 after wire-length placement (7w, seed 7) stalled at about 50,000 arcs left | 49f4d52 |
 | Hold timing | not analysed: nextpnr-ecp5 0.11 reports setup only | |
 
@@ -119,10 +119,10 @@ and each failing test in `tests/known_misses.txt`.
 1. **Full-device timing is far from met.** Runs 7q and 7t (runs/pnr/run7.md)
    routed the shipping image of 49f4d52, which packs to 66,329 of 83,640
    logic cells (79 %) against the requirements' estimate of 65,100 LUTs.
-   With timing-driven placement (7t, 7t6) the core clock reaches 58.6 to
-   58.9 MHz against 93.76, the host receive SCLK 113.7 to 127.1 and the line
-   SCLKs 142.2 to 149.9 MHz against 150; with wire-length placement (7q)
-   the core reaches 53.46 MHz. About two thirds of each worst path is routing. The core's
+   With timing-driven placement (7t, 7t6, 7t1) the core clock reaches 58.6
+   to 61.1 MHz against 93.76, the host receive SCLK 113.7 to 133.6 and the
+   line SCLKs 126.6 to 149.9 MHz against 150; with wire-length placement
+   (7q) the core reaches 53.46 MHz. About two thirds of each worst path is routing. The core's
    worst path starts at the seal store's block RAM, whose output is not
    registered, and goes through its SECDED correction to cells that the
    placer put far away (an output queue 52 columns away in 7q, an event
@@ -140,12 +140,11 @@ and each failing test in `tests/known_misses.txt`.
    run-7 placements (lowest 2,754), at estimate weights of 0.4 to 1.0 and
    with higher history weights; lower estimate weights only get there
    sooner. Router1 routed three placements of seed 7 in 30 to 43 minutes
-   (7r1 on 2c069a8, 7q and 7t on 49f4d52) and the timing-driven placement
-   of seed 6 in 64 minutes (7t6), but after wire-length placement on seeds
-   6 and 1 (7q2, 7q3) it stalled at minutes per 1,000 arc routings with
-   75,000 and 32,800 arcs left, and on the window-128 image (7w) at about
-   50,000. The timing-driven placement of seed 1 (7t1) had not finished
-   when it was recorded.
+   (7r1 on 2c069a8, 7q and 7t on 49f4d52) and the timing-driven placements
+   of seeds 6 and 1 in 64 and 86 minutes (7t6, 7t1), but after wire-length
+   placement on seeds 6 and 1 (7q2, 7q3) it stalled at minutes per 1,000
+   arc routings with 75,000 and 32,800 arcs left, and on the window-128
+   image (7w) at about 50,000.
 4. **The floorplan pins block RAMs only.** Both ciphers run left to right
    along their block-RAM rows (7308069). Region constraints on the logic
    stalled the static placer's annealing (runs 5h, 5j, 5l, 6b, 6d) or routed

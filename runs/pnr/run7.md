@@ -128,7 +128,7 @@ use seed 6 (529,516), 7c seed 4 (530,881).
 | 7q2 | as 7q, seed 6 | | router1 stalled twice, for about 25 minutes at 81,581 arcs left and for about 30 minutes at 75,007 (over 800 s per 1,000 routings), stopped |
 | 7q3 | as 7q, seed 1 | | router1 stalled for about 40 minutes at 32,857 arcs left (over 200 s per 1,000 routings), stopped |
 | 7t6 | as 7t, seed 6 | | routing complete, 3,814 s; core 58.60 MHz, receive SCLKs 127.10 (host) and 142.23 (line), transmit SCLKs 151.13 (host) and 149.90 (line), ref_clk and spi_sck met; the bitstream packs |
-| 7t1 | as 7t, seed 1 | | router1 slowed for a while to minutes per 1,000 routings and had 20,166 arcs left after 4,211 s, when this record was written |
+| 7t1 | as 7t, seed 1 | | routing complete, 5,161 s, after slowing for a while to minutes per 1,000 routings; core 61.09 MHz, receive SCLKs 133.64 (host) and 126.57 (line), transmit SCLKs 157.63 (host) and 143.72 (line), ref_clk and spi_sck met; the bitstream packs |
 | 7w | window-128 netlist of 49f4d52 (68,190 LUT4 packed, 81 %; 69,421 logic cells, 82 %), as 7q, seed 7 | | router1 stalled at about 50,000 arcs left (minutes per 1,000 routings for more than an hour), still running when this record was written |
 
 A lower estimate weight makes router2's search less greedy. It cleared wires
@@ -144,6 +144,6 @@ nextpnr's default of 12 MHz (core 51.18 MHz). That is why the record is 7q,
 one pass of `flow/pnr.sh`.
 
 Not run: timing-driven routing, hold analysis, and more seeds to
-completion. After timing-driven placement router1 finished on seeds 7 and 6
-(seed 1 had not finished), after wire-length placement on seed 7 only of
+completion. After timing-driven placement router1 finished on all three
+seeds tried (7, 6 and 1), after wire-length placement on seed 7 only of
 three.
