@@ -10,6 +10,12 @@
 # netlist as settings (flow/json_settings.py). The defaults are those of the best routed run, 7t
 # (runs/pnr/run7.md): router2 levels off at about 3,000 overused wires where router1 finishes. The placement is written to OUTDIR/placement_SEED.tsv before routing starts, for
 # flow/placement_png.py.
+# TMG_RIPUP (1 by default) adds --tmg-ripup. Router1 is timing-driven only in part on its own: it
+# routes arcs in order of criticality and scales the cost of ripping up other nets by one minus
+# the arc's criticality, both from the timing of the placement. With --tmg-ripup it also times
+# the routed design each time its queue empties and reroutes every arc whose slack is at or below
+# a threshold (the fifth percentile of slack when more than 5 % of arcs fail), up to 50 times
+# (nextpnr 0.11, common/route/router1.cc, read in its source; run 9).
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=$(cd "$1" && pwd)
@@ -47,6 +53,9 @@ if [ ${#settings[@]} -gt 0 ]; then
 fi
 if [ -n "${HEATMAP:-}" ]; then
   args+=(--router2-heatmap "$HEATMAP")   # router2 congestion maps, one set per iteration
+fi
+if [ "${TMG_RIPUP:-1}" = 1 ]; then
+  args+=(--tmg-ripup)
 fi
 if [ "${TIMING_DRIVEN:-1}" = 0 ]; then
   args+=(--no-tmdriv)

@@ -7,7 +7,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 out=$(mkdir -p "$1" && cd "$1" && pwd)
 commit=$(git -C "$root" rev-parse HEAD)
 
-rm -rf "$out/src"
+rm -rf "$out/src" "$out/summary.txt"
 git clone -q "$root" "$out/src"
 git -C "$out/src" checkout -q "$commit"
 cd "$out/src"
@@ -21,32 +21,55 @@ step() {
     echo "PASS $name" | tee -a "$out/summary.txt"
   else
     echo "FAIL $name (see $out/$name.log)" | tee -a "$out/summary.txt"
-    status=1
   fi
 }
 
 build=$out/build
-step ci make ci BUILD="$build/ci"
-step model make model BUILD="$build"
-
+# Five independent streams run side by side (each sequential within itself), so that the two
+# images' place and route, which take hours, overlap with the simulations.
+stream_checks() {
+  step ci make ci BUILD="$build/ci"
+  step model make model BUILD="$build"
+  step sta-selftest make sta-selftest BUILD="$build"
+}
 # the shipping image on the committed seed and three others, setup and hold on every clock
-step pnr-w64 make pnr-seeds BUILD="$build" WINDOW=64
-for seed in 7 1 2 6; do
-  step "census-w64-$seed" make census BUILD="$build" WINDOW=64 SEED=$seed STA_DIR="$build/sta/w64_$seed"
-  step "cdc-w64-$seed" make cdc BUILD="$build" WINDOW=64 SEED=$seed STA_DIR="$build/sta/w64_$seed"
+stream_w64() {
+  step pnr-w64 make pnr-seeds BUILD="$build" WINDOW=64
+  # after synthesis of the same image, which a second make must not start beside the first
+  step fourstate-image make fourstate-image BUILD="$build" WINDOW=64
+  for seed in 7 1 2 6; do
+    step "census-w64-$seed" make census BUILD="$build" WINDOW=64 SEED=$seed STA_DIR="$build/sta/w64_$seed"
+    step "cdc-w64-$seed" make cdc BUILD="$build" WINDOW=64 SEED=$seed STA_DIR="$build/sta/w64_$seed"
+  done
+  step bitstream-w64 ecppack --compress "$build/synth/w64/tse_top_7.config" "$build/synth/w64/tse_top_7.bit"
+}
+# the field-upgrade image, committed seed only, with hold and crossings
+stream_w128() {
+  # a build folder of its own, so that its synthesis stage log is not the shipping image's
+  local b=$build/w128
+  step pnr-w128 make pnr BUILD="$b" WINDOW=128
+  step sta-w128 make sta BUILD="$b" WINDOW=128 SEED=7 STA_DIR="$b/sta/w128_7"
+  step cdc-w128 make cdc BUILD="$b" WINDOW=128 SEED=7 STA_DIR="$b/sta/w128_7"
+  step bitstream-w128 ecppack --compress "$b/synth/w128/tse_top_7.config" "$b/synth/w128/tse_top_7.bit"
+}
+stream_units() {
+  step ooc make ooc BUILD="$build"
+}
+# sign-off simulations: coverage, gate level, four-state, the long scenarios and the rate runs
+stream_sim() {
+  step coverage make coverage BUILD="$build"
+  step gatesim make gatesim BUILD="$build"
+  step fourstate make fourstate BUILD="$build"
+  step signoff-scenarios make signoff-scenarios BUILD="$build"
+  step rates make rates BUILD="$build"
+}
+stream_checks & stream_w64 & stream_w128 & stream_units & stream_sim &
+wait
+grep -q '^FAIL' "$out/summary.txt" && status=1
+# each stream's steps must all have reported
+for name in ci model sta-selftest pnr-w64 bitstream-w64 pnr-w128 sta-w128 cdc-w128 bitstream-w128 ooc coverage gatesim fourstate fourstate-image signoff-scenarios rates; do
+  grep -qE "^(PASS|FAIL) $name( |$)" "$out/summary.txt" || { echo "MISSING $name" | tee -a "$out/summary.txt"; status=1; }
 done
-step bitstream-w64 ecppack --compress "$build/synth/w64/tse_top_7.config" "$build/synth/w64/tse_top_7.bit"
-
-# the field-upgrade image, committed seed only
-step pnr-w128 make pnr BUILD="$build" WINDOW=128
-step sta-w128 make sta BUILD="$build" WINDOW=128 SEED=7 STA_DIR="$build/sta/w128_7"
-step bitstream-w128 ecppack --compress "$build/synth/w128/tse_top_7.config" "$build/synth/w128/tse_top_7.bit"
-
-step ooc make ooc BUILD="$build"
-step sta-selftest make sta-selftest BUILD="$build"
-step signoff make signoff BUILD="$build"
-step signoff-scenarios make signoff-scenarios BUILD="$build"
-step rates make rates BUILD="$build"
 
 echo "release of $commit: $(grep -c '^PASS' "$out/summary.txt") passed, $(grep -c '^FAIL' "$out/summary.txt") failed"
 exit $status
