@@ -411,10 +411,11 @@ Ports after configuration and reset
 ============== ==========================================================================
 Port           Behaviour
 ============== ==========================================================================
-irq_n          Low from configuration until the core PLL has locked and the first core
-               clock edge sets it high, because its register has no initial value.
-               After that it is low only while ``ERROR & IRQ_ENABLE`` is non-zero, and
-               high during a core reset.
+irq_n          High from configuration, before the core PLL has locked, because its
+               register's set/reset value (REGSET) is 1 and every ECP5 flip-flop takes
+               that value at the end of configuration (assumed from the Yosys ECP5
+               maintainers' account; the Lattice documentation was not retrieved). After that it is low only
+               while ``ERROR & IRQ_ENABLE`` is non-zero, and high during a core reset.
 spi_miso       Released while spi_cs_n is high. While spi_cs_n is low it is driven from
                a register that CS_n clears, so it stays low until the first status bit.
 transmit pins  While the transmit domain is in reset and its edge clock runs, ABORT

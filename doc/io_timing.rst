@@ -350,10 +350,10 @@ routing across the die to the top edge), plus 2.19 ns for the LVCMOS33
 output buffer. The interrupt is a level that holds until the host clears its
 error bit over SPI, microseconds later, so any delay below one core period
 is harmless. In operation irq_n is low only while ``ERROR & IRQ_ENABLE`` is
-non-zero. Its register has no initial value, so it starts low after
-configuration and goes high on the first core clock edge, once the core PLL
-has locked. The host must therefore ignore irq_n until the PLL lock time
-after configuration has passed, or read ERROR first. What the pin does
+non-zero. Its register's set/reset value (REGSET) is 1, which an ECP5
+flip-flop takes at the end of configuration (an assumption, see
+doc/interface.rst), so the pin is high from then on, before the core PLL has
+locked. What the pin does
 before configuration depends on the board's pull-up.
 
 What must be confirmed

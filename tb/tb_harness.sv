@@ -74,6 +74,13 @@ module tb_harness #(
              line.rx_locked, line.partner_seen, line.engine_xoff, line.tx_backlog(), total_errors());
   end
 
+  // irq_n from configuration, before any core clock edge
+  initial begin
+    #1;
+    if (irq_n !== 1'b1) $display("ERROR [configuration] irq_n is %b before the first core clock edge", irq_n);
+    if (irq_n !== 1'b1) $fatal(1, "irq_n not high after configuration");
+  end
+
   // ------------------------------------------------------------------
   // errors
 

@@ -279,6 +279,10 @@ module reg_bus
     end
   end
 
+  // irq_n is high from configuration, before the core PLL has locked and the
+  // first core clock edge has come
+  initial irq_n = 1'b1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       error_bits <= '0;

@@ -287,10 +287,15 @@ and each failing test in `tests/known_misses.txt`.
     what ABC of Yosys 0.69 produces; another version may need the file
     regenerated. Synthesizing `aes_sbox` alone prints an ABC error line that
     does not stop the build.
-22. **irq_n after configuration.** irq_n is low from configuration until the
-    core PLL locks, because its register has no initial value. The PLLs
-    carry no charge-pump or loop-filter attributes, so the tools' defaults
-    apply.
+22. **irq_n after configuration and the PLL settings.** An earlier entry said
+   irq_n is low until the core PLL locks. Its register's set/reset value
+   (REGSET) is 1 in the synthesized netlist (bea28d8 and after), and ECP5
+   flip-flops take that value at the end of configuration, so irq_n is high
+   from then on; that device behaviour is taken from the Yosys ECP5
+   maintainers' account, not from Lattice documentation. The RTL now says so
+   with an initial value, and the testbench fails if irq_n is not high before
+   the first core clock edge. The PLLs carry no charge-pump or loop-filter
+   attributes, so the tools' defaults apply.
 23. **SPI read timing has little margin.** The MISO register is placed 38
     rows from its pin; at 25 MHz the MISO budget keeps 1.4 ns with an assumed
     3 ns global clock insertion and 5 ns master setup (doc/io_timing.rst).
