@@ -159,3 +159,32 @@ module link_tx_clocking #(
   end
 
 endmodule
+
+// Receive domain reset in several copies. Every copy asserts at once with
+// the request and releases on the same edge, three clocks after it, so the
+// receive logic can be split between copies without one part leaving reset
+// before another.
+module link_reset_copies #(
+  parameter int COPIES = 4
+) (
+  input  logic              clk,
+  input  logic              arst_in,
+  output logic [COPIES-1:0] rst
+);
+
+  logic early;
+
+  reset_async #(.STAGES(2)) u_chain (.clk(clk), .arst_in(arst_in), .rst(early));
+
+  for (genvar i = 0; i < COPIES; i++) begin : g_copy
+    logic copy;
+
+    (* keep *)
+    always_ff @(posedge clk or posedge arst_in)
+      if (arst_in) copy <= 1'b1;
+      else         copy <= early;
+
+    assign rst[i] = copy;
+  end
+
+endmodule

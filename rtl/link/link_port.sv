@@ -59,7 +59,7 @@ module link_port
 
   // receive gearing and clock monitor
   logic            rx_sclk;
-  logic            rx_rst;
+  logic [4:0]      rx_rst;
   logic            rx_reset_request;
   logic            rx_eclk_stop;
   logic            rx_divider_reset;
@@ -89,7 +89,9 @@ module link_port
     .lane_bits       (rx_lane_bits)
   );
 
-  reset_async u_rx_reset (.clk(rx_sclk), .arst_in(rx_reset_request), .rst(rx_rst));
+  // The receive reset comes in copies: three for the training, one for the
+  // decoder and one for the FIFO write side and its flush.
+  link_reset_copies #(.COPIES(5)) u_rx_reset (.clk(rx_sclk), .arst_in(rx_reset_request), .rst(rx_rst));
 
   // receive training and decode
   logic        rx_lock;
@@ -104,7 +106,7 @@ module link_port
 
   link_rx_train #(.LOCK_DWELL(LOCK_DWELL)) u_train (
     .clk             (rx_sclk),
-    .rst             (rx_rst),
+    .rst             (rx_rst[2:0]),
     .lane_bits       (rx_lane_bits),
     .delay_loadn     (delay_loadn),
     .delay_move      (delay_move),
@@ -127,7 +129,7 @@ module link_port
 
   link_rx_decode #(.MAX_BYTES(MAX_BYTES)) u_decode (
     .clk          (rx_sclk),
-    .rst          (rx_rst),
+    .rst          (rx_rst[3]),
     .locked       (rx_lock),
     .word         (rx_word),
     .code         (rx_code),
@@ -164,7 +166,7 @@ module link_port
   // decoder has already counted as a frame in the FIFO.
   link_fifo #(.CORE_READS(1'b1)) u_rx_fifo (
     .wr_clk     (rx_sclk),
-    .wr_hold    (rx_rst),
+    .wr_hold    (rx_rst[4]),
     .wr_clear   (rxf_wr_clear),
     .wr_en      (rxf_wr_en),
     .wr_frame   (rxf_wr_frame),
@@ -186,7 +188,7 @@ module link_port
 
   link_flush_peer #(.ASYNC_RESET(1'b1)) u_rx_flush_peer (
     .clk       (rx_sclk),
-    .rst       (rx_rst),
+    .rst       (rx_rst[4]),
     .req_hold  (rx_req_hold),
     .req_clear (rx_req_clear),
     .held      (rxf_wr_hold),

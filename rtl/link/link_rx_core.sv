@@ -124,13 +124,6 @@ module link_rx_core
   logic        v_mark;
   logic [31:0] v_word;
 
-  // output register with a skid entry, so that rx_ready reaches no further
-  logic        s_valid;
-  logic [63:0] s_data;
-  logic [3:0]  s_bytes;
-  logic        s_last;
-  logic        s_error;
-
   // frame bookkeeping on the taking side
   logic        open;
   logic        open_dropping;
@@ -138,46 +131,196 @@ module link_rx_core
   logic        first;
   logic [31:0] crc;
 
-  // handshakes
-  logic        out_room;
-  logic        h_ok;
-  logic        e_finish;
-  logic        take;
-  logic        h_send;
-  logic        crc_bad;
-  logic        v_error;
+  // The handshake runs on flags worked out a cycle ahead from the next
+  // state of both stages. e_done is an entry on its last step with no beat,
+  // e_busy an entry with CRC steps left, e_load a stage that is free or
+  // finishing (its data then loads) and h_move a last step whose beat the
+  // held stage takes. The wide loads use registered copies of e_load and
+  // h_move, one per slice, so their enables come straight from a flip-flop.
+  localparam int E_COPIES   = 4;
+  localparam int H_COPIES   = 2;
+  localparam int OUT_COPIES = 4;
 
-  assign out_room = !s_valid;
-  assign h_ok     = !h_valid || (out_room && (!h_last || h_decided || v_valid));
-  assign e_finish = e_valid && !hold && (e_left <= 4'd1) && (!e_beat || h_ok);
-  assign take     = fifo_valid && !hold && (!e_valid || e_finish);
+  logic                  e_done;
+  logic                  e_busy;
+  logic [E_COPIES:0]     e_load;
+  logic [H_COPIES:0]     h_move;
+  logic [OUT_COPIES-1:0] s_valid;
+  logic [OUT_COPIES-1:0] out_valid;
+
+  // handshakes; the last copy of each flag is the handshake's own
+  logic e_finish;
+  logic take;
+  logic h_send;
+  logic crc_bad;
+  logic v_error;
+
+  assign e_finish = !hold && (e_done || h_move[H_COPIES]);
+  assign take     = fifo_valid && !hold && e_load[E_COPIES];
 
   assign fifo_take  = take;
   assign fifo_frame = e_finish && e_ends;
 
   assign crc_bad = (crc != v_word);
   assign v_error = v_aborted || crc_bad;
-  assign h_send  = h_valid && out_room &&
-                   (h_last ? (h_decided || v_valid) : (e_finish && e_beat));
+  assign h_send  = h_valid && !s_valid[0] && (h_last ? (h_decided || v_valid) : (e_finish && e_beat));
+
+  // Next state of the entry stage and of the held stage's flags, as the
+  // registers below take it
+  logic       e_valid_next;
+  logic [3:0] e_left_next;
+  logic       e_beat_next;
+  logic       e_small_next;
+  logic       h_valid_next;
+  logic       h_last_next;
+  logic       h_decided_next;
+  logic       v_valid_next;
+  logic       s_valid_next;
+  logic       h_ok_next;
+
+  always_comb begin
+    e_valid_next = e_valid;
+    e_left_next  = e_left;
+    e_beat_next  = e_beat;
+    if (e_valid && !hold && e_left != 4'd0) e_left_next = e_left - 1'b1;
+    if (e_finish) e_valid_next = 1'b0;
+    if (take) begin
+      e_valid_next = 1'b1;
+      e_left_next  = aborted ? 4'd0 : (beat_bytes == 4'd8) ? 4'd1 : beat_bytes;
+      e_beat_next  = (beat_bytes != 4'd0) && !(open ? open_dropping : drop_frames);
+    end
+    if (hold) e_valid_next = 1'b0;
+    if (rst) begin
+      e_valid_next = 1'b0;
+      e_left_next  = '0;
+    end
+    e_small_next = (e_left_next <= 4'd1);
+
+    h_valid_next   = h_valid;
+    h_last_next    = h_last;
+    h_decided_next = h_decided;
+    v_valid_next   = 1'b0;
+    if (e_finish) begin
+      if (e_beat) begin
+        h_valid_next   = 1'b1;
+        h_last_next    = e_ends;
+        h_decided_next = 1'b0;
+      end else if (e_ends && marked) begin
+        h_last_next    = 1'b1;
+        h_decided_next = 1'b0;
+      end
+      if (e_ends) v_valid_next = 1'b1;
+    end else if (h_send) begin
+      h_valid_next = 1'b0;
+    end
+    if (v_valid && v_mark && !(e_finish && e_beat)) h_decided_next = 1'b1;
+    if (hold && h_valid && !h_last) begin
+      h_last_next    = 1'b1;
+      h_decided_next = 1'b1;
+    end
+
+    if (!out_valid[0] || rx_ready) s_valid_next = 1'b0;
+    else if (h_send)                s_valid_next = 1'b1;
+    else                            s_valid_next = s_valid[0];
+
+    if (rst) begin
+      h_last_next    = h_last;
+      h_decided_next = h_decided;
+      h_valid_next   = 1'b0;
+      v_valid_next   = 1'b0;
+      s_valid_next   = 1'b0;
+    end
+    h_ok_next = !h_valid_next || (!s_valid_next && (!h_last_next || h_decided_next || v_valid_next));
+  end
+
+  logic load_next;
+  logic move_next;
+
+  assign load_next = !e_valid_next || (e_small_next && (!e_beat_next || h_ok_next));
+  assign move_next = e_valid_next && e_small_next && e_beat_next && h_ok_next;
+
+  always_ff @(posedge clk) begin
+    e_done <= e_valid_next && e_small_next && !e_beat_next;
+    e_busy <= e_valid_next && (e_left_next != 4'd0);
+  end
+
+  // Each copy is a flip-flop of its own, kept apart from its twins.
+  for (genvar k = 0; k <= E_COPIES; k++) begin : g_load_flag
+    logic load_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) load_copy <= load_next;
+
+    assign e_load[k] = load_copy;
+  end
+
+  for (genvar k = 0; k <= H_COPIES; k++) begin : g_move_flag
+    logic move_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) move_copy <= move_next;
+
+    assign h_move[k] = move_copy;
+  end
 
   // CRC, from the initial value at the first step of a frame. A full step
-  // and a byte step share the XOR of the data into the register.
+  // and a byte step share the XOR of the data into the register. The step
+  // is not held back by a flush, since the flush also sets first.
   logic [31:0] crc_in;
   assign crc_in = (crc | {32{first}}) ^ {e_full ? e_tail[31:8] : 24'd0, e_tail[7:0]};
 
-  always_ff @(posedge clk) begin
-    if (e_valid && !hold && e_left != 4'd0) begin
-      crc    <= e_full ? (crc_reg64(crc_in) ^ e_pre) : crc_reg8(crc_in);
-      e_tail <= e_tail >> 8;
-    end
-    if (take) begin
-      e_data  <= beat_data;
-      e_bytes <= beat_bytes;
-      e_word  <= ~crc_word;
-      e_pre   <= crc_reg32(fifo_data[63:32]);
-      e_tail  <= fifo_data[55:0];
+  always_ff @(posedge clk)
+    if (e_busy) crc <= e_full ? (crc_reg64(crc_in) ^ e_pre) : crc_reg8(crc_in);
+
+  // Entry data loads whenever the stage is free or finishing, whether an
+  // entry is taken or not, because e_valid alone says if it holds one.
+  localparam int E_WIDTH = 64 + 4 + 32 + 32 + 56;
+
+  logic [E_WIDTH-1:0] e_flat;
+  logic [E_WIDTH-1:0] e_next;
+  logic [55:0]        e_shifted;
+
+  assign e_next    = {beat_data, beat_bytes, ~crc_word, crc_reg32(fifo_data[63:32]), fifo_data[55:0]};
+  assign e_shifted = {8'd0, e_tail[55:8]};
+
+  for (genvar k = 0; k < E_COPIES; k++) begin : g_entry
+    localparam int LOW  = k * E_WIDTH / E_COPIES;
+    localparam int HIGH = (k + 1) * E_WIDTH / E_COPIES;
+
+    logic load;
+
+    assign load = e_load[k];
+
+    // The CRC tail shifts whenever it does not load. Outside e_busy it is
+    // no longer read, so the shift needs no enable of its own.
+    for (genvar i = LOW; i < HIGH; i++) begin : g_bit
+      if (i < 56) begin : g_tail
+        always_ff @(posedge clk) e_flat[i] <= load ? e_next[i] : e_shifted[i];
+      end else begin : g_field
+        always_ff @(posedge clk) if (load) e_flat[i] <= e_next[i];
+      end
     end
   end
+
+  assign {e_data, e_bytes, e_word, e_pre, e_tail} = e_flat;
+
+  // held beat data
+  localparam int H_WIDTH = 64 + 4;
+
+  logic [H_WIDTH-1:0] h_source;
+  logic [H_WIDTH-1:0] h_flat_data;
+
+  assign h_source = {e_data, e_bytes};
+
+  for (genvar k = 0; k < H_COPIES; k++) begin : g_held
+    localparam int LOW  = k * H_WIDTH / H_COPIES;
+    localparam int HIGH = (k + 1) * H_WIDTH / H_COPIES;
+
+    always_ff @(posedge clk)
+      if (!hold && h_move[k]) h_flat_data[HIGH-1:LOW] <= h_source[HIGH-1:LOW];
+  end
+
+  assign {h_data, h_bytes} = h_flat_data;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -189,28 +332,21 @@ module link_rx_core
       first         <= 1'b1;
       h_valid       <= 1'b0;
       v_valid       <= 1'b0;
-      s_valid       <= 1'b0;
-      rx_valid      <= 1'b0;
       ev_valid      <= 1'b0;
     end else begin
       ev_valid <= 1'b0;
       v_valid  <= 1'b0;
 
       // entry stage
-      if (e_valid && !hold && e_left != 4'd0) begin
-        e_left <= e_left - 1'b1;
-        first  <= 1'b0;
-      end
-      if (e_finish) e_valid <= 1'b0;
+      e_valid <= e_valid_next;
+      e_left  <= e_left_next;
+      if (e_valid && !hold && e_left != 4'd0) first <= 1'b0;
       if (take) begin
-        e_valid    <= 1'b1;
         e_ends     <= ends;
         e_aborted  <= aborted;
         e_reason   <= abort_reason;
         e_full     <= (beat_bytes == 4'd8);
-        e_left     <= aborted ? 4'd0 : (beat_bytes == 4'd8) ? 4'd1 : beat_bytes;
         e_dropping <= open ? open_dropping : drop_frames;
-        e_beat     <= (beat_bytes != 4'd0) && !(open ? open_dropping : drop_frames);
         if (!open) open_dropping <= drop_frames;
         open <= !ends;
       end
@@ -219,8 +355,6 @@ module link_rx_core
       if (e_finish) begin
         if (e_beat) begin
           h_valid   <= 1'b1;
-          h_data    <= e_data;
-          h_bytes   <= e_bytes;
           h_last    <= e_ends;
           h_decided <= 1'b0;
           marked    <= !e_ends;
@@ -265,7 +399,6 @@ module link_rx_core
 
       // a flush ends the frame in progress, and its count covers the frame
       if (hold) begin
-        e_valid <= 1'b0;
         open    <= 1'b0;
         first   <= 1'b1;
         marked  <= 1'b0;
@@ -275,45 +408,74 @@ module link_rx_core
           h_error   <= 1'b1;
         end
       end
+    end
+    e_beat <= e_beat_next;
+  end
 
-      // output and skid
-      if (!rx_valid || rx_ready) begin
-        if (s_valid) begin
-          rx_valid <= 1'b1;
-          s_valid  <= 1'b0;
+  // Output register and skid entry, one copy of their valid flags per slice.
+  // The skid entry loads whenever it is empty, since it is only marked full
+  // by a beat that arrives while the output is stalled.
+  localparam int OUT_WIDTH = 64 + 4 + 1 + 1;
+
+  logic                 h_out_error;
+  logic [OUT_WIDTH-1:0] h_flat;
+  logic [OUT_WIDTH-1:0] s_flat;
+  logic [OUT_WIDTH-1:0] out_flat;
+
+  assign h_out_error = h_last && (h_decided ? h_error : v_error);
+  assign h_flat      = {h_out_error, h_last, h_bytes, h_data};
+
+  for (genvar k = 0; k < OUT_COPIES; k++) begin : g_out
+    localparam int LOW  = k * OUT_WIDTH / OUT_COPIES;
+    localparam int HIGH = (k + 1) * OUT_WIDTH / OUT_COPIES;
+
+    (* keep *)
+    always_ff @(posedge clk)
+      if (rst) begin
+        s_valid[k]   <= 1'b0;
+        out_valid[k] <= 1'b0;
+      end else if (!out_valid[k] || rx_ready) begin
+        if (s_valid[k]) begin
+          out_valid[k] <= 1'b1;
+          s_valid[k]   <= 1'b0;
         end else begin
-          rx_valid <= h_send;
+          out_valid[k] <= h_send;
         end
       end else if (h_send) begin
-        s_valid <= 1'b1;
+        s_valid[k] <= 1'b1;
       end
+
+    always_ff @(posedge clk) begin
+      if (!out_valid[k] || rx_ready)
+        out_flat[HIGH-1:LOW] <= s_valid[k] ? s_flat[HIGH-1:LOW] : h_flat[HIGH-1:LOW];
+      if (!s_valid[k])
+        s_flat[HIGH-1:LOW] <= h_flat[HIGH-1:LOW];
     end
   end
 
-  // output data, with the verdict of a last beat taken as it leaves
-  logic h_out_error;
-  assign h_out_error = h_last && (h_decided ? h_error : v_error);
+  assign rx_valid = out_valid[0];
+  assign {rx_error, rx_last, rx_bytes, rx_data} = out_flat;
 
-  always_ff @(posedge clk) begin
-    if (!rx_valid || rx_ready) begin
-      if (s_valid) begin
-        rx_data  <= s_data;
-        rx_bytes <= s_bytes;
-        rx_last  <= s_last;
-        rx_error <= s_error;
-      end else begin
-        rx_data  <= h_data;
-        rx_bytes <= h_bytes;
-        rx_last  <= h_last;
-        rx_error <= h_out_error;
-      end
-    end
-    if (h_send && !(!rx_valid || rx_ready)) begin
-      s_data  <= h_data;
-      s_bytes <= h_bytes;
-      s_last  <= h_last;
-      s_error <= h_out_error;
+`ifndef SYNTHESIS
+  // the decoded flags must match the state they stand for, from the first
+  // reset on
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) reset_seen <= 1'b1;
+    if (reset_seen && !rst) begin
+      logic h_ok;
+      h_ok = !h_valid || (!s_valid[0] && (!h_last || h_decided || v_valid));
+      if (e_done != (e_valid && e_left <= 4'd1 && !e_beat) ||
+          e_busy != (e_valid && e_left != 4'd0) ||
+          e_load != {(E_COPIES + 1){!e_valid || (e_left <= 4'd1 && (!e_beat || h_ok))}} ||
+          h_move != {(H_COPIES + 1){e_valid && e_left <= 4'd1 && e_beat && h_ok}} ||
+          s_valid != {OUT_COPIES{s_valid[0]}} || out_valid != {OUT_COPIES{out_valid[0]}})
+        $fatal(1, "link_rx_core: entry or output flags out of step");
     end
   end
+`endif
 
 endmodule

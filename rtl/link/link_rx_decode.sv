@@ -47,16 +47,15 @@ module link_rx_decode
   logic        in_t;
   logic        in_m;
 
+  // Only the valid bits take the reset, which keeps the reset's fan-out down.
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      in_valid <= 1'b0;
-      in_word  <= '0;
-      in_code  <= '0;
-    end else begin
-      in_valid <= locked;
-      in_word  <= word;
-      in_code  <= code;
-    end
+    if (rst) in_valid <= 1'b0;
+    else     in_valid <= locked;
+
+  always_ff @(posedge clk) begin
+    in_word <= word;
+    in_code <= code;
+  end
 
   // the training compares come from the lane training, a cycle after word
   assign in_t = word_t;
@@ -92,8 +91,6 @@ module link_rx_decode
     if (rst) begin
       last_training <= 1'b0;
       b_valid       <= 1'b0;
-      b_word        <= '0;
-      b_code        <= '0;
       b_t           <= 1'b0;
       training      <= 1'b0;
       is_data       <= 1'b0;
@@ -104,8 +101,6 @@ module link_rx_decode
     end else begin
       if (in_valid) last_training <= in_training;
       b_valid  <= in_valid;
-      b_word   <= in_word;
-      b_code   <= in_code;
       b_t      <= in_t;
       training <= in_valid && in_training;
       is_data  <= in_data;
@@ -114,6 +109,11 @@ module link_rx_decode
       held     <= hold;
       full     <= fifo_full;
     end
+
+  always_ff @(posedge clk) begin
+    b_word <= in_word;
+    b_code <= in_code;
+  end
 
   // Next frame state for every current state, worked out a cycle ahead from
   // the word, the hold and full. The loop then only selects one with the

@@ -13,7 +13,7 @@ module link_rx_train
   parameter int TAPS = 128
 ) (
   input  logic            clk,
-  input  logic            rst,
+  input  logic [2:0]      rst,
   input  logic [8:0][3:0] lane_bits,
   output logic [8:0]      delay_loadn,
   output logic [8:0]      delay_move,
@@ -130,15 +130,27 @@ module link_rx_train
   logic [8:0][7:0] best_length;
   logic [8:0]      turn;
   logic [8:0]      head_lane;
-  logic            turning;
   logic            owed;
 
   // turn only ever holds a run of ones from bit 0, so its last turn is
   // found from two bits rather than a nine-bit compare
   logic last_turn;
 
-  assign turning   = turn[0] || (state == S_CENTER_MOVE);
   assign last_turn = turn[0] && !turn[1];
+
+  // A turn (turn[0] or S_CENTER_MOVE) and S_LOAD each enable every record
+  // of the ring, so both are registered from the next state and copied,
+  // one copy for each half of each record field and one for the rest. The
+  // slips, the lane skews and the search bookkeeping take two more copies
+  // of the S_LOAD flag.
+  localparam int RING_COPIES = 9;
+
+  state_t                 state_next;
+  logic [8:0]             turn_next;
+  logic [RING_COPIES-1:0] turning;
+  logic [RING_COPIES-1:0] loading;
+  logic                   slip_clear;
+  logic                   skew_clear;
 
   // A run can only grow to the best length, so the compare is an equality.
   // Both compares of the head record are made a turn ahead, on the record
@@ -151,13 +163,13 @@ module link_rx_train
   logic [7:0] middle;
 
   always_ff @(posedge clk)
-    if (state == S_LOAD) begin
+    if (loading[8]) begin
       run_empty    <= 1'b1;
       longer       <= 1'b1;
       length_plus  <= 8'd1;
       length_minus <= '1;
       middle       <= '0;
-    end else if (turning) begin
+    end else if (turning[8]) begin
       run_empty    <= (run_length[1] == 8'd0);
       longer       <= (run_length[1] == best_length[1]);
       length_plus  <= run_length[1] + 1'b1;
@@ -197,18 +209,24 @@ module link_rx_train
     endcase
   end
 
-  always_ff @(posedge clk)
-    if (state == S_LOAD) begin
-      run_start   <= '0;
-      run_length  <= '0;
-      best_start  <= '0;
-      best_length <= '0;
-    end else if (turning) begin
-      run_start   <= {start_next, run_start[8:1]};
-      run_length  <= {length_next, run_length[8:1]};
-      best_start  <= {best_start_next, best_start[8:1]};
-      best_length <= {best_length_next, best_length[8:1]};
+  logic [3:0][8:0][7:0] ring;
+  logic [3:0][8:0][7:0] ring_shifted;
+
+  assign ring_shifted = {{best_length_next, best_length[8:1]}, {best_start_next, best_start[8:1]},
+                         {length_next, run_length[8:1]}, {start_next, run_start[8:1]}};
+
+  for (genvar field = 0; field < 4; field++) begin : g_ring
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      localparam int FIRST = half * 5;
+      localparam int LAST  = half ? 8 : 4;
+
+      always_ff @(posedge clk)
+        if (loading[2*field + half])      ring[field][LAST:FIRST] <= '0;
+        else if (turning[2*field + half]) ring[field][LAST:FIRST] <= ring_shifted[field][LAST:FIRST];
     end
+  end
+
+  assign {best_length, best_start, run_length, run_start} = ring;
 
   // deskew: the latest lane sets the word, earlier lanes wait up to two words
   logic [8:0]      m_now;
@@ -313,9 +331,9 @@ module link_rx_train
 
   assign lane_hot = 9'(1) << lane;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) slip_off <= {LANES{4'b1110}};
-    else if (state == S_LOAD) slip_off <= {LANES{4'b1110}};
+  always_ff @(posedge clk or posedge rst[1])
+    if (rst[1]) slip_off <= {LANES{4'b1110}};
+    else if (slip_clear) slip_off <= {LANES{4'b1110}};
     else
       for (int i = 0; i < LANES; i++)
         if (slip[i]) slip_off[i] <= {slip_off[i][2:0], slip_off[i][3]};
@@ -351,194 +369,292 @@ module link_rx_train
   always_ff @(posedge clk)
     last_tap <= (tap == 8'(TAPS - 1));
 
+  // next state and turns
+  always_comb begin
+    state_next = state;
+    turn_next  = turning[8] ? turn >> 1 : turn;
+
+    case (state)
+      S_LOAD: begin
+        turn_next = '0;
+        if (done) state_next = S_SETTLE;
+      end
+
+      S_SETTLE: if (done) state_next = S_DWELL;
+
+      S_DWELL: if (done) state_next = S_STEP;
+
+      S_STEP: begin
+        turn_next  = '1;
+        state_next = last_tap ? S_LAST_TAP : S_SETTLE;
+      end
+
+      S_LAST_TAP:
+        if (last_turn) begin
+          turn_next  = '1;
+          state_next = S_MIDDLE;
+        end
+
+      S_MIDDLE: if (last_turn) state_next = S_CENTER_LOAD;
+
+      S_CENTER_LOAD: if (done) state_next = empty ? S_LOAD : S_CENTER_MOVE;
+
+      S_CENTER_MOVE: if (head_lane[8] && !moving && !owed) state_next = S_ALIGN_SETTLE;
+
+      S_ALIGN_SETTLE: if (done) state_next = S_ALIGN_CHECK;
+
+      S_ALIGN_CHECK:
+        if (done) begin
+          if (aligned && pattern_ok) state_next = framing ? S_DESKEW : S_ALIGN_SETTLE;
+          else                       state_next = tries_last ? S_LOAD : S_ALIGN_SETTLE;
+        end
+
+      S_DESKEW: if (done) state_next = skew_ok ? S_VERIFY : S_LOAD;
+
+      // a T word is still training, anything else is a fault
+      S_VERIFY:
+        if (settled) begin
+          if (word_m) begin
+            if (m_last) state_next = S_LOCKED;
+            if (seen_m && since_m != 2'd3) state_next = S_LOAD;
+          end else if (!(word_t && !(seen_m && since_m == 2'd3))) begin
+            state_next = S_LOAD;
+          end
+        end
+
+      S_LOCKED: ;
+
+      default: state_next = S_LOAD;
+    endcase
+  end
+
+  // The two enables are written out state by state rather than decoded
+  // from state_next, which would put them a LUT level deeper than the state.
+  // A turn never runs in the centring states, so turn_next[0] and
+  // S_CENTER_MOVE never overlap.
+  logic turning_next;
+  logic loading_next;
+
+  always_comb begin
+    turning_next = turning[8] ? turn[1] : turn[0];
+    loading_next = 1'b0;
+    case (state)
+      S_LOAD: begin
+        turning_next = 1'b0;
+        loading_next = !done;
+      end
+      S_STEP:        turning_next = 1'b1;
+      S_LAST_TAP:    if (last_turn) turning_next = 1'b1;
+      S_CENTER_LOAD: begin
+        if (done && !empty) turning_next = 1'b1;
+        loading_next = done && empty;
+      end
+      S_CENTER_MOVE: if (!(head_lane[8] && !moving && !owed)) turning_next = 1'b1;
+      S_ALIGN_CHECK: loading_next = done && !(aligned && pattern_ok) && tries_last;
+      S_DESKEW:      loading_next = done && !skew_ok;
+      S_VERIFY:
+        loading_next = settled && (word_m ? (seen_m && since_m != 2'd3)
+                                          : !(word_t && !(seen_m && since_m == 2'd3)));
+      S_SETTLE, S_DWELL, S_MIDDLE, S_ALIGN_SETTLE, S_LOCKED: ;
+      default: loading_next = 1'b1;
+    endcase
+  end
+
+  for (genvar k = 0; k < RING_COPIES; k++) begin : g_ring_enable
+    logic turning_copy;
+    logic loading_copy;
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst[1])
+      if (rst[1]) begin
+        turning_copy <= 1'b0;
+        loading_copy <= 1'b1;
+      end else begin
+        turning_copy <= turning_next;
+        loading_copy <= loading_next;
+      end
+
+    assign turning[k] = turning_copy;
+    assign loading[k] = loading_copy;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst[1])
+    if (rst[1]) slip_clear <= 1'b1;
+    else        slip_clear <= loading_next;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst[1])
+    if (rst[1]) skew_clear <= 1'b1;
+    else        skew_clear <= loading_next;
+
   // sequence
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst[0])
+    if (rst[0]) begin
       state           <= S_LOAD;
       count           <= CW'(3);
       state_before    <= S_LOAD;
       done            <= 1'b0;
-      lane            <= '0;
       framing         <= 1'b0;
-      tap             <= '0;
-      tries           <= '0;
       phase           <= '0;
       delay_loadn     <= '1;
       delay_move      <= '0;
       delay_direction <= 1'b0;
       slip            <= '0;
       locked          <= 1'b0;
-      fail            <= '0;
-      pass            <= '0;
       turn            <= '0;
       head_lane       <= 9'd1;
-      empty           <= 1'b0;
-      moving          <= 1'b0;
-      aligned         <= 1'b0;
-      m_phase         <= '0;
-      skew_none       <= '1;
-      skew1_off       <= '1;
-      skew2_off       <= '1;
-      since_m         <= '0;
-      seen_m          <= 1'b0;
-      m_words         <= '0;
-      settled         <= 1'b0;
     end else begin
       phase        <= phase + 1'b1;
       slip         <= '0;
       delay_loadn  <= '1;
       delay_move   <= '0;
+      state        <= state_next;
       state_before <= state;
       count        <= entered ? entry_count : count - 1'b1;
       done         <= (count == CW'(1)) && !entered;
       framing      <= (lane == 4'(FRAME_LANE));
+      turn         <= turn_next;
 
-      if (turning) begin
-        turn      <= turn >> 1;
-        pass      <= pass >> 1;
-        head_lane <= {head_lane[7:0], head_lane[8]};
-      end
+      if (turning[8]) head_lane <= {head_lane[7:0], head_lane[8]};
 
       case (state)
         S_LOAD: begin
           delay_loadn <= '0;
-          tap         <= '0;
-          lane        <= '0;
-          tries       <= '0;
-          skew_none   <= '1;
-          skew1_off   <= '1;
-          skew2_off   <= '1;
-          turn        <= '0;
           head_lane   <= 9'd1;
-          if (done) state <= S_SETTLE;
         end
 
-        // the records of the previous tap are updated while the delays settle
-        S_SETTLE: begin
-          fail <= '0;
-          if (last_turn) tap <= tap + 1'b1;
-          if (done) state <= S_DWELL;
-        end
+        S_STEP: if (!last_tap) delay_move <= '1;
 
-        S_DWELL: begin
-          fail <= fail | ~repeat_ok;
-          if (done) state <= S_STEP;
-        end
-
-        S_STEP: begin
-          pass <= ~fail;
-          turn <= '1;
-          if (last_tap) begin
-            state <= S_LAST_TAP;
-          end else begin
-            delay_move <= '1;
-            state      <= S_SETTLE;
-          end
-        end
-
-        S_LAST_TAP: begin
-          empty <= 1'b0;
-          if (last_turn) begin
-            turn  <= '1;
-            state <= S_MIDDLE;
-          end
-        end
-
-        // the run length of every lane becomes the moves to its middle
-        S_MIDDLE: begin
-          if (best_length[0] == 8'd0) empty <= 1'b1;
-          if (last_turn) state <= S_CENTER_LOAD;
-        end
-
-        S_CENTER_LOAD: begin
-          delay_loadn <= '0;
-          moving      <= 1'b0;
-          if (done) state <= empty ? S_LOAD : S_CENTER_MOVE;
-        end
+        S_CENTER_LOAD: delay_loadn <= '0;
 
         // Each lane is moved at most once in nine cycles, well apart for
         // the DELAYF, and the walk ends after a round without a move.
-        S_CENTER_MOVE: begin
-          if (owed) delay_move <= head_lane;
-          moving <= (moving || owed) && !head_lane[8];
-          if (head_lane[8] && !moving && !owed) state <= S_ALIGN_SETTLE;
-        end
+        S_CENTER_MOVE: if (owed) delay_move <= head_lane;
 
-        S_ALIGN_SETTLE: begin
-          aligned <= 1'b1;
-          if (done) state <= S_ALIGN_CHECK;
-        end
-
-        S_ALIGN_CHECK: begin
-          aligned <= aligned && pattern_ok;
-          if (done) begin
-            tries <= '0;
-            if (aligned && pattern_ok) begin
-              if (framing) begin
-                state <= S_DESKEW;
-              end else begin
-                lane  <= lane + 1'b1;
-                state <= S_ALIGN_SETTLE;
-              end
-            end else if (tries_last) begin
-              state <= S_LOAD;
-            end else begin
-              slip  <= lane_hot;
-              tries <= tries + 1'b1;
-              state <= S_ALIGN_SETTLE;
-            end
-          end
-        end
-
-        // note the word of M on every lane over more than one cycle of four
-        S_DESKEW: begin
-          for (int i = 0; i < LANES; i++)
-            if (m_now[i]) m_phase[i] <= phase;
-          if (done) begin
-            if (skew_ok) begin
-              for (int i = 0; i < LANES; i++) begin
-                logic [1:0] lane_skew;
-                lane_skew    = skew_ref - m_phase[i];
-                skew_none[i] <= (lane_skew != 2'd1) && (lane_skew != 2'd2);
-                skew1_off[i] <= (lane_skew != 2'd1);
-                skew2_off[i] <= (lane_skew != 2'd2);
-              end
-              state <= S_VERIFY;
-            end else begin
-              state <= S_LOAD;
-            end
-            seen_m  <= 1'b0;
-            since_m <= '0;
-            m_words <= '0;
-            settled <= 1'b0;
-          end
-        end
-
-        // The first few cycles still carry words from before the skew change,
-        // so the check starts after the count loaded in S_DESKEW has run out.
-        // The counter runs on unheld from there, and done is ignored.
-        S_VERIFY: begin
-          if (done) settled <= 1'b1;
-          if (settled) begin
-            if (word_m) begin
-              seen_m  <= 1'b1;
-              since_m <= '0;
-              m_words <= m_words + 1'b1;
-              if (m_last) state <= S_LOCKED;
-              if (seen_m && since_m != 2'd3) state <= S_LOAD;
-            end else if (word_t && !(seen_m && since_m == 2'd3)) begin
-              since_m <= since_m + 1'b1;
-            end else begin
-              state <= S_LOAD;
-            end
-          end
-        end
+        S_ALIGN_CHECK: if (done && !(aligned && pattern_ok) && !tries_last) slip <= lane_hot;
 
         S_LOCKED: locked <= 1'b1;
 
-        default: state <= S_LOAD;
+        default: ;
       endcase
-
     end
+
+  // Search bookkeeping. None of it takes the reset, because every state
+  // sets what it reads before it is entered from S_LOAD, and leaving it out
+  // keeps the reset's fan-out down.
+  always_ff @(posedge clk) begin
+    if (turning[8]) pass <= pass >> 1;
+
+    case (state)
+      // the records of the previous tap are updated while the delays settle
+      S_SETTLE: begin
+        fail <= '0;
+        if (last_turn) tap <= tap + 1'b1;
+      end
+
+      S_DWELL: fail <= fail | ~repeat_ok;
+
+      S_STEP: pass <= ~fail;
+
+      S_LAST_TAP: empty <= 1'b0;
+
+      // the run length of every lane becomes the moves to its middle
+      S_MIDDLE: if (best_length[0] == 8'd0) empty <= 1'b1;
+
+      S_CENTER_LOAD: moving <= 1'b0;
+
+      S_CENTER_MOVE: moving <= (moving || owed) && !head_lane[8];
+
+      S_ALIGN_SETTLE: aligned <= 1'b1;
+
+      S_ALIGN_CHECK: begin
+        aligned <= aligned && pattern_ok;
+        if (done) begin
+          tries <= '0;
+          if (aligned && pattern_ok) begin
+            if (!framing) lane <= lane + 1'b1;
+          end else if (!tries_last) begin
+            tries <= tries + 1'b1;
+          end
+        end
+      end
+
+      S_DESKEW:
+        if (done) begin
+          seen_m  <= 1'b0;
+          since_m <= '0;
+          m_words <= '0;
+          settled <= 1'b0;
+        end
+
+      // The first few cycles still carry words from before the skew change,
+      // so the check starts after the count loaded in S_DESKEW has run out.
+      // The counter runs on unheld from there, and done is ignored.
+      S_VERIFY: begin
+        if (done) settled <= 1'b1;
+        if (settled) begin
+          if (word_m) begin
+            seen_m  <= 1'b1;
+            since_m <= '0;
+            m_words <= m_words + 1'b1;
+          end else if (word_t && !(seen_m && since_m == 2'd3)) begin
+            since_m <= since_m + 1'b1;
+          end
+        end
+      end
+
+      default: ;
+    endcase
+
+    if (skew_clear) begin
+      tap   <= '0;
+      lane  <= '0;
+      tries <= '0;
+    end
+  end
+
+  // note the word of M on every lane over more than one cycle of four, and
+  // set each lane's delay from the chosen reference at the end
+  always_ff @(posedge clk or posedge rst[2])
+    if (rst[2]) m_phase <= '0;
+    else if (state == S_DESKEW)
+      for (int i = 0; i < LANES; i++)
+        if (m_now[i]) m_phase[i] <= phase;
+
+  always_ff @(posedge clk or posedge rst[2])
+    if (rst[2]) begin
+      skew_none <= '1;
+      skew1_off <= '1;
+      skew2_off <= '1;
+    end else if (skew_clear) begin
+      skew_none <= '1;
+      skew1_off <= '1;
+      skew2_off <= '1;
+    end else if (state == S_DESKEW && done && skew_ok) begin
+      for (int i = 0; i < LANES; i++) begin
+        logic [1:0] lane_skew;
+        lane_skew    = skew_ref - m_phase[i];
+        skew_none[i] <= (lane_skew != 2'd1) && (lane_skew != 2'd2);
+        skew1_off[i] <= (lane_skew != 2'd1);
+        skew2_off[i] <= (lane_skew != 2'd2);
+      end
+    end
+
+`ifndef SYNTHESIS
+  // the registered ring enables must match the state they stand for, from
+  // the first reset on
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge rst[1]) reset_seen <= 1'b1;
+
+  always @(posedge clk)
+    if (reset_seen && (turning != {RING_COPIES{turn[0] || (state == S_CENTER_MOVE)}} ||
+                       loading != {RING_COPIES{state == S_LOAD}} ||
+                       slip_clear != (state == S_LOAD) || skew_clear != (state == S_LOAD)))
+      $fatal(1, "link_rx_train: ring enables out of step");
+`endif
 
 endmodule

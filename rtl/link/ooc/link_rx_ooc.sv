@@ -29,7 +29,8 @@ module link_rx_ooc (
   output logic            divider_reset,
   output logic [3:0]      status
 );
-  logic        rx_reset, rx_rst;
+  logic        rx_reset;
+  logic [4:0]  rx_rst;
   logic        locked, partner_seen, partner_xoff, buffer_xoff;
   logic [31:0] word;
   logic [3:0]  code;
@@ -44,17 +45,17 @@ module link_rx_ooc (
   logic [2:0]  core_ev_code;
 
   link_clock_monitor u_monitor (.ref_clk, .ref_rst, .rx_sclk, .rx_reset, .eclk_stop, .divider_reset);
-  reset_async u_rx_reset (.clk(rx_sclk), .arst_in(rx_reset), .rst(rx_rst));
+  link_reset_copies #(.COPIES(5)) u_rx_reset (.clk(rx_sclk), .arst_in(rx_reset), .rst(rx_rst));
 
-  link_rx_train #(.LOCK_DWELL(256)) u_train (.clk(rx_sclk), .rst(rx_rst), .lane_bits, .delay_loadn, .delay_move,
+  link_rx_train #(.LOCK_DWELL(256)) u_train (.clk(rx_sclk), .rst(rx_rst[2:0]), .lane_bits, .delay_loadn, .delay_move,
     .delay_direction, .locked, .word, .code, .word_t, .word_m);
-  link_rx_decode #(.MAX_BYTES(4136)) u_decode (.clk(rx_sclk), .rst(rx_rst), .locked, .word, .code, .word_t, .word_m,
+  link_rx_decode #(.MAX_BYTES(4136)) u_decode (.clk(rx_sclk), .rst(rx_rst[3]), .locked, .word, .code, .word_t, .word_m,
     .hold(wr_hold), .fifo_full(wr_full), .fifo_used(wr_used), .wr_en, .wr_frame, .wr_data, .partner_seen, .partner_xoff,
     .buffer_xoff, .dropped_gray);
-  link_fifo #(.CORE_READS(1'b1)) u_fifo (.wr_clk(rx_sclk), .wr_hold(rx_rst), .wr_clear, .wr_en, .wr_frame,
+  link_fifo #(.CORE_READS(1'b1)) u_fifo (.wr_clk(rx_sclk), .wr_hold(rx_rst[4]), .wr_clear, .wr_en, .wr_frame,
     .wr_data, .wr_full, .wr_used, .wr_frames(), .wr_taken(), .rd_clk(core_clk), .rd_hold, .rd_clear, .rd_take, .rd_frame,
     .rd_valid, .rd_data, .rd_frames, .rd_written);
-  link_flush_peer #(.ASYNC_RESET(1'b1)) u_peer (.clk(rx_sclk), .rst(rx_rst), .req_hold, .req_clear, .held(wr_hold),
+  link_flush_peer #(.ASYNC_RESET(1'b1)) u_peer (.clk(rx_sclk), .rst(rx_rst[4]), .req_hold, .req_clear, .held(wr_hold),
     .clear(wr_clear), .cleared(wr_cleared));
   link_flush_ctrl #(.CORE_WRITES(1'b0)) u_ctrl (.clk(core_clk), .rst(core_rst), .peer_held(wr_hold),
     .peer_cleared(wr_cleared), .local_frames(rd_frames), .remote_frames(rd_written), .hold(rd_hold), .clear(rd_clear),
