@@ -2,9 +2,11 @@
 """Bits of the four-state checks that synthesis tied to a constant x, as a mask per signal.
 
 Yosys writes `assign net[i] = 1'hx` for the output of a flip-flop that it removed
-because nothing reads it. Such a bit does not exist in the device, so the
-four-state run leaves it out, but only if nothing else in the netlist reads
-it; a bit with a load stops the script.
+because nothing reads it, either alone or as one item of a concatenation
+(`assign net[3:2] = { 1'hx, other };`). Such a bit does not exist in the
+device, so the four-state run leaves it out, but only if nothing else in the
+netlist reads it; a bit with a load stops the script, and so does an x item
+in an assignment to a checked net that the script cannot take apart.
 usage: constant_x.py NETLIST.v SIGNALS.txt MASKS.txt
 """
 import re
@@ -12,6 +14,39 @@ import sys
 
 ASSIGN = re.compile(r"^  assign (\\\S+ |[A-Za-z_][A-Za-z0-9_$]*)(?: ?\[(\d+)\])? = (\d+)'h[xX]+;$")
 DECLARE = re.compile(r"^  (?:wire|reg|input|output) (?:\[(\d+):(\d+)\] )?(\\\S+ |[A-Za-z_][A-Za-z0-9_$]*);$")
+
+
+CONCAT = re.compile(r"^  assign (\\\S+ |[A-Za-z_][A-Za-z0-9_$]*) ?\[(\d+):(\d+)\] = \{ (.*) \};$")
+LITERAL = re.compile(r"^(\d+)'h([0-9a-fA-FxX]+)$")
+BIT = re.compile(r"^(?:\\\S+ |[A-Za-z_][A-Za-z0-9_$]*) ?\[(\d+)\]$")
+PART = re.compile(r"^(?:\\\S+ |[A-Za-z_][A-Za-z0-9_$]*) ?\[(\d+):(\d+)\]$")
+
+
+def concat_x_bits(items, high, low):
+    # Bits of net[high:low] given by an all-x literal of the concatenation, or
+    # None if an item's width is not written out
+    position = high
+    found = []
+    for item in items.split(", "):
+        item = item.strip()
+        literal = LITERAL.match(item)
+        if literal:
+            width = int(literal.group(1))
+            if set(literal.group(2).lower()) == {"x"}:
+                found += range(position - width + 1, position + 1)
+            elif "x" in literal.group(2).lower():
+                return None
+        elif BIT.match(item):
+            width = 1
+        elif PART.match(item):
+            part = PART.match(item)
+            width = int(part.group(1)) - int(part.group(2)) + 1
+        else:
+            return None
+        position -= width
+    if position != low - 1:
+        return None
+    return found
 
 
 def main(netlist, signals_path, masks_path):
@@ -33,6 +68,15 @@ def main(netlist, signals_path, masks_path):
             if match and match.group(1) in wanted:
                 net, bit, size = match.group(1), match.group(2), int(match.group(3))
                 bits = [int(bit)] if bit is not None else list(range(size))
+                tied.setdefault(net, set()).update(bits)
+                text[-1] = ""
+                continue
+            match = CONCAT.match(line.rstrip("\n"))
+            if match and match.group(1) in wanted and "'hx" in match.group(4).lower():
+                net, high, low = match.group(1), int(match.group(2)), int(match.group(3))
+                bits = concat_x_bits(match.group(4), high, low)
+                if bits is None:
+                    sys.exit(f"constant_x: cannot take apart the assignment to {wanted[net]}: {line.strip()[:160]}")
                 tied.setdefault(net, set()).update(bits)
                 text[-1] = ""
 
