@@ -137,9 +137,12 @@ No requester depends on the latency of a unit. The seal and open fetches,
 the counter fetch and the replay check each wait for their answer, the hold
 buffer takes commits in frame order whether they come before or after the
 frame's last word, and the register bus waits for each command's done. The
-stages add 16 cycles to each direction, and the top-level scenarios measure
-1,310 ns seal and 1,455 ns open, last bit in to first bit out, against
-2 µs. The scrub level resets to busy, so no receive port takes a frame in
+stages add 16 cycles to each direction. The open pipe's own queues around
+the cipher, the tuple capture and its output skid add 11 cycles more, and
+its sub-units take the core reset a cycle after the rest of the core. The
+top-level scenario open_sizes measures 1,370.2 ns seal and 1,541.4 ns open,
+last bit in to first bit out, against 2 µs (run in a worktree on the open
+pipe's changes before the seal-side changes were merged). The scrub level resets to busy, so no receive port takes a frame in
 the cycles before the key store's own level arrives.
 
 The frame ledgers of the core reset (``core_flight``) count frames between

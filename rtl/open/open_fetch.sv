@@ -75,7 +75,10 @@ module open_fetch
   logic [15:0] ip_length_open;
   logic [15:0] udp_length_open;
   logic [13:0] out_padded;
+  // kind and drop index are decided apart, in the job record below
+  /* verilator lint_off UNUSEDSIGNAL */
   job_t        next_job;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // layout arithmetic
   assign udp_offset   = 7'd14 + (desc.vlan ? 7'd4 : 7'd0) + {1'b0, desc.ihl, 2'b00};
@@ -125,10 +128,95 @@ module open_fetch
   assign res_ready = state == IDLE && res_valid && tuple_valid && !job_full && !job_push;
   assign tuple_pop = res_ready;
 
+  // State flags for the wide captures, one copy per eighth of each. The
+  // result and tuple are loaded in every idle cycle, so the last load is
+  // the one taken by res_ready, and the ready itself enables nothing wide.
+  // Every return to IDLE pushes a job, and res_ready waits for the push to
+  // pass, so idle may rise a cycle late.
+  localparam int COPIES = 8;
+
+  logic [COPIES-1:0] idle;
+  logic [COPIES-1:0] deciding;
+  logic [COPIES-1:0] waiting;
+
+  for (genvar q = 0; q < COPIES; q++) begin : g_capture
+    localparam int DESC      = ($bits(frame_desc_t) + COPIES - 1) / COPIES;
+    localparam int DESC_LOW  = q * DESC;
+    localparam int DESC_HIGH = (q == COPIES - 1 ? $bits(frame_desc_t) : DESC_LOW + DESC) - 1;
+
+    (* keep *) logic idle_copy;
+    (* keep *) logic deciding_copy;
+    (* keep *) logic waiting_copy;
+
+    (* keep *) always_ff @(posedge clk)
+      if (rst) begin
+        idle_copy     <= 1'b1;
+        deciding_copy <= 1'b0;
+        waiting_copy  <= 1'b0;
+      end else begin
+        if (res_ready)     idle_copy <= 1'b0;
+        else if (job_push) idle_copy <= 1'b1;
+        deciding_copy <= state == ARITH;
+        if (state == REQUEST && open_req_ready)  waiting_copy <= 1'b1;
+        if (state == RESPONSE && open_rsp_valid) waiting_copy <= 1'b0;
+      end
+
+    assign idle[q]     = idle_copy;
+    assign deciding[q] = deciding_copy;
+    assign waiting[q]  = waiting_copy;
+
+    always_ff @(posedge clk)
+      if (idle[q]) begin
+        desc[DESC_HIGH:DESC_LOW] <= res[DESC_HIGH:DESC_LOW];
+        captured[16*q +: 16]     <= tuple[16*q +: 16];
+      end
+
+    // key copy and cipher command
+    always_ff @(posedge clk)
+      if (waiting[q] && open_rsp_valid) begin
+        cmd_key[32*q +: 32] <= open_rsp_key[32*q +: 32];
+        cmd_h[16*q +: 16]   <= open_rsp_h[16*q +: 16];
+      end
+  end
+
+  // job record, without reset
+  localparam int JOB_BODY = $bits(job_t) - 9;
+  localparam int JOB_PART = (JOB_BODY + COPIES - 1) / COPIES;
+
+  logic epoch_ok;
+
+  assign epoch_ok = desc.slot ? open_rsp_state[1] : open_rsp_state[0];
+
+  for (genvar q = 0; q < COPIES; q++) begin : g_job
+    localparam int LOW  = q * JOB_PART;
+    localparam int HIGH = (q == COPIES - 1 ? JOB_BODY : LOW + JOB_PART) - 1;
+
+    always_ff @(posedge clk)
+      if (deciding[q]) job[HIGH:LOW] <= next_job[HIGH:LOW];
+  end
+
   always_ff @(posedge clk)
-    if (res_ready) begin
-      desc     <= res;
-      captured <= tuple;
+    if (deciding[0]) begin
+      job.drop_index <= '0;
+      if (desc.drop) begin
+        job.kind       <= JOB_DROP;
+        job.drop_index <= desc.drop_index;
+      end else if (!desc.sealed) begin
+        job.kind <= JOB_CLEAR;
+      end else if (!desc.header_ok || !length_ok) begin
+        job.kind       <= JOB_DROP;
+        job.drop_index <= DROP_OPEN_BAD_HEADER;
+      end else begin
+        job.kind <= JOB_OPEN;
+      end
+    end else if (waiting[0] && open_rsp_valid) begin
+      if (!epoch_ok) begin
+        job.kind       <= JOB_DROP;
+        job.drop_index <= DROP_OPEN_NO_EPOCH;
+      end else if (open_rsp_uncorrectable) begin
+        job.kind       <= JOB_DROP;
+        job.drop_index <= DROP_OPEN_ECC;
+      end
     end
 
   // per-frame sequence
@@ -147,28 +235,14 @@ module open_fetch
         ARITH:
           state <= DECIDE;
 
-        DECIDE: begin
-          job <= next_job;
-          if (desc.drop) begin
-            job.kind       <= JOB_DROP;
-            job.drop_index <= desc.drop_index;
-            job_push       <= 1'b1;
-            state          <= IDLE;
-          end else if (!desc.sealed) begin
-            job.kind  <= JOB_CLEAR;
-            job_push  <= 1'b1;
-            state     <= IDLE;
-          end else if (!desc.header_ok || !length_ok) begin
-            job.kind       <= JOB_DROP;
-            job.drop_index <= DROP_OPEN_BAD_HEADER;
-            job_push       <= 1'b1;
-            state          <= IDLE;
+        DECIDE:
+          if (desc.drop || !desc.sealed || !desc.header_ok || !length_ok) begin
+            job_push <= 1'b1;
+            state    <= IDLE;
           end else begin
-            job.kind       <= JOB_OPEN;
             open_req_valid <= 1'b1;
             state          <= REQUEST;
           end
-        end
 
         REQUEST:
           if (open_req_ready) begin
@@ -178,16 +252,9 @@ module open_fetch
 
         RESPONSE:
           if (open_rsp_valid) begin
-            if (!(desc.slot ? open_rsp_state[1] : open_rsp_state[0])) begin
-              job.kind       <= JOB_DROP;
-              job.drop_index <= DROP_OPEN_NO_EPOCH;
-              job_push       <= 1'b1;
-              state          <= IDLE;
-            end else if (open_rsp_uncorrectable) begin
-              job.kind       <= JOB_DROP;
-              job.drop_index <= DROP_OPEN_ECC;
-              job_push       <= 1'b1;
-              state          <= IDLE;
+            if (!epoch_ok || open_rsp_uncorrectable) begin
+              job_push <= 1'b1;
+              state    <= IDLE;
             end else begin
               cmd_valid <= 1'b1;
               state     <= COMMAND;
@@ -203,13 +270,6 @@ module open_fetch
 
         default: state <= IDLE;
       endcase
-    end
-
-  // key copy and cipher command
-  always_ff @(posedge clk)
-    if (state == RESPONSE && open_rsp_valid) begin
-      cmd_key <= open_rsp_key;
-      cmd_h   <= open_rsp_h;
     end
 
   assign open_req_group = desc.header_group;

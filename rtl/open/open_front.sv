@@ -267,10 +267,31 @@ module open_front
       endcase
     end
 
+  // The job is copied in every idle cycle, a quarter per flag copy, so the
+  // copy taken with job_pop stays and job_pop enables nothing wide.
+  localparam int JOB_PART = ($bits(job_t) + 3) / 4;
+
+  (* keep *) logic [3:0] idle;
+
+  (* keep *) always_ff @(posedge clk)
+    if (rst)                                     idle <= '1;
+    else if (job_pop)                            idle <= '0;
+    else if (state == STEP && step && finishing) idle <= '1;
+
+  for (genvar q = 0; q < 4; q++) begin : g_job
+    localparam int LOW  = q * JOB_PART;
+    localparam int HIGH = (q == 3 ? $bits(job_t) : LOW + JOB_PART) - 1;
+
+    always_ff @(posedge clk)
+      if (idle[q]) job[HIGH:LOW] <= job_head[HIGH:LOW];
+  end
+
   always_ff @(posedge clk) begin
-    if (job_pop) job <= job_head;
     if (step) carry <= data[63:16];
-    if (step && to_tag)
+    // Each tag word is captured in every cycle that its position is current,
+    // not only on the step, so step drives none of these enables. The
+    // capture in the step that leaves the position is the one that stays.
+    if (to_tag)
       unique case (tag_left)
         2'd3:    tag_first  <= word;
         2'd2:    tag_second <= word;

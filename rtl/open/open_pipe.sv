@@ -85,14 +85,43 @@ module open_pipe
 
   localparam int TUPLE_DEPTH = 16;
 
-  logic rst_delayed;
+  // Reset copies. Every stage takes its own register copy of rst, so all of
+  // them leave reset together, one cycle after the ports. The ports are held
+  // idle meanwhile with rst itself, which drives only these gates.
+  localparam int RST_PORTS      = 0;
+  localparam int RST_BEATS      = 1;
+  localparam int RST_TUPLE      = 2;
+  localparam int RST_CLASSIFIER = 3;
+  localparam int RST_FETCH      = 4;
+  localparam int RST_JOBS       = 5;
+  localparam int RST_CIPHER     = 6;
+  localparam int RST_FRONT      = 7;
+  localparam int RST_HEADERS    = 8;
+  localparam int RST_LAYOUTS    = 9;
+  localparam int RST_VERDICTS   = 10;
+  localparam int RST_BACK       = 11;
+  localparam int RST_VERDICT    = 12;
+  localparam int RST_CIPHER_IN  = 13;
+  localparam int RST_CIPHER_OUT = 14;
+  localparam int RESET_COPIES   = 15;
+
+  logic [RESET_COPIES-1:0] stage_rst;
+
+  for (genvar i = 0; i < RESET_COPIES; i++) begin : g_reset
+    (* keep *) logic copy;
+    (* keep *) always_ff @(posedge clk) copy <= rst;
+    assign stage_rst[i] = copy;
+  end
+
+  // Inside, a stage may still act in the first cycle of rst, while the
+  // ports are already idle. Its copy of the reset then clears what it did.
   logic live;
 
-  always_ff @(posedge clk) rst_delayed <= rst;
-  assign live = !rst && !rst_delayed;
+  assign live = !rst && !stage_rst[RST_PORTS];
 
   // input queue and classifier tap
   logic        tap_ready;
+  logic        take;
   logic        seen;
   logic [$clog2(BEAT_DEPTH):0]  unused_beat_level;
   logic        beat_full;
@@ -104,18 +133,20 @@ module open_pipe
   logic        tuple_pop;
   logic [127:0] tuple;
 
-  // The tuple queue is pushed a cycle after its frame's capture beat, so it
-  // keeps two entries spare.
+  // The tuple queue is pushed two cycles after its frame's capture beat, so
+  // it keeps three entries spare.
   logic tuple_room;
 
   always_ff @(posedge clk)
-    tuple_room <= tuple_level < ($clog2(TUPLE_DEPTH)+1)'(TUPLE_DEPTH - 2);
+    tuple_room <= tuple_level < ($clog2(TUPLE_DEPTH)+1)'(TUPLE_DEPTH - 3);
 
-  assign rx_ready = live && tap_ready && !beat_full && tuple_room;
-  assign seen = rx_valid && rx_ready;
+  assign take     = tap_ready && !beat_full && tuple_room;
+  assign rx_ready = live && take;
+  assign seen     = rx_valid && take;
 
-  open_fifo #(.WIDTH(70), .DEPTH(BEAT_DEPTH)) u_beats (
-    .clk, .rst,
+  open_fifo #(.WIDTH(70), .DEPTH(BEAT_DEPTH), .LATE_WRITE(1'b1), .SLICES(3)) u_beats (
+    .clk,
+    .rst        (stage_rst[RST_BEATS]),
     .push       (seen),
     .push_data  ({rx_error, rx_last, rx_bytes, rx_data}),
     .level      (unused_beat_level),
@@ -126,7 +157,8 @@ module open_pipe
   );
 
   open_tuple #(.DEPTH(TUPLE_DEPTH)) u_tuple (
-    .clk, .rst,
+    .clk,
+    .rst         (stage_rst[RST_TUPLE]),
     .beat_seen   (seen),
     .beat_data   (rx_data),
     .beat_last   (rx_last),
@@ -139,11 +171,14 @@ module open_pipe
   logic        res_valid;
   logic        res_ready;
   frame_desc_t res;
+  logic        table_done;
+  logic        class_event;
 
   classifier #(.OPEN_SIDE(1)) u_classifier (
-    .clk, .rst,
+    .clk,
+    .rst                  (stage_rst[RST_CLASSIFIER]),
     .s_valid              (rx_valid),
-    .s_ready              (rx_ready),
+    .s_ready              (take),
     .s_data               (rx_data),
     .s_last               (rx_last),
     .s_bytes              (rx_bytes),
@@ -157,16 +192,19 @@ module open_pipe
     .tbl_row              (open_tbl_row),
     .tbl_key              (open_tbl_key),
     .tbl_entry            (open_tbl_entry),
-    .tbl_done             (open_tbl_done),
+    .tbl_done             (table_done),
     .tbl_rd_key           (open_tbl_rd_key),
     .tbl_rd_entry         (open_tbl_rd_entry),
     .tbl_rd_uncorrectable (open_tbl_rd_uncorrectable),
     .res_valid,
     .res_ready,
     .res,
-    .ev_valid             (ev_class_valid),
+    .ev_valid             (class_event),
     .ev_index             (ev_class_index)
   );
+
+  assign open_tbl_done  = table_done && live;
+  assign ev_class_valid = class_event && live;
 
   // key fetch and cipher command
   logic         request_valid;
@@ -186,7 +224,8 @@ module open_pipe
   logic [1:0]   unused_job_level;
 
   open_fetch u_fetch (
-    .clk, .rst,
+    .clk,
+    .rst            (stage_rst[RST_FETCH]),
     .res_valid,
     .res_ready,
     .res,
@@ -194,7 +233,7 @@ module open_pipe
     .tuple_pop,
     .tuple,
     .open_req_valid (request_valid),
-    .open_req_ready (open_req_ready && live),
+    .open_req_ready,
     .open_req_group,
     .open_req_slot,
     .open_rsp_valid,
@@ -216,8 +255,9 @@ module open_pipe
 
   assign open_req_valid = request_valid && live;
 
-  open_fifo #(.WIDTH($bits(job_t)), .DEPTH(2)) u_jobs (
-    .clk, .rst,
+  open_fifo #(.WIDTH($bits(job_t)), .DEPTH(2), .LATE_WRITE(1'b1), .SLICES(4)) u_jobs (
+    .clk,
+    .rst        (stage_rst[RST_JOBS]),
     .push       (job_push),
     .push_data  (job_in),
     .level      (unused_job_level),
@@ -239,8 +279,9 @@ module open_pipe
   logic [127:0] tag;
 
   gcm_core #(.DECRYPT(1), .SBOX_RAM(SBOX_RAM)) u_gcm (
-    .clk, .rst,
-    .cmd_valid  (command_valid && live),
+    .clk,
+    .rst        (stage_rst[RST_CIPHER]),
+    .cmd_valid  (command_valid),
     .cmd_ready,
     .cmd_key,
     .cmd_h,
@@ -256,6 +297,47 @@ module open_pipe
     .tag_valid,
     .tag_ready,
     .tag
+  );
+
+  // Short queues on both sides of the cipher, so that its ready never
+  // reaches the front or back stage, and theirs never reaches into the
+  // cipher. Each adds three cycles of latency and keeps one word per cycle.
+  logic        word_valid;
+  logic        word_ready;
+  logic [63:0] word;
+  logic        word_full;
+  logic        plain_valid;
+  logic        plain_ready;
+  logic [63:0] plain;
+  logic        plain_full;
+  logic [2:0]  unused_word_level;
+  logic [2:0]  unused_plain_level;
+
+  assign word_ready = !word_full;
+  assign out_ready  = !plain_full;
+
+  open_fifo #(.WIDTH(64), .DEPTH(4), .LATE_WRITE(1'b1), .SLICES(2)) u_words (
+    .clk,
+    .rst        (stage_rst[RST_CIPHER_IN]),
+    .push       (word_valid && word_ready),
+    .push_data  (word),
+    .level      (unused_word_level),
+    .full       (word_full),
+    .pop        (in_valid && in_ready),
+    .head_valid (in_valid),
+    .head_data  (in_data)
+  );
+
+  open_fifo #(.WIDTH(64), .DEPTH(4), .LATE_WRITE(1'b1), .SLICES(2)) u_plain (
+    .clk,
+    .rst        (stage_rst[RST_CIPHER_OUT]),
+    .push       (out_valid && out_ready),
+    .push_data  (out_data),
+    .level      (unused_plain_level),
+    .full       (plain_full),
+    .pop        (plain_ready),
+    .head_valid (plain_valid),
+    .head_data  (plain)
   );
 
   // front stage and its queues
@@ -283,7 +365,8 @@ module open_pipe
   logic       early_valid;
 
   open_front u_front (
-    .clk, .rst,
+    .clk,
+    .rst          (stage_rst[RST_FRONT]),
     .job_valid,
     .job_head     (job),
     .job_pop,
@@ -302,17 +385,18 @@ module open_pipe
     .verdict_full,
     .verdict_push,
     .verdict      (verdict_in),
-    .in_valid,
-    .in_ready,
-    .in_data,
+    .in_valid     (word_valid),
+    .in_ready     (word_ready),
+    .in_data      (word),
     .ev_valid     (early_valid),
     .ev_index     (ev_early_index)
   );
 
   assign ev_early_valid = early_valid && live;
 
-  open_fifo #(.WIDTH($bits(beat_t)), .DEPTH(HEADER_DEPTH)) u_headers (
-    .clk, .rst,
+  open_fifo #(.WIDTH($bits(beat_t)), .DEPTH(HEADER_DEPTH), .LATE_WRITE(1'b1), .SLICES(3)) u_headers (
+    .clk,
+    .rst        (stage_rst[RST_HEADERS]),
     .push       (header_push),
     .push_data  (header_in),
     .level      (unused_header_level),
@@ -322,8 +406,9 @@ module open_pipe
     .head_data  (header_beat)
   );
 
-  open_fifo #(.WIDTH($bits(layout_t)), .DEPTH(16)) u_layouts (
-    .clk, .rst,
+  open_fifo #(.WIDTH($bits(layout_t)), .DEPTH(16), .SLICES(2)) u_layouts (
+    .clk,
+    .rst        (stage_rst[RST_LAYOUTS]),
     .push       (layout_push),
     .push_data  (layout_in),
     .level      (unused_layout_level),
@@ -333,8 +418,9 @@ module open_pipe
     .head_data  (layout)
   );
 
-  open_fifo #(.WIDTH($bits(verdict_t)), .DEPTH(16)) u_verdicts (
-    .clk, .rst,
+  open_fifo #(.WIDTH($bits(verdict_t)), .DEPTH(16), .LATE_WRITE(1'b1), .SLICES(5)) u_verdicts (
+    .clk,
+    .rst        (stage_rst[RST_VERDICTS]),
     .push       (verdict_push),
     .push_data  (verdict_in),
     .level      (unused_verdict_level),
@@ -348,18 +434,19 @@ module open_pipe
   logic back_valid;
 
   open_back u_back (
-    .clk, .rst,
+    .clk,
+    .rst          (stage_rst[RST_BACK]),
     .layout_valid,
     .layout,
     .layout_pop,
     .header_valid,
     .header_beat,
     .header_pop,
-    .out_valid,
-    .out_data,
-    .out_ready,
+    .out_valid    (plain_valid),
+    .out_data     (plain),
+    .out_ready    (plain_ready),
     .hold_valid   (back_valid),
-    .hold_ready   (hold_ready && live),
+    .hold_ready,
     .hold_data,
     .hold_last,
     .hold_bytes
@@ -374,16 +461,17 @@ module open_pipe
   logic event_pulse;
 
   open_verdict u_verdict (
-    .clk, .rst,
+    .clk,
+    .rst          (stage_rst[RST_VERDICT]),
     .verdict_valid,
     .verdict,
     .verdict_pop,
-    .written      (hold_valid && hold_ready && hold_last),
+    .written      (back_valid && hold_ready && hold_last),
     .tag_valid,
     .tag,
     .tag_ready,
     .chk_valid    (check_valid),
-    .chk_ready    (chk_ready && live),
+    .chk_ready,
     .chk_index,
     .chk_group,
     .chk_sender,

@@ -55,32 +55,64 @@ module open_verdict
   logic [183:0] window;
   logic [2:0]   shift;
   logic         tag_match;
+  logic         pending;
+  logic         refuse;
 
-  assign verdict_pop = state == IDLE && verdict_valid && frames_written != '0;
+  assign verdict_pop = state == IDLE && verdict_valid && pending;
   assign tag_ready   = state == ALIGN && shift == '0 && tag_valid;
-
+  assign refuse      = current_bad || current_truncated || !tag_match || !current_policy_ok;
 
   // frames written and not yet decided
+  logic [4:0] frames_next;
+
+  assign frames_next = frames_written + 5'(written) - 5'(verdict_pop);
+
   always_ff @(posedge clk)
-    if (rst) frames_written <= '0;
-    else     frames_written <= frames_written + 5'(written) - 5'(verdict_pop);
+    if (rst) begin
+      frames_written <= '0;
+      pending        <= 1'b0;
+    end else begin
+      frames_written <= frames_next;
+      pending        <= frames_next != '0;
+    end
+
+  // The head verdict is copied in every idle cycle, a slice per flag copy,
+  // so the copy taken with verdict_pop stays and the pop enables nothing
+  // wide. A clear frame's decision is made from the head itself.
+  (* keep *) logic [3:0] idle;
+
+  (* keep *) always_ff @(posedge clk)
+    if (rst)
+      idle <= '1;
+    else if (verdict_pop && verdict.opened)
+      idle <= '0;
+    else if (state == DECIDE && refuse || state == RESPONSE && rsp_valid)
+      idle <= '1;
 
   always_ff @(posedge clk) begin
-    if (verdict_pop) begin
+    if (idle[0]) begin
       current_bad       <= verdict.bad;
       current_truncated <= verdict.truncated;
       current_policy_ok <= verdict.policy_ok;
-      chk_index         <= verdict.replay_index;
-      chk_group         <= verdict.group;
-      chk_sender        <= verdict.sender;
-      chk_sequence      <= verdict.sequence_number;
-      window  <= verdict.tag_window;
-      shift   <= verdict.tag_shift;
+      shift             <= verdict.tag_shift;
     end else if (state == ALIGN && shift != '0) begin
-      window <= {8'd0, window[183:8]};
-      shift  <= shift - 1'b1;
+      shift <= shift - 1'b1;
+    end
+    if (idle[1]) begin
+      chk_index    <= verdict.replay_index;
+      chk_group    <= verdict.group;
+      chk_sender   <= verdict.sender;
+      chk_sequence <= verdict.sequence_number;
     end
     if (tag_ready) tag_match <= window[127:0] == tag;
+  end
+
+  for (genvar q = 0; q < 2; q++) begin : g_window
+    always_ff @(posedge clk)
+      if (idle[q+2])
+        window[92*q +: 92] <= verdict.tag_window[92*q +: 92];
+      else if (state == ALIGN && shift != '0)
+        window[92*q +: 92] <= q == 0 ? window[8 +: 92] : {8'd0, window[100 +: 84]};
   end
 
   // decision sequence
@@ -111,7 +143,7 @@ module open_verdict
           if (tag_ready) state <= DECIDE;
 
         DECIDE:
-          if (current_bad || current_truncated || !tag_match || !current_policy_ok) begin
+          if (refuse) begin
             commit_valid <= 1'b1;
             commit_keep  <= 1'b0;
             ev_valid     <= !current_bad;

@@ -61,6 +61,8 @@ module tse_top
   // Core reset tree. Each unit takes its own register copy of core_rst, so that no reset net
   // spans the die. Every core-domain user takes a copy, so the whole core sees the reset one
   // cycle after core_rst and in the same cycle. The copies are kept apart in synthesis.
+  // The open pipe copies its reset once more for each of its sub-units, so its inside
+  // sees the reset a cycle later still, while its ports stay idle through both cycles.
   localparam int RST_HOST_LINK       = 0;
   localparam int RST_LINE_LINK       = 1;
   localparam int RST_SEAL_CLASSIFIER = 2;
