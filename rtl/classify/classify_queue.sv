@@ -14,24 +14,63 @@ module classify_queue #(
   output logic             full
 );
 
-  logic [WIDTH-1:0] mem [DEPTH];
-  logic [AW:0]      wr_ptr;
-  logic [AW:0]      rd_ptr;
+  localparam int SLICE  = 36;
+  localparam int SLICES = (WIDTH + SLICE - 1) / SLICE;
 
-  always_ff @(posedge clk) if (push && !rst) mem[wr_ptr[AW-1:0]] <= push_data;
+  logic [AW:0] wr_ptr;
+  logic [AW:0] rd_ptr;
+  logic        full_next, empty_next, full_after_push, empty_after_pop;
+
+  // Empty and full are registered. Their next values are formed from the pointers alone, so push
+  // and pop reach them through one multiplexer and not through the pointer adders.
+  assign full_after_push = wr_ptr + 1'b1 == {~rd_ptr[AW], rd_ptr[AW-1:0]};
+  assign empty_after_pop = rd_ptr + 1'b1 == wr_ptr;
+  assign full_next  = (push && !pop) ? full_after_push : (pop && !push) ? 1'b0 : full;
+  assign empty_next = (pop && !push) ? empty_after_pop : (push && !pop) ? 1'b0 : empty;
+
+  // The entry at the write pointer is written in every cycle that the queue is not full, so
+  // push only moves the pointer and never reaches the RAM's write enables, which take their
+  // term from a copy of the room flag per slice.
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    localparam int LOW  = s * SLICE;
+    localparam int BITS = (WIDTH - LOW < SLICE) ? WIDTH - LOW : SLICE;
+
+    logic [BITS-1:0] mem [DEPTH];
+    logic room;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (rst) room <= 1'b1;
+      else     room <= !full_next;
+    end
+
+    always_ff @(posedge clk) if (room && !rst) mem[wr_ptr[AW-1:0]] <= push_data[LOW +: BITS];
+
+    assign head[LOW +: BITS] = mem[rd_ptr[AW-1:0]];
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       wr_ptr <= '0;
       rd_ptr <= '0;
+      empty  <= 1'b1;
+      full   <= 1'b0;
     end else begin
       if (push) wr_ptr <= wr_ptr + 1'b1;
       if (pop)  rd_ptr <= rd_ptr + 1'b1;
+      empty <= empty_next;
+      full  <= full_next;
     end
   end
 
-  assign head  = mem[rd_ptr[AW-1:0]];
-  assign empty = wr_ptr == rd_ptr;
-  assign full  = wr_ptr == {~rd_ptr[AW], rd_ptr[AW-1:0]};
+`ifndef SYNTHESIS
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) if (rst) reset_seen <= 1'b1;
+
+  always @(posedge clk) begin
+    if (reset_seen && !rst && (empty != (wr_ptr == rd_ptr) || full != (wr_ptr == {~rd_ptr[AW], rd_ptr[AW-1:0]})))
+      $error("classify_queue: registered empty or full flag out of step");
+  end
+`endif
 
 endmodule

@@ -74,6 +74,13 @@ module gcm_core #(
   always_ff @(posedge clk) alive <= !rst;
   assign live = alive && !rst;
 
+`ifndef SYNTHESIS
+  // the flag copies are compared only after the first reset
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) if (rst) reset_seen <= 1'b1;
+`endif
+
   logic cmd_take;
   assign cmd_take = cmd_valid && cmd_ready;
 
@@ -97,11 +104,11 @@ module gcm_core #(
   // Hash subkey, AAD and length wait here until GHASH reaches the frame. A frame's first
   // ciphertext block reaches GHASH about 53 cycles after its command, while a short frame hashes
   // in 8 to 12, so we keep four stages to carry GHASH through a run of short frames.
+  localparam int PEND_BITS = 128 + 312 + 13;
+
   logic [GH_PENDING-1:0] pend_valid;
-  logic [127:0]          pend_h [GH_PENDING];
-  logic [311:0]          pend_aad [GH_PENDING];
-  logic [12:0]           pend_length [GH_PENDING];
-  logic                  work_valid, work_load;
+  logic [PEND_BITS-1:0]  pend_word [GH_PENDING + 1];
+  logic                  work_valid, work_load, work_done;
 
   // A command's key and nonce wait here while the previous frame's counter blocks are issued.
   // The first stage adds the issue key in the cycle after the gap that follows a block, so a new
@@ -166,18 +173,44 @@ module gcm_core #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!pend_valid[0]) begin
-      pend_h[0]      <= cmd_h;
-      pend_aad[0]    <= cmd_aad[311:0];
-      pend_length[0] <= cmd_length;
+  // Each stage, and the GHASH work registers after the last one, loads from the stage before in
+  // every cycle that it is empty, so the moves reach only the valid flags. The empty flag has a
+  // copy for each group of 32 bits, which keeps the 453 enables of a stage off one net.
+  logic [GH_PENDING:0] stage_filled, stage_fill, stage_drain;
+
+  assign stage_filled = {work_valid, pend_valid};
+  assign stage_fill   = {work_load, pend_move[GH_PENDING-2:0], cmd_take};
+  assign stage_drain  = {work_done, pend_move};
+
+  for (genvar i = 0; i <= GH_PENDING; i++) begin : g_pend_stage
+    logic [PEND_BITS-1:0] source;
+
+    if (i == 0) begin : g_command
+      assign source = {cmd_h, cmd_aad[311:0], cmd_length};
+    end else begin : g_previous
+      assign source = pend_word[i-1];
     end
-    for (int i = 1; i < GH_PENDING; i++) begin
-      if (pend_move[i-1]) begin
-        pend_h[i]      <= pend_h[i-1];
-        pend_aad[i]    <= pend_aad[i-1];
-        pend_length[i] <= pend_length[i-1];
+
+    for (genvar g = 0; g < (PEND_BITS + 31) / 32; g++) begin : g_group
+      localparam int BITS = (PEND_BITS - 32*g < 32) ? PEND_BITS - 32*g : 32;
+      logic empty;
+
+      (* keep *) always_ff @(posedge clk) begin
+        if (rst)                 empty <= 1'b1;
+        else if (stage_fill[i])  empty <= 1'b0;
+        else if (stage_drain[i]) empty <= 1'b1;
       end
+
+      always_ff @(posedge clk) begin
+        if (empty) pend_word[i][32*g +: BITS] <= source[32*g +: BITS];
+      end
+
+`ifndef SYNTHESIS
+      always @(posedge clk) begin
+        if (reset_seen && !rst && empty == stage_filled[i])
+          $error("gcm_core: stage %0d group %0d empty flag out of step", i, g);
+      end
+`endif
     end
   end
 
@@ -365,22 +398,22 @@ module gcm_core #(
   logic [8:0]  out_word;
   logic        out_active, out_empty, out_last, out_next_frame;
   logic [11:0] out_frame;
-  logic        out_load, out_is_last, out_zero_skip, out_full;
+  logic        out_load, out_is_last, out_zero_skip, out_held, out_room;
   logic [63:0] out_next, out_mask;
   logic [FRAME_BITS-1:0] out_done;
 
   assign out_mask = out_last ? byte_mask(out_frame[2:0]) : '1;
   assign out_next = (delayed ^ keystream) & out_mask;
-  assign out_load = out_active && !out_empty && delayed_valid && ks_valid &&
-                    (!out_full || out_ready) && (DECRYPT || hash_room);
+  assign out_load = out_active && !out_empty && delayed_valid && ks_valid && out_room &&
+                    (DECRYPT || hash_room);
   assign delay_pop = out_load;
-  assign out_valid = out_full && live;
+  assign out_valid = out_held && live;
   // a frame that ends on the first half of a block drops the second half with its last word
   assign ks_pop  = out_load;
   assign ks_skip = out_load && out_last && !out_word[0];
 
   // zero-length frames pass only behind the previous frame's last word
-  assign out_zero_skip = out_active && out_empty && !out_full;
+  assign out_zero_skip = out_active && out_empty && !out_held;
   assign out_next_frame = !out_active || (out_load && out_last) || out_zero_skip;
   assign out_frame_pop = out_next_frame && out_frames != '0;
 
@@ -388,15 +421,9 @@ module gcm_core #(
     if (rst) begin
       out_active <= 1'b0;
       out_word   <= '0;
-      out_full   <= 1'b0;
     end else begin
       if (out_next_frame) out_active <= out_frames != '0;
-      if (out_load) begin
-        out_word <= out_last ? 9'd0 : out_word + 9'd1;
-        out_full <= 1'b1;
-      end else if (out_ready) begin
-        out_full <= 1'b0;
-      end
+      if (out_load) out_word <= out_last ? 9'd0 : out_word + 9'd1;
     end
   end
 
@@ -410,12 +437,12 @@ module gcm_core #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_load) begin
-      out_data    <= out_next;
-      out_is_last <= out_last;
-    end
-  end
+  // The words leave through a two-entry buffer, so that the far out_ready stays off the
+  // delay line, the keystream FIFO and the data enables.
+  gcm_skid #(.WIDTH(65)) out_buffer (
+    .clk, .rst, .push(out_load), .push_data({out_last, out_next}), .room(out_room),
+    .valid(out_held), .ready(out_ready), .head({out_is_last, out_data})
+  );
 
   // Ciphertext words for GHASH, registered once and paired into blocks
   logic        word_valid, word_odd, word_last;
@@ -464,6 +491,8 @@ module gcm_core #(
   logic [127:0] work_h;
   logic [311:0] work_aad;
   logic [12:0]  work_length;
+
+  assign {work_h, work_aad, work_length} = pend_word[GH_PENDING];
   logic [2:0]   work_step;
   logic [8:0]   work_left;
 
@@ -490,6 +519,7 @@ module gcm_core #(
   end
 
   assign feed_load = work_valid && !feed_valid && feed_can;
+  assign work_done = feed_load && work_step == SEQ_LENGTH;
   assign hash_pop    = feed_load && work_step == SEQ_DATA && !hash_empty;
   assign hash_direct = feed_load && work_step == SEQ_DATA && hash_empty;
 
@@ -499,7 +529,7 @@ module gcm_core #(
       feed_valid <= 1'b0;
     end else begin
       if (work_load) work_valid <= 1'b1;
-      else if (feed_load && work_step == SEQ_LENGTH) work_valid <= 1'b0;
+      else if (work_done) work_valid <= 1'b0;
       if (feed_load) feed_valid <= 1'b1;
       else if (feed_ready) feed_valid <= 1'b0;
     end
@@ -507,10 +537,7 @@ module gcm_core #(
 
   always_ff @(posedge clk) begin
     if (work_load) begin
-      work_h      <= pend_h[GH_PENDING-1];
-      work_aad    <= pend_aad[GH_PENDING-1];
-      work_length <= pend_length[GH_PENDING-1];
-      work_left   <= 9'((pend_length[GH_PENDING-1] + 13'd15) >> 4);
+      work_left   <= 9'((pend_word[GH_PENDING-1][12:0] + 13'd15) >> 4);
       work_step   <= SEQ_AAD0;
     end else if (feed_load) begin
       case (work_step)
@@ -522,12 +549,35 @@ module gcm_core #(
         default:  work_step <= work_step + 3'd1;
       endcase
     end
-    if (feed_load) begin
-      feed_data     <= feed_next;
-      feed_h        <= work_h;
-      feed_h_square <= gf_square(work_h);
-      feed_last     <= work_step == SEQ_LENGTH;
+    if (!feed_valid) feed_last <= work_step == SEQ_LENGTH;
+  end
+
+  // The feed registers load in every cycle that the feed is empty, each group of 32 bits from
+  // its own copy of the empty flag, so that feed_load and the hash FIFO state behind it reach
+  // only the control and not the 384 enables.
+  logic [383:0] feed_word, feed_word_next;
+
+  assign feed_word_next = {gf_square(work_h), work_h, feed_next};
+  assign {feed_h_square, feed_h, feed_data} = feed_word;
+
+  for (genvar g = 0; g < 12; g++) begin : g_feed_group
+    logic empty;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (rst)             empty <= 1'b1;
+      else if (feed_load)  empty <= 1'b0;
+      else if (feed_ready) empty <= 1'b1;
     end
+
+    always_ff @(posedge clk) begin
+      if (empty) feed_word[32*g +: 32] <= feed_word_next[32*g +: 32];
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+      if (reset_seen && !rst && empty == feed_valid) $error("gcm_core: feed group %0d empty flag out of step", g);
+    end
+`endif
   end
 
   logic         hash_done;
@@ -555,12 +605,11 @@ module gcm_core #(
   );
 
   // Tag after the frame's last word has been taken
-  logic out_frame_end, tag_full, tag_release;
-  assign tag_valid = tag_full && live;
+  logic out_frame_end, tag_held, tag_room, tag_release;
+  assign tag_valid = tag_held && live;
 
-  assign out_frame_end = (out_full && out_ready && out_is_last) || out_zero_skip;
-  assign tag_load = (!tag_full || tag_ready) && sum_valid && j0_count != '0 &&
-                    out_done != '0 && tag_release;
+  assign out_frame_end = (out_held && out_ready && out_is_last) || out_zero_skip;
+  assign tag_load = tag_room && sum_valid && j0_count != '0 && out_done != '0 && tag_release;
 
   // When opening, the tag leaves exactly 13 cycles after the frame's last input word, a little
   // later than the longest path through GHASH, because the hash slot phase otherwise moves it by
@@ -590,17 +639,16 @@ module gcm_core #(
     if (rst) begin
       s_outstanding <= '0;
       out_done      <= '0;
-      tag_full      <= 1'b0;
     end else begin
       s_outstanding <= s_outstanding + 2'(feed_load && work_step == SEQ_LENGTH) - 2'(tag_load);
       out_done      <= out_done + FRAME_BITS'(out_frame_end) - FRAME_BITS'(tag_load);
-      if (tag_load) tag_full <= 1'b1;
-      else if (tag_ready) tag_full <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tag_load) tag <= j0_mask ^ sum_next;
-  end
+  // tags leave through a buffer like the words, to keep tag_ready off the FIFO pops
+  gcm_skid #(.WIDTH(128)) tag_buffer (
+    .clk, .rst, .push(tag_load), .push_data(j0_mask ^ sum_next), .room(tag_room),
+    .valid(tag_held), .ready(tag_ready), .head(tag)
+  );
 
 endmodule

@@ -14,14 +14,35 @@ module gcm_fifo #(
   output logic [AW:0]      count
 );
 
-  (* ram_style = "distributed" *) logic [WIDTH-1:0] mem [DEPTH];
+  localparam int SLICE  = 32;
+  localparam int SLICES = (WIDTH + SLICE - 1) / SLICE;
+
   logic [AW-1:0] write_ptr, read_ptr;
+  logic [AW:0]   count_next;
 
-  always_ff @(posedge clk) begin
-    if (push && !rst) mem[write_ptr] <= push_data;
+  assign count_next = count + (AW+1)'(push) - (AW+1)'(pop) - (AW+1)'(pop && skip);
+
+  // The free entry at the write pointer is written in every cycle that the FIFO is not full, so
+  // push only moves the pointer and never reaches the RAM's write enables. Each slice of the
+  // RAM takes its enable from its own copy of the room flag.
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    localparam int LOW  = s * SLICE;
+    localparam int BITS = (WIDTH - LOW < SLICE) ? WIDTH - LOW : SLICE;
+
+    (* ram_style = "distributed" *) logic [BITS-1:0] mem [DEPTH];
+    logic room;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (rst) room <= 1'b1;
+      else     room <= count_next != (AW+1)'(DEPTH);
+    end
+
+    always_ff @(posedge clk) begin
+      if (room && !rst) mem[write_ptr] <= push_data[LOW +: BITS];
+    end
+
+    assign head[LOW +: BITS] = mem[read_ptr];
   end
-
-  assign head = mem[read_ptr];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -31,7 +52,7 @@ module gcm_fifo #(
     end else begin
       if (push) write_ptr <= write_ptr + 1'b1;
       if (pop)  read_ptr  <= read_ptr + AW'(1) + AW'(skip);
-      count <= count + (AW+1)'(push) - (AW+1)'(pop) - (AW+1)'(pop && skip);
+      count <= count_next;
     end
   end
 
@@ -100,26 +121,26 @@ module gcm_bram_fifo #(
   end
 
   // Read-ahead queue
-  // The entry that a skip drops is in the queue, arriving from the output register, or still
-  // behind it. In the last case the next word to arrive is dropped.
+  // Every arriving word is written, so the queue's write enable is the flight register alone.
+  // The entry that a skip drops is in the queue, arriving in the same cycle, or still behind
+  // the output register. In the first two cases the read pointer steps over it at once, in the
+  // last one it steps over the next word to arrive.
   (* ram_style = "distributed" *) logic [WIDTH-1:0] queue [QUEUE];
   logic [1:0] queue_write_ptr;
   logic [1:0] queue_read_ptr;
   logic       arrive;
   logic       drop;
-  logic       drop_queued;
-  logic       drop_arrival;
+  logic       drop_now;
+  logic       drop_late;
   logic       drop_pending;
-  logic       queue_write;
 
-  assign arrive       = flight[1];
-  assign drop         = pop && skip;
-  assign drop_queued  = drop && queue_count > 3'd1;
-  assign drop_arrival = arrive && (drop_pending || (drop && queue_count == 3'd1));
-  assign queue_write  = arrive && !drop_arrival;
+  assign arrive    = flight[1];
+  assign drop      = pop && skip;
+  assign drop_now  = drop && (queue_count > 3'd1 || arrive);
+  assign drop_late = arrive && drop_pending;
 
   always_ff @(posedge clk) begin
-    if (queue_write && !rst) queue[queue_write_ptr] <= ram_data;
+    if (arrive && !rst) queue[queue_write_ptr] <= ram_data;
   end
 
   assign head       = queue[queue_read_ptr];
@@ -133,13 +154,85 @@ module gcm_bram_fifo #(
       drop_pending    <= 1'b0;
       count           <= '0;
     end else begin
-      if (queue_write) queue_write_ptr <= queue_write_ptr + 1'b1;
-      queue_read_ptr <= queue_read_ptr + 2'(pop) + 2'(drop_queued);
-      queue_count    <= queue_count + 3'(queue_write) - 3'(pop) - 3'(drop_queued);
-      if (drop_arrival)                               drop_pending <= 1'b0;
-      else if (drop && queue_count == 3'd1 && !arrive) drop_pending <= 1'b1;
+      if (arrive) queue_write_ptr <= queue_write_ptr + 1'b1;
+      queue_read_ptr <= queue_read_ptr + 2'(pop) + 2'(drop_now) + 2'(drop_late);
+      queue_count    <= queue_count + 3'(arrive) - 3'(pop) - 3'(drop_now) - 3'(drop_late);
+      if (arrive)                   drop_pending <= 1'b0;
+      else if (drop && !drop_now)   drop_pending <= 1'b1;
       count <= count + (AW+1)'(push) - (AW+1)'(pop) - (AW+1)'(drop);
     end
+  end
+
+endmodule
+
+// Two-entry output buffer. Its room is a register, and the far ready only moves the read
+// pointer and clears a valid bit. Each entry loads in every cycle that it is free, from its
+// own copies of the free flag, so neither push nor ready reaches the data enables.
+module gcm_skid #(
+  parameter int WIDTH = 64,
+  parameter int SLICE = 32
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  output logic             room,
+  output logic             valid,
+  input  logic             ready,
+  output logic [WIDTH-1:0] head
+);
+
+  localparam int SLICES = (WIDTH + SLICE - 1) / SLICE;
+
+  logic [1:0] filled, filled_next;
+  logic       write_select, read_select, pop;
+
+  assign valid = filled != '0;
+  assign room  = filled != 2'b11;
+  assign pop   = valid && ready;
+
+  always_comb begin
+    filled_next = filled;
+    if (pop)  filled_next[read_select]  = 1'b0;
+    if (push) filled_next[write_select] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      filled       <= '0;
+      write_select <= 1'b0;
+      read_select  <= 1'b0;
+    end else begin
+      filled <= filled_next;
+      if (push) write_select <= !write_select;
+      if (pop)  read_select  <= !read_select;
+    end
+  end
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    localparam int LOW  = s * SLICE;
+    localparam int BITS = (WIDTH - LOW < SLICE) ? WIDTH - LOW : SLICE;
+
+    logic [BITS-1:0] entry [2];
+    logic [1:0]      free;
+    logic            select;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (rst) begin
+        free   <= 2'b11;
+        select <= 1'b0;
+      end else begin
+        free   <= ~filled_next;
+        if (pop) select <= !select;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (free[0]) entry[0] <= push_data[LOW +: BITS];
+      if (free[1]) entry[1] <= push_data[LOW +: BITS];
+    end
+
+    assign head[LOW +: BITS] = select ? entry[1] : entry[0];
   end
 
 endmodule

@@ -103,6 +103,7 @@ module seal_pipe
   logic         job_vlan;
   logic [3:0]   job_ihl;
   logic [15:0]  job_ip_length;
+  logic [12:0]  job_length;
   logic [9:0]   job_group;
   logic         job_slot;
   logic [255:0] job_key;
@@ -146,6 +147,7 @@ module seal_pipe
           job_vlan      <= desc.vlan;
           job_ihl       <= desc.ihl;
           job_ip_length <= desc.ip_length;
+          job_length    <= 13'(desc.ip_length - {10'd0, desc.ihl, 2'b00} - 16'd8);
           job_group     <= desc.group;
           job_outer     <= {desc.sequence_number, desc.sender};
           if (desc.action == ACT_SEAL) fetch_state <= F_EPOCH_REQ;
@@ -154,8 +156,6 @@ module seal_pipe
         F_EPOCH_REQ: if (seal_req_valid && seal_req_ready) fetch_state <= F_EPOCH_WAIT;
         F_EPOCH_WAIT: if (seal_rsp_valid) begin
           job_slot <= seal_rsp_state[2];
-          job_key  <= seal_rsp_key;
-          job_h    <= seal_rsp_h;
           if (!transmit_enable || !seal_rsp_state[3] || !slot_valid) begin
             job_reason  <= DROP_SEAL_NO_EPOCH;
             job_kind    <= JOB_DROP;
@@ -172,8 +172,6 @@ module seal_pipe
         end
         F_SEQ_REQ: if (seq_req_valid && seq_req_ready) fetch_state <= F_SEQ_WAIT;
         F_SEQ_WAIT: if (seq_rsp_valid) begin
-          job_sequence <= seq_rsp_sequence;
-          job_index    <= seq_rsp_index;
           job_valid    <= 1'b1;
           fetch_state  <= F_IDLE;
           if (seq_rsp_status == 2'd0) begin
@@ -185,6 +183,47 @@ module seal_pipe
         end
         default: fetch_state <= F_IDLE;
       endcase
+    end
+  end
+
+  // The key, hash subkey and sequence number load in every cycle of their
+  // wait, the last time with the response, so that the response valid does
+  // not reach their 444 enables. Each group of about 32 bits takes its
+  // enable from its own copy of the waiting flag.
+  logic epoch_wait_next, sequence_wait_next;
+
+  assign epoch_wait_next    = (fetch_state == F_EPOCH_REQ && seal_req_valid && seal_req_ready) ||
+                              (fetch_state == F_EPOCH_WAIT && !seal_rsp_valid);
+  assign sequence_wait_next = (fetch_state == F_SEQ_REQ && seq_req_valid && seq_req_ready) ||
+                              (fetch_state == F_SEQ_WAIT && !seq_rsp_valid);
+
+  for (genvar g = 0; g < 12; g++) begin : g_key_group
+    logic waiting;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (rst) waiting <= 1'b0;
+      else     waiting <= epoch_wait_next;
+    end
+
+    if (g < 8) begin : g_key
+      always_ff @(posedge clk) if (waiting) job_key[32*g +: 32] <= seal_rsp_key[32*g +: 32];
+    end else begin : g_h
+      always_ff @(posedge clk) if (waiting) job_h[32*(g-8) +: 32] <= seal_rsp_h[32*(g-8) +: 32];
+    end
+  end
+
+  for (genvar g = 0; g < 2; g++) begin : g_sequence_group
+    logic waiting;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (rst) waiting <= 1'b0;
+      else     waiting <= sequence_wait_next;
+    end
+
+    if (g == 0) begin : g_sequence
+      always_ff @(posedge clk) if (waiting) job_sequence <= seq_rsp_sequence;
+    end else begin : g_index
+      always_ff @(posedge clk) if (waiting) job_index <= seq_rsp_index;
     end
   end
 
@@ -287,7 +326,7 @@ module seal_pipe
 
   assign out_job_push  = job_take && job_kind != JOB_DROP;
   assign out_job_entry.seal   = job_kind == JOB_SEAL;
-  assign out_job_entry.length = 13'(job_ip_length - {10'd0, job_ihl, 2'b00} - 16'd8);
+  assign out_job_entry.length = job_length;
   assign out_job_entry.group  = job_group;
 
   always_comb begin
@@ -411,7 +450,7 @@ module seal_pipe
       shift6         <= job_l4_pos[0];
       l4_beat        <= job_l4_pos[4:1];
       payload_beat   <= job_l4_pos[4:1] + 4'd1;
-      length         <= 13'(job_ip_length - {10'd0, job_ihl, 2'b00} - 16'd8);
+      length         <= job_length;
       words          <= 10'((job_ip_length - {10'd0, job_ihl, 2'b00} - 16'd1) >> 3);
       ip_length_new  <= job_ip_length + 16'd40;
       udp_length_new <= job_ip_length - {10'd0, job_ihl, 2'b00} + 16'd40;
@@ -486,7 +525,7 @@ module seal_pipe
     .clk, .rst,
     .cmd_valid(cmd_valid), .cmd_ready(cmd_ready),
     .cmd_key(job_key), .cmd_h(job_h), .cmd_iv(cmd_iv), .cmd_aad(cmd_aad),
-    .cmd_length(13'(job_ip_length - {10'd0, job_ihl, 2'b00} - 16'd8)),
+    .cmd_length(job_length),
     .in_valid(gcm_in_valid), .in_ready(gcm_in_ready), .in_data(gcm_in_data),
     .out_valid(gcm_out_valid), .out_ready(gcm_out_ready), .out_data(gcm_out_data),
     .tag_valid(gcm_tag_valid), .tag_ready(gcm_tag_ready), .tag(gcm_tag)
@@ -535,14 +574,32 @@ module seal_pipe
   assign cipher_push   = gcm_out_valid && gcm_out_ready;
 
   // The tag is taken into a register of our own, so that the packer's ready
-  // does not reach into the cipher's tag and hash sum control.
+  // does not reach into the cipher's tag and hash sum control. The register
+  // loads in every cycle that it is empty, each quarter from its own copy of
+  // the empty flag, to keep the handshake off its 128 enables.
+  logic tag_take;
+
   assign gcm_tag_ready = alive && !tag_held;
+  assign tag_take      = gcm_tag_valid && gcm_tag_ready;
 
   always_ff @(posedge clk) begin
-    if (gcm_tag_valid && gcm_tag_ready) tag_value <= gcm_tag;
-    if (rst)                                 tag_held <= 1'b0;
-    else if (gcm_tag_valid && gcm_tag_ready) tag_held <= 1'b1;
-    else if (tag_done)                       tag_held <= 1'b0;
+    if (rst)           tag_held <= 1'b0;
+    else if (tag_take) tag_held <= 1'b1;
+    else if (tag_done) tag_held <= 1'b0;
+  end
+
+  for (genvar q = 0; q < 4; q++) begin : g_tag_quarter
+    logic empty;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (rst)           empty <= 1'b1;
+      else if (tag_take) empty <= 1'b0;
+      else if (tag_done) empty <= 1'b1;
+    end
+
+    always_ff @(posedge clk) begin
+      if (empty) tag_value[32*q +: 32] <= gcm_tag[32*q +: 32];
+    end
   end
 
   // the next job is taken as the current frame ends, without an idle cycle
