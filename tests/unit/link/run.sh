@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# link_port, host (4,096) and line (4,136): CRC steps against a bit-serial step, training and lock handshake both ways, rx and tx frames, framing errors, length cut, XOFF both ways, overflow, scrub, events, retraining, training entered with T; LOCK_DWELL 16; LUT levels of the 150 MHz logic
+# link_port, host (4,096) and line (4,136): CRC steps against a bit-serial step, training and lock handshake both ways, rx and tx frames, framing errors, length cut, XOFF both ways, overflow, scrub, events, retraining, training entered with T; LOCK_DWELL 16; LUT levels of the 150 MHz logic; link_rx_core alone: frame hand-off next to dropped and aborted frames
 set -u
 
 build=${1:?usage: run.sh BUILD_DIR}
@@ -15,6 +15,9 @@ for side in link_host link_line; do
   for name in rx_frames tx_frames rx_errors length_limit xoff_from_partner xoff_request xoff_buffer overflow scrub retrain retrain_inside_frame training_entry; do
     tests="$tests ${side}_$name"
   done
+done
+for name in control drop_after_good abort_after_good abort_handoff_stalls drop_handoff_stalls random_no_drop random checker; do
+  tests="$tests link_rx_core_$name"
 done
 
 fail() {
@@ -47,9 +50,25 @@ if [ $depth_status -ne 0 ] && ! grep -q '^FAIL link_sclk_depth' "$build/depth.lo
 fi
 grep -q '^PASS link_sclk_depth' "$build/depth.log" || status=1
 
+rm -f "$build/rx_core.log"
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs 2 --timescale 1ps/1ps \
+     --top-module rx_core_tb -Mdir "$build/rx_core_obj" -o Vrx_core_tb \
+     "$root/rtl/common/tse_pkg.sv" "$rtl/link_pkg.sv" "$rtl/link_rx_core.sv" "$here/rx_core_tb.sv" \
+     >"$build/rx_core_verilate.log" 2>&1; then
+  tail -n 30 "$build/rx_core_verilate.log"
+  fail "link_rx_core: testbench does not build"
+else
+  timeout 600 "$build/rx_core_obj/Vrx_core_tb" +verilator+seed+5 >"$build/rx_core.log" 2>&1
+  rx_core_status=$?
+  grep -E '^(PASS|FAIL)|^  ' "$build/rx_core.log"
+  [ $rx_core_status -eq 0 ] || fail "link_rx_core: simulator exit status $rx_core_status"
+  grep -q '^rx_core_tb: 0 failures$' "$build/rx_core.log" || status=1
+fi
+
 for name in $tests; do
-  grep -qhE "^(PASS|FAIL) ${name}( |:|$)" "$build/sim.log" "$build/depth.log" || fail "${name}: no result"
+  grep -qhE "^(PASS|FAIL) ${name}( |:|$)" "$build/sim.log" "$build/depth.log" "$build/rx_core.log" 2>/dev/null ||
+    fail "${name}: no result"
 done
-grep -q '^FAIL' "$build/sim.log" && status=1
+grep -q '^FAIL' "$build/sim.log" "$build/rx_core.log" && status=1
 
 exit $status
