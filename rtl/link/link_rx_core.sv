@@ -210,9 +210,8 @@ module link_rx_core
         h_decided_next = 1'b0;
       end
       if (e_ends) v_valid_next = 1'b1;
-    end else if (h_send) begin
-      h_valid_next = 1'b0;
     end
+    if (h_send && !(e_finish && e_beat)) h_valid_next = 1'b0;
     if (v_valid && v_mark && !(e_finish && e_beat)) h_decided_next = 1'b1;
     if (hold && h_valid && !h_last) begin
       h_last_next    = 1'b1;
@@ -372,9 +371,11 @@ module link_rx_core
           first      <= 1'b1;
           marked     <= 1'b0;
         end
-      end else if (h_send) begin
-        h_valid <= 1'b0;
       end
+
+      // A sent beat leaves the held stage even while an entry without a beat
+      // finishes, such as the first entry of a dropped frame.
+      if (h_send && !(e_finish && e_beat)) h_valid <= 1'b0;
 
       // verdict, in the cycle after the frame's end; crc still holds it
       if (v_valid) begin
