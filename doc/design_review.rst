@@ -116,9 +116,19 @@ Plan review
        unsealed.
      - medium
      - Every default and miss action resets to drop.
-     - Scenario reset_core: traffic before and after the reload, no clear
-       frame on a sealed flow.
-     - classify checks the defaults; reset_core checks that nothing is sealed before a new epoch, not a reload under traffic
+     - Scenario table_reload: both miss defaults set to clear, a core
+       reset, then every row of the flows in use removed and written again
+       three times under traffic before any epoch is installed, and after
+       the new epochs the clear host row and a sealed open row six times
+       each, with a sealed flow placed behind each of them in its second
+       row. The model sees no table write, so a frame of a reloaded flow
+       may only go missing, and the frames missing must equal what the miss
+       and receive-policy counters gained over the model.
+     - table_reload passes at 0210b2d with the review scenarios: no clear
+       frame on a sealed flow, and the 14, 10, 20 and 18 frames that the
+       four reloads dropped are each counted once. With the rows written
+       back as clear (``+plant=table_reload``) it fails on the sealed flows
+       leaving in clear, as it must
    * - P10
      - Epoch state for 1,024 groups in flip-flops needs two 1,024-to-1 read
        multiplexers of 4 and 2 bits, over 3,000 LUTs in a unit budgeted at
@@ -208,7 +218,19 @@ Second review
        INSTALL refused unless all twelve staging words were written since the
        last reset or INSTALL.
      - Scenario spi_timing and reset_core (writes during the scrub).
-     - spi_timing passes; the register bus self-check covers INSTALL with 11 of 12 words
+       Scenario staging, through SPI: INSTALL with each of the twelve
+       staging words missing in turn, twice, then with the missing word
+       written, and frames both ways under each new row (the line frames
+       sealed by a peer given the key directly); INSTALL right after an
+       accepted one, after a slot refusal, with eleven words written after
+       a core reset, and for a row loaded while the scrub refuses its first
+       writes.
+     - spi_timing passes. staging passes at 0210b2d with the review
+       scenarios: every INSTALL short of a word is refused with ERROR[1]
+       alone and leaves the slot invalid, the eleven words stay written,
+       words from before a core reset do not count, and the row loaded
+       during the scrub is refused with ERROR[0] and ERROR[1]. With word 7
+       written before its INSTALL (``+plant=staging``) it fails, as it must
    * - S6
      - A 60-byte host frame with 4 payload bytes seals to 86 bytes and opens
        to 46 bytes, below the Ethernet minimum, and an ASIC that discards
@@ -319,8 +341,23 @@ Specification review
        it. Decoder drops during a flush count as flushed, and drops and cuts
        counted in the 150 MHz domains are no longer discarded by a core
        reset.
-     - Scenario reset_core.
-     - fixed: reset_core passes. With the reset moved across one frame period in 16 steps (a copy of the scenario, not committed) 11 of 16 balance; the other 5 fail in the testbench's accounting (a partner frame sent wholly inside the receive domain's reset is counted as offered, and counter 35 is compared exactly although it depends on the reset's timing)
+     - Scenario reset_core. Sign-off scenarios reset_sweep_min and
+       reset_sweep_256: a core reset alone (the core PLL losing lock) at
+       every core cycle from 0 to 23 after the first word of a 60-byte
+       frame each way, then every 8 cycles, and every 10 cycles for
+       256-byte frames, until three resets running miss both frames. Each
+       reset is followed by a new epoch and frames both ways that must come
+       out as the model gives them and move the forwarded counters exactly
+       as the model's, and the drop counters must balance against the
+       frames offered. The board reset is not swept, because the testbench
+       places it only where no frame edge is near.
+     - fixed: reset_core passes. At 0210b2d with the review scenarios
+       reset_sweep_min passes over 44 resets (cycles 0 to 176, the frames
+       come through from cycle 160) with 39 and 26 frames lost to the
+       resets and counted, and reset_sweep_256 over 25 resets (cycles 0 to
+       240, through from 220) with 22 and 21. A frame after the reset that
+       the model is told was dropped (``+plant=reset_sweep``) fails both
+       checks, as it must
 
 Block-RAM S-box review
 ----------------------
@@ -497,10 +534,19 @@ spacing, and statistics reads through the longer register bus.
        send nothing while the reset is held.
      - Top-level scenario reset_core_alone (a core reset alone in
        mid-traffic with drops pending, then every counter read back against
-       the model). The lag was checked by a bench of the open tally with a
-       read 21, 22 and 23 cycles after an event at every counter and phase
-       (272, 289 and 289 of 289 see it), which is not committed.
-     - fixed; the lag bound has no committed test
+       the model). Scenario read_lag: each counter's event forced on its
+       unit's event output for one core cycle at every phase of the unit's
+       tally, and likewise each flush count and every corrected-ECC source,
+       then the counter read through a request forced onto the register
+       bus 21 and 22 cycles later. A read at the bound that misses the
+       event fails, and so does a run in which no read a cycle short of the
+       bound misses it, because the bound would then not be tight.
+     - fixed. read_lag passes at 0210b2d with the review scenarios: 511 of
+       511 reads 22 cycles after the event see it, and 19 of 511 miss it at
+       21 cycles, each the one phase of an open-tally counter in which the
+       event just misses the tally's pointer. With the bound set to 21
+       (``+lag_bound=21``) it fails on those 19 reads, and with 23 on the
+       tightness check, as it must
    * - T3
      - Two accumulators shorten the loop but not the nets that stop
        router2: each of the 64 digit nets still drives 128 AND terms and

@@ -11,12 +11,14 @@ if [ ${#scenarios[@]} -eq 0 ]; then
   scenarios=(smoke seal_sizes open_sizes bit_flips replay key_roll min_frames classify xoff
              reset_core reset_tx reset_rx lost_clock spi_timing sender_id oversize
              reset_core_alone reset_board reset_spi lost_clock_sealed ecc_state ecc_buffers counters
-             min_back_to_back)
+             min_back_to_back read_lag staging table_reload)
 elif [ "${scenarios[*]}" = signoff ]; then
-  # longer scenarios, run by make signoff-scenarios outside CI
-  scenarios=(reset_tx_access overflow registers)
+  # longer scenarios, run by make signoff-scenarios outside CI; the core reset sweeps take a few minutes each
+  scenarios=(reset_tx_access overflow registers reset_sweep_min reset_sweep_256)
+  default_limit=900
+  default_args=+limit_us=20000
 fi
-limit=${SCENARIO_TIMEOUT:-300}
+limit=${SCENARIO_TIMEOUT:-${default_limit:-300}}
 jobs=${SCENARIO_JOBS:-2}
 
 mkdir -p "$build/logs"
@@ -30,7 +32,7 @@ fi
 # A scenario passes only on its own PASS line and a zero exit status.
 run_one() {
   local name=$1 log=$build/logs/$1.log status
-  timeout "$limit" "$build/obj/Vtb_top" +scenario="$name" ${SCENARIO_ARGS:-} >"$log" 2>&1
+  timeout "$limit" "$build/obj/Vtb_top" +scenario="$name" ${SCENARIO_ARGS:-${default_args:-}} >"$log" 2>&1
   status=$?
   if [ $status -eq 0 ] && grep -qx "PASS $name" "$log"; then
     echo "PASS $name"
@@ -44,7 +46,7 @@ run_one() {
 }
 
 export -f run_one
-export build limit
+export build limit default_args
 printf '%s\n' "${scenarios[@]}" | xargs -P "$jobs" -I{} bash -c 'run_one {}' | tee "$build/logs/summary.txt"
 
 passed=$(grep -c '^PASS' "$build/logs/summary.txt")

@@ -697,12 +697,13 @@ module tb_top;
 
   `include "scenarios_signoff.svh"
   `include "scenarios_rate.svh"
+  `include "scenarios_review.svh"
 
   // ------------------------------------------------------------------
   // selection and verdict
 
   task automatic run(string name);
-    bit configured = !(name inside {"spi_timing", "sender_id", "registers"});
+    bit configured = !(name inside {"spi_timing", "sender_id", "registers", "read_lag"});
     bring_up();
     if (configured) configure();
     case (name)
@@ -733,6 +734,11 @@ module tb_top;
       "ecc_buffers":       ecc_buffers();
       "registers":         registers();
       "min_back_to_back":  min_back_to_back();
+      "read_lag":          read_lag();
+      "staging":           staging();
+      "reset_sweep_min":   reset_sweep_min();
+      "reset_sweep_256":   reset_sweep_256();
+      "table_reload":      table_reload();
       "rate_256":     rate_256();
       "rate_4k":      rate_4k();
       "rate_mix":     rate_mix();
@@ -742,7 +748,8 @@ module tb_top;
       "rate_latency": rate_latency();
       default:      h.fail($sformatf("unknown scenario %s", name));
     endcase
-    if (name != "spi_timing") finish_checks();
+    // read_lag raises counts that no frame made, so the counters are not compared with the model
+    if (!(name inside {"spi_timing", "read_lag"})) finish_checks();
   endtask
 
   string name;
