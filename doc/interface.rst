@@ -386,24 +386,15 @@ value before or after the increment. The carry into the upper bits is
 folded into the read value, so a read is never short by a wrap that is
 still on its way to the upper bits.
 
-In the RTL as it stands, an event is in its counter two core cycles after
-its unit raises it on an event channel, with three exceptions that add
-delay:
-
-* the two event outputs of the open pipeline pass a merge queue of eight
-  entries, one event a cycle;
-* a link port counts transmit aborts, transmit cuts and receive overflows in
-  its 150 MHz domains or behind its receive verdicts, so they cross a
-  two-flop synchronizer and then wait for a cycle with no receive verdict;
-* a drop that a link decoder counts within 15 core cycles after a flush is
-  added to the flush count instead, as the specification's reset rules say.
-
-Receive verdicts come at most one per frame, so none of these waits builds
-up, and once traffic has stopped every counter is exact 64 core cycles
-(683 ns) after the last event at its unit. A read of a frame's counter
-therefore needs the frame's drop or delivery to have happened at least that
-long before the read's turnaround byte. This bound is derived from the RTL
-and has not been measured.
+Each count waits in a tally beside its unit and reaches its counter within
+the read lag of 22 core cycles given under Counters. The top-level scenario
+read_lag raises every counted event and reads its counter back 21, 22 and
+23 cycles later, with the read taken where the register bus receives it:
+at 22 cycles every read of 511 sees the event, and at 21 cycles 19 of 511
+do not, so the bound is tight. The scenario raises each event at its unit's
+core-side event output, so for the transmit aborts, transmit cuts and
+receive overflows that a link port counts in its 150 MHz domains, the
+two-flop synchronizer into the core comes on top of the 22 cycles.
 
 Ports after configuration and reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -170,10 +170,19 @@ no frame leaves more than 2 µs after its last bit arrived on an idle link.
 | lost_clock_sealed | each forwarded clock stops for 3 µs under sealed traffic; the engine retrains, resends nothing and keeps every key, counter and window |
 | overflow (sign-off) | each partner ignores the engine's XOFF while the other side holds the engine's output back, so both receive FIFOs overflow |
 | registers (sign-off) | every register and the gaps between them read after reset, after two write patterns and after each command, against the model |
+| read_lag | every counted event raised at its unit's event output, its counter read back 21, 22 and 23 core cycles later at the register bus; every read from 22 cycles on must see it (`+lag_bound=N` moves the bound, to see the check fail) |
+| staging | INSTALL with 11 of the 12 staging words written, then with all 12, against the specification's outcome |
+| table_reload | classifier rows removed and written back over SPI under traffic; every frame classified by a whole entry and every frame in between counted once |
+| reset_sweep_min (sign-off) | a core reset at each cycle offset of a minimum frame's passage (every cycle for offsets 0 to 23, then every 8), each followed by traffic that must be exact and counted |
+| reset_sweep_256 (sign-off) | the same across a 256-byte frame |
 
-The three marked sign-off run with `make signoff-scenarios` (or
+`+plant=staging`, `+plant=table_reload` and `+plant=reset_sweep` spoil one
+input of those scenarios on purpose, so that each check is seen to fail.
+
+The five marked sign-off run with `make signoff-scenarios` (or
 `tb/run_scenarios.sh BUILD signoff`) rather than in CI. The register
-read-back alone takes about a minute, `reset_tx_access` repeats `reset_tx`
+read-back alone takes about a minute, the two reset sweeps about 70 and
+110 s, `reset_tx_access` repeats `reset_tx`
 with a register write and read at each release, and `overflow` sends about
 100 KB against a stopped output.
 
