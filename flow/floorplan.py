@@ -1,9 +1,10 @@
 # Floorplan of the full design, run by nextpnr-ecp5 before placement (--pre-place).
 #
-# Every block RAM is pinned to a site, and the logic is placed freely around them. The placer
-# left to itself spread the blocks of one unit over the whole die, with the four S-box blocks of
-# one cipher round as far as 100 columns apart. Region constraints on the logic made its
-# annealing stall and routed worse, so there are none.
+# Every block RAM is pinned to a site, and the core logic is placed freely around them. The
+# placer left to itself spread the blocks of one unit over the whole die, with the four S-box
+# blocks of one cipher round as far as 100 columns apart. Only the links' 150 MHz logic is held
+# in a region (sclk_regions below); regions on the core units made the placer's annealing stall
+# and routed worse (runs 5 and 6).
 #
 # The LFE5U-85F has block RAMs in rows 22, 46, 70 and 82, at the 52 columns of COLUMNS in each.
 # Both ciphers' S-box blocks run left to right in round order, the seal cipher's along row 22
@@ -126,6 +127,10 @@ with open(os.environ.get("FLOORPLAN_OUT", "/dev/stdout"), "w") as out:
 # Each link's 150 MHz logic in a region beside its bank (SCLK_REGIONS=1): the flip-flops clocked
 # by the port's receive or transmit SCLK and the LUTs that feed only them. At 83 % of the logic
 # cells the placer otherwise legalised some of them dozens of columns away (runs/pnr/run8.md).
+# A region only keeps its own cells in, so the core's flip-flops and LUT RAM are also kept out of
+# the two regions: left among them, they took the slices that the SCLK flip-flops need, whose
+# many small reset groups (a training register's per-lane resets) each want slices of their own,
+# and the legaliser found no site (run 9). Core LUTs may still use the regions' spare LUTs.
 # The cell ports are looked up by name, because nextpnr's port map cannot be iterated here.
 def sclk_regions():
     REGIONS = {"host": (2, 40, 12, 93), "line": (114, 40, 124, 93)}
@@ -159,9 +164,28 @@ def sclk_regions():
         ctx.createRectangularRegion("sclk_" + side, x0, y0, x1, y1)
     for name, side in members.items():
         ctx.constrainCellToRegion(name, "sclk_" + side)
-    print("floorplan: %d host and %d line SCLK cells in their regions" %
-          (sum(1 for s in members.values() if s == "host"), sum(1 for s in members.values() if s == "line")))
+
+    def inside(loc):
+        return any(x0 <= loc.x <= x1 and y0 <= loc.y <= y1 for x0, y0, x1, y1 in REGIONS.values())
+
+    # the rest of the die for every other flip-flop and LUT RAM cell, whose clock and reset
+    # would otherwise share the regions' slices
+    outside_types = {"TRELLIS_FF", "TRELLIS_RAMW", "TRELLIS_COMB"}
+    ctx.createRectangularRegion("core_sequential", 0, 0, 0, 0)
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) in outside_types and not inside(ctx.getBelLocation(bel)):
+            ctx.addBelToRegion("core_sequential", bel)
+    kept_out = 0
+    for name, cell in ctx.cells:
+        if name in members:
+            continue
+        lut_ram = cell.type == "TRELLIS_COMB" and "WRE" in cell.ports and cell.ports["WRE"].net is not None
+        if cell.type in ("TRELLIS_FF", "TRELLIS_RAMW") or lut_ram:
+            ctx.constrainCellToRegion(name, "core_sequential")
+            kept_out += 1
+    print("floorplan: %d host and %d line SCLK cells in their regions, %d core flip-flop and LUT RAM cells kept out" %
+          (sum(1 for s in members.values() if s == "host"), sum(1 for s in members.values() if s == "line"), kept_out))
 
 
-if os.environ.get("SCLK_REGIONS", "0") == "1":
+if os.environ.get("SCLK_REGIONS", "1") == "1":
     sclk_regions()

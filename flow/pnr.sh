@@ -10,12 +10,14 @@
 # netlist as settings (flow/json_settings.py). The defaults are those of the best routed run, 7t
 # (runs/pnr/run7.md): router2 levels off at about 3,000 overused wires where router1 finishes. The placement is written to OUTDIR/placement_SEED.tsv before routing starts, for
 # flow/placement_png.py.
-# TMG_RIPUP (1 by default) adds --tmg-ripup. Router1 is timing-driven only in part on its own: it
-# routes arcs in order of criticality and scales the cost of ripping up other nets by one minus
-# the arc's criticality, both from the timing of the placement. With --tmg-ripup it also times
-# the routed design each time its queue empties and reroutes every arc whose slack is at or below
-# a threshold (the fifth percentile of slack when more than 5 % of arcs fail), up to 50 times
-# (nextpnr 0.11, common/route/router1.cc, read in its source; run 9).
+# Router1 is timing-driven in part: it routes arcs in order of criticality and scales the cost
+# of ripping up other nets by one minus the arc's criticality, both from the timing of the
+# placement (nextpnr 0.11, common/route/router1.cc, read in its source). TMG_RIPUP=1 adds
+# --tmg-ripup, with which it also times the routed design each time its queue empties and
+# reroutes every arc at or below a slack threshold, up to 50 times. On this design the first
+# such round took more than 18 minutes, its queue growing from 774 arcs to 16,000 as the
+# rerouted arcs displaced others (run 9a), so it is off by default. SCLK_REGIONS (1 by default, in flow/floorplan.py) keeps each link's 150 MHz logic in
+# a region beside its bank and the core's flip-flops out of it (run 9x).
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=$(cd "$1" && pwd)
@@ -54,7 +56,7 @@ fi
 if [ -n "${HEATMAP:-}" ]; then
   args+=(--router2-heatmap "$HEATMAP")   # router2 congestion maps, one set per iteration
 fi
-if [ "${TMG_RIPUP:-1}" = 1 ]; then
+if [ "${TMG_RIPUP:-0}" = 1 ]; then
   args+=(--tmg-ripup)
 fi
 if [ "${TIMING_DRIVEN:-1}" = 0 ]; then
