@@ -599,3 +599,56 @@ spacing, and statistics reads through the longer register bus.
        before a core reset are all counted, and the reset-cleared stages lose
        three, as they must.
      - fixed
+
+Fan-out and sign-off round
+--------------------------
+
+The replicated controls of the timing-closure rules were carried into the
+link ports, the open pipe and the seal side's cipher core, and the sign-off
+checks were run again from a clean checkout. Three faults came out of that
+work, one in the design and two in the project's own checks and documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - U1
+     - In the link receive core, the first entry of a dropped frame that
+       finished in the cycle when the previous good frame's last beat was
+       sent left that beat in the held stage, so it was sent again. The top
+       level cannot reach it today, because drop_frames rises only with a
+       core reset, which also resets the core.
+     - medium
+     - A sent beat leaves the held stage whatever the entry stage does,
+       unless a new beat replaces it in the same cycle.
+     - Unit bench rx_core_tb (tests/unit/link): good, aborted and dropped
+       frames back to back with stalls and a random sweep of 3,000 frames;
+       it failed on 192 of 288 triples before the fix and passes after it.
+     - fixed
+   * - U2
+     - The four-state run counted an unread flip-flop bit as an unknown
+       control net, because Yosys now writes such a bit as an item of a
+       concatenation, which the filter for bits tied to x did not parse.
+     - low
+     - tests/gate/constant_x.py reads concatenations and stops on an x
+       item that it cannot place.
+     - make fourstate on the 0210b2d netlist: 269 signals known after
+       reset; the script fails on a tied bit with a load and on an
+       assignment it cannot take apart.
+     - fixed
+   * - U3
+     - The documents said irq_n is low from configuration until the core
+       PLL locks. Its register's set/reset value is 1, which an ECP5
+       flip-flop takes at the end of configuration, so the pin is high.
+     - low
+     - The RTL gives irq_n an initial value of 1, and the documents state
+       the device behaviour as an assumption.
+     - The testbench fails if irq_n is not high before the first core clock
+       edge (seen failing with the initial value 0).
+     - fixed
