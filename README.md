@@ -82,20 +82,20 @@ figures name the netlist's commit and the run record in `runs/pnr/`.
 
 | Item | Figure | Commit |
 |---|---|---|
-| CI on a clean clone (`.ci/run`) | 2,956 passed, 0 failed, no listed miss; 17 minutes at 4f72851, the same count at f4a31e0 | 4f72851, f4a31e0 |
-| Reference model against the GCM paper's AES-256 cases 13 to 18, Python cryptography and engine cases | 2,784 passed, 0 failed | 4f72851 |
+| CI on a clean clone (`.ci/run`) | 2,967 passed, 0 failed, no listed miss; 33 minutes beside four place-and-route runs (unit tests 1,125 s, top-level scenarios 1,914 s) | 24a4d0b |
+| Reference model against the GCM paper's AES-256 cases 13 to 18, Python cryptography and engine cases | 2,784 passed, 0 failed | 24a4d0b |
 | Message model (2 senders, window 2, network reordering, duplicating and dropping) | 8,931,301 states, no error, 228 s; broken variants fail | 1abcfef |
 | Pipeline model, cycle by cycle with the real read path and the stall rule (runs/model/pipeline.txt) | 190,680 (open) and 414,977 (seal) states, no error; the variants without the stall and with a stall one cycle short fail | f66edff |
-| Unit tests (state units with injected errors and requests meeting updates in flight, cipher with the block-RAM S-box, key-expansion and GHASH netlist checks, seal store, block-RAM FIFO, classifier, link port with its SCLK depth check, statistics across a reset, seal pipeline at 256-byte line frames through the top level's line path) | 139 passed, 0 failed | 4f72851 |
-| Top-level scenarios against the model through DPI, with each reset alone, injected errors in every SECDED memory and the link FIFOs, every counter, minimum frames back to back | 24 passed, 0 failed | 4f72851 |
-| Longer top-level scenarios (`make signoff-scenarios`: every register read back, overflow, transmit reset with an access right after it) | 3 passed, 0 failed | 5cba119 (worktree run before integration) |
-| Full-rate runs (runs/rates/results.md): the line full both ways at 256-byte, 4 KB and mixed line frames, 1,000 frames each way, host flow-controlled | 66.02, 1,036.15 and 553 words a frame, no gap word; 4.653, 4.790 and 4.775 Gb/s out | f66c894 |
-| Reordering, duplicates and frames behind the window at full rate; key roll under full load | 1,024 reordered frames accepted; 234 duplicates and 184 late frames counted exactly; roll with no frame lost and no repeated key and nonce | f66c894 |
-| Latency, last bit in to first bit out on an idle output, limit 2 µs | seal at most 780.3 ns, open 1,458.5 ns (rate_latency, 60 to 4,096 bytes); 1,363.5 and 1,494.7 ns in the seal and open size scenarios | f66c894; 4acc7ba |
-| Planted faults, each caught by its check | 4 of 4 | 4f72851 |
-| Every port with its pin, bank, standard and clock pin (`flow/check_lpf.py`), and the generated pin table (`flow/pintable.py --check`) | 47 pins, 4 clock constraints; table matches | 4f72851 |
-| No asynchronous reset on a core-domain flip-flop (`flow/check_resets.py`) | 51,748 flip-flops checked | 4f72851 |
-| Synthesis and packing of the whole design (window 64) | 59,304 LUT4 and 55,427 flip-flops in synthesis; packed 68,272 of 83,640 LUT4 (81 %), 69,583 logic cells (83 %), 208 of 208 block RAMs, every one read through its output register (REGMODE OUTREG) | 4f72851 |
+| Unit tests (state units with injected errors and requests meeting updates in flight, cipher with the block-RAM S-box, key-expansion and GHASH netlist checks, seal store, block-RAM FIFO, classifier, link port with its SCLK depth check and the receive core's hand-off bench, statistics across a reset, seal pipeline at 256-byte line frames through the top level's line path) | 147 passed, 0 failed | 24a4d0b |
+| Top-level scenarios against the model through DPI, with each reset alone, injected errors in every SECDED memory and the link FIFOs, every counter, minimum frames back to back, the read lag, incomplete staging and the classifier tables reloaded under traffic | 27 passed, 0 failed | 24a4d0b |
+| Longer top-level scenarios (`make signoff-scenarios`: every register read back, overflow, transmit reset with an access right after it, the core reset swept over a 256-byte frame) | 4 passed (reset_sweep_256 among them); reset_sweep_min fails, see Open | 24a4d0b |
+| Full-rate runs (runs/rates/results.md): the line full both ways at 256-byte, 4 KB and mixed line frames, 1,000 frames each way, host flow-controlled | 66.04, 1,036.17 and 552.68 words a frame, no gap word; 4.651, 4.790 and 4.776 Gb/s out | e63cecc |
+| Reordering, duplicates and frames behind the window at full rate; key roll under full load | every run passes its checks (runs/rates/results.md) | e63cecc |
+| Latency, last bit in to first bit out on an idle output, limit 2 µs | seal at most 780.3 ns, open 1,505.1 ns (rate_latency, 60 to 4,096 bytes) | e63cecc |
+| Planted faults, each caught by its check | 4 of 4 | 24a4d0b |
+| Every port with its pin, bank, standard and clock pin (`flow/check_lpf.py`), and the generated pin table (`flow/pintable.py --check`) | 47 pins, 4 clock constraints; table matches | 24a4d0b |
+| No asynchronous reset on a core-domain flip-flop (`flow/check_resets.py`) | 54,115 flip-flops checked | 24a4d0b |
+| Synthesis and packing of the whole design (window 64) | 60,146 LUT4 and 57,842 flip-flops in synthesis (24a4d0b); 69,610 of 83,640 LUT4 (83 %) before packing; at ee92e3f 70,967 logic cells (84 %) and 208 of 208 block RAMs packed, every one read through its output register (REGMODE OUTREG) | 24a4d0b, ee92e3f |
 | Every clock crossing found in the routed netlist is a documented one and within its bound (`make cdc`) | 17 kinds; worst gray skew 0.85 ns against 6.67 ns, SPI held bus 2.11 ns against 11.62 ns | 41de46a netlist (run 8c) |
 | Hold on every clock and the I/O registers (`make sta`, OpenSTA on nextpnr's SDF) | met on runs 7t, 8a, 8b, 8c and 8d, worst 0.317 ns; the check fails on a planted short path (`make sta-selftest`) | 41de46a and 4acc7ba netlists |
 | Every SCLK at 150.01 MHz after routing | run 8c: host receive 168.52 and 174.25, line receive 181.82 and 163.88, host transmit 221.83 and 201.21, line transmit 170.21 and 190.84 MHz on seeds 7 and 1 | 41de46a netlist |
@@ -105,8 +105,8 @@ figures name the netlist's commit and the run record in `runs/pnr/`.
 | Out of context at 125 MHz: hold buffer, classifier, seal store | hold buffer 151.45 and 172.56; classifier seal side 136.84 and 131.01, open side 128.87 and 126.01; seal store 137.01 and 138.10 MHz | 4cfa03d |
 | Out of context at 125 MHz: register bus with its stage blocks, statistics | 150.08 and 141.02; 177.15 and 175.19 MHz, seeds 1 and 2 | 4acc7ba |
 | Out of context at 125 MHz: seal pipeline | 120.61 (miss) and 127.60 MHz, seeds 1 and 2 | 741e73c |
-| Line coverage by the top-level scenarios (runs/signoff/coverage.txt) | 97.4 % of 3,458 lines against 90 %, all 24 scenarios passing (93.7 % of 3,301 at 4cfa03d with 16) | b4cb818 |
-| Smoke test on the synthesized netlist with Verilator's default optimisation (runs/signoff/gatesim.txt) | PASS (DFG optimizer on); at 4cfa03d the flip-flop trace was identical with and without DFG | a3cdf42 |
+| Line coverage by the top-level scenarios (runs/signoff/coverage.txt) | 97.4 % of 3,458 lines against 90 % (release run, 24 scenarios) | 0210b2d |
+| Smoke test on the synthesized netlist with Verilator's default optimisation, and the four-state run in Icarus (runs/signoff/gatesim.txt, fourstate.txt) | smoke PASS (DFG optimizer on); four-state 269 signals known after reset once the filter reads concatenations | 0210b2d |
 
 ### Open
 
@@ -183,12 +183,18 @@ and each failing test in `tests/known_misses.txt`.
    fits in 44 blocks (60 at window 128) only because its 21 padding columns
    are never stored (`ZERO_BITS`). The upgrade returns rounds 6 and 7 of each
    cipher to logic, so it costs 3,401 LUT4 instead of 996 (B3).
-7. **gcm_core's margin out of context.** At 3b89c17 it meets 125 MHz on
-   seeds 1, 2 and 4 (128.32, 133.07, 135.98 MHz) and misses on seed 3
-   (115.79 MHz), where the GHASH feed's FIFO count into its room flag takes
-   5.97 ns of routing. ghash_core alone reaches 204 to 213 MHz. The seal
-   pipeline misses on seed 1 (120.61 MHz) in its fetch unit, two long
-   routing hops from the fetch state to the job kind.
+7. **Units below their out-of-context targets.** At 0210b2d (`make ooc` in the
+   release run) the seal pipe reached 120.61 MHz and the open pipe 102.11
+   against 125. After the fan-out changes, measured in their worktrees on
+   seeds 1 and 2: gcm_core 138.87 and 131.82 MHz, the seal pipe 128.88 and
+   118.34 (seed 2 misses in gcm_core's hash room, the hash FIFO count
+   selecting 133 bits into two adders, 5.77 ns of routing), the open pipe
+   111.43 and 109.70 (worst paths in gcm_core's delay line and the
+   classifier's tap ready, seven LUT levels). The link receive logic reaches
+   209.56, 213.13, 221.58 and 193.05 MHz on seeds 1 to 4 against 200 (seed
+   4 misses in the training sequence's slip strobe). Nets of 100 loads or
+   more remain inside gcm_core (issue_start 375, next_empty 361,
+   feed_ready 526) and the seal pipe (job_take 199).
 8. **H squared is formed by XOR gates, not by the multiplier.** The plan
    computes H squared with the GHASH multiplier before each frame's first
    block; a squaring slot cost the seal pipeline 48.0 cycles a frame against
@@ -196,22 +202,23 @@ and each failing test in `tests/known_misses.txt`.
    GF(2)) when it loads the feed register, and no slot is lost. The odd-count
    rule is enforced by a simulation check, because in this pipeline a wrong
    accumulator still gives the right tag.
-9. **Gate-level runs.** The smoke scenario passes on the netlist of 4cfa03d
-   with Verilator's default optimisation, and a trace of every synchronous
-   flip-flop bank at each clock edge is identical with and without the DFG
-   optimizer. The earlier failure at fb2cca8 is a fault in Verilator 5.046:
-   its DFG cycle breaking mis-evaluates logic with vector-level false loops.
+9. **Gate-level runs.** In the release run of 0210b2d the smoke scenario
+   passes on the netlist with Verilator's default optimisation, and the
+   four-state run passes once tests/gate/constant_x.py reads bits tied to x
+   inside a concatenation (269 signals known after reset; review U2). The
+   earlier failure at fb2cca8 is a fault in Verilator 5.046: its DFG cycle
+   breaking mis-evaluates logic with vector-level false loops.
    `tests/gate/dfg_case.sh` shows it on 395 assignments of the seal cipher's
    round-7 S-box logic (48 of 256 vectors differ from Icarus; none with
    `-fno-dfg` or `-fno-dfg-break-cycles`). The netlist runs use LOCK_DWELL
    16, the receivers lock 40 ns later than in RTL (cause not found), and only
    the smoke scenario is run. With every flip-flop and RAM word unknown at
-   start, 83 nets stay unknown, because the SPI port's toggles and response
-   registers and the link FIFO pointers and synchronizers have no reset and
-   rely on their configuration values; a reset for them is not added. The
-   four-state form of CCU2C is not tested. The gate-level, four-state and
-   coverage figures are of 4cfa03d, before the GHASH, link, boundary and
-   seal-pipeline changes.
+   start, 83 nets stayed unknown at 4cfa03d, because the SPI port's toggles
+   and response registers and the link FIFO pointers and synchronizers have
+   no reset and rely on their configuration values; a reset for them is not
+   added, and that run was not repeated. The four-state form of CCU2C is not
+   tested. The fan-out changes after 0210b2d have not been run at gate
+   level.
 10. **Primitive behaviour is assumed.** The Lattice technical-note sections on
     IDDRX2F, ODDRX2F, DELAYF, ECLKSYNCB and CLKDIVF could not be found through
     the documentation search, so bit order, latency, the DELAYF step (25 ps
@@ -272,16 +279,18 @@ and each failing test in `tests/known_misses.txt`.
     frames under different keys. A simulation check in aes_round stops on a
     key that changes during its expansion.
 20. **Comparisons that are not in the repository.** The register bus of
-    64e31e3 and of 4acc7ba was compared cycle by cycle with the one before it
-    under random traffic and resets, the link port of c4cb9ec by a trace of
-    every core-side output, the open pipeline and hold buffer of 888445d side
-    by side, and the new link decoder with the old one over 400,000 random
-    cycles; none of these benches is committed, and none is a proof. The
-    top-level scenario registers (`make signoff-scenarios`) now reads back
-    every register after reset, after two write patterns and after each
-    command. The read lag of 22 core cycles was checked by a bench of the
-    open tally (every counter and phase, 21 cycles too few) that is not
-    committed.
+   64e31e3 and of 4acc7ba was compared cycle by cycle with the one before it
+   under random traffic and resets, the link port of c4cb9ec by a trace of
+   every core-side output, the open pipeline and hold buffer of 888445d side
+   by side, and the new link decoder with the old one over 400,000 random
+   cycles; none of these benches is committed, and none is a proof. The
+   fan-out changes of the link, open pipe and cipher core were checked by
+   simulation checks that stop when a registered flag differs from the logic
+   it replaces (link receive, gcm_core's feed and pending stages,
+   classify_queue), and by the unit and top-level tests; the flag copies in
+   gcm_skid, the FIFO room copies and the seal pipe's wait copies have no
+   such check. The read lag of 22 core cycles is now tested by the
+   top-level scenario read_lag.
 21. **The S-box generator depends on the Yosys version.** `flow/gen_sbox.py
     --check`, run by the gcm unit test, compares `rtl/gcm/aes_sbox.sv` with
     what ABC of Yosys 0.69 produces; another version may need the file
@@ -304,15 +313,29 @@ and each failing test in `tests/known_misses.txt`.
     smallest frames; minimum-size frames stay correct and counted, as the
     top-level scenario min_back_to_back shows, but do not run at line
     rate, which the specification does not ask below 256 bytes.
-25. **Review rows without a run on the current design.** P9 (the tables
-    reloaded under traffic) has no test; R9's sweep of the core reset over
-    a frame period is not committed; S5's check of INSTALL with 11 of 12
-    staging words could not be confirmed as committed; T3's GHASH share of
-    router2's heat map was not measured; T2's lag bound has no committed
-    test.
-26. **`make release` has not been run end to end.** It rebuilds every
-    full-size result from a clean checkout of HEAD (CI, model checks, both
-    images on their seeds with sign-off timing, bitstreams, out-of-context
-    runs, gate-level runs, coverage, the long scenarios and the rate runs);
-    each of its parts has been run on its own, at the commits that the
-    status table names.
+25. **Limits of the review-row scenarios.** table_reload (P9) removes each
+   classifier row and writes the same entry back, so a frame sees the entry
+   or a miss; a row rewritten to another action or group under traffic is
+   not tested, because the testbench's model would lose step with the
+   sequence numbers. The reset sweeps (R9) force the core PLL's lock low,
+   cover every cycle only for offsets 0 to 23 of the minimum frame and then
+   every 8 cycles, and do not sweep the board reset. read_lag (T2) raises
+   events by forcing each unit's event output and measures to the register
+   bus's request, one cycle after the SPI port's synchronizer. staging (S5)
+   takes its steps after a core reset with the board reset.
+26. **`make release` has not finished end to end.** It rebuilds every
+   full-size result from a clean checkout of HEAD in five parallel streams.
+   The run of 0210b2d passed CI (2,956 passed, 0 failed), the model checks,
+   the hold-check self-test, coverage (97.4 %), the netlist smoke test, the
+   long scenarios and the rate runs; the four-state step failed on the
+   filter fault fixed since (review U2), and `make ooc` failed on the seal
+   and open pipes' known misses (item 7). Its place-and-route streams used
+   router1's timing-driven rip-up, then the default, whose first round took
+   more than 18 minutes on each seed (runs/pnr/run9.md), and they were
+   stopped after their first routing pass, so their timing, hold, crossing
+   and bitstream steps failed and the window-128 image was not routed again.
+27. **Reset inside the open pipe.** Each sub-unit of the open pipe takes
+   its own copy of the core reset, a cycle after the rest of the core; its
+   ports stay idle through both cycles. A classifier table write already
+   under way in the first cycle of a core reset now completes, where it was
+   suppressed before.
