@@ -99,12 +99,11 @@ figures name the netlist's commit and the run record in `runs/pnr/`.
 | Every clock crossing found in the routed netlist is a documented one and within its bound (`make cdc`) | 17 kinds; worst gray skew 0.85 ns against 6.67 ns, SPI held bus 2.11 ns against 11.62 ns | 41de46a netlist (run 8c) |
 | Hold on every clock and the I/O registers (`make sta`, OpenSTA on nextpnr's SDF) | met on runs 7t, 8a, 8b, 8c and 8d, worst 0.317 ns; the check fails on a planted short path (`make sta-selftest`) | 41de46a and 4acc7ba netlists |
 | Every SCLK at 150.01 MHz after routing | run 8c: host receive 168.52 and 174.25, line receive 181.82 and 163.88, host transmit 221.83 and 201.21, line transmit 170.21 and 190.84 MHz on seeds 7 and 1 | 41de46a netlist |
-| Out of context at 200 MHz: receive and transmit 150 MHz logic | receive 220.41 and 229.83, transmit 211.91 and 241.66 MHz, seeds 1 and 2 (210.8 to 241.6 on seeds 1 to 4 at 3ea5274 content) | 3b89c17 |
+| Out of context at 200 MHz: transmit 150 MHz logic | 211.91 and 241.66 MHz, seeds 1 and 2 (the receive logic is under Open) | 3b89c17 |
 | Out of context at 125 MHz: ghash_core alone | 204.04, 205.04, 205.17 and 213.17 MHz, seeds 1 to 4 | 41de46a content, measured before the S-box change was merged |
 | Out of context at 125 MHz: state units (runs/ooc/state_correction.txt) | send counters 190.88 and 182.42, replay tracker 189.39 and 179.63 (window 128: 155.79 and 152.58), key_epoch 135.87 and 153.80 MHz, seeds 1 and 2 | f66edff |
 | Out of context at 125 MHz: hold buffer, classifier, seal store | hold buffer 151.45 and 172.56; classifier seal side 136.84 and 131.01, open side 128.87 and 126.01; seal store 137.01 and 138.10 MHz | 4cfa03d |
 | Out of context at 125 MHz: register bus with its stage blocks, statistics | 150.08 and 141.02; 177.15 and 175.19 MHz, seeds 1 and 2 | 4acc7ba |
-| Out of context at 125 MHz: seal pipeline | 120.61 (miss) and 127.60 MHz, seeds 1 and 2 | 741e73c |
 | Line coverage by the top-level scenarios (runs/signoff/coverage.txt) | 97.4 % of 3,458 lines against 90 % (release run, 24 scenarios) | 0210b2d |
 | Smoke test on the synthesized netlist with Verilator's default optimisation, and the four-state run in Icarus (runs/signoff/gatesim.txt, fourstate.txt) | smoke PASS (DFG optimizer on); four-state 269 signals known after reset once the filter reads concatenations | 0210b2d |
 
@@ -112,58 +111,61 @@ figures name the netlist's commit and the run record in `runs/pnr/`.
 
 | Item | Figure | Commit |
 |---|---|---|
-| Core clock after routing, shipping image (runs/pnr/run8.md) | best: 76.30 and 76.11 MHz against 93.76 on seeds 7 and 1 (run 8c); with the register stages between units, 74.66, 85.77, 80.66 and 68.90 MHz on seeds 7, 1, 2 and 6 (run 8d), 138 to 462 failing core endpoints (run 8d, seeds 7, 1, 2 and 6) | 41de46a and 4acc7ba netlists |
-| Receive SCLKs with the register stages between units | host receive 143.08, 129.37, 149.50 and 110.61 MHz, line receive 119.90, 140.59, 129.77 and 120.69 MHz on seeds 7, 1, 2 and 6; both transmit SCLKs met (180.28 MHz or more) (run 8d) | 4acc7ba netlist |
-| `make pnr-seeds` verdict | not met: no seed meets the core clock | 4acc7ba |
-| Four-state run in Icarus (runs/signoff/fourstate.txt) | 1 of 270 checked signals unknown after reset, a bit of the hold buffer's `stage_valid` (192 of 192 known at 4cfa03d); not investigated | a3cdf42 |
-| Placement regions for the 150 MHz logic | stalled: the strict legaliser did not finish in 30 minutes on seeds 1, 2 and 7 (run 8e) | 4acc7ba netlist |
-| Router2 converging, so that routing is timing-driven | not converged: 11,657 overused wires after 107 iterations on the 8d placement of seed 7 | 4acc7ba netlist |
-| Field-upgrade image (window 128) routed (run 8w, seed 7) | routed (router1, 6,451 s), 72,535 logic cells (86 %), 208 of 208 blocks; core 75.87 MHz, receive SCLKs 140.81 (host) and 116.17 (line) fail, transmit SCLKs 198.26 and 188.18 met; hold not checked | 4acc7ba netlist |
-| Out of context at 125 MHz: gcm_core, rounds 1 to 7 in block RAM | 128.32, 133.07, 115.79 (miss) and 135.98 MHz, seeds 1 to 4 | 3b89c17 |
+| Core clock after routing, shipping image (runs/pnr/run8.md, run9.md) | best routed: 85.77 MHz against 93.76 (8d seed 1; 74.66, 80.66 and 68.90 on seeds 7, 2 and 6); the fan-out netlist placed with core estimates of 73.15, 71.30, 65.41 and 76.72 MHz on seeds 7, 1, 2 and 6 (8d seed 1: 59.30) but was not routed to the end (run 10) | 4acc7ba netlist (8d); ee92e3f netlist (10) |
+| Receive SCLKs after routing | failed in 8d (host 110.61 to 149.50, line 119.90 to 140.59 MHz); with the exclusive regions 140.51 to 183.08 MHz in the placer's estimate on every placement of run 10, not routed | 4acc7ba netlist; ee92e3f netlist |
+| `make pnr-seeds` verdict | not met on 8d (no seed meets the core clock); not run on the HEAD netlist, whose routes did not finish | 4acc7ba |
+| Timing-driven routing | router2 not converged (17,507 overused wires at iteration 14, run 9r); router1's timing-driven rip-up more than 18 minutes for its first of up to 50 rounds (9a) | bea28d8, 0210b2d netlists |
+| Field-upgrade image (window 128) routed | 8w: core 75.87 MHz, receive SCLKs 140.81 and 116.17 fail, transmit met, hold not checked; at e63cecc placed (88 % of the logic cells, core estimate 64.00 MHz) but not routed to the end (10w) | 4acc7ba; e63cecc |
+| Out of context at 125 MHz: seal and open pipes | release run: seal pipe 120.61, open pipe 102.11 MHz (seed 1); after the fan-out changes seal pipe 128.88 and 118.34, open pipe 111.43 and 109.70 MHz on seeds 1 and 2 (worktree runs before integration) | 0210b2d; 77bf705 and a1911d0 content |
+| Out of context at 200 MHz: link receive logic | 209.56, 213.13, 221.58 and 193.05 MHz on seeds 1 to 4 (seed 4 misses) | 6e5df7f content (worktree run) |
+| Out of context at 125 MHz: gcm_core | 138.87 and 131.82 MHz on seeds 1 and 2, met (seed 3 of 3b89c17 missed at 115.79; seeds 3 and 4 not rerun) | 77bf705 content (worktree run) |
+| Sign-off scenario reset_sweep_min | fails from a1911d0 on: a frame arriving around the end of a core reset at offsets 7, 13 and 14 of a minimum frame is lost without a count, in both directions (passes at 6e5df7f) | a1911d0 to HEAD |
+| `make release` end to end | not finished: the run of 0210b2d stopped in its place-and-route streams (known issue 26) | 0210b2d |
 
 ## Known issues
 
 Each item is also in `doc/design_review.rst` where it is a review finding,
 and each failing test in `tests/known_misses.txt`.
 
-1. **The core clock is not met after routing.** Three netlist attempts were
-   routed with the settings of run 7t (runs/pnr/run8.md). Reading every
-   memory through its block's output register with SECDED in its own cycle
-   took the core from 58.85 (7t) to 70.12 MHz (8b, 4cfa03d) and removed the
-   block-RAM and SECDED paths from the census. GHASH in two accumulators,
-   the S-boxes through the output register and the pipelined link logic
-   took it to 76.30 and 76.11 MHz on seeds 7 and 1 (8c, 41de46a), with 509
-   and 450 failing core endpoints, all of them a bus between units with
-   high fan-out: the line transmit FIFO's ready into the seal pipe's frame
-   and FIFO enables (the J0 FIFO's pop drives 150 loads, the sum FIFO's push
-   128) and the hold buffer into the open pipe. Registering every bus
-   between units with a middle stage across the die (8d, 4acc7ba) added
-   2,900 logic cells (83 % of the device) and 18 % of placed wire length.
-   It gave the best core so far on seeds 1 and 2 (85.77 and 80.66 MHz; 74.66
-   and 68.90 on seeds 7 and 6), with 138 failing core endpoints on seed 1,
-   every one within a unit and of high fan-out (the seal pipe's delayed
-   reset with 70 loads, gcm_core's delay-line pop with 95 and J0 FIFO pop
-   with 151), but the receive SCLKs failed again (item 2). The fourth route to closure,
-   timing-driven routing, needs router2 to converge, and it does not
-   (item 3). The next fixes that the census names are copies of the gcm_core
-   FIFO enables per region from a register and stages only on the buses
-   that fail, instead of on every bus.
-2. **The receive SCLKs fail again with the register stages between
-   units.** In run 8d the placer legalised some receive SCLK cells
-   far from their port at 83 % of the logic cells (a host training flip-flop
-   at column 95, row 6, with a 6.96 ns net back to the bank), so both
-   receive SCLKs failed again (host receive 143.08, 129.37, 149.50 and 110.61 MHz, line receive 119.90, 140.59, 129.77 and 120.69 MHz on seeds 7, 1, 2 and 6; both transmit SCLKs met (180.28 MHz or more)) after meeting 150 MHz in run 8c. The
-   stages are kept at HEAD because the specification's boundary rules ask
-   for them, and the event tallies and the XOFF during the scrub came with
-   them. A region per link around its 150 MHz logic
-   (`SCLK_REGIONS=1`, run 8e) made the static placer's strict legaliser run
-   for more than 30 minutes without finishing on all three seeds, as region
-   constraints did in runs 5 and 6, so the floorplan still pins only block
-   RAMs; HeAP with the same regions was not tried.
-3. **Router2 does not converge.** On the 8d placement of seed 7 it stood at
-   11,657 overused wires after 107 iterations (run 8r in runs/pnr/run8.md); on the run-7
-   placements it levelled off at about 3,000. Router1, which is not
-   timing-driven, routed every placement of run 8 in 25 to 60 minutes.
+1. **The core clock is not met after routing.** Three attempts have been
+   made (runs/pnr/run8.md and run9.md). Netlist: every memory read through
+   its block's output register with SECDED in its own cycle took the core
+   from 58.85 (7t) to 70.12 MHz (8b, 4cfa03d). Cipher and memory
+   restructuring: GHASH in two accumulators, the S-boxes through the output
+   register and the pipelined link logic took it to 76.30 and 76.11 MHz on
+   seeds 7 and 1 (8c, 41de46a); registered unit boundaries gave 74.66,
+   85.77, 80.66 and 68.90 MHz on seeds 7, 1, 2 and 6 (8d, 4acc7ba), the best
+   routed figure so far, with 138 failing core endpoints on seed 1, every
+   one of high fan-out inside a unit. Placement and routing: router1's
+   timing-driven rip-up took more than 18 minutes for its first round of up
+   to 50 (9a); router2 does not converge (item 3); a region per link with
+   the core's flip-flops kept out legalises and meets every SCLK in the
+   placer's estimate (9x). The fan-out copies that the 8d census asked for
+   (ee92e3f) gave the highest placement estimates yet, 65.41 to 76.72 MHz
+   for the core on seeds 7, 1, 2 and 6 against 59.30 for 8d seed 1, which
+   routed at 85.77, but router1 did not finish routing any of them in the
+   session (run 10: 26,816 to 40,447 arcs left after about 5,800 s), so
+   the netlist of HEAD has no routed figure. What limits the core in the
+   last routed run is fan-out inside the seal pipe and gcm_core; what
+   limits the last run is routing effort with the regions.
+2. **The receive SCLKs are met only in the placer's estimate.** In 8d the
+   placer legalised some receive SCLK cells far from their bank at 83 % of
+   the logic cells, and both receive SCLKs failed (host 110.61 to 149.50,
+   line 119.90 to 140.59 MHz on seeds 7, 1, 2 and 6). Run 8e's regions
+   stalled the static placer; HeAP with the same regions stopped with no
+   legal site for a receive flip-flop, which showed why: a region keeps its
+   cells in but not the core's flip-flops out, and those took the slices
+   that the SCLK logic's 130 clock and reset groups need (9h). With the core's
+   flip-flops kept out, every SCLK meets 150 MHz in the placer's estimate
+   on both placers and all six placements made (140.51 to 218.58 MHz), but
+   none of them was routed to the end (items 1 and 3).
+3. **Router2 does not converge, and router1 is slow with the regions.**
+   Router2 stood at 11,657 overused wires after 107 iterations on the 8d
+   placement of seed 7 (8r) and at 17,507 after 14 on the bea28d8 placement
+   of seed 1 (9r), where GHASH holds 18.0 % of the overuse and 13.9 % of
+   the cells (review T3). Router1 routed every placement without regions in
+   25 to 65 minutes, but with the regions its queue shrank slowly and no
+   such run finished in the session (9x, 9y, 10, 10w).
 4. **Hold is checked in nextpnr's delay model.** OpenSTA on nextpnr's SDF
    meets hold on every clock (worst 0.317 ns), but that model gives the
    global clock networks no skew, so the margin is the flip-flop's own, and
@@ -176,7 +178,9 @@ and each failing test in `tests/known_misses.txt`.
    on the same pins and clocks. Router1 routed the timing-driven placement of
    seed 7 in 6,451 s (run 8w): core 75.87 MHz, receive SCLKs 140.81 (host)
    and 116.17 MHz (line), transmit SCLKs met; its hold and crossings were not
-   checked.
+   checked. At e63cecc, with the fan-out copies and the regions, it packs to
+   74,190 logic cells (88 %) and placed with a core estimate of 64.00 MHz and
+   SCLKs of 130.50 MHz or more (run 10w), but was not routed to the end.
 6. **No spare block RAM.** Both images use all 208 blocks, against 132 and
    148 in the requirements' estimate, because the S-box ROMs take 56 blocks
    at window 64 and 40 at window 128 (review finding B2). The replay tracker
