@@ -161,10 +161,9 @@ iteration 15, 11,889 at 40), well above the 3,000 where it levelled off on the r
 placements, and it was stopped. Routing therefore stays with router1, which is not
 timing-driven.
 
-The placement of 8d on seed 1 was shown in `run8_placement.png`, since replaced by `run9_placement.png`; it was, one 4-pixel block per tile, coloured by
-unit as in run 7 (seal pipe red, open pipe blue, host link green, line link teal, seal store
-orange, hold buffer purple, seal classifier yellow, key store brown, replay tracker magenta,
-register bus grey, send counters dark green, statistics olive, and the light grey cells the register stages of the top level, which 4acc7ba spread across the die).
+The placement of 8d on seed 1 was committed as `run8_placement.png`, which run 9 replaced with
+its own (`run9_placement.png`, same colours). In 8d the light grey register stages of the top
+level were spread across the die.
 
 ## 8e: a region per link around its 150 MHz logic (stalled)
 
