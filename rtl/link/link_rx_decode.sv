@@ -142,11 +142,14 @@ module link_rx_decode
   always_ff @(posedge clk) begin
     pre_idle        <= !in_data ? S_IDLE : hold ? S_DISCARD : opened;
     pre_idle_owed   <= !in_data ? S_IDLE : (hold || fifo_full) ? S_DISCARD : opened;
-    pre_frame       <= hold ? S_DISCARD : in_stop ? S_IDLE : in_data ? opened : S_FRAME;
-    pre_frame_half  <= hold ? S_DISCARD : in_stop ? S_IDLE : in_data ? (fifo_full ? S_DISCARD : opened) : S_FRAME;
-    pre_frame_limit <= hold ? S_DISCARD : in_stop ? S_IDLE : in_data ? S_DISCARD : S_FRAME;
-    pre_last        <= hold ? S_DISCARD : in_stop ? S_IDLE : in_data ? opened : S_LAST;
-    pre_last_entry  <= hold ? S_DISCARD : in_stop ? S_IDLE : in_data ? (fifo_full ? S_DISCARD : opened) : S_LAST;
+    // A stop word ends the frame even when the hold comes with it; the flush
+    // counts that frame. Taken into the discard instead, the stop would be
+    // spent and the next frame swallowed without a count.
+    pre_frame       <= in_stop ? S_IDLE : hold ? S_DISCARD : in_data ? opened : S_FRAME;
+    pre_frame_half  <= in_stop ? S_IDLE : hold ? S_DISCARD : in_data ? (fifo_full ? S_DISCARD : opened) : S_FRAME;
+    pre_frame_limit <= in_stop ? S_IDLE : hold ? S_DISCARD : in_data ? S_DISCARD : S_FRAME;
+    pre_last        <= in_stop ? S_IDLE : hold ? S_DISCARD : in_data ? opened : S_LAST;
+    pre_last_entry  <= in_stop ? S_IDLE : hold ? S_DISCARD : in_data ? (fifo_full ? S_DISCARD : opened) : S_LAST;
     pre_discard     <= in_stop ? S_IDLE : S_DISCARD;
 
     // the same word gated by the hold, and by room for a write
