@@ -605,8 +605,8 @@ Fan-out and sign-off round
 
 The replicated controls of the timing-closure rules were carried into the
 link ports, the open pipe and the seal side's cipher core, and the sign-off
-checks were run again from a clean checkout. Three faults came out of that
-work, one in the design and two in the project's own checks and documents.
+checks were run again from a clean checkout. Four faults came out of that
+work, two in the design and two in the project's own checks and documents.
 
 .. list-table::
    :header-rows: 1
@@ -651,4 +651,18 @@ work, one in the design and two in the project's own checks and documents.
        the device behaviour as an assumption.
      - The testbench fails if irq_n is not high before the first core clock
        edge (seen failing with the initial value 0).
+     - fixed
+   * - U4
+     - In the link receive decoder, a flush hold that arrived with a frame's
+       CRC or ABORT word took the frame state into the discard on that word.
+       The discard then waited for the next stop word, so the next frame was
+       swallowed without a count. A core reset at offsets 7, 13 and 14 of a
+       minimum frame lost one seal and two open frames this way once the
+       open pipe's added stages had moved the timeline onto it.
+     - medium
+     - A stop word ends the frame even when the hold comes with it; the
+       flush counts that frame.
+     - Sign-off scenario reset_sweep_min: failed from a1911d0 to 91c8770
+       with 12 errors, passes at 1ec934e, as does reset_sweep_256; the link
+       unit tests pass (36 results).
      - fixed

@@ -88,7 +88,7 @@ figures name the netlist's commit and the run record in `runs/pnr/`.
 | Pipeline model, cycle by cycle with the real read path and the stall rule (runs/model/pipeline.txt) | 190,680 (open) and 414,977 (seal) states, no error; the variants without the stall and with a stall one cycle short fail | f66edff |
 | Unit tests (state units with injected errors and requests meeting updates in flight, cipher with the block-RAM S-box, key-expansion and GHASH netlist checks, seal store, block-RAM FIFO, classifier, link port with its SCLK depth check and the receive core's hand-off bench, statistics across a reset, seal pipeline at 256-byte line frames through the top level's line path) | 147 passed, 0 failed | 24a4d0b |
 | Top-level scenarios against the model through DPI, with each reset alone, injected errors in every SECDED memory and the link FIFOs, every counter, minimum frames back to back, the read lag, incomplete staging and the classifier tables reloaded under traffic | 27 passed, 0 failed | 24a4d0b |
-| Longer top-level scenarios (`make signoff-scenarios`: every register read back, overflow, transmit reset with an access right after it, the core reset swept over a 256-byte frame) | 4 passed (reset_sweep_256 among them); reset_sweep_min fails, see Open | 24a4d0b |
+| Longer top-level scenarios (`make signoff-scenarios`: every register read back, overflow, transmit reset with an access right after it, the core reset swept over a minimum and a 256-byte frame) | 5 passed, 0 failed: reset_tx_access, overflow and registers at 24a4d0b; both reset sweeps at 1ec934e, after the decoder fix of review U4 | 24a4d0b, 1ec934e |
 | Full-rate runs (runs/rates/results.md): the line full both ways at 256-byte, 4 KB and mixed line frames, 1,000 frames each way, host flow-controlled | 66.04, 1,036.17 and 552.68 words a frame, no gap word; 4.651, 4.790 and 4.776 Gb/s out | e63cecc |
 | Reordering, duplicates and frames behind the window at full rate; key roll under full load | every run passes its checks (runs/rates/results.md) | e63cecc |
 | Latency, last bit in to first bit out on an idle output, limit 2 µs | seal at most 780.3 ns, open 1,505.1 ns (rate_latency, 60 to 4,096 bytes) | e63cecc |
@@ -119,7 +119,6 @@ figures name the netlist's commit and the run record in `runs/pnr/`.
 | Out of context at 125 MHz: seal and open pipes | release run: seal pipe 120.61, open pipe 102.11 MHz (seed 1); after the fan-out changes seal pipe 128.88 and 118.34, open pipe 111.43 and 109.70 MHz on seeds 1 and 2 (worktree runs before integration) | 0210b2d; 77bf705 and a1911d0 content |
 | Out of context at 200 MHz: link receive logic | 209.56, 213.13, 221.58 and 193.05 MHz on seeds 1 to 4 (seed 4 misses) | 6e5df7f content (worktree run) |
 | Out of context at 125 MHz: gcm_core | 138.87 and 131.82 MHz on seeds 1 and 2, met (seed 3 of 3b89c17 missed at 115.79; seeds 3 and 4 not rerun) | 77bf705 content (worktree run) |
-| Sign-off scenario reset_sweep_min | fails from a1911d0 on: a frame arriving around the end of a core reset at offsets 7, 13 and 14 of a minimum frame is lost without a count, in both directions (passes at 6e5df7f) | a1911d0 to HEAD |
 | `make release` end to end | not finished: the run of 0210b2d stopped in its place-and-route streams (known issue 26) | 0210b2d |
 
 ## Known issues
