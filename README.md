@@ -143,7 +143,7 @@ and each failing test in `tests/known_misses.txt`.
    (ee92e3f) gave the highest placement estimates yet, 65.41 to 76.72 MHz
    for the core on seeds 7, 1, 2 and 6 against 59.30 for 8d seed 1, which
    routed at 85.77, but router1 did not finish routing any of them in the
-   session (run 10: 26,816 to 40,447 arcs left after about 5,800 s), so
+   session (run 10: 14,760 to 19,878 arcs left after about 9,000 s), so
    the netlist of HEAD has no routed figure. What limits the core in the
    last routed run is fan-out inside the seal pipe and gcm_core; what
    limits the last run is routing effort with the regions.

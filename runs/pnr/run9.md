@@ -115,12 +115,14 @@ more in the placer's estimate, and the core the highest estimates of any run so 
 | 2 | 684,113 | 65.41 | 183.08 | 168.21 | 185.22 | 194.06 |
 | 6 | 687,088 | 76.72 | 158.60 | 177.46 | 198.77 | 194.59 |
 
-Router1 did not finish. After about 5,800 s it still had 27,240, 40,447, 26,816 and 27,659
-arcs to route on seeds 7, 1, 2 and 6, and the queue was shrinking by 2,000 to 6,000 arcs in ten
-minutes, where the runs of 9a without regions finished their first pass in about 3,800 s:
+Router1 did not finish. When the runs were stopped, after about 9,000 s of routing, it still
+had 14,915, 19,878, 14,760 and 15,025 arcs to route on seeds 7, 1, 2 and 6. In its last 24
+minutes the queue had shrunk by 1,800 to 2,400 arcs on seeds 7, 2 and 6 and by 7,100 on seed 1,
+where the runs of 9a without regions finished their first pass in about 3,800 s:
 
 ```
 seed 2: Info:    1167000 |   446498     718863 |  629   371 |     26816|      11.12    5799.91|
+seed 2: Info:    1436000 |   588126     846220 |  500   500 |     14760|      10.67    9061.75|
 ```
 
 So run 10 gives no routed figure, and the rest of the attempt (hold, crossings, census and
@@ -130,7 +132,7 @@ LUTs inside the regions reach their flip-flops across the boundary. That was not
 
 The window-128 image of e63cecc (63,259 LUT4, 58,957 flip-flops; 74,190 logic cells or 88 %,
 208 of 208 blocks) was placed with the same floorplan on seed 7 (run 10w): core estimate 64.00
-MHz, SCLKs 130.50 (host receive) to 214.82 MHz. Router1 had 81,941 arcs left after 4,348 s
+MHz, SCLKs 130.50 (host receive) to 214.82 MHz. Router1 had 62,130 arcs left after 7,618 s
 when it was stopped.
 
 `run9_placement.png` is the placement of run 10 on seed 1, one 4-pixel block per tile, coloured
