@@ -140,9 +140,9 @@ frame's last word, and the register bus waits for each command's done. The
 stages add 16 cycles to each direction. The open pipe's own queues around
 the cipher, the tuple capture and its output skid add 11 cycles more, and
 its sub-units take the core reset a cycle after the rest of the core. The
-top-level scenario open_sizes measures 1,370.2 ns seal and 1,541.4 ns open,
-last bit in to first bit out, against 2 µs (run in a worktree on the open
-pipe's changes before the seal-side changes were merged). The scrub level resets to busy, so no receive port takes a frame in
+rate run rate_latency (runs/rates/results.md, e63cecc) measures at most
+780.3 ns seal and 1,505.1 ns open, last bit in to first bit out, against
+2 µs. The scrub level resets to busy, so no receive port takes a frame in
 the cycles before the key store's own level arrives.
 
 The frame ledgers of the core reset (``core_flight``) count frames between
@@ -211,6 +211,12 @@ sets rounds 1 to 7 of both ciphers at window 64 (56 blocks) and rounds 1 to
 5 at window 128 (40 blocks), which fills the device's 208 blocks in both
 images. Consecutive rounds are chosen so that the stages that use block RAM
 lie together along one block-RAM row.
+
+Words and tags leave through two-entry buffers, so ``out_ready`` and
+``tag_ready`` only move a read pointer and never reach the wide loads
+inside. The feed, pending and work registers load whenever they are empty,
+each 32-bit group from its own copy of the empty flag, and the internal
+FIFOs write their free slot while not full, so a push moves only a pointer.
 
 ====================== ====== =========================================================
 Port                   Dir    Meaning

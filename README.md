@@ -48,9 +48,10 @@ with `synth_ecp5`, the reset-structure, pin-plan and packing checks, and the
 planted faults of `tests/mutation/table.tsv`, then prints one count. The run
 passes only when every failing test is listed, with its reason, in
 `tests/known_misses.txt`; the listed misses still run and still show as
-failed. It took 17 minutes on the 15-core build machine at 4f72851, with
-five place-and-route runs beside it, most of it the unit tests (1,091 s) and
-the top-level scenarios (835 s) side by side with synthesis (513 s).
+failed. It took 32 minutes on the 15-core build machine at 1ec934e, with
+five place-and-route runs beside it, most of it the top-level scenarios
+(1,913 s) side by side with the unit tests (1,135 s) and synthesis (632 s);
+at 4f72851, on a less loaded machine, it took 17 minutes.
 
 Full-size runs are separate targets:
 
@@ -82,20 +83,20 @@ figures name the netlist's commit and the run record in `runs/pnr/`.
 
 | Item | Figure | Commit |
 |---|---|---|
-| CI on a clean clone (`.ci/run`) | 2,967 passed, 0 failed, no listed miss; 33 minutes beside four place-and-route runs (unit tests 1,125 s, top-level scenarios 1,914 s) | 24a4d0b |
-| Reference model against the GCM paper's AES-256 cases 13 to 18, Python cryptography and engine cases | 2,784 passed, 0 failed | 24a4d0b |
+| CI on a clean clone (`.ci/run`) | 2,967 passed, 0 failed, no listed miss; 32 minutes beside five place-and-route runs (unit tests 1,135 s, top-level scenarios 1,913 s); the same count at 24a4d0b | 1ec934e, 24a4d0b |
+| Reference model against the GCM paper's AES-256 cases 13 to 18, Python cryptography and engine cases | 2,784 passed, 0 failed | 1ec934e |
 | Message model (2 senders, window 2, network reordering, duplicating and dropping) | 8,931,301 states, no error, 228 s; broken variants fail | 1abcfef |
 | Pipeline model, cycle by cycle with the real read path and the stall rule (runs/model/pipeline.txt) | 190,680 (open) and 414,977 (seal) states, no error; the variants without the stall and with a stall one cycle short fail | f66edff |
-| Unit tests (state units with injected errors and requests meeting updates in flight, cipher with the block-RAM S-box, key-expansion and GHASH netlist checks, seal store, block-RAM FIFO, classifier, link port with its SCLK depth check and the receive core's hand-off bench, statistics across a reset, seal pipeline at 256-byte line frames through the top level's line path) | 147 passed, 0 failed | 24a4d0b |
-| Top-level scenarios against the model through DPI, with each reset alone, injected errors in every SECDED memory and the link FIFOs, every counter, minimum frames back to back, the read lag, incomplete staging and the classifier tables reloaded under traffic | 27 passed, 0 failed | 24a4d0b |
+| Unit tests (state units with injected errors and requests meeting updates in flight, cipher with the block-RAM S-box, key-expansion and GHASH netlist checks, seal store, block-RAM FIFO, classifier, link port with its SCLK depth check and the receive core's hand-off bench, statistics across a reset, seal pipeline at 256-byte line frames through the top level's line path) | 147 passed, 0 failed | 1ec934e |
+| Top-level scenarios against the model through DPI, with each reset alone, injected errors in every SECDED memory and the link FIFOs, every counter, minimum frames back to back, the read lag, incomplete staging and the classifier tables reloaded under traffic | 27 passed, 0 failed | 1ec934e |
 | Longer top-level scenarios (`make signoff-scenarios`: every register read back, overflow, transmit reset with an access right after it, the core reset swept over a minimum and a 256-byte frame) | 5 passed, 0 failed: reset_tx_access, overflow and registers at 24a4d0b; both reset sweeps at 1ec934e, after the decoder fix of review U4 | 24a4d0b, 1ec934e |
 | Full-rate runs (runs/rates/results.md): the line full both ways at 256-byte, 4 KB and mixed line frames, 1,000 frames each way, host flow-controlled | 66.04, 1,036.17 and 552.68 words a frame, no gap word; 4.651, 4.790 and 4.776 Gb/s out | e63cecc |
 | Reordering, duplicates and frames behind the window at full rate; key roll under full load | every run passes its checks (runs/rates/results.md) | e63cecc |
 | Latency, last bit in to first bit out on an idle output, limit 2 µs | seal at most 780.3 ns, open 1,505.1 ns (rate_latency, 60 to 4,096 bytes) | e63cecc |
-| Planted faults, each caught by its check | 4 of 4 | 24a4d0b |
-| Every port with its pin, bank, standard and clock pin (`flow/check_lpf.py`), and the generated pin table (`flow/pintable.py --check`) | 47 pins, 4 clock constraints; table matches | 24a4d0b |
-| No asynchronous reset on a core-domain flip-flop (`flow/check_resets.py`) | 54,115 flip-flops checked | 24a4d0b |
-| Synthesis and packing of the whole design (window 64) | 60,146 LUT4 and 57,842 flip-flops in synthesis (24a4d0b); 69,610 of 83,640 LUT4 (83 %) before packing; at ee92e3f 70,967 logic cells (84 %) and 208 of 208 block RAMs packed, every one read through its output register (REGMODE OUTREG) | 24a4d0b, ee92e3f |
+| Planted faults, each caught by its check | 4 of 4 | 1ec934e |
+| Every port with its pin, bank, standard and clock pin (`flow/check_lpf.py`), and the generated pin table (`flow/pintable.py --check`) | 47 pins, 4 clock constraints; table matches | 1ec934e |
+| No asynchronous reset on a core-domain flip-flop (`flow/check_resets.py`) | 54,115 flip-flops checked | 1ec934e |
+| Synthesis and packing of the whole design (window 64) | 60,086 LUT4 and 57,842 flip-flops in synthesis (1ec934e); 69,610 of 83,640 LUT4 (83 %) before packing (24a4d0b); at ee92e3f 70,967 logic cells (84 %) and 208 of 208 block RAMs packed, every one read through its output register (REGMODE OUTREG) | 1ec934e, 24a4d0b, ee92e3f |
 | Every clock crossing found in the routed netlist is a documented one and within its bound (`make cdc`) | 17 kinds; worst gray skew 0.85 ns against 6.67 ns, SPI held bus 2.11 ns against 11.62 ns | 41de46a netlist (run 8c) |
 | Hold on every clock and the I/O registers (`make sta`, OpenSTA on nextpnr's SDF) | met on runs 7t, 8a, 8b, 8c and 8d, worst 0.317 ns; the check fails on a planted short path (`make sta-selftest`) | 41de46a and 4acc7ba netlists |
 | Every SCLK at 150.01 MHz after routing | run 8c: host receive 168.52 and 174.25, line receive 181.82 and 163.88, host transmit 221.83 and 201.21, line transmit 170.21 and 190.84 MHz on seeds 7 and 1 | 41de46a netlist |
@@ -116,9 +117,9 @@ figures name the netlist's commit and the run record in `runs/pnr/`.
 | `make pnr-seeds` verdict | not met on 8d (no seed meets the core clock); not run on the HEAD netlist, whose routes did not finish | 4acc7ba |
 | Timing-driven routing | router2 not converged (17,507 overused wires at iteration 14, run 9r); router1's timing-driven rip-up more than 18 minutes for its first of up to 50 rounds (9a) | bea28d8, 0210b2d netlists |
 | Field-upgrade image (window 128) routed | 8w: core 75.87 MHz, receive SCLKs 140.81 and 116.17 fail, transmit met, hold not checked; at e63cecc placed (88 % of the logic cells, core estimate 64.00 MHz) but not routed to the end (10w) | 4acc7ba; e63cecc |
-| Out of context at 125 MHz: seal and open pipes | release run: seal pipe 120.61, open pipe 102.11 MHz (seed 1); after the fan-out changes seal pipe 128.88 and 118.34, open pipe 111.43 and 109.70 MHz on seeds 1 and 2 (worktree runs before integration) | 0210b2d; 77bf705 and a1911d0 content |
-| Out of context at 200 MHz: link receive logic | 209.56, 213.13, 221.58 and 193.05 MHz on seeds 1 to 4 (seed 4 misses) | 6e5df7f content (worktree run) |
-| Out of context at 125 MHz: gcm_core | 138.87 and 131.82 MHz on seeds 1 and 2, met (seed 3 of 3b89c17 missed at 115.79; seeds 3 and 4 not rerun) | 77bf705 content (worktree run) |
+| Out of context at 125 MHz: seal and open pipes | release run: seal pipe 120.61, open pipe 102.11 MHz (seed 1); after the fan-out changes seal pipe 128.88 and 118.34, open pipe 111.43 and 109.70 MHz on seeds 1 and 2 (runs on each change before it was merged) | 0210b2d; 77bf705 and a1911d0 content |
+| Out of context at 200 MHz: link receive logic | 209.56, 213.13, 221.58 and 193.05 MHz on seeds 1 to 4 (seed 4 misses) | 6e5df7f content (run before the merge) |
+| Out of context at 125 MHz: gcm_core | 138.87 and 131.82 MHz on seeds 1 and 2, met (seed 3 of 3b89c17 missed at 115.79; seeds 3 and 4 not rerun) | 77bf705 content (run before the merge) |
 | `make release` end to end | not finished: the run of 0210b2d stopped in its place-and-route streams (known issue 26) | 0210b2d |
 
 ## Known issues
@@ -142,8 +143,8 @@ and each failing test in `tests/known_misses.txt`.
    placer's estimate (9x). The fan-out copies that the 8d census asked for
    (ee92e3f) gave the highest placement estimates yet, 65.41 to 76.72 MHz
    for the core on seeds 7, 1, 2 and 6 against 59.30 for 8d seed 1, which
-   routed at 85.77, but router1 did not finish routing any of them in the
-   session (run 10: 14,760 to 19,878 arcs left after about 9,000 s), so
+   routed at 85.77, but router1 had not finished routing any of them when
+   they were stopped (run 10: 14,760 to 19,878 arcs left after about 9,000 s), so
    the netlist of HEAD has no routed figure. What limits the core in the
    last routed run is fan-out inside the seal pipe and gcm_core; what
    limits the last run is routing effort with the regions.
@@ -164,7 +165,7 @@ and each failing test in `tests/known_misses.txt`.
    of seed 1 (9r), where GHASH holds 18.0 % of the overuse and 13.9 % of
    the cells (review T3). Router1 routed every placement without regions in
    25 to 65 minutes, but with the regions its queue shrank slowly and no
-   such run finished in the session (9x, 9y, 10, 10w).
+   such run finished before it was stopped (9x, 9y, 10, 10w).
 4. **Hold is checked in nextpnr's delay model.** OpenSTA on nextpnr's SDF
    meets hold on every clock (worst 0.317 ns), but that model gives the
    global clock networks no skew, so the margin is the flip-flop's own, and
@@ -188,7 +189,7 @@ and each failing test in `tests/known_misses.txt`.
    cipher to logic, so it costs 3,401 LUT4 instead of 996 (B3).
 7. **Units below their out-of-context targets.** At 0210b2d (`make ooc` in the
    release run) the seal pipe reached 120.61 MHz and the open pipe 102.11
-   against 125. After the fan-out changes, measured in their worktrees on
+   against 125. After the fan-out changes, measured on each change before it was merged, on
    seeds 1 and 2: gcm_core 138.87 and 131.82 MHz, the seal pipe 128.88 and
    118.34 (seed 2 misses in gcm_core's hash room, the hash FIFO count
    selecting 133 bits into two adders, 5.77 ns of routing), the open pipe
