@@ -335,9 +335,10 @@ and each failing test in `tests/known_misses.txt`.
    filter fault fixed since (review U2), and `make ooc` failed on the seal
    and open pipes' known misses (item 7). Its place-and-route streams used
    router1's timing-driven rip-up, then the default, whose first round took
-   more than 18 minutes on each seed (runs/pnr/run9.md), and they were
-   stopped after their first routing pass, so their timing, hold, crossing
-   and bitstream steps failed and the window-128 image was not routed again.
+   more than 18 minutes on seed 1 (runs/pnr/run9.md). The shipping image's
+   four seeds were stopped in their first rip-up round and the window-128
+   image before the end of its first pass, so their timing, hold, crossing
+   and bitstream steps failed.
 27. **Reset inside the open pipe.** Each sub-unit of the open pipe takes
    its own copy of the core reset, a cycle after the rest of the core; its
    ports stay idle through both cycles. A classifier table write already
