@@ -130,10 +130,17 @@ with open(os.environ.get("FLOORPLAN_OUT", "/dev/stdout"), "w") as out:
 # A region only keeps its own cells in, so the core's flip-flops and LUT RAM are also kept out of
 # the two regions: left among them, they took the slices that the SCLK flip-flops need, whose
 # many small reset groups (a training register's per-lane resets) each want slices of their own,
-# and the legaliser found no site (run 9). Core LUTs may still use the regions' spare LUTs.
+# and the legaliser found no site (run 9). Core LUTs may still use the regions' spare LUTs
+# unless SCLK_REGION_LUTS=0.
 # The cell ports are looked up by name, because nextpnr's port map cannot be iterated here.
+# The regions' width: run 10 used 11 columns (594 tiles each) for 1,753 flip-flops and about
+# 1,090 LUTs per link, 3.5 flip-flops a tile against 5.8 in the rest of the die, whose flip-flop
+# slots it took away; the three columns beside each region then held 7.9 LUTs a tile of 8
+# (runs/pnr/run11.md). Seven columns (378 tiles) leave 4.6 SCLK flip-flops a tile.
+# SCLK_REGION_LUTS=0 keeps the core's LUTs out of the regions as well.
 def sclk_regions():
-    REGIONS = {"host": (2, 40, 12, 93), "line": (114, 40, 124, 93)}
+    width = int(os.environ.get("SCLK_REGION_COLUMNS", "7"))
+    REGIONS = {"host": (2, 40, 1 + width, 93), "line": (125 - width, 40, 124, 93)}
     members = {}
     for name, cell in ctx.cells:
         if cell.type != "TRELLIS_FF" or "CLK" not in cell.ports or cell.ports["CLK"].net is None:
@@ -180,7 +187,8 @@ def sclk_regions():
         if name in members:
             continue
         lut_ram = cell.type == "TRELLIS_COMB" and "WRE" in cell.ports and cell.ports["WRE"].net is not None
-        if cell.type in ("TRELLIS_FF", "TRELLIS_RAMW") or lut_ram:
+        core_lut = cell.type == "TRELLIS_COMB" and os.environ.get("SCLK_REGION_LUTS", "1") == "0"
+        if cell.type in ("TRELLIS_FF", "TRELLIS_RAMW") or lut_ram or core_lut:
             ctx.constrainCellToRegion(name, "core_sequential")
             kept_out += 1
     print("floorplan: %d host and %d line SCLK cells in their regions, %d core flip-flop and LUT RAM cells kept out" %
