@@ -68,8 +68,27 @@ if [ "$floorplan" != "none" ]; then
 fi
 echo "nextpnr-ecp5 ${args[*]} (settings: ${settings[*]:-none})" > "$out/command_$seed.txt"
 
+# The static placer's strict legaliser can search without end for a cell that no slice will
+# take, and says nothing while it does (runs/pnr/run11.md). Every other stage writes to the log
+# at least every few minutes, so a log that stays still for STALL_LIMIT seconds stops the run.
 status=0
 FLOORPLAN_OUT="$out/floorplan_$seed.txt" PLACEMENT_OUT="$out/placement_$seed.tsv" nextpnr-ecp5 "${args[@]}" --textcfg "$out/tse_top_$seed.config" \
-  --write "$out/routed_$seed.json" </dev/null >/dev/null 2>"$out/pnr_$seed.stderr" || status=$?
+  --write "$out/routed_$seed.json" </dev/null >/dev/null 2>"$out/pnr_$seed.stderr" &
+pnr=$!
+limit=${STALL_LIMIT:-2700}
+last_size=-1
+still=0
+while kill -0 "$pnr" 2>/dev/null; do
+  sleep 30
+  size=$(stat -c %s "$out/pnr_$seed.log" 2>/dev/null || echo 0)
+  if [ "$size" = "$last_size" ]; then still=$((still + 30)); else still=0; last_size=$size; fi
+  if [ "$still" -ge "$limit" ]; then
+    kill "$pnr" 2>/dev/null
+    wait "$pnr" 2>/dev/null || true
+    echo "pnr.sh: seed $seed stopped, its log unchanged for $limit s after: $(tail -n 1 "$out/pnr_$seed.log")" >&2
+    exit 1
+  fi
+done
+wait "$pnr" || status=$?
 grep -E "Max frequency for clock" "$out/pnr_$seed.log" || { echo "no timing in pnr_$seed.log" >&2; exit 1; }
 exit $status

@@ -49,6 +49,7 @@
   // ------------------------------------------------------------------
   // T2: read lag of the event counts
 
+`ifndef GATE_LEVEL
   int unsigned core_cycle;
   logic [6:0]  lag_index;
   logic [15:0] lag_address;
@@ -271,6 +272,11 @@
       if (spi != forced) h.fail($sformatf("counter 48 reads %0d over SPI and %0d on the bus", spi, forced));
     end
   endtask
+`else
+  task automatic read_lag();
+    h.fail("read_lag forces its events through the RTL hierarchy");
+  endtask
+`endif
 
   // ------------------------------------------------------------------
   // S5: INSTALL with incomplete key staging
