@@ -135,12 +135,13 @@ with open(os.environ.get("FLOORPLAN_OUT", "/dev/stdout"), "w") as out:
 # The cell ports are looked up by name, because nextpnr's port map cannot be iterated here.
 # The regions' width: run 10 used 11 columns (594 tiles each) for 1,753 flip-flops and about
 # 1,090 LUTs per link, 3.5 flip-flops a tile against 5.8 in the rest of the die, whose flip-flop
-# slots it took away; the three columns beside each region then held 7.9 LUTs a tile of 8
+# slots it took away; the three columns beside each region then held 7.8 LUTs a tile of 8
 # (runs/pnr/run11.md). Seven columns (350 placeable tiles, 5.0 flip-flops a tile) left the
 # static placer's legaliser searching without end on two seeds of five, because a flip-flop
 # needs a slice whose other flip-flop shares its clock, reset and enable, and the SCLK logic
-# has 130 such groups. Nine columns leave about 3.9 a tile.
-# SCLK_REGION_LUTS=0 keeps the core's LUTs out of the regions as well.
+# has 130 such groups. Nine columns leave about 3.9 a tile. Keeping the core's carry chains and
+# PFUMX pairs out of the regions as well stalled that legaliser on all eight placements tried,
+# and SCLK_REGION_LUTS=0, which keeps every core LUT out, on both.
 def sclk_regions():
     width = int(os.environ.get("SCLK_REGION_COLUMNS", "9"))
     REGIONS = {"host": (2, 40, 1 + width, 93), "line": (125 - width, 40, 124, 93)}
@@ -185,34 +186,19 @@ def sclk_regions():
     for bel in ctx.getBels():
         if ctx.getBelType(bel) in outside_types and not inside(ctx.getBelLocation(bel)):
             ctx.addBelToRegion("core_sequential", bel)
-    # Carry chains and LUT pairs behind a PFUMX are placed as one cluster, which the static
-    # placer's legaliser never rips up. Core clusters inside a region could leave an SCLK chain
-    # no free column there, and that search has no limit (run 11), so they stay out too.
     def connected(cell, port):
         return port in cell.ports and cell.ports[port].net is not None
-
-    clustered = set()
-    for name, cell in ctx.cells:
-        if cell.type != "TRELLIS_COMB":
-            continue
-        if any(connected(cell, port) for port in ("FCI", "FCO", "OFX")):
-            clustered.add(name)
-        if connected(cell, "F1"):
-            clustered.add(name)
-            driver = cell.ports["F1"].net.driver.cell
-            if driver is not None:
-                clustered.add(driver.name)
 
     kept_out = 0
     for name, cell in ctx.cells:
         if name in members:
             continue
         lut_ram = cell.type == "TRELLIS_COMB" and connected(cell, "WRE")
-        core_lut = cell.type == "TRELLIS_COMB" and (name in clustered or os.environ.get("SCLK_REGION_LUTS", "1") == "0")
+        core_lut = cell.type == "TRELLIS_COMB" and os.environ.get("SCLK_REGION_LUTS", "1") == "0"
         if cell.type in ("TRELLIS_FF", "TRELLIS_RAMW") or lut_ram or core_lut:
             ctx.constrainCellToRegion(name, "core_sequential")
             kept_out += 1
-    print("floorplan: %d host and %d line SCLK cells in their regions, %d core flip-flop, LUT RAM and clustered LUT cells kept out" %
+    print("floorplan: %d host and %d line SCLK cells in their regions, %d core flip-flop and LUT RAM cells kept out" %
           (sum(1 for s in members.values() if s == "host"), sum(1 for s in members.values() if s == "line"), kept_out))
 
 
