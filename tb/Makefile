@@ -19,7 +19,8 @@ MODEL_INC  ?= $(ROOT)/model/dpi
 DEFINES    ?= TSE_LINE_TX_LOCK=h.dut.line_tx_lock TSE_HOST_TX_LOCK=h.dut.host_tx_lock
 
 TB_PACKAGE := $(TB)/tb_pkg.sv
-TB_SOURCES := $(TB)/link_partner.sv $(TB)/spi_master.sv $(TB)/tb_harness.sv $(TB)/scenarios.sv
+TB_SOURCES := $(TB)/link_partner.sv $(TB)/spi_master.sv $(TB)/tb_harness.sv $(TB)/scenarios.sv \
+  $(TB)/copy_checks.sv
 TB_INCLUDES := $(wildcard $(TB)/*.svh)
 BINARY := $(BUILD)/obj/Vtb_top
 

@@ -634,6 +634,9 @@ module gcm_tb;
   gcm_bench #(.DECRYPT(1'b1), .SBOX_RAM(14'b01_0101_0101_0101)) open (
     .clk, .finished(open_finished), .failures(open_failures));
 
+  // the flag copies inside the cores, checked by tb/copy_checks.sv
+  copy_census #(.EXPECTED("gcm_core=2 gcm_fifo=10 gcm_skid=4 ghash_core=2"), .ARMED_BY(1.0e6)) copy_census ();
+
   initial begin
     int limit = 2_000_000;
     while (!(seal_finished && open_finished) && limit > 0) begin

@@ -69,6 +69,10 @@ module seal_rate_tb;
     .stat_valid, .stat_word, .ev_valid, .ev_index, .ev2_valid, .ev2_index
   );
 
+  // the flag copies inside the seal pipe, checked by tb/copy_checks.sv
+  copy_census #(.EXPECTED("bus_stage=1 classify_queue=4 gcm_core=1 gcm_fifo=5 gcm_skid=2 ghash_core=1 seal_pipe=1"),
+              .ARMED_BY(1.0e6)) copy_census ();
+
   // Epoch, key and counter fetches answer after the longest time that their units allow
   int epoch_wait = -1, counter_wait = -1;
 

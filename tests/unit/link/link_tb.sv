@@ -1010,6 +1010,9 @@ module link_tb;
                .TX_HALF_PS(1667), .PARTNER_UI_PS(1666), .UI_SKEW({3'd2, 3'd1, 3'd3, 3'd0, 3'd2, 3'd4, 3'd0, 3'd1, 3'd0}))
     line (.finished(line_finished), .failures(line_failures));
 
+  // the flag copies inside the ports, checked by tb/copy_checks.sv
+  copy_census #(.EXPECTED("link_reset_copies=2 link_rx_core=2 link_rx_train=2"), .ARMED_BY(20.0e6)) copy_census ();
+
   initial begin
     fork
       wait (host_finished && line_finished);

@@ -28,7 +28,7 @@ fail() {
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs 2 --timescale 1ps/1ps \
      --top-module link_tb -Mdir "$build/obj" -o Vlink_tb \
      "$root/rtl/common/tse_pkg.sv" "$root/rtl/common/sync.sv" "$root/rtl/common/ram.sv" \
-     "$rtl/link_pkg.sv" $(ls "$rtl"/*.sv | grep -v '/link_pkg\.sv$') "$root"/sim/primitives/*.v "$here/link_tb.sv" \
+     "$rtl/link_pkg.sv" $(ls "$rtl"/*.sv | grep -v '/link_pkg\.sv$') "$root"/sim/primitives/*.v "$here/link_tb.sv" "$root/tb/copy_checks.sv" \
      >"$build/verilate.log" 2>&1; then
   tail -n 30 "$build/verilate.log"
   fail "link_tb: testbench does not build"
@@ -53,7 +53,7 @@ grep -q '^PASS link_sclk_depth' "$build/depth.log" || status=1
 rm -f "$build/rx_core.log"
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs 2 --timescale 1ps/1ps \
      --top-module rx_core_tb -Mdir "$build/rx_core_obj" -o Vrx_core_tb \
-     "$root/rtl/common/tse_pkg.sv" "$rtl/link_pkg.sv" "$rtl/link_rx_core.sv" "$here/rx_core_tb.sv" \
+     "$root/rtl/common/tse_pkg.sv" "$rtl/link_pkg.sv" "$rtl/link_rx_core.sv" "$here/rx_core_tb.sv" "$root/tb/copy_checks.sv" \
      >"$build/rx_core_verilate.log" 2>&1; then
   tail -n 30 "$build/rx_core_verilate.log"
   fail "link_rx_core: testbench does not build"

@@ -264,6 +264,9 @@ module rx_core_tb;
     .ev_valid, .ev_code
   );
 
+  // the flag copies inside the receive core, checked by tb/copy_checks.sv
+  copy_census #(.EXPECTED("link_rx_core=1"), .ARMED_BY(1.0e6)) copy_census ();
+
   frame_book book = new;
 
   longint cycle = 0;

@@ -3,8 +3,9 @@
 The testbench drives `tse_top` only at its pins. Two link partners stand in for
 the transport ASIC (host link) and the MAC (line link), a SPI master stands in
 for the host's management port, and the reference model predicts every frame
-and counter through DPI. Nothing inside the engine is observed. The exceptions
-are stimulus. The `reset_tx` and `reset_tx_access` scenarios force the lock
+and counter through DPI. Nothing inside the engine is observed, except by the
+copy checks described below. The other exceptions are stimulus. The
+`reset_tx` and `reset_tx_access` scenarios force the lock
 outputs of the two transmit PLLs low and `reset_core_alone` that of the core
 PLL, because a lost PLL lock cannot be caused from the pins, and the error
 scenarios flip stored bits in the block RAMs and link FIFOs. Every path into
@@ -23,6 +24,7 @@ the engine that they use is listed once, at the top of `scenarios_signoff.svh`.
 | `Makefile` | Verilator build into `build/tb` (or `BUILD=...`) |
 | `run_scenarios.sh` | builds once, runs a list of scenarios, prints `N passed, N failed` |
 | `scenarios_rate.svh` | the full-rate scenarios, included in `scenarios.sv` |
+| `copy_checks.sv` | checkers bound into the engine that compare the registered copies of control flags |
 | `run_rates.sh`, `rates_report.py` | run the full-rate scenarios and write their results file |
 
 The constants in `tb_pkg.sv` are typed in from the interface document rather
@@ -138,6 +140,27 @@ least one IDLE after each CRC word, and that the engine sends only IDLE words
 from 33 word periods after the partner's XOFF was first sent (32 words plus
 the word that carries the bit). The seal and open sizes scenarios check that
 no frame leaves more than 2 µs after its last bit arrived on an idle link.
+
+## Copy checks
+
+Many high-fan-out flags of the engine are held in several registered copies,
+each driving a slice of a wide register, and a copy that went out of step
+would spoil only that slice. `copy_checks.sv` binds a checker into every
+module with such a group (21 kinds, 88 instances in the engine). At every edge
+of the copies' own clock it compares each copy with the term that the RTL
+loads it from, a cycle late, or with the register that it must equal, or,
+where the group has no master, with its first sibling. Copies with a
+synchronous reset are compared from the edge after their reset is first seen,
+and the rule for the asynchronous receive resets is stated next to their
+checker. The first mismatch prints `FAIL name: copy check:` with the copy's
+hierarchical name, the expected value and the clock edge, and stops the run.
+The RTL of gcm_core, link_rx_core and link_rx_train checks some of the same
+flags itself, so a fault that both see in one edge may be reported by either.
+A bind whose target module does not exist is dropped without a warning, so a
+census fails the run unless it finds exactly the listed checkers at time zero
+and every one of them has seen its reset by 40 µs. The gcm and link unit
+benches compile the same file with their own census. The gate-level run does
+not, because the netlist has none of these modules.
 
 ## Scenarios
 
