@@ -169,7 +169,9 @@ of a held bus before its handshake can act on it.
 +-------------------------------------------------------+----------------------+------------------------------+--------------------------------+
 | transmit PLL lock                                     | PLL → ref            | two flops (``u_lock``)       | level                          |
 +-------------------------------------------------------+----------------------+------------------------------+--------------------------------+
-| receive domain reset request                          | ref → ``rx_sclk``    | ``reset_async``, three flops | asynchronous assertion         |
+| receive domain reset request                          | ref → ``rx_sclk``    | ``reset_async``, two flops,  | asynchronous assertion         |
+|                                                       |                      | then five copies             |                                |
+|                                                       |                      | (``link_reset_copies``)      |                                |
 +-------------------------------------------------------+----------------------+------------------------------+--------------------------------+
 | transmit domain reset request                         | ref → ``tx_sclk``    | ``reset_sync``, three flops  | synchronous assertion          |
 +-------------------------------------------------------+----------------------+------------------------------+--------------------------------+
