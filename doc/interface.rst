@@ -150,36 +150,36 @@ An event pending when the reset begins is counted within 22 cycles after the
 reset ends, and a flush is counted within 22 cycles after its link port or
 the core reports it.
 
-===== ======================== ===== ===========================
-Index Counter                  Index Counter
-===== ======================== ===== ===========================
-0     host rx CRC error        32    open non-IPv4
-1     host rx abort            33    open malformed
-2     host rx oversize         34    open fragment
-3     host rx FIFO overflow    35    open miss
-4     host rx flushed          36    open rule drop
-5     host rx during scrub     37    open clear frame on sealed flow
-6     host tx aborted          38    open IPv4 checksum
-7     host tx flushed          39    open bad header
-8     line rx CRC error        40    open no epoch
-9     line rx abort            41    open uncorrectable (key, replay)
-10    line rx oversize         42    open tag mismatch
-11    line rx FIFO overflow    43    open receive policy
-12    line rx flushed          44    open replay entry mismatch
-13    line rx during scrub     45    open behind window
-14    line tx aborted          46    open duplicate
-15    line tx flushed          47    open hold buffer uncorrectable
-16    seal non-IPv4            48    corrected ECC errors
-17    seal malformed           49    frames sealed
-18    seal fragment            50    frames opened
-19    seal miss                51    clear frames host to line
-20    seal rule drop           52    clear frames line to host
+===== ================================== ===== ================================
+Index Counter                            Index Counter
+===== ================================== ===== ================================
+0     host rx CRC error                  32    open non-IPv4
+1     host rx abort                      33    open malformed
+2     host rx oversize                   34    open fragment
+3     host rx FIFO overflow              35    open miss
+4     host rx flushed                    36    open rule drop
+5     host rx during scrub               37    open clear frame on sealed flow
+6     host tx aborted                    38    open IPv4 checksum
+7     host tx flushed                    39    open bad header
+8     line rx CRC error                  40    open no epoch
+9     line rx abort                      41    open uncorrectable (key, replay)
+10    line rx oversize                   42    open tag mismatch
+11    line rx FIFO overflow              43    open receive policy
+12    line rx flushed                    44    open replay entry mismatch
+13    line rx during scrub               45    open behind window
+14    line tx aborted                    46    open duplicate
+15    line tx flushed                    47    open hold buffer uncorrectable
+16    seal non-IPv4                      48    corrected ECC errors
+17    seal malformed                     49    frames sealed
+18    seal fragment                      50    frames opened
+19    seal miss                          51    clear frames host to line
+20    seal rule drop                     52    clear frames line to host
 21    seal not UDP
 22    seal no epoch
 23    seal counter exhausted
 24    seal uncorrectable (key, counter)
 25    seal store uncorrectable
-===== ======================== ===== ===========================
+===== ================================== ===== ================================
 
 The top-level testbench reaches every counter above and reads it back over
 SPI against the reference model. The scenarios that move each counter are:

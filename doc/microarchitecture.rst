@@ -278,26 +278,26 @@ One per direction (``rtl/classify``), parameter ``OPEN_SIDE``. It taps a
 stream and gives one ``frame_desc_t`` (``tse_pkg``) per frame, in frame
 order.
 
-========================== ====== =====================================================
-Port                       Dir    Meaning
-========================== ====== =====================================================
-``s_valid, s_ready,``      in     the tapped stream; a beat is seen when valid and
-``s_data, s_last,``               ready are both high
+============================ ====== =====================================================
+Port                         Dir    Meaning
+============================ ====== =====================================================
+``s_valid, s_ready,``        in     the tapped stream; a beat is seen when valid and
+``s_data, s_last,``                 ready are both high
 ``s_bytes, s_error``
-``tap_ready``              out    low when no result can be queued; the parent ANDs it
-                                  into the stream's ready
-``sealed_port[15:0]``      in     configuration
-``field_mask[4:0]``        in     configuration
-``default_action[4][11:0]`` in    non-IPv4, malformed, fragment, miss
-``tbl_*``                  in/out host access: ``tbl_valid``, ``tbl_write``,
-                                  ``tbl_row[8:0]``, ``tbl_key[103:0]``,
-                                  ``tbl_entry[12:0]`` (valid, action, group) in;
-                                  ``tbl_done``, ``tbl_rd_key``, ``tbl_rd_entry``,
-                                  ``tbl_rd_uncorrectable`` out
-``res_valid, res_ready,``  out/in the frame's result
+``tap_ready``                out    low when no result can be queued; the parent ANDs it
+                                    into the stream's ready
+``sealed_port[15:0]``        in     configuration
+``field_mask[4:0]``          in     configuration
+``default_action[4][11:0]``  in     non-IPv4, malformed, fragment, miss
+``tbl_*``                    in/out host access: ``tbl_valid``, ``tbl_write``,
+                                    ``tbl_row[8:0]``, ``tbl_key[103:0]``,
+                                    ``tbl_entry[12:0]`` (valid, action, group) in;
+                                    ``tbl_done``, ``tbl_rd_key``, ``tbl_rd_entry``,
+                                    ``tbl_rd_uncorrectable`` out
+``res_valid, res_ready,``    out/in the frame's result
 ``res[frame_desc_t]``
-``ev_*``                   out    corrected ECC events
-========================== ====== =====================================================
+``ev_*``                     out    corrected ECC events
+============================ ====== =====================================================
 
 A result may come before the frame's last beat, once the headers have
 passed (at most 20 beats after the frame's first beat), or after it for a
@@ -475,10 +475,25 @@ RAMs stand in rows 22, 46, 70 and 82, each row in 13 groups of four: the left
 four groups lie in columns 4 to 37, the centre five in 40 to 84 and the right
 four in 87 to 120. Bank 6 (host link) is on the left edge and bank 3 (line
 link) on the right edge, both in the lower half. The floorplan is applied by
-``flow/floorplan.py`` before placement. It pins every block RAM to a site
-and leaves the logic free, because region constraints on the logic made the
-static placer's annealing stall or routed worse, while the placer left to
-itself spread one unit's block RAMs over the whole die.
+``flow/floorplan.py`` before placement. It pins every block RAM to a site,
+because the placer left to itself spread one unit's block RAMs over the
+whole die, and it keeps each link's 150 MHz logic in a region beside its
+bank. The core logic is otherwise free, because regions on core units made
+the static placer's annealing stall or routed worse.
+
+Each SCLK region spans rows 40 to 93 and nine tile columns at the edge
+(columns 2 to 10 for the host link, 116 to 124 for the line link). It holds
+the flip-flops clocked by the port's receive or transmit SCLK and the LUTs
+that feed only them, about 1,750 flip-flops and 1,090 LUTs per link. The
+core's flip-flops and LUT RAM are kept out of both regions, because a slice
+takes flip-flops of one clock, reset and enable only, and the core's
+flip-flops would otherwise take the slices that the SCLK logic's 130 small
+groups need. Core LUTs may use the regions' spare LUT sites. Without the
+regions the placer put some receive SCLK cells dozens of columns from their
+bank and both receive SCLKs failed. Eleven columns cost the core too many
+flip-flop sites and slowed routing, and seven columns left the static
+placer's legaliser without a site on two seeds of five
+(``runs/pnr/run11.md``).
 
 ======= ===================================================================
 Row     Block RAMs, left to right
@@ -518,9 +533,8 @@ and the statistics at the right. Each link's training logic lies against
 its bank (columns 2 to 8 for the host, 101 to 124 for the line), but its
 decoder and core side spread over 40 columns or more (the host decoder over
 columns 7 to 50). The worst receive SCLK paths of run 7 run inside the
-decoder, about two thirds of them routing. The plan's placement region for
-each 150 MHz domain is not used, for the reasons given in the README's
-known issue 4.
+decoder, about two thirds of them routing. Since run 9 the regions above
+keep that logic beside the banks.
 
 The table counts the logic cells (LUT4 sites) of run 7t in each band between
 the block-RAM rows and in each third of the width, the thirds being
