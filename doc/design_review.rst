@@ -605,8 +605,9 @@ Fan-out and sign-off round
 
 The replicated controls of the timing-closure rules were carried into the
 link ports, the open pipe and the seal side's cipher core, and the sign-off
-checks were run again from a clean checkout. Four faults came out of that
-work, two in the design and two in the project's own checks and documents.
+checks were run again from a clean checkout. Six faults came out of that
+work, two in the design and four in the project's own checks, testbench and
+documents.
 
 .. list-table::
    :header-rows: 1
@@ -665,4 +666,26 @@ work, two in the design and two in the project's own checks and documents.
      - Sign-off scenario reset_sweep_min: failed from a1911d0 to 91c8770
        with 12 errors, passes at 1ec934e, as does reset_sweep_256; the link
        unit tests pass (36 results).
+     - fixed
+   * - U5
+     - The scenario read_lag forces unit event outputs through the RTL
+       hierarchy. The netlist testbench compiles every scenario, and those
+       names are not in the netlist, so `make gatesim` stopped at its build
+       in the release run of 76776d8.
+     - low
+     - At gate level read_lag is compiled as a task that fails by name.
+     - The smoke scenario passes on the 76776d8 release netlist with the
+       testbench of 8ae384d (runs/signoff/gatesim.txt).
+     - fixed
+   * - U6
+     - The registered flag copies of the fan-out changes had no check that
+       each copy follows its master, so one copy loaded from a wrong term
+       could leave one slice of a wide word stale without a failing test.
+     - low
+     - tb/copy_checks.sv binds a checker to every module with copies (21
+       kinds, 88 instances at the top level) and fails the run if a bind
+       is lost. Groups compared only with their own copy 0 cannot see a
+       fault on the line that all copies share.
+     - Every top-level and unit run; five planted faults in the mutation
+       table, and one planted fault per group seen failing by hand.
      - fixed

@@ -492,7 +492,7 @@ groups need. Core LUTs may use the regions' spare LUT sites. Without the
 regions the placer put some receive SCLK cells dozens of columns from their
 bank and both receive SCLKs failed. Eleven columns cost the core too many
 flip-flop sites and slowed routing, and seven columns left the static
-placer's legaliser without a site on two seeds of five
+placer's legaliser without a site on two seeds of seven
 (``runs/pnr/run11.md``).
 
 ======= ===================================================================
@@ -520,9 +520,10 @@ With this floorplan and router1 the shipping image routes
 Logic as placed
 ~~~~~~~~~~~~~~~
 
-The logic follows its block RAMs. ``runs/pnr/run8_placement.png`` shows the
-placement of run 8d on seed 1, coloured by unit as the run-7 record
-describes; the rest of this section describes and counts run 7t. The seal
+The logic follows its block RAMs. ``runs/pnr/run11_placement.png`` shows
+the placement of run 11a on seed 3 with seven-column regions, coloured by
+unit as the run-7 record describes; the rest of this section describes and
+counts run 7t, before the regions. The seal
 cipher fills the band above row 22 and spills into the band below it. The
 open cipher fills the two bands below row 70 and takes half of the band
 above them. The units that share the middle two bands sit beside their

@@ -59,7 +59,7 @@ Full-size runs are separate targets:
 |---|---|
 | `make model` | the Murphi models, and their broken variants, which must fail |
 | `make ooc` | out-of-context timing of the critical units |
-| `make pnr` | full-device place and route of the committed seed (7) with the real LPF and the floorplan (block RAMs pinned, each link's 150 MHz logic in a region beside its bank with the core's flip-flops kept out), timing-driven placement and router1 (`SEED`, `WINDOW=128`, `PLACER`, `ROUTER=router2` with `ROUTER2_WEIGHTS=default` and `ROUTER2_ESTIMATE`, `TMG_RIPUP=1` for router1's timing-driven rip-up, `THREADS`, `FLOORPLAN=none`, `SCLK_REGIONS=0` for no regions, `TIMING_DRIVEN=0` for wire-length placement, and `HEATMAP` for router2's congestion maps choose otherwise) |
+| `make pnr` | full-device place and route of the committed seed (7) with the real LPF and the floorplan (block RAMs pinned, each link's 150 MHz logic in a region nine columns wide beside its bank with the core's flip-flops kept out), timing-driven placement and router1, stopped if its log stays still for `STALL_LIMIT` seconds (2,700) (`SEED`, `WINDOW=128`, `PLACER`, `ROUTER=router2` with `ROUTER2_WEIGHTS=default` and `ROUTER2_ESTIMATE`, `TMG_RIPUP=1` for router1's timing-driven rip-up, `THREADS`, `FLOORPLAN=none`, `SCLK_REGIONS=0` for no regions, `SCLK_REGION_COLUMNS` for their width, `TIMING_DRIVEN=0` for wire-length placement, and `HEATMAP` for router2's congestion maps choose otherwise) |
 | `make pnr-seeds` | the committed seed and seeds 1, 2 and 6 side by side, then OpenSTA setup and hold on each; fails unless every clock and hold is met on seed 7 and on one of the others (`flow/check_seeds.py`) |
 | `make sta`, `make census`, `make cdc` | for one routed run (`ROUTED`, `SEED`): setup and hold of every clock in OpenSTA from nextpnr's SDF, the failing endpoints counted by unit and cause, and every clock crossing against its bound in the routed delays |
 | `make sta-selftest` | the hold check on a small routed probe, which must fail with a planted short path |
@@ -83,122 +83,116 @@ figures name the netlist's commit and the run record in `runs/pnr/`.
 
 | Item | Figure | Commit |
 |---|---|---|
-| CI on a clean clone (`.ci/run`) | 2,967 passed, 0 failed, no listed miss; 32 minutes beside five place-and-route runs (unit tests 1,135 s, top-level scenarios 1,913 s); the same count at 24a4d0b | 1ec934e, 24a4d0b |
-| Reference model against the GCM paper's AES-256 cases 13 to 18, Python cryptography and engine cases | 2,784 passed, 0 failed | 1ec934e |
+| CI on a clean clone (`.ci/run`) | 2,972 passed, 0 failed, no listed miss; 34 minutes beside eight place-and-route runs (unit tests 985 s, top-level scenarios 2,030 s); 17 minutes at 4f72851 on a less loaded machine | 01df318 |
+| Reference model against the GCM paper's AES-256 cases 13 to 18, Python cryptography and engine cases | 2,784 passed, 0 failed | 01df318 |
 | Message model (2 senders, window 2, network reordering, duplicating and dropping) | 8,931,301 states, no error, 228 s; broken variants fail | 1abcfef |
 | Pipeline model, cycle by cycle with the real read path and the stall rule (runs/model/pipeline.txt) | 190,680 (open) and 414,977 (seal) states, no error; the variants without the stall and with a stall one cycle short fail | f66edff |
-| Unit tests (state units with injected errors and requests meeting updates in flight, cipher with the block-RAM S-box, key-expansion and GHASH netlist checks, seal store, block-RAM FIFO, classifier, link port with its SCLK depth check and the receive core's hand-off bench, statistics across a reset, seal pipeline at 256-byte line frames through the top level's line path) | 147 passed, 0 failed | 1ec934e |
-| Top-level scenarios against the model through DPI, with each reset alone, injected errors in every SECDED memory and the link FIFOs, every counter, minimum frames back to back, the read lag, incomplete staging and the classifier tables reloaded under traffic | 27 passed, 0 failed | 1ec934e |
-| Longer top-level scenarios (`make signoff-scenarios`: every register read back, overflow, transmit reset with an access right after it, the core reset swept over a minimum and a 256-byte frame) | 5 passed, 0 failed: reset_tx_access, overflow and registers at 24a4d0b; both reset sweeps at 1ec934e, after the decoder fix of review U4 | 24a4d0b, 1ec934e |
-| Full-rate runs (runs/rates/results.md): the line full both ways at 256-byte, 4 KB and mixed line frames, 1,000 frames each way, host flow-controlled | 66.04, 1,036.17 and 552.68 words a frame, no gap word; 4.651, 4.790 and 4.776 Gb/s out | e63cecc |
-| Reordering, duplicates and frames behind the window at full rate; key roll under full load | every run passes its checks (runs/rates/results.md) | e63cecc |
-| Latency, last bit in to first bit out on an idle output, limit 2 µs | seal at most 780.3 ns, open 1,505.1 ns (rate_latency, 60 to 4,096 bytes) | e63cecc |
-| Planted faults, each caught by its check | 4 of 4 | 1ec934e |
-| Every port with its pin, bank, standard and clock pin (`flow/check_lpf.py`), and the generated pin table (`flow/pintable.py --check`) | 47 pins, 4 clock constraints; table matches | 1ec934e |
-| No asynchronous reset on a core-domain flip-flop (`flow/check_resets.py`) | 54,115 flip-flops checked | 1ec934e |
-| Synthesis and packing of the whole design (window 64) | 60,086 LUT4 and 57,842 flip-flops in synthesis (1ec934e); 69,610 of 83,640 LUT4 (83 %) before packing (24a4d0b); at ee92e3f 70,967 logic cells (84 %) and 208 of 208 block RAMs packed, every one read through its output register (REGMODE OUTREG) | 1ec934e, 24a4d0b, ee92e3f |
-| Every clock crossing found in the routed netlist is a documented one and within its bound (`make cdc`) | 17 kinds; worst gray skew 0.85 ns against 6.67 ns, SPI held bus 2.11 ns against 11.62 ns | 41de46a netlist (run 8c) |
-| Hold on every clock and the I/O registers (`make sta`, OpenSTA on nextpnr's SDF) | met on runs 7t, 8a, 8b, 8c and 8d, worst 0.317 ns; the check fails on a planted short path (`make sta-selftest`) | 41de46a and 4acc7ba netlists |
-| Every SCLK at 150.01 MHz after routing | run 8c: host receive 168.52 and 174.25, line receive 181.82 and 163.88, host transmit 221.83 and 201.21, line transmit 170.21 and 190.84 MHz on seeds 7 and 1 | 41de46a netlist |
-| Out of context at 200 MHz: transmit 150 MHz logic | 211.91 and 241.66 MHz, seeds 1 and 2 (the receive logic is under Open) | 3b89c17 |
-| Out of context at 125 MHz: ghash_core alone | 204.04, 205.04, 205.17 and 213.17 MHz, seeds 1 to 4 | 41de46a content, measured before the S-box change was merged |
-| Out of context at 125 MHz: state units (runs/ooc/state_correction.txt) | send counters 190.88 and 182.42, replay tracker 189.39 and 179.63 (window 128: 155.79 and 152.58), key_epoch 135.87 and 153.80 MHz, seeds 1 and 2 | f66edff |
-| Out of context at 125 MHz: hold buffer, classifier, seal store | hold buffer 151.45 and 172.56; classifier seal side 136.84 and 131.01, open side 128.87 and 126.01; seal store 137.01 and 138.10 MHz | 4cfa03d |
-| Out of context at 125 MHz: register bus with its stage blocks, statistics | 150.08 and 141.02; 177.15 and 175.19 MHz, seeds 1 and 2 | 4acc7ba |
-| Line coverage by the top-level scenarios (runs/signoff/coverage.txt) | 97.4 % of 3,458 lines against 90 % (release run, 24 scenarios) | 0210b2d |
-| Smoke test on the synthesized netlist with Verilator's default optimisation, and the four-state run in Icarus (runs/signoff/gatesim.txt, fourstate.txt) | smoke PASS (DFG optimizer on); four-state 269 signals known after reset once the filter reads concatenations | 0210b2d |
+| Unit tests (state units with injected errors and requests meeting updates in flight, cipher with the block-RAM S-box, key-expansion and GHASH netlist checks, seal store, block-RAM FIFO, classifier, link port with its SCLK depth check and the receive core's hand-off bench, statistics across a reset, seal pipeline at 256-byte line frames through the top level's line path; the gcm and link benches with the copy checks) | 147 passed, 0 failed | 01df318 |
+| Top-level scenarios against the model through DPI, with each reset alone, injected errors in every SECDED memory and the link FIFOs, every counter, minimum frames back to back, the read lag, incomplete staging and the classifier tables reloaded under traffic, every registered flag copy checked against its master (`tb/copy_checks.sv`) | 27 passed, 0 failed | 01df318 |
+| Longer top-level scenarios (`make signoff-scenarios`: every register read back, overflow, transmit reset with an access right after it, the core reset swept over a minimum and a 256-byte frame) | 5 passed, 0 failed (release run) | 76776d8 |
+| Full-rate runs (runs/rates/results.md): the line full both ways at 256-byte, 4 KB and mixed line frames, 1,000 frames each way, host flow-controlled | 66.04, 1,036.17 and 552.68 words a frame, no gap word; 4.651, 4.790 and 4.776 Gb/s out (release run) | 76776d8 |
+| Reordering, duplicates and frames behind the window at full rate; key roll under full load | every run passes its checks (runs/rates/results.md, release run) | 76776d8 |
+| Latency, last bit in to first bit out on an idle output, limit 2 µs | seal at most 780.3 ns, open 1,505.1 ns (rate_latency, 60 to 4,096 bytes, release run) | 76776d8 |
+| Planted faults, each caught by its check (five of them single flag copies) | 9 of 9 | 01df318 |
+| Every port with its pin, bank, standard and clock pin (`flow/check_lpf.py`), and the generated pin table (`flow/pintable.py --check`) | 47 pins, 4 clock constraints; table matches | 01df318 |
+| No asynchronous reset on a core-domain flip-flop (`flow/check_resets.py`) | 54,115 flip-flops checked | 01df318 |
+| Synthesis and packing of the whole design (window 64) | 60,086 LUT4 and 57,842 flip-flops in synthesis; packed 71,009 of 83,640 logic cells (84 %) and 208 of 208 block RAMs, every one read through its output register (REGMODE OUTREG) | 20653f0 |
+| Every clock crossing found in the routed netlist is a documented one and within its bound (`make cdc`) | 17 kinds on runs 11a, 11r1 and 11r2; worst gray skew 1.77 ns against 6.67 ns, SPI held bus 2.07 ns against 11.60 ns (11a) | 986b070 and 76776d8 netlists (run 11) |
+| Hold on every clock and the I/O registers (`make sta`, OpenSTA on nextpnr's SDF) | met on runs 11a, 11r1 and 11r2, worst 0.317 ns; the check fails on a planted short path (`make sta-selftest`, release run) | 986b070 and 76776d8 netlists (run 11) |
+| Core clock and every SCLK after routing, with the seven-column regions (runs/pnr/run11.md) | core 97.15, 96.70 and 96.14 MHz against 93.76 on seeds 3, 1 and 2 (11a, 11r1, 11r2); receive SCLKs 155.93 to 171.41, transmit SCLKs 190.55 to 210.93 MHz against 150.01; ref_clk and spi_sck met; setup met in OpenSTA too | 986b070 and 76776d8 netlists |
+| Out of context (`make ooc`, seed 1, runs/signoff/ooc.txt): GHASH, cipher rounds, gcm_core, state units, link transmit, classifiers, seal pipe, hold buffer, seal store, register bus | 18 of 20 clocks met, among them gcm_core 138.87, seal pipe 128.88, open classifier 128.53 MHz against 125 (release run) | 76776d8 |
+| Line coverage by the top-level scenarios (runs/signoff/coverage.txt) | 97.6 % of 3,652 lines against 90 % (release run, 27 scenarios) | 76776d8 |
+| Smoke test on the synthesized netlist with Verilator's default optimisation, and the four-state runs in Icarus (runs/signoff/gatesim.txt, fourstate.txt) | smoke PASS (DFG on) on the release netlist with the testbench of 8ae384d; four-state 293 signals known after reset on the test netlist and the shipping image (release run) | 76776d8 |
 
 ### Open
 
 | Item | Figure | Commit |
 |---|---|---|
-| Core clock after routing, shipping image (runs/pnr/run8.md, run9.md) | best routed: 85.77 MHz against 93.76 (8d seed 1; 74.66, 80.66 and 68.90 on seeds 7, 2 and 6); the fan-out netlist placed with core estimates of 73.15, 71.30, 65.41 and 76.72 MHz on seeds 7, 1, 2 and 6 (8d seed 1: 59.30) but was not routed to the end (run 10) | 4acc7ba netlist (8d); ee92e3f netlist (10) |
-| Receive SCLKs after routing | failed in 8d (host 110.61 to 149.50, line 119.90 to 140.59 MHz); with the exclusive regions 140.51 to 183.08 MHz in the placer's estimate on every placement of run 10, not routed | 4acc7ba netlist; ee92e3f netlist |
-| `make pnr-seeds` verdict | not met on 8d (no seed meets the core clock); not run on the HEAD netlist, whose routes did not finish | 4acc7ba |
-| Timing-driven routing | router2 not converged (17,507 overused wires at iteration 14, run 9r); router1's timing-driven rip-up more than 18 minutes for its first of up to 50 rounds (9a) | bea28d8, 0210b2d netlists |
-| Field-upgrade image (window 128) routed | 8w: core 75.87 MHz, receive SCLKs 140.81 and 116.17 fail, transmit met, hold not checked; at e63cecc placed (88 % of the logic cells, core estimate 64.00 MHz) but not routed to the end (10w) | 4acc7ba; e63cecc |
-| Out of context at 125 MHz: seal and open pipes | release run: seal pipe 120.61, open pipe 102.11 MHz (seed 1); after the fan-out changes seal pipe 128.88 and 118.34, open pipe 111.43 and 109.70 MHz on seeds 1 and 2 (runs on each change before it was merged) | 0210b2d; 77bf705 and a1911d0 content |
-| Out of context at 200 MHz: link receive logic | 209.56, 213.13, 221.58 and 193.05 MHz on seeds 1 to 4 (seed 4 misses) | 6e5df7f content (run before the merge) |
-| Out of context at 125 MHz: gcm_core | 138.87 and 131.82 MHz on seeds 1 and 2, met (seed 3 of 3b89c17 missed at 115.79; seeds 3 and 4 not rerun) | 77bf705 content (run before the merge) |
-| `make release` end to end | not finished: the run of 0210b2d stopped in its place-and-route streams (known issue 26) | 0210b2d |
+| `make pnr-seeds` verdict with the committed nine-column regions (runs/pnr/run11.md, 11n) | fails: core 91.51 MHz on the committed seed 7 and 90.93 on seed 6 against 93.76; seed 1 84.81; seed 2 meets every clock, setup and hold (core 96.43); hold met on all four | 20653f0 |
+| Seven-column regions (11a, 11r1, 11r2) | every clock met, setup and hold, on seeds 3, 1 and 2, but seeds 7 and 6 do not legalise, so no four-seed run exists | 986b070 and 76776d8 netlists |
+| Timing-driven routing | router2 not converged (17,507 overused wires at iteration 14, run 9r), not rerun on the run-11 placements | bea28d8 netlist |
+| Field-upgrade image (window 128) routed | placed with the nine-column regions (core estimate 69.53 MHz) but not routed when recorded; last routed at 4acc7ba (8w: core 75.87 MHz, receive SCLKs fail) | 20653f0; 4acc7ba |
+| Out of context: link receive logic at 200 MHz, open pipe at 125 MHz | 178.64 and 110.13 MHz, seed 1 (runs/signoff/ooc.txt) | 76776d8 |
+| `make release` end to end | not finished (known issue 26) | 76776d8, a499fbf |
 
 ## Known issues
 
 Each item is also in `doc/design_review.rst` where it is a review finding,
 and each failing test in `tests/known_misses.txt`.
 
-1. **The core clock is not met after routing.** Three attempts have been
-   made (runs/pnr/run8.md and run9.md). Netlist: every memory read through
-   its block's output register with SECDED in its own cycle took the core
-   from 58.85 (7t) to 70.12 MHz (8b, 4cfa03d). Cipher and memory
-   restructuring: GHASH in two accumulators, the S-boxes through the output
-   register and the pipelined link logic took it to 76.30 and 76.11 MHz on
-   seeds 7 and 1 (8c, 41de46a); registered unit boundaries gave 74.66,
-   85.77, 80.66 and 68.90 MHz on seeds 7, 1, 2 and 6 (8d, 4acc7ba), the best
-   routed figure so far, with 138 failing core endpoints on seed 1, every
-   one of high fan-out inside a unit. Placement and routing: router1's
-   timing-driven rip-up took more than 18 minutes for its first round of up
-   to 50 (9a); router2 does not converge (item 3); a region per link with
-   the core's flip-flops kept out legalises and meets every SCLK in the
-   placer's estimate (9x). The fan-out copies that the 8d census asked for
-   (ee92e3f) gave the highest placement estimates yet, 65.41 to 76.72 MHz
-   for the core on seeds 7, 1, 2 and 6 against 59.30 for 8d seed 1, which
-   routed at 85.77, but router1 had not finished routing any of them when
-   they were stopped (run 10: 14,760 to 19,878 arcs left after about 9,000 s), so
-   the netlist of HEAD has no routed figure. What limits the core in the
-   last routed run is fan-out inside the seal pipe and gcm_core; what
-   limits the last run is routing effort with the regions.
-2. **The receive SCLKs are met only in the placer's estimate.** In 8d the
-   placer legalised some receive SCLK cells far from their bank at 83 % of
-   the logic cells, and both receive SCLKs failed (host 110.61 to 149.50,
-   line 119.90 to 140.59 MHz on seeds 7, 1, 2 and 6). Run 8e's regions
-   stalled the static placer; HeAP with the same regions stopped with no
-   legal site for a receive flip-flop, which showed why: a region keeps its
-   cells in but not the core's flip-flops out, and those took the slices
-   that the SCLK logic's 130 clock and reset groups need (9h). With the core's
-   flip-flops kept out, every SCLK meets 150 MHz in the placer's estimate
-   on both placers and all six placements made (140.51 to 218.58 MHz), but
-   none of them was routed to the end (items 1 and 3).
-3. **Router2 does not converge, and router1 is slow with the regions.**
+1. **The committed floorplan misses the core clock on three seeds of four.**
+   Three attempts have been made, and a fourth run varied the regions'
+   width (runs/pnr/run8.md, run9.md and run11.md). The
+   netlist changes (output registers and SECDED in its own cycle, GHASH in
+   two accumulators, registered unit boundaries) took the routed core from
+   58.85 to 85.77 MHz (8d, 4acc7ba); the fan-out copies of ee92e3f and a
+   region per link with the core's flip-flops kept out did not finish
+   routing with eleven-column regions (run 10). With seven columns (run 11,
+   986b070 and 76776d8 netlists, the RTL of HEAD) every routed seed meets
+   every clock, setup and hold: core 97.15, 96.70 and 96.14 MHz on seeds 3,
+   1 and 2 (margins 2.5 to 3.6 %), but the static placer's legaliser found
+   no site for some SCLK flip-flops on seeds 7 and 6, so `make pnr-seeds`
+   could not pass with them. The committed nine-column regions (20653f0)
+   legalise on every seed tried, and seed 2 meets every clock (96.43 MHz),
+   but seeds 7, 6 and 1 miss the core at 91.51, 90.93 and 84.81 MHz, with
+   one, one and three failing endpoints, so `make pnr-seeds` fails on the
+   committed seed; hold is met on all four. Four of the five failing
+   endpoints lie in the links' core-side logic, and the worst paths point
+   at the link FIFOs' block RAMs, which stand inside the regions while
+   their core-side readers must sit outside: on seed 7 the path runs from
+   the host receive FIFO's block through the receive core, 8.93 ns of its
+   10.93 ns being routing. Moving those blocks out of the regions was not
+   tried.
+2. **The receive SCLK margins are small.** With the regions every routed
+   run meets both receive SCLKs, but by 0.08 to 1.0 ns: the line receive
+   SCLK of run 11n seed 2 reaches 151.86 MHz against 150.01, and the worst
+   receive paths end at the training sequence's turning and loading copies
+   on every run. Without regions (8d) the placer legalised some receive SCLK
+   cells far from their bank and both receive SCLKs failed.
+3. **Router2 does not converge, and routing takes close to two hours.**
    Router2 stood at 11,657 overused wires after 107 iterations on the 8d
    placement of seed 7 (8r) and at 17,507 after 14 on the bea28d8 placement
    of seed 1 (9r), where GHASH holds 18.0 % of the overuse and 13.9 % of
-   the cells (review T3). Router1 routed every placement without regions in
-   25 to 65 minutes, but with the regions its queue shrank slowly and no
-   such run finished before it was stopped (9x, 9y, 10, 10w).
+   the cells (review T3); it was not run on the placements of run 11, so
+   the floorplan changes of run 11 have no router2 figure before and after.
+   Router1 finishes with the SCLK regions since they were narrowed (run 11:
+   6,090 to 7,400 s on a loaded machine), but not with eleven columns (run
+   10, stopped after about 9,000 s), and it is timing-driven only in its arc
+   order and rip-up costs.
 4. **Hold is checked in nextpnr's delay model.** OpenSTA on nextpnr's SDF
    meets hold on every clock (worst 0.317 ns), but that model gives the
    global clock networks no skew, so the margin is the flip-flop's own, and
    the SDF has no check inside the IOLOGIC, so the ECLK-to-SCLK transfer of
    the gearing is not timed (the fabric paths into and out of it are). The
    gate-level and four-state runs do not model timing.
-5. **The field-upgrade image routes but misses the same clocks.** At
-   4acc7ba the window-128 image synthesizes to 62,366 LUT4 and 56,397
-   flip-flops and packs to 72,535 logic cells (86 %) with 208 of 208 blocks
-   on the same pins and clocks. Router1 routed the timing-driven placement of
-   seed 7 in 6,451 s (run 8w): core 75.87 MHz, receive SCLKs 140.81 (host)
-   and 116.17 MHz (line), transmit SCLKs met; its hold and crossings were not
-   checked. At e63cecc, with the fan-out copies and the regions, it packs to
-   74,190 logic cells (88 %) and placed with a core estimate of 64.00 MHz and
-   SCLKs of 130.50 MHz or more (run 10w), but was not routed to the end.
+5. **The field-upgrade image has no routed run of the current netlist.** At
+   4acc7ba the window-128 image routed on seed 7 (run 8w, 6,451 s): core
+   75.87 MHz, receive SCLKs 140.81 (host) and 116.17 MHz (line), transmit
+   SCLKs met; its hold and crossings were not checked. At 20653f0 it
+   synthesizes to 63,236 LUT4 and 58,957 flip-flops and packs to 74,165 logic
+   cells (88 %) with 208 of 208 blocks on the same pins and clocks, and its
+   placement with the nine-column regions gave a core estimate of 69.53 MHz
+   and SCLK estimates of 152.46 MHz or more (run 11), but router1 still had
+   83,799 arcs to route after 6,159 s, when these figures were recorded.
 6. **No spare block RAM.** Both images use all 208 blocks, against 132 and
    148 in the requirements' estimate, because the S-box ROMs take 56 blocks
    at window 64 and 40 at window 128 (review finding B2). The replay tracker
    fits in 44 blocks (60 at window 128) only because its 21 padding columns
    are never stored (`ZERO_BITS`). The upgrade returns rounds 6 and 7 of each
    cipher to logic, so it costs 3,401 LUT4 instead of 996 (B3).
-7. **Units below their out-of-context targets.** At 0210b2d (`make ooc` in the
-   release run) the seal pipe reached 120.61 MHz and the open pipe 102.11
-   against 125. After the fan-out changes, measured on each change before it was merged, on
-   seeds 1 and 2: gcm_core 138.87 and 131.82 MHz, the seal pipe 128.88 and
-   118.34 (seed 2 misses in gcm_core's hash room, the hash FIFO count
-   selecting 133 bits into two adders, 5.77 ns of routing), the open pipe
-   111.43 and 109.70 (worst paths in gcm_core's delay line and the
-   classifier's tap ready, seven LUT levels). The link receive logic reaches
-   209.56, 213.13, 221.58 and 193.05 MHz on seeds 1 to 4 against 200 (seed
-   4 misses in the training sequence's slip strobe). Nets of 100 loads or
-   more remain inside gcm_core (issue_start 375, next_empty 361,
-   feed_ready 526) and the seal pipe (job_take 199).
+7. **Units below their out-of-context targets.** In the release run of
+   76776d8 (`make ooc`, seed 1, runs/signoff/ooc.txt) 18 of 20 clocks meet.
+   The link receive harness reaches 178.64 MHz against 200: the training
+   sequence's turning copies are loaded from a term five LUT levels after
+   its state register, with a last net of 1.56 ns. The open pipe reaches
+   110.13 MHz against 125, in its classifier: LUT-RAM reads behind a
+   pointer 1.75 ns away feed nine LUT levels into the result register's
+   reset. Both meet their clocks on the routed runs of run 11, where the
+   receive SCLKs' worst paths end at the same turning and loading copies.
+   Earlier, on seed 2 of the merged changes, the seal pipe reached 118.34
+   MHz (gcm_core's hash room). Nets of 100 loads or more remain inside
+   gcm_core (issue_start 375, next_empty 361, feed_ready 526) and the seal
+   pipe (job_take 199).
 8. **H squared is formed by XOR gates, not by the multiplier.** The plan
    computes H squared with the GHASH multiplier before each frame's first
    block; a squaring slot cost the seal pipeline 48.0 cycles a frame against
@@ -221,8 +215,10 @@ and each failing test in `tests/known_misses.txt`.
    and response registers and the link FIFO pointers and synchronizers have
    no reset and rely on their configuration values; a reset for them is not
    added, and that run was not repeated. The four-state form of CCU2C is not
-   tested. The fan-out changes after 0210b2d have not been run at gate
-   level.
+   tested. The release run of 76776d8, with the fan-out changes, passes both
+   four-state steps (293 signals known after reset), and the smoke scenario
+   passes on its netlist once read_lag leaves the netlist build (review U5);
+   its own gatesim step had failed on that build.
 10. **Primitive behaviour is assumed.** The Lattice technical-note sections on
     IDDRX2F, ODDRX2F, DELAYF, ECLKSYNCB and CLKDIVF could not be found through
     the documentation search, so bit order, latency, the DELAYF step (25 ps
@@ -291,10 +287,12 @@ and each failing test in `tests/known_misses.txt`.
    fan-out changes of the link, open pipe and cipher core were checked by
    simulation checks that stop when a registered flag differs from the logic
    it replaces (link receive, gcm_core's feed and pending stages,
-   classify_queue), and by the unit and top-level tests; the flag copies in
-   gcm_skid, the FIFO room copies and the seal pipe's wait copies have no
-   such check. The read lag of 22 core cycles is now tested by the
-   top-level scenario read_lag.
+   classify_queue), and by the unit and top-level tests. Every registered
+   flag copy is now checked against its master in every top-level and unit
+   run (`tb/copy_checks.sv`, review U6), but groups compared only with their
+   own copy 0 cannot see a fault on the line that all copies share. The
+   read lag of 22 core cycles is tested by the top-level scenario
+   read_lag.
 21. **The S-box generator depends on the Yosys version.** `flow/gen_sbox.py
     --check`, run by the gcm unit test, compares `rtl/gcm/aes_sbox.sv` with
     what ABC of Yosys 0.69 produces; another version may need the file
@@ -329,16 +327,18 @@ and each failing test in `tests/known_misses.txt`.
    takes its steps after a core reset with the board reset.
 26. **`make release` has not finished end to end.** It rebuilds every
    full-size result from a clean checkout of HEAD in five parallel streams.
-   The run of 0210b2d passed CI (2,956 passed, 0 failed), the model checks,
-   the hold-check self-test, coverage (97.4 %), the netlist smoke test, the
-   long scenarios and the rate runs; the four-state step failed on the
-   filter fault fixed since (review U2), and `make ooc` failed on the seal
-   and open pipes' known misses (item 7). Its place-and-route streams used
-   router1's timing-driven rip-up, then the default, whose first round took
-   more than 18 minutes on seed 1 (runs/pnr/run9.md). The shipping image's
-   four seeds were stopped in their first rip-up round and the window-128
-   image before the end of its first pass, so their timing, hold, crossing
-   and bitstream steps failed.
+   The run of 76776d8 (seven-column regions) passed CI (make ci), the model
+   checks, the hold-check self-test, coverage, four-state, four-state on the
+   shipping image, the long scenarios and the rate runs; `make ooc` failed
+   on the two known misses (item 7); gatesim failed to build (review U5,
+   fixed since); seeds 1 and 2 routed and met every clock, seeds 7 and 6 did
+   not place, so `make pnr-seeds`, the bitstream and the crossing steps
+   (which still had the old reset entry) failed, and its window-128 run was
+   stopped to free the machine. The run of a499fbf (nine-column regions)
+   had passed CI, the model checks, the self-test, coverage, gatesim,
+   four-state and the long scenarios, and failed `make ooc` on the same two
+   misses, when these figures were recorded; its place-and-route streams
+   were still routing (the same netlist and floorplan as run 11n).
 27. **Reset inside the open pipe.** Each sub-unit of the open pipe takes
    its own copy of the core reset, a cycle after the rest of the core; its
    ports stay idle through both cycles. A classifier table write already

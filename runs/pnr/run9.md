@@ -135,7 +135,7 @@ The window-128 image of e63cecc (63,259 LUT4, 58,957 flip-flops; 74,190 logic ce
 MHz, SCLKs 130.50 (host receive) to 214.82 MHz. Router1 had 62,130 arcs left after 7,618 s
 when it was stopped.
 
-`run9_placement.png` is the placement of run 10 on seed 1, one 4-pixel block per tile, coloured
+The placement picture of this record (`run9_placement.png`, replaced by run 11's since) showed the placement of run 10 on seed 1, one 4-pixel block per tile, coloured
 by unit as in runs 7 and 8 (seal pipe red, open pipe blue, host link green, line link teal,
 seal store orange, hold buffer purple, seal classifier yellow, key store brown, replay tracker
 magenta, register bus grey, send counters dark green, statistics olive, and light grey the

@@ -1,18 +1,18 @@
 # Full-rate runs
 
-Written by `make rates` on 2026-12-27 05:56 UTC from the logs in `/var/cache/rowan-tse/build/rates/logs`, commit e63cecc.
+Written by `make rates` on 2026-12-27 10:39 UTC from the logs in `/var/cache/rowan-tse/rel/r2/release/build/rates/logs`, commit 76776d8.
 
 ## Runs
 
 | Scenario | Verdict | Simulated | Wall time (s) | Speed | Command |
 |---|---|---|---|---|---|
-| rate_256 | PASS rate_256 | 865us | 30.1 | 28.720 us/s | `/var/cache/rowan-tse/build/rates/obj/Vtb_top +scenario=rate_256 +limit_us=20000` |
-| rate_4k | PASS rate_4k | 7ms | 377.0 | 19.476 us/s | `/var/cache/rowan-tse/build/rates/obj/Vtb_top +scenario=rate_4k +limit_us=20000` |
-| rate_mix | PASS rate_mix | 4ms | 207.3 | 19.852 us/s | `/var/cache/rowan-tse/build/rates/obj/Vtb_top +scenario=rate_mix +limit_us=20000` |
-| rate_reorder | PASS rate_reorder | 875us | 29.3 | 29.895 us/s | `/var/cache/rowan-tse/build/rates/obj/Vtb_top +scenario=rate_reorder +limit_us=20000` |
-| rate_replay | PASS rate_replay | 1ms | 34.3 | 30.766 us/s | `/var/cache/rowan-tse/build/rates/obj/Vtb_top +scenario=rate_replay +limit_us=20000` |
-| rate_roll | PASS rate_roll | 865us | 30.6 | 28.271 us/s | `/var/cache/rowan-tse/build/rates/obj/Vtb_top +scenario=rate_roll +limit_us=20000` |
-| rate_latency | PASS rate_latency | 630us | 15.7 | 40.151 us/s | `/var/cache/rowan-tse/build/rates/obj/Vtb_top +scenario=rate_latency +limit_us=20000` |
+| rate_256 | PASS rate_256 | 865us | 35.4 | 24.586 us/s | `/var/cache/rowan-tse/rel/r2/release/build/rates/obj/Vtb_top +scenario=rate_256 +limit_us=20000` |
+| rate_4k | PASS rate_4k | 7ms | 432.5 | 17.598 us/s | `/var/cache/rowan-tse/rel/r2/release/build/rates/obj/Vtb_top +scenario=rate_4k +limit_us=20000` |
+| rate_mix | PASS rate_mix | 4ms | 248.8 | 17.367 us/s | `/var/cache/rowan-tse/rel/r2/release/build/rates/obj/Vtb_top +scenario=rate_mix +limit_us=20000` |
+| rate_reorder | PASS rate_reorder | 875us | 35.8 | 25.602 us/s | `/var/cache/rowan-tse/rel/r2/release/build/rates/obj/Vtb_top +scenario=rate_reorder +limit_us=20000` |
+| rate_replay | PASS rate_replay | 1ms | 43.5 | 25.806 us/s | `/var/cache/rowan-tse/rel/r2/release/build/rates/obj/Vtb_top +scenario=rate_replay +limit_us=20000` |
+| rate_roll | PASS rate_roll | 865us | 32.8 | 26.426 us/s | `/var/cache/rowan-tse/rel/r2/release/build/rates/obj/Vtb_top +scenario=rate_roll +limit_us=20000` |
+| rate_latency | PASS rate_latency | 630us | 18.5 | 34.129 us/s | `/var/cache/rowan-tse/rel/r2/release/build/rates/obj/Vtb_top +scenario=rate_latency +limit_us=20000` |
 
 ## Line rate
 
