@@ -83,7 +83,7 @@ figures name the netlist's commit and the run record in `runs/pnr/`.
 
 | Item | Figure | Commit |
 |---|---|---|
-| CI on a clean clone (`.ci/run`) | 2,972 passed, 0 failed, no listed miss; 34 minutes beside eight place-and-route runs (unit tests 985 s, top-level scenarios 2,030 s); 17 minutes at 4f72851 on a less loaded machine | 01df318 |
+| CI on a clean clone (`.ci/run`) | 2,972 passed, 0 failed, no listed miss; 28 minutes beside six place-and-route runs (unit tests 921 s, top-level scenarios 1,679 s); the same count at 01df318; 17 minutes at 4f72851 on a less loaded machine | 166d416, 01df318 |
 | Reference model against the GCM paper's AES-256 cases 13 to 18, Python cryptography and engine cases | 2,784 passed, 0 failed | 01df318 |
 | Message model (2 senders, window 2, network reordering, duplicating and dropping) | 8,931,301 states, no error, 228 s; broken variants fail | 1abcfef |
 | Pipeline model, cycle by cycle with the real read path and the stall rule (runs/model/pipeline.txt) | 190,680 (open) and 414,977 (seal) states, no error; the variants without the stall and with a stall one cycle short fail | f66edff |
@@ -336,9 +336,10 @@ and each failing test in `tests/known_misses.txt`.
    (which still had the old reset entry) failed, and its window-128 run was
    stopped to free the machine. The run of a499fbf (nine-column regions)
    had passed CI, the model checks, the self-test, coverage, gatesim,
-   four-state and the long scenarios, and failed `make ooc` on the same two
-   misses, when these figures were recorded; its place-and-route streams
-   were still routing (the same netlist and floorplan as run 11n).
+   four-state, the long scenarios and the rate runs, and failed `make ooc`
+   on the same two misses, when these figures were recorded; of its
+   place-and-route streams only seed 2 had finished, with exactly the
+   figures of run 11n seed 2.
 27. **Reset inside the open pipe.** Each sub-unit of the open pipe takes
    its own copy of the core reset, a cycle after the rest of the core; its
    ports stay idle through both cycles. A classifier table write already

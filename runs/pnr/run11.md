@@ -137,7 +137,9 @@ make: *** [Makefile:63: pnr-seeds] Error 1
 
 The census of the three failing seeds counts few endpoints: one on seed 7 (-0.261 ns, host link,
 from a block RAM), three on seed 1 (-1.124 ns, two in the line link and one in the host link)
-and one on seed 6 (-0.330 ns, open pipe). Four of the five lie in the links' core-side logic.
+and one on seed 6 (-0.330 ns, open pipe). Four of the five lie in the links' core-side logic. The release run of a499fbf, which synthesized
+the same RTL in its own clone, routed seed 2 in exactly the same 1,192,957 iterations to the same
+figures, so these runs repeat from the committed files.
 
 The misses have one cause that the wider regions made worse. The link FIFOs' block RAMs stand
 inside the regions (row 70 for the host, row 82 for the line, columns 4 to 10 and 114 to 120),
