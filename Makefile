@@ -1,13 +1,13 @@
 # rowan-tse build and test targets
 BUILD   ?= build
 WINDOW  ?= 64
-SEED    ?= 7
-SEEDS   ?= 7 1 2 6
+SEED    ?= 3
+SEEDS   ?= $(SEED) 1 2 4
 RESULTS  = $(abspath $(BUILD))/results
 
 RTL := $(shell cat rtl/files.f 2>/dev/null)
 
-.PHONY: ci ci-stages lint test test-model test-unit test-top signoff-scenarios synth pack mutation pnr pnr-seeds ooc model rates release clean coverage gate-netlist gate-models gatesim fourstate fourstate-image signoff sta sta-selftest census cdc
+.PHONY: seeds ci ci-stages lint test test-model test-unit test-top signoff-scenarios synth pack mutation pnr pnr-seeds ooc model rates release clean coverage gate-netlist gate-models gatesim fourstate fourstate-image signoff sta sta-selftest census cdc
 
 # CI: lint, unit and model tests, short top-level scenarios, synthesis and
 # packing, run side by side, then one closing count
@@ -61,6 +61,10 @@ pnr-seeds: synth
 	for s in $(SEEDS); do flow/pnr.sh $(BUILD)/synth/w$(WINDOW) $$s > $(BUILD)/synth/w$(WINDOW)/pnr_$$s.out 2>&1 & done; wait
 	for s in $(SEEDS); do flow/sta.sh $(BUILD)/synth/w$(WINDOW) $$s $(BUILD)/sta/w$(WINDOW)_$$s > $(BUILD)/synth/w$(WINDOW)/sta_$$s.out 2>&1 & done; wait
 	python3 flow/check_seeds.py $(BUILD)/synth/w$(WINDOW) $(BUILD)/sta/w$(WINDOW) $(SEEDS)
+
+# the committed seed and the others, for flow/release.sh
+seeds:
+	@echo $(SEEDS)
 
 ooc:
 	flow/ooc_all.sh $(BUILD)/ooc

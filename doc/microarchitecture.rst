@@ -481,8 +481,8 @@ whole die, and it keeps each link's 150 MHz logic in a region beside its
 bank. The core logic is otherwise free, because regions on core units made
 the static placer's annealing stall or routed worse.
 
-Each SCLK region spans rows 40 to 93 and nine tile columns at the edge
-(columns 2 to 10 for the host link, 116 to 124 for the line link). It holds
+Each SCLK region spans rows 40 to 93 and seven tile columns at the edge
+(columns 2 to 8 for the host link, 118 to 124 for the line link). It holds
 the flip-flops clocked by the port's receive or transmit SCLK and the LUTs
 that feed only them, about 1,750 flip-flops and 1,090 LUTs per link. The
 core's flip-flops and LUT RAM are kept out of both regions, because a slice
@@ -491,9 +491,13 @@ flip-flops would otherwise take the slices that the SCLK logic's 130 small
 groups need. Core LUTs may use the regions' spare LUT sites. Without the
 regions the placer put some receive SCLK cells dozens of columns from their
 bank and both receive SCLKs failed. Eleven columns cost the core too many
-flip-flop sites and slowed routing, and seven columns left the static
-placer's legaliser without a site on two seeds of seven
-(``runs/pnr/run11.md``).
+flip-flop sites and slowed routing. Seven columns leave the static placer's
+legaliser without a site on seeds 7 and 6 of the seven tried, so the
+committed seed is 3; nine columns legalise on every seed but place the link
+FIFOs' blocks and the core LUTs in the regions' spare sites further from the
+core flip-flops outside, and met the core clock on one seed of four
+(``runs/pnr/run11.md``). The field-upgrade image is placed without the
+regions, the only floorplan with which it has routed.
 
 ======= ===================================================================
 Row     Block RAMs, left to right

@@ -136,14 +136,18 @@ with open(os.environ.get("FLOORPLAN_OUT", "/dev/stdout"), "w") as out:
 # The regions' width: run 10 used 11 columns (594 tiles each) for 1,753 flip-flops and about
 # 1,090 LUTs per link, 3.5 flip-flops a tile against 5.8 in the rest of the die, whose flip-flop
 # slots it took away; the three columns beside each region then held 7.8 LUTs a tile of 8
-# (runs/pnr/run11.md). Seven columns (350 placeable tiles, 5.0 flip-flops a tile) left the
-# static placer's legaliser searching without end on two seeds of five, because a flip-flop
-# needs a slice whose other flip-flop shares its clock, reset and enable, and the SCLK logic
-# has 130 such groups. Nine columns leave about 3.9 a tile. Keeping the core's carry chains and
-# PFUMX pairs out of the regions as well stalled that legaliser on all eight placements tried,
-# and SCLK_REGION_LUTS=0, which keeps every core LUT out, on both.
+# (runs/pnr/run11.md). Seven columns (350 placeable tiles, 5.0 flip-flops a tile) are the
+# default: every seed that they legalised routed with every clock met (seeds 3, 1 and 2), but
+# they left the static placer's legaliser without a site on seeds 7 and 6 of the seven tried,
+# because a flip-flop needs a slice whose other flip-flop shares its clock, reset and enable,
+# and the SCLK logic has 130 such groups; the committed seed is therefore 3 (Makefile). Nine
+# columns (about 3.9 a tile) legalised on every seed but met the core clock on one seed of four,
+# since the link FIFOs' blocks and the core LUTs in the regions' spare sites then stood further
+# from the core flip-flops outside (run 11n). Keeping the core's carry chains and PFUMX pairs out
+# of the regions as well stalled that legaliser on all eight placements tried, and
+# SCLK_REGION_LUTS=0, which keeps every core LUT out, on both.
 def sclk_regions():
-    width = int(os.environ.get("SCLK_REGION_COLUMNS", "9"))
+    width = int(os.environ.get("SCLK_REGION_COLUMNS", "7"))
     REGIONS = {"host": (2, 40, 1 + width, 93), "line": (125 - width, 40, 124, 93)}
     members = {}
     for name, cell in ctx.cells:

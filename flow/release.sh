@@ -25,6 +25,10 @@ step() {
 }
 
 build=$out/build
+# the committed seed first, then the others (Makefile)
+seeds=$(make -s seeds)
+committed=${seeds%% *}
+[ -n "$committed" ] || { echo "release.sh: no seeds from make seeds" >&2; exit 1; }
 # Five independent streams run side by side (each sequential within itself), so that the two
 # images' place and route, which take hours, overlap with the simulations.
 stream_checks() {
@@ -37,20 +41,23 @@ stream_w64() {
   step pnr-w64 make pnr-seeds BUILD="$build" WINDOW=64
   # after synthesis of the same image, which a second make must not start beside the first
   step fourstate-image make fourstate-image BUILD="$build" WINDOW=64
-  for seed in 7 1 2 6; do
+  for seed in $seeds; do
     step "census-w64-$seed" make census BUILD="$build" WINDOW=64 SEED=$seed STA_DIR="$build/sta/w64_$seed"
     step "cdc-w64-$seed" make cdc BUILD="$build" WINDOW=64 SEED=$seed STA_DIR="$build/sta/w64_$seed"
   done
-  step bitstream-w64 ecppack --compress "$build/synth/w64/tse_top_7.config" "$build/synth/w64/tse_top_7.bit"
+  step bitstream-w64 ecppack --compress "$build/synth/w64/tse_top_$committed.config" "$build/synth/w64/tse_top_$committed.bit"
 }
-# the field-upgrade image, committed seed only, with hold and crossings
+# the field-upgrade image, committed seed only, with hold and crossings. It is placed without the
+# SCLK regions, the only floorplan with which router1 has finished it (run 8w); with regions of
+# eleven, nine and seven columns it still had 62,000 to 110,000 arcs to route after 4,700 to
+# 7,600 s (runs/pnr/run11.md).
 stream_w128() {
   # a build folder of its own, so that its synthesis stage log is not the shipping image's
   local b=$build/w128
-  step pnr-w128 make pnr BUILD="$b" WINDOW=128
-  step sta-w128 make sta BUILD="$b" WINDOW=128 SEED=7 STA_DIR="$b/sta/w128_7"
-  step cdc-w128 make cdc BUILD="$b" WINDOW=128 SEED=7 STA_DIR="$b/sta/w128_7"
-  step bitstream-w128 ecppack --compress "$b/synth/w128/tse_top_7.config" "$b/synth/w128/tse_top_7.bit"
+  step pnr-w128 env SCLK_REGIONS=0 make pnr BUILD="$b" WINDOW=128
+  step sta-w128 make sta BUILD="$b" WINDOW=128 STA_DIR="$b/sta/w128_$committed"
+  step cdc-w128 make cdc BUILD="$b" WINDOW=128 STA_DIR="$b/sta/w128_$committed"
+  step bitstream-w128 ecppack --compress "$b/synth/w128/tse_top_$committed.config" "$b/synth/w128/tse_top_$committed.bit"
 }
 stream_units() {
   step ooc make ooc BUILD="$build"

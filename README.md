@@ -59,8 +59,8 @@ Full-size runs are separate targets:
 |---|---|
 | `make model` | the Murphi models, and their broken variants, which must fail |
 | `make ooc` | out-of-context timing of the critical units |
-| `make pnr` | full-device place and route of the committed seed (7) with the real LPF and the floorplan (block RAMs pinned, each link's 150 MHz logic in a region nine columns wide beside its bank with the core's flip-flops kept out), timing-driven placement and router1, stopped if its log stays still for `STALL_LIMIT` seconds (2,700) (`SEED`, `WINDOW=128`, `PLACER`, `ROUTER=router2` with `ROUTER2_WEIGHTS=default` and `ROUTER2_ESTIMATE`, `TMG_RIPUP=1` for router1's timing-driven rip-up, `THREADS`, `FLOORPLAN=none`, `SCLK_REGIONS=0` for no regions, `SCLK_REGION_COLUMNS` for their width, `TIMING_DRIVEN=0` for wire-length placement, and `HEATMAP` for router2's congestion maps choose otherwise) |
-| `make pnr-seeds` | the committed seed and seeds 1, 2 and 6 side by side, then OpenSTA setup and hold on each; fails unless every clock and hold is met on seed 7 and on one of the others (`flow/check_seeds.py`) |
+| `make pnr` | full-device place and route of the committed seed (3) with the real LPF and the floorplan (block RAMs pinned, each link's 150 MHz logic in a region seven columns wide beside its bank with the core's flip-flops kept out), timing-driven placement and router1, stopped if its log stays still for `STALL_LIMIT` seconds (2,700) (`SEED`, `WINDOW=128`, `PLACER`, `ROUTER=router2` with `ROUTER2_WEIGHTS=default` and `ROUTER2_ESTIMATE`, `TMG_RIPUP=1` for router1's timing-driven rip-up, `THREADS`, `FLOORPLAN=none`, `SCLK_REGIONS=0` for no regions, `SCLK_REGION_COLUMNS` for their width, `TIMING_DRIVEN=0` for wire-length placement, and `HEATMAP` for router2's congestion maps choose otherwise) |
+| `make pnr-seeds` | the committed seed (3) and seeds 1, 2 and 4 side by side, then OpenSTA setup and hold on each; fails unless every clock and hold is met on the committed seed and on one of the others (`flow/check_seeds.py`) |
 | `make sta`, `make census`, `make cdc` | for one routed run (`ROUTED`, `SEED`): setup and hold of every clock in OpenSTA from nextpnr's SDF, the failing endpoints counted by unit and cause, and every clock crossing against its bound in the routed delays |
 | `make sta-selftest` | the hold check on a small routed probe, which must fail with a planted short path |
 | `make signoff-scenarios` | the longer top-level scenarios (every register read back, overflow, a transmit reset with an access right after it, the core reset swept over a minimum and a 256-byte frame) |
