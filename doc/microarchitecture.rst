@@ -496,8 +496,9 @@ legaliser without a site on seeds 7 and 6 of the seven tried, so the
 committed seed is 3; nine columns legalise on every seed but place the link
 FIFOs' blocks and the core LUTs in the regions' spare sites further from the
 core flip-flops outside, and met the core clock on one seed of four
-(``runs/pnr/run11.md``). The field-upgrade image is placed without the
-regions, the only floorplan with which it has routed.
+(``runs/pnr/run11.md``, ``run12.md``). The field-upgrade image, at 88 % of
+the logic cells, legalises only with nine-column regions on seed 7 among
+the placements tried, so the release run places it that way.
 
 ======= ===================================================================
 Row     Block RAMs, left to right

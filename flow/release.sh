@@ -47,17 +47,18 @@ stream_w64() {
   done
   step bitstream-w64 ecppack --compress "$build/synth/w64/tse_top_$committed.config" "$build/synth/w64/tse_top_$committed.bit"
 }
-# the field-upgrade image, committed seed only, with hold and crossings. It is placed without the
-# SCLK regions, the only floorplan with which router1 has finished it (run 8w); with regions of
-# eleven, nine and seven columns it still had 62,000 to 110,000 arcs to route after 4,700 to
-# 7,600 s (runs/pnr/run11.md).
+# the field-upgrade image, with hold and crossings. At 88 % of the logic cells the static
+# placer's legaliser did not finish it without regions, nor with the seven-column regions on
+# seed 3, within 2,700 s (runs/pnr/run12.md); nine-column regions on seed 7 legalise it (runs 11n
+# and 12w9), so it is placed that way; router1 still had 81,972 arcs to route after 6,633 s in 11n.
+W128_SEED=7
 stream_w128() {
   # a build folder of its own, so that its synthesis stage log is not the shipping image's
   local b=$build/w128
-  step pnr-w128 env SCLK_REGIONS=0 make pnr BUILD="$b" WINDOW=128
-  step sta-w128 make sta BUILD="$b" WINDOW=128 STA_DIR="$b/sta/w128_$committed"
-  step cdc-w128 make cdc BUILD="$b" WINDOW=128 STA_DIR="$b/sta/w128_$committed"
-  step bitstream-w128 ecppack --compress "$b/synth/w128/tse_top_$committed.config" "$b/synth/w128/tse_top_$committed.bit"
+  step pnr-w128 env SCLK_REGION_COLUMNS=9 make pnr BUILD="$b" WINDOW=128 SEED=$W128_SEED
+  step sta-w128 make sta BUILD="$b" WINDOW=128 SEED=$W128_SEED STA_DIR="$b/sta/w128_$W128_SEED"
+  step cdc-w128 make cdc BUILD="$b" WINDOW=128 SEED=$W128_SEED STA_DIR="$b/sta/w128_$W128_SEED"
+  step bitstream-w128 ecppack --compress "$b/synth/w128/tse_top_$W128_SEED.config" "$b/synth/w128/tse_top_$W128_SEED.bit"
 }
 stream_units() {
   step ooc make ooc BUILD="$build"

@@ -85,95 +85,95 @@ figures name the netlist's commit and the run record in `runs/pnr/`.
 |---|---|---|
 | CI on a clean clone (`.ci/run`) | 2,972 passed, 0 failed, no listed miss; 28 minutes beside six place-and-route runs (unit tests 921 s, top-level scenarios 1,679 s); the same count at 01df318; 17 minutes at 4f72851 on a less loaded machine | 166d416, 01df318 |
 | Reference model against the GCM paper's AES-256 cases 13 to 18, Python cryptography and engine cases | 2,784 passed, 0 failed | 01df318 |
-| Message model (2 senders, window 2, network reordering, duplicating and dropping) | 8,931,301 states, no error, 228 s; broken variants fail | 1abcfef |
-| Pipeline model, cycle by cycle with the real read path and the stall rule (runs/model/pipeline.txt) | 190,680 (open) and 414,977 (seal) states, no error; the variants without the stall and with a stall one cycle short fail | f66edff |
+| Message model (2 senders, window 2, network reordering, duplicating and dropping) | 8,931,301 states, no error, 249 s in the release run; broken variants fail | 2478e98 |
+| Pipeline model, cycle by cycle with the real read path and the stall rule (runs/model/pipeline.txt) | 190,680 (open) and 414,977 (seal) states, no error; the variants without the stall and with a stall one cycle short fail (release run) | 2478e98 |
 | Unit tests (state units with injected errors and requests meeting updates in flight, cipher with the block-RAM S-box, key-expansion and GHASH netlist checks, seal store, block-RAM FIFO, classifier, link port with its SCLK depth check and the receive core's hand-off bench, statistics across a reset, seal pipeline at 256-byte line frames through the top level's line path; the gcm and link benches with the copy checks) | 147 passed, 0 failed | 01df318 |
 | Top-level scenarios against the model through DPI, with each reset alone, injected errors in every SECDED memory and the link FIFOs, every counter, minimum frames back to back, the read lag, incomplete staging and the classifier tables reloaded under traffic, every registered flag copy checked against its master (`tb/copy_checks.sv`) | 27 passed, 0 failed | 01df318 |
-| Longer top-level scenarios (`make signoff-scenarios`: every register read back, overflow, transmit reset with an access right after it, the core reset swept over a minimum and a 256-byte frame) | 5 passed, 0 failed (release run) | 76776d8 |
-| Full-rate runs (runs/rates/results.md): the line full both ways at 256-byte, 4 KB and mixed line frames, 1,000 frames each way, host flow-controlled | 66.04, 1,036.17 and 552.68 words a frame, no gap word; 4.651, 4.790 and 4.776 Gb/s out (release run) | 76776d8 |
-| Reordering, duplicates and frames behind the window at full rate; key roll under full load | every run passes its checks (runs/rates/results.md, release run) | 76776d8 |
-| Latency, last bit in to first bit out on an idle output, limit 2 µs | seal at most 780.3 ns, open 1,505.1 ns (rate_latency, 60 to 4,096 bytes, release run) | 76776d8 |
+| Longer top-level scenarios (`make signoff-scenarios`: every register read back, overflow, transmit reset with an access right after it, the core reset swept over a minimum and a 256-byte frame) | 5 passed, 0 failed (release runs) | 76776d8, 2478e98 |
+| Full-rate runs (runs/rates/results.md): the line full both ways at 256-byte, 4 KB and mixed line frames, 1,000 frames each way, host flow-controlled | 66.04, 1,036.17 and 552.68 words a frame, no gap word; 4.651, 4.790 and 4.776 Gb/s out (release runs, the same figures) | 76776d8, 2478e98 |
+| Reordering, duplicates and frames behind the window at full rate; key roll under full load | every run passes its checks (runs/rates/results.md, release run) | 2478e98 |
+| Latency, last bit in to first bit out on an idle output, limit 2 µs | seal at most 780.3 ns, open 1,505.1 ns (rate_latency, 60 to 4,096 bytes, release run) | 2478e98 |
 | Planted faults, each caught by its check (five of them single flag copies) | 9 of 9 | 01df318 |
 | Every port with its pin, bank, standard and clock pin (`flow/check_lpf.py`), and the generated pin table (`flow/pintable.py --check`) | 47 pins, 4 clock constraints; table matches | 01df318 |
 | No asynchronous reset on a core-domain flip-flop (`flow/check_resets.py`) | 54,115 flip-flops checked | 01df318 |
 | Synthesis and packing of the whole design (window 64) | 60,086 LUT4 and 57,842 flip-flops in synthesis; packed 71,009 of 83,640 logic cells (84 %) and 208 of 208 block RAMs, every one read through its output register (REGMODE OUTREG) | 20653f0 |
-| Every clock crossing found in the routed netlist is a documented one and within its bound (`make cdc`) | 17 kinds on runs 11a, 11r1 and 11r2; worst gray skew 1.77 ns against 6.67 ns, SPI held bus 2.07 ns against 11.60 ns (11a) | 986b070 and 76776d8 netlists (run 11) |
-| Hold on every clock and the I/O registers (`make sta`, OpenSTA on nextpnr's SDF) | met on runs 11a, 11r1 and 11r2, worst 0.317 ns; the check fails on a planted short path (`make sta-selftest`, release run) | 986b070 and 76776d8 netlists (run 11) |
-| Core clock and every SCLK after routing, with the seven-column regions (runs/pnr/run11.md) | core 97.15, 96.70 and 96.14 MHz against 93.76 on seeds 3, 1 and 2 (11a, 11r1, 11r2); receive SCLKs 155.93 to 171.41, transmit SCLKs 190.55 to 210.93 MHz against 150.01; ref_clk and spi_sck met; setup met in OpenSTA too | 986b070 and 76776d8 netlists |
-| Out of context (`make ooc`, seed 1, runs/signoff/ooc.txt): GHASH, cipher rounds, gcm_core, state units, link transmit, classifiers, seal pipe, hold buffer, seal store, register bus | 18 of 20 clocks met, among them gcm_core 138.87, seal pipe 128.88, open classifier 128.53 MHz against 125 (release run) | 76776d8 |
-| Line coverage by the top-level scenarios (runs/signoff/coverage.txt) | 97.6 % of 3,652 lines against 90 % (release run, 27 scenarios) | 76776d8 |
-| Smoke test on the synthesized netlist with Verilator's default optimisation, and the four-state runs in Icarus (runs/signoff/gatesim.txt, fourstate.txt) | smoke PASS (DFG on) on the release netlist with the testbench of 8ae384d; four-state 293 signals known after reset on the test netlist and the shipping image (release run) | 76776d8 |
+| `make pnr-seeds`: every clock, setup and hold, on the committed seed and at least one of three others (runs/pnr/run12.md) | "committed seed 3 met; 2 of 3 other seeds met": core 97.15, 96.70 and 96.14 MHz against 93.76 on seeds 3, 1 and 2, receive SCLKs 154.94 to 171.41 and transmit SCLKs 190.55 to 210.93 MHz against 150.01, ref_clk and spi_sck met, worst hold 0.317 ns; seed 4 misses the line receive SCLK (147.54 MHz, core 100.95) (release run) | 2478e98 |
+| Every clock crossing found in the routed netlist is a documented one and within its bound (`make cdc`) | passes on all four seeds of run 12; worst gray skew 1.77 ns against 6.67 ns, SPI held bus 2.07 ns against 11.60 ns (seed 3) (release run) | 2478e98 |
+| Hold on every clock and the I/O registers (`make sta`, OpenSTA on nextpnr's SDF) | met on all four seeds of run 12, worst 0.317 ns; the check fails on a planted short path (`make sta-selftest`) (release run) | 2478e98 |
+| Out of context (`make ooc`, seed 1, runs/signoff/ooc.txt): GHASH, cipher rounds, gcm_core, state units, link transmit, classifiers, seal pipe, hold buffer, seal store, register bus | 18 of 20 clocks met, among them gcm_core 138.87, seal pipe 128.88, open classifier 128.53 MHz against 125 (release run of 76776d8; the release run of 2478e98 repeated every figure but the seal pipe's, whose synthesis crashed, and the seal pipe alone then gave 128.88 again) | 76776d8, 2478e98 |
+| Line coverage by the top-level scenarios (runs/signoff/coverage.txt) | 97.6 % of 3,652 lines against 90 % (release runs, 27 scenarios) | 76776d8, 2478e98 |
+| Smoke test on the synthesized netlist with Verilator's default optimisation, and the four-state runs in Icarus (runs/signoff/gatesim.txt, fourstate.txt) | smoke PASS (DFG on); four-state 293 signals known after reset on the test netlist and the shipping image (release run) | 2478e98 |
 
 ### Open
 
 | Item | Figure | Commit |
 |---|---|---|
-| `make pnr-seeds` verdict with the committed nine-column regions (runs/pnr/run11.md, 11n) | fails: core 91.51 MHz on the committed seed 7 and 90.93 on seed 6 against 93.76; seed 1 84.81; seed 2 meets every clock, setup and hold (core 96.43); hold met on all four | 20653f0 |
-| Seven-column regions (11a, 11r1, 11r2) | every clock met, setup and hold, on seeds 3, 1 and 2, but seeds 7 and 6 do not legalise, so no four-seed run exists | 986b070 and 76776d8 netlists |
-| Timing-driven routing | router2 not converged (17,507 overused wires at iteration 14, run 9r), not rerun on the run-11 placements | bea28d8 netlist |
-| Field-upgrade image (window 128) routed | placed with the nine-column regions (core estimate 69.53 MHz) but not routed when recorded; last routed at 4acc7ba (8w: core 75.87 MHz, receive SCLKs fail) | 20653f0; 4acc7ba |
-| Out of context: link receive logic at 200 MHz, open pipe at 125 MHz | 178.64 and 110.13 MHz, seed 1 (runs/signoff/ooc.txt) | 76776d8 |
-| `make release` end to end | not finished (known issue 26) | 76776d8, a499fbf |
+| Seeds that legalise with the committed seven-column regions | seeds 7 and 6 of the seven tried do not (run 11); seed 4 routes but misses the line receive SCLK (147.54 MHz, run 12) | 986b070 netlist, 2478e98 |
+| Timing-driven routing | router2 not converged: 18,401 overused wires at iteration 77 on the placement of record (12r2), 17,507 at iteration 14 before the regions (9r) | 2478e98; bea28d8 netlist |
+| Field-upgrade image (window 128) routed | not routed at this netlist: the legaliser did not finish without regions or with seven columns (release run and four runs by hand); nine columns on seed 7 legalise, routing not finished when recorded (run 12); last routed at 4acc7ba (8w: core 75.87 MHz, receive SCLKs fail) | 2478e98; 4acc7ba |
+| Out of context: link receive logic at 200 MHz, open pipe at 125 MHz | 178.64 and 110.13 MHz, seed 1 (runs/signoff/ooc.txt) | 76776d8, 2478e98 |
+| `make release` | ran end to end at 2478e98 (2 h 42 min): 19 steps passed, 5 failed (out of context, and the four window-128 steps), known issues 5, 7 and 26 | 2478e98 |
 
 ## Known issues
 
 Each item is also in `doc/design_review.rst` where it is a review finding,
 and each failing test in `tests/known_misses.txt`.
 
-1. **The committed floorplan misses the core clock on three seeds of four.**
-   Three attempts have been made, and a fourth run varied the regions'
-   width (runs/pnr/run8.md, run9.md and run11.md). The
-   netlist changes (output registers and SECDED in its own cycle, GHASH in
-   two accumulators, registered unit boundaries) took the routed core from
-   58.85 to 85.77 MHz (8d, 4acc7ba); the fan-out copies of ee92e3f and a
-   region per link with the core's flip-flops kept out did not finish
-   routing with eleven-column regions (run 10). With seven columns (run 11,
-   986b070 and 76776d8 netlists, the RTL of HEAD) every routed seed meets
-   every clock, setup and hold: core 97.15, 96.70 and 96.14 MHz on seeds 3,
-   1 and 2 (margins 2.5 to 3.6 %), but the static placer's legaliser found
-   no site for some SCLK flip-flops on seeds 7 and 6, so `make pnr-seeds`
-   could not pass with them. The committed nine-column regions (20653f0)
-   legalise on every seed tried, and seed 2 meets every clock (96.43 MHz),
-   but seeds 7, 6 and 1 miss the core at 91.51, 90.93 and 84.81 MHz, with
-   one, one and three failing endpoints, so `make pnr-seeds` fails on the
-   committed seed; hold is met on all four. Four of the five failing
-   endpoints lie in the links' core-side logic, and the worst paths point
-   at the link FIFOs' block RAMs, which stand inside the regions while
-   their core-side readers must sit outside: on seed 7 the path runs from
-   the host receive FIFO's block through the receive core, 8.93 ns of its
-   10.93 ns being routing. Moving those blocks out of the regions was not
-   tried.
-2. **The receive SCLK margins are small.** With the regions every routed
-   run meets both receive SCLKs, but by 0.08 to 1.0 ns: the line receive
-   SCLK of run 11n seed 2 reaches 151.86 MHz against 150.01, and the worst
-   receive paths end at the training sequence's turning and loading copies
-   on every run. Without regions (8d) the placer legalised some receive SCLK
-   cells far from their bank and both receive SCLKs failed.
+1. **Timing closure depends on the seed.** With the seven-column SCLK
+   regions the committed seed 3 and seeds 1 and 2 meet every clock, setup
+   and hold, and `make pnr-seeds` passes (run 12, release run of 2478e98:
+   core 97.15, 96.70 and 96.14 MHz against 93.76). But the static placer's
+   legaliser finds no site for some SCLK flip-flops on seeds 7 and 6 (run
+   11), and seed 4 routes to a core of 100.95 MHz but misses the line
+   receive SCLK by 0.112 ns (147.54 MHz). The committed seed was moved from
+   7 to 3 after those runs, because seven columns do not legalise seed 7.
+   The core's margin is 2.5 to 3.6 % on the three seeds that meet. Nine
+   columns legalise on every seed tried but met the core clock on one seed
+   of four (run 11n, 20653f0): the link FIFOs' blocks and the core LUTs in
+   the regions' spare sites then stand further from the core flip-flops
+   outside. The history of the attempts is in runs/pnr/run8.md to
+   run12.md: output registers and SECDED in its own cycle, GHASH in two
+   accumulators and registered unit boundaries took the routed core from
+   58.85 to 85.77 MHz (8d), and the fan-out copies with a region per link
+   to 97.15 MHz (11a).
+2. **The receive SCLK margins are small.** The routed runs that meet keep
+   0.21 to 0.83 ns on the receive SCLKs (host 154.94 MHz on seed 2 of run
+   12), and seed 4 misses the line receive SCLK by 0.112 ns. On every run
+   the worst receive paths end at the training sequence's turning and
+   loading copies, five LUT levels after its state registers; on seed 4
+   the first net of that path crosses 33 rows of the 54-row region. Without
+   regions (8d) the placer legalised some receive SCLK cells far from their
+   bank and both receive SCLKs failed.
 3. **Router2 does not converge, and routing takes close to two hours.**
-   Router2 stood at 11,657 overused wires after 107 iterations on the 8d
-   placement of seed 7 (8r) and at 17,507 after 14 on the bea28d8 placement
-   of seed 1 (9r), where GHASH holds 18.0 % of the overuse and 13.9 % of
-   the cells (review T3); it was not run on the placements of run 11, so
-   the floorplan changes of run 11 have no router2 figure before and after.
-   Router1 finishes with the SCLK regions since they were narrowed (run 11:
-   6,090 to 7,400 s on a loaded machine), but not with eleven columns (run
-   10, stopped after about 9,000 s), and it is timing-driven only in its arc
-   order and rip-up costs.
+   On the placement of record (seed 3, seven-column regions, run 12r2)
+   router2 stood at 25,830 overused wires at iteration 14 and 18,401 at 77,
+   where it was stopped; before the regions it stood at 17,507 at iteration
+   14 on the bea28d8 placement of seed 1 (9r), where GHASH holds 18.0 % of
+   the overuse and 13.9 % of the cells (review T3), and at 11,657 after 107
+   iterations on 8d seed 7 (8r). The netlists differ as well as the
+   floorplans, because the static legaliser stalled on the fan-out netlist
+   without the regions (run 9). Routing stays with router1 (5,322 to 6,880 s a seed in run
+   12), which is timing-driven only in its arc order and rip-up costs.
 4. **Hold is checked in nextpnr's delay model.** OpenSTA on nextpnr's SDF
    meets hold on every clock (worst 0.317 ns), but that model gives the
    global clock networks no skew, so the margin is the flip-flop's own, and
    the SDF has no check inside the IOLOGIC, so the ECLK-to-SCLK transfer of
    the gearing is not timed (the fabric paths into and out of it are). The
    gate-level and four-state runs do not model timing.
-5. **The field-upgrade image has no routed run of the current netlist.** At
-   4acc7ba the window-128 image routed on seed 7 (run 8w, 6,451 s): core
-   75.87 MHz, receive SCLKs 140.81 (host) and 116.17 MHz (line), transmit
-   SCLKs met; its hold and crossings were not checked. At 20653f0 it
-   synthesizes to 63,236 LUT4 and 58,957 flip-flops and packs to 74,165 logic
-   cells (88 %) with 208 of 208 blocks on the same pins and clocks, and its
-   placement with the nine-column regions gave a core estimate of 69.53 MHz
-   and SCLK estimates of 152.46 MHz or more (run 11), but router1 still had
-   83,799 arcs to route after 6,159 s, when these figures were recorded.
+5. **The field-upgrade image has no routed run of the current netlist.**
+   At 2478e98 it synthesizes to 63,236 LUT4 and 58,957 flip-flops and packs
+   to 74,165 logic cells (88 %) with 208 of 208 blocks on the same pins and
+   clocks. The release run placed it without regions, as in 8w, and the
+   static legaliser went silent until `flow/pnr.sh` stopped it after 2,700
+   s, so the release run's four window-128 steps failed; by hand the same
+   happened with seven columns on seed 3, and HeAP did not finish either,
+   with or without regions (run 12). Nine columns legalise it on seed 7
+   (runs 11n and 12w9), and `flow/release.sh` now places it that way, a
+   change the release run of 2478e98 did not include; router1 had not
+   finished that placement when these figures were recorded (run 12). It
+   last routed at 4acc7ba, without regions (run 8w, 6,451 s): core 75.87
+   MHz, receive SCLKs 140.81 (host) and 116.17 MHz (line), transmit SCLKs
+   met; its hold and crossings were not checked.
 6. **No spare block RAM.** Both images use all 208 blocks, against 132 and
    148 in the requirements' estimate, because the S-box ROMs take 56 blocks
    at window 64 and 40 at window 128 (review finding B2). The replay tracker
@@ -187,9 +187,13 @@ and each failing test in `tests/known_misses.txt`.
    its state register, with a last net of 1.56 ns. The open pipe reaches
    110.13 MHz against 125, in its classifier: LUT-RAM reads behind a
    pointer 1.75 ns away feed nine LUT levels into the result register's
-   reset. Both meet their clocks on the routed runs of run 11, where the
-   receive SCLKs' worst paths end at the same turning and loading copies.
-   Earlier, on seed 2 of the merged changes, the seal pipe reached 118.34
+   reset. The release run of 2478e98 (same RTL) gave the same figures, but
+   Yosys crashed with a segmentation fault synthesizing the seal pipe, so
+   that run has no seal-pipe figure; the seal pipe alone on the same files
+   then reached 128.88 MHz again, and the crash's cause was not found. The
+   open pipe meets the core clock on the routed runs of run 12, but seed 4
+   misses the line receive SCLK on the same turning and loading logic as
+   the link receive harness (item 2). Earlier, on seed 2 of the merged changes, the seal pipe reached 118.34
    MHz (gcm_core's hash room). Nets of 100 loads or more remain inside
    gcm_core (issue_start 375, next_empty 361, feed_ready 526) and the seal
    pipe (job_take 199).
@@ -325,21 +329,18 @@ and each failing test in `tests/known_misses.txt`.
    events by forcing each unit's event output and measures to the register
    bus's request, one cycle after the SPI port's synchronizer. staging (S5)
    takes its steps after a core reset with the board reset.
-26. **`make release` has not finished end to end.** It rebuilds every
-   full-size result from a clean checkout of HEAD in five parallel streams.
-   The run of 76776d8 (seven-column regions) passed CI (make ci), the model
-   checks, the hold-check self-test, coverage, four-state, four-state on the
-   shipping image, the long scenarios and the rate runs; `make ooc` failed
-   on the two known misses (item 7); gatesim failed to build (review U5,
-   fixed since); seeds 1 and 2 routed and met every clock, seeds 7 and 6 did
-   not place, so `make pnr-seeds`, the bitstream and the crossing steps
-   (which still had the old reset entry) failed, and its window-128 run was
-   stopped to free the machine. The run of a499fbf (nine-column regions)
-   had passed CI, the model checks, the self-test, coverage, gatesim,
-   four-state, the long scenarios and the rate runs, and failed `make ooc`
-   on the same two misses, when these figures were recorded; of its
-   place-and-route streams only seed 2 had finished, with exactly the
-   figures of run 11n seed 2.
+26. **`make release` passes only in part.** It rebuilds every full-size
+   result from a clean checkout of HEAD in five parallel streams. The run of
+   2478e98 finished end to end in 2 h 42 min: CI (2,972 passed), the model
+   checks, the hold-check self-test, coverage, gatesim, both four-state
+   steps, the long scenarios, the rate runs, `make pnr-seeds`, the census
+   and crossing steps of all four seeds and the shipping bitstream passed;
+   `make ooc` failed on the two known misses (item 7) and on a Yosys
+   segmentation fault in the seal pipe's synthesis, which did not repeat
+   when that run was repeated alone; and the four window-128 steps failed
+   because its placement did not legalise without regions (item 5). The
+   window-128 stream of `flow/release.sh` was changed after that run and
+   has not been run by it.
 27. **Reset inside the open pipe.** Each sub-unit of the open pipe takes
    its own copy of the core reset, a cycle after the rest of the core; its
    ports stay idle through both cycles. A classifier table write already
