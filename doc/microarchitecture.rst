@@ -497,8 +497,9 @@ committed seed is 3; nine columns legalise on every seed but place the link
 FIFOs' blocks and the core LUTs in the regions' spare sites further from the
 core flip-flops outside, and met the core clock on one seed of four
 (``runs/pnr/run11.md``, ``run12.md``). The field-upgrade image, at 88 % of
-the logic cells, legalises only with nine-column regions on seed 7 among
-the placements tried, so the release run places it that way.
+the logic cells, did not legalise without the regions at the current
+netlist, and with them it legalised on seed 7 (seven and nine columns) but
+not on seed 3, so ``flow/release.sh`` places it with nine columns on seed 7.
 
 ======= ===================================================================
 Row     Block RAMs, left to right

@@ -137,13 +137,12 @@ with open(os.environ.get("FLOORPLAN_OUT", "/dev/stdout"), "w") as out:
 # 1,090 LUTs per link, 3.5 flip-flops a tile against 5.8 in the rest of the die, whose flip-flop
 # slots it took away; the three columns beside each region then held 7.8 LUTs a tile of 8
 # (runs/pnr/run11.md). Seven columns (350 placeable tiles, 5.0 flip-flops a tile) are the
-# default: every seed that they legalised routed with every clock met (seeds 3, 1 and 2), but
-# they left the static placer's legaliser without a site on seeds 7 and 6 of the seven tried,
-# because a flip-flop needs a slice whose other flip-flop shares its clock, reset and enable,
-# and the SCLK logic has 130 such groups; the committed seed is therefore 3 (Makefile). Nine
-# columns (about 3.9 a tile) legalised on every seed but met the core clock on one seed of four,
-# since the link FIFOs' blocks and the core LUTs in the regions' spare sites then stood further
-# from the core flip-flops outside (run 11n). Keeping the core's carry chains and PFUMX pairs out
+# default: seeds 3, 1 and 2 routed with every clock met and seed 4 missed the line receive
+# SCLK by 0.112 ns (run 12), but the static placer's legaliser did not finish seeds 7 and 6,
+# probably because a flip-flop needs a slice whose other flip-flop shares its clock, reset and
+# enable, and the SCLK logic has 130 such groups; the committed seed is therefore 3 (Makefile).
+# Nine columns (about 3.9 a tile) legalised on every seed but met the core clock on one seed of
+# four; on its worst paths core logic in a region reached core flip-flops outside (run 11n). Keeping the core's carry chains and PFUMX pairs out
 # of the regions as well stalled that legaliser on all eight placements tried, and
 # SCLK_REGION_LUTS=0, which keeps every core LUT out, on both.
 def sclk_regions():

@@ -66,7 +66,10 @@ if [ "$floorplan" != "none" ]; then
   [ -f "$floorplan" ] || { echo "no floorplan $floorplan" >&2; exit 1; }
   args+=(--pre-place "$floorplan")
 fi
-echo "nextpnr-ecp5 ${args[*]} (settings: ${settings[*]:-none})" > "$out/command_$seed.txt"
+{
+  echo "nextpnr-ecp5 ${args[*]} (settings: ${settings[*]:-none})"
+  echo "floorplan: SCLK_REGIONS=${SCLK_REGIONS:-default} SCLK_REGION_COLUMNS=${SCLK_REGION_COLUMNS:-default} SCLK_REGION_LUTS=${SCLK_REGION_LUTS:-default}"
+} > "$out/command_$seed.txt"
 
 # The static placer's strict legaliser can search without end for a cell that no slice will
 # take, and says nothing while it does (runs/pnr/run11.md). Every other stage writes to the log

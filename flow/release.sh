@@ -50,7 +50,7 @@ stream_w64() {
 # the field-upgrade image, with hold and crossings. At 88 % of the logic cells the static
 # placer's legaliser did not finish it without regions, nor with the seven-column regions on
 # seed 3, within 2,700 s (runs/pnr/run12.md); nine-column regions on seed 7 legalise it (runs 11n
-# and 12w9), so it is placed that way; router1 still had 81,972 arcs to route after 6,633 s in 11n.
+# and 12w9), so it is placed that way; router1 still had 66,574 arcs to route after 8,982 s in 11n.
 W128_SEED=7
 stream_w128() {
   # a build folder of its own, so that its synthesis stage log is not the shipping image's

@@ -110,9 +110,9 @@ figures name the netlist's commit and the run record in `runs/pnr/`.
 |---|---|---|
 | Seeds that legalise with the committed seven-column regions | seeds 7 and 6 of the seven tried do not (run 11); seed 4 routes but misses the line receive SCLK (147.54 MHz, run 12) | 986b070 netlist, 2478e98 |
 | Timing-driven routing | router2 not converged: 18,401 overused wires at iteration 77 on the placement of record (12r2), 17,507 at iteration 14 before the regions (9r) | 2478e98; bea28d8 netlist |
-| Field-upgrade image (window 128) routed | not routed at this netlist: the legaliser did not finish without regions or with seven columns (release run and four runs by hand); nine columns on seed 7 legalise, routing not finished when recorded (run 12); last routed at 4acc7ba (8w: core 75.87 MHz, receive SCLKs fail) | 2478e98; 4acc7ba |
+| Field-upgrade image (window 128) routed | not routed at this netlist: the static legaliser did not finish without regions (release run on seed 3, by hand on seed 7) or with seven columns on seed 3, and HeAP did not finish with or without regions; seven and nine columns on seed 7 legalise, but router1 has not finished either placement (run 12); last routed at 4acc7ba (8w: core 75.87 MHz, receive SCLKs fail) | 2478e98; 4acc7ba |
 | Out of context: link receive logic at 200 MHz, open pipe at 125 MHz | 178.64 and 110.13 MHz, seed 1 (runs/signoff/ooc.txt) | 76776d8, 2478e98 |
-| `make release` | ran end to end at 2478e98 (2 h 42 min): 19 steps passed, 5 failed (out of context, and the four window-128 steps), known issues 5, 7 and 26 | 2478e98 |
+| `make release` | ran end to end at 2478e98 (2 h 36 min): 19 steps passed, 5 failed (out of context, and the four window-128 steps), known issues 5, 7 and 26 | 2478e98 |
 
 ## Known issues
 
@@ -123,15 +123,17 @@ and each failing test in `tests/known_misses.txt`.
    regions the committed seed 3 and seeds 1 and 2 meet every clock, setup
    and hold, and `make pnr-seeds` passes (run 12, release run of 2478e98:
    core 97.15, 96.70 and 96.14 MHz against 93.76). But the static placer's
-   legaliser finds no site for some SCLK flip-flops on seeds 7 and 6 (run
-   11), and seed 4 routes to a core of 100.95 MHz but misses the line
+   legaliser did not finish on seeds 7 and 6 (run 11: seed 7 stopped with
+   its own "Unable to find legal placement" error, seed 6 was stopped while
+   silent), and seed 4 routes to a core of 100.95 MHz but misses the line
    receive SCLK by 0.112 ns (147.54 MHz). The committed seed was moved from
    7 to 3 after those runs, because seven columns do not legalise seed 7.
    The core's margin is 2.5 to 3.6 % on the three seeds that meet. Nine
    columns legalise on every seed tried but met the core clock on one seed
-   of four (run 11n, 20653f0): the link FIFOs' blocks and the core LUTs in
-   the regions' spare sites then stand further from the core flip-flops
-   outside. The history of the attempts is in runs/pnr/run8.md to
+   of four (run 11n, 20653f0). On the two worst paths analysed there (seeds
+   7 and 6) core logic inside a region, beside a link FIFO block or in the
+   region's spare LUT sites, reached core flip-flops outside it; seed 1, the
+   worst miss, was not analysed. The history of the attempts is in runs/pnr/run8.md to
    run12.md: output registers and SECDED in its own cycle, GHASH in two
    accumulators and registered unit boundaries took the routed core from
    58.85 to 85.77 MHz (8d), and the fan-out copies with a region per link
@@ -139,9 +141,11 @@ and each failing test in `tests/known_misses.txt`.
 2. **The receive SCLK margins are small.** The routed runs that meet keep
    0.21 to 0.83 ns on the receive SCLKs (host 154.94 MHz on seed 2 of run
    12), and seed 4 misses the line receive SCLK by 0.112 ns. On every run
-   the worst receive paths end at the training sequence's turning and
-   loading copies, five LUT levels after its state registers; on seed 4
-   the first net of that path crosses 33 rows of the 54-row region. Without
+   of run 12 the worst receive paths end in the training sequence's
+   loading and turning logic (its ring-enable copies, `loading_next`'s own
+   register or an `aligned` register), four to seven LUT levels after its
+   state registers; on seed 4 the first net of that path crosses 33 rows of
+   the 54-row region. Without
    regions (8d) the placer legalised some receive SCLK cells far from their
    bank and both receive SCLKs failed.
 3. **Router2 does not converge, and routing takes close to two hours.**
@@ -331,14 +335,15 @@ and each failing test in `tests/known_misses.txt`.
    takes its steps after a core reset with the board reset.
 26. **`make release` passes only in part.** It rebuilds every full-size
    result from a clean checkout of HEAD in five parallel streams. The run of
-   2478e98 finished end to end in 2 h 42 min: CI (2,972 passed), the model
+   2478e98 finished end to end in 2 h 36 min: CI (2,972 passed), the model
    checks, the hold-check self-test, coverage, gatesim, both four-state
    steps, the long scenarios, the rate runs, `make pnr-seeds`, the census
    and crossing steps of all four seeds and the shipping bitstream passed;
    `make ooc` failed on the two known misses (item 7) and on a Yosys
    segmentation fault in the seal pipe's synthesis, which did not repeat
    when that run was repeated alone; and the four window-128 steps failed
-   because its placement did not legalise without regions (item 5). The
+   because its placement was stopped after 2,700 s of silence in the
+   static legaliser, without regions (item 5). The
    window-128 stream of `flow/release.sh` was changed after that run and
    has not been run by it.
 27. **Reset inside the open pipe.** Each sub-unit of the open pipe takes

@@ -38,7 +38,8 @@ receive SCLK by 0.112 ns on three endpoints. OpenSTA's setup slacks agree with n
 on every clock.
 
 The runs repeat earlier ones exactly. Seeds 3, 1 and 2 placed to the same placement files as
-11a and the release run of 76776d8 (MD5 of `placement_3.tsv` and `placement_1.tsv` equal), and
+11a and the release run of 76776d8 (MD5 of `placement_3.tsv`, `placement_1.tsv` and `placement_2.tsv` equal; seed 4's equals
+the placement of seed 4 placed by hand in run 11 and stopped early in routing), and
 router1 routed them in the same 1,076,201, 1,115,999 and 1,091,885 iterations to the same
 figures, so the record of run 11 (worst paths, crossings) holds for them, and `run11_placement.png`
 (11a) is the placement of record. Their routing took
@@ -46,7 +47,7 @@ figures, so the record of run 11 (worst paths, crossings) holds for them, and `r
 
 ## Before and after, per clock
 
-Routed MHz; worst of the seeds that were routed, and in brackets the committed seed.
+Routed MHz, the range over the four seeds, and in brackets the committed seed.
 
 | Clock | 11n: nine columns, seeds 7, 1, 2, 6 (20653f0) | 12: seven columns, seeds 3, 1, 2, 4 (2478e98) | Constraint |
 |---|---|---|---|
@@ -60,7 +61,9 @@ Routed MHz; worst of the seeds that were routed, and in brackets the committed s
 | worst hold | 0.317 ns | 0.317 ns | 0 |
 
 Placer estimates of the core clock were 72.78 to 75.09 MHz on the four placements (73.14 on
-seed 3) and of the receive SCLKs 138.10 to 161.32 MHz, all below the routed figures as before.
+seed 3), far below the routed figures. Its receive SCLK estimates (138.10 to 161.32 MHz) were
+below the routed figures except for seed 3's host receive SCLK (161.32 estimated, 155.93
+routed, as in 11a).
 
 ## Census
 
@@ -76,16 +79,20 @@ Clock         From                 To                     Ends    Worst   bram s
 line_rx_sclk  u_line_link          u_line_link               3   -0.112      0      0      0      0      0
 ```
 
-OpenSTA names them: the loading copies of both ring enables (-0.112 and -0.109 ns) and
+OpenSTA names them: loading copies 0 and 1 of the nine ring-enable copies (-0.112 and -0.109
+ns) and
 `loading_next`'s own register (-0.060 ns).
 
-Its worst path runs from the training's `seen_m` register at (120,43) through five LUT levels
-(`settled`, `aligned`, `empty`, `loading_next`) into a loading copy at (120,73): 1.48 ns of
+Its worst path runs from the training's `seen_m` register at (120,43) through six LUT levels
+(two on `seen_m`, then `settled`, `aligned`, `empty` and `loading_next`) into a loading copy at
+(120,73): 1.48 ns of
 logic and 5.30 ns of routing, 2.14 ns of it the first net, which crosses 33 rows of the region.
 The region is seven columns wide and 54 rows tall, so the training logic of one link can spread
-over most of its height. This is the same logic that limits the link receive harness out of
-context (178.64 MHz against 200, README known issue 7) and the worst receive path on every run
-of run 11.
+over most of its height. The same loading and turning logic limits the link receive harness
+out of context (178.64 MHz against 200, five LUT levels there, README known issue 7). On the
+other seeds the worst receive paths end in the same logic, at a ring-enable copy, at
+`loading_next`'s own register (line, seed 2) or at an `aligned` register (host, seed 4), after
+four to seven LUT levels.
 
 ## Crossings
 
@@ -111,8 +118,8 @@ MD5), run by hand beside the release run and stopped after 77 iterations:
 
 Before the regions, on the bea28d8 placement of seed 1 without them (9r), router2 stood at
 17,507 at iteration 14, and on 8d seed 7 (8r) at 11,657 after 107 iterations. The regions and
-the fan-out copies together therefore raise router2's overuse at iteration 14 by about half,
-and it levels off near 18,400 instead of converging. The two placements differ in netlist as
+the fan-out copies together appear to raise router2's overuse at iteration 14 by about half,
+and it levels off near 18,400 instead of converging. The two placements differ in seed and netlist as
 well as floorplan (the static legaliser stalled on the fan-out netlist without the regions, run
 9), so the share of each is not separated. Routing stays with router1.
 
@@ -139,19 +146,30 @@ netlist, beside the release run:
 | 12w9 | static | nine columns | 7 | legalised to the placement of the window-128 run of 11n, whose routing it repeats arc for arc (94,705 arcs left at iteration 760,000 in both); not finished when recorded |
 | release 76776d8 | static | seven columns | 7 | legalised (core estimate 68.35 MHz); 109,777 arcs left after 4,764 s, stopped |
 
-The static legaliser (nextpnr's common/place/placer_static.cc, read in its published source)
-places one cell at a time at random sites around its solver position within a growing radius,
-and where no free legal site is found it rips up a placed cell, which goes back into its queue;
-it gives up only after eight tries per cell of the design. At 88 % of the logic cells, with the
-SCLK logic's many small clock, reset and enable groups, that queue did not drain within 45
-minutes on four of the six placements. Nine columns on seed 7 legalise (as at 20653f0), so
-`flow/release.sh` now places the window-128 image that way; that change came after this release
-run and has not been run by it.
+Of the five static placements, three went silent in the strict legaliser (none with seven
+columns on seed 7 or nine on seed 7), and both HeAP runs were stopped, 12wh after logging 14
+slow iterations and 12whr while silent. The static legaliser (nextpnr's
+common/place/placer_static.cc, read in its published source) places one cell at a time at
+random sites around its solver position within a growing radius, and where no free legal site
+is found it rips up a placed cell, which goes back into its queue. The whole queue gives up
+after about eight tries per cell of the design, but the search for one cell has no limit of its
+own, so a silent log may be one cell that fits nowhere as well as a queue that does not drain;
+which of the two happened here was not found out. Both static runs without regions went silent,
+so the SCLK logic's small clock, reset and enable groups are not the whole cause at 88 % of the
+logic cells. Nine columns on seed 7 legalise (as in 11n), so `flow/release.sh` now places the
+window-128 image that way; that change came after this release run and has not been run by it.
+
+The runs by hand were made from a checkout of 4264709, whose RTL and flow are those of 2478e98
+except the floorplan's default width (nine columns there). The width of each was set in the
+environment (`SCLK_REGION_COLUMNS=7` for 12r2, 12w3r and 12whr, `SCLK_REGION_COLUMNS=9` for
+12w9, `SCLK_REGIONS=0` for 12w7n and 12wh) and is not written to nextpnr's log; 12r2 and 12w9
+placed to the same placements as the release run's seed 3 and 11n's window-128 run. From
+this run on, `flow/pnr.sh` writes the floorplan settings into `command_SEED.txt`.
 
 ## Release run
 
 `make release` on a clean clone of 2478e98 (`flow/release.sh`, five streams side by side, 2 h
-42 min, 14:33 to 17:15 UTC):
+36 min, 14:33 to 17:09 UTC):
 
 ```
 release of 2478e985b70295a8e6bc48f5bd50152d871fbcc7: 19 passed, 5 failed
