@@ -48,9 +48,9 @@ with `synth_ecp5`, the reset-structure, pin-plan and packing checks, and the
 planted faults of `tests/mutation/table.tsv`, then prints one count. The run
 passes only when every failing test is listed, with its reason, in
 `tests/known_misses.txt`; the listed misses still run and still show as
-failed. It took 32 minutes on the 15-core build machine at 1ec934e, with
-five place-and-route runs beside it, most of it the top-level scenarios
-(1,913 s) side by side with the unit tests (1,135 s) and synthesis (632 s);
+failed. It took 35 minutes on the 15-core build machine at a629ca5, with
+a place-and-route run beside it, most of it the top-level scenarios
+(2,097 s) side by side with the unit tests (1,371 s) and synthesis (772 s);
 at 4f72851, on a less loaded machine, it took 17 minutes.
 
 Full-size runs are separate targets:
@@ -83,7 +83,7 @@ figures name the netlist's commit and the run record in `runs/pnr/`.
 
 | Item | Figure | Commit |
 |---|---|---|
-| CI on a clean clone (`.ci/run`) | 2,972 passed, 0 failed, no listed miss; 28 minutes beside six place-and-route runs (unit tests 921 s, top-level scenarios 1,679 s); the same count at 01df318; 17 minutes at 4f72851 on a less loaded machine | 166d416, 01df318 |
+| CI on a clean clone (`.ci/run`) | 2,972 passed, 0 failed, no listed miss; 35 minutes beside a place-and-route run (unit tests 1,371 s, top-level scenarios 2,097 s, synthesis 772 s); the same count at 166d416 (28 minutes) and in the release run's `make ci`; 17 minutes at 4f72851 on a less loaded machine | a629ca5, 2478e98, 166d416 |
 | Reference model against the GCM paper's AES-256 cases 13 to 18, Python cryptography and engine cases | 2,784 passed, 0 failed | 01df318 |
 | Message model (2 senders, window 2, network reordering, duplicating and dropping) | 8,931,301 states, no error, 249 s in the release run; broken variants fail | 2478e98 |
 | Pipeline model, cycle by cycle with the real read path and the stall rule (runs/model/pipeline.txt) | 190,680 (open) and 414,977 (seal) states, no error; the variants without the stall and with a stall one cycle short fail (release run) | 2478e98 |
