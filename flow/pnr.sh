@@ -74,6 +74,7 @@ fi
 # The static placer's strict legaliser can search without end for a cell that no slice will
 # take, and says nothing while it does (runs/pnr/run11.md). Every other stage writes to the log
 # at least every few minutes, so a log that stays still for STALL_LIMIT seconds stops the run.
+# TIME_LIMIT, if set, stops a run that is still going after that many seconds.
 status=0
 FLOORPLAN_OUT="$out/floorplan_$seed.txt" PLACEMENT_OUT="$out/placement_$seed.tsv" nextpnr-ecp5 "${args[@]}" --textcfg "$out/tse_top_$seed.config" \
   --write "$out/routed_$seed.json" </dev/null >/dev/null 2>"$out/pnr_$seed.stderr" &
@@ -81,8 +82,16 @@ pnr=$!
 limit=${STALL_LIMIT:-2700}
 last_size=-1
 still=0
+elapsed=0
 while kill -0 "$pnr" 2>/dev/null; do
   sleep 30
+  elapsed=$((elapsed + 30))
+  if [ -n "${TIME_LIMIT:-}" ] && [ "$elapsed" -ge "$TIME_LIMIT" ]; then
+    kill "$pnr" 2>/dev/null
+    wait "$pnr" 2>/dev/null || true
+    echo "pnr.sh: seed $seed stopped after $TIME_LIMIT s, the time limit, at: $(tail -n 1 "$out/pnr_$seed.log")" >&2
+    exit 1
+  fi
   size=$(stat -c %s "$out/pnr_$seed.log" 2>/dev/null || echo 0)
   if [ "$size" = "$last_size" ]; then still=$((still + 30)); else still=0; last_size=$size; fi
   if [ "$still" -ge "$limit" ]; then

@@ -50,12 +50,13 @@ stream_w64() {
 # the field-upgrade image, with hold and crossings. At 88 % of the logic cells the static
 # placer's legaliser did not finish it without regions, nor with the seven-column regions on
 # seed 3, within 2,700 s (runs/pnr/run12.md); nine-column regions on seed 7 legalise it (runs 11n
-# and 12w9), so it is placed that way; router1 still had 66,574 arcs to route after 8,982 s in 11n.
+# and 12w9), so it is placed that way. Router1 still had 66,574 arcs to route after 8,982 s in
+# 11n, so the run is stopped after three hours and then fails, to let the release run finish.
 W128_SEED=7
 stream_w128() {
   # a build folder of its own, so that its synthesis stage log is not the shipping image's
   local b=$build/w128
-  step pnr-w128 env SCLK_REGION_COLUMNS=9 make pnr BUILD="$b" WINDOW=128 SEED=$W128_SEED
+  step pnr-w128 env SCLK_REGION_COLUMNS=9 TIME_LIMIT=10800 make pnr BUILD="$b" WINDOW=128 SEED=$W128_SEED
   step sta-w128 make sta BUILD="$b" WINDOW=128 SEED=$W128_SEED STA_DIR="$b/sta/w128_$W128_SEED"
   step cdc-w128 make cdc BUILD="$b" WINDOW=128 SEED=$W128_SEED STA_DIR="$b/sta/w128_$W128_SEED"
   step bitstream-w128 ecppack --compress "$b/synth/w128/tse_top_$W128_SEED.config" "$b/synth/w128/tse_top_$W128_SEED.bit"

@@ -59,7 +59,7 @@ Full-size runs are separate targets:
 |---|---|
 | `make model` | the Murphi models, and their broken variants, which must fail |
 | `make ooc` | out-of-context timing of the critical units |
-| `make pnr` | full-device place and route of the committed seed (3) with the real LPF and the floorplan (block RAMs pinned, each link's 150 MHz logic in a region seven columns wide beside its bank with the core's flip-flops kept out), timing-driven placement and router1, stopped if its log stays still for `STALL_LIMIT` seconds (2,700) (`SEED`, `WINDOW=128`, `PLACER`, `ROUTER=router2` with `ROUTER2_WEIGHTS=default` and `ROUTER2_ESTIMATE`, `TMG_RIPUP=1` for router1's timing-driven rip-up, `THREADS`, `FLOORPLAN=none`, `SCLK_REGIONS=0` for no regions, `SCLK_REGION_COLUMNS` for their width, `TIMING_DRIVEN=0` for wire-length placement, and `HEATMAP` for router2's congestion maps choose otherwise) |
+| `make pnr` | full-device place and route of the committed seed (3) with the real LPF and the floorplan (block RAMs pinned, each link's 150 MHz logic in a region seven columns wide beside its bank with the core's flip-flops kept out), timing-driven placement and router1, stopped if its log stays still for `STALL_LIMIT` seconds (2,700) or runs longer than `TIME_LIMIT` seconds (`SEED`, `WINDOW=128`, `PLACER`, `ROUTER=router2` with `ROUTER2_WEIGHTS=default` and `ROUTER2_ESTIMATE`, `TMG_RIPUP=1` for router1's timing-driven rip-up, `THREADS`, `FLOORPLAN=none`, `SCLK_REGIONS=0` for no regions, `SCLK_REGION_COLUMNS` for their width, `TIMING_DRIVEN=0` for wire-length placement, and `HEATMAP` for router2's congestion maps choose otherwise) |
 | `make pnr-seeds` | the committed seed (3) and seeds 1, 2 and 4 side by side, then OpenSTA setup and hold on each; fails unless every clock and hold is met on the committed seed and on one of the others (`flow/check_seeds.py`) |
 | `make sta`, `make census`, `make cdc` | for one routed run (`ROUTED`, `SEED`): setup and hold of every clock in OpenSTA from nextpnr's SDF, the failing endpoints counted by unit and cause, and every clock crossing against its bound in the routed delays |
 | `make sta-selftest` | the hold check on a small routed probe, which must fail with a planted short path |
@@ -173,8 +173,11 @@ and each failing test in `tests/known_misses.txt`.
    happened with seven columns on seed 3, and HeAP did not finish either,
    with or without regions (run 12). Nine columns legalise it on seed 7
    (runs 11n and 12w9), and `flow/release.sh` now places it that way, a
-   change the release run of 2478e98 did not include; router1 had not
-   finished that placement when these figures were recorded (run 12). It
+   change the release run of 2478e98 did not include. Router1 is far from
+   finishing that placement: 66,574 arcs were left after 8,982 s in 11n and
+   76,372 after 6,624 s in 12w9, so the release script stops it after
+   three hours and the step fails. Routing the upgrade image needs a
+   netlist or floorplan change first. It
    last routed at 4acc7ba, without regions (run 8w, 6,451 s): core 75.87
    MHz, receive SCLKs 140.81 (host) and 116.17 MHz (line), transmit SCLKs
    met; its hold and crossings were not checked.

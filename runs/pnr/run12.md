@@ -143,7 +143,7 @@ netlist, beside the release run:
 | 12w3r | static | seven columns | 3 | legaliser silent, stopped after 2,700 s |
 | 12wh | HeAP | none | 3 | 14 spreading iterations in about two hours (the 14th 2,324 s), stopped |
 | 12whr | HeAP | seven columns | 3 | silent after its second iteration, stopped after 2,700 s |
-| 12w9 | static | nine columns | 7 | legalised to the placement of the window-128 run of 11n, whose routing it repeats arc for arc (94,705 arcs left at iteration 760,000 in both); not finished when recorded |
+| 12w9 | static | nine columns | 7 | legalised to the placement of the window-128 run of 11n, whose routing it repeats arc for arc (94,705 arcs left at iteration 760,000 in both); 76,372 arcs left after 6,624 s (935,000 iterations), stopped |
 | release 76776d8 | static | seven columns | 7 | legalised (core estimate 68.35 MHz); 109,777 arcs left after 4,764 s, stopped |
 
 Of the five static placements, three went silent in the strict legaliser (none with seven
@@ -157,7 +157,10 @@ own, so a silent log may be one cell that fits nowhere as well as a queue that d
 which of the two happened here was not found out. Both static runs without regions went silent,
 so the SCLK logic's small clock, reset and enable groups are not the whole cause at 88 % of the
 logic cells. Nine columns on seed 7 legalise (as in 11n), so `flow/release.sh` now places the
-window-128 image that way; that change came after this release run and has not been run by it.
+window-128 image that way, with a time limit of three hours (`TIME_LIMIT`, new in
+`flow/pnr.sh`), because router1 left 66,574 arcs after 8,982 s in 11n and 76,372 after 6,624
+s in 12w9, so the release run ends with that step failed rather than running for most of a
+day. Those changes came after this release run and have not been run by it.
 
 The runs by hand were made from a checkout of 4264709, whose RTL and flow are those of 2478e98
 except the floorplan's default width (nine columns there). The width of each was set in the
