@@ -521,7 +521,7 @@ middle of the die. The replay tracker takes whatever sites are left in each
 row, 44 blocks at window 64 and 60 at window 128, where the ciphers have five
 block-RAM rounds instead of seven. Every block of the device is in use.
 With this floorplan and router1 the shipping image routes, and with the
-SCLK regions below it meets every clock on the committed seed 3 and on
+SCLK regions above it meets every clock on the committed seed 3 and on
 seeds 1 and 2 (``runs/pnr/run12.md``).
 
 Logic as placed
