@@ -48,10 +48,9 @@ with `synth_ecp5`, the reset-structure, pin-plan and packing checks, and the
 planted faults of `tests/mutation/table.tsv`, then prints one count. The run
 passes only when every failing test is listed, with its reason, in
 `tests/known_misses.txt`; the listed misses still run and still show as
-failed. It took 35 minutes on the 15-core build machine at a629ca5, with
-a place-and-route run beside it, most of it the top-level scenarios
-(2,097 s) side by side with the unit tests (1,371 s) and synthesis (772 s);
-at 4f72851, on a less loaded machine, it took 17 minutes.
+failed. It took 30 minutes on the 15-core build machine at 9eebb10, with
+nothing else running, most of it the top-level scenarios (1,782 s) side by
+side with the unit tests (956 s) and synthesis (544 s).
 
 Full-size runs are separate targets:
 
@@ -83,7 +82,7 @@ figures name the netlist's commit and the run record in `runs/pnr/`.
 
 | Item | Figure | Commit |
 |---|---|---|
-| CI on a clean clone (`.ci/run`) | 2,972 passed, 0 failed, no listed miss; 35 minutes beside a place-and-route run (unit tests 1,371 s, top-level scenarios 2,097 s, synthesis 772 s); the same count at 166d416 (28 minutes) and in the release run's `make ci`; 17 minutes at 4f72851 on a less loaded machine | a629ca5, 2478e98, 166d416 |
+| CI on a clean clone (`.ci/run`) | 2,972 passed, 0 failed, no listed miss; 30 minutes with no other run on the machine (unit tests 956 s, top-level scenarios 1,782 s, synthesis 544 s); the same count at a629ca5 (35 minutes beside a place-and-route run), at 166d416 and in the release run's `make ci` | 9eebb10, a629ca5, 2478e98 |
 | Reference model against the GCM paper's AES-256 cases 13 to 18, Python cryptography and engine cases | 2,784 passed, 0 failed | 01df318 |
 | Message model (2 senders, window 2, network reordering, duplicating and dropping) | 8,931,301 states, no error, 249 s in the release run; broken variants fail | 2478e98 |
 | Pipeline model, cycle by cycle with the real read path and the stall rule (runs/model/pipeline.txt) | 190,680 (open) and 414,977 (seal) states, no error; the variants without the stall and with a stall one cycle short fail (release run) | 2478e98 |
@@ -354,3 +353,8 @@ and each failing test in `tests/known_misses.txt`.
    ports stay idle through both cycles. A classifier table write already
    under way in the first cycle of a core reset now completes, where it was
    suppressed before.
+28. **CI takes longer than twenty minutes.** `.ci/run` took 30 minutes on
+   the build machine with nothing else running at 9eebb10 (17 minutes at
+   4f72851, before the reset, error-injection, counter and copy-check
+   scenarios were added). The top-level scenarios, run side by side, set
+   the time (1,782 s); they have not been split or shortened.
