@@ -354,7 +354,7 @@ and each failing test in `tests/known_misses.txt`.
    under way in the first cycle of a core reset now completes, where it was
    suppressed before.
 28. **CI takes longer than twenty minutes.** `.ci/run` took 30 minutes on
-   the build machine with nothing else running at 9eebb10 (17 minutes at
-   4f72851, before the reset, error-injection, counter and copy-check
-   scenarios were added). The top-level scenarios, run side by side, set
-   the time (1,782 s); they have not been split or shortened.
+   the build machine with nothing else running at 9eebb10, against 17
+   minutes at 4f72851; what added the time since was not measured. The
+   top-level scenarios, run side by side, set the time (1,782 s); they
+   have not been split or shortened.
