@@ -26,7 +26,7 @@ BINARY := $(BUILD)/obj/Vtb_top
 
 VFLAGS := --binary --timing -O2 --timescale 1ps/1fs -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_top -GWINDOW=$(WINDOW) -I$(TB) -I$(MODEL_INC) -I$(ROOT)/rtl/common \
-  $(addprefix +define+,$(DEFINES)) -CFLAGS "-O2" -j $(JOBS)
+  $(addprefix +define+,$(DEFINES)) -CFLAGS "-O2" -MAKEFLAGS "-f $(TB)/obj_flags.mk" -j $(JOBS)
 
 .PHONY: all model clean
 
@@ -35,7 +35,8 @@ all: $(BINARY)
 model:
 	$(MAKE) -C $(ROOT)/model lib BUILD=$(MODEL_BUILD)
 
-$(BINARY): $(TB_PACKAGE) $(TB_SOURCES) $(TB_INCLUDES) $(RTL) $(PRIMITIVES) $(MODEL_INC)/tse_model.svh | model
+# tb/obj_flags.mk compiles the file of the testbench's initial blocks at -O0 (see there)
+$(BINARY): $(TB_PACKAGE) $(TB_SOURCES) $(TB_INCLUDES) $(RTL) $(PRIMITIVES) $(MODEL_INC)/tse_model.svh $(TB)/obj_flags.mk | model
 	@test -s $(RTL_LIST) || { echo "missing design file list $(RTL_LIST)" >&2; exit 1; }
 	@test -f $(MODEL_LIB) || { echo "missing model library $(MODEL_LIB)" >&2; exit 1; }
 	@mkdir -p $(BUILD)

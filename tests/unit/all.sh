@@ -24,10 +24,17 @@ count() {
   failed=$((failed + f))
 }
 
-BUILD=$build/state "$root/tests/unit/run.sh" > "$build/state.log" 2>&1
-count state "$build/state.log" $?
+# The units build into folders of their own and run side by side; each is counted from its own
+# log and exit status once all have ended.
+BUILD=$build/state "$root/tests/unit/run.sh" > "$build/state.log" 2>&1 &
+pid_state=$!
 for unit in gcm classifier link seal top; do
-  "$root/tests/unit/$unit/run.sh" "$build/$unit" > "$build/$unit.log" 2>&1
+  "$root/tests/unit/$unit/run.sh" "$build/$unit" > "$build/$unit.log" 2>&1 &
+  eval "pid_$unit=\$!"
+done
+for unit in state gcm classifier link seal top; do
+  eval "pid=\$pid_$unit"
+  wait "$pid"
   count "$unit" "$build/$unit.log" $?
 done
 

@@ -20,8 +20,25 @@ fail() {
   status=1
 }
 
-# GCM_PARTS runs a subset of the sections (model cipher seal fifo netlist, all by default)
-parts=" ${GCM_PARTS:-model cipher seal fifo netlist} "
+# GCM_PARTS runs a subset of the sections (model cipher seal fifo sbox round_lut ghash_gate;
+# netlist stands for the last three). Without it every section runs, side by side, each in a
+# process of its own that builds into its own folders, and the results are printed in this order.
+all_parts="model cipher seal fifo sbox round_lut ghash_gate"
+if [ -z "${GCM_PARTS:-}" ]; then
+  pids=()
+  for p in $all_parts; do
+    GCM_PARTS=$p "$here/run.sh" "$build" > "$build/part_$p.log" 2>&1 &
+    pids+=($!)
+  done
+  i=0
+  for p in $all_parts; do
+    wait "${pids[$i]}" || status=1
+    cat "$build/part_$p.log"
+    i=$((i + 1))
+  done
+  exit $status
+fi
+parts=" ${GCM_PARTS/netlist/sbox round_lut ghash_gate} "
 part() { [[ $parts == *" $1 "* ]]; }
 
 if part model; then
@@ -117,13 +134,17 @@ if part fifo; then
   fi
 fi
 
-if part netlist; then
+if part sbox; then
   # the block-RAM S-box after synthesis against the logic S-box
   "$root/tests/gate/sbox_rom_check.sh" "$build/sbox_rom" || status=1
 
   # the logic S-box on every input, RTL and netlist
   "$here/sbox_check.sh" "$build/sbox_logic" || status=1
+fi
+if part round_lut; then
   "$here/round_lut_check.sh" "$build/round_lut" || status=1
+fi
+if part ghash_gate; then
   "$here/ghash_gate_check.sh" "$build/ghash_gate" || status=1
 fi
 
