@@ -42,7 +42,12 @@ module link_rx_train
     S_ALIGN_SETTLE, S_ALIGN_CHECK, S_DESKEW, S_VERIFY, S_LOCKED
   } state_t;
 
-  state_t      state;
+  localparam int STATES = int'(S_LOCKED) + 1;
+
+  // The sequence is one-hot, one flag per state_t value, so every enable
+  // and exit below takes one input per state rather than a decode.
+  logic [STATES-1:0] state;
+  logic        done;
   logic [3:0]  lane;
   logic        framing;
   logic [7:0]  tap;
@@ -89,18 +94,11 @@ module link_rx_train
     for (int i = 0; i < LANES; i++)
       repeat_ok[i] <= (i == FRAME_LANE) ? (sample[i][2:0] == hist4[i][2:0]) : (sample[i] == hist4[i]);
 
-  // the lane under alignment, with four words of history
+  // the lane under alignment
   logic [3:0] sel;
-  logic [3:0] sel1;
-  logic [3:0] sel2;
-  logic [3:0] sel3;
 
-  always_ff @(posedge clk) begin
-    sel  <= sample[lane];
-    sel1 <= sel;
-    sel2 <= sel1;
-    sel3 <= sel2;
-  end
+  always_ff @(posedge clk)
+    sel <= sample[lane];
 
   function automatic logic is_t(input logic [3:0] bits, input logic frame_lane);
     return frame_lane ? (bits[2:0] == PATTERN_T[2:0]) : (bits == PATTERN_T);
@@ -110,13 +108,34 @@ module link_rx_train
     return bits == PATTERN_M;
   endfunction
 
-  logic pattern_ok;
+  // The three words before sel are kept only as their classes, each found
+  // once as the word leaves sel. A class is made with the framing flag of
+  // its own cycle, which can differ from the flag of the check only in the
+  // three cycles after a lane change, and every lane change is followed by
+  // a full alignment settle time.
+  logic [3:1] word_ok;
+  logic [3:1] word_is_m;
+  logic       sel_ok;
+  logic       pattern_next;
+
+  assign sel_ok = is_t(sel, framing) || is_m(sel);
+
+  always_ff @(posedge clk) begin
+    word_ok   <= {word_ok[2:1], sel_ok};
+    word_is_m <= {word_is_m[2:1], is_m(sel)};
+  end
+
+  assign pattern_next = sel_ok && (&word_ok) &&
+                        ({2'd0, is_m(sel)} + {2'd0, word_is_m[1]} + {2'd0, word_is_m[2]} + {2'd0, word_is_m[3]} == 3'd1);
+
+  // good is aligned and the pattern test of the last four words, registered
+  // from the next values of both, and aligned follows good during the check
   logic aligned;
+  logic aligned_next;
+  logic good;
 
   always_ff @(posedge clk)
-    pattern_ok <= (is_t(sel, framing) || is_m(sel)) && (is_t(sel1, framing) || is_m(sel1)) &&
-                  (is_t(sel2, framing) || is_m(sel2)) && (is_t(sel3, framing) || is_m(sel3)) &&
-                  ({2'd0, is_m(sel)} + {2'd0, is_m(sel1)} + {2'd0, is_m(sel2)} + {2'd0, is_m(sel3)} == 3'd1);
+    good <= aligned_next && pattern_next;
 
   // Ring of per-lane search records. A turn shifts every record one place
   // toward the head and writes the head back at the tail through the one
@@ -145,7 +164,7 @@ module link_rx_train
   // of the S_LOAD flag.
   localparam int RING_COPIES = 9;
 
-  state_t                 state_next;
+  logic [STATES-1:0]      state_next;
   logic [8:0]             turn_next;
   logic [RING_COPIES-1:0] turning;
   logic [RING_COPIES-1:0] loading;
@@ -190,23 +209,20 @@ module link_rx_train
     best_start_next  = best_start[0];
     best_length_next = best_length[0];
 
-    case (state)
-      S_MIDDLE: length_next = middle;
-
-      S_CENTER_MOVE: if (owed) length_next = length_minus;
-
-      default:
-        if (pass[0]) begin
-          if (run_empty) start_next = tap;
-          length_next = length_plus;
-          if (longer) begin
-            best_length_next = length_plus;
-            best_start_next  = run_empty ? tap : run_start[0];
-          end
-        end else begin
-          length_next = '0;
-        end
-    endcase
+    if (state[S_MIDDLE]) begin
+      length_next = middle;
+    end else if (state[S_CENTER_MOVE]) begin
+      if (owed) length_next = length_minus;
+    end else if (pass[0]) begin
+      if (run_empty) start_next = tap;
+      length_next = length_plus;
+      if (longer) begin
+        best_length_next = length_plus;
+        best_start_next  = run_empty ? tap : run_start[0];
+      end
+    end else begin
+      length_next = '0;
+    end
   end
 
   logic [3:0][8:0][7:0] ring;
@@ -323,6 +339,40 @@ module link_rx_train
     m_last     <= (m_words == 7'(VERIFY_CYCLES - 1));
   end
 
+  // The verification reads seen_m and since_m only as two flags, an M that
+  // would come early and an M that is due, and S_VERIFY only together with
+  // settled, so all three are registered a cycle ahead. The M is due after
+  // the third counted T word.
+  logic m_early;
+  logic m_due;
+  logic checking;
+  logic t_counted;
+
+  assign t_counted = checking && !word_m && word_t && !m_due;
+
+  always_ff @(posedge clk)
+    if (state[S_DESKEW] && done) begin
+      m_early <= 1'b0;
+      m_due   <= 1'b0;
+    end else if (checking && word_m) begin
+      m_early <= 1'b1;
+      m_due   <= 1'b0;
+    end else if (t_counted) begin
+      m_early <= seen_m && (since_m < 2'd2);
+      m_due   <= seen_m && (since_m == 2'd2);
+    end
+
+  // a T word is still training, anything else is a fault
+  logic word_wrong;
+  logic word_final;
+  logic verify_fault;
+  logic verify_lock;
+
+  assign word_wrong   = word_m ? m_early : (!word_t || m_due);
+  assign word_final   = word_m && m_last && !m_early;
+  assign verify_fault = checking && word_wrong;
+  assign verify_lock  = checking && word_final;
+
   // The bit slip is a registered per-lane strobe, so each lane's slip
   // register is enabled from a flip-flop of its own rather than from the
   // alignment check. The slip lands a cycle later, inside the settle time.
@@ -343,122 +393,84 @@ module link_rx_train
   // the first cycle of a state, from the state alone, rather than with the
   // transition, which keeps the exit conditions off its input. The load is
   // one less to make up for the cycle, and done is held low in that cycle,
-  // so every wait is as long as when the transition loaded it.
+  // so every wait is as long as when the transition loaded it. The states
+  // without a wait of their own let the counter run on.
   logic [CW-1:0] count;
-  state_t        state_before;
   logic          entered;
+  logic          load_count;
   logic [CW-1:0] entry_count;
 
-  assign entered = (state != state_before);
-
+  // only read with load_count, in the first cycle of a state with a wait,
+  // so S_LOAD, S_CENTER_LOAD and S_VERIFY take the last choice
   always_comb
-    case (state)
-      S_LOAD, S_CENTER_LOAD, S_VERIFY: entry_count = CW'(2);
-      S_SETTLE, S_ALIGN_SETTLE:        entry_count = CW'(SETTLE - 2);
-      S_DWELL:                         entry_count = CW'(LOCK_DWELL - 2);
-      S_ALIGN_CHECK:                   entry_count = CW'(ALIGN_WINDOW - 2);
-      S_DESKEW:                        entry_count = CW'(7);
-      default:                         entry_count = count - 1'b1;
-    endcase
+    if (state[S_DWELL])                                entry_count = CW'(LOCK_DWELL - 2);
+    else if (state[S_SETTLE] || state[S_ALIGN_SETTLE]) entry_count = CW'(SETTLE - 2);
+    else if (state[S_ALIGN_CHECK])                     entry_count = CW'(ALIGN_WINDOW - 2);
+    else if (state[S_DESKEW])                          entry_count = CW'(7);
+    else                                               entry_count = CW'(2);
 
-  logic          done;
   logic          last_tap;
   logic          empty;
   logic          moving;
+  logic          centered;
 
   always_ff @(posedge clk)
     last_tap <= (tap == 8'(TAPS - 1));
 
-  // next state and turns
+  // the walk ends after a round without a move
+  assign centered = head_lane[8] && !moving && !owed;
+
+  // Next state. S_LOCKED is left only through the reset.
   always_comb begin
-    state_next = state;
-    turn_next  = turning[8] ? turn >> 1 : turn;
-
-    case (state)
-      S_LOAD: begin
-        turn_next = '0;
-        if (done) state_next = S_SETTLE;
-      end
-
-      S_SETTLE: if (done) state_next = S_DWELL;
-
-      S_DWELL: if (done) state_next = S_STEP;
-
-      S_STEP: begin
-        turn_next  = '1;
-        state_next = last_tap ? S_LAST_TAP : S_SETTLE;
-      end
-
-      S_LAST_TAP:
-        if (last_turn) begin
-          turn_next  = '1;
-          state_next = S_MIDDLE;
-        end
-
-      S_MIDDLE: if (last_turn) state_next = S_CENTER_LOAD;
-
-      S_CENTER_LOAD: if (done) state_next = empty ? S_LOAD : S_CENTER_MOVE;
-
-      S_CENTER_MOVE: if (head_lane[8] && !moving && !owed) state_next = S_ALIGN_SETTLE;
-
-      S_ALIGN_SETTLE: if (done) state_next = S_ALIGN_CHECK;
-
-      S_ALIGN_CHECK:
-        if (done) begin
-          if (aligned && pattern_ok) state_next = framing ? S_DESKEW : S_ALIGN_SETTLE;
-          else                       state_next = tries_last ? S_LOAD : S_ALIGN_SETTLE;
-        end
-
-      S_DESKEW: if (done) state_next = skew_ok ? S_VERIFY : S_LOAD;
-
-      // a T word is still training, anything else is a fault
-      S_VERIFY:
-        if (settled) begin
-          if (word_m) begin
-            if (m_last) state_next = S_LOCKED;
-            if (seen_m && since_m != 2'd3) state_next = S_LOAD;
-          end else if (!(word_t && !(seen_m && since_m == 2'd3))) begin
-            state_next = S_LOAD;
-          end
-        end
-
-      S_LOCKED: ;
-
-      default: state_next = S_LOAD;
-    endcase
+    state_next                 = '0;
+    state_next[S_LOAD]         = (state[S_LOAD] && !done) || (state[S_CENTER_LOAD] && done && empty) ||
+                                 (state[S_ALIGN_CHECK] && done && !good && tries_last) ||
+                                 (state[S_DESKEW] && done && !skew_ok) || verify_fault;
+    state_next[S_SETTLE]       = (state[S_LOAD] && done) || (state[S_SETTLE] && !done) ||
+                                 (state[S_STEP] && !last_tap);
+    state_next[S_DWELL]        = (state[S_SETTLE] && done) || (state[S_DWELL] && !done);
+    state_next[S_STEP]         = state[S_DWELL] && done;
+    state_next[S_LAST_TAP]     = (state[S_STEP] && last_tap) || (state[S_LAST_TAP] && !last_turn);
+    state_next[S_MIDDLE]       = (state[S_LAST_TAP] && last_turn) || (state[S_MIDDLE] && !last_turn);
+    state_next[S_CENTER_LOAD]  = (state[S_MIDDLE] && last_turn) || (state[S_CENTER_LOAD] && !done);
+    state_next[S_CENTER_MOVE]  = (state[S_CENTER_LOAD] && done && !empty) || (state[S_CENTER_MOVE] && !centered);
+    state_next[S_ALIGN_SETTLE] = (state[S_CENTER_MOVE] && centered) || (state[S_ALIGN_SETTLE] && !done) ||
+                                 (state[S_ALIGN_CHECK] && done && (good ? !framing : !tries_last));
+    state_next[S_ALIGN_CHECK]  = (state[S_ALIGN_SETTLE] && done) || (state[S_ALIGN_CHECK] && !done);
+    state_next[S_DESKEW]       = (state[S_ALIGN_CHECK] && done && good && framing) || (state[S_DESKEW] && !done);
+    state_next[S_VERIFY]       = (state[S_DESKEW] && done && skew_ok) ||
+                                 (state[S_VERIFY] && !verify_fault && !verify_lock);
+    state_next[S_LOCKED]       = state[S_LOCKED] || verify_lock;
   end
 
-  // The two enables are written out state by state rather than decoded
-  // from state_next, which would put them a LUT level deeper than the state.
-  // A turn never runs in the centring states, so turn_next[0] and
-  // S_CENTER_MOVE never overlap.
+  // entered and load_count are registered from the exits, load_count from
+  // those into a state with a wait
+  logic leaving;
+  logic to_wait;
+
+  assign to_wait = (done && (state[S_LOAD] || state[S_SETTLE] || state[S_ALIGN_SETTLE] || state[S_ALIGN_CHECK] ||
+                             state[S_DESKEW] || (state[S_CENTER_LOAD] && empty))) ||
+                   (state[S_STEP] && !last_tap) || (state[S_MIDDLE] && last_turn) ||
+                   (state[S_CENTER_MOVE] && centered) || verify_fault;
+
+  assign leaving = to_wait || (done && (state[S_DWELL] || state[S_CENTER_LOAD])) || state[S_STEP] ||
+                   (state[S_LAST_TAP] && last_turn) || verify_lock;
+
+  // A new run of turns starts in S_STEP and at the end of S_LAST_TAP.
+  logic reload;
+
+  assign reload    = state[S_STEP] || (state[S_LAST_TAP] && last_turn);
+  assign turn_next = reload ? '1 : state[S_LOAD] ? '0 : turning[8] ? turn >> 1 : turn;
+
+  // The two enables are turn_next[0] || S_CENTER_MOVE and S_LOAD of the
+  // next cycle. turn is clear outside the tap search, so the bit that
+  // moves to the bottom is taken as turn[1] without the S_LOAD clear or the
+  // turning select.
   logic turning_next;
   logic loading_next;
 
-  always_comb begin
-    turning_next = turning[8] ? turn[1] : turn[0];
-    loading_next = 1'b0;
-    case (state)
-      S_LOAD: begin
-        turning_next = 1'b0;
-        loading_next = !done;
-      end
-      S_STEP:        turning_next = 1'b1;
-      S_LAST_TAP:    if (last_turn) turning_next = 1'b1;
-      S_CENTER_LOAD: begin
-        if (done && !empty) turning_next = 1'b1;
-        loading_next = done && empty;
-      end
-      S_CENTER_MOVE: if (!(head_lane[8] && !moving && !owed)) turning_next = 1'b1;
-      S_ALIGN_CHECK: loading_next = done && !(aligned && pattern_ok) && tries_last;
-      S_DESKEW:      loading_next = done && !skew_ok;
-      S_VERIFY:
-        loading_next = settled && (word_m ? (seen_m && since_m != 2'd3)
-                                          : !(word_t && !(seen_m && since_m == 2'd3)));
-      S_SETTLE, S_DWELL, S_MIDDLE, S_ALIGN_SETTLE, S_LOCKED: ;
-      default: loading_next = 1'b1;
-    endcase
-  end
+  assign turning_next = reload || turn[1] || state_next[S_CENTER_MOVE];
+  assign loading_next = state_next[S_LOAD];
 
   for (genvar k = 0; k < RING_COPIES; k++) begin : g_ring_enable
     logic turning_copy;
@@ -491,10 +503,12 @@ module link_rx_train
   // sequence
   always_ff @(posedge clk or posedge rst[0])
     if (rst[0]) begin
-      state           <= S_LOAD;
+      state           <= STATES'(1) << S_LOAD;
       count           <= CW'(3);
-      state_before    <= S_LOAD;
+      entered         <= 1'b0;
+      load_count      <= 1'b0;
       done            <= 1'b0;
+      checking        <= 1'b0;
       framing         <= 1'b0;
       phase           <= '0;
       delay_loadn     <= '1;
@@ -505,107 +519,92 @@ module link_rx_train
       turn            <= '0;
       head_lane       <= 9'd1;
     end else begin
-      phase        <= phase + 1'b1;
-      slip         <= '0;
-      delay_loadn  <= '1;
-      delay_move   <= '0;
-      state        <= state_next;
-      state_before <= state;
-      count        <= entered ? entry_count : count - 1'b1;
-      done         <= (count == CW'(1)) && !entered;
-      framing      <= (lane == 4'(FRAME_LANE));
-      turn         <= turn_next;
+      phase      <= phase + 1'b1;
+      state      <= state_next;
+      entered    <= leaving;
+      load_count <= to_wait;
+      count      <= load_count ? entry_count : count - 1'b1;
+      done       <= (count == CW'(1)) && !entered;
+      checking   <= checking ? !(word_wrong || word_final) : (state[S_VERIFY] && done);
+      framing    <= (lane == 4'(FRAME_LANE));
+      turn       <= turn_next;
 
       if (turning[8]) head_lane <= {head_lane[7:0], head_lane[8]};
+      if (state[S_LOAD]) head_lane <= 9'd1;
 
-      case (state)
-        S_LOAD: begin
-          delay_loadn <= '0;
-          head_lane   <= 9'd1;
-        end
+      delay_loadn <= (state[S_LOAD] || state[S_CENTER_LOAD]) ? '0 : '1;
 
-        S_STEP: if (!last_tap) delay_move <= '1;
+      // Each lane is moved at most once in nine cycles, well apart for
+      // the DELAYF.
+      delay_move <= '0;
+      if (state[S_STEP] && !last_tap) delay_move <= '1;
+      if (state[S_CENTER_MOVE] && owed) delay_move <= head_lane;
 
-        S_CENTER_LOAD: delay_loadn <= '0;
+      slip <= (state[S_ALIGN_CHECK] && done && !good && !tries_last) ? lane_hot : '0;
 
-        // Each lane is moved at most once in nine cycles, well apart for
-        // the DELAYF, and the walk ends after a round without a move.
-        S_CENTER_MOVE: if (owed) delay_move <= head_lane;
-
-        S_ALIGN_CHECK: if (done && !(aligned && pattern_ok) && !tries_last) slip <= lane_hot;
-
-        S_LOCKED: locked <= 1'b1;
-
-        default: ;
-      endcase
+      if (state[S_LOCKED]) locked <= 1'b1;
     end
 
   // Search bookkeeping. None of it takes the reset, because every state
   // sets what it reads before it is entered from S_LOAD, and leaving it out
   // keeps the reset's fan-out down.
+  assign aligned_next = state[S_ALIGN_SETTLE] || (state[S_ALIGN_CHECK] ? good : aligned);
+
   always_ff @(posedge clk) begin
+    aligned <= aligned_next;
+
     if (turning[8]) pass <= pass >> 1;
 
-    case (state)
-      // the records of the previous tap are updated while the delays settle
-      S_SETTLE: begin
-        fail <= '0;
-        if (last_turn) tap <= tap + 1'b1;
+    // the records of the previous tap are updated while the delays settle
+    if (state[S_SETTLE]) begin
+      fail <= '0;
+      if (last_turn) tap <= tap + 1'b1;
+    end
+
+    if (state[S_DWELL]) fail <= fail | ~repeat_ok;
+
+    if (state[S_STEP]) pass <= ~fail;
+
+    if (state[S_LAST_TAP]) empty <= 1'b0;
+
+    // the run length of every lane becomes the moves to its middle
+    if (state[S_MIDDLE] && best_length[0] == 8'd0) empty <= 1'b1;
+
+    if (state[S_CENTER_LOAD]) moving <= 1'b0;
+
+    if (state[S_CENTER_MOVE]) moving <= (moving || owed) && !head_lane[8];
+
+    if (state[S_ALIGN_CHECK] && done) begin
+      tries <= '0;
+      if (good) begin
+        if (!framing) lane <= lane + 1'b1;
+      end else if (!tries_last) begin
+        tries <= tries + 1'b1;
       end
+    end
 
-      S_DWELL: fail <= fail | ~repeat_ok;
+    if (state[S_DESKEW] && done) begin
+      seen_m  <= 1'b0;
+      since_m <= '0;
+      m_words <= '0;
+      settled <= 1'b0;
+    end
 
-      S_STEP: pass <= ~fail;
-
-      S_LAST_TAP: empty <= 1'b0;
-
-      // the run length of every lane becomes the moves to its middle
-      S_MIDDLE: if (best_length[0] == 8'd0) empty <= 1'b1;
-
-      S_CENTER_LOAD: moving <= 1'b0;
-
-      S_CENTER_MOVE: moving <= (moving || owed) && !head_lane[8];
-
-      S_ALIGN_SETTLE: aligned <= 1'b1;
-
-      S_ALIGN_CHECK: begin
-        aligned <= aligned && pattern_ok;
-        if (done) begin
-          tries <= '0;
-          if (aligned && pattern_ok) begin
-            if (!framing) lane <= lane + 1'b1;
-          end else if (!tries_last) begin
-            tries <= tries + 1'b1;
-          end
-        end
-      end
-
-      S_DESKEW:
-        if (done) begin
-          seen_m  <= 1'b0;
+    // The first few cycles still carry words from before the skew change,
+    // so the check starts after the count loaded in S_DESKEW has run out.
+    // The counter runs on unheld from there, and done is ignored.
+    if (state[S_VERIFY]) begin
+      if (done) settled <= 1'b1;
+      if (settled) begin
+        if (word_m) begin
+          seen_m  <= 1'b1;
           since_m <= '0;
-          m_words <= '0;
-          settled <= 1'b0;
-        end
-
-      // The first few cycles still carry words from before the skew change,
-      // so the check starts after the count loaded in S_DESKEW has run out.
-      // The counter runs on unheld from there, and done is ignored.
-      S_VERIFY: begin
-        if (done) settled <= 1'b1;
-        if (settled) begin
-          if (word_m) begin
-            seen_m  <= 1'b1;
-            since_m <= '0;
-            m_words <= m_words + 1'b1;
-          end else if (word_t && !(seen_m && since_m == 2'd3)) begin
-            since_m <= since_m + 1'b1;
-          end
+          m_words <= m_words + 1'b1;
+        end else if (word_t && !(seen_m && since_m == 2'd3)) begin
+          since_m <= since_m + 1'b1;
         end
       end
-
-      default: ;
-    endcase
+    end
 
     if (skew_clear) begin
       tap   <= '0;
@@ -618,7 +617,7 @@ module link_rx_train
   // set each lane's delay from the chosen reference at the end
   always_ff @(posedge clk or posedge rst[2])
     if (rst[2]) m_phase <= '0;
-    else if (state == S_DESKEW)
+    else if (state[S_DESKEW])
       for (int i = 0; i < LANES; i++)
         if (m_now[i]) m_phase[i] <= phase;
 
@@ -631,7 +630,7 @@ module link_rx_train
       skew_none <= '1;
       skew1_off <= '1;
       skew2_off <= '1;
-    end else if (state == S_DESKEW && done && skew_ok) begin
+    end else if (state[S_DESKEW] && done && skew_ok) begin
       for (int i = 0; i < LANES; i++) begin
         logic [1:0] lane_skew;
         lane_skew    = skew_ref - m_phase[i];
@@ -642,19 +641,50 @@ module link_rx_train
     end
 
 `ifndef SYNTHESIS
-  // the registered ring enables must match the state they stand for, from
-  // the first reset on
-  logic reset_seen;
+  // Every registered term must match what it stands for, from the first
+  // reset on. The pattern check of the last four words is rebuilt here from
+  // a word history of its own.
+  logic              reset_seen;
+  logic [STATES-1:0] state_before;
+  logic [3:1][3:0]   sel_history;
+  logic              pattern_ok;
+  logic              waits;
+
+  assign waits = !(state[S_STEP] || state[S_LAST_TAP] || state[S_MIDDLE] || state[S_CENTER_MOVE] || state[S_LOCKED]);
 
   initial reset_seen = 1'b0;
 
   always @(posedge rst[1]) reset_seen <= 1'b1;
 
+  always @(posedge clk or posedge rst[0])
+    if (rst[0]) state_before <= STATES'(1) << S_LOAD;
+    else        state_before <= state;
+
+  always @(posedge clk) begin
+    sel_history <= {sel_history[2:1], sel};
+    pattern_ok  <= (is_t(sel, framing) || is_m(sel)) && (is_t(sel_history[1], framing) || is_m(sel_history[1])) &&
+                   (is_t(sel_history[2], framing) || is_m(sel_history[2])) &&
+                   (is_t(sel_history[3], framing) || is_m(sel_history[3])) &&
+                   ({2'd0, is_m(sel)} + {2'd0, is_m(sel_history[1])} + {2'd0, is_m(sel_history[2])} +
+                    {2'd0, is_m(sel_history[3])} == 3'd1);
+  end
+
   always @(posedge clk)
-    if (reset_seen && (turning != {RING_COPIES{turn[0] || (state == S_CENTER_MOVE)}} ||
-                       loading != {RING_COPIES{state == S_LOAD}} ||
-                       slip_clear != (state == S_LOAD) || skew_clear != (state == S_LOAD)))
-      $fatal(1, "link_rx_train: ring enables out of step");
+    if (reset_seen) begin
+      if (state == '0 || (state & (state - 1'b1)) != '0)
+        $fatal(1, "link_rx_train: state %b is not one-hot", state);
+      if (turning != {RING_COPIES{turn[0] || state[S_CENTER_MOVE]}} || loading != {RING_COPIES{state[S_LOAD]}} ||
+          slip_clear != state[S_LOAD] || skew_clear != state[S_LOAD])
+        $fatal(1, "link_rx_train: ring enables out of step");
+      if (entered != (state != state_before) || load_count != (entered && waits))
+        $fatal(1, "link_rx_train: entered or load_count out of step");
+      if (checking !== (state[S_VERIFY] && settled))
+        $fatal(1, "link_rx_train: checking out of step");
+      if (checking && (m_early !== (seen_m && since_m != 2'd3) || m_due !== (seen_m && since_m == 2'd3)))
+        $fatal(1, "link_rx_train: M flags out of step");
+      if (state[S_ALIGN_CHECK] && good !== (aligned && pattern_ok))
+        $fatal(1, "link_rx_train: good out of step");
+    end
 `endif
 
 endmodule

@@ -5,13 +5,13 @@ In the whole design ABC maps the link logic against the core's deep paths
 and trades depth for area, which took the receive decoder from 6 to 12 LUT
 levels (runs 7t, 7t6 and 7t1). The harnesses are therefore mapped here with
 a delay target far beyond any real path, which gives about the same trade,
-and every flip-flop clocked by rx_sclk or tx_sclk must stay within LIMIT.
+and every flip-flop clocked by rx_sclk or tx_sclk must stay within the
+limit of its harness.
 """
 import json
 import subprocess
 import sys
 
-LIMIT = 6
 MAPPED_TARGET_PS = 20000
 
 
@@ -90,14 +90,14 @@ def main():
               f"{root}/rtl/common/sync.sv", f"{rtl}/link_fifo.sv", f"{rtl}/link_flush.sv",
               f"{rtl}/link_clocking.sv", f"{rtl}/link_events.sv"]
     harnesses = [
-        ("link_rx_ooc", "rx_sclk", [f"{rtl}/link_rx_train.sv", f"{rtl}/link_rx_decode.sv",
-                                    f"{rtl}/link_rx_core.sv", f"{rtl}/ooc/link_rx_ooc.sv"]),
-        ("link_tx_ooc", "tx_sclk", [f"{rtl}/link_tx_core.sv", f"{rtl}/link_tx_serial.sv",
-                                    f"{rtl}/ooc/link_tx_ooc.sv"]),
+        ("link_rx_ooc", "rx_sclk", 5, [f"{rtl}/link_rx_train.sv", f"{rtl}/link_rx_decode.sv",
+                                       f"{rtl}/link_rx_core.sv", f"{rtl}/ooc/link_rx_ooc.sv"]),
+        ("link_tx_ooc", "tx_sclk", 6, [f"{rtl}/link_tx_core.sv", f"{rtl}/link_tx_serial.sv",
+                                       f"{rtl}/ooc/link_tx_ooc.sv"]),
     ]
     failed = False
     summary = []
-    for top, clock, files in harnesses:
+    for top, clock, limit, files in harnesses:
         try:
             netlist = run_yosys(root, rtl, build, top, common + files)
             found = levels(netlist, clock)
@@ -108,14 +108,14 @@ def main():
             print(f"FAIL link_sclk_depth: no flip-flop on {clock} in {top}")
             return 1
         found.sort(reverse=True)
-        summary.append(f"{clock} {found[0][0]} levels over {len(found)} flip-flops")
+        summary.append(f"{clock} {found[0][0]} levels over {len(found)} flip-flops, limit {limit}")
         for worst, name in found:
-            if worst <= LIMIT:
+            if worst <= limit:
                 break
             failed = True
             print(f"  link_sclk_depth: {name} on {clock}: {worst} LUT levels")
     verdict = "FAIL" if failed else "PASS"
-    print(f"{verdict} link_sclk_depth ({', '.join(summary)}, limit {LIMIT})")
+    print(f"{verdict} link_sclk_depth ({'; '.join(summary)})")
     return 1 if failed else 0
 
 
