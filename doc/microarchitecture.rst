@@ -305,6 +305,14 @@ short frame. The descriptor holds the frame's drop decision, action and group
 (after defaults and the UDP rule), the header offsets, and on the open side
 the security header fields.
 
+The parsed fields and the lookup results wait in two 16-entry queues in LUT
+RAM. Their heads are registered and read from the next address a cycle
+ahead, so the final stage starts from flip-flops and not from the RAM and
+its read pointer. That stage settles the outcome of each class in parallel
+and lets the class pick one. The IPv4 header checksum masks each halfword
+with a constant table over the beat index, the tag and the IHL, and
+``tap_ready`` between frames depends only on registered state.
+
 seal_store
 ~~~~~~~~~~
 

@@ -78,6 +78,20 @@ module classifier
     return column;
   endfunction
 
+  // IPv4 header membership of halfword h, indexed by {index, vlan, ihl, ihl_known}
+  function automatic logic [1023:0] header_halfwords(int h);
+    logic [1023:0] member = '0;
+    for (int entry = 0; entry < 1024; entry++) begin
+      int at     = (entry >> 6) & 15;
+      int start  = (at == 1 || ((entry >> 5) & 1) == 0) ? 14 : 18;
+      int words  = (entry >> 1) & 15;
+      int offset = 8 * at + 2 * h;
+      member[entry] = offset >= start &&
+                      (offset < start + 20 || ((entry & 1) == 1 && offset < start + 4 * words));
+    end
+    return member;
+  endfunction
+
   // Ready and valid outputs are gated with rst itself, because a registered
   // valid still holds its old value in the first cycle of a reset.
   logic rst_delayed;
@@ -93,14 +107,12 @@ module classifier
   logic       first;
   logic       in_frame;
   logic       ended;
-  logic [3:0] count;
   logic [3:0] index;
   logic [6:0] seen;
   logic [7:0] seen_next;
 
   assign beat  = s_valid && s_ready;
   assign first = beat && !in_frame;
-  assign index = in_frame ? count : 4'd0;
   assign seen_next = (in_frame ? {1'b0, seen} : 8'd0) + {4'd0, s_bytes};
 
   // ---------------------------------------------------------------------
@@ -126,7 +138,9 @@ module classifier
   logic        ihl_known;
 
   assign l3_start  = vlan ? 7'd18 : 7'd14;
-  assign ihl_known = seen > l3_start;
+  // seen > l3_start, written out so that it maps to LUTs and not a carry chain
+  assign ihl_known = seen[6:5] != '0 || (vlan ? seen[4] && (seen[3:2] != '0 || seen[1:0] == 2'b11)
+                                              : seen[4] || seen[3:0] == 4'hF);
 
   // the IPv4 header starts at byte 2 or 6 of a beat, and so does L4
   // the L4 geometry is registered a cycle after the IHL arrives; its first
@@ -177,12 +191,12 @@ module classifier
     if (rst) begin
       in_frame <= 1'b0;
       ended    <= 1'b1;
-      count    <= '0;
+      index    <= '0;
       seen     <= '0;
     end else if (beat) begin
       in_frame <= !s_last;
       ended    <= s_last;
-      count    <= (index == 4'd15) ? 4'd15 : index + 4'd1;
+      index    <= s_last ? 4'd0 : (index == 4'd15) ? 4'd15 : index + 4'd1;
       seen     <= seen_next[7] ? 7'd127 : seen_next[6:0];
     end
   end
@@ -195,6 +209,7 @@ module classifier
 
   if (OPEN_SIDE) begin : g_checksum
     logic [63:0] header_beat;
+    logic [3:0]  header_mask;
     logic        header_valid;
     logic [17:0] beat_sum;
     logic [17:0] part;
@@ -202,34 +217,30 @@ module classifier
     logic        total_fresh;
     logic [20:0] total;
     logic [16:0] folded;
-    logic [6:0]  header_start;
-    logic [6:0]  header_end;
     logic [3:0]  in_header;
 
-    // the IPv4 header starts on an even byte, so whole halfwords of each beat
-    // are summed; the tag decision is still in flight on beat 1
-    assign header_start = (index == 4'd1) ? 7'd14 :
-                          (vlan ? 7'd18 : 7'd14);
-    assign header_end   = header_start + {1'b0, ip_word0[3:0], 2'b00};
-
-    always_comb begin
-      for (int h = 0; h < 4; h++) begin
-        logic [6:0] offset;
-        offset       = {index[3:0], 3'b000} + 7'(2 * h);
-        in_header[h] = offset >= header_start &&
-                       (offset < header_start + 7'd20 || (ihl_known && offset < header_end)) &&
-                       !(index == 4'd1 && {s_data[39:32], s_data[47:40]} == 16'h8100);
-      end
+    // Each halfword's membership of the IPv4 header is a table over the beat
+    // index, the tag, the IHL and whether it is known, so that no carry chain
+    // sits between the beat index and the checksum stage. The header starts on
+    // an even byte, so whole halfwords of each beat are summed, and the tag
+    // decision is still in flight on beat 1.
+    for (genvar h = 0; h < 4; h++) begin : g_halfword
+      localparam logic [1023:0] MEMBER = header_halfwords(h);
+      assign in_header[h] = MEMBER[{index, vlan, ip_word0[3:0], ihl_known}] &&
+                            !(index == 4'd1 && {s_data[39:32], s_data[47:40]} == 16'h8100);
     end
 
     always_comb begin
       beat_sum = '0;
-      for (int h = 0; h < 4; h++) beat_sum += {2'b00, be16(header_beat[16*h +: 16])};
+      for (int h = 0; h < 4; h++) beat_sum += header_mask[h] ? {2'b00, be16(header_beat[16*h +: 16])} : '0;
     end
 
-    // masked halfwords, their sum, then the running total, one stage each
+    // Halfwords and their mask, the masked sum, then the running total, one
+    // stage each. The mask is applied in the sum, because as a clear on the
+    // beat register it reached the flip-flops' reset pins.
     always_ff @(posedge clk) begin
-      for (int h = 0; h < 4; h++) header_beat[16*h +: 16] <= in_header[h] ? s_data[16*h +: 16] : '0;
+      header_beat <= s_data;
+      header_mask <= in_header;
       part      <= beat_sum;
       csum_good <= folded == 17'h0FFFF || folded == 17'h1FFFE;
       if (rst) begin
@@ -443,7 +454,7 @@ module classifier
     end
   end
 
-  classify_queue #(.WIDTH($bits(parsed_t)), .DEPTH(QUEUE_DEPTH)) u_parsed (
+  classify_queue #(.WIDTH($bits(parsed_t)), .DEPTH(QUEUE_DEPTH), .REGISTERED_HEAD(1'b1)) u_parsed (
     .clk, .rst,
     .push(done_fire), .push_data(parsed),
     .pop(final_fire), .head(parsed_head),
@@ -504,9 +515,8 @@ module classifier
   logic [8:0]    ram_raddr;
   logic [143:0]  ram_rdata;
   logic [127:0]  write_row;
-  logic [127:0]  read_row;
-  logic [1:0]    read_corrected;
-  logic [1:0]    read_uncorrectable;
+  logic [127:0]  stored_row;
+  logic [127:0]  decoded_row;
   logic [6:0]    syndrome [2];
   logic [1:0]    parity_odd;
   logic [1:0]    word_uncorrectable;
@@ -525,13 +535,9 @@ module classifier
     secded_encode #(.DATA_WIDTH(64)) u_encode (
       .data(write_row[64*w +: 64]), .code(ram_wdata[72*w +: 72])
     );
-    secded_decode #(.DATA_WIDTH(64)) u_decode (
-      .code(ram_rdata[72*w +: 72]), .data(read_row[64*w +: 64]),
-      .corrected(read_corrected[w]), .uncorrectable(read_uncorrectable[w])
-    );
-
-    // The decoder's own error flags are too slow behind the block RAM, so the
-    // syndrome is registered here and classified in the next cycle.
+    // A decoder behind the block RAM is too slow, so the stored word and its
+    // syndrome are registered here, and the word is corrected and classified
+    // in the next cycle.
     logic [71:0] recoded;
     logic        unused_code;
 
@@ -540,8 +546,14 @@ module classifier
     secded_encode #(.DATA_WIDTH(64)) u_recode (.data(ram_rdata[72*w +: 64]), .code(recoded));
 
     always_ff @(posedge clk) begin
-      syndrome[w]   <= ram_rdata[72*w+64 +: 7] ^ recoded[70:64];
-      parity_odd[w] <= ^ram_rdata[72*w +: 72];
+      stored_row[64*w +: 64] <= ram_rdata[72*w +: 64];
+      syndrome[w]            <= ram_rdata[72*w+64 +: 7] ^ recoded[70:64];
+      parity_odd[w]          <= ^ram_rdata[72*w +: 72];
+    end
+
+    for (genvar k = 0; k < 64; k++) begin : g_correct
+      localparam logic [6:0] POSITION = 7'(secded_pkg::position(k));
+      assign decoded_row[64*w + k] = stored_row[64*w + k] ^ (parity_odd[w] && syndrome[w] == POSITION);
     end
 
     assign word_uncorrectable[w] = parity_odd[w] ? syndrome[w] > MAX_POSITION : syndrome[w] != '0;
@@ -576,7 +588,6 @@ module classifier
   logic [2:0]   read_owner;       // {host, row 2, row 1} of the read in flight
   logic [2:0]   output_owner;
   logic [2:0]   decoded_owner;
-  logic [127:0] decoded_row;
   logic         decoded_uncorrectable;
   logic         decoded_corrected;
 
@@ -584,7 +595,6 @@ module classifier
   assign decoded_corrected     = |word_corrected && !decoded_uncorrectable;
 
   always_ff @(posedge clk) begin
-    decoded_row           <= read_row;
     if (rst) begin
       read_owner    <= '0;
       output_owner  <= '0;
@@ -674,7 +684,7 @@ module classifier
 
   assign lookup_result = row1_delayed.hit ? row1_delayed : row2_match;
 
-  classify_queue #(.WIDTH($bits(lookup_t)), .DEPTH(QUEUE_DEPTH)) u_lookup (
+  classify_queue #(.WIDTH($bits(lookup_t)), .DEPTH(QUEUE_DEPTH), .REGISTERED_HEAD(1'b1)) u_lookup (
     .clk, .rst,
     .push(stage_valid[6]), .push_data(lookup_result),
     .pop(final_fire), .head(lookup_head),
@@ -684,72 +694,100 @@ module classifier
   // ---------------------------------------------------------------------
   // Final decision
 
+  // Each class settles its own outcome and the class picks one at the end, so
+  // the decision stays a few LUT levels deep behind the queue heads.
+  typedef struct packed {
+    logic        drop;
+    logic [6:0]  drop_index;
+    logic [1:0]  action;
+    logic [9:0]  group;
+  } outcome_t;
+
+  localparam logic [6:0] DROP_REFUSED = OPEN_SIDE ? DROP_OPEN_CLEAR_POLICY : DROP_SEAL_NOT_UDP;
+
+  // drop precedence: a checksum ahead of the action or behind it, then a seal
+  // action that the frame cannot take
+  function automatic outcome_t settle(logic [11:0] action, logic [6:0] reason, logic checksum_bad,
+                                      logic checksum_first, logic seal_allowed);
+    outcome_t outcome;
+    logic     dropped;
+    logic     refused;
+
+    dropped = action[11:10] != ACT_CLEAR && action[11:10] != ACT_SEAL;
+    refused = action[11:10] == ACT_SEAL && !seal_allowed;
+
+    outcome        = '0;
+    outcome.action = action[11:10];
+    outcome.group  = action[9:0];
+    if (checksum_bad && checksum_first) begin
+      outcome.drop       = 1'b1;
+      outcome.drop_index = DROP_OPEN_IP_CHECKSUM;
+    end else if (dropped) begin
+      outcome.drop       = 1'b1;
+      outcome.drop_index = reason;
+    end else if (checksum_bad) begin
+      outcome.drop       = 1'b1;
+      outcome.drop_index = DROP_OPEN_IP_CHECKSUM;
+    end else if (refused) begin
+      outcome.drop       = 1'b1;
+      outcome.drop_index = DROP_REFUSED;
+    end
+    return outcome;
+  endfunction
+
+  outcome_t    nonip_outcome;
+  outcome_t    malformed_outcome;
+  outcome_t    fragment_outcome;
+  outcome_t    lookup_outcome;
+  outcome_t    outcome;
   frame_desc_t decision;
 
-  always_comb begin
-    logic [11:0] action;
-    logic [6:0]  reason;
-    logic        sealable;
-    logic        dropped;
+  assign nonip_outcome     = settle(default_action[0], OPEN_SIDE ? DROP_OPEN_NONIP : DROP_SEAL_NONIP,
+                                    1'b0, 1'b0, 1'b0);
+  assign malformed_outcome = settle(default_action[1], OPEN_SIDE ? DROP_OPEN_MALFORMED : DROP_SEAL_MALFORMED,
+                                    parsed_head.checksum_bad, 1'b0, 1'b0);
+  assign fragment_outcome  = settle(default_action[2], OPEN_SIDE ? DROP_OPEN_FRAGMENT : DROP_SEAL_FRAGMENT,
+                                    parsed_head.checksum_bad, 1'b1, 1'b0);
 
-    sealable = parsed_head.frame_class == CLASS_LOOKUP && parsed_head.is_udp;
+  // a sealed frame keeps the raw lookup for the receive policy after the tag
+  always_comb begin
+    if (parsed_head.sealed && !parsed_head.checksum_bad) begin
+      lookup_outcome        = '0;
+      lookup_outcome.action = lookup_head.hit ? lookup_head.entry[11:10] : ACT_DROP;
+      lookup_outcome.group  = lookup_head.hit ? lookup_head.entry[9:0] : '0;
+    end else if (lookup_head.hit) begin
+      lookup_outcome = settle(lookup_head.entry[11:0], OPEN_SIDE ? DROP_OPEN_RULE : DROP_SEAL_RULE,
+                              parsed_head.checksum_bad, 1'b1, !OPEN_SIDE && parsed_head.is_udp);
+    end else begin
+      lookup_outcome = settle(default_action[3], OPEN_SIDE ? DROP_OPEN_MISS : DROP_SEAL_MISS,
+                              parsed_head.checksum_bad, 1'b1, !OPEN_SIDE && parsed_head.is_udp);
+    end
+  end
+
+  always_comb begin
     case (parsed_head.frame_class)
-      CLASS_NONIP:     begin action = default_action[0]; reason = OPEN_SIDE ? DROP_OPEN_NONIP : DROP_SEAL_NONIP; end
-      CLASS_MALFORMED: begin action = default_action[1]; reason = OPEN_SIDE ? DROP_OPEN_MALFORMED : DROP_SEAL_MALFORMED; end
-      CLASS_FRAGMENT:  begin action = default_action[2]; reason = OPEN_SIDE ? DROP_OPEN_FRAGMENT : DROP_SEAL_FRAGMENT; end
-      default: begin
-        if (lookup_head.hit) begin
-          action = lookup_head.entry[11:0];
-          reason = OPEN_SIDE ? DROP_OPEN_RULE : DROP_SEAL_RULE;
-        end else begin
-          action = default_action[3];
-          reason = OPEN_SIDE ? DROP_OPEN_MISS : DROP_SEAL_MISS;
-        end
-      end
+      CLASS_NONIP:     outcome = nonip_outcome;
+      CLASS_MALFORMED: outcome = malformed_outcome;
+      CLASS_FRAGMENT:  outcome = fragment_outcome;
+      default:         outcome = lookup_outcome;
     endcase
 
-    decision               = '0;
-    decision.vlan          = parsed_head.vlan;
-    decision.ihl           = parsed_head.ihl;
-    decision.ip_length     = parsed_head.ip_length;
-    decision.sealed        = parsed_head.sealed;
-    decision.header_ok     = parsed_head.header_ok;
-    decision.slot          = parsed_head.slot;
-    decision.header_group  = parsed_head.header_group;
-    decision.replay_index  = parsed_head.replay_index;
-    decision.original_port = parsed_head.original_port;
-    decision.sender        = parsed_head.sender;
+    decision                 = '0;
+    decision.drop            = outcome.drop;
+    decision.drop_index      = outcome.drop_index;
+    decision.action          = outcome.action;
+    decision.group           = outcome.group;
+    decision.vlan            = parsed_head.vlan;
+    decision.ihl             = parsed_head.ihl;
+    decision.ip_length       = parsed_head.ip_length;
+    decision.sealed          = parsed_head.sealed;
+    decision.header_ok       = parsed_head.header_ok;
+    decision.slot            = parsed_head.slot;
+    decision.header_group    = parsed_head.header_group;
+    decision.replay_index    = parsed_head.replay_index;
+    decision.original_port   = parsed_head.original_port;
+    decision.sender          = parsed_head.sender;
     decision.sequence_number = parsed_head.sequence_number;
-    decision.action        = action[11:10];
-    decision.group         = action[9:0];
-    dropped                = action[11:10] != ACT_CLEAR && action[11:10] != ACT_SEAL;
-
-    // checks in the order of the drop precedence
-    if (parsed_head.frame_class == CLASS_NONIP ||
-        (parsed_head.frame_class == CLASS_MALFORMED && dropped)) begin
-      decision.drop = dropped;
-    end else if (parsed_head.checksum_bad) begin
-      decision.drop = 1'b1;
-      reason        = DROP_OPEN_IP_CHECKSUM;
-    end else if (parsed_head.sealed) begin
-      // the receive policy is checked against the raw lookup after the tag
-      decision.action = lookup_head.hit ? lookup_head.entry[11:10] : ACT_DROP;
-      decision.group  = lookup_head.hit ? lookup_head.entry[9:0] : '0;
-    end else begin
-      decision.drop = dropped;
-    end
-
-    if (!decision.drop && !parsed_head.sealed && action[11:10] == ACT_SEAL) begin
-      if (OPEN_SIDE) begin
-        decision.drop = 1'b1;
-        reason        = DROP_OPEN_CLEAR_POLICY;
-      end else if (!sealable) begin
-        decision.drop = 1'b1;
-        reason        = DROP_SEAL_NOT_UDP;
-      end
-    end
-
-    if (decision.drop) decision.drop_index = reason;
   end
 
   logic res_held;
@@ -778,13 +816,24 @@ module classifier
     else     outstanding <= outstanding + {4'd0, first} - {4'd0, result_taken};
   end
 
-  // a frame may start once the last one has queued its fields and a result
-  // slot is free in every queue
+  // A frame may start once the last one has queued its fields and a result
+  // slot is free in every queue. Between frames ended is set, so done_cond is
+  // csum_settled there, which keeps the parse logic out of tap_ready.
   assign tap_ready = alive &&
-                     (in_frame || (outstanding < 5'(QUEUE_DEPTH) && (done_fired || done_cond)));
+                     (in_frame || (outstanding < 5'(QUEUE_DEPTH) && (done_fired || csum_settled)));
+
+`ifndef SYNTHESIS
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) if (rst) reset_seen <= 1'b1;
+
+  always @(posedge clk)
+    if (reset_seen && !rst && (in_frame == ended || (!in_frame && index != '0)))
+      $fatal(1, "classifier: in_frame, ended and the beat index out of step");
+`endif
 
   logic unused;
-  assign unused = &{1'b0, s_error, read_corrected, read_uncorrectable, ihl_known, parsed_full, lookup_full, decoded_owner[1:0], prev[15:0],
+  assign unused = &{1'b0, s_error, ihl_known, parsed_full, lookup_full, decoded_owner[1:0], prev[15:0],
                      ip_word0[47:32], ip_word0[15:8], ip_word1[31:16], ip_word1[7:0],
                      fragment_field[15:14], key_hash[31:25], key_hash[15:9], stage_real[6],
                      decoded_row[127:117]};

@@ -2,6 +2,7 @@
 module classify_queue #(
   parameter int WIDTH = 16,
   parameter int DEPTH = 16,
+  parameter bit REGISTERED_HEAD = 1'b0,
   localparam int AW = $clog2(DEPTH)
 ) (
   input  logic             clk,
@@ -45,7 +46,23 @@ module classify_queue #(
 
     always_ff @(posedge clk) if (room && !rst) mem[wr_ptr[AW-1:0]] <= push_data[LOW +: BITS];
 
-    assign head[LOW +: BITS] = mem[rd_ptr[AW-1:0]];
+    // A registered head is read from the next address a cycle early, so the
+    // RAM and the pointer stay out of the paths behind it. The word written in
+    // the same cycle is taken from the write data, as the RAM would return it.
+    if (REGISTERED_HEAD) begin : g_head
+      logic [BITS-1:0] head_word;
+      logic [AW-1:0]   read_next;
+      logic            write_ahead;
+
+      assign read_next   = rst ? '0 : rd_ptr[AW-1:0] + AW'(pop);
+      assign write_ahead = room && !rst && wr_ptr[AW-1:0] == read_next;
+
+      always_ff @(posedge clk) head_word <= write_ahead ? push_data[LOW +: BITS] : mem[read_next];
+
+      assign head[LOW +: BITS] = head_word;
+    end else begin : g_read
+      assign head[LOW +: BITS] = mem[rd_ptr[AW-1:0]];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -70,6 +87,20 @@ module classify_queue #(
   always @(posedge clk) begin
     if (reset_seen && !rst && (empty != (wr_ptr == rd_ptr) || full != (wr_ptr == {~rd_ptr[AW], rd_ptr[AW-1:0]})))
       $error("classify_queue: registered empty or full flag out of step");
+  end
+
+  if (REGISTERED_HEAD) begin : g_head_check
+    logic [WIDTH-1:0] stored_head;
+
+    for (genvar s = 0; s < SLICES; s++) begin : g_stored
+      localparam int LOW  = s * SLICE;
+      localparam int BITS = (WIDTH - LOW < SLICE) ? WIDTH - LOW : SLICE;
+      assign stored_head[LOW +: BITS] = g_slice[s].mem[rd_ptr[AW-1:0]];
+    end
+
+    always @(posedge clk)
+      if (reset_seen && !rst && head !== stored_head)
+        $fatal(1, "classify_queue: registered head %h differs from the stored entry %h", head, stored_head);
   end
 `endif
 

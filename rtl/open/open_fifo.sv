@@ -46,6 +46,7 @@ module open_fifo #(
     (* keep *) logic        loaded;
     logic [AW:0]            write_next;
     logic [AW:0]            read_next;
+    logic [AW:0]            read_advanced;
 
     if (LATE_WRITE) begin : g_late
       (* keep *) logic   push_late;
@@ -66,10 +67,13 @@ module open_fifo #(
     // The head register refills from RAM whenever it is empty or being
     // popped, so an entry reaches the head two cycles after its write. The
     // RAM's fill flag is registered from the next pointers, so a pop reaches
-    // the head register through one gate.
-    assign load       = filled && (!loaded || pop);
-    assign write_next = write_pointer + (AW+1)'(write);
-    assign read_next  = read_pointer + (AW+1)'(load);
+    // the head register through one gate. Load only selects between the
+    // pointer and its increment, to keep it out of the carry chain and the
+    // pointer comparison behind the fill flag.
+    assign load          = filled && (!loaded || pop);
+    assign write_next    = write_pointer + (AW+1)'(write);
+    assign read_advanced = read_pointer + 1'b1;
+    assign read_next     = load ? read_advanced : read_pointer;
 
     always_ff @(posedge clk)
       if (write && !rst) mem[write_pointer[AW-1:0]] <= write_data;
@@ -86,7 +90,7 @@ module open_fifo #(
       end else begin
         write_pointer <= write_next;
         read_pointer  <= read_next;
-        filled        <= write_next != read_next;
+        filled        <= load ? write_next != read_advanced : write_next != read_pointer;
         if (load)     loaded <= 1'b1;
         else if (pop) loaded <= 1'b0;
       end
