@@ -500,8 +500,9 @@ groups need. Core LUTs may use the regions' spare LUT sites. Without the
 regions the placer put some receive SCLK cells dozens of columns from their
 bank and both receive SCLKs failed. Eleven columns cost the core too many
 flip-flop sites and slowed routing. Seven columns leave the static placer's
-legaliser without a site on seeds 7 and 6 of the seven tried, so the
-committed seed is 3; nine columns legalise on every seed but place the link
+legaliser without a site on some seeds, and which ones changes with the
+netlist (seeds 7 and 6 at 2478e98, seeds 3 and 1 at abe304f), so the
+committed seed is 2; nine columns legalise on every seed but place the link
 FIFOs' blocks and the core LUTs in the regions' spare sites further from the
 core flip-flops outside, and met the core clock on one seed of four
 (``runs/pnr/run11.md``, ``run12.md``). The field-upgrade image, at 88 % of
@@ -529,15 +530,15 @@ middle of the die. The replay tracker takes whatever sites are left in each
 row, 44 blocks at window 64 and 60 at window 128, where the ciphers have five
 block-RAM rounds instead of seven. Every block of the device is in use.
 With this floorplan and router1 the shipping image routes, and with the
-SCLK regions above it meets every clock on the committed seed 3 and on
-seeds 1 and 2 (``runs/pnr/run12.md``).
+SCLK regions above it meets every clock on the committed seed 2 and on
+seeds 4, 5 and 6 (``runs/pnr/run13.md``).
 
 Logic as placed
 ~~~~~~~~~~~~~~~
 
-The logic follows its block RAMs. ``runs/pnr/run11_placement.png`` shows
-the placement of run 11a on seed 3 with seven-column regions, coloured by
-unit as the run-7 record describes; the rest of this section describes and
+The logic follows its block RAMs. ``runs/pnr/run13_placement.png`` shows
+the placement of record, seed 2 of abe304f with seven-column regions,
+coloured by unit as the run-7 record describes; the rest of this section describes and
 counts run 7t, before the regions. The seal
 cipher fills the band above row 22 and spills into the band below it. The
 open cipher fills the two bands below row 70 and takes half of the band

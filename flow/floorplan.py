@@ -137,10 +137,11 @@ with open(os.environ.get("FLOORPLAN_OUT", "/dev/stdout"), "w") as out:
 # 1,090 LUTs per link, 3.5 flip-flops a tile against 5.8 in the rest of the die, whose flip-flop
 # slots it took away; the three columns beside each region then held 7.8 LUTs a tile of 8
 # (runs/pnr/run11.md). Seven columns (350 placeable tiles, 5.0 flip-flops a tile) are the
-# default: seeds 3, 1 and 2 routed with every clock met and seed 4 missed the line receive
-# SCLK by 0.112 ns (run 12), but the static placer's legaliser did not finish seeds 7 and 6,
-# probably because a flip-flop needs a slice whose other flip-flop shares its clock, reset and
-# enable, and the SCLK logic has 130 such groups; the committed seed is therefore 3 (Makefile).
+# default. The static placer's legaliser does not finish every seed with them, probably because
+# a flip-flop needs a slice whose other flip-flop shares its clock, reset and enable, and the
+# SCLK logic has 130 such groups: at 2478e98 seeds 7 and 6 stalled and seeds 3, 1 and 2 met
+# every clock (run 12); at abe304f seeds 3 and 1 stalled and seeds 2, 4, 5 and 6 met every
+# clock (run 13), so the committed seed is 2 (Makefile).
 # Nine columns (about 3.9 a tile) legalised on every seed but met the core clock on one seed of
 # four; on its worst paths core logic in a region reached core flip-flops outside (run 11n). Keeping the core's carry chains and PFUMX pairs out
 # of the regions as well stalled that legaliser on all eight placements tried, and
