@@ -48,9 +48,10 @@ with `synth_ecp5`, the reset-structure, pin-plan and packing checks, and the
 planted faults of `tests/mutation/table.tsv`, then prints one count. The run
 passes only when every failing test is listed, with its reason, in
 `tests/known_misses.txt`; the listed misses still run and still show as
-failed. It took 30 minutes on the 15-core build machine at 9eebb10, with
-nothing else running, most of it the top-level scenarios (1,782 s) side by
-side with the unit tests (956 s) and synthesis (544 s).
+failed. It took 12 minutes on the 15-core build machine at abe304f, beside
+the place-and-route and simulation runs of a release run: the top-level
+scenarios 730 s (the testbench build about half of it), synthesis 554 s and
+the unit tests 410 s, side by side.
 
 Full-size runs are separate targets:
 
@@ -58,8 +59,8 @@ Full-size runs are separate targets:
 |---|---|
 | `make model` | the Murphi models, and their broken variants, which must fail |
 | `make ooc` | out-of-context timing of the critical units |
-| `make pnr` | full-device place and route of the committed seed (3) with the real LPF and the floorplan (block RAMs pinned, each link's 150 MHz logic in a region seven columns wide beside its bank with the core's flip-flops kept out), timing-driven placement and router1, stopped if its log stays still for `STALL_LIMIT` seconds (2,700) or runs longer than `TIME_LIMIT` seconds (`SEED`, `WINDOW=128`, `PLACER`, `ROUTER=router2` with `ROUTER2_WEIGHTS=default` and `ROUTER2_ESTIMATE`, `TMG_RIPUP=1` for router1's timing-driven rip-up, `THREADS`, `FLOORPLAN=none`, `SCLK_REGIONS=0` for no regions, `SCLK_REGION_COLUMNS` for their width, `TIMING_DRIVEN=0` for wire-length placement, and `HEATMAP` for router2's congestion maps choose otherwise) |
-| `make pnr-seeds` | the committed seed (3) and seeds 1, 2 and 4 side by side, then OpenSTA setup and hold on each; fails unless every clock and hold is met on the committed seed and on one of the others (`flow/check_seeds.py`) |
+| `make pnr` | full-device place and route of the committed seed (2) with the real LPF and the floorplan (block RAMs pinned, each link's 150 MHz logic in a region seven columns wide beside its bank with the core's flip-flops kept out), timing-driven placement and router1, stopped if its log stays still for `STALL_LIMIT` seconds (2,700) or runs longer than `TIME_LIMIT` seconds (`SEED`, `WINDOW=128`, `PLACER`, `ROUTER=router2` with `ROUTER2_WEIGHTS=default` and `ROUTER2_ESTIMATE`, `TMG_RIPUP=1` for router1's timing-driven rip-up, `THREADS`, `FLOORPLAN=none`, `SCLK_REGIONS=0` for no regions, `SCLK_REGION_COLUMNS` for their width, `TIMING_DRIVEN=0` for wire-length placement, and `HEATMAP` for router2's congestion maps choose otherwise) |
+| `make pnr-seeds` | the committed seed (2) and seeds 1, 3 and 4 side by side, then OpenSTA setup and hold on each; fails unless every clock and hold is met on the committed seed and on one of the others (`flow/check_seeds.py`) |
 | `make sta`, `make census`, `make cdc` | for one routed run (`ROUTED`, `SEED`): setup and hold of every clock in OpenSTA from nextpnr's SDF, the failing endpoints counted by unit and cause, and every clock crossing against its bound in the routed delays |
 | `make sta-selftest` | the hold check on a small routed probe, which must fail with a planted short path |
 | `make signoff-scenarios` | the longer top-level scenarios (every register read back, overflow, a transmit reset with an access right after it, the core reset swept over a minimum and a 256-byte frame) |
@@ -82,36 +83,36 @@ figures name the netlist's commit and the run record in `runs/pnr/`.
 
 | Item | Figure | Commit |
 |---|---|---|
-| CI on a clean clone (`.ci/run`) | 2,972 passed, 0 failed, no listed miss; 30 minutes with no other run on the machine (unit tests 956 s, top-level scenarios 1,782 s, synthesis 544 s); the same count at a629ca5 (35 minutes beside a place-and-route run), at 166d416 and in the release run's `make ci` | 9eebb10, a629ca5, 2478e98 |
-| Reference model against the GCM paper's AES-256 cases 13 to 18, Python cryptography and engine cases | 2,784 passed, 0 failed | 01df318 |
+| CI on a clean clone (`.ci/run`) | 2,972 passed, 0 failed, no listed miss; 12 minutes in the release run's `make ci` beside its other streams (top-level scenarios 730 s, synthesis 554 s, unit tests 410 s); 30 minutes at 9eebb10, before the testbench build and the unit tests were sped up (6187a9c) | abe304f, 9eebb10 |
+| Reference model against the GCM paper's AES-256 cases 13 to 18, Python cryptography and engine cases | 2,784 passed, 0 failed | abe304f, 01df318 |
 | Message model (2 senders, window 2, network reordering, duplicating and dropping) | 8,931,301 states, no error, 249 s in the release run; broken variants fail | 2478e98 |
 | Pipeline model, cycle by cycle with the real read path and the stall rule (runs/model/pipeline.txt) | 190,680 (open) and 414,977 (seal) states, no error; the variants without the stall and with a stall one cycle short fail (release run) | 2478e98 |
-| Unit tests (state units with injected errors and requests meeting updates in flight, cipher with the block-RAM S-box, key-expansion and GHASH netlist checks, seal store, block-RAM FIFO, classifier, link port with its SCLK depth check and the receive core's hand-off bench, statistics across a reset, seal pipeline at 256-byte line frames through the top level's line path; the gcm and link benches with the copy checks) | 147 passed, 0 failed | 01df318 |
-| Top-level scenarios against the model through DPI, with each reset alone, injected errors in every SECDED memory and the link FIFOs, every counter, minimum frames back to back, the read lag, incomplete staging and the classifier tables reloaded under traffic, every registered flag copy checked against its master (`tb/copy_checks.sv`) | 27 passed, 0 failed | 01df318 |
-| Longer top-level scenarios (`make signoff-scenarios`: every register read back, overflow, transmit reset with an access right after it, the core reset swept over a minimum and a 256-byte frame) | 5 passed, 0 failed (release runs) | 76776d8, 2478e98 |
-| Full-rate runs (runs/rates/results.md): the line full both ways at 256-byte, 4 KB and mixed line frames, 1,000 frames each way, host flow-controlled | 66.04, 1,036.17 and 552.68 words a frame, no gap word; 4.651, 4.790 and 4.776 Gb/s out (release runs, the same figures) | 76776d8, 2478e98 |
-| Reordering, duplicates and frames behind the window at full rate; key roll under full load | every run passes its checks (runs/rates/results.md, release run) | 2478e98 |
-| Latency, last bit in to first bit out on an idle output, limit 2 µs | seal at most 780.3 ns, open 1,505.1 ns (rate_latency, 60 to 4,096 bytes, release run) | 2478e98 |
-| Planted faults, each caught by its check (five of them single flag copies) | 9 of 9 | 01df318 |
-| Every port with its pin, bank, standard and clock pin (`flow/check_lpf.py`), and the generated pin table (`flow/pintable.py --check`) | 47 pins, 4 clock constraints; table matches | 01df318 |
-| No asynchronous reset on a core-domain flip-flop (`flow/check_resets.py`) | 54,115 flip-flops checked | 01df318 |
-| Synthesis and packing of the whole design (window 64) | 60,086 LUT4 and 57,842 flip-flops in synthesis; packed 71,009 of 83,640 logic cells (84 %) and 208 of 208 block RAMs, every one read through its output register (REGMODE OUTREG) | 20653f0 |
-| `make pnr-seeds`: every clock, setup and hold, on the committed seed and at least one of three others (runs/pnr/run12.md) | "committed seed 3 met; 2 of 3 other seeds met": core 97.15, 96.70 and 96.14 MHz against 93.76 on seeds 3, 1 and 2, receive SCLKs 154.94 to 171.41 and transmit SCLKs 190.55 to 210.93 MHz against 150.01, ref_clk and spi_sck met, worst hold 0.317 ns; seed 4 misses the line receive SCLK (147.54 MHz, core 100.95) (release run) | 2478e98 |
-| Every clock crossing found in the routed netlist is a documented one and within its bound (`make cdc`) | passes on all four seeds of run 12; worst gray skew 1.77 ns against 6.67 ns, SPI held bus 2.07 ns against 11.60 ns (seed 3) (release run) | 2478e98 |
-| Hold on every clock and the I/O registers (`make sta`, OpenSTA on nextpnr's SDF) | met on all four seeds of run 12, worst 0.317 ns; the check fails on a planted short path (`make sta-selftest`) (release run) | 2478e98 |
-| Out of context (`make ooc`, seed 1, runs/signoff/ooc.txt): GHASH, cipher rounds, gcm_core, state units, link transmit, classifiers, seal pipe, hold buffer, seal store, register bus | 18 of 20 clocks met, among them gcm_core 138.87, seal pipe 128.88, open classifier 128.53 MHz against 125 (release run of 76776d8; the release run of 2478e98 repeated every figure but the seal pipe's, whose synthesis crashed, and the seal pipe alone then gave 128.88 again) | 76776d8, 2478e98 |
-| Line coverage by the top-level scenarios (runs/signoff/coverage.txt) | 97.6 % of 3,652 lines against 90 % (release runs, 27 scenarios) | 76776d8, 2478e98 |
-| Smoke test on the synthesized netlist with Verilator's default optimisation, and the four-state runs in Icarus (runs/signoff/gatesim.txt, fourstate.txt) | smoke PASS (DFG on); four-state 293 signals known after reset on the test netlist and the shipping image (release run) | 2478e98 |
+| Unit tests (state units with injected errors and requests meeting updates in flight, cipher with the block-RAM S-box, key-expansion and GHASH netlist checks, seal store, block-RAM FIFO, classifier, link port with its SCLK depth check and the receive core's hand-off bench, statistics across a reset, seal pipeline at 256-byte line frames through the top level's line path; the gcm and link benches with the copy checks) | 147 passed, 0 failed | abe304f, 01df318 |
+| Top-level scenarios against the model through DPI, with each reset alone, injected errors in every SECDED memory and the link FIFOs, every counter, minimum frames back to back, the read lag, incomplete staging and the classifier tables reloaded under traffic, every registered flag copy checked against its master (`tb/copy_checks.sv`) | 27 passed, 0 failed | abe304f, 01df318 |
+| Longer top-level scenarios (`make signoff-scenarios`: every register read back, overflow, transmit reset with an access right after it, the core reset swept over a minimum and a 256-byte frame) | 5 passed, 0 failed (release runs) | abe304f, 2478e98 |
+| Full-rate runs (runs/rates/results.md): the line full both ways at 256-byte, 4 KB and mixed line frames, 1,000 frames each way, host flow-controlled | 66.04, 1,036.17 and 552.68 words a frame, no gap word; 4.651, 4.790 and 4.776 Gb/s out (release runs, the same figures) | abe304f, 2478e98 |
+| Reordering, duplicates and frames behind the window at full rate; key roll under full load | every run passes its checks (runs/rates/results.md, release run) | abe304f, 2478e98 |
+| Latency, last bit in to first bit out on an idle output, limit 2 µs | seal at most 780.3 ns, open 1,505.1 ns (rate_latency, 60 to 4,096 bytes, release run) | abe304f, 2478e98 |
+| Planted faults, each caught by its check (five of them single flag copies) | 9 of 9 | abe304f, 01df318 |
+| Every port with its pin, bank, standard and clock pin (`flow/check_lpf.py`), and the generated pin table (`flow/pintable.py --check`) | 47 pins, 4 clock constraints; table matches | abe304f, 01df318 |
+| No asynchronous reset on a core-domain flip-flop (`flow/check_resets.py`) | 54,051 flip-flops checked (54,115 at 01df318) | abe304f, 01df318 |
+| Synthesis and packing of the whole design (window 64) | 60,401 LUT4 and 57,786 flip-flops in synthesis; packed 71,320 of 83,640 logic cells (85 %) and 208 of 208 block RAMs (release run); every block read through its output register (REGMODE OUTREG, checked at 20653f0) | abe304f, 20653f0 |
+| `make pnr-seeds`: every clock, setup and hold, on the committed seed and at least one of three others (runs/pnr/run13.md) | "committed seed 2 met; 1 of 3 other seeds met" from `flow/check_seeds.py` on the release run's routes: core 101.32 and 107.03 MHz against 93.76 on seeds 2 and 4, receive SCLKs 158.43 to 172.06 and transmit SCLKs 185.77 to 223.21 MHz against 150.01, ref_clk and spi_sck met, worst hold 0.317 ns; seeds 1 and 3 did not legalise. The release run, with seed 3 committed, failed this step; the committed seed moved to 2 after it, and `make pnr-seeds` has not been rerun since. Seeds 5 and 6 by hand also meet every clock (core 103.70 and 105.54) | abe304f |
+| Every clock crossing found in the routed netlist is a documented one and within its bound (`make cdc`) | passes on seeds 2, 4, 5 and 6 of run 13; worst gray skew 2.158 ns against 6.666 ns (seed 2, link FIFO read pointer) (release run and by hand) | abe304f |
+| Hold on every clock and the I/O registers (`make sta`, OpenSTA on nextpnr's SDF) | met on seeds 2, 4, 5 and 6 of run 13, worst 0.317 ns; the check fails on a planted short path (`make sta-selftest`, release run) | abe304f |
+| Out of context (`make ooc`, seed 1, runs/signoff/ooc.txt): GHASH, cipher rounds, gcm_core, state units, link receive and transmit, classifiers, seal pipe, open pipe, hold buffer, seal store, register bus | 20 of 20 clocks met, among them link receive 222.97 MHz against 200, open pipe 131.22, seal pipe 128.88 and open classifier 136.87 MHz against 125 (release run); link receive meets 200 MHz on seeds 2 to 4 as well (251.70, 234.30, 243.31 MHz, the unit alone on the same RTL before it was committed) | abe304f |
+| Line coverage by the top-level scenarios (runs/signoff/coverage.txt) | 97.3 % of 3,644 lines against 90 % (release run, 27 scenarios); 97.6 % of 3,652 at 2478e98 | abe304f, 2478e98 |
+| Smoke test on the synthesized netlist with Verilator's default optimisation, and the four-state runs in Icarus (runs/signoff/gatesim.txt, fourstate.txt) | smoke PASS (DFG on); four-state 294 signals known after reset on the test netlist and the shipping image (release run) | abe304f |
 
 ### Open
 
 | Item | Figure | Commit |
 |---|---|---|
-| Seeds that legalise with the committed seven-column regions | seeds 7 and 6 of the seven tried do not (run 11); seed 4 routes but misses the line receive SCLK (147.54 MHz, run 12) | 986b070 netlist, 2478e98 |
-| Timing-driven routing | router2 not converged: 18,401 overused wires at iteration 77 on the placement of record (12r2), 17,507 at iteration 14 before the regions (9r) | 2478e98; bea28d8 netlist |
-| Field-upgrade image (window 128) routed | not routed at this netlist: the static legaliser did not finish without regions (release run on seed 3, by hand on seed 7) or with seven columns on seed 3, and HeAP did not finish with or without regions; seven and nine columns on seed 7 legalise, but router1 has not finished either placement (run 12); last routed at 4acc7ba (8w: core 75.87 MHz, receive SCLKs fail) | 2478e98; 4acc7ba |
-| Out of context: link receive logic at 200 MHz, open pipe at 125 MHz | 178.64 and 110.13 MHz, seed 1 (runs/signoff/ooc.txt) | 76776d8, 2478e98 |
-| `make release` | ran end to end at 2478e98 (2 h 36 min): 19 steps passed, 5 failed (out of context, and the four window-128 steps), known issues 5, 7 and 26 | 2478e98 |
+| Seeds that legalise with the committed seven-column regions | at abe304f seeds 3 and 1 do not (release run; HeAP on seed 3 stops on a training flip-flop of the host region), seeds 2, 4, 5 and 6 do and meet every clock; at 2478e98 seeds 7 and 6 did not (run 11) | abe304f, 2478e98 |
+| Timing-driven routing | router2 not converged: 18,401 overused wires at iteration 77 on the placement of record of 2478e98 (12r2); 39 % of its overuse at iteration 14 is on LUT inputs reached through its input permutation, and with the permutation off the spans' overuse triples (13h, 13hn) | 2478e98 |
+| Field-upgrade image (window 128) routed | not routed at the current netlists: with nine columns on seed 7 router1 still had 53,405 arcs left after 15,580 s at 2478e98 (13w9, no time limit) and 84,478 after 6,816 s at abe304f (release run); wire-length placement, `--parallel-refine` and the annealing placer did not help (run 13); last routed at 4acc7ba (8w: core 75.87 MHz, receive SCLKs fail) | abe304f, 2478e98; 4acc7ba |
+| Out of context on seeds other than 1 | open pipe 121.76 MHz on seed 2 (open_back), seal pipe 118.34 MHz on seed 2 (gcm_core's hash FIFO), against 125 (runs/signoff/ooc.txt) | abe304f |
+| `make release` | at abe304f: every step passed but the shipping image's `make pnr-seeds` (committed seed then 3, which did not legalise; 2 since), the steps that needed seeds 3 and 1 or seed 3's configuration, and the four window-128 steps (known issues 1, 5 and 26) | abe304f |
 
 ## Known issues
 
@@ -119,44 +120,49 @@ Each item is also in `doc/design_review.rst` where it is a review finding,
 and each failing test in `tests/known_misses.txt`.
 
 1. **Timing closure depends on the seed.** With the seven-column SCLK
-   regions the committed seed 3 and seeds 1 and 2 meet every clock, setup
-   and hold, and `make pnr-seeds` passes (run 12, release run of 2478e98:
-   core 97.15, 96.70 and 96.14 MHz against 93.76). But the static placer's
-   legaliser did not finish on seeds 7 and 6 (run 11: seed 7 stopped with
-   its own "Unable to find legal placement" error, seed 6 was stopped while
-   silent), and seed 4 routes to a core of 100.95 MHz but misses the line
-   receive SCLK by 0.112 ns (147.54 MHz). The committed seed was moved from
-   7 to 3 after those runs, because seven columns do not legalise seed 7.
-   The core's margin is 2.5 to 3.6 % on the three seeds that meet. Nine
-   columns legalise on every seed tried but met the core clock on one seed
-   of four (run 11n, 20653f0). On the two worst paths analysed there (seeds
-   7 and 6) core logic inside a region, beside a link FIFO block or in the
-   region's spare LUT sites, reached core flip-flops outside it; seed 1, the
-   worst miss, was not analysed. The history of the attempts is in runs/pnr/run8.md to
-   run12.md: output registers and SECDED in its own cycle, GHASH in two
-   accumulators and registered unit boundaries took the routed core from
-   58.85 to 85.77 MHz (8d), and the fan-out copies with a region per link
-   to 97.15 MHz (11a).
-2. **The receive SCLK margins are small.** The routed runs that meet keep
-   0.21 to 0.83 ns on the receive SCLKs (host 154.94 MHz on seed 2 of run
-   12), and seed 4 misses the line receive SCLK by 0.112 ns. On every run
-   of run 12 the worst receive paths end in the training sequence's
-   loading and turning logic (its ring-enable copies, `loading_next`'s own
-   register or an `aligned` register), four to seven LUT levels after its
-   state registers; on seed 4 the first net of that path crosses 33 rows of
-   the 54-row region. Without
-   regions (8d) the placer legalised some receive SCLK cells far from their
-   bank and both receive SCLKs failed.
+   regions the static placer's legaliser does not finish on every seed, and
+   which seeds fail changes with the netlist. At abe304f seeds 3 and 1 went
+   silent in it and were stopped after 2,700 s (release run), while seeds 2,
+   4, 5 and 6 legalised and meet every clock, setup and hold (core 101.32 to
+   107.03 MHz against 93.76, run 13). At 2478e98 seeds 7 and 6 did not
+   legalise and seeds 3, 1 and 2 met (run 12). The committed seed was moved
+   from 7 to 3 after run 11 and from 3 to 2 after run 13, each time after
+   the runs that showed it, and `make pnr-seeds` with seed 2 committed has
+   been checked on the release run's routes, not rerun. HeAP with the same
+   regions stops on seed 3 with "Unable to find legal placement for cell
+   'u_host_link.u_train.empty_TRELLIS_FF_Q'", a training flip-flop inside
+   the host region, as in run 9; the static legaliser logs nothing while it
+   searches. Nine columns legalised on every seed tried but met the core
+   clock on one seed of four at 20653f0 (run 11n). The history of the
+   attempts is in runs/pnr/run8.md to run13.md: output registers and SECDED
+   in its own cycle, GHASH in two accumulators and registered unit
+   boundaries took the routed core from 58.85 to 85.77 MHz (8d), the
+   fan-out copies with a region per link to 97.15 MHz (11a), and the
+   classifier's registered queue heads to 101.32 MHz on the committed seed
+   (13n).
+2. **The receive SCLK margins.** The routed runs of abe304f keep 0.35 to
+   0.85 ns on the receive SCLKs (158.43 to 172.06 MHz against 150.01 on
+   seeds 2, 4, 5 and 6), against 0.21 to 0.83 ns and a miss of 0.112 ns on
+   seed 4 at 2478e98. The training's ring enables, which ended the worst
+   receive paths before, are now three LUT levels deep (23f1e1d); on seed 2
+   the worst receive paths run from a training ring record to its empty
+   flag (0.649 ns line, 0.767 ns host). Without regions (8d) the placer
+   legalised some receive SCLK cells far from their bank and both receive
+   SCLKs failed.
 3. **Router2 does not converge, and routing takes close to two hours.**
-   On the placement of record (seed 3, seven-column regions, run 12r2)
+   On the placement of record of 2478e98 (seed 3, seven-column regions)
    router2 stood at 25,830 overused wires at iteration 14 and 18,401 at 77,
-   where it was stopped; before the regions it stood at 17,507 at iteration
-   14 on the bea28d8 placement of seed 1 (9r), where GHASH holds 18.0 % of
-   the overuse and 13.9 % of the cells (review T3), and at 11,657 after 107
-   iterations on 8d seed 7 (8r). The netlists differ as well as the
-   floorplans, because the static legaliser stalled on the fan-out netlist
-   without the regions (run 9). Routing stays with router1 (5,322 to 6,880 s a seed in run
-   12), which is timing-driven only in its arc order and rip-up costs.
+   where it was stopped (12r2; repeated exactly in 13h). By wire type, 39 %
+   of the overused wires at iteration 14 are tile-local wires (type NONE),
+   the LUT inputs that router2 reaches through its input permutation, and
+   the rest general routing, V02 the most (20 %). With the permutation off
+   (`--disable-router-lutperm`, 13hn) those conflicts vanish but the overuse
+   of the spans triples (54,683 overused wires at iteration 7 against
+   35,000), so router2's conflicts on LUT inputs do not settle and the
+   permutation cannot be given up (runs/pnr/run13.md). The overuse is
+   densest beside the banks: columns 0 to 17 and 108 to 125 hold 41 % of it.
+   Routing stays with router1 (5,322 to 6,880 s a seed in run 12), which is
+   timing-driven only in its arc order and rip-up costs.
 4. **Hold is checked in nextpnr's delay model.** OpenSTA on nextpnr's SDF
    meets hold on every clock (worst 0.317 ns), but that model gives the
    global clock networks no skew, so the margin is the flip-flop's own, and
@@ -166,43 +172,41 @@ and each failing test in `tests/known_misses.txt`.
 5. **The field-upgrade image has no routed run of the current netlist.**
    At 2478e98 it synthesizes to 63,236 LUT4 and 58,957 flip-flops and packs
    to 74,165 logic cells (88 %) with 208 of 208 blocks on the same pins and
-   clocks. The release run placed it without regions, as in 8w, and the
-   static legaliser went silent until `flow/pnr.sh` stopped it after 2,700
-   s, so the release run's four window-128 steps failed; by hand the same
-   happened with seven columns on seed 3, and HeAP did not finish either,
-   with or without regions (run 12). Nine columns legalise it on seed 7
-   (runs 11n and 12w9), and `flow/release.sh` now places it that way, a
-   change the release run of 2478e98 did not include. Router1 is far from
-   finishing that placement: 66,574 arcs were left after 8,982 s in 11n and
-   76,372 after 6,624 s in 12w9, so the release script stops it after
-   three hours and the step fails. Routing the upgrade image needs a
-   netlist or floorplan change first. It
-   last routed at 4acc7ba, without regions (run 8w, 6,451 s): core 75.87
-   MHz, receive SCLKs 140.81 (host) and 116.17 MHz (line), transmit SCLKs
-   met; its hold and crossings were not checked.
+   clocks. Without regions the static legaliser went silent and HeAP did
+   not finish (run 12). Nine columns legalise it on seed 7, and
+   `flow/release.sh` places it that way, but router1 does not finish: the
+   placement of 11n and 12w9, routed again without a time limit (13w9),
+   still had 53,405 arcs left after 15,580 s, two arcs a second at the end.
+   The release run of abe304f had 84,478 left after 6,816 s on the new
+   netlist and stops at three hours. Wire-length placement (13w9l) refined
+   to 5 % more wire and routed no faster, the static placer does not take
+   `--parallel-refine`, the annealing placer stopped placing at 101,500 of
+   134,091 cells (13w9s), and synthesis with `-dff` saves only 0.5 % of the
+   LUTs. The static placer's strict legaliser lengthens the wire by 44 % at
+   this fill (run 13). Routing the upgrade image needs a smaller netlist
+   or a floorplan that spreads it, which is not done. It last routed at
+   4acc7ba, without regions (run 8w, 6,451 s): core 75.87 MHz, receive
+   SCLKs 140.81 (host) and 116.17 MHz (line), transmit SCLKs met; its hold
+   and crossings were not checked.
 6. **No spare block RAM.** Both images use all 208 blocks, against 132 and
    148 in the requirements' estimate, because the S-box ROMs take 56 blocks
    at window 64 and 40 at window 128 (review finding B2). The replay tracker
    fits in 44 blocks (60 at window 128) only because its 21 padding columns
    are never stored (`ZERO_BITS`). The upgrade returns rounds 6 and 7 of each
    cipher to logic, so it costs 3,401 LUT4 instead of 996 (B3).
-7. **Units below their out-of-context targets.** In the release run of
-   76776d8 (`make ooc`, seed 1, runs/signoff/ooc.txt) 18 of 20 clocks meet.
-   The link receive harness reaches 178.64 MHz against 200: the training
-   sequence's turning copies are loaded from a term five LUT levels after
-   its state register, with a last net of 1.56 ns. The open pipe reaches
-   110.13 MHz against 125, in its classifier: LUT-RAM reads behind a
-   pointer 1.75 ns away feed nine LUT levels into the result register's
-   reset. The release run of 2478e98 (same RTL) gave the same figures, but
-   Yosys crashed with a segmentation fault synthesizing the seal pipe, so
-   that run has no seal-pipe figure; the seal pipe alone on the same files
-   then reached 128.88 MHz again, and the crash's cause was not found. The
-   open pipe meets the core clock on the routed runs of run 12, but seed 4
-   misses the line receive SCLK on the same turning and loading logic as
-   the link receive harness (item 2). Earlier, on seed 2 of the merged changes, the seal pipe reached 118.34
-   MHz (gcm_core's hash room). Nets of 100 loads or more remain inside
-   gcm_core (issue_start 375, next_empty 361, feed_ready 526) and the seal
-   pipe (job_take 199).
+7. **Units below their out-of-context targets on some seeds.** In the
+   release run of abe304f (`make ooc`, seed 1, runs/signoff/ooc.txt) every
+   clock meets, after the receive training (23f1e1d) and the classifier
+   (abe304f) were restructured: link receive 222.97 MHz against 200 (178.64
+   before), open pipe 131.22 against 125 (110.13 before). On seed 2 the open
+   pipe still reaches only 121.76 MHz, in open_back: the plain FIFO's loaded
+   flag through its room and advance terms into the merge register, seven
+   LUT levels. The seal pipe reaches 118.34 MHz on seed 2 (gcm_core's hash
+   FIFO), on a netlist unchanged since 2478e98; its seeds 3 and 4 were not
+   run. The release run of 2478e98 had a Yosys segmentation fault
+   synthesizing the seal pipe that did not repeat, and its cause was not
+   found. Nets of 100 loads or more remain inside gcm_core (issue_start 375,
+   next_empty 361, feed_ready 526) and the seal pipe (job_take 199).
 8. **H squared is formed by XOR gates, not by the multiplier.** The plan
    computes H squared with the GHASH multiplier before each frame's first
    block; a squaring slot cost the seal pipeline 48.0 cycles a frame against
@@ -302,7 +306,11 @@ and each failing test in `tests/known_misses.txt`.
    run (`tb/copy_checks.sv`, review U6), but groups compared only with their
    own copy 0 cannot see a fault on the line that all copies share. The
    read lag of 22 core cycles is tested by the top-level scenario
-   read_lag.
+   read_lag. The receive training of 23f1e1d was compared with the one
+   before it on every edge of the 27 top-level scenarios, the link unit
+   test and a random-lane bench of about 126 million edges, and the
+   classifier changes of abe304f were checked by SAT miters against the
+   logic they replace; neither the bench nor the miters are committed.
 21. **The S-box generator depends on the Yosys version.** `flow/gen_sbox.py
     --check`, run by the gcm unit test, compares `rtl/gcm/aes_sbox.sv` with
     what ABC of Yosys 0.69 produces; another version may need the file
@@ -337,24 +345,35 @@ and each failing test in `tests/known_misses.txt`.
    takes its steps after a core reset with the board reset.
 26. **`make release` passes only in part.** It rebuilds every full-size
    result from a clean checkout of HEAD in five parallel streams. The run of
-   2478e98 finished end to end in 2 h 36 min: CI (2,972 passed), the model
-   checks, the hold-check self-test, coverage, gatesim, both four-state
-   steps, the long scenarios, the rate runs, `make pnr-seeds`, the census
-   and crossing steps of all four seeds and the shipping bitstream passed;
-   `make ooc` failed on the two known misses (item 7) and on a Yosys
-   segmentation fault in the seal pipe's synthesis, which did not repeat
-   when that run was repeated alone; and the four window-128 steps failed
-   because its placement was stopped after 2,700 s of silence in the
-   static legaliser, without regions (item 5). The
-   window-128 stream of `flow/release.sh` was changed after that run and
-   has not been run by it.
+   abe304f passed CI (2,972 passed), the model checks, the hold-check
+   self-test, `make ooc` (20 of 20 clocks), coverage, gatesim, both
+   four-state steps, the long scenarios, the rate runs, and the census and
+   crossing steps of seeds 2 and 4. Its `make pnr-seeds` failed because the
+   committed seed was then 3, which did not legalise, and so did the census
+   and crossing steps of seeds 3 and 1 and the shipping bitstream (seed 3's
+   configuration); the committed seed is 2 since (item 1). Its four
+   window-128 steps fail on the three-hour limit (item 5).
 27. **Reset inside the open pipe.** Each sub-unit of the open pipe takes
    its own copy of the core reset, a cycle after the rest of the core; its
    ports stay idle through both cycles. A classifier table write already
    under way in the first cycle of a core reset now completes, where it was
    suppressed before.
-28. **CI takes longer than twenty minutes.** `.ci/run` took 30 minutes on
-   the build machine with nothing else running at 9eebb10, against 17
-   minutes at 4f72851; what added the time since was not measured. The
-   top-level scenarios, run side by side, set the time (1,782 s); they
-   have not been split or shortened.
+28. **The testbench's scenario code is compiled at -O0.** The top-level
+   testbench build took 1,514 s at 9eebb10, nearly all of it g++ at -O2 on
+   the one generated file that holds the testbench's initial blocks, into
+   which Verilator inlines every scenario and harness task (a coroutine of
+   about 214,000 lines). `tb/obj_flags.mk` compiles that file alone at -O0
+   (6187a9c), and CI now takes about 12 minutes instead of 30. The scenarios
+   run slower for it: side by side on the same machine, counters took 18.07
+   s against 14.75 s and min_back_to_back 15.11 s against 11.01 s. If
+   Verilator names the file differently, the rule matches nothing and the
+   build is slow again, with no other effect.
+29. **The receive training's one-hot state has no recovery from an upset.**
+   Since 23f1e1d the training sequence keeps its state as thirteen one-hot
+   flags. An upset that clears every flag or sets two leaves the sequence
+   stuck or in two states at once until the receiver is reset; the encoded state
+   it replaced fell back to S_LOAD from its unused codes. A simulation check
+   stops on a state that is not one-hot, which no test has hit. The new
+   registered terms of the training and the classifier queues' registered
+   heads are checked by simulation checks inside their modules, not by
+   `tb/copy_checks.sv`, so they are not counted in its census.

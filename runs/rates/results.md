@@ -1,18 +1,18 @@
 # Full-rate runs
 
-Written by `make rates` on 2026-12-27 16:37 UTC from the logs in `/var/cache/rowan-tse/rel/r5/release/build/rates/logs`, commit 2478e98.
+Written by `make rates` on 2026-12-27 22:31 UTC from the logs in `/var/cache/rowan-tse/rel/r6/release/release/build/rates/logs`, commit abe304f.
 
 ## Runs
 
 | Scenario | Verdict | Simulated | Wall time (s) | Speed | Command |
 |---|---|---|---|---|---|
-| rate_256 | PASS rate_256 | 865us | 38.5 | 22.543 us/s | `/var/cache/rowan-tse/rel/r5/release/build/rates/obj/Vtb_top +scenario=rate_256 +limit_us=20000` |
-| rate_4k | PASS rate_4k | 7ms | 367.0 | 20.014 us/s | `/var/cache/rowan-tse/rel/r5/release/build/rates/obj/Vtb_top +scenario=rate_4k +limit_us=20000` |
-| rate_mix | PASS rate_mix | 4ms | 201.5 | 20.425 us/s | `/var/cache/rowan-tse/rel/r5/release/build/rates/obj/Vtb_top +scenario=rate_mix +limit_us=20000` |
-| rate_reorder | PASS rate_reorder | 875us | 31.6 | 27.690 us/s | `/var/cache/rowan-tse/rel/r5/release/build/rates/obj/Vtb_top +scenario=rate_reorder +limit_us=20000` |
-| rate_replay | PASS rate_replay | 1ms | 33.9 | 31.120 us/s | `/var/cache/rowan-tse/rel/r5/release/build/rates/obj/Vtb_top +scenario=rate_replay +limit_us=20000` |
-| rate_roll | PASS rate_roll | 865us | 29.4 | 29.468 us/s | `/var/cache/rowan-tse/rel/r5/release/build/rates/obj/Vtb_top +scenario=rate_roll +limit_us=20000` |
-| rate_latency | PASS rate_latency | 630us | 17.3 | 36.501 us/s | `/var/cache/rowan-tse/rel/r5/release/build/rates/obj/Vtb_top +scenario=rate_latency +limit_us=20000` |
+| rate_256 | PASS rate_256 | 865us | 35.9 | 24.089 us/s | `/var/cache/rowan-tse/rel/r6/release/release/build/rates/obj/Vtb_top +scenario=rate_256 +limit_us=20000` |
+| rate_4k | PASS rate_4k | 7ms | 443.7 | 16.547 us/s | `/var/cache/rowan-tse/rel/r6/release/release/build/rates/obj/Vtb_top +scenario=rate_4k +limit_us=20000` |
+| rate_mix | PASS rate_mix | 4ms | 252.2 | 16.317 us/s | `/var/cache/rowan-tse/rel/r6/release/release/build/rates/obj/Vtb_top +scenario=rate_mix +limit_us=20000` |
+| rate_reorder | PASS rate_reorder | 875us | 42.6 | 20.577 us/s | `/var/cache/rowan-tse/rel/r6/release/release/build/rates/obj/Vtb_top +scenario=rate_reorder +limit_us=20000` |
+| rate_replay | PASS rate_replay | 1ms | 44.4 | 23.776 us/s | `/var/cache/rowan-tse/rel/r6/release/release/build/rates/obj/Vtb_top +scenario=rate_replay +limit_us=20000` |
+| rate_roll | PASS rate_roll | 865us | 35.6 | 24.311 us/s | `/var/cache/rowan-tse/rel/r6/release/release/build/rates/obj/Vtb_top +scenario=rate_roll +limit_us=20000` |
+| rate_latency | PASS rate_latency | 630us | 16.9 | 37.379 us/s | `/var/cache/rowan-tse/rel/r6/release/release/build/rates/obj/Vtb_top +scenario=rate_latency +limit_us=20000` |
 
 ## Line rate
 
