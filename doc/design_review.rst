@@ -607,7 +607,8 @@ The replicated controls of the timing-closure rules were carried into the
 link ports, the open pipe and the seal side's cipher core, and the sign-off
 checks were run again from a clean checkout. Six faults came out of that
 work, two in the design and four in the project's own checks, testbench and
-documents.
+documents. A seventh row is a weakness of a later change to the receive
+training, found by reading it, and is open.
 
 .. list-table::
    :header-rows: 1
@@ -689,3 +690,15 @@ documents.
      - Every top-level and unit run; five planted faults in the mutation
        table, and one planted fault per group seen failing by hand.
      - fixed
+   * - U7
+     - The receive training keeps its state as thirteen one-hot flags since
+       23f1e1d. An upset that clears every flag or sets two leaves the
+       sequence stuck or in two states until the receiver is reset, where
+       the encoded state it replaced fell back to S_LOAD from its unused
+       codes.
+     - low
+     - None yet. Falling back to S_LOAD on a state that is not one-hot
+       would add a term to every next-state flag.
+     - A simulation check stops on a state that is not one-hot; no test
+       injects an upset there.
+     - open
