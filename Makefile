@@ -1,8 +1,8 @@
 # rowan-tse build and test targets
 BUILD   ?= build
 WINDOW  ?= 64
-SEED    ?= 2
-SEEDS   ?= $(SEED) 1 3 4
+SEED    ?= 3
+SEEDS   ?= $(SEED) 1 2 4
 RESULTS  = $(abspath $(BUILD))/results
 
 RTL := $(shell cat rtl/files.f 2>/dev/null)

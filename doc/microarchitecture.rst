@@ -489,8 +489,8 @@ whole die, and it keeps each link's 150 MHz logic in a region beside its
 bank. The core logic is otherwise free, because regions on core units made
 the static placer's annealing stall or routed worse.
 
-Each SCLK region spans rows 40 to 93 and seven tile columns at the edge
-(columns 2 to 8 for the host link, 118 to 124 for the line link). It holds
+Each SCLK region spans rows 40 to 93 and nine tile columns at the edge
+(columns 2 to 10 for the host link, 116 to 124 for the line link). It holds
 the flip-flops clocked by the port's receive or transmit SCLK and the LUTs
 that feed only them, about 1,750 flip-flops and 1,090 LUTs per link. The
 core's flip-flops and LUT RAM are kept out of both regions, because a slice
@@ -499,16 +499,16 @@ flip-flops would otherwise take the slices that the SCLK logic's 130 small
 groups need. Core LUTs may use the regions' spare LUT sites. Without the
 regions the placer put some receive SCLK cells dozens of columns from their
 bank and both receive SCLKs failed. Eleven columns cost the core too many
-flip-flop sites and slowed routing. Seven columns leave the static placer's
-legaliser without a site on some seeds, and which ones changes with the
-netlist (seeds 7 and 6 at 2478e98, seeds 3 and 1 at abe304f), so the
-committed seed is 2; nine columns legalise on every seed but place the link
-FIFOs' blocks and the core LUTs in the regions' spare sites further from the
-core flip-flops outside, and met the core clock on one seed of four
-(``runs/pnr/run11.md``, ``run12.md``). The field-upgrade image, at 88 % of
-the logic cells, did not legalise without the regions at the current
-netlist, and with them it legalised on seed 7 (seven and nine columns) but
-not on seed 3, so ``flow/release.sh`` places it with nine columns on seed 7.
+flip-flop sites and slowed routing. Seven columns left the static placer's
+legaliser without a site on some seeds, and which ones changed with the
+netlist (seeds 7 and 6 at 986b070, seeds 3 and 1 at abe304f). Nine columns
+legalised every seed tried on both netlists and, at abe304f, met every
+clock on the committed seed 3 and on seeds 2 and 4, though at 20653f0 they
+had met the core clock on one seed of four (``runs/pnr/run11.md``,
+``run13.md``). The field-upgrade image, at 88 % of the logic cells, did not
+legalise without the regions at the current netlist, and with them it
+legalised on seed 7 (seven and nine columns) but not on seed 3, so
+``flow/release.sh`` places it with nine columns on seed 7.
 
 ======= ===================================================================
 Row     Block RAMs, left to right
@@ -530,14 +530,14 @@ middle of the die. The replay tracker takes whatever sites are left in each
 row, 44 blocks at window 64 and 60 at window 128, where the ciphers have five
 block-RAM rounds instead of seven. Every block of the device is in use.
 With this floorplan and router1 the shipping image routes, and with the
-SCLK regions above it meets every clock on the committed seed 2 and on
-seeds 4, 5 and 6 (``runs/pnr/run13.md``).
+SCLK regions above it meets every clock on the committed seed 3 and on
+seeds 2 and 4 (``runs/pnr/run13.md``).
 
 Logic as placed
 ~~~~~~~~~~~~~~~
 
 The logic follows its block RAMs. ``runs/pnr/run13_placement.png`` shows
-the placement of record, seed 2 of abe304f with seven-column regions,
+the placement of record, seed 3 of abe304f with nine-column regions,
 coloured by unit as the run-7 record describes; the rest of this section describes and
 counts run 7t, before the regions. The seal
 cipher fills the band above row 22 and spills into the band below it. The

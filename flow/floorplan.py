@@ -136,18 +136,18 @@ with open(os.environ.get("FLOORPLAN_OUT", "/dev/stdout"), "w") as out:
 # The regions' width: run 10 used 11 columns (594 tiles each) for 1,753 flip-flops and about
 # 1,090 LUTs per link, 3.5 flip-flops a tile against 5.8 in the rest of the die, whose flip-flop
 # slots it took away; the three columns beside each region then held 7.8 LUTs a tile of 8
-# (runs/pnr/run11.md). Seven columns (350 placeable tiles, 5.0 flip-flops a tile) are the
-# default. The static placer's legaliser does not finish every seed with them, probably because
-# a flip-flop needs a slice whose other flip-flop shares its clock, reset and enable, and the
-# SCLK logic has 130 such groups: at 2478e98 seeds 7 and 6 stalled and seeds 3, 1 and 2 met
-# every clock (run 12); at abe304f seeds 3 and 1 stalled and seeds 2, 4, 5 and 6 met every
-# clock (run 13), so the committed seed is 2 (Makefile).
-# Nine columns (about 3.9 a tile) legalised on every seed but met the core clock on one seed of
-# four; on its worst paths core logic in a region reached core flip-flops outside (run 11n). Keeping the core's carry chains and PFUMX pairs out
-# of the regions as well stalled that legaliser on all eight placements tried, and
-# SCLK_REGION_LUTS=0, which keeps every core LUT out, on both.
+# (runs/pnr/run11.md). Nine columns (about 3.9 flip-flops a tile) are the default: at abe304f
+# they legalised seeds 3, 1, 2 and 4 and met every clock on seeds 3, 2 and 4 (run 13), and at
+# 20653f0 they legalised every seed but met the core clock on one of four (run 11n). Seven
+# columns (350 placeable tiles, 5.0 a tile) left the static placer's legaliser searching
+# without end on some seeds, and which ones changed with the netlist (seeds 7 and 6 at
+# 986b070, run 11; seeds 3 and 1 at abe304f, run 13), probably because a flip-flop needs a slice
+# whose other flip-flop shares its clock, reset and enable and the SCLK logic has about 130
+# such groups. Keeping the core's carry chains and PFUMX pairs out of the regions as well
+# stalled that legaliser on all eight placements tried, and SCLK_REGION_LUTS=0, which keeps
+# every core LUT out, on both.
 def sclk_regions():
-    width = int(os.environ.get("SCLK_REGION_COLUMNS", "7"))
+    width = int(os.environ.get("SCLK_REGION_COLUMNS", "9"))
     REGIONS = {"host": (2, 40, 1 + width, 93), "line": (125 - width, 40, 124, 93)}
     members = {}
     for name, cell in ctx.cells:

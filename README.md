@@ -59,8 +59,8 @@ Full-size runs are separate targets:
 |---|---|
 | `make model` | the Murphi models, and their broken variants, which must fail |
 | `make ooc` | out-of-context timing of the critical units |
-| `make pnr` | full-device place and route of the committed seed (2) with the real LPF and the floorplan (block RAMs pinned, each link's 150 MHz logic in a region seven columns wide beside its bank with the core's flip-flops kept out), timing-driven placement and router1, stopped if its log stays still for `STALL_LIMIT` seconds (2,700) or runs longer than `TIME_LIMIT` seconds (`SEED`, `WINDOW=128`, `PLACER`, `ROUTER=router2` with `ROUTER2_WEIGHTS=default` and `ROUTER2_ESTIMATE`, `TMG_RIPUP=1` for router1's timing-driven rip-up, `THREADS`, `FLOORPLAN=none`, `SCLK_REGIONS=0` for no regions, `SCLK_REGION_COLUMNS` for their width, `TIMING_DRIVEN=0` for wire-length placement, and `HEATMAP` for router2's congestion maps choose otherwise) |
-| `make pnr-seeds` | the committed seed (2) and seeds 1, 3 and 4 side by side, then OpenSTA setup and hold on each; fails unless every clock and hold is met on the committed seed and on one of the others (`flow/check_seeds.py`) |
+| `make pnr` | full-device place and route of the committed seed (3) with the real LPF and the floorplan (block RAMs pinned, each link's 150 MHz logic in a region nine columns wide beside its bank with the core's flip-flops kept out), timing-driven placement and router1, stopped if its log stays still for `STALL_LIMIT` seconds (2,700) or runs longer than `TIME_LIMIT` seconds (`SEED`, `WINDOW=128`, `PLACER`, `ROUTER=router2` with `ROUTER2_WEIGHTS=default` and `ROUTER2_ESTIMATE`, `TMG_RIPUP=1` for router1's timing-driven rip-up, `THREADS`, `FLOORPLAN=none`, `SCLK_REGIONS=0` for no regions, `SCLK_REGION_COLUMNS` for their width, `TIMING_DRIVEN=0` for wire-length placement, and `HEATMAP` for router2's congestion maps choose otherwise) |
+| `make pnr-seeds` | the committed seed (3) and seeds 1, 2 and 4 side by side, then OpenSTA setup and hold on each; fails unless every clock and hold is met on the committed seed and on one of the others (`flow/check_seeds.py`) |
 | `make sta`, `make census`, `make cdc` | for one routed run (`ROUTED`, `SEED`): setup and hold of every clock in OpenSTA from nextpnr's SDF, the failing endpoints counted by unit and cause, and every clock crossing against its bound in the routed delays |
 | `make sta-selftest` | the hold check on a small routed probe, which must fail with a planted short path |
 | `make signoff-scenarios` | the longer top-level scenarios (every register read back, overflow, a transmit reset with an access right after it, the core reset swept over a minimum and a 256-byte frame) |
@@ -83,7 +83,7 @@ figures name the netlist's commit and the run record in `runs/pnr/`.
 
 | Item | Figure | Commit |
 |---|---|---|
-| CI on a clean clone (`.ci/run`) | 2,972 passed, 0 failed, no listed miss; 12 minutes in the release run's `make ci` beside its other streams (top-level scenarios 730 s, synthesis 554 s, unit tests 410 s); 30 minutes at 9eebb10, before the testbench build and the unit tests were sped up (6187a9c) | abe304f, 9eebb10 |
+| CI on a clean clone (`.ci/run`) | 2,972 passed, 0 failed, no listed miss; 12 minutes in the release run's `make ci` beside its other streams (top-level scenarios 730 s, synthesis 554 s, unit tests 410 s), and 705 s for `.ci/run` on a clean clone of b0fc0b0 beside six place-and-route runs; 30 minutes at 9eebb10, before the testbench build and the unit tests were sped up (6187a9c) | abe304f, b0fc0b0, 9eebb10 |
 | Reference model against the GCM paper's AES-256 cases 13 to 18, Python cryptography and engine cases | 2,784 passed, 0 failed | abe304f, 01df318 |
 | Message model (2 senders, window 2, network reordering, duplicating and dropping) | 8,931,301 states, no error, 249 s in the release run; broken variants fail | 2478e98 |
 | Pipeline model, cycle by cycle with the real read path and the stall rule (runs/model/pipeline.txt) | 190,680 (open) and 414,977 (seal) states, no error; the variants without the stall and with a stall one cycle short fail (release run) | 2478e98 |
@@ -97,9 +97,9 @@ figures name the netlist's commit and the run record in `runs/pnr/`.
 | Every port with its pin, bank, standard and clock pin (`flow/check_lpf.py`), and the generated pin table (`flow/pintable.py --check`) | 47 pins, 4 clock constraints; table matches | abe304f, 01df318 |
 | No asynchronous reset on a core-domain flip-flop (`flow/check_resets.py`) | 54,051 flip-flops checked (54,115 at 01df318) | abe304f, 01df318 |
 | Synthesis and packing of the whole design (window 64) | 60,401 LUT4 and 57,786 flip-flops in synthesis; packed 71,320 of 83,640 logic cells (85 %) and 208 of 208 block RAMs (release run); every block read through its output register (REGMODE OUTREG, checked at 20653f0) | abe304f, 20653f0 |
-| `make pnr-seeds`: every clock, setup and hold, on the committed seed and at least one of three others (runs/pnr/run13.md) | "committed seed 2 met; 1 of 3 other seeds met" from `flow/check_seeds.py` on the release run's routes: core 101.32 and 107.03 MHz against 93.76 on seeds 2 and 4, receive SCLKs 158.43 to 172.06 and transmit SCLKs 185.77 to 223.21 MHz against 150.01, ref_clk and spi_sck met, worst hold 0.317 ns; seeds 1 and 3 did not legalise. The release run, with seed 3 committed, failed this step; the committed seed moved to 2 after it, and `make pnr-seeds` has not been rerun since. Seeds 5 and 6 by hand also meet every clock (core 103.70 and 105.54) | abe304f |
-| Every clock crossing found in the routed netlist is a documented one and within its bound (`make cdc`) | passes on seeds 2, 4, 5 and 6 of run 13; worst gray skew 2.158 ns against 6.666 ns (seed 2, link FIFO read pointer) (release run and by hand) | abe304f |
-| Hold on every clock and the I/O registers (`make sta`, OpenSTA on nextpnr's SDF) | met on seeds 2, 4, 5 and 6 of run 13, worst 0.317 ns; the check fails on a planted short path (`make sta-selftest`, release run) | abe304f |
+| `make pnr-seeds`: every clock, setup and hold, on the committed seed and at least one of three others (runs/pnr/run13.md) | "committed seed 3 met; 2 of 3 other seeds met" (`flow/check_seeds.py` on runs 13n9, placed by hand with `SCLK_REGION_COLUMNS=9` and otherwise the flow of HEAD): core 95.57, 106.09 and 95.79 MHz against 93.76 on seeds 3, 2 and 4, receive SCLKs 182.75 to 208.94 and transmit SCLKs 180.96 to 213.08 MHz against 150.01 on those three, ref_clk and spi_sck met, worst hold 0.359 ns; seed 1 misses the core clock (92.79 MHz: the host link's receive FIFO block, inside the region, to its reader outside). The release run of abe304f, with seven-column regions, failed this step (seeds 3 and 1 did not legalise); nine columns became the default after these runs, and `make pnr-seeds` has not been run with them as committed | abe304f |
+| Every clock crossing found in the routed netlist is a documented one and within its bound (`make cdc`) | passes on all four seeds of 13n9 (worst gray skew 1.794 ns against 10.667 ns on seed 4; 1.186 ns against 6.666 on seed 3) and on seeds 2, 4, 5 and 6 with seven columns | abe304f |
+| Hold on every clock and the I/O registers (`make sta`, OpenSTA on nextpnr's SDF) | met on all four seeds of 13n9 and on seeds 2, 4, 5 and 6 with seven columns, worst 0.317 ns; the check fails on a planted short path (`make sta-selftest`, release run) | abe304f |
 | Out of context (`make ooc`, seed 1, runs/signoff/ooc.txt): GHASH, cipher rounds, gcm_core, state units, link receive and transmit, classifiers, seal pipe, open pipe, hold buffer, seal store, register bus | 20 of 20 clocks met, among them link receive 222.97 MHz against 200, open pipe 131.22, seal pipe 128.88 and open classifier 136.87 MHz against 125 (release run); link receive meets 200 MHz on seeds 2 to 4 as well (251.70, 234.30, 243.31 MHz, the unit alone on the same RTL before it was committed) | abe304f |
 | Line coverage by the top-level scenarios (runs/signoff/coverage.txt) | 97.3 % of 3,644 lines against 90 % (release run, 27 scenarios); 97.6 % of 3,652 at 2478e98 | abe304f, 2478e98 |
 | Smoke test on the synthesized netlist with Verilator's default optimisation, and the four-state runs in Icarus (runs/signoff/gatesim.txt, fourstate.txt) | smoke PASS (DFG on); four-state 294 signals known after reset on the test netlist and the shipping image (release run) | abe304f |
@@ -108,58 +108,65 @@ figures name the netlist's commit and the run record in `runs/pnr/`.
 
 | Item | Figure | Commit |
 |---|---|---|
-| Seeds that legalise with the committed seven-column regions | at abe304f seeds 3 and 1 do not (release run; HeAP on seed 3 stops on a training flip-flop of the host region), seeds 2, 4, 5 and 6 do and meet every clock; at 2478e98 seeds 7 and 6 did not (run 11) | abe304f, 2478e98 |
-| Timing-driven routing | router2 not converged: 18,401 overused wires at iteration 77 on the placement of record of 2478e98 (12r2); 39 % of its overuse at iteration 14 is on LUT inputs reached through its input permutation, and with the permutation off the spans' overuse triples (13h, 13hn) | 2478e98 |
+| Seeds that legalise with the SCLK regions | nine columns (the default): seeds 3, 1, 2 and 4 at abe304f, all seeds tried at 20653f0; seven columns: at abe304f not seeds 3 and 1 (release run; HeAP on seed 3 stops on a training flip-flop of the host region), at 986b070 not seeds 7 and 6 (run 11) | abe304f, 986b070 |
+| Timing-driven routing | router2 not converged: 18,401 overused wires at iteration 77 on the placement of record of 2478e98 (12r2); 39 % of its overuse at iteration 14 is on tile-local wires, which vanish with its input permutation off while the spans' overuse grows 2.7 times (13h, 13hn) | 2478e98 |
 | Field-upgrade image (window 128) routed | not routed at the current netlists: with nine columns on seed 7 router1 still had 53,405 arcs left after 15,580 s at 2478e98 (13w9, no time limit) and 84,478 after 6,816 s at abe304f (release run); wire-length placement, `--parallel-refine` and the annealing placer did not help (run 13); last routed at 4acc7ba (8w: core 75.87 MHz, receive SCLKs fail) | abe304f, 2478e98; 4acc7ba |
-| Out of context on seeds other than 1 | open pipe 121.76 MHz on seed 2 (open_back), seal pipe 118.34 MHz on seed 2 (gcm_core's hash FIFO), against 125 (runs/signoff/ooc.txt) | abe304f |
-| `make release` | at abe304f: every step passed but the shipping image's `make pnr-seeds` (committed seed then 3, which did not legalise; 2 since), the steps that needed seeds 3 and 1 or seed 3's configuration, and the four window-128 steps (known issues 1, 5 and 26) | abe304f |
+| Out of context on seeds other than 1 | open pipe 121.76 MHz on seed 2 (open_back), against 125, the unit alone on the RTL of abe304f before it was committed; seal pipe 118.34 MHz on seed 2 (gcm_core's hash FIFO) at 5558f62, not run since (runs/signoff/ooc.txt) | abe304f, 5558f62 |
+| `make release` | at abe304f: every step passed but the shipping image's `make pnr-seeds` and the steps that needed its seeds 3 and 1 or seed 3's configuration (seven-column regions, which did not legalise them; nine columns since), while the four window-128 steps had not ended when this was written (known issues 1, 5 and 26) | abe304f |
 
 ## Known issues
 
 Each item is also in `doc/design_review.rst` where it is a review finding,
 and each failing test in `tests/known_misses.txt`.
 
-1. **Timing closure depends on the seed.** With the seven-column SCLK
-   regions the static placer's legaliser does not finish on every seed, and
-   which seeds fail changes with the netlist. At abe304f seeds 3 and 1 went
-   silent in it and were stopped after 2,700 s (release run), while seeds 2,
-   4, 5 and 6 legalised and meet every clock, setup and hold (core 101.32 to
-   107.03 MHz against 93.76, run 13). At 2478e98 seeds 7 and 6 did not
-   legalise and seeds 3, 1 and 2 met (run 12). The committed seed was moved
-   from 7 to 3 after run 11 and from 3 to 2 after run 13, each time after
-   the runs that showed it, and `make pnr-seeds` with seed 2 committed has
-   been checked on the release run's routes, not rerun. HeAP with the same
-   regions stops on seed 3 with "Unable to find legal placement for cell
+1. **Timing closure depends on the seed.** The static placer's legaliser
+   does not finish every seed with seven-column SCLK regions, and which
+   seeds fail changes with the netlist: seeds 7 and 6 at 986b070 (run 11),
+   seeds 3 and 1 at abe304f (release run, stopped after 2,700 s of
+   silence). Nine columns legalised every seed tried on both netlists, and
+   became the default after run 13: at abe304f they meet every clock on the
+   committed seed 3 (core 95.57 MHz against 93.76, a margin of 1.9 %) and
+   on seeds 2 (106.09) and 4 (95.79), while seed 1 misses it by 0.110 ns
+   (92.79 MHz) from the host link's receive FIFO block, inside the region,
+   to its reader outside; at 20653f0 they had met the core clock on one
+   seed of four (run 11n), with misses of the same kind. The choice of width was made after these runs, as the moves of
+   the committed seed from 7 to 3 and back to nine columns were. Seven
+   columns met every clock on seeds 2, 4, 5 and 6 at abe304f (core 101.32
+   to 107.03 MHz). HeAP with the seven-column regions stops on seed 3 with
+   "Unable to find legal placement for cell
    'u_host_link.u_train.empty_TRELLIS_FF_Q'", a training flip-flop inside
-   the host region, as in run 9; the static legaliser logs nothing while it
-   searches. Nine columns legalised on every seed tried but met the core
-   clock on one seed of four at 20653f0 (run 11n). The history of the
-   attempts is in runs/pnr/run8.md to run13.md: output registers and SECDED
-   in its own cycle, GHASH in two accumulators and registered unit
-   boundaries took the routed core from 58.85 to 85.77 MHz (8d), the
-   fan-out copies with a region per link to 97.15 MHz (11a), and the
-   classifier's registered queue heads to 101.32 MHz on the committed seed
-   (13n).
-2. **The receive SCLK margins.** The routed runs of abe304f keep 0.35 to
-   0.85 ns on the receive SCLKs (158.43 to 172.06 MHz against 150.01 on
-   seeds 2, 4, 5 and 6), against 0.21 to 0.83 ns and a miss of 0.112 ns on
-   seed 4 at 2478e98. The training's ring enables, which ended the worst
-   receive paths before, are now three LUT levels deep (23f1e1d); on seed 2
-   the worst receive paths run from a training ring record to its empty
-   flag (0.649 ns line, 0.767 ns host). Without regions (8d) the placer
-   legalised some receive SCLK cells far from their bank and both receive
-   SCLKs failed.
+   the host region, as run 9's HeAP run did in the line region; the static
+   legaliser logs nothing while it searches, so its stalled cell is not
+   known. The history of the attempts is in runs/pnr/run8.md to run13.md:
+   output registers and SECDED in its own cycle, GHASH in two accumulators
+   and registered unit boundaries took the routed core from 58.85 to 85.77
+   MHz (8d), the fan-out copies with a region per link to 97.15 MHz (11a),
+   and the new receive training and classifier to 101.32 to 107.03 MHz with
+   seven columns (13n).
+2. **The receive SCLK margins.** With nine columns at abe304f the receive
+   SCLKs reach 172.80 to 208.94 MHz against 150.01 on seeds 3, 1, 2 and 4,
+   at least 0.88 ns to spare; with seven columns 158.43 to 172.06 MHz (0.35 to
+   0.85 ns on seeds 2, 4, 5 and 6), against 0.21 to 0.83 ns and a miss of
+   0.112 ns on seed 4 at 2478e98. The training's ring enables, which ended
+   the worst receive paths before, are now three LUT levels deep (23f1e1d);
+   on seed 2 with seven columns the worst receive paths run from a training
+   ring record to its empty flag (0.649 ns line, 0.767 ns host). Without
+   regions (8d) the placer legalised some receive SCLK cells far from their
+   bank and both receive SCLKs failed.
 3. **Router2 does not converge, and routing takes close to two hours.**
    On the placement of record of 2478e98 (seed 3, seven-column regions)
    router2 stood at 25,830 overused wires at iteration 14 and 18,401 at 77,
-   where it was stopped (12r2; repeated exactly in 13h). By wire type, 39 %
-   of the overused wires at iteration 14 are tile-local wires (type NONE),
-   the LUT inputs that router2 reaches through its input permutation, and
-   the rest general routing, V02 the most (20 %). With the permutation off
-   (`--disable-router-lutperm`, 13hn) those conflicts vanish but the overuse
-   of the spans triples (54,683 overused wires at iteration 7 against
-   35,000), so router2's conflicts on LUT inputs do not settle and the
-   permutation cannot be given up (runs/pnr/run13.md). The overuse is
+   where it was stopped (12r2; 13h repeated its first 14 iterations
+   exactly). By wire type, 39 %
+   of the overused wires at iteration 14 are tile-local wires (type NONE,
+   the wires between a tile's switch box and its slices), and the rest
+   general routing, V02 the most (20 %). With router2's input permutation
+   off (`--disable-router-lutperm`, 13hn, stopped at iteration 7) the
+   type-NONE overuse vanishes, which points to the LUT inputs, but the
+   overuse of the spans grows 2.7 times (54,683 overused wires at
+   iteration 7 against 35,000 in all), so the permutation is not the way
+   out; why router2's input conflicts do not settle was not found
+   (runs/pnr/run13.md). The overuse is
    densest beside the banks: columns 0 to 17 and 108 to 125 hold 41 % of it.
    Routing stays with router1 (5,322 to 6,880 s a seed in run 12), which is
    timing-driven only in its arc order and rip-up costs.
@@ -176,10 +183,12 @@ and each failing test in `tests/known_misses.txt`.
    not finish (run 12). Nine columns legalise it on seed 7, and
    `flow/release.sh` places it that way, but router1 does not finish: the
    placement of 11n and 12w9, routed again without a time limit (13w9),
-   still had 53,405 arcs left after 15,580 s, two arcs a second at the end.
+   still had 53,405 arcs left after 15,580 s, and only 18 fewer than 1,000 s
+   before.
    The release run of abe304f had 84,478 left after 6,816 s on the new
-   netlist and stops at three hours. Wire-length placement (13w9l) refined
-   to 5 % more wire and routed no faster, the static placer does not take
+   netlist, under a three-hour limit. Wire-length placement (13w9l) refined
+   to 5 % more wire and was barely ahead after 2,600 s (101,282 arcs left
+   against 106,176), the static placer does not take
    `--parallel-refine`, the annealing placer stopped placing at 101,500 of
    134,091 cells (13w9s), and synthesis with `-dff` saves only 0.5 % of the
    LUTs. The static placer's strict legaliser lengthens the wire by 44 % at
@@ -201,9 +210,9 @@ and each failing test in `tests/known_misses.txt`.
    before), open pipe 131.22 against 125 (110.13 before). On seed 2 the open
    pipe still reaches only 121.76 MHz, in open_back: the plain FIFO's loaded
    flag through its room and advance terms into the merge register, seven
-   LUT levels. The seal pipe reaches 118.34 MHz on seed 2 (gcm_core's hash
-   FIFO), on a netlist unchanged since 2478e98; its seeds 3 and 4 were not
-   run. The release run of 2478e98 had a Yosys segmentation fault
+   LUT levels. The seal pipe reached 118.34 MHz on seed 2 at 5558f62
+   (gcm_core's hash FIFO); its seal and cipher files are unchanged since,
+   but it was not run again on seeds 2 to 4. The release run of 2478e98 had a Yosys segmentation fault
    synthesizing the seal pipe that did not repeat, and its cause was not
    found. Nets of 100 loads or more remain inside gcm_core (issue_start 375,
    next_empty 361, feed_ready 526) and the seal pipe (job_take 199).
@@ -349,10 +358,13 @@ and each failing test in `tests/known_misses.txt`.
    self-test, `make ooc` (20 of 20 clocks), coverage, gatesim, both
    four-state steps, the long scenarios, the rate runs, and the census and
    crossing steps of seeds 2 and 4. Its `make pnr-seeds` failed because the
-   committed seed was then 3, which did not legalise, and so did the census
-   and crossing steps of seeds 3 and 1 and the shipping bitstream (seed 3's
-   configuration); the committed seed is 2 since (item 1). Its four
-   window-128 steps fail on the three-hour limit (item 5).
+   regions were then seven columns wide, which did not legalise seeds 3 and
+   1, and so did the census and crossing steps of those seeds and the
+   shipping bitstream (seed 3's configuration); the regions are nine
+   columns wide since (item 1), and the release run has not been repeated
+   with them. Its window-128 route had 84,478 arcs left after 6,816 s and
+   was still running, under the three-hour limit, when this was written
+   (item 5).
 27. **Reset inside the open pipe.** Each sub-unit of the open pipe takes
    its own copy of the core reset, a cycle after the rest of the core; its
    ports stay idle through both cycles. A classifier table write already
@@ -364,8 +376,9 @@ and each failing test in `tests/known_misses.txt`.
    which Verilator inlines every scenario and harness task (a coroutine of
    about 214,000 lines). `tb/obj_flags.mk` compiles that file alone at -O0
    (6187a9c), and CI now takes about 12 minutes instead of 30. The scenarios
-   run slower for it: side by side on the same machine, counters took 18.07
-   s against 14.75 s and min_back_to_back 15.11 s against 11.01 s. If
+   run slower for it: the binaries of the CI runs of 9eebb10 and of this
+   change, run side by side on the same machine, took 14.75 s against 18.07
+   s for counters and 11.01 s against 15.11 s for min_back_to_back. If
    Verilator names the file differently, the rule matches nothing and the
    build is slow again, with no other effect.
 29. **The receive training's one-hot state has no recovery from an upset.**
