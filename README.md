@@ -110,9 +110,9 @@ figures name the netlist's commit and the run record in `runs/pnr/`.
 |---|---|---|
 | Seeds that legalise with the SCLK regions | nine columns (the default): seeds 3, 1, 2 and 4 at abe304f, all seeds tried at 20653f0; seven columns: at abe304f not seeds 3 and 1 (release run; HeAP on seed 3 stops on a training flip-flop of the host region), at 986b070 not seeds 7 and 6 (run 11) | abe304f, 986b070 |
 | Timing-driven routing | router2 not converged: 18,401 overused wires at iteration 77 on the placement of record of 2478e98 (12r2); 39 % of its overuse at iteration 14 is on tile-local wires, which vanish with its input permutation off while the spans' overuse grows 2.7 times (13h, 13hn) | 2478e98 |
-| Field-upgrade image (window 128) routed | not routed at the current netlists: with nine columns on seed 7 router1 still had 53,405 arcs left after 15,580 s at 2478e98 (13w9, no time limit) and 84,478 after 6,816 s at abe304f (release run); wire-length placement, `--parallel-refine` and the annealing placer did not help (run 13); last routed at 4acc7ba (8w: core 75.87 MHz, receive SCLKs fail) | abe304f, 2478e98; 4acc7ba |
+| Field-upgrade image (window 128) routed | not routed at the current netlists: with nine columns on seed 7 router1 still had 53,405 arcs left after 15,580 s at 2478e98 (13w9, no time limit) and 78,792 after 9,305 s at abe304f (release run, stopped by its three-hour limit); wire-length placement, `--parallel-refine` and the annealing placer did not help (run 13); last routed at 4acc7ba (8w: core 75.87 MHz, receive SCLKs fail) | abe304f, 2478e98; 4acc7ba |
 | Out of context on seeds other than 1 | open pipe 121.76 MHz on seed 2 (open_back), against 125, the unit alone on the RTL of abe304f before it was committed; seal pipe 118.34 MHz on seed 2 (gcm_core's hash FIFO) at 5558f62, not run since (runs/signoff/ooc.txt) | abe304f, 5558f62 |
-| `make release` | at abe304f: every step passed but the shipping image's `make pnr-seeds` and the steps that needed its seeds 3 and 1 or seed 3's configuration (seven-column regions, which did not legalise them; nine columns since), while the four window-128 steps had not ended when this was written (known issues 1, 5 and 26) | abe304f |
+| `make release` | at abe304f, 14 steps passed and 10 failed: every step passed but the shipping image's `make pnr-seeds` and the steps that needed its seeds 3 and 1 or seed 3's configuration (seven-column regions, which did not legalise them; nine columns since), and the four window-128 steps, stopped by the three-hour limit (known issues 1, 5 and 26) | abe304f |
 
 ## Known issues
 
@@ -123,14 +123,15 @@ and each failing test in `tests/known_misses.txt`.
    does not finish every seed with seven-column SCLK regions, and which
    seeds fail changes with the netlist: seeds 7 and 6 at 986b070 (run 11),
    seeds 3 and 1 at abe304f (release run, stopped after 2,700 s of
-   silence). Nine columns legalised every seed tried on both netlists, and
-   became the default after run 13: at abe304f they meet every clock on the
+   silence). Nine columns legalised every seed tried on the netlists of
+   20653f0 and abe304f, and became the default after run 13: at abe304f they meet every clock on the
    committed seed 3 (core 95.57 MHz against 93.76, a margin of 1.9 %) and
    on seeds 2 (106.09) and 4 (95.79), while seed 1 misses it by 0.110 ns
    (92.79 MHz) from the host link's receive FIFO block, inside the region,
    to its reader outside; at 20653f0 they had met the core clock on one
-   seed of four (run 11n), with misses of the same kind. The choice of width was made after these runs, as the moves of
-   the committed seed from 7 to 3 and back to nine columns were. Seven
+   seed of four (run 11n), with misses of the same kind. The width was
+   chosen after these runs, as the committed seed was moved from 7 to 3
+   after run 11. Seven
    columns met every clock on seeds 2, 4, 5 and 6 at abe304f (core 101.32
    to 107.03 MHz). HeAP with the seven-column regions stops on seed 3 with
    "Unable to find legal placement for cell
@@ -164,8 +165,8 @@ and each failing test in `tests/known_misses.txt`.
    off (`--disable-router-lutperm`, 13hn, stopped at iteration 7) the
    type-NONE overuse vanishes, which points to the LUT inputs, but the
    overuse of the spans grows 2.7 times (54,683 overused wires at
-   iteration 7 against 35,000 in all), so the permutation is not the way
-   out; why router2's input conflicts do not settle was not found
+   iteration 7 against 35,000 in all), so turning the permutation off does
+   not help; why router2's input conflicts do not settle was not found
    (runs/pnr/run13.md). The overuse is
    densest beside the banks: columns 0 to 17 and 108 to 125 hold 41 % of it.
    Routing stays with router1 (5,322 to 6,880 s a seed in run 12), which is
@@ -185,8 +186,8 @@ and each failing test in `tests/known_misses.txt`.
    placement of 11n and 12w9, routed again without a time limit (13w9),
    still had 53,405 arcs left after 15,580 s, and only 18 fewer than 1,000 s
    before.
-   The release run of abe304f had 84,478 left after 6,816 s on the new
-   netlist, under a three-hour limit. Wire-length placement (13w9l) refined
+   The release run of abe304f stopped it on the new netlist at its
+   three-hour limit, with 78,792 arcs left after 9,305 s of routing. Wire-length placement (13w9l) refined
    to 5 % more wire and was barely ahead after 2,600 s (101,282 arcs left
    against 106,176), the static placer does not take
    `--parallel-refine`, the annealing placer stopped placing at 101,500 of
@@ -354,7 +355,7 @@ and each failing test in `tests/known_misses.txt`.
    takes its steps after a core reset with the board reset.
 26. **`make release` passes only in part.** It rebuilds every full-size
    result from a clean checkout of HEAD in five parallel streams. The run of
-   abe304f passed CI (2,972 passed), the model checks, the hold-check
+   abe304f (14 steps passed, 10 failed) passed CI (2,972 passed), the model checks, the hold-check
    self-test, `make ooc` (20 of 20 clocks), coverage, gatesim, both
    four-state steps, the long scenarios, the rate runs, and the census and
    crossing steps of seeds 2 and 4. Its `make pnr-seeds` failed because the
@@ -362,9 +363,9 @@ and each failing test in `tests/known_misses.txt`.
    1, and so did the census and crossing steps of those seeds and the
    shipping bitstream (seed 3's configuration); the regions are nine
    columns wide since (item 1), and the release run has not been repeated
-   with them. Its window-128 route had 84,478 arcs left after 6,816 s and
-   was still running, under the three-hour limit, when this was written
-   (item 5).
+   with them. Its four window-128 steps failed: the route was stopped by the
+   three-hour limit with 78,792 arcs left after 9,305 s of routing (item
+   5).
 27. **Reset inside the open pipe.** Each sub-unit of the open pipe takes
    its own copy of the core reset, a cycle after the rest of the core; its
    ports stay idle through both cycles. A classifier table write already
@@ -385,7 +386,7 @@ and each failing test in `tests/known_misses.txt`.
    Since 23f1e1d the training sequence keeps its state as thirteen one-hot
    flags. An upset that clears every flag or sets two leaves the sequence
    stuck or in two states at once until the receiver is reset; the encoded state
-   it replaced fell back to S_LOAD from its unused codes. A simulation check
+   it replaced fell back to S_LOAD from its unused codes (review U7). A simulation check
    stops on a state that is not one-hot, which no test has hit. The new
    registered terms of the training and the classifier queues' registered
    heads are checked by simulation checks inside their modules, not by

@@ -76,7 +76,7 @@ than the shipping one.
 13w9 repeated 12w9's placement and routing arc for arc (94,705 arcs left at iteration
 760,000 again, 76,372 at 935,000) and went on past where 12w9 was stopped: 53,405 arcs were left after 15,580 s (1,258,000
 iterations), 18 fewer than 1,019 s before, and it was still routing when this record was
-written. Router1 does not finish the window-128 image in a working day at this netlist.
+written. Router1 had not finished the window-128 image after more than four hours of routing.
 
 ## 13n: the netlist of abe304f
 
@@ -203,6 +203,6 @@ of 20 clocks, runs/signoff/ooc.txt), coverage (97.3 %), model, sta-selftest, gat
 fourstate, signoff-scenarios, rates (the same figures as before), fourstate-image, and census
 and cdc of seeds 2 and 4 passed. pnr-w64, census and cdc of seeds 3 and 1 (no routed design)
 and bitstream-w64 (seed 3) failed, as above. Its window-128 stream (nine columns, seed 7, the
-netlist of abe304f) legalised and had 84,478 arcs left after 6,816 s of routing; it runs
-under the three-hour limit of `flow/release.sh`, and had not ended when this record was
-written.
+netlist of abe304f) legalised, and `flow/pnr.sh` stopped it at the three-hour limit of
+`flow/release.sh` with 78,792 arcs left after 9,305 s of routing, so pnr-w128, sta-w128,
+cdc-w128 and bitstream-w128 failed.
