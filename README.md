@@ -110,7 +110,7 @@ figures name the netlist's commit and the run record in `runs/pnr/`.
 |---|---|---|
 | Seeds that legalise with the SCLK regions | nine columns (the default): seeds 3, 1, 2 and 4 at abe304f, all seeds tried at 20653f0; seven columns: at abe304f not seeds 3 and 1 (release run; HeAP on seed 3 stops on a training flip-flop of the host region), at 986b070 not seeds 7 and 6 (run 11) | abe304f, 986b070 |
 | Timing-driven routing | router2 not converged: 18,401 overused wires at iteration 77 on the placement of record of 2478e98 (12r2); 39 % of its overuse at iteration 14 is on tile-local wires, which vanish with its input permutation off while the spans' overuse grows 2.7 times (13h, 13hn) | 2478e98 |
-| Field-upgrade image (window 128) routed | not routed at the current netlists: with nine columns on seed 7 router1 still had 53,405 arcs left after 15,580 s at 2478e98 (13w9, no time limit) and 78,792 after 9,305 s at abe304f (release run, stopped by its three-hour limit); wire-length placement, `--parallel-refine` and the annealing placer did not help (run 13); last routed at 4acc7ba (8w: core 75.87 MHz, receive SCLKs fail) | abe304f, 2478e98; 4acc7ba |
+| Field-upgrade image (window 128) routed | not routed at the current netlists: with nine columns on seed 7 router1 still had 46,529 arcs left after 18,427 s at 2478e98 (13w9, no time limit, stopped) and 78,792 after 9,305 s at abe304f (release run, stopped by its three-hour limit); wire-length placement, `--parallel-refine` and the annealing placer did not help (run 13); last routed at 4acc7ba (8w: core 75.87 MHz, receive SCLKs fail) | abe304f, 2478e98; 4acc7ba |
 | Out of context on seeds other than 1 | open pipe 121.76 MHz on seed 2 (open_back), against 125, the unit alone on the RTL of abe304f before it was committed; seal pipe 118.34 MHz on seed 2 (gcm_core's hash FIFO) at 5558f62, not run since (runs/signoff/ooc.txt) | abe304f, 5558f62 |
 | `make release` | at abe304f, 14 steps passed and 10 failed: every step passed but the shipping image's `make pnr-seeds` and the steps that needed its seeds 3 and 1 or seed 3's configuration (seven-column regions, which did not legalise them; nine columns since), and the four window-128 steps, stopped by the three-hour limit (known issues 1, 5 and 26) | abe304f |
 
@@ -184,8 +184,8 @@ and each failing test in `tests/known_misses.txt`.
    not finish (run 12). Nine columns legalise it on seed 7, and
    `flow/release.sh` places it that way, but router1 does not finish: the
    placement of 11n and 12w9, routed again without a time limit (13w9),
-   still had 53,405 arcs left after 15,580 s, and only 18 fewer than 1,000 s
-   before.
+   still had 46,529 arcs left after 18,427 s of routing, where it was
+   stopped.
    The release run of abe304f stopped it on the new netlist at its
    three-hour limit, with 78,792 arcs left after 9,305 s of routing. Wire-length placement (13w9l) refined
    to 5 % more wire and was barely ahead after 2,600 s (101,282 arcs left

@@ -74,9 +74,10 @@ LUT4 and 58,744 flip-flops, 0.5 % fewer; none is near the 4 % by which the image
 than the shipping one.
 
 13w9 repeated 12w9's placement and routing arc for arc (94,705 arcs left at iteration
-760,000 again, 76,372 at 935,000) and went on past where 12w9 was stopped: 53,405 arcs were left after 15,580 s (1,258,000
-iterations), 18 fewer than 1,019 s before, and it was still routing when this record was
-written. Router1 had not finished the window-128 image after more than four hours of routing.
+760,000 again, 76,372 at 935,000) and went on past where 12w9 was stopped: 53,405 arcs were
+left after 15,580 s (1,258,000 iterations), 18 fewer than 1,019 s before, and 46,529 after
+18,427 s (1,334,000 iterations), where it was stopped. Router1 had not finished the
+window-128 image after more than five hours of routing.
 
 ## 13n: the netlist of abe304f
 
