@@ -47,6 +47,10 @@ module link_rx_core
   assign type0 = fifo_data[66:64];
   assign type1 = fifo_data[70:68];
 
+  // the upper bit of each word's framing code is not needed here
+  logic unused_code;
+  assign unused_code = &{1'b0, fifo_data[71], fifo_data[67]};
+
   // what the entry holds: data bytes, and how the frame ends
   logic [3:0]  beat_bytes;
   logic        ends;
@@ -88,15 +92,26 @@ module link_rx_core
     end
   end
 
-  logic [63:0] beat_data;
+  // The bytes past the end are cleared where the held stage loads, from a
+  // registered byte mask. Cleared at the entry stage, the mask became the
+  // synchronous reset of the entry data, a long path from the FIFO block.
+  logic [7:0] beat_mask;
 
   always_comb
     for (int b = 0; b < 8; b++)
-      beat_data[8*b +: 8] = (4'(b) < beat_bytes) ? fifo_data[8*b +: 8] : 8'h00;
+      beat_mask[b] = 4'(b) < beat_bytes;
+
+  // head entry as the entry stage's flags take it
+  logic entry_small;
+  logic entry_beat;
+
+  assign entry_small = aborted || (beat_bytes == 4'd8) || (beat_bytes <= 4'd1);
+  assign entry_beat  = (beat_bytes != 4'd0);
 
   // entry stage: the beat, its CRC work and how it ends the frame
   logic        e_valid;
   logic [63:0] e_data;
+  logic [7:0]  e_mask;
   logic [3:0]  e_bytes;
   logic        e_ends;
   logic        e_aborted;
@@ -123,6 +138,12 @@ module link_rx_core
   logic        v_dropping;
   logic        v_mark;
   logic [31:0] v_word;
+
+  // The verdict's event is registered here and again on its way out, so
+  // that its logic ends beside the CRC compare rather than at the event
+  // counters of the port.
+  logic        verdict_valid;
+  logic [2:0]  verdict_code;
 
   // frame bookkeeping on the taking side
   logic        open;
@@ -182,19 +203,21 @@ module link_rx_core
     e_valid_next = e_valid;
     e_left_next  = e_left;
     e_beat_next  = e_beat;
+    e_small_next = e_valid && !hold && e_left != 4'd0 ? (e_left <= 4'd2) : (e_left <= 4'd1);
     if (e_valid && !hold && e_left != 4'd0) e_left_next = e_left - 1'b1;
     if (e_finish) e_valid_next = 1'b0;
     if (take) begin
       e_valid_next = 1'b1;
       e_left_next  = aborted ? 4'd0 : (beat_bytes == 4'd8) ? 4'd1 : beat_bytes;
-      e_beat_next  = (beat_bytes != 4'd0) && !(open ? open_dropping : drop_frames);
+      e_beat_next  = entry_beat && !(open ? open_dropping : drop_frames);
+      e_small_next = entry_small;
     end
     if (hold) e_valid_next = 1'b0;
     if (rst) begin
       e_valid_next = 1'b0;
       e_left_next  = '0;
+      e_small_next = 1'b1;
     end
-    e_small_next = (e_left_next <= 4'd1);
 
     h_valid_next   = h_valid;
     h_last_next    = h_last;
@@ -273,13 +296,13 @@ module link_rx_core
 
   // Entry data loads whenever the stage is free or finishing, whether an
   // entry is taken or not, because e_valid alone says if it holds one.
-  localparam int E_WIDTH = 64 + 4 + 32 + 32 + 56;
+  localparam int E_WIDTH = 64 + 8 + 4 + 32 + 32 + 56;
 
   logic [E_WIDTH-1:0] e_flat;
   logic [E_WIDTH-1:0] e_next;
   logic [55:0]        e_shifted;
 
-  assign e_next    = {beat_data, beat_bytes, ~crc_word, crc_reg32(fifo_data[63:32]), fifo_data[55:0]};
+  assign e_next    = {fifo_data[63:0], beat_mask, beat_bytes, ~crc_word, crc_reg32(fifo_data[63:32]), fifo_data[55:0]};
   assign e_shifted = {8'd0, e_tail[55:8]};
 
   for (genvar k = 0; k < E_COPIES; k++) begin : g_entry
@@ -301,7 +324,7 @@ module link_rx_core
     end
   end
 
-  assign {e_data, e_bytes, e_word, e_pre, e_tail} = e_flat;
+  assign {e_data, e_mask, e_bytes, e_word, e_pre, e_tail} = e_flat;
 
   // held beat data
   localparam int H_WIDTH = 64 + 4;
@@ -309,7 +332,11 @@ module link_rx_core
   logic [H_WIDTH-1:0] h_source;
   logic [H_WIDTH-1:0] h_flat_data;
 
-  assign h_source = {e_data, e_bytes};
+  always_comb begin
+    for (int b = 0; b < 8; b++)
+      h_source[4 + 8*b +: 8] = e_mask[b] ? e_data[8*b +: 8] : 8'h00;
+    h_source[3:0] = e_bytes;
+  end
 
   for (genvar k = 0; k < H_COPIES; k++) begin : g_held
     localparam int LOW  = k * H_WIDTH / H_COPIES;
@@ -331,10 +358,10 @@ module link_rx_core
       first         <= 1'b1;
       h_valid       <= 1'b0;
       v_valid       <= 1'b0;
-      ev_valid      <= 1'b0;
+      verdict_valid <= 1'b0;
     end else begin
-      ev_valid <= 1'b0;
-      v_valid  <= 1'b0;
+      verdict_valid <= 1'b0;
+      v_valid       <= 1'b0;
 
       // entry stage
       e_valid <= e_valid_next;
@@ -383,19 +410,19 @@ module link_rx_core
           h_decided <= 1'b1;
           h_error   <= v_error;
         end
-        ev_valid <= 1'b1;
+        verdict_valid <= 1'b1;
         if (v_aborted)
           case (v_reason)
-            END_OVERSIZE: ev_code <= EV_RX_OVERSIZE;
-            END_OVERFLOW: ev_code <= EV_RX_OVERFLOW;
-            default:      ev_code <= EV_RX_ABORT;
+            END_OVERSIZE: verdict_code <= EV_RX_OVERSIZE;
+            END_OVERFLOW: verdict_code <= EV_RX_OVERFLOW;
+            default:      verdict_code <= EV_RX_ABORT;
           endcase
         else if (crc_bad)
-          ev_code <= EV_RX_CRC;
+          verdict_code <= EV_RX_CRC;
         else if (v_dropping)
-          ev_code <= EV_RX_SCRUB;
+          verdict_code <= EV_RX_SCRUB;
         else
-          ev_valid <= 1'b0;
+          verdict_valid <= 1'b0;
       end
 
       // a flush ends the frame in progress, and its count covers the frame
@@ -411,6 +438,11 @@ module link_rx_core
       end
     end
     e_beat <= e_beat_next;
+  end
+
+  always_ff @(posedge clk) begin
+    ev_valid <= verdict_valid && !rst;
+    ev_code  <= verdict_code;
   end
 
   // Output register and skid entry, one copy of their valid flags per slice.
