@@ -420,7 +420,39 @@ module link_rx_train
   // the walk ends after a round without a move
   assign centered = head_lane[8] && !moving && !owed;
 
-  // Next state. S_LOCKED is left only through the reset.
+  // An upset that leaves the flags other than one-hot restarts the sequence
+  // from S_LOAD. The check takes two registered steps, on groups of four
+  // flags and then on the groups, so that it stays out of the next-state
+  // logic's depth. It fires once and then holds off for two cycles, which
+  // keeps a state that is still wrong then from restarting S_LOAD again.
+  function automatic logic one_hot(logic [STATES-1:0] flags);
+    return flags != '0 && (flags & (flags - 1'b1)) == '0;
+  endfunction
+
+  logic [3:0] group_any;
+  logic [3:0] group_several;
+  logic       upset;
+  logic       upset_before;
+
+  always_ff @(posedge clk)
+    for (int g = 0; g < 4; g++) begin
+      logic [3:0] group;
+      group            = 4'(16'(state) >> (4 * g));
+      group_any[g]     <= group != 4'd0;
+      group_several[g] <= (group & (group - 4'd1)) != 4'd0;
+    end
+
+  always_ff @(posedge clk or posedge rst[0])
+    if (rst[0]) begin
+      upset        <= 1'b0;
+      upset_before <= 1'b0;
+    end else begin
+      upset        <= !upset && !upset_before &&
+                      (group_any == 4'd0 || group_several != 4'd0 || (group_any & (group_any - 4'd1)) != 4'd0);
+      upset_before <= upset;
+    end
+
+  // Next state. S_LOCKED is left only through the reset or an upset.
   always_comb begin
     state_next                 = '0;
     state_next[S_LOAD]         = (state[S_LOAD] && !done) || (state[S_CENTER_LOAD] && done && empty) ||
@@ -441,6 +473,7 @@ module link_rx_train
     state_next[S_VERIFY]       = (state[S_DESKEW] && done && skew_ok) ||
                                  (state[S_VERIFY] && !verify_fault && !verify_lock);
     state_next[S_LOCKED]       = state[S_LOCKED] || verify_lock;
+    if (upset) state_next = STATES'(1) << S_LOAD;
   end
 
   // entered and load_count are registered from the exits, load_count from
@@ -451,7 +484,7 @@ module link_rx_train
   assign to_wait = (done && (state[S_LOAD] || state[S_SETTLE] || state[S_ALIGN_SETTLE] || state[S_ALIGN_CHECK] ||
                              state[S_DESKEW] || (state[S_CENTER_LOAD] && empty))) ||
                    (state[S_STEP] && !last_tap) || (state[S_MIDDLE] && last_turn) ||
-                   (state[S_CENTER_MOVE] && centered) || verify_fault;
+                   (state[S_CENTER_MOVE] && centered) || verify_fault || upset;
 
   assign leaving = to_wait || (done && (state[S_DWELL] || state[S_CENTER_LOAD])) || state[S_STEP] ||
                    (state[S_LAST_TAP] && last_turn) || verify_lock;
@@ -542,7 +575,7 @@ module link_rx_train
 
       slip <= (state[S_ALIGN_CHECK] && done && !good && !tries_last) ? lane_hot : '0;
 
-      if (state[S_LOCKED]) locked <= 1'b1;
+      locked     <= state[S_LOCKED];
     end
 
   // Search bookkeeping. None of it takes the reset, because every state
@@ -669,10 +702,26 @@ module link_rx_train
                     {2'd0, is_m(sel_history[3])} == 3'd1);
   end
 
+  // A testbench that plants upsets (+train_upset) sees the other checks
+  // paused from the wrong state until S_LOAD has been entered again.
+  logic       upsets_planted;
+  logic [2:0] wrong_recently;
+
+  initial upsets_planted = $test$plusargs("train_upset");
+
+  always @(posedge clk)
+    wrong_recently <= {wrong_recently[1:0], !one_hot(state)};
+
   always @(posedge clk)
     if (reset_seen) begin
-      if (state == '0 || (state & (state - 1'b1)) != '0)
+      if (!upsets_planted && !one_hot(state))
         $fatal(1, "link_rx_train: state %b is not one-hot", state);
+      if (upset_before && state != STATES'(1) << S_LOAD)
+        $fatal(1, "link_rx_train: state %b after an upset, not S_LOAD", state);
+    end
+
+  always @(posedge clk)
+    if (reset_seen && !(upsets_planted && (!one_hot(state) || wrong_recently != '0))) begin
       if (turning != {RING_COPIES{turn[0] || state[S_CENTER_MOVE]}} || loading != {RING_COPIES{state[S_LOAD]}} ||
           slip_clear != state[S_LOAD] || skew_clear != state[S_LOAD])
         $fatal(1, "link_rx_train: ring enables out of step");
