@@ -608,7 +608,7 @@ link ports, the open pipe and the seal side's cipher core, and the sign-off
 checks were run again from a clean checkout. Six faults came out of that
 work, two in the design and four in the project's own checks, testbench and
 documents. A seventh row is a weakness of a later change to the receive
-training, found by reading it, and is open.
+training, found by reading it and fixed since.
 
 .. list-table::
    :header-rows: 1
@@ -697,8 +697,16 @@ training, found by reading it, and is open.
        the encoded state it replaced fell back to S_LOAD from its unused
        codes.
      - low
-     - None yet. Falling back to S_LOAD on a state that is not one-hot
-       would add a term to every next-state flag.
-     - A simulation check stops on a state that is not one-hot; no test
-       injects an upset there.
-     - open
+     - A state that is not one-hot restarts the sequence from S_LOAD three
+       cycles later, and the lock flag follows S_LOCKED, so the receiver
+       unlocks and both ends train again without a domain reset (7ad811f).
+       The check is registered in two steps on groups of four flags, to
+       keep the 150 MHz logic within five LUT levels.
+     - Link unit tests link_host_upset and link_line_upset: eight planted
+       states on each side, locked and idle, S_LOCKED with a second flag,
+       inside a partner frame (ended bad and counted as one receive abort)
+       and four during training. S_LOAD follows after 3 cycles, the lock falls
+       within 4, and the port locks again. Seen failing with the fall-back
+       removed, with a sticky lock flag and with a check of the empty state
+       only.
+     - fixed

@@ -6,6 +6,7 @@ class link_frame;
   byte unsigned data[$];
   bit           error;
   int           kind;
+  realtime      arrival;
 endclass
 
 module link_bench #(
@@ -69,10 +70,11 @@ module link_bench #(
     .ev_valid, .ev_index, .ev_flush_valid, .ev_flush_frames, .ev_tx_flush_valid, .ev_tx_flush_frames
   );
 
-  int errors;
+  int    errors;
+  string error_context = "";
 
   function automatic void error(string text);
-    if (errors < REPORT_LIMIT) $display("  %s: %s", NAME, text);
+    if (errors < REPORT_LIMIT) $display("  %s: %s%s", NAME, error_context, text);
     errors++;
   endfunction
 
@@ -231,6 +233,7 @@ module link_bench #(
   bit          xoff_request_timing = 1'b0;
   int          xoff_request_count = 0;
   int          port_xoff_words = 0;
+  int          port_s_zero_words = 0;
 
   // received frame state
   link_frame   port_frames[$];
@@ -289,6 +292,7 @@ module link_bench #(
       port_training_words++;
       if (is_t) begin
         partner_saw_port_locked = code[3] ? 1'b1 : 1'b0;
+        if (!code[3]) port_s_zero_words++;
         t_run++;
         if (t_run > 3) training_order_errors++;
       end else begin
@@ -463,6 +467,7 @@ module link_bench #(
         f = new;
         f.data = core_current;
         f.error = rx_error;
+        f.arrival = $realtime;
         core_frames.push_back(f);
         core_current.delete();
       end else if (rx_error) begin
@@ -503,6 +508,140 @@ module link_bench #(
     tx_last  = 1'b0;
     tx_error = 1'b0;
   endtask
+
+  // -------------------------------------------------------------------------------------------
+  // Upsets of the port's training state
+
+  // flags of dut.u_train.state, one per step of the sequence
+  localparam int S_LOAD = 0, S_DWELL = 2, S_LAST_TAP = 4, S_ALIGN_CHECK = 9, S_DESKEW = 10, S_VERIFY = 11,
+                 S_LOCKED = 12;
+  localparam int TRAIN_STATES = 13;
+  localparam int LOAD_LIMIT = 3;
+  localparam int UNLOCK_LIMIT = 4;
+
+  // The specification gives no bound on retraining, so allow about four times the lock from reset
+  localparam realtime RELOCK_LIMIT = 200_000_000;
+
+  // +train_upset turns off the one-hot check of link_rx_train, so it is repeated here from the
+  // first receive reset on, except from a plant until the sequence is back at S_LOAD.
+  bit      watch_states = 1'b0;
+  bit      planting = 1'b0;
+  int      stray_states = 0;
+  int      rx_reset_cycles = 0;
+  realtime rx_lock_rise = 0;
+  int      plants = 0;
+  int      load_cycles[$];
+  int      unlock_cycles[$];
+  realtime relock_times[$];
+
+  always @(posedge dut.rx_sclk) begin
+    if (watch_states && !planting && !$onehot(dut.u_train.state)) stray_states++;
+    if (dut.rx_rst != '0) begin
+      rx_reset_cycles++;
+      watch_states = 1'b1;
+    end
+  end
+
+  always @(posedge dut.rx_lock) rx_lock_rise = $realtime;
+
+  // Forces the state to flags, ORed with the current flags when keep is set, from just after an
+  // edge to the falling edge, so that the register runs on from the planted value at the next
+  // edge. Edges are then counted until the state is S_LOAD alone and the lock flag is low.
+  task automatic plant_state(logic [TRAIN_STATES-1:0] flags, bit keep);
+    logic [TRAIN_STATES-1:0] planted;
+    bit was_locked;
+    int to_load, to_unlock;
+    planting = 1'b1;
+    plants++;
+    @(posedge dut.rx_sclk);
+    #(100);
+    was_locked = dut.rx_lock;
+    planted = (keep ? dut.u_train.state : '0) | flags;
+    force dut.u_train.state = planted;
+    @(negedge dut.rx_sclk);
+    release dut.u_train.state;
+    #(1);
+    if (dut.u_train.state !== planted)
+      error($sformatf("planted state %b reads %b after its release", planted, dut.u_train.state));
+    to_load = -1;
+    to_unlock = was_locked ? -1 : 0;
+    for (int cycle = 1; cycle <= 100 && (to_load < 0 || to_unlock < 0); cycle++) begin
+      @(negedge dut.rx_sclk);
+      if (to_load < 0 && dut.u_train.state == TRAIN_STATES'(1) << S_LOAD) to_load = cycle;
+      if (to_unlock < 0 && !dut.rx_lock) to_unlock = cycle;
+    end
+    planting = 1'b0;
+    if (to_load < 0 || to_load > LOAD_LIMIT)
+      error($sformatf("state %b: S_LOAD %s, limit %0d cycles", planted,
+                      to_load < 0 ? "not reached in 100 cycles" : $sformatf("after %0d cycles", to_load), LOAD_LIMIT));
+    if (was_locked && (to_unlock < 0 || to_unlock > UNLOCK_LIMIT))
+      error($sformatf("state %b: lock flag %s, limit %0d cycles", planted,
+                      to_unlock < 0 ? "still high after 100 cycles" : $sformatf("low after %0d cycles", to_unlock),
+                      UNLOCK_LIMIT));
+    if (to_load >= 0) load_cycles.push_back(to_load);
+    if (was_locked && to_unlock >= 0) unlock_cycles.push_back(to_unlock);
+  endtask
+
+  // After a plant the port sends s = 0, the partner trains, and both ends lock again
+  task automatic wait_retrain(int s_zero_before);
+    realtime start = $realtime;
+    bit      trained;
+    fork
+      wait (partner_training_now);
+      #(2_000_000);
+    join_any
+    disable fork;
+    trained = partner_training_now;
+    if (!trained)
+      error($sformatf("the partner was not training 2 us after the upset (%0d T words with s = 0 from the port)",
+                      port_s_zero_words - s_zero_before));
+    if (port_s_zero_words == s_zero_before) error("no T word with s = 0 from the port after the upset");
+    fork
+      wait (rx_locked && partner_locked && !partner_training_now);
+      #(RELOCK_LIMIT);
+    join_any
+    disable fork;
+    if (!(rx_locked && partner_locked && !partner_training_now))
+      error($sformatf("not locked again %0.1f us after the upset: rx_locked %b partner_locked %b partner training %b",
+                      ($realtime - start) / 1.0e6, rx_locked, partner_locked, partner_training_now));
+    else if (trained)
+      relock_times.push_back($realtime - start);
+  endtask
+
+  // waits in the training sequence until it holds the flag
+  task automatic wait_state(int flag);
+    realtime deadline = $realtime + RELOCK_LIMIT;
+    while (!dut.u_train.state[flag] && $realtime < deadline) @(negedge dut.rx_sclk);
+    if (!dut.u_train.state[flag]) error($sformatf("state flag %0d not reached in training", flag));
+  endtask
+
+  // one frame each way after recovery
+  task automatic upset_traffic(int length);
+    byte unsigned bytes[$];
+    random_bytes(bytes, length);
+    partner_frame(bytes);
+    expect_core_frame(bytes, 1'b0);
+    random_bytes(bytes, length + 77);
+    core_send(bytes, 1'b0, 0);
+    expect_port_frame(bytes, GOOD);
+    settle();
+  endtask
+
+  function automatic string span(int values[$]);
+    int low, high;
+    if (values.size() == 0) return "none";
+    low = values.min()[0];
+    high = values.max()[0];
+    return low == high ? $sformatf("%0d", low) : $sformatf("%0d to %0d", low, high);
+  endfunction
+
+  function automatic string span_us(realtime values[$]);
+    string low, high;
+    if (values.size() == 0) return "none";
+    low = $sformatf("%0.1f", values.min()[0] / 1.0e6);
+    high = $sformatf("%0.1f", values.max()[0] / 1.0e6);
+    return low == high ? low : {low, " to ", high};
+  endfunction
 
   // -------------------------------------------------------------------------------------------
   // Checks at the end of a phase
@@ -550,7 +689,8 @@ module link_bench #(
     #(words * 4 * PARTNER_UI_PS);
   endtask
 
-  task automatic check_phase(string name, string detail = "");
+  // compares and clears the frames and events of a phase, or of one case inside it
+  task automatic compare_phase();
     if (core_frames.size() != expect_core.size())
       error($sformatf("%0d frames at the core, expected %0d", core_frames.size(), expect_core.size()));
     for (int i = 0; i < core_frames.size() && i < expect_core.size(); i++) begin
@@ -579,22 +719,29 @@ module link_bench #(
     if (core_format_errors != 0) error($sformatf("%0d malformed beats on rx_*", core_format_errors));
     if (missing_gap != 0) error($sformatf("%0d CRC words without an IDLE after them", missing_gap));
     if (flushed_frames != 0) error($sformatf("%0d frames reported flushed", flushed_frames));
-    if (errors == 0) $display("PASS %s_%s%s", NAME, name, detail);
-    else begin
-      $display("FAIL %s_%s: %0d errors%s", NAME, name, errors, detail);
-      failures++;
-    end
-    errors = 0;
+    if (stray_states != 0) error($sformatf("%0d receive-clock cycles with a training state that is not one-hot",
+                                           stray_states));
     core_frames.delete();
     port_frames.delete();
     expect_core.delete();
     expect_port.delete();
     core_format_errors = 0;
     missing_gap = 0;
+    stray_states = 0;
     for (int i = 0; i < 128; i++) begin
       events[i] = 0;
       expect_events[i] = 0;
     end
+  endtask
+
+  task automatic check_phase(string name, string detail = "");
+    compare_phase();
+    if (errors == 0) $display("PASS %s_%s%s", NAME, name, detail);
+    else begin
+      $display("FAIL %s_%s: %0d errors%s", NAME, name, errors, detail);
+      failures++;
+    end
+    errors = 0;
   endtask
 
   // -------------------------------------------------------------------------------------------
@@ -960,6 +1107,87 @@ module link_bench #(
       error($sformatf("%0d entries into training seen, expected at least 16 (reset, 14 retrainings, a lost clock)",
                       entry_count));
     check_phase("training_entry", $sformatf(" (%0d entries, %0d of them with T)", entry_count, entry_t_count));
+
+    // Upsets of the training state. The receiver restarts without a reset, both ends train
+    // again, and frames pass both ways afterwards.
+    begin
+      int      resets_before, s_zero_before;
+      realtime plant_time;
+      byte unsigned frame[$];
+      resets_before = rx_reset_cycles;
+
+      // locked and idle, no flag
+      error_context = "no flag: ";
+      s_zero_before = port_s_zero_words;
+      plant_state('0, 1'b0);
+      wait_retrain(s_zero_before);
+      upset_traffic(300);
+      compare_phase();
+
+      // locked, S_LOCKED with a second flag
+      error_context = "S_LOCKED and S_VERIFY: ";
+      s_zero_before = port_s_zero_words;
+      plant_state(TRAIN_STATES'(1) << S_VERIFY, 1'b1);
+      wait_retrain(s_zero_before);
+      upset_traffic(400);
+      compare_phase();
+
+      error_context = "S_LOCKED and S_LOAD: ";
+      s_zero_before = port_s_zero_words;
+      plant_state(TRAIN_STATES'(1) << S_LOAD, 1'b1);
+      wait_retrain(s_zero_before);
+      upset_traffic(500);
+      compare_phase();
+
+      // A frame from the partner is under way. The partner drops the rest of it once it trains,
+      // as a transmitter that enters training inside a frame does, so the port must end the
+      // frame bad with the first training word after it has locked again.
+      error_context = "inside a frame: ";
+      random_bytes(frame, 1500);
+      partner_frame(frame);
+      expect_core_frame(frame, 1'b1);
+      expect_events[EVENT_BASE + EV_ABORT]++;
+      wait (partner_queue.size() < 200);
+      s_zero_before = port_s_zero_words;
+      plant_time = $realtime;
+      plant_state('0, 1'b0);
+      fork
+        wait (partner_training_now);
+        #(2_000_000);
+      join_any
+      disable fork;
+      partner_queue.delete();
+      wait_retrain(s_zero_before);
+      upset_traffic(200);
+      if (core_frames.size() > 0 && core_frames[0].error &&
+          !(rx_lock_rise > plant_time && core_frames[0].arrival > rx_lock_rise))
+        error($sformatf("the cut frame reached the core at %0.3f us, before the lock at %0.3f us",
+                        core_frames[0].arrival / 1.0e6, rx_lock_rise / 1.0e6));
+      compare_phase();
+
+      // upsets in training, two flags in the delay search and in the bit alignment and none in
+      // the deskew
+      error_context = "in training: ";
+      s_zero_before = port_s_zero_words;
+      plant_state('0, 1'b0);
+      #(1_000_000);
+      wait_state(S_DWELL);
+      plant_state(TRAIN_STATES'(1) << S_DESKEW, 1'b1);
+      wait_state(S_ALIGN_CHECK);
+      plant_state(TRAIN_STATES'(1) << S_LAST_TAP, 1'b1);
+      wait_state(S_DESKEW);
+      plant_state('0, 1'b0);
+      wait_retrain(s_zero_before);
+      upset_traffic(600);
+      compare_phase();
+
+      error_context = "";
+      if (rx_reset_cycles != resets_before)
+        error($sformatf("the receive domain was reset for %0d cycles", rx_reset_cycles - resets_before));
+      detail = $sformatf(" (%0d upsets: S_LOAD after %s cycles, unlocked after %s, locked again after %s us)",
+                         plants, span(load_cycles), span(unlock_cycles), span_us(relock_times));
+    end
+    check_phase("upset", detail);
 
     finished = 1'b1;
   end

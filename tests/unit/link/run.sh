@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# link_port, host (4,096) and line (4,136): CRC steps against a bit-serial step, training and lock handshake both ways, rx and tx frames, framing errors, length cut, XOFF both ways, overflow, scrub, events, retraining, training entered with T; LOCK_DWELL 16; LUT levels of the 150 MHz logic; link_rx_core alone: frame hand-off next to dropped and aborted frames
+# link_port, host (4,096) and line (4,136): CRC steps against a bit-serial step, training and lock handshake both ways, rx and tx frames, framing errors, length cut, XOFF both ways, overflow, scrub, events, retraining, training entered with T, recovery from upsets of the training state; LOCK_DWELL 16; LUT levels of the 150 MHz logic; link_rx_core alone: frame hand-off next to dropped and aborted frames
 set -u
 
 build=${1:?usage: run.sh BUILD_DIR}
@@ -12,7 +12,7 @@ status=0
 
 tests="link_crc_steps link_sclk_depth link_host_training_partner_first link_line_training_port_first"
 for side in link_host link_line; do
-  for name in rx_frames tx_frames rx_errors length_limit xoff_from_partner xoff_request xoff_buffer overflow scrub retrain retrain_inside_frame training_entry; do
+  for name in rx_frames tx_frames rx_errors length_limit xoff_from_partner xoff_request xoff_buffer overflow scrub retrain retrain_inside_frame training_entry upset; do
     tests="$tests ${side}_$name"
   done
 done
@@ -35,7 +35,7 @@ if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs 2 
   exit 1
 fi
 
-timeout 600 "$build/obj/Vlink_tb" +verilator+seed+5 >"$build/sim.log" 2>&1
+timeout 600 "$build/obj/Vlink_tb" +verilator+seed+5 +train_upset >"$build/sim.log" 2>&1
 sim_status=$?
 grep -E '^(PASS|FAIL)|^  link_' "$build/sim.log"
 [ $sim_status -eq 0 ] || fail "link_tb: simulator exit status $sim_status"
