@@ -78,8 +78,18 @@ replay = blocks("u_replay_tracker.g_bank[1].u_entries") + \
          blocks("u_replay_tracker.g_bank[0].u_entries")
 half = len(keys) // 2
 
+# The seal cipher's keystream buffer and delay line start at site SEAL_END of row 22 in either
+# image, where seven rounds of S-box blocks end, so that its GHASH keeps its place at the end
+# of the round logic. With fewer rounds in block RAM (window 128) replay blocks take the sites
+# between.
+SEAL_END = 28
+seal_sboxes = sbox_rounds("seal", range(1, 15))
+if len(seal_sboxes) > SEAL_END:
+    raise RuntimeError("floorplan: %d seal S-box blocks before site %d" % (len(seal_sboxes), SEAL_END))
+SEAL_GAP = SEAL_END - len(seal_sboxes)
+
 ROWS = {
-    22: sbox_rounds("seal", range(1, 15))
+    22: seal_sboxes + [FILL] * (SEAL_GAP > 0)
         + blocks("u_seal_pipe.u_gcm.delay_line.u_ram") + blocks("u_seal_pipe.u_gcm.keystream_fifo.u_ram")
         + [FILL],
     46: blocks("u_seal_store.u_ram") + blocks("u_seal_classifier.u_table")
@@ -96,13 +106,20 @@ ROWS = {
         + links("line"),
 }
 
-# the replay blocks take the free sites of each row in turn
+# the replay blocks take the free sites of each row in turn, and in row 22 first the gap
+# before the seal cipher's buffers
 pinned = {}
 for row in (22, 46, 70, 82):
     names = ROWS[row]
-    free = len(COLUMNS) - (len(names) - 1)
+    fills = names.count(FILL)
+    free = len(COLUMNS) - (len(names) - fills)
     if free < 0:
-        raise RuntimeError("floorplan: %d block RAMs for the %d sites of row %d" % (len(names) - 1, len(COLUMNS), row))
+        raise RuntimeError("floorplan: %d block RAMs for the %d sites of row %d" % (len(names) - fills, len(COLUMNS), row))
+    if fills == 2:
+        at = names.index(FILL)
+        names = names[:at] + replay[:SEAL_GAP] + names[at + 1:]
+        replay = replay[SEAL_GAP:]
+        free -= SEAL_GAP
     at = names.index(FILL)
     names = names[:at] + replay[:free] + names[at + 1:]
     replay = replay[free:]

@@ -34,9 +34,12 @@ module tse_top
 
   // Cipher rounds whose state S-boxes are block RAMs, two S-boxes a block and four blocks a
   // round: the first rounds of each cipher, as many as the block RAMs left by the replay tracker
-  // allow (seven a cipher at window 64, five at window 128). Consecutive rounds keep the stages
-  // that use block RAM together along one block-RAM row.
-  localparam logic [14:1] SBOX_RAM = (WINDOW == 64) ? 14'b00_0000_0111_1111 : 14'b00_0000_0001_1111;
+  // allow. Consecutive rounds keep the stages that use block RAM together along one block-RAM
+  // row. At window 64 each cipher has seven. At window 128 the 16 blocks that the replay tracker
+  // gains all come from the seal cipher, which keeps three, because the open side at the lower
+  // right was the most congested part of the die when both ciphers kept five (run 14).
+  localparam logic [14:1] SEAL_SBOX_RAM = (WINDOW == 64) ? 14'b00_0000_0111_1111 : 14'b00_0000_0000_0111;
+  localparam logic [14:1] OPEN_SBOX_RAM = 14'b00_0000_0111_1111;
 
   // clocks and resets
   logic ref_rst;
@@ -324,7 +327,7 @@ module tse_top
   logic [11:0]  sc_rsp_index;
   logic [1:0]   sc_rsp_status;
 
-  seal_pipe #(.SBOX_RAM(SBOX_RAM)) u_seal_pipe (
+  seal_pipe #(.SBOX_RAM(SEAL_SBOX_RAM)) u_seal_pipe (
     .clk, .rst (unit_rst[RST_SEAL_PIPE]),
     .transmit_enable (seal_transmit_enable), .sender_id, .sealed_port (seal_pipe_port),
     .desc_valid (pipe_desc_valid), .desc_ready (pipe_desc_ready), .desc (pipe_desc),
@@ -429,7 +432,7 @@ module tse_top
     .out_data ({open_in_data, open_in_bytes, open_in_last, open_in_error})
   );
 
-  open_pipe #(.SBOX_RAM(SBOX_RAM)) u_open_pipe (
+  open_pipe #(.SBOX_RAM(OPEN_SBOX_RAM)) u_open_pipe (
     .clk, .rst (unit_rst[RST_OPEN_PIPE]),
     .rx_valid (open_in_valid), .rx_ready (open_in_ready), .rx_data (open_in_data),
     .rx_last (open_in_last), .rx_bytes (open_in_bytes), .rx_error (open_in_error),
