@@ -404,10 +404,13 @@ are these.
      - Packing of both images (``make pack``, ``WINDOW=128``).
      - recorded in the README's known issues
    * - B3
-     - The upgrade returns rounds 6 and 7 of each cipher to logic, so it
-       costs 3,401 LUT4 (4.1 % of the device) instead of 996.
+     - The upgrade returns four cipher rounds to logic (rounds 6 and 7 of
+       each cipher until d46b83f, rounds 4 to 7 of the seal cipher since),
+       so it costs over 3,000 LUT4 (3,105 at d46b83f, 3.7 % of the device)
+       instead of the 996 that the wider window cost alone.
      - low
-     - Recorded. The window-128 image packs to 72,722 logic cells (86 %).
+     - Recorded. The window-128 image packs to 74,401 logic cells (88 %)
+       at d46b83f.
      - Place and route of the window-128 image.
      - open: routed at 4acc7ba (run 8w, 72,535 logic cells or 86 %, router1 in 6,451 s), core 75.87 MHz and both receive SCLKs failing (runs/pnr/run8.md)
    * - B4

@@ -207,10 +207,14 @@ takes its eight state S-boxes from four block RAMs, each a 256 x 8 ROM read
 on both ports, instead of logic. The block's address register stands where
 the S-box input register was, so the stage keeps its timing to the cycle,
 and each such round saves about 625 LUT4 and 64 flip-flops. The top level
-sets rounds 1 to 7 of both ciphers at window 64 (56 blocks) and rounds 1 to
-5 at window 128 (40 blocks), which fills the device's 208 blocks in both
-images. Consecutive rounds are chosen so that the stages that use block RAM
-lie together along one block-RAM row.
+sets rounds 1 to 7 of both ciphers at window 64 (56 blocks). At window 128
+it sets rounds 1 to 7 of the open cipher and rounds 1 to 3 of the seal
+cipher (40 blocks), so the 16 blocks that the replay tracker gains all come
+from the seal side, because the open cipher's units led router2's overuse
+when both ciphers kept five rounds (``runs/pnr/run14.md``). Either way the
+device's 208 blocks are filled.
+Consecutive rounds are chosen so that the stages that use block RAM lie
+together along one block-RAM row.
 
 Words and tags leave through two-entry buffers, so ``out_ready`` and
 ``tag_ready`` only move a read pointer and never reach the wide loads
@@ -502,42 +506,45 @@ bank and both receive SCLKs failed. Eleven columns cost the core too many
 flip-flop sites and slowed routing. Seven columns left the static placer's
 legaliser without a site on some seeds, and which ones changed with the
 netlist (seeds 7 and 6 at 986b070, seeds 3 and 1 at abe304f). Nine columns
-legalised every seed tried on both netlists and, at abe304f, met every
-clock on the committed seed 3 and on seeds 2 and 4, though at 20653f0 they
+legalised every seed tried on the netlists of 20653f0, abe304f and 7ad811f
+and, at 7ad811f, met every clock on all four seeds, though at 20653f0 they
 had met the core clock on one seed of four (``runs/pnr/run11.md``,
-``run13.md``). The field-upgrade image, at 88 % of the logic cells, did not
-legalise without the regions at the current netlist, and with them it
-legalised on seed 7 (seven and nine columns) but not on seed 3, so
+``run13.md``, ``run14.md``). The field-upgrade image, at 88 % of the logic
+cells, did not legalise without the regions on any seed tried since
+2478e98, and with
+nine columns it legalised on seeds 7, 1 and 2 at d46b83f, so
 ``flow/release.sh`` places it with nine columns on seed 7.
 
 ======= ===================================================================
 Row     Block RAMs, left to right
 ======= ===================================================================
-22      seal cipher S-boxes of rounds 1 to 7 in round order, its delay line
-        and keystream buffer, then replay tracker
+22      seal cipher S-boxes in round order, replay tracker where the
+        window-128 image has fewer of them, the seal cipher's delay line and
+        keystream buffer from site 28 on, then replay tracker
 46      seal store, seal classifier, send counters, the first three SECDED
         words of the key store, the epoch state, open classifier, then
         replay tracker
 70      hold buffer, host link FIFOs, the last three words of the key store,
         statistics, then replay tracker
 82      open cipher S-boxes of rounds 1 to 7 in round order, replay tracker,
-        line link FIFOs, the open cipher's delay line and keystream buffer
+        the open cipher's delay line and keystream buffer, line link FIFOs
 ======= ===================================================================
 
-Both ciphers run left to right, so each ends at the right edge of its band
-with its keystream buffer and GHASH in a corner, away from the units in the
-middle of the die. The replay tracker takes whatever sites are left in each
-row, 44 blocks at window 64 and 60 at window 128, where the ciphers have five
-block-RAM rounds instead of seven. Every block of the device is in use.
+Both ciphers run left to right. The open cipher ends at the right edge of
+its band with its keystream buffer and GHASH in a corner, away from the
+units in the middle of the die, and the seal cipher's buffers stand at the
+same site in both images, where its block-RAM rounds end in the shipping
+image. The replay tracker takes whatever sites are left, 44 blocks at
+window 64 and 60 at window 128. Every block of the device is in use.
 With this floorplan and router1 the shipping image routes, and with the
 SCLK regions above it meets every clock on the committed seed 3 and on
-seeds 2 and 4 (``runs/pnr/run13.md``).
+seeds 1, 2 and 4 at 7ad811f (``runs/pnr/run14.md``).
 
 Logic as placed
 ~~~~~~~~~~~~~~~
 
-The logic follows its block RAMs. ``runs/pnr/run13_placement.png`` shows
-the placement of record, seed 3 of abe304f with nine-column regions,
+The logic follows its block RAMs. ``runs/pnr/run14_placement.png`` shows
+the placement of record, seed 3 of 7ad811f with nine-column regions,
 coloured by unit as the run-7 record describes; the rest of this section describes and
 counts run 7t, before the regions. The seal
 cipher fills the band above row 22 and spills into the band below it. The

@@ -171,11 +171,12 @@ A receiver locks each of its nine lanes in three steps:
 
 The receiver is locked when all nine lanes have passed and 64 further
 training cycles have matched. It stays locked until its forwarded clock stops
-or its domain is reset, and checks nothing else in normal operation.
+or its domain is reset, or an upset corrupts its training state (below), and
+checks nothing else in normal operation.
 
-The training sequence keeps one flag per step. If an upset leaves no flag set
-or more than one, the receiver goes back to step 1 within three cycles of its
-150 MHz clock and unlocks a cycle later, without a domain reset. Its
+The training sequence keeps one flag per state, 13 in all. If an upset leaves
+no flag set or more than one, the receiver goes back to step 1 within three
+cycles of its 150 MHz clock and unlocks within four, without a domain reset. Its
 transmitter then sends *s* = 0, and both ends train as described below. A
 frame that was in progress is ended bad by the first training word that the
 receiver decodes after it has locked again, and is counted as a receive

@@ -8,9 +8,10 @@
 #
 # The LFE5U-85F has block RAMs in rows 22, 46, 70 and 82, at the 52 columns of COLUMNS in each.
 # Both ciphers' S-box blocks run left to right in round order, the seal cipher's along row 22
-# and the open cipher's along row 82, so that each cipher ends at the right with its keystream
-# buffer and GHASH in a corner of its own band. (With the open cipher running right to left its
-# GHASH landed among the units in the middle of the die and routed worst of all.) The key store
+# and the open cipher's along row 82, each followed by its keystream buffer and delay line, so
+# that the open cipher ends at the right with its GHASH in a corner of its band. (With the open
+# cipher running right to left its GHASH landed among the units in the middle of the die and
+# routed worst of all.) The key store
 # takes the centre of rows 46 and 70, three SECDED words of eight blocks in each, between the
 # two ciphers. The seal-side units and the hold buffer are at the left, and the replay tracker
 # fills the sites left over in each row from the right-hand end of its groups. The link FIFOs

@@ -36,8 +36,8 @@ module tse_top
   // round: the first rounds of each cipher, as many as the block RAMs left by the replay tracker
   // allow. Consecutive rounds keep the stages that use block RAM together along one block-RAM
   // row. At window 64 each cipher has seven. At window 128 the 16 blocks that the replay tracker
-  // gains all come from the seal cipher, which keeps three, because the open side at the lower
-  // right was the most congested part of the die when both ciphers kept five (run 14).
+  // gains all come from the seal cipher, which keeps three, because the open cipher's units led
+  // router2's overuse when both ciphers kept five (run 14).
   localparam logic [14:1] SEAL_SBOX_RAM = (WINDOW == 64) ? 14'b00_0000_0111_1111 : 14'b00_0000_0000_0111;
   localparam logic [14:1] OPEN_SBOX_RAM = 14'b00_0000_0111_1111;
 

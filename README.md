@@ -48,10 +48,11 @@ with `synth_ecp5`, the reset-structure, pin-plan and packing checks, and the
 planted faults of `tests/mutation/table.tsv`, then prints one count. The run
 passes only when every failing test is listed, with its reason, in
 `tests/known_misses.txt`; the listed misses still run and still show as
-failed. It took 12 minutes on the 15-core build machine at abe304f, beside
-the place-and-route and simulation runs of a release run: the top-level
-scenarios 730 s (the testbench build about half of it), synthesis 554 s and
-the unit tests 410 s, side by side.
+failed. At 7ad811f it took 15 minutes on a clean clone of the 15-core build
+machine and 16 minutes inside a release run, beside that run's other
+streams: the top-level scenarios 912 and 985 s (the testbench build about
+half of it), synthesis 633 and 775 s and the unit tests 293 and 532 s, side
+by side.
 
 Full-size runs are separate targets:
 
@@ -83,77 +84,73 @@ figures name the netlist's commit and the run record in `runs/pnr/`.
 
 | Item | Figure | Commit |
 |---|---|---|
-| CI on a clean clone (`.ci/run`) | 2,972 passed, 0 failed, no listed miss; 12 minutes in the release run's `make ci` beside its other streams (top-level scenarios 730 s, synthesis 554 s, unit tests 410 s), and 705 s for `.ci/run` on a clean clone of b0fc0b0 beside six place-and-route runs; 30 minutes at 9eebb10, before the testbench build and the unit tests were sped up (6187a9c) | abe304f, b0fc0b0, 9eebb10 |
-| Reference model against the GCM paper's AES-256 cases 13 to 18, Python cryptography and engine cases | 2,784 passed, 0 failed | abe304f, 01df318 |
-| Message model (2 senders, window 2, network reordering, duplicating and dropping) | 8,931,301 states, no error, 249 s in the release run; broken variants fail | 2478e98 |
-| Pipeline model, cycle by cycle with the real read path and the stall rule (runs/model/pipeline.txt) | 190,680 (open) and 414,977 (seal) states, no error; the variants without the stall and with a stall one cycle short fail (release run) | 2478e98 |
-| Unit tests (state units with injected errors and requests meeting updates in flight, cipher with the block-RAM S-box, key-expansion and GHASH netlist checks, seal store, block-RAM FIFO, classifier, link port with its SCLK depth check and the receive core's hand-off bench, statistics across a reset, seal pipeline at 256-byte line frames through the top level's line path; the gcm and link benches with the copy checks) | 147 passed, 0 failed | abe304f, 01df318 |
-| Top-level scenarios against the model through DPI, with each reset alone, injected errors in every SECDED memory and the link FIFOs, every counter, minimum frames back to back, the read lag, incomplete staging and the classifier tables reloaded under traffic, every registered flag copy checked against its master (`tb/copy_checks.sv`) | 27 passed, 0 failed | abe304f, 01df318 |
-| Longer top-level scenarios (`make signoff-scenarios`: every register read back, overflow, transmit reset with an access right after it, the core reset swept over a minimum and a 256-byte frame) | 5 passed, 0 failed (release runs) | abe304f, 2478e98 |
-| Full-rate runs (runs/rates/results.md): the line full both ways at 256-byte, 4 KB and mixed line frames, 1,000 frames each way, host flow-controlled | 66.04, 1,036.17 and 552.68 words a frame, no gap word; 4.651, 4.790 and 4.776 Gb/s out (release runs, the same figures) | abe304f, 2478e98 |
-| Reordering, duplicates and frames behind the window at full rate; key roll under full load | every run passes its checks (runs/rates/results.md, release run) | abe304f, 2478e98 |
-| Latency, last bit in to first bit out on an idle output, limit 2 µs | seal at most 780.3 ns, open 1,505.1 ns (rate_latency, 60 to 4,096 bytes, release run) | abe304f, 2478e98 |
-| Planted faults, each caught by its check (five of them single flag copies) | 9 of 9 | abe304f, 01df318 |
-| Every port with its pin, bank, standard and clock pin (`flow/check_lpf.py`), and the generated pin table (`flow/pintable.py --check`) | 47 pins, 4 clock constraints; table matches | abe304f, 01df318 |
-| No asynchronous reset on a core-domain flip-flop (`flow/check_resets.py`) | 54,051 flip-flops checked (54,115 at 01df318) | abe304f, 01df318 |
-| Synthesis and packing of the whole design (window 64) | 60,401 LUT4 and 57,786 flip-flops in synthesis; packed 71,320 of 83,640 logic cells (85 %) and 208 of 208 block RAMs (release run); every block read through its output register (REGMODE OUTREG, checked at 20653f0) | abe304f, 20653f0 |
-| `make pnr-seeds`: every clock, setup and hold, on the committed seed and at least one of three others (runs/pnr/run13.md) | "committed seed 3 met; 2 of 3 other seeds met" (`flow/check_seeds.py` on runs 13n9, placed by hand with `SCLK_REGION_COLUMNS=9` and otherwise the flow of HEAD): core 95.57, 106.09 and 95.79 MHz against 93.76 on seeds 3, 2 and 4, receive SCLKs 182.75 to 208.94 and transmit SCLKs 180.96 to 213.08 MHz against 150.01 on those three, ref_clk and spi_sck met, worst hold 0.359 ns; seed 1 misses the core clock (92.79 MHz: the host link's receive FIFO block, inside the region, to its reader outside). The release run of abe304f, with seven-column regions, failed this step (seeds 3 and 1 did not legalise); nine columns became the default after these runs, and `make pnr-seeds` has not been run with them as committed | abe304f |
-| Every clock crossing found in the routed netlist is a documented one and within its bound (`make cdc`) | passes on all four seeds of 13n9 (worst gray skew 1.794 ns against 10.667 ns on seed 4; 1.186 ns against 6.666 on seed 3) and on seeds 2, 4, 5 and 6 with seven columns | abe304f |
-| Hold on every clock and the I/O registers (`make sta`, OpenSTA on nextpnr's SDF) | met on all four seeds of 13n9 and on seeds 2, 4, 5 and 6 with seven columns, worst 0.317 ns; the check fails on a planted short path (`make sta-selftest`, release run) | abe304f |
-| Out of context (`make ooc`, seed 1, runs/signoff/ooc.txt): GHASH, cipher rounds, gcm_core, state units, link receive and transmit, classifiers, seal pipe, open pipe, hold buffer, seal store, register bus | 20 of 20 clocks met, among them link receive 222.97 MHz against 200, open pipe 131.22, seal pipe 128.88 and open classifier 136.87 MHz against 125 (release run); link receive meets 200 MHz on seeds 2 to 4 as well (251.70, 234.30, 243.31 MHz, the unit alone on the same RTL before it was committed) | abe304f |
-| Line coverage by the top-level scenarios (runs/signoff/coverage.txt) | 97.3 % of 3,644 lines against 90 % (release run, 27 scenarios); 97.6 % of 3,652 at 2478e98 | abe304f, 2478e98 |
-| Smoke test on the synthesized netlist with Verilator's default optimisation, and the four-state runs in Icarus (runs/signoff/gatesim.txt, fourstate.txt) | smoke PASS (DFG on); four-state 294 signals known after reset on the test netlist and the shipping image (release run) | abe304f |
+| CI on a clean clone (`.ci/run`) | CI_HEAD; 2,972 passed at 7ad811f on a clean clone (15 minutes, beside the first streams of that commit's release run) and in that release run's `make ci`; 30 minutes at 9eebb10, before the testbench build and the unit tests were sped up (6187a9c) | CI_COMMIT, 7ad811f, 9eebb10 |
+| Reference model against the GCM paper's AES-256 cases 13 to 18, Python cryptography and engine cases | 2,784 passed, 0 failed | 7ad811f, 01df318 |
+| Message model (2 senders, window 2, network reordering, duplicating and dropping) | 8,931,301 states, no error, 252 s in the release run; broken variants fail | 7ad811f |
+| Pipeline model, cycle by cycle with the real read path and the stall rule (runs/model/pipeline.txt) | 190,680 (open) and 414,977 (seal) states, no error; the variants without the stall and with a stall one cycle short fail (release run) | 7ad811f |
+| Unit tests (state units with injected errors and requests meeting updates in flight, cipher with the block-RAM S-box, key-expansion and GHASH netlist checks, seal store, block-RAM FIFO, classifier, link port with its SCLK depth check, upsets of the training state and the receive core's hand-off bench, statistics across a reset, seal pipeline at 256-byte line frames through the top level's line path; the gcm and link benches with the copy checks) | 149 passed, 0 failed (147 at 7ad811f, before the two upset tests) | UNIT_COMMIT, 7ad811f |
+| Top-level scenarios against the model through DPI, with each reset alone, injected errors in every SECDED memory and the link FIFOs, every counter, minimum frames back to back, the read lag, incomplete staging and the classifier tables reloaded under traffic, every registered flag copy checked against its master (`tb/copy_checks.sv`) | 27 passed, 0 failed; six of them (smoke, seal_sizes, open_sizes, replay, key_roll, bit_flips) also pass at `WINDOW=128` with the window-128 S-box assignment of d46b83f | 7ad811f, d46b83f |
+| Longer top-level scenarios (`make signoff-scenarios`: every register read back, overflow, transmit reset with an access right after it, the core reset swept over a minimum and a 256-byte frame) | 5 passed, 0 failed (release run) | 7ad811f |
+| Full-rate runs (runs/rates/results.md): the line full both ways at 256-byte, 4 KB and mixed line frames, 1,000 frames each way, host flow-controlled | 66.04, 1,036.17 and 552.68 words a frame, no gap word; 4.651, 4.790 and 4.776 Gb/s out (release run, the figures of abe304f) | 7ad811f |
+| Reordering, duplicates and frames behind the window at full rate; key roll under full load | every run passes its checks (runs/rates/results.md, release run) | 7ad811f |
+| Latency, last bit in to first bit out on an idle output, limit 2 µs | seal at most 780.3 ns, open 1,505.1 ns (rate_latency, 60 to 4,096 bytes, release run) | 7ad811f |
+| Planted faults, each caught by its check (five of them single flag copies) | 9 of 9 | 7ad811f |
+| Every port with its pin, bank, standard and clock pin (`flow/check_lpf.py`), and the generated pin table (`flow/pintable.py --check`) | 47 pins, 4 clock constraints; table matches | 7ad811f |
+| No asynchronous reset on a core-domain flip-flop (`flow/check_resets.py`) | 54,073 flip-flops checked | 7ad811f |
+| Synthesis and packing of the whole design (window 64) | 60,381 LUT4 and 57,826 flip-flops in synthesis; packed 71,310 of 83,640 logic cells (85 %) and 208 of 208 block RAMs (release run); every block read through its output register (REGMODE OUTREG, checked at 20653f0) | 7ad811f, 20653f0 |
+| `make pnr-seeds`: every clock, setup and hold, on the committed seed and at least one of three others (runs/pnr/run14.md) | "committed seed 3 met; 3 of 3 other seeds met" (release run, nine-column regions as committed): core 97.80, 100.62, 97.96 and 98.64 MHz against 93.76 on seeds 3, 1, 2 and 4, receive SCLKs 177.40 to 206.65 and transmit SCLKs 181.13 to 208.38 MHz against 150.01, ref_clk and spi_sck met, worst hold 0.317 ns; router1 5,247 to 6,731 s a seed | 7ad811f |
+| Every clock crossing found in the routed netlist is a documented one and within its bound (`make cdc`) | passes on all four seeds (worst gray skew 1.613 ns against 10.667 ns, and 1.404 ns against 6.666 ns on a FIFO pointer, both seed 3) | 7ad811f |
+| Hold on every clock and the I/O registers (`make sta`, OpenSTA on nextpnr's SDF) | met on all four seeds, worst 0.317 ns; the check fails on a planted short path (`make sta-selftest`, release run) | 7ad811f |
+| Failing-endpoint census (`make census`) | no failing endpoint on any of the four seeds | 7ad811f |
+| Out of context (`make ooc`, seed 1, runs/signoff/ooc.txt): GHASH, cipher rounds, gcm_core, state units, link receive and transmit, classifiers, seal pipe, open pipe, hold buffer, seal store, register bus | 20 of 20 clocks met, among them link receive 230.79 MHz against 200, open pipe 131.22, seal pipe 128.88 and open classifier 136.87 MHz against 125; the release run's open-pipe run was stopped by hand by mistake and run again alone on the same checkout | 7ad811f |
+| Line coverage by the top-level scenarios (runs/signoff/coverage.txt) | 97.4 % of 3,675 lines against 90 % (release run, 27 scenarios) | 7ad811f |
+| Smoke test on the synthesized netlist with Verilator's default optimisation, and the four-state runs in Icarus (runs/signoff/gatesim.txt, fourstate.txt) | smoke PASS (DFG on); four-state 293 signals known after reset on the test netlist and the shipping image (release run) | 7ad811f |
+| Bitstream of the shipping image (`ecppack`, committed seed 3) | packs (release run; not committed) | 7ad811f |
 
 ### Open
 
 | Item | Figure | Commit |
 |---|---|---|
-| Seeds that legalise with the SCLK regions | nine columns (the default): seeds 3, 1, 2 and 4 at abe304f, all seeds tried at 20653f0; seven columns: at abe304f not seeds 3 and 1 (release run; HeAP on seed 3 stops on a training flip-flop of the host region), at 986b070 not seeds 7 and 6 (run 11) | abe304f, 986b070 |
-| Timing-driven routing | router2 not converged: 18,401 overused wires at iteration 77 on the placement of record of 2478e98 (12r2); 39 % of its overuse at iteration 14 is on tile-local wires, which vanish with its input permutation off while the spans' overuse grows 2.7 times (13h, 13hn) | 2478e98 |
-| Field-upgrade image (window 128) routed | not routed at the current netlists: with nine columns on seed 7 router1 still had 46,529 arcs left after 18,427 s at 2478e98 (13w9, no time limit, stopped) and 78,792 after 9,305 s at abe304f (release run, stopped by its three-hour limit); wire-length placement, `--parallel-refine` and the annealing placer did not help (run 13); last routed at 4acc7ba (8w: core 75.87 MHz, receive SCLKs fail) | abe304f, 2478e98; 4acc7ba |
-| Out of context on seeds other than 1 | open pipe 121.76 MHz on seed 2 (open_back), against 125, the unit alone on the RTL of abe304f before it was committed; seal pipe 118.34 MHz on seed 2 (gcm_core's hash FIFO) at 5558f62, not run since (runs/signoff/ooc.txt) | abe304f, 5558f62 |
-| `make release` | at abe304f, 14 steps passed and 10 failed: every step passed but the shipping image's `make pnr-seeds` and the steps that needed its seeds 3 and 1 or seed 3's configuration (seven-column regions, which did not legalise them; nine columns since), and the four window-128 steps, stopped by the three-hour limit (known issues 1, 5 and 26) | abe304f |
+| Seeds that legalise with the SCLK regions | nine columns (the default): seeds 3, 1, 2 and 4 at 7ad811f and abe304f, all seeds tried at 20653f0, and at window 128 seeds 7, 1 and 2 at d46b83f; seven columns: at abe304f not seeds 3 and 1, at 986b070 not seeds 7 and 6 (runs 11 and 13); without regions the window-128 image legalises on none of seeds 1 to 4 at abe304f, nor on seed 7 at 2478e98 (runs 14 and 12) | 7ad811f, d46b83f, abe304f |
+| Timing-driven routing | router2 not converged: 18,401 overused wires at iteration 77 on the shipping image's placement of record of 2478e98 (12r2); 39 % of its overuse at iteration 14 is on tile-local wires, which vanish with its input permutation off while the spans' overuse grows 2.7 times (13h, 13hn); on the window-128 image of abe304f 38,379 at iteration 19 (14wr2) | 2478e98, abe304f |
+| Field-upgrade image (window 128) routed | not routed: 35,603 arcs left after 9,382 s at 7ad811f (release run, seed 7, three-hour limit); at d46b83f, with the logic S-box rounds on the seal side, 21,366 arcs left after 7,698 s on seed 2 (14w9s); router2's map puts 14 % of its overuse at the open cipher's end (known issue 5); last routed at 4acc7ba (8w: core 75.87 MHz, receive SCLKs fail) | 7ad811f, d46b83f; 4acc7ba |
+| Out of context on seeds other than 1 | seal pipe 118.34 and open pipe 121.76 MHz on seed 2 against 125 (129.77 to 134.14 on seeds 3 and 4), runs/signoff/ooc.txt | 7ad811f |
+| `make release` | at 7ad811f, 19 steps passed and 5 failed: `make ooc` (its open-pipe run stopped by hand by mistake, repeated alone: 131.22 MHz) and the four window-128 steps, stopped by the three-hour limit (known issues 5 and 26) | 7ad811f |
 
 ## Known issues
 
 Each item is also in `doc/design_review.rst` where it is a review finding,
 and each failing test in `tests/known_misses.txt`.
 
-1. **Timing closure depends on the seed.** The static placer's legaliser
-   does not finish every seed with seven-column SCLK regions, and which
-   seeds fail changes with the netlist: seeds 7 and 6 at 986b070 (run 11),
-   seeds 3 and 1 at abe304f (release run, stopped after 2,700 s of
-   silence). Nine columns legalised every seed tried on the netlists of
-   20653f0 and abe304f, and became the default after run 13: at abe304f they meet every clock on the
-   committed seed 3 (core 95.57 MHz against 93.76, a margin of 1.9 %) and
-   on seeds 2 (106.09) and 4 (95.79), while seed 1 misses it by 0.110 ns
-   (92.79 MHz) from the host link's receive FIFO block, inside the region,
-   to its reader outside; at 20653f0 they had met the core clock on one
-   seed of four (run 11n), with misses of the same kind. The width was
-   chosen after these runs, as the committed seed was moved from 7 to 3
-   after run 11. Seven
-   columns met every clock on seeds 2, 4, 5 and 6 at abe304f (core 101.32
-   to 107.03 MHz). HeAP with the seven-column regions stops on seed 3 with
-   "Unable to find legal placement for cell
-   'u_host_link.u_train.empty_TRELLIS_FF_Q'", a training flip-flop inside
-   the host region, as run 9's HeAP run did in the line region; the static
-   legaliser logs nothing while it searches, so its stalled cell is not
-   known. The history of the attempts is in runs/pnr/run8.md to run13.md:
-   output registers and SECDED in its own cycle, GHASH in two accumulators
-   and registered unit boundaries took the routed core from 58.85 to 85.77
-   MHz (8d), the fan-out copies with a region per link to 97.15 MHz (11a),
-   and the new receive training and classifier to 101.32 to 107.03 MHz with
-   seven columns (13n).
-2. **The receive SCLK margins.** With nine columns at abe304f the receive
-   SCLKs reach 172.80 to 208.94 MHz against 150.01 on seeds 3, 1, 2 and 4,
-   at least 0.88 ns to spare; with seven columns 158.43 to 172.06 MHz (0.35 to
-   0.85 ns on seeds 2, 4, 5 and 6), against 0.21 to 0.83 ns and a miss of
-   0.112 ns on seed 4 at 2478e98. The training's ring enables, which ended
-   the worst receive paths before, are now three LUT levels deep (23f1e1d);
-   on seed 2 with seven columns the worst receive paths run from a training
-   ring record to its empty flag (0.649 ns line, 0.767 ns host). Without
-   regions (8d) the placer legalised some receive SCLK cells far from their
-   bank and both receive SCLKs failed.
+1. **The core's margin is small, and the regions' width was chosen from
+   the runs.** At 7ad811f, with nine-column SCLK regions, `make pnr-seeds`
+   meets every clock on all four seeds, with the core at 97.80 to 100.62
+   MHz against 93.76 (4.3 % on the committed seed 3, run 14). The worst core
+   paths are still in the link's receive core on seeds 3 and 1 (the CRC
+   compare to the verdict register, 8.57 ns of its 10.23 ns in routing), and
+   on seed 4 in the statistics (one LUT placed 62 columns from the
+   flip-flop whose enable it drives). The static placer's legaliser does not
+   finish every seed with seven-column regions, and which seeds fail changes
+   with the netlist (seeds 7 and 6 at 986b070, seeds 3 and 1 at abe304f); the
+   static legaliser logs nothing while it searches, so its stalled cell is
+   not known, and HeAP with seven columns stops on a training flip-flop of
+   the host region. Nine columns legalised every seed tried on the netlists
+   of 20653f0, abe304f and 7ad811f, and became the default after run 13, the
+   width and the committed seed 3 having been chosen from those runs. The
+   history of the attempts is in runs/pnr/run8.md to run14.md: output
+   registers and SECDED in its own cycle, GHASH in two accumulators and
+   registered unit boundaries took the routed core from 58.85 to 85.77 MHz
+   (8d), the fan-out copies with a region per link to 97.15 MHz (11a), the
+   receive training and classifier to 101.32 to 107.03 MHz with seven
+   columns (13n), and 7ad811f (the receive core's shorter paths and the
+   training's upset recovery) to 97.80 to 100.62 MHz on every seed with
+   nine (14n).
+2. **The receive SCLK margins.** With nine columns at 7ad811f the receive
+   SCLKs reach 177.40 to 206.65 MHz against 150.01 on seeds 3, 1, 2 and 4,
+   at least 1.03 ns to spare (172.80 to 208.94 at abe304f); with seven
+   columns at abe304f 158.43 to 172.06 MHz. Without regions (8d) the placer
+   legalised some receive SCLK cells far from their bank and both receive
+   SCLKs failed.
 3. **Router2 does not converge, and routing takes close to two hours.**
    On the placement of record of 2478e98 (seed 3, seven-column regions)
    router2 stood at 25,830 overused wires at iteration 14 and 18,401 at 77,
@@ -169,7 +166,9 @@ and each failing test in `tests/known_misses.txt`.
    not help; why router2's input conflicts do not settle was not found
    (runs/pnr/run13.md). The overuse is
    densest beside the banks: columns 0 to 17 and 108 to 125 hold 41 % of it.
-   Routing stays with router1 (5,322 to 6,880 s a seed in run 12), which is
+   On the window-128 image of abe304f it stood at 48,086 overused wires at
+   iteration 7 and 38,379 at 19, where it was stopped (14wr2, run 14).
+   Routing stays with router1 (5,247 to 6,731 s a seed in run 14), which is
    timing-driven only in its arc order and rip-up costs.
 4. **Hold is checked in nextpnr's delay model.** OpenSTA on nextpnr's SDF
    meets hold on every clock (worst 0.317 ns), but that model gives the
@@ -178,45 +177,57 @@ and each failing test in `tests/known_misses.txt`.
    the gearing is not timed (the fabric paths into and out of it are). The
    gate-level and four-state runs do not model timing.
 5. **The field-upgrade image has no routed run of the current netlist.**
-   At 2478e98 it synthesizes to 63,236 LUT4 and 58,957 flip-flops and packs
-   to 74,165 logic cells (88 %) with 208 of 208 blocks on the same pins and
-   clocks. Without regions the static legaliser went silent and HeAP did
-   not finish (run 12). Nine columns legalise it on seed 7, and
-   `flow/release.sh` places it that way, but router1 does not finish: the
-   placement of 11n and 12w9, routed again without a time limit (13w9),
-   still had 46,529 arcs left after 18,427 s of routing, where it was
-   stopped.
-   The release run of abe304f stopped it on the new netlist at its
-   three-hour limit, with 78,792 arcs left after 9,305 s of routing. Wire-length placement (13w9l) refined
-   to 5 % more wire and was barely ahead after 2,600 s (101,282 arcs left
-   against 106,176), the static placer does not take
-   `--parallel-refine`, the annealing placer stopped placing at 101,500 of
-   134,091 cells (13w9s), and synthesis with `-dff` saves only 0.5 % of the
-   LUTs. The static placer's strict legaliser lengthens the wire by 44 % at
-   this fill (run 13). Routing the upgrade image needs a smaller netlist
-   or a floorplan that spreads it, which is not done. It last routed at
-   4acc7ba, without regions (run 8w, 6,451 s): core 75.87 MHz, receive
-   SCLKs 140.81 (host) and 116.17 MHz (line), transmit SCLKs met; its hold
-   and crossings were not checked.
+   At d46b83f it synthesizes to 63,486 LUT4 and 58,941 flip-flops and packs
+   to 74,401 logic cells (88 %) with 208 of 208 blocks on the same pins and
+   clocks. Without regions the static legaliser goes silent (seeds 1 to 4
+   at abe304f, run 14; seed 7 at 2478e98, run 12) and HeAP did not finish
+   (run 12). Nine columns legalise it, and router1 has not finished it in
+   any run: 46,529 arcs were left after 18,427 s of routing at 2478e98
+   (13w9, no time limit), 78,792 after 9,305 s at abe304f and 35,603 after
+   9,382 s at 7ad811f (release runs, seed 7, stopped by their three-hour
+   limit). Router2's congestion map of that image (14wr2) puts 14 % of the
+   overuse in columns 99 to 116 and rows 56 to 87, the open cipher's end,
+   the statistics and the line link, against 4 % there in the shipping
+   image's map, and its most overused nets are the open cipher core's
+   control nets and the replay tracker's window terms. Open-side units lead
+   the overuse, though no open round lies in that corner, so d46b83f returns
+   the upgrade's four logic S-box rounds all on the seal cipher and keeps
+   the open side as in the shipping image; that this relieves the open side
+   is an inference. Routed by hand on seeds 7,
+   1 and 2 (14w9s), it had 21,366 arcs left on seed 2, 28,535 on seed 1 and
+   37,679 on seed 7 after about 7,700 s of routing, still falling (run
+   14). Wire-length placement (13w9l), `--parallel-refine` (not taken by the
+   static placer), the annealing placer (13w9s of run 13) and synthesis with
+   `-dff` (0.5 % fewer LUTs) did not help. The static placer's strict
+   legaliser lengthens the wire by 44 % at this fill (run 13). What is left
+   is to shorten the open cipher core's control nets (issue_start 375 loads,
+   next_empty 361, feed_ready 526) and the replay tracker's window terms by
+   registered copies, and to move the statistics out of the congested
+   corner, neither of which was done. It last routed at 4acc7ba, without
+   regions (run 8w, 6,451 s): core 75.87 MHz, receive SCLKs 140.81 (host)
+   and 116.17 MHz (line), transmit SCLKs met; its hold and crossings were
+   not checked.
 6. **No spare block RAM.** Both images use all 208 blocks, against 132 and
    148 in the requirements' estimate, because the S-box ROMs take 56 blocks
    at window 64 and 40 at window 128 (review finding B2). The replay tracker
    fits in 44 blocks (60 at window 128) only because its 21 padding columns
-   are never stored (`ZERO_BITS`). The upgrade returns rounds 6 and 7 of each
-   cipher to logic, so it costs 3,401 LUT4 instead of 996 (B3).
-7. **Units below their out-of-context targets on some seeds.** In the
-   release run of abe304f (`make ooc`, seed 1, runs/signoff/ooc.txt) every
-   clock meets, after the receive training (23f1e1d) and the classifier
-   (abe304f) were restructured: link receive 222.97 MHz against 200 (178.64
-   before), open pipe 131.22 against 125 (110.13 before). On seed 2 the open
-   pipe still reaches only 121.76 MHz, in open_back: the plain FIFO's loaded
-   flag through its room and advance terms into the merge register, seven
-   LUT levels. The seal pipe reached 118.34 MHz on seed 2 at 5558f62
-   (gcm_core's hash FIFO); its seal and cipher files are unchanged since,
-   but it was not run again on seeds 2 to 4. The release run of 2478e98 had a Yosys segmentation fault
-   synthesizing the seal pipe that did not repeat, and its cause was not
-   found. Nets of 100 loads or more remain inside gcm_core (issue_start 375,
-   next_empty 361, feed_ready 526) and the seal pipe (job_take 199).
+   are never stored (`ZERO_BITS`). The upgrade returns four cipher rounds to
+   logic, rounds 4 to 7 of the seal cipher since d46b83f (rounds 6 and 7 of
+   each cipher before), so its image has 3,105 LUT4 more than the shipping
+   one (63,486 against 60,381, review finding B3).
+7. **Units below their out-of-context targets on seed 2.** In the release
+   run of 7ad811f (`make ooc`, seed 1, runs/signoff/ooc.txt) every clock
+   meets. The seal and open pipes were also run alone on seeds 2 to 4 of
+   the same RTL: the seal pipe reaches 118.34, 129.77 and 134.14 MHz and the
+   open pipe 121.76, 133.00 and 131.46 MHz against 125, so both miss on
+   seed 2. The open pipe's seed-2 path runs in open_back, from the plain
+   FIFO's loaded flag through its room and advance terms into the merge
+   register, seven LUT levels (read at abe304f). The seal pipe's seed-2
+   figure is the one of 5558f62, whose path was in gcm_core's hash FIFO; it
+   was not read again. The release run of 2478e98 had a Yosys segmentation
+   fault synthesizing the seal pipe that did not repeat, and its cause was
+   not found. Nets of 100 loads or more remain inside gcm_core (issue_start
+   375, next_empty 361, feed_ready 526) and the seal pipe (job_take 199).
 8. **H squared is formed by XOR gates, not by the multiplier.** The plan
    computes H squared with the GHASH multiplier before each frame's first
    block; a squaring slot cost the seal pipeline 48.0 cycles a frame against
@@ -320,7 +331,17 @@ and each failing test in `tests/known_misses.txt`.
    before it on every edge of the 27 top-level scenarios, the link unit
    test and a random-lane bench of about 126 million edges, and the
    classifier changes of abe304f were checked by SAT miters against the
-   logic they replace; neither the bench nor the miters are committed.
+   logic they replace; neither the bench nor the miters are committed. The
+   receive core of 430f512 was proved against the one before it by abc pdr
+   on a miter (the stream outputs equal on every cycle, the event one cycle
+   later), with invariants pairing the two copies' registers and both
+   copies started from the same power-on state, and compared over 20
+   million random cycles with no mismatch; the miter is not committed
+   either. That work also showed that both versions judge a lone CRC entry
+   taken straight after a reset against the CRC register's power-on value,
+   since the register has no reset. That needs a frame's CRC entry to reach
+   the core without its data entries, which the FIFO reset and the
+   decoder's rules should exclude; this was not checked.
 21. **The S-box generator depends on the Yosys version.** `flow/gen_sbox.py
     --check`, run by the gcm unit test, compares `rtl/gcm/aes_sbox.sv` with
     what ABC of Yosys 0.69 produces; another version may need the file
@@ -355,17 +376,17 @@ and each failing test in `tests/known_misses.txt`.
    takes its steps after a core reset with the board reset.
 26. **`make release` passes only in part.** It rebuilds every full-size
    result from a clean checkout of HEAD in five parallel streams. The run of
-   abe304f (14 steps passed, 10 failed) passed CI (2,972 passed), the model checks, the hold-check
-   self-test, `make ooc` (20 of 20 clocks), coverage, gatesim, both
-   four-state steps, the long scenarios, the rate runs, and the census and
-   crossing steps of seeds 2 and 4. Its `make pnr-seeds` failed because the
-   regions were then seven columns wide, which did not legalise seeds 3 and
-   1, and so did the census and crossing steps of those seeds and the
-   shipping bitstream (seed 3's configuration); the regions are nine
-   columns wide since (item 1), and the release run has not been repeated
-   with them. Its four window-128 steps failed: the route was stopped by the
-   three-hour limit with 78,792 arcs left after 9,305 s of routing (item
-   5).
+   7ad811f passed 19 steps and failed 5. It passed CI (2,972 passed), the
+   model checks, the hold-check self-test, coverage, gatesim, both
+   four-state steps, the long scenarios, the rate runs, `make pnr-seeds` on
+   all four seeds, the census and crossing steps of every seed, and the
+   shipping bitstream. Its `make ooc` step failed because its open-pipe run
+   was stopped by hand by mistake; that run was repeated alone on the same
+   checkout and meets (131.22 MHz). Its four window-128 steps failed: the
+   route was stopped by the three-hour limit with 35,603 arcs left after
+   9,382 s of routing (item 5). The release run has not been repeated at
+   d46b83f, whose window-64 netlist is that of 7ad811f apart from
+   source-line attributes, with the same floorplan.
 27. **Reset inside the open pipe.** Each sub-unit of the open pipe takes
    its own copy of the core reset, a cycle after the rest of the core; its
    ports stay idle through both cycles. A classifier table write already
@@ -382,12 +403,26 @@ and each failing test in `tests/known_misses.txt`.
    s for counters and 11.01 s against 15.11 s for min_back_to_back. If
    Verilator names the file differently, the rule matches nothing and the
    build is slow again, with no other effect.
-29. **The receive training's one-hot state has no recovery from an upset.**
-   Since 23f1e1d the training sequence keeps its state as thirteen one-hot
-   flags. An upset that clears every flag or sets two leaves the sequence
-   stuck or in two states at once until the receiver is reset; the encoded state
-   it replaced fell back to S_LOAD from its unused codes (review U7). A simulation check
-   stops on a state that is not one-hot, which no test has hit. The new
+29. **Upset recovery of the receive training.** Since 7ad811f a training
+   state that is not one-hot restarts the sequence from S_LOAD three receive
+   clock cycles later, and the lock flag follows S_LOCKED, so the receiver
+   unlocks and both ends train again without a domain reset (review U7). The
+   link unit tests plant eight wrong states on each side and see S_LOAD after
+   exactly 3 cycles, which is the specification's bound with nothing to
+   spare. Only the state register is planted, an upset while the port is
+   sending a frame from the core is not tested, and the other registers of
+   the training are not checked against upsets. With `+train_upset` the RTL
+   leaves the one-hot check to the testbench, which repeats it. The
    registered terms of the training and the classifier queues' registered
    heads are checked by simulation checks inside their modules, not by
    `tb/copy_checks.sv`, so they are not counted in its census.
+30. **Classifier line coverage.** The classifier has 91.3 % line coverage
+   in the release run of 7ad811f (95.2 % before abe304f). Of its 26
+   uncovered lines, 20 are in the functions that build its CRC and header
+   tables (crc32, crc_column, header_halfwords), which run only at
+   elaboration and which the coverage tool counts as lines. The other six
+   are two branches that no scenario reaches: a frame of EtherType 0x0800
+   whose IP version is not 4 or whose header length is under five words
+   (classifier.sv lines 328 to 330), which the specification treats as
+   malformed, and on the open side a bad IPv4 checksum that is not the
+   first reason found (lines 728 to 730).

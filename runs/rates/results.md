@@ -1,18 +1,18 @@
 # Full-rate runs
 
-Written by `make rates` on 2026-12-27 22:31 UTC from the logs in `/var/cache/rowan-tse/rel/r6/release/release/build/rates/logs`, commit abe304f.
+Written by `make rates` on 2026-12-28 02:28 UTC from the logs in `/var/cache/rowan-tse/rel/r7b/release/build/rates/logs`, commit 7ad811f.
 
 ## Runs
 
 | Scenario | Verdict | Simulated | Wall time (s) | Speed | Command |
 |---|---|---|---|---|---|
-| rate_256 | PASS rate_256 | 865us | 35.9 | 24.089 us/s | `/var/cache/rowan-tse/rel/r6/release/release/build/rates/obj/Vtb_top +scenario=rate_256 +limit_us=20000` |
-| rate_4k | PASS rate_4k | 7ms | 443.7 | 16.547 us/s | `/var/cache/rowan-tse/rel/r6/release/release/build/rates/obj/Vtb_top +scenario=rate_4k +limit_us=20000` |
-| rate_mix | PASS rate_mix | 4ms | 252.2 | 16.317 us/s | `/var/cache/rowan-tse/rel/r6/release/release/build/rates/obj/Vtb_top +scenario=rate_mix +limit_us=20000` |
-| rate_reorder | PASS rate_reorder | 875us | 42.6 | 20.577 us/s | `/var/cache/rowan-tse/rel/r6/release/release/build/rates/obj/Vtb_top +scenario=rate_reorder +limit_us=20000` |
-| rate_replay | PASS rate_replay | 1ms | 44.4 | 23.776 us/s | `/var/cache/rowan-tse/rel/r6/release/release/build/rates/obj/Vtb_top +scenario=rate_replay +limit_us=20000` |
-| rate_roll | PASS rate_roll | 865us | 35.6 | 24.311 us/s | `/var/cache/rowan-tse/rel/r6/release/release/build/rates/obj/Vtb_top +scenario=rate_roll +limit_us=20000` |
-| rate_latency | PASS rate_latency | 630us | 16.9 | 37.379 us/s | `/var/cache/rowan-tse/rel/r6/release/release/build/rates/obj/Vtb_top +scenario=rate_latency +limit_us=20000` |
+| rate_256 | PASS rate_256 | 865us | 37.6 | 23.042 us/s | `/var/cache/rowan-tse/rel/r7b/release/build/rates/obj/Vtb_top +scenario=rate_256 +limit_us=20000` |
+| rate_4k | PASS rate_4k | 7ms | 426.9 | 17.215 us/s | `/var/cache/rowan-tse/rel/r7b/release/build/rates/obj/Vtb_top +scenario=rate_4k +limit_us=20000` |
+| rate_mix | PASS rate_mix | 4ms | 242.9 | 16.962 us/s | `/var/cache/rowan-tse/rel/r7b/release/build/rates/obj/Vtb_top +scenario=rate_mix +limit_us=20000` |
+| rate_reorder | PASS rate_reorder | 875us | 37.2 | 23.579 us/s | `/var/cache/rowan-tse/rel/r7b/release/build/rates/obj/Vtb_top +scenario=rate_reorder +limit_us=20000` |
+| rate_replay | PASS rate_replay | 1ms | 38.0 | 27.798 us/s | `/var/cache/rowan-tse/rel/r7b/release/build/rates/obj/Vtb_top +scenario=rate_replay +limit_us=20000` |
+| rate_roll | PASS rate_roll | 865us | 30.0 | 28.851 us/s | `/var/cache/rowan-tse/rel/r7b/release/build/rates/obj/Vtb_top +scenario=rate_roll +limit_us=20000` |
+| rate_latency | PASS rate_latency | 630us | 15.5 | 40.549 us/s | `/var/cache/rowan-tse/rel/r7b/release/build/rates/obj/Vtb_top +scenario=rate_latency +limit_us=20000` |
 
 ## Line rate
 
