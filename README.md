@@ -84,11 +84,11 @@ figures name the netlist's commit and the run record in `runs/pnr/`.
 
 | Item | Figure | Commit |
 |---|---|---|
-| CI on a clean clone (`.ci/run`) | CI_HEAD; 2,972 passed at 7ad811f on a clean clone (15 minutes, beside the first streams of that commit's release run) and in that release run's `make ci`; 30 minutes at 9eebb10, before the testbench build and the unit tests were sped up (6187a9c) | CI_COMMIT, 7ad811f, 9eebb10 |
+| CI on a clean clone (`.ci/run`) | 2,974 passed, 0 failed, no listed miss, at ea99ba1 (13.5 minutes beside three place-and-route runs); 2,972 passed at 7ad811f on a clean clone (15 minutes, beside the first streams of that commit's release run) and in that release run's `make ci`; 30 minutes at 9eebb10, before the testbench build and the unit tests were sped up (6187a9c) | ea99ba1, 7ad811f, 9eebb10 |
 | Reference model against the GCM paper's AES-256 cases 13 to 18, Python cryptography and engine cases | 2,784 passed, 0 failed | 7ad811f, 01df318 |
 | Message model (2 senders, window 2, network reordering, duplicating and dropping) | 8,931,301 states, no error, 252 s in the release run; broken variants fail | 7ad811f |
 | Pipeline model, cycle by cycle with the real read path and the stall rule (runs/model/pipeline.txt) | 190,680 (open) and 414,977 (seal) states, no error; the variants without the stall and with a stall one cycle short fail (release run) | 7ad811f |
-| Unit tests (state units with injected errors and requests meeting updates in flight, cipher with the block-RAM S-box, key-expansion and GHASH netlist checks, seal store, block-RAM FIFO, classifier, link port with its SCLK depth check, upsets of the training state and the receive core's hand-off bench, statistics across a reset, seal pipeline at 256-byte line frames through the top level's line path; the gcm and link benches with the copy checks) | 149 passed, 0 failed (147 at 7ad811f, before the two upset tests) | UNIT_COMMIT, 7ad811f |
+| Unit tests (state units with injected errors and requests meeting updates in flight, cipher with the block-RAM S-box, key-expansion and GHASH netlist checks, seal store, block-RAM FIFO, classifier, link port with its SCLK depth check, upsets of the training state and the receive core's hand-off bench, statistics across a reset, seal pipeline at 256-byte line frames through the top level's line path; the gcm and link benches with the copy checks) | 149 passed, 0 failed (147 at 7ad811f, before the two upset tests) | ea99ba1, 7ad811f |
 | Top-level scenarios against the model through DPI, with each reset alone, injected errors in every SECDED memory and the link FIFOs, every counter, minimum frames back to back, the read lag, incomplete staging and the classifier tables reloaded under traffic, every registered flag copy checked against its master (`tb/copy_checks.sv`) | 27 passed, 0 failed; six of them (smoke, seal_sizes, open_sizes, replay, key_roll, bit_flips) also pass at `WINDOW=128` with the window-128 S-box assignment of d46b83f | 7ad811f, d46b83f |
 | Longer top-level scenarios (`make signoff-scenarios`: every register read back, overflow, transmit reset with an access right after it, the core reset swept over a minimum and a 256-byte frame) | 5 passed, 0 failed (release run) | 7ad811f |
 | Full-rate runs (runs/rates/results.md): the line full both ways at 256-byte, 4 KB and mixed line frames, 1,000 frames each way, host flow-controlled | 66.04, 1,036.17 and 552.68 words a frame, no gap word; 4.651, 4.790 and 4.776 Gb/s out (release run, the figures of abe304f) | 7ad811f |
