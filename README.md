@@ -113,7 +113,7 @@ figures name the netlist's commit and the run record in `runs/pnr/`.
 |---|---|---|
 | Seeds that legalise with the SCLK regions | nine columns (the default): seeds 3, 1, 2 and 4 at 7ad811f and abe304f, all seeds tried at 20653f0, and at window 128 seeds 7, 1 and 2 at d46b83f; seven columns: at abe304f not seeds 3 and 1, at 986b070 not seeds 7 and 6 (runs 11 and 13); without regions the window-128 image legalises on none of seeds 1 to 4 at abe304f, nor on seed 7 at 2478e98 (runs 14 and 12) | 7ad811f, d46b83f, abe304f |
 | Timing-driven routing | router2 not converged: 18,401 overused wires at iteration 77 on the shipping image's placement of record of 2478e98 (12r2); 39 % of its overuse at iteration 14 is on tile-local wires, which vanish with its input permutation off while the spans' overuse grows 2.7 times (13h, 13hn); on the window-128 image of abe304f 38,379 at iteration 19 (14wr2) | 2478e98, abe304f |
-| Field-upgrade image (window 128) routed | not routed: 35,603 arcs left after 9,382 s at 7ad811f (release run, seed 7, three-hour limit); at d46b83f, with the logic S-box rounds on the seal side, 21,366 arcs left after 7,698 s on seed 2 (14w9s); router2's map puts 14 % of its overuse at the open cipher's end (known issue 5); last routed at 4acc7ba (8w: core 75.87 MHz, receive SCLKs fail) | 7ad811f, d46b83f; 4acc7ba |
+| Field-upgrade image (window 128) routed | not routed: 35,603 arcs left after 9,382 s at 7ad811f (release run, seed 7, three-hour limit); at d46b83f, with the logic S-box rounds on the seal side, 16,044 arcs left after 9,882 s on seed 2 (14w9s, stopped by hand); router2's map puts 14 % of its overuse at the open cipher's end (known issue 5); last routed at 4acc7ba (8w: core 75.87 MHz, receive SCLKs fail) | 7ad811f, d46b83f; 4acc7ba |
 | Out of context on seeds other than 1 | seal pipe 118.34 and open pipe 121.76 MHz on seed 2 against 125 (129.77 to 134.14 on seeds 3 and 4), runs/signoff/ooc.txt | 7ad811f |
 | `make release` | at 7ad811f, 19 steps passed and 5 failed: `make ooc` (its open-pipe run stopped by hand by mistake, repeated alone: 131.22 MHz) and the four window-128 steps, stopped by the three-hour limit (known issues 5 and 26) | 7ad811f |
 
@@ -194,9 +194,10 @@ and each failing test in `tests/known_misses.txt`.
    the upgrade's four logic S-box rounds all on the seal cipher and keeps
    the open side as in the shipping image; that this relieves the open side
    is an inference. Routed by hand on seeds 7,
-   1 and 2 (14w9s), it had 21,366 arcs left on seed 2, 28,535 on seed 1 and
-   37,679 on seed 7 after about 7,700 s of routing, still falling (run
-   14). Wire-length placement (13w9l), `--parallel-refine` (not taken by the
+   1 and 2 (14w9s), it had 16,044 arcs left on seed 2, 20,598 on seed 1 and
+   29,077 on seed 7 after about 9,870 s of routing, when they were stopped
+   by hand, unrouted; on seed 7 that is 30,254 at 9,382 s against 35,603 for
+   the old assignment (run 14). Wire-length placement (13w9l), `--parallel-refine` (not taken by the
    static placer), the annealing placer (13w9s of run 13) and synthesis with
    `-dff` (0.5 % fewer LUTs) did not help. The static placer's strict
    legaliser lengthens the wire by 44 % at this fill (run 13). What is left

@@ -178,15 +178,19 @@ seed 7 at 7ad811f. Arcs left in router1's queue against routing time:
 | Run | 560 s | 1,870 s | 3,200 s | 5,100 s | 6,660 s | last reading |
 |---|---|---|---|---|---|---|
 | 7ad811f, seed 7 (release run) | 169,065 | 107,382 | 83,948 | 61,391 | 45,481 | 35,603 at 9,382 s, stopped by the limit |
-| d46b83f, seed 7 | 199,904 | 115,831 | 84,307 | 56,083 | 43,970 | 37,679 at 7,662 s |
-| d46b83f, seed 1 | 185,171 | 103,478 | 68,814 | 43,368 | 34,753 | 28,535 at 7,665 s |
-| d46b83f, seed 2 | 170,023 | 92,237 | 63,249 | 42,457 | 28,098 | 21,366 at 7,698 s |
+| d46b83f, seed 7 | 199,904 | 115,831 | 84,307 | 56,083 | 43,970 | 29,077 at 9,873 s (30,254 at 9,382 s), stopped |
+| d46b83f, seed 1 | 185,171 | 103,478 | 68,814 | 43,368 | 34,753 | 20,598 at 9,848 s, stopped |
+| d46b83f, seed 2 | 170,023 | 92,237 | 63,249 | 42,457 | 28,098 | 16,044 at 9,882 s, stopped |
 
 On seed 7 the new assignment is behind the old one early (18 % more arcs left at 560 s), level
 at 3,200 s, and 3 to 9 % ahead after it. Seeds 1 and 2, which were not placed with the old assignment, are further ahead.
 The runs shared the machine with different loads, so routing time is only a rough measure.
-None of the three had finished at the last reading; they were still routing, with the arcs left
-falling by about 6 a second on seed 2.
+None of the three finished. Router1 slowed as the queue shrank: on seed 2 the arcs left fell
+by about 6 a second around 7,000 s and by about 1 a second after 9,000 s. The three runs were
+stopped by hand after about 9,870 s of routing, unrouted, so no clock of the window-128 image
+was recorded at d46b83f. The queue that is left points at the same remedies as the congestion
+map: registered copies of the open cipher core's control nets and of the replay tracker's
+window terms, and the statistics blocks out of the congested corner. None of them was tried.
 
 ## Release run of 7ad811f
 
