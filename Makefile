@@ -7,7 +7,7 @@ RESULTS  = $(abspath $(BUILD))/results
 
 RTL := $(shell cat rtl/files.f 2>/dev/null)
 
-.PHONY: split-check seeds ci ci-stages lint test test-model test-unit test-top signoff-scenarios synth pack mutation pnr pnr-seeds ooc model rates release clean coverage gate-netlist gate-models gatesim fourstate fourstate-image signoff sta sta-selftest census cdc
+.PHONY: seeds ci ci-stages lint test test-model test-unit test-top signoff-scenarios synth pack mutation pnr pnr-seeds ooc model rates release clean coverage gate-netlist gate-models gatesim fourstate fourstate-image signoff sta sta-selftest census cdc
 
 # CI: lint, unit and model tests, short top-level scenarios, synthesis and
 # packing, run side by side, then one closing count
@@ -68,13 +68,6 @@ seeds:
 
 ooc:
 	flow/ooc_all.sh $(BUILD)/ooc
-
-# the window-128 fan-out copies against the single nets: gcm_core and ghash_core side by side on
-# random traffic, and the proofs of ghash_core and the replay tracker by abc pdr
-split-check:
-	GCM_PARTS=split_compare tests/unit/gcm/run.sh $(BUILD)/split/gcm
-	cd tests/unit/gcm && sby -f ghash_split.sby --prefix $(abspath $(BUILD))/split/ghash pdr
-	tests/unit/replay/prove.sh $(BUILD)/split/replay pdr64 pdr128
 
 model:
 	$(MAKE) -C murphi model BUILD=$(abspath $(BUILD))/murphi

@@ -63,7 +63,6 @@ stream_w128() {
 }
 stream_units() {
   step ooc make ooc BUILD="$build"
-  step split-check make split-check BUILD="$build"
 }
 # sign-off simulations: coverage, gate level, four-state, the long scenarios and the rate runs
 stream_sim() {
@@ -77,7 +76,7 @@ stream_checks & stream_w64 & stream_w128 & stream_units & stream_sim &
 wait
 grep -q '^FAIL' "$out/summary.txt" && status=1
 # each stream's steps must all have reported
-for name in ci model sta-selftest pnr-w64 bitstream-w64 pnr-w128 sta-w128 cdc-w128 bitstream-w128 ooc split-check coverage gatesim fourstate fourstate-image signoff-scenarios rates; do
+for name in ci model sta-selftest pnr-w64 bitstream-w64 pnr-w128 sta-w128 cdc-w128 bitstream-w128 ooc coverage gatesim fourstate fourstate-image signoff-scenarios rates; do
   grep -qE "^(PASS|FAIL) $name( |$)" "$out/summary.txt" || { echo "MISSING $name" | tee -a "$out/summary.txt"; status=1; }
 done
 

@@ -7,10 +7,7 @@
 module gcm_core #(
   parameter bit DECRYPT = 0,
   // rounds whose state S-boxes are block RAMs, bit r for round r (aes_round SBOX_RAM)
-  parameter logic [14:1] SBOX_RAM = '0,
-  // copies of the command and issue enables and of the GHASH phase, one for each group of 32
-  // loads (the window-128 image, tse_top)
-  parameter bit SPLIT_FANOUT = 1'b0
+  parameter logic [14:1] SBOX_RAM = '0
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -148,39 +145,11 @@ module gcm_core #(
     else if (issue_start) next_empty <= 1'b1;
   end
 
-  if (SPLIT_FANOUT) begin : g_next_split
-    // one copy of next_empty for each group of 32 enables
-    logic [360:0] word, word_next;
-
-    assign word_next = {9'((cmd_length + 13'd15) >> 4) + 9'd1, cmd_iv, cmd_key};
-    assign {next_blocks, next_iv, next_key} = word;
-
-    for (genvar g = 0; g < 12; g++) begin : g_group
-      localparam int BITS = (g == 11) ? 361 - 32*11 : 32;
-      logic empty;
-
-      (* keep *) always_ff @(posedge clk) begin
-        if (rst)              empty <= 1'b1;
-        else if (cmd_take)    empty <= 1'b0;
-        else if (issue_start) empty <= 1'b1;
-      end
-
-      always_ff @(posedge clk) if (empty) word[32*g +: BITS] <= word_next[32*g +: BITS];
-
-`ifndef SYNTHESIS
-      always @(posedge clk) begin
-        if (reset_seen && !rst && empty != next_empty)
-          $error("gcm_core: command group %0d empty flag out of step", g);
-      end
-`endif
-    end
-  end else begin : g_next_single
-    always_ff @(posedge clk) begin
-      if (next_empty) begin
-        next_key    <= cmd_key;
-        next_iv     <= cmd_iv;
-        next_blocks <= 9'((cmd_length + 13'd15) >> 4) + 9'd1;
-      end
+  always_ff @(posedge clk) begin
+    if (next_empty) begin
+      next_key    <= cmd_key;
+      next_iv     <= cmd_iv;
+      next_blocks <= 9'((cmd_length + 13'd15) >> 4) + 9'd1;
     end
   end
 
@@ -294,55 +263,10 @@ module gcm_core #(
     end
   end
 
-  if (SPLIT_FANOUT) begin : g_issue_split
-    // The 352 key and nonce enables take issue_start from copies of its four flags, one set for
-    // each group of 32. The ready flag stands for j0_age == 3.
-    logic [351:0] word, word_next;
-
-    assign word_next = {next_iv, next_key};
-    assign {issue_iv, issue_key} = word;
-
-    for (genvar g = 0; g < 11; g++) begin : g_group
-      logic waiting, busy, gap, ready, start;
-
-      (* keep *) always_ff @(posedge clk) begin
-        if (rst) begin
-          waiting <= 1'b0;
-          busy    <= 1'b0;
-          gap     <= 1'b0;
-          ready   <= 1'b1;
-        end else begin
-          if (cmd_take)         waiting <= 1'b1;
-          else if (issue_start) waiting <= 1'b0;
-          if (issue_start) busy <= 1'b1;
-          else if (issue_fire && issue_left == 9'd1) busy <= 1'b0;
-          gap   <= issue_fire;
-          ready <= !(issue_fire && issue_j0) && j0_age[1];
-        end
-      end
-
-      assign start = waiting && !busy && !gap && ready;
-
-      always_ff @(posedge clk) if (start) word[32*g +: 32] <= word_next[32*g +: 32];
-
-`ifndef SYNTHESIS
-      always @(posedge clk) begin
-        if (reset_seen && !rst && start != issue_start)
-          $error("gcm_core: issue group %0d start out of step", g);
-      end
-`endif
-    end
-  end else begin : g_issue_single
-    always_ff @(posedge clk) begin
-      if (issue_start) begin
-        issue_key <= next_key;
-        issue_iv  <= next_iv;
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (issue_start) begin
+      issue_key     <= next_key;
+      issue_iv      <= next_iv;
       issue_counter <= 9'd1;
       issue_left    <= next_blocks;
     end else begin
@@ -660,7 +584,7 @@ module gcm_core #(
   logic [127:0] hash_result, hash_sum;
   logic [1:0]   s_count;
 
-  ghash_core #(.SPLIT_FANOUT(SPLIT_FANOUT)) ghash (
+  ghash_core ghash (
     .clk, .rst,
     .blk_valid(feed_valid), .blk_ready(feed_ready), .blk_data(feed_data),
     .blk_h(feed_h), .blk_h_square(feed_h_square), .blk_last(feed_last),

@@ -4,11 +4,7 @@
 // after that. One 64 x 128 multiplier serves both, a digit a cycle, the lower half of the operand
 // first, with a register after the third LUT level of its product tree, so that each accumulator
 // closes its loop in four cycles.
-module ghash_core #(
-  // copies of the slot phase and of the accumulator and result write enables, one for each group
-  // of 32 loads (the window-128 image, tse_top)
-  parameter bit SPLIT_FANOUT = 1'b0
-) (
+module ghash_core (
   input  logic         clk,
   input  logic         rst,
 
@@ -66,7 +62,6 @@ module ghash_core #(
   logic [127:0] operand [OPERAND_COPIES];
   logic [127:0] h_poly, square_poly, block, sum, multiplier, multiplier_x64;
   logic [127:0] acc0, acc1, other, partial, next_sum, operand_next;
-  logic [127:0] reduced, result_next, result;
   logic [63:0]  high_half, digit_next;
   logic [190:0] product;
 
@@ -128,118 +123,15 @@ module ghash_core #(
 
   // Operand and multiplier inputs. The lower digit meets H^2, or H for a frame's last block,
   // and the upper digit the same times x^64.
+  assign sum = ({128{feed0}} & acc0) ^ ({128{feed1}} & acc1) ^ block;
+  assign digit_next = phase ? sum[63:0] : high_half;
   assign multiplier = blk_last ? h_poly : square_poly;
+  assign operand_next = phase ? multiplier : multiplier_x64;
 
-  if (SPLIT_FANOUT) begin : g_split
-    // The phase reaches some 900 enables and selects, so each group of 32 of them has its own
-    // copy, and the accumulator and result enables are registered a cycle ahead, from the
-    // first stage of the tree, which final_valid, final_acc and final_last follow in the
-    // second cycle of the slot. The accumulator feed flags and the final stage's accumulator
-    // and other-accumulator flags have a copy for each group of 32 bits as well.
-    localparam int HIGH = 0, X64 = 2, DIGIT = 6, OPERAND = 8, PARTIAL = 12, GROUPS = 16;
-    logic [GROUPS-1:0] phase_copy;
-    logic [3:0]        write0, write1, write_result;
-    logic [3:0]        feed0_copy, feed1_copy, final_acc_copy, final_other_copy;
-
-    for (genvar c = 0; c < GROUPS; c++) begin : g_phase
-      (* keep *) always_ff @(posedge clk) begin
-        if (rst) phase_copy[c] <= 1'b0;
-        else     phase_copy[c] <= !phase_copy[c];
-      end
-    end
-
-    for (genvar g = 0; g < 4; g++) begin : g_write
-      (* keep *) always_ff @(posedge clk) begin
-        if (rst) begin
-          write0[g]       <= 1'b0;
-          write1[g]       <= 1'b0;
-          write_result[g] <= 1'b0;
-        end else begin
-          write0[g]       <= phase && first_valid && !first_acc;
-          write1[g]       <= phase && first_valid && first_acc;
-          write_result[g] <= phase && first_valid && first_last;
-        end
-      end
-    end
-
-    for (genvar g = 0; g < 4; g++) begin : g_flag
-      (* keep *) always_ff @(posedge clk) begin
-        if (rst) begin
-          feed0_copy[g] <= 1'b0;
-          feed1_copy[g] <= 1'b0;
-        end else if (take) begin
-          feed0_copy[g] <= !blk_last && next_acc && used0;
-          feed1_copy[g] <= !blk_last && !next_acc && used1;
-        end
-      end
-      (* keep *) always_ff @(posedge clk) begin
-        if (phase) begin
-          final_acc_copy[g]   <= first_acc;
-          final_other_copy[g] <= first_other;
-        end
-      end
-      assign sum[32*g +: 32] = ({32{feed0_copy[g]}} & acc0[32*g +: 32]) ^ ({32{feed1_copy[g]}} & acc1[32*g +: 32]) ^
-                               block[32*g +: 32];
-      assign other[32*g +: 32] = (final_acc_copy[g] ? acc0[32*g +: 32] : acc1[32*g +: 32]) &
-                                 {32{final_other_copy[g]}};
-    end
-
-    for (genvar g = 0; g < 2; g++) begin : g_half
-      always_ff @(posedge clk) if (phase_copy[HIGH + g]) high_half[32*g +: 32] <= sum[64 + 32*g +: 32];
-      assign digit_next[32*g +: 32] = phase_copy[DIGIT + g] ? sum[32*g +: 32] : high_half[32*g +: 32];
-    end
-
-    logic [127:0] shifted;
-    assign shifted = times_x64(multiplier);
-
-    for (genvar g = 0; g < 4; g++) begin : g_quarter
-      always_ff @(posedge clk) begin
-        if (phase_copy[X64 + g])     multiplier_x64[32*g +: 32] <= shifted[32*g +: 32];
-        if (phase_copy[PARTIAL + g]) partial[32*g +: 32] <= reduced[32*g +: 32];
-        if (write0[g])               acc0[32*g +: 32] <= next_sum[32*g +: 32];
-        if (write1[g])               acc1[32*g +: 32] <= next_sum[32*g +: 32];
-        if (write_result[g])         result[32*g +: 32] <= result_next[32*g +: 32];
-      end
-      assign operand_next[32*g +: 32] = phase_copy[OPERAND + g] ? multiplier[32*g +: 32]
-                                                                : multiplier_x64[32*g +: 32];
-    end
-`ifndef SYNTHESIS
-    // Each copy against the flag or term that it stands for, from the first edge after a reset
-    // (the final-stage flags have no reset, so from their first load).
-    logic reset_seen, loaded;
-    initial begin
-      reset_seen = 1'b0;
-      loaded     = 1'b0;
-    end
-
-    always @(posedge clk) begin
-      if (rst) reset_seen <= 1'b1;
-      if (reset_seen && !rst && phase) loaded <= 1'b1;
-      if (reset_seen && !rst) begin
-        if (phase_copy != {GROUPS{phase}})
-          $fatal(1, "ghash_core: phase copies %h with phase %b", phase_copy, phase);
-        if (write0 != {4{!phase && final_valid && !final_acc}} || write1 != {4{!phase && final_valid && final_acc}} ||
-            write_result != {4{!phase && final_valid && final_last}})
-          $fatal(1, "ghash_core: write enables %h %h %h out of step", write0, write1, write_result);
-        if (feed0_copy != {4{feed0}} || feed1_copy != {4{feed1}})
-          $fatal(1, "ghash_core: feed copies %h %h with %b %b", feed0_copy, feed1_copy, feed0, feed1);
-        if (loaded && (final_acc_copy != {4{final_acc}} || final_other_copy != {4{final_other}}))
-          $fatal(1, "ghash_core: final copies %h %h with %b %b", final_acc_copy, final_other_copy, final_acc,
-                 final_other);
-      end
-    end
-`endif
-  end else begin : g_single
-    assign sum = ({128{feed0}} & acc0) ^ ({128{feed1}} & acc1) ^ block;
-    assign other = (final_acc ? acc0 : acc1) & {128{final_other}};
-    assign digit_next = phase ? sum[63:0] : high_half;
-    assign operand_next = phase ? multiplier : multiplier_x64;
-
-    always_ff @(posedge clk) begin
-      if (phase) begin
-        high_half      <= sum[127:64];
-        multiplier_x64 <= times_x64(multiplier);
-      end
+  always_ff @(posedge clk) begin
+    if (phase) begin
+      high_half      <= sum[127:64];
+      multiplier_x64 <= times_x64(multiplier);
     end
   end
 
@@ -297,20 +189,22 @@ module ghash_core #(
 
   // The lower digit's product is reduced in the first cycle after the tree, and the upper
   // digit's is added to it in the second, which writes the accumulator.
-  assign reduced = reduce(product);
-  assign next_sum = partial ^ reduced;
-  assign result_next = next_sum ^ other;
+  assign next_sum = partial ^ reduce(product);
+  assign other = (final_acc ? acc0 : acc1) & {128{final_other}};
+
+  always_ff @(posedge clk) begin
+    if (phase) partial <= reduce(product);
+    if (!phase && final_valid) begin
+      if (final_acc) acc1 <= next_sum;
+      else           acc0 <= next_sum;
+    end
+  end
 
   // the frame's hash, in byte order
-  if (!SPLIT_FANOUT) begin : g_single_write
-    always_ff @(posedge clk) begin
-      if (phase) partial <= reduced;
-      if (!phase && final_valid) begin
-        if (final_acc) acc1 <= next_sum;
-        else           acc0 <= next_sum;
-      end
-      if (!phase && final_valid && final_last) result <= result_next;
-    end
+  logic [127:0] result;
+
+  always_ff @(posedge clk) begin
+    if (!phase && final_valid && final_last) result <= next_sum ^ other;
   end
 
   assign res_data = to_poly(result);

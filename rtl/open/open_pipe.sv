@@ -11,9 +11,7 @@ module open_pipe
   parameter int BEAT_DEPTH   = 64,
   parameter int HEADER_DEPTH = 64,
   // cipher rounds with their state S-boxes in block RAM (gcm_core SBOX_RAM)
-  parameter logic [14:1] SBOX_RAM = '0,
-  // gcm_core SPLIT_FANOUT
-  parameter bit SPLIT_FANOUT = 1'b0
+  parameter logic [14:1] SBOX_RAM = '0
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -280,7 +278,7 @@ module open_pipe
   logic        tag_ready;
   logic [127:0] tag;
 
-  gcm_core #(.DECRYPT(1), .SBOX_RAM(SBOX_RAM), .SPLIT_FANOUT(SPLIT_FANOUT)) u_gcm (
+  gcm_core #(.DECRYPT(1), .SBOX_RAM(SBOX_RAM)) u_gcm (
     .clk,
     .rst        (stage_rst[RST_CIPHER]),
     .cmd_valid  (command_valid),

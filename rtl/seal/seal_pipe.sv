@@ -9,9 +9,7 @@ module seal_pipe
   import tse_pkg::*;
 #(
   // cipher rounds with their state S-boxes in block RAM (gcm_core SBOX_RAM)
-  parameter logic [14:1] SBOX_RAM = '0,
-  // gcm_core SPLIT_FANOUT
-  parameter bit SPLIT_FANOUT = 1'b0
+  parameter logic [14:1] SBOX_RAM = '0
 ) (
   input  logic          clk,
   input  logic          rst,
@@ -523,7 +521,7 @@ module seal_pipe
   logic         gcm_tag_ready;
   logic [127:0] gcm_tag;
 
-  gcm_core #(.DECRYPT(1'b0), .SBOX_RAM(SBOX_RAM), .SPLIT_FANOUT(SPLIT_FANOUT)) u_gcm (
+  gcm_core #(.DECRYPT(1'b0), .SBOX_RAM(SBOX_RAM)) u_gcm (
     .clk, .rst,
     .cmd_valid(cmd_valid), .cmd_ready(cmd_ready),
     .cmd_key(job_key), .cmd_h(job_h), .cmd_iv(cmd_iv), .cmd_aad(cmd_aad),

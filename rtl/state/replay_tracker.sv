@@ -7,10 +7,7 @@
 // command, and the verdict comes in the cycle of the write. Host INIT and
 // INVALIDATE go through the same pipeline and overwrite the entry.
 module replay_tracker #(
-  parameter int WINDOW = 64,
-  // copies of the decision's flags and enable for each group of 32 bitmap or mark bits (the
-  // window-128 image, tse_top)
-  parameter bit SPLIT_FANOUT = 1'b0
+  parameter int WINDOW = 64
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -224,127 +221,35 @@ module replay_tracker #(
   assign shifted = shifted_low_q << {shift_high_q, 3'b000};
   assign seen    = |(bitmap_q & select_q);
 
-  if (SPLIT_FANOUT) begin : g_decide_split
-    // The decision's flags reach some 180 selects, so each group of 32 bits has its own copies,
-    // loaded at the same edges as their masters, and its own enable for step 6.
-    always_ff @(posedge clk) begin
-      if (step == 4'd6) begin
-        next_valid  <= 1'b1;
-        verdict     <= ACCEPT;
-        writes      <= 1'b0;
-        case (op)
-          OP_CHECK:
-            if (uncorrectable_q) verdict <= UNCORRECTABLE;
-            else if (!match_q) verdict <= MISMATCH;
-            else if (ahead_q) writes <= 1'b1;
-            else if (far_behind_q) verdict <= BEHIND;
-            else if (seen) verdict <= DUPLICATE;
-            else writes <= 1'b1;
-          OP_INIT:       writes <= 1'b1;
-          OP_INVALIDATE: begin
-            next_valid <= 1'b0;
-            writes     <= 1'b1;
-          end
-          default: ;
-        endcase
-      end
-    end
-
-    // The new mark and bitmap: the number and a moved window for a check ahead of the mark,
-    // the number alone for INIT, else the old mark with the number's bit added.
-    localparam int GROUPS = (WINDOW + 48 + 31) / 32;
-    logic [WINDOW+47:0] window_next, window_old, window_init;
-
-    assign window_old   = {mark_q, bitmap_q | select_q};
-    assign window_init  = {number, WINDOW'(1)};
-
-    for (genvar g = 0; g < GROUPS; g++) begin : g_group
-      localparam int BITS = (WINDOW + 48 - 32*g < 32) ? WINDOW + 48 - 32*g : 32;
-      logic at_decide, check, init, unusable, matched, ahead, far_ahead;
-      logic [BITS-1:0] ahead_bits;
-
-      (* keep *) always_ff @(posedge clk) begin
-        if (rst) at_decide <= 1'b0;
-        else     at_decide <= step == 4'd5;
-        if (take_check) begin
-          check <= 1'b1;
-          init  <= 1'b0;
-        end else if (take_host) begin
-          check <= 1'b0;
-          init  <= host_op == RP_INIT;
-        end
-        if (step == 4'd4) unusable <= |word_uncorrectable;
-        if (step == 4'd5) begin
-          matched   <= valid_q && group_q == group && sender_q == sender;
-          ahead     <= number > mark_q;
-          far_ahead <= number - mark_q >= 48'(WINDOW);
-        end
-      end
-
-      // the moved window of this group, with its own far-ahead copy
-      if (32*g < WINDOW) begin : g_bitmap
-        assign ahead_bits = far_ahead ? BITS'(g == 0) : shifted[32*g +: BITS] | BITS'(g == 0);
-      end else begin : g_mark
-        assign ahead_bits = number[32*g - WINDOW +: BITS];
-      end
-
-      always_ff @(posedge clk) begin
-        if (at_decide) begin
-          if (check && !unusable && matched && ahead) window_next[32*g +: BITS] <= ahead_bits;
-          else if (init)                              window_next[32*g +: BITS] <= window_init[32*g +: BITS];
-          else                                        window_next[32*g +: BITS] <= window_old[32*g +: BITS];
-        end
-      end
-
-`ifndef SYNTHESIS
-      logic reset_seen;
-      initial reset_seen = 1'b0;
-      always @(posedge clk) if (rst) reset_seen <= 1'b1;
-
-      always @(posedge clk) begin
-        if (reset_seen && !rst && at_decide != (step == 4'd6))
-          $fatal(1, "replay_tracker: step-6 enable of group %0d out of step at step %0d", g, step);
-        if (reset_seen && !rst && step != '0 &&
-            (check != (op == OP_CHECK) || init != (op == OP_INIT) ||
-             (step > 4'd4 && unusable != uncorrectable_q) ||
-             (step > 4'd5 && (matched != match_q || ahead != ahead_q || far_ahead != far_ahead_q))))
-          $fatal(1, "replay_tracker: decision copies of group %0d out of step at step %0d", g, step);
-      end
-`endif
-    end
-
-    assign {next_mark, next_bitmap} = window_next;
-  end else begin : g_decide_single
-    always_ff @(posedge clk) begin
-      if (step == 4'd6) begin
-        next_mark   <= mark_q;
-        next_bitmap <= bitmap_q | select_q;
-        next_valid  <= 1'b1;
-        verdict     <= ACCEPT;
-        writes      <= 1'b0;
-        case (op)
-          OP_CHECK:
-            if (uncorrectable_q) verdict <= UNCORRECTABLE;
-            else if (!match_q) verdict <= MISMATCH;
-            else if (ahead_q) begin
-              next_mark   <= number;
-              next_bitmap <= far_ahead_q ? WINDOW'(1) : shifted | WINDOW'(1);
-              writes      <= 1'b1;
-            end else if (far_behind_q) verdict <= BEHIND;
-            else if (seen) verdict <= DUPLICATE;
-            else writes <= 1'b1;
-          OP_INIT: begin
+  always_ff @(posedge clk) begin
+    if (step == 4'd6) begin
+      next_mark   <= mark_q;
+      next_bitmap <= bitmap_q | select_q;
+      next_valid  <= 1'b1;
+      verdict     <= ACCEPT;
+      writes      <= 1'b0;
+      case (op)
+        OP_CHECK:
+          if (uncorrectable_q) verdict <= UNCORRECTABLE;
+          else if (!match_q) verdict <= MISMATCH;
+          else if (ahead_q) begin
             next_mark   <= number;
-            next_bitmap <= WINDOW'(1);
+            next_bitmap <= far_ahead_q ? WINDOW'(1) : shifted | WINDOW'(1);
             writes      <= 1'b1;
-          end
-          OP_INVALIDATE: begin
-            next_valid <= 1'b0;
-            writes     <= 1'b1;
-          end
-          default: ;
-        endcase
-      end
+          end else if (far_behind_q) verdict <= BEHIND;
+          else if (seen) verdict <= DUPLICATE;
+          else writes <= 1'b1;
+        OP_INIT: begin
+          next_mark   <= number;
+          next_bitmap <= WINDOW'(1);
+          writes      <= 1'b1;
+        end
+        OP_INVALIDATE: begin
+          next_valid <= 1'b0;
+          writes     <= 1'b1;
+        end
+        default: ;
+      endcase
     end
   end
 

@@ -40,12 +40,6 @@ module tse_top
   // router2's overuse when both ciphers kept five (run 14).
   localparam logic [14:1] SEAL_SBOX_RAM = (WINDOW == 64) ? 14'b00_0000_0111_1111 : 14'b00_0000_0000_0111;
   localparam logic [14:1] OPEN_SBOX_RAM = 14'b00_0000_0111_1111;
-  // The window-128 image, with four more rounds in logic and the larger replay tracker, fills
-  // 88 % of the device and routes far slower than the shipping image, so it holds the control
-  // terms of both cipher cores and the replay decision in copies, one for each group of 32 loads,
-  // where the shipping image has one net each. The shipping image keeps the netlist that closed
-  // timing.
-  localparam bit SPLIT_FANOUT = (WINDOW == 128);
 
   // clocks and resets
   logic ref_rst;
@@ -333,7 +327,7 @@ module tse_top
   logic [11:0]  sc_rsp_index;
   logic [1:0]   sc_rsp_status;
 
-  seal_pipe #(.SBOX_RAM(SEAL_SBOX_RAM), .SPLIT_FANOUT(SPLIT_FANOUT)) u_seal_pipe (
+  seal_pipe #(.SBOX_RAM(SEAL_SBOX_RAM)) u_seal_pipe (
     .clk, .rst (unit_rst[RST_SEAL_PIPE]),
     .transmit_enable (seal_transmit_enable), .sender_id, .sealed_port (seal_pipe_port),
     .desc_valid (pipe_desc_valid), .desc_ready (pipe_desc_ready), .desc (pipe_desc),
@@ -438,7 +432,7 @@ module tse_top
     .out_data ({open_in_data, open_in_bytes, open_in_last, open_in_error})
   );
 
-  open_pipe #(.SBOX_RAM(OPEN_SBOX_RAM), .SPLIT_FANOUT(SPLIT_FANOUT)) u_open_pipe (
+  open_pipe #(.SBOX_RAM(OPEN_SBOX_RAM)) u_open_pipe (
     .clk, .rst (unit_rst[RST_OPEN_PIPE]),
     .rx_valid (open_in_valid), .rx_ready (open_in_ready), .rx_data (open_in_data),
     .rx_last (open_in_last), .rx_bytes (open_in_bytes), .rx_error (open_in_error),
@@ -600,7 +594,7 @@ module tse_top
   logic [127:0] rp_host_rd_bitmap;
   logic         replay_corrected;
 
-  replay_tracker #(.WINDOW (WINDOW), .SPLIT_FANOUT (SPLIT_FANOUT)) u_replay_tracker (
+  replay_tracker #(.WINDOW (WINDOW)) u_replay_tracker (
     .clk, .rst (unit_rst[RST_REPLAY]),
     .chk_valid (rp_chk_valid), .chk_ready (rp_chk_ready), .chk_index (rp_chk_index),
     .chk_group (rp_chk_group), .chk_sender (rp_chk_sender), .chk_sequence (rp_chk_sequence),

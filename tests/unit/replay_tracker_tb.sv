@@ -5,7 +5,6 @@ module replay_tracker_tb;
   import tse_pkg::*;
 
   parameter int WINDOW = 64;
-  parameter bit SPLIT_FANOUT = 1'b0;
   parameter int LATENCY = 10;
   parameter int RANDOM_OPS = 4000;
 
@@ -46,11 +45,7 @@ module replay_tracker_tb;
   logic [WINDOW-1:0] host_rd_bitmap;
   logic              ecc_corrected;
 
-`ifdef UNIT_STUB
   replay_tracker #(.WINDOW(WINDOW)) dut (
-`else
-  replay_tracker #(.WINDOW(WINDOW), .SPLIT_FANOUT(SPLIT_FANOUT)) dut (
-`endif
     .clk, .rst,
     .chk_valid, .chk_ready, .chk_index, .chk_group, .chk_sender, .chk_sequence,
     .rsp_valid, .rsp_verdict,
@@ -238,8 +233,8 @@ module replay_tracker_tb;
   endtask
 
   task automatic finish_test();
-    $display("replay_tracker_tb: window %0d%0s, %0d checks (%0d accept, %0d mismatch, %0d behind, %0d duplicate), %0d host commands, %0d resets (%0d entries read back after a cut operation)",
-             WINDOW, SPLIT_FANOUT ? " with split copies" : "", checks_done, verdicts[0], verdicts[1], verdicts[2], verdicts[3], host_done_count, resets,
+    $display("replay_tracker_tb: window %0d, %0d checks (%0d accept, %0d mismatch, %0d behind, %0d duplicate), %0d host commands, %0d resets (%0d entries read back after a cut operation)",
+             WINDOW, checks_done, verdicts[0], verdicts[1], verdicts[2], verdicts[3], host_done_count, resets,
              resolved);
     if (errors == 0) $display("PASS replay_tracker_tb");
     else $display("FAIL replay_tracker_tb: %0d errors", errors);

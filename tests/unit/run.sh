@@ -47,37 +47,7 @@ run() {
     echo "PASS $name: $summary"
     passed=$((passed + 1))
   else
-    echo "FAIL $name: $(grep -m1 -E 'ERROR|%Fatal|%Error' "$build/$name.log")"
-    echo "     $summary, log $build/$name.log"
-    failed=$((failed + 1))
-  fi
-}
-
-# compare NAME WINDOW
-# Both variants of the replay tracker on one random stream, every output and table write
-# compared in every cycle. Unreset registers start from random values, separately in each
-# instance.
-compare() {
-  name=$1
-  window=$2
-  if ! timeout 600 verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
-       --top-module replay_compare_tb -Mdir "$build/$name" -GWINDOW="$window" \
-       "$root"/rtl/common/tse_pkg.sv "$root"/rtl/common/secded.sv "$root"/rtl/common/ram.sv \
-       "$root"/rtl/common/sync.sv "$rtl"/*.sv "$root/tests/unit/replay/replay_compare_tb.sv" \
-       > "$build/$name.build.log" 2>&1; then
-    echo "FAIL $name: does not build, see $build/$name.build.log"
-    failed=$((failed + 1))
-    return
-  fi
-  timeout 300 "$build/$name/Vreplay_compare_tb" +seed="$seed" +verilator+seed+"$seed" \
-    +verilator+rand+reset+2 > "$build/$name.log" 2>&1
-  status=$?
-  summary=$(grep -E "^replay_compare_tb: " "$build/$name.log" | tail -1)
-  if [ "$status" -eq 0 ] && grep -q "^PASS replay_compare_tb" "$build/$name.log"; then
-    echo "PASS $name: $summary"
-    passed=$((passed + 1))
-  else
-    echo "FAIL $name: $(grep -m1 -E 'ERROR|%Fatal|%Error' "$build/$name.log")"
+    echo "FAIL $name: $(grep -m1 -E 'ERROR|%Error' "$build/$name.log")"
     echo "     $summary, log $build/$name.log"
     failed=$((failed + 1))
   fi
@@ -85,15 +55,6 @@ compare() {
 
 run replay_tracker replay_tracker_tb replay
 run replay_tracker_128 replay_tracker_tb replay -GWINDOW=128
-# The stand-ins have no split copies, so the split runs and the comparison need the RTL.
-if [ "$stub" = 1 ]; then
-  echo "not run with the stand-ins: replay_tracker_split, replay_tracker_split_128, replay_compare, replay_compare_128"
-else
-  run replay_tracker_split replay_tracker_tb replay -GSPLIT_FANOUT=1
-  run replay_tracker_split_128 replay_tracker_tb replay -GWINDOW=128 -GSPLIT_FANOUT=1
-  compare replay_compare 64
-  compare replay_compare_128 128
-fi
 run send_counters send_counters_tb counter
 run key_epoch key_epoch_tb epoch
 

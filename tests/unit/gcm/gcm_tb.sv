@@ -26,15 +26,14 @@ endclass
 
 module gcm_bench #(
   parameter bit DECRYPT = 0,
-  parameter logic [14:1] SBOX_RAM = '0,
-  parameter bit SPLIT_FANOUT = 1'b0
+  parameter logic [14:1] SBOX_RAM = '0
 ) (
   input  logic clk,
   output logic finished,
   output int   failures
 );
 
-  localparam string SIDE = {DECRYPT ? "gcm_open" : "gcm_seal", SPLIT_FANOUT ? "_split" : ""};
+  localparam string SIDE = DECRYPT ? "gcm_open" : "gcm_seal";
   localparam int REPORT_LIMIT = 4;
 
   logic         rst = 1'b1;
@@ -55,7 +54,7 @@ module gcm_bench #(
   logic         tag_ready = 1'b0;
   logic [127:0] tag;
 
-  gcm_core #(.DECRYPT(DECRYPT), .SBOX_RAM(SBOX_RAM), .SPLIT_FANOUT(SPLIT_FANOUT)) dut (
+  gcm_core #(.DECRYPT(DECRYPT), .SBOX_RAM(SBOX_RAM)) dut (
     .clk, .rst,
     .cmd_valid, .cmd_ready, .cmd_key, .cmd_h, .cmd_iv, .cmd_aad, .cmd_length,
     .in_valid, .in_ready, .in_data,
@@ -620,10 +619,7 @@ module gcm_bench #(
 
 endmodule
 
-module gcm_tb #(
-  // the window-128 form of both cores, whose tests carry a _split suffix
-  parameter bit SPLIT_FANOUT = 1'b0
-);
+module gcm_tb;
 
   logic clk = 1'b0;
   always #5 clk = ~clk;
@@ -633,15 +629,13 @@ module gcm_tb #(
 
   // Block-RAM S-boxes in the even rounds of the sealing core and in the odd rounds of the
   // opening core, so that every round runs in both forms (the image uses rounds 1 to 7, tse_top).
-  gcm_bench #(.DECRYPT(1'b0), .SBOX_RAM(14'b10_1010_1010_1010), .SPLIT_FANOUT(SPLIT_FANOUT)) seal (
+  gcm_bench #(.DECRYPT(1'b0), .SBOX_RAM(14'b10_1010_1010_1010)) seal (
     .clk, .finished(seal_finished), .failures(seal_failures));
-  gcm_bench #(.DECRYPT(1'b1), .SBOX_RAM(14'b01_0101_0101_0101), .SPLIT_FANOUT(SPLIT_FANOUT)) open (
+  gcm_bench #(.DECRYPT(1'b1), .SBOX_RAM(14'b01_0101_0101_0101)) open (
     .clk, .finished(open_finished), .failures(open_failures));
 
   // the flag copies inside the cores, checked by tb/copy_checks.sv
   copy_census #(.EXPECTED("gcm_core=2 gcm_fifo=10 gcm_skid=4 ghash_core=2"), .ARMED_BY(1.0e6)) copy_census ();
-
-  localparam string NAME = SPLIT_FANOUT ? "gcm_tb_split" : "gcm_tb";
 
   initial begin
     int limit = 2_000_000;
@@ -649,8 +643,8 @@ module gcm_tb #(
       @(posedge clk);
       limit--;
     end
-    if (limit == 0) $display("FAIL %s: simulation time-out", NAME);
-    $display("%s: %0d failures", NAME, seal_failures + open_failures);
+    if (limit == 0) $display("FAIL gcm_tb: simulation time-out");
+    $display("gcm_tb: %0d failures", seal_failures + open_failures);
     $finish;
   end
 

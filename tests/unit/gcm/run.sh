@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# gcm_core, both directions and both SPLIT_FANOUT forms: model on GCM cases 13-18, cryptography vectors, lengths, stalls, reset, back-to-back rate, tag latency; the split form against the single one cycle by cycle; seal_pipe line rate; block-RAM and logic S-box netlists; the key expansion LUT4 instances; GHASH after synthesis against its RTL; gcm_bram_fifo against a queue model
+# gcm_core, both directions: model on GCM cases 13-18, cryptography vectors, lengths, stalls, reset, back-to-back rate, tag latency; seal_pipe line rate; block-RAM and logic S-box netlists; the key expansion LUT4 instances; GHASH after synthesis against its RTL; gcm_bram_fifo against a queue model
 set -u
 
 build=${1:?usage: run.sh BUILD_DIR}
@@ -20,12 +20,10 @@ fail() {
   status=1
 }
 
-# GCM_PARTS runs a subset of the sections (model cipher cipher_split split_compare seal fifo sbox
-# round_lut ghash_gate; netlist stands for the last three). Without it every section but
-# split_compare runs, side by side, each in a process of its own that builds into its own folders,
-# and the results are printed in this order. split_compare takes about eight minutes and runs
-# outside CI (make split-check).
-all_parts="model cipher cipher_split seal fifo sbox round_lut ghash_gate"
+# GCM_PARTS runs a subset of the sections (model cipher seal fifo sbox round_lut ghash_gate;
+# netlist stands for the last three). Without it every section runs, side by side, each in a
+# process of its own that builds into its own folders, and the results are printed in this order.
+all_parts="model cipher seal fifo sbox round_lut ghash_gate"
 if [ -z "${GCM_PARTS:-}" ]; then
   pids=()
   for p in $all_parts; do
@@ -58,96 +56,39 @@ if part model; then
   fi
 fi
 
-# gcm_tb in one form: its name, the suffix of its test names, the prefix of its files, and the
-# parameter that picks the form
-cipher_bench() {
-  local name=$1 suffix=$2 prefix=$3 form=$4
-  local log=$build/${prefix}sim.log
-
+if part cipher; then
   # vectors from the cryptography package
-  if ! python3 "$here/make_vectors.py" "$build/${prefix}vectors.txt" --seed 1 >"$build/${prefix}vectors.log" 2>&1; then
-    cat "$build/${prefix}vectors.log"
-    fail "gcm_vectors${suffix}: make_vectors.py failed"
+  if ! python3 "$here/make_vectors.py" "$build/vectors.txt" --seed 1 >"$build/vectors.log" 2>&1; then
+    cat "$build/vectors.log"
+    fail "gcm_vectors: make_vectors.py failed"
     exit 1
   fi
 
   # testbench
   # The simulation takes seconds and the unrolled cipher takes minutes to optimize, so both
   # Verilator and the C++ compiler run unoptimized.
-  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O0 --build-jobs 2 --top-module gcm_tb "$form" \
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O0 --build-jobs 2 --top-module gcm_tb \
        -CFLAGS "-I$root/model/src" -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-       -Mdir "$build/${prefix}obj" -o Vgcm_tb \
+       -Mdir "$build/obj" -o Vgcm_tb \
        "$rtl/aes_pkg.sv" $(ls "$rtl"/*.sv | grep -v '/aes_pkg\.sv$') "$root/rtl/common/ram.sv" "$here/gcm_tb.sv" "$root/tb/copy_checks.sv" "$here/gcm_model_dpi.cpp" \
-       "$root/model/src/aes.cpp" "$root/model/src/gcm.cpp" >"$build/${prefix}verilate.log" 2>&1; then
-    tail -n 30 "$build/${prefix}verilate.log"
-    fail "$name: testbench does not build"
+       "$root/model/src/aes.cpp" "$root/model/src/gcm.cpp" >"$build/verilate.log" 2>&1; then
+    tail -n 30 "$build/verilate.log"
+    fail "gcm_tb: testbench does not build"
     exit 1
   fi
 
-  timeout 900 "$build/${prefix}obj/Vgcm_tb" +vectors="$build/${prefix}vectors.txt" +verilator+seed+7 >"$log" 2>&1
+  timeout 900 "$build/obj/Vgcm_tb" +vectors="$build/vectors.txt" +verilator+seed+7 >"$build/sim.log" 2>&1
   sim_status=$?
-  grep -E '^(PASS|FAIL)|^  gcm_|%(Error|Fatal)' "$log"
-  [ $sim_status -eq 0 ] || fail "$name: simulator exit status $sim_status"
-  grep -q "^$name: 0 failures\$" "$log" || status=1
+  grep -E '^(PASS|FAIL)|^  gcm_' "$build/sim.log"
+  [ $sim_status -eq 0 ] || fail "gcm_tb: simulator exit status $sim_status"
+  grep -q '^gcm_tb: 0 failures$' "$build/sim.log" || status=1
   for side in gcm_seal gcm_open; do
-    for test in $tests; do
-      grep -qE "^(PASS|FAIL) ${side}${suffix}_${test}( |:|$)" "$log" || fail "${side}${suffix}_${test}: no result"
+    for name in $tests; do
+      grep -qE "^(PASS|FAIL) ${side}_${name}( |:|$)" "$build/sim.log" || fail "${side}_${name}: no result"
     done
   done
-  grep -qE "^(PASS|FAIL) gcm_open${suffix}_tag_latency_fixed" "$log" || fail "gcm_open${suffix}_tag_latency_fixed: no result"
-  grep -q '^FAIL' "$log" && status=1
-}
-
-if part cipher; then
-  cipher_bench gcm_tb "" "" -GSPLIT_FANOUT=0
-fi
-
-# the window-128 form, SPLIT_FANOUT 1, with the same tests
-if part cipher_split; then
-  cipher_bench gcm_tb_split _split split_ -GSPLIT_FANOUT=1
-fi
-
-if part split_compare; then
-  # Both forms side by side on random traffic with stalls and resets: gcm_core of both directions
-  # for SPLIT_CYCLES cycles (2,000,000 by default) and ghash_core alone for five times as many.
-  # These runs need the optimizer, and the two binaries build side by side.
-  cycles=${SPLIT_CYCLES:-2000000}
-  compare_names=(gcm:"gcm_split_compare_seal gcm_split_compare_open":$cycles
-                 ghash:"ghash_split_compare":$((5 * cycles)))
-  pids=()
-  for entry in "${compare_names[@]}"; do
-    unit=${entry%%:*}
-    rm -f "$build/compare_${unit}_sim.log" "$build/compare_${unit}.status" "$build/compare_${unit}_obj/Vsplit_compare"
-    ( verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O3 --unroll-count 256 --build-jobs 2 \
-        -MAKEFLAGS "OPT_FAST=-O2" --top-module split_compare_tb -GUNIT="\"$unit\"" \
-        -Mdir "$build/compare_${unit}_obj" -o Vsplit_compare \
-        "$rtl/aes_pkg.sv" $(ls "$rtl"/*.sv | grep -v '/aes_pkg\.sv$') "$root/rtl/common/ram.sv" \
-        "$here/split_compare_tb.sv" >"$build/compare_${unit}_verilate.log" 2>&1 &&
-      timeout 900 "$build/compare_${unit}_obj/Vsplit_compare" +cycles="${entry##*:}" +verilator+seed+11 \
-        >"$build/compare_${unit}_sim.log" 2>&1
-      echo $? >"$build/compare_${unit}.status" ) &
-    pids+=($!)
-  done
-  wait "${pids[@]}"
-  for entry in "${compare_names[@]}"; do
-    unit=${entry%%:*}
-    names=${entry#*:}
-    names=${names%:*}
-    log=$build/compare_${unit}_sim.log
-    if [ ! -x "$build/compare_${unit}_obj/Vsplit_compare" ]; then
-      tail -n 30 "$build/compare_${unit}_verilate.log"
-      fail "split_compare_$unit: bench does not build"
-      continue
-    fi
-    grep -E '^(PASS|FAIL)|^  |%(Error|Fatal)' "$log"
-    sim_status=$(cat "$build/compare_${unit}.status" 2>/dev/null || echo none)
-    [ "$sim_status" = 0 ] || fail "split_compare_$unit: simulator exit status $sim_status"
-    grep -q "^split_compare_$unit: 0 failures\$" "$log" || status=1
-    for name in $names; do
-      grep -qE "^(PASS|FAIL) $name( |:|$)" "$log" || fail "$name: no result"
-    done
-    grep -q '^FAIL' "$log" && status=1
-  done
+  grep -qE '^(PASS|FAIL) gcm_open_tag_latency_fixed' "$build/sim.log" || fail "gcm_open_tag_latency_fixed: no result"
+  grep -q '^FAIL' "$build/sim.log" && status=1
 fi
 
 if part seal; then
