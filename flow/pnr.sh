@@ -6,7 +6,7 @@
 # timing-driven placement; 0 for --no-tmdriv, placement for wire length only, with timing still
 # analysed and reported). For router2: ROUTER2_WEIGHTS (alternate, or default) and
 # ROUTER2_ESTIMATE (its estimate weight, 0.6 by default here; router2's own is 1.0 with the
-# alternate weights). Router2's weights have no command-line option, so they go into a copy of the
+# alternate weights) and ROUTER2_BB_MARGIN (the margin around each net's bounding box). Router2's weights have no command-line option, so they go into a copy of the
 # netlist as settings (flow/json_settings.py). The defaults are those of the best routed run, 7t
 # (runs/pnr/run7.md): router2 levels off at about 3,000 overused wires where router1 finishes. The placement is written to OUTDIR/placement_SEED.tsv before routing starts, for
 # flow/placement_png.py.
@@ -47,6 +47,11 @@ if [ "$router" = router2 ] && [ "${ROUTER2_WEIGHTS:-alternate}" = alternate ]; t
 fi
 if [ "$router" = router2 ]; then
   settings+=("router2/estimateWeight=${ROUTER2_ESTIMATE:-0.6}")
+  # router2 searches each arc within its net's bounding box and this margin in tiles (3 in
+  # nextpnr 0.11)
+  if [ -n "${ROUTER2_BB_MARGIN:-}" ]; then
+    settings+=("router2/bbMargin/x=$ROUTER2_BB_MARGIN" "router2/bbMargin/y=$ROUTER2_BB_MARGIN")
+  fi
 fi
 if [ ${#settings[@]} -gt 0 ]; then
   python3 flow/json_settings.py "$out/tse_top.json" "$out/tse_top_settings.json" "${settings[@]}"
