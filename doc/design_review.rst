@@ -146,7 +146,7 @@ Plan review
      - Floorplan by block-RAM row groups, the replay tracker in the right
        groups beside the open pipeline.
      - Full-device place and route of both images.
-     - open: the floorplan is in flow/floorplan.py (doc/microarchitecture.rst, Floorplan), and the S-box block RAMs stay in their cipher's band; the shipping image routes with it (run 7q, runs/pnr/run7.md) but its timing is far from met, and the window-128 image is not yet routed
+     - open: the floorplan is in flow/floorplan.py (doc/microarchitecture.rst, Floorplan), and the S-box block RAMs stay in their cipher's band; the shipping image routes with it and meets every clock on all four seeds of ``make pnr-seeds`` (run 14), and the window-128 image routes with it on one seed (run 15)
 
 Second review
 -------------
@@ -328,7 +328,7 @@ Specification review
      - Reduce the cipher cores (26,500 LUT4 each against 24,000) and the link
        ports (about 3,050 each against 1,000).
      - Full-device packing and place and route.
-     - open: the shipping image packs to 79 % of the logic cells at 49f4d52 and router1 routes it on seeds 7, 6 and 1 (runs 7q, 7t, 7t6, 7t1, runs/pnr/run7.md), with the core at 53 to 61 MHz against 93.76; router2 levels off at about 3,000 overused wires; the window-128 image (82 %) stalled in router1 (7w)
+     - fixed for the shipping image: it packs to 85 % of the logic cells at 7ad811f, and ``make pnr-seeds`` meets every clock, setup and hold, on all four seeds (core 97.80 to 100.62 MHz against 93.76, run 14, runs/pnr/run14.md); the window-128 image (88 %) routes on seed 2 of d46b83f in 17,994 s with every clock met in nextpnr's report (run 15)
    * - R9
      - After a core reset with traffic on both links, once the links relock
        in about 50 µs, one host-to-line frame is neither delivered nor
@@ -412,7 +412,7 @@ are these.
      - Recorded. The window-128 image packs to 74,401 logic cells (88 %)
        at d46b83f.
      - Place and route of the window-128 image.
-     - open: routed at 4acc7ba (run 8w, 72,535 logic cells or 86 %, router1 in 6,451 s), core 75.87 MHz and both receive SCLKs failing (runs/pnr/run8.md)
+     - open: routed at 4acc7ba (run 8w, 72,535 logic cells or 86 %, router1 in 6,451 s), core 75.87 MHz and both receive SCLKs failing (runs/pnr/run8.md); routed again at d46b83f on seed 2 in 17,994 s with every clock met in nextpnr's report, core 97.89 MHz (run 15, runs/pnr/run15.md); hold and crossings not checked
    * - B4
      - The gate-level block-RAM model started every block unknown under its
        unknown power-up, so an S-box ROM read as xx, although configuration

@@ -60,7 +60,7 @@ Full-size runs are separate targets:
 |---|---|
 | `make model` | the Murphi models, and their broken variants, which must fail |
 | `make ooc` | out-of-context timing of the critical units |
-| `make pnr` | full-device place and route of the committed seed (3) with the real LPF and the floorplan (block RAMs pinned, each link's 150 MHz logic in a region nine columns wide beside its bank with the core's flip-flops kept out), timing-driven placement and router1, stopped if its log stays still for `STALL_LIMIT` seconds (2,700) or runs longer than `TIME_LIMIT` seconds (`SEED`, `WINDOW=128`, `PLACER`, `ROUTER=router2` with `ROUTER2_WEIGHTS=default` and `ROUTER2_ESTIMATE`, `TMG_RIPUP=1` for router1's timing-driven rip-up, `THREADS`, `FLOORPLAN=none`, `SCLK_REGIONS=0` for no regions, `SCLK_REGION_COLUMNS` for their width, `TIMING_DRIVEN=0` for wire-length placement, and `HEATMAP` for router2's congestion maps choose otherwise) |
+| `make pnr` | full-device place and route of the committed seed (3) with the real LPF and the floorplan (block RAMs pinned, each link's 150 MHz logic in a region nine columns wide beside its bank with the core's flip-flops kept out), timing-driven placement and router1, stopped if its log stays still for `STALL_LIMIT` seconds (2,700) or runs longer than `TIME_LIMIT` seconds (`SEED`, `WINDOW=128`, `PLACER`, `ROUTER=router2` with `ROUTER2_WEIGHTS=default`, `ROUTER2_ESTIMATE` and `ROUTER2_BB_MARGIN`, `TMG_RIPUP=1` for router1's timing-driven rip-up, `THREADS`, `FLOORPLAN=none`, `SCLK_REGIONS=0` for no regions, `SCLK_REGION_COLUMNS` for their width, `TIMING_DRIVEN=0` for wire-length placement, and `HEATMAP` for router2's congestion maps choose otherwise) |
 | `make pnr-seeds` | the committed seed (3) and seeds 1, 2 and 4 side by side, then OpenSTA setup and hold on each; fails unless every clock and hold is met on the committed seed and on one of the others (`flow/check_seeds.py`) |
 | `make sta`, `make census`, `make cdc` | for one routed run (`ROUTED`, `SEED`): setup and hold of every clock in OpenSTA from nextpnr's SDF, the failing endpoints counted by unit and cause, and every clock crossing against its bound in the routed delays |
 | `make sta-selftest` | the hold check on a small routed probe, which must fail with a planted short path |
@@ -78,13 +78,16 @@ shortens lock from about 0.25 ms to about 50 µs of simulated time.
 
 Figures name the commit whose sources they measured. CI figures are from
 a run of `.ci/run` on a clean clone of the commit named. Place-and-route
-figures name the netlist's commit and the run record in `runs/pnr/`.
+figures name the netlist's commit and the run record in `runs/pnr/`. The
+shipping image synthesized from 9150a2b has the netlist of 7ad811f apart
+from source-line attributes (every cell, parameter and connection compared),
+so the place-and-route figures of 7ad811f hold for it.
 
 ### Met
 
 | Item | Figure | Commit |
 |---|---|---|
-| CI on a clean clone (`.ci/run`) | 2,974 passed, 0 failed, no listed miss, at ea99ba1 (13.5 minutes beside three place-and-route runs); 2,972 passed at 7ad811f on a clean clone (15 minutes, beside the first streams of that commit's release run) and in that release run's `make ci`; 30 minutes at 9eebb10, before the testbench build and the unit tests were sped up (6187a9c) | ea99ba1, 7ad811f, 9eebb10 |
+| CI on a clean clone (`.ci/run`) | 2,974 passed, 0 failed, no listed miss, at 83478f7 (15 minutes beside two place-and-route runs) and at ea99ba1 (13.5 minutes beside three); 2,972 passed at 7ad811f on a clean clone (15 minutes, beside the first streams of that commit's release run) and in that release run's `make ci`; 30 minutes at 9eebb10, before the testbench build and the unit tests were sped up (6187a9c) | 83478f7, ea99ba1, 7ad811f, 9eebb10 |
 | Reference model against the GCM paper's AES-256 cases 13 to 18, Python cryptography and engine cases | 2,784 passed, 0 failed | 7ad811f, 01df318 |
 | Message model (2 senders, window 2, network reordering, duplicating and dropping) | 8,931,301 states, no error, 252 s in the release run; broken variants fail | 7ad811f |
 | Pipeline model, cycle by cycle with the real read path and the stall rule (runs/model/pipeline.txt) | 190,680 (open) and 414,977 (seal) states, no error; the variants without the stall and with a stall one cycle short fail (release run) | 7ad811f |
@@ -111,11 +114,11 @@ figures name the netlist's commit and the run record in `runs/pnr/`.
 
 | Item | Figure | Commit |
 |---|---|---|
-| Seeds that legalise with the SCLK regions | nine columns (the default): seeds 3, 1, 2 and 4 at 7ad811f and abe304f, all seeds tried at 20653f0, and at window 128 seeds 7, 1 and 2 at d46b83f; seven columns: at abe304f not seeds 3 and 1, at 986b070 not seeds 7 and 6 (runs 11 and 13); without regions the window-128 image legalises on none of seeds 1 to 4 at abe304f, nor on seed 7 at 2478e98 (runs 14 and 12) | 7ad811f, d46b83f, abe304f |
-| Timing-driven routing | router2 not converged: 18,401 overused wires at iteration 77 on the shipping image's placement of record of 2478e98 (12r2); 39 % of its overuse at iteration 14 is on tile-local wires, which vanish with its input permutation off while the spans' overuse grows 2.7 times (13h, 13hn); on the window-128 image of abe304f 38,379 at iteration 19 (14wr2) | 2478e98, abe304f |
-| Field-upgrade image (window 128) routed | not routed: 35,603 arcs left after 9,382 s at 7ad811f (release run, seed 7, three-hour limit); at d46b83f, with the logic S-box rounds on the seal side, 16,044 arcs left after 9,882 s on seed 2 (14w9s, stopped by hand); router2's map puts 14 % of its overuse at the open cipher's end (known issue 5); last routed at 4acc7ba (8w: core 75.87 MHz, receive SCLKs fail) | 7ad811f, d46b83f; 4acc7ba |
+| Seeds that legalise with the SCLK regions | nine columns (the default): seeds 3, 1, 2 and 4 at 7ad811f and abe304f, all seeds tried at 20653f0, and at window 128 seeds 7, 1, 2 and 5 at d46b83f (HeAP too, seed 2, run 15); seven columns: at abe304f not seeds 3 and 1, at 986b070 not seeds 7 and 6 (runs 11 and 13); without regions the window-128 image legalises on none of seeds 1 to 4 at abe304f, nor on seed 7 at 2478e98 (runs 14 and 12) | 7ad811f, d46b83f, abe304f |
+| Timing-driven routing | router2 not converged: 18,401 overused wires at iteration 77 on the shipping image's placement of record of 2478e98 (12r2); 39 % of its overuse at iteration 14 is on tile-local wires, which vanish with its input permutation off while the spans' overuse grows 2.7 times (13h, 13hn); on the shipping image's seed-3 placement of 023db15, with a search box of 8 tiles around each net instead of 3, it levels off at about 26,000 (25,211 at iteration 37, 15m); on the window-128 image of abe304f 38,379 at iteration 19 (14wr2) | 2478e98, 023db15, abe304f |
+| Field-upgrade image (window 128) | routed on seed 2 of d46b83f with every clock met in nextpnr's report (hold and crossings not checked, run 15); before that 35,603 arcs left after 9,382 s at 7ad811f (release run, seed 7, three-hour limit); at d46b83f, with the logic S-box rounds on the seal side, 16,044 arcs left after 9,882 s on seed 2 (14w9s, stopped by hand), and a longer repeat of the same run with no time limit finished: router1 finished it after 17,994 s of routing (1,894,542 iterations), and nextpnr reports every clock met: core 97.89 MHz against 93.76, receive SCLKs 200.20 (host) and 194.97 MHz (line), transmit SCLKs 224.06 and 206.87 MHz against 150.01, ref_clk 140.35 and spi_sck 133.30 MHz against 25; hold and the crossings of this route were not checked (run 15); copies of its high-fan-out nets (023db15, reverted) left 1 to 17 % more arcs at the same router1 iteration on seeds 1, 2 and 7, and HeAP with the same regions legalises it but left 9 % more (run 15); router2's map puts 14 % of its overuse at the open cipher's end (known issue 5); last routed at 4acc7ba (8w: core 75.87 MHz, receive SCLKs fail) | 7ad811f, d46b83f, 023db15; 4acc7ba |
 | Out of context on seeds other than 1 | seal pipe 118.34 and open pipe 121.76 MHz on seed 2 against 125 (129.77 to 134.14 on seeds 3 and 4), runs/signoff/ooc.txt | 7ad811f |
-| `make release` | at 7ad811f, 19 steps passed and 5 failed: `make ooc` (its open-pipe run stopped by hand by mistake, repeated alone: 131.22 MHz) and the four window-128 steps, stopped by the three-hour limit (known issues 5 and 26) | 7ad811f |
+| `make release` | not repeated since 7ad811f, whose shipping netlist HEAD's equals; at 7ad811f, 19 steps passed and 5 failed: `make ooc` (its open-pipe run stopped by hand by mistake, repeated alone: 131.22 MHz) and the four window-128 steps, stopped by the three-hour limit (known issues 5 and 26) | 7ad811f |
 
 ## Known issues
 
@@ -144,7 +147,10 @@ and each failing test in `tests/known_misses.txt`.
    receive training and classifier to 101.32 to 107.03 MHz with seven
    columns (13n), and 7ad811f (the receive core's shorter paths and the
    training's upset recovery) to 97.80 to 100.62 MHz on every seed with
-   nine (14n).
+   nine (14n). The same sources synthesized with the copies of 023db15
+   (84 LUT4 more, reverted) also met every clock on all four seeds, with the
+   core at 97.20 to 106.19 MHz (15n), so the closure does not hang on one
+   particular netlist, though seed 1 kept only 3.7 %.
 2. **The receive SCLK margins.** With nine columns at 7ad811f the receive
    SCLKs reach 177.40 to 206.65 MHz against 150.01 on seeds 3, 1, 2 and 4,
    at least 1.03 ns to spare (172.80 to 208.94 at abe304f); with seven
@@ -168,6 +174,14 @@ and each failing test in `tests/known_misses.txt`.
    densest beside the banks: columns 0 to 17 and 108 to 125 hold 41 % of it.
    On the window-128 image of abe304f it stood at 48,086 overused wires at
    iteration 7 and 38,379 at 19, where it was stopped (14wr2, run 14).
+   Router2 searches each arc only inside its net's bounding box and a
+   margin of 3 tiles; with a margin of 8 (`ROUTER2_BB_MARGIN=8`, 15m, on the
+   shipping image's seed-3 placement of 023db15) it levelled off at about
+   26,000 overused wires from iteration 24 and was stopped after 37, so we
+   take it that the box is not what keeps it from converging (no run with
+   the default margin was made on that placement). Three different attempts
+   (the weights and estimate of runs 5 and 7, the permutation off, the
+   wider box) leave it unconverged.
    Routing stays with router1 (5,247 to 6,731 s a seed in run 14), which is
    timing-driven only in its arc order and rip-up costs.
 4. **Hold is checked in nextpnr's delay model.** OpenSTA on nextpnr's SDF
@@ -176,13 +190,13 @@ and each failing test in `tests/known_misses.txt`.
    the SDF has no check inside the IOLOGIC, so the ECLK-to-SCLK transfer of
    the gearing is not timed (the fabric paths into and out of it are). The
    gate-level and four-state runs do not model timing.
-5. **The field-upgrade image has no routed run of the current netlist.**
+5. **The field-upgrade image is routed on one seed only, in five hours.**
    At d46b83f it synthesizes to 63,486 LUT4 and 58,941 flip-flops and packs
    to 74,401 logic cells (88 %) with 208 of 208 blocks on the same pins and
    clocks. Without regions the static legaliser goes silent (seeds 1 to 4
    at abe304f, run 14; seed 7 at 2478e98, run 12) and HeAP did not finish
-   (run 12). Nine columns legalise it, and router1 has not finished it in
-   any run: 46,529 arcs were left after 18,427 s of routing at 2478e98
+   (run 12). Nine columns legalise it, and router1 had not finished it in any run
+   before run 15: 46,529 arcs were left after 18,427 s of routing at 2478e98
    (13w9, no time limit), 78,792 after 9,305 s at abe304f and 35,603 after
    9,382 s at 7ad811f (release runs, seed 7, stopped by their three-hour
    limit). Router2's congestion map of that image (14wr2) puts 14 % of the
@@ -200,11 +214,20 @@ and each failing test in `tests/known_misses.txt`.
    the old assignment (run 14). Wire-length placement (13w9l), `--parallel-refine` (not taken by the
    static placer), the annealing placer (13w9s of run 13) and synthesis with
    `-dff` (0.5 % fewer LUTs) did not help. The static placer's strict
-   legaliser lengthens the wire by 44 % at this fill (run 13). What is left
-   is to shorten the open cipher core's control nets (issue_start 375 loads,
-   next_empty 361, feed_ready 526) and the replay tracker's window terms by
-   registered copies, and to move the statistics out of the congested
-   corner, neither of which was done. It last routed at 4acc7ba, without
+   legaliser lengthens the wire by 44 % at this fill (run 13). Run 15 tried
+   registered copies of 32 loads for the open and seal cipher cores' control
+   nets (issue_start 375 loads, next_empty 361, GHASH's phase about 900)
+   and the replay tracker's decision flags (023db15). At the same router1
+   iteration they left 3.9, 17.4 and 1.0 % more arcs than d46b83f on seeds
+   1, 2 and 7 (about 1,350,000 iterations), and they changed the shipping
+   image's synthesized netlist, so 9150a2b reverts them. HeAP with the same
+   nine-column regions legalises the image (seed 2, the first time HeAP
+   finished it) but its placement is 9 % longer after refinement and left
+   9 % more arcs at the same iteration. A repeat of d46b83f's seed 2 with no
+   time limit gave the same queue at every iteration as in run 14 and
+   then finished: router1 finished it after 17,994 s of routing (1,894,542 iterations), and nextpnr reports every clock met: core 97.89 MHz against 93.76, receive SCLKs 200.20 (host) and 194.97 MHz (line), transmit SCLKs 224.06 and 206.87 MHz against 150.01, ref_clk 140.35 and spi_sck 133.30 MHz against 25; hold and the crossings of this route were not checked (run 15). The copies and HeAP did not
+   shorten the queue. Moving the statistics
+   out of the congested corner was not tried. It last routed at 4acc7ba, without
    regions (run 8w, 6,451 s): core 75.87 MHz, receive SCLKs 140.81 (host)
    and 116.17 MHz (line), transmit SCLKs met; its hold and crossings were
    not checked.
@@ -385,9 +408,11 @@ and each failing test in `tests/known_misses.txt`.
    was stopped by hand by mistake; that run was repeated alone on the same
    checkout and meets (131.22 MHz). Its four window-128 steps failed: the
    route was stopped by the three-hour limit with 35,603 arcs left after
-   9,382 s of routing (item 5). The release run has not been repeated at
-   d46b83f, whose window-64 netlist is that of 7ad811f apart from
-   source-line attributes, with the same floorplan.
+   9,382 s of routing (item 5). The release run has not been repeated
+   since. The shipping netlist synthesized from 9150a2b is that of 7ad811f
+   apart from source-line attributes, with the same floorplan, so its
+   place-and-route results are those of 7ad811f. Of the other steps only CI
+   was repeated (83478f7); the models and the sign-off simulations were not.
 27. **Reset inside the open pipe.** Each sub-unit of the open pipe takes
    its own copy of the core reset, a cycle after the rest of the core; its
    ports stay idle through both cycles. A classifier table write already
