@@ -20,12 +20,6 @@
 # fills the sites left over in each row from the right-hand end of its groups. The link FIFOs
 # take the outermost sites of rows 70 (host, left) and 82 (line, right), next to their banks,
 # so that the 150 MHz read and write sides stay near the gearing (runs/pnr/run8.md).
-#
-# Unlike the shipping image's, row 70 holds the statistics' blocks after the hold buffer's and
-# before the key store's, at columns 49 to 64, so that the statistics (about 1,400 cells) leave
-# the corner at the open cipher's end (columns 99 to 116, rows 56 to 87), where router2 put 14 %
-# of its overuse at window 128 and the statistics were the largest unit (runs/pnr/run16.md,
-# 16c). The key store, with the fewest LUTs per block of any memory, takes the row's right end.
 
 COLUMNS = [4, 6, 8, 10, 13, 15, 17, 19, 22, 24, 26, 28, 31, 33, 35, 37, 40, 42, 44, 46, 49, 51, 53,
            55, 58, 60, 62, 64, 69, 71, 73, 75, 78, 80, 82, 84, 87, 89, 91, 93, 96, 98, 100, 102, 105,
@@ -108,9 +102,9 @@ ROWS = {
         + blocks("u_open_pipe.u_classifier.u_table") + [FILL],
     70: links("host")
         + [name for bank in range(2) for name in blocks("u_hold_buffer.g_bank[%d].u_memory" % bank)]
+        + keys[half:]
         + blocks("u_statistics.g_side[0].u_counts")
-        + blocks("u_statistics.g_side[1].u_counts")
-        + keys[half:] + [FILL],
+        + blocks("u_statistics.g_side[1].u_counts") + [FILL],
     82: sbox_rounds("open", range(1, 15)) + [FILL]
         + blocks("u_open_pipe.u_gcm.delay_line.u_ram") + blocks("u_open_pipe.u_gcm.keystream_fifo.u_ram")
         + links("line"),
