@@ -40,6 +40,10 @@ def unit(name):
 
 def write(path, state, final):
     arcs, late, rip, late_rip, fanout, after, start, progress = state
+
+    # some router1 builds print no ripup line; a zero would then be read as no ripup
+    def ripped(count):
+        return str(count) if rip else "no ripup lines"
     with open(path + ".tmp", "w") as out:
         out.write("# router1 queue by net and unit (flow/router1_queue.py)\n\n")
         out.write("%s after %.0f s: %d arcs routed, %d after the first %d; last progress line at IterCnt %s\n\n"
@@ -56,11 +60,11 @@ def write(path, state, final):
             total = sum(by_unit.values()) or 1
             out.write("## %s\n\n| Unit | Arcs | Share | Nets ripped up |\n|---|---|---|---|\n" % title)
             for name, n in by_unit.most_common(20):
-                out.write("| %s | %d | %.1f %% | %d |\n" % (name, n, 100.0 * n / total, rips[name]))
+                out.write("| %s | %d | %.1f %% | %s |\n" % (name, n, 100.0 * n / total, ripped(rips[name])))
             out.write("\n")
         out.write("## Nets routed most often after the first %d arcs\n\n| Net | Arcs of net | Routed | Ripped up |\n|---|---|---|---|\n" % after)
         for net, n in late.most_common(40):
-            out.write("| %s | %d | %d | %d |\n" % (net, fanout.get(net, 0), n, late_rip[net]))
+            out.write("| %s | %d | %d | %s |\n" % (net, fanout.get(net, 0), n, ripped(late_rip[net])))
     import os
     os.replace(path + ".tmp", path)
 
