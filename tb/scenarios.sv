@@ -698,6 +698,7 @@ module tb_top;
   `include "scenarios_signoff.svh"
   `include "scenarios_rate.svh"
   `include "scenarios_review.svh"
+  `include "scenarios_upgrade.svh"
 
   // ------------------------------------------------------------------
   // selection and verdict
@@ -739,6 +740,7 @@ module tb_top;
       "reset_sweep_min":   reset_sweep_min();
       "reset_sweep_256":   reset_sweep_256();
       "table_reload":      table_reload();
+      "split_sender":      split_sender();
       "rate_256":     rate_256();
       "rate_4k":      rate_4k();
       "rate_mix":     rate_mix();

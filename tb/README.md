@@ -24,6 +24,7 @@ the engine that they use is listed once, at the top of `scenarios_signoff.svh`.
 | `Makefile` | Verilator build into `build/tb` (or `BUILD=...`) |
 | `run_scenarios.sh` | builds once, runs a list of scenarios, prints `N passed, N failed` |
 | `scenarios_rate.svh` | the full-rate scenarios, included in `scenarios.sv` |
+| `scenarios_upgrade.svh` | the field-upgrade scenario of a sender split between two receivers, included in `scenarios.sv` |
 | `copy_checks.sv` | checkers bound into the engine that compare the registered copies of control flags |
 | `frame_checks.sv` | checker bound into each link receive core that stops the run when a CRC entry is taken without the data entries of its frame |
 | `run_rates.sh`, `rates_report.py` | run the full-rate scenarios and write their results file |
@@ -197,11 +198,14 @@ not, because the netlist has none of these modules.
 | read_lag | every counted event raised at its unit's event output, its counter read back 21, 22 and 23 core cycles later at the register bus; every read from 22 cycles on must see it (`+lag_bound=N` moves the bound, to see the check fail) |
 | staging | INSTALL with 11 of the 12 staging words written, then with all 12, against the specification's outcome |
 | table_reload | classifier rows removed and written back over SPI under traffic; every frame classified by a whole entry and every frame in between counted once |
+| split_sender | one sender's numbers of a group go in turn to the engine and to a second receiver; the engine's frames arrive reordered to the window's edges and duplicated, and its replay entry is read back (see below) |
 | reset_sweep_min (sign-off) | a core reset at each cycle offset of a minimum frame's passage (every cycle for offsets 0 to 23, then every 8), each followed by traffic that must be exact and counted |
 | reset_sweep_256 (sign-off) | the same across a 256-byte frame |
 
 `+plant=staging`, `+plant=table_reload` and `+plant=reset_sweep` spoil one
 input of those scenarios on purpose, so that each check is seen to fail.
+`+plant=split_sender` expects the frames exactly `WINDOW` numbers behind to
+be accepted, one past the window, and the scenario must then fail on each.
 
 The five marked sign-off run with `make signoff-scenarios` (or
 `tb/run_scenarios.sh BUILD signoff`) rather than in CI. The register
@@ -217,6 +221,27 @@ model has already sealed, which leaves the model a number ahead, so
 above and keeps sealed traffic on.
 After a core reset the send counters are read back over SPI, checked against
 the frames sealed before the reset, and written into the model.
+
+`split_sender` shows that the replay window counts a group's sequence
+numbers, not the packets that one receiver gets. The peer seals group A and
+gives every second number to the engine (receiver A) and the others to
+receiver B, a fourth model instance with its own replay entry for the same
+sender and group. B takes its frames in order and must open every one. In
+strict turns a frame at A that is `WINDOW`/2 − 1 of its own packets behind
+its mark is `WINDOW` − 2 numbers behind and is accepted, and one `WINDOW`/2
+packets behind is `WINDOW` numbers behind and is dropped as behind the
+window. At `WINDOW` 128 that is 63 packets accepted and 64 dropped, at 64 it
+is 31 and 32. All of A's numbers then have the same parity, so no frame can
+be exactly `WINDOW` − 1 numbers behind. B therefore misses one turn, A takes
+two numbers in a row, and after that a frame `WINDOW` − 1 numbers behind
+(`WINDOW`/2 of A's packets) is accepted while frames `WINDOW` and
+`WINDOW` + 1 behind are dropped. Duplicates are sent at the mark, in the
+middle of the window, at its farthest accepted distance and right behind their
+original. Each frame's distance and its count of A's packets are checked
+against the plan before it is sent, and after each step the frames
+delivered and the behind-window and duplicate counters must have moved as
+planned. The engine's entry is read back at the end: its mark, and a bitmap
+with every second bit set, since B holds the other numbers.
 
 ## Running
 
