@@ -7,7 +7,7 @@ RESULTS  = $(abspath $(BUILD))/results
 
 RTL := $(shell cat rtl/files.f 2>/dev/null)
 
-.PHONY: seeds ci ci-stages lint test test-model test-unit test-top signoff-scenarios test-top-w128 signoff-scenarios-w128 synth pack mutation pnr pnr-seeds ooc model rates rates-w128 release release-w128 clean coverage gate-netlist gate-models gatesim fourstate fourstate-image signoff sta sta-selftest census cdc identity identity-check identity-pins identity-selftest
+.PHONY: seeds seeds-w128 release-shipping ci ci-stages lint test test-model test-unit test-top signoff-scenarios test-top-w128 signoff-scenarios-w128 synth pack mutation pnr pnr-seeds ooc model rates rates-w128 release release-w128 clean coverage gate-netlist gate-models gatesim fourstate fourstate-image signoff sta sta-selftest census cdc identity identity-check identity-pins identity-selftest
 
 # CI: lint, unit and model tests, short top-level scenarios, synthesis and
 # packing, run side by side, then one closing count
@@ -71,9 +71,14 @@ pnr-seeds: synth
 	for s in $(SEEDS); do flow/sta.sh $(BUILD)/synth/w$(WINDOW) $$s $(BUILD)/sta/w$(WINDOW)_$$s > $(BUILD)/synth/w$(WINDOW)/sta_$$s.out 2>&1 & done; wait
 	python3 flow/check_seeds.py $(BUILD)/synth/w$(WINDOW) $(BUILD)/sta/w$(WINDOW) $(SEEDS)
 
-# the committed seed and the others, for flow/release.sh
+# the committed seed and the others of each image, for flow/release.sh
+SEEDS_W128 ?= 2 1 3 4
+
 seeds:
 	@echo $(SEEDS)
+
+seeds-w128:
+	@echo $(SEEDS_W128)
 
 ooc:
 	flow/ooc_all.sh $(BUILD)/ooc
@@ -127,9 +132,12 @@ census:
 cdc:
 	python3 flow/cdc.py $(STA_DIR) $(ROUTED)/routed_$(SEED).json flow/tse.sdc $(notdir $(STA_DIR))
 
-# the shipping image, and the upgrade image's own steps until it closes
+# both images; either image alone
 release:
-	flow/release.sh $(BUILD)/release shipping
+	flow/release.sh $(BUILD)/release both
+
+release-shipping:
+	flow/release.sh $(BUILD)/release-shipping shipping
 
 release-w128:
 	flow/release.sh $(BUILD)/release-w128 upgrade

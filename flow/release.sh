@@ -1,15 +1,17 @@
 #!/usr/bin/env bash
-# Every full-size result of one image from a clean checkout of HEAD; usage: flow/release.sh OUTDIR
-# [shipping|upgrade]. The shipping image (window 64) gets CI, model checks, place and route on four
-# seeds with sign-off timing, census and crossings, its bitstream and identity, out-of-context
-# timing, gate-level runs, coverage and the long top-level runs. The upgrade image (window 128)
-# gets its place and route, timing, crossings and bitstream, until it closes.
+# Every full-size result of both images from a clean checkout of HEAD; usage: flow/release.sh OUTDIR
+# [both|shipping|upgrade]. The shipping image (window 64) gets CI, model checks, place and route on
+# four seeds with sign-off timing, census and crossings, its bitstream and identity, out-of-context
+# timing, gate-level runs, coverage and the long top-level runs. The upgrade image (window 128) gets
+# place and route on its own four seeds with the same timing, census and crossing checks, the pin
+# and clock check against the shipping release on every seed, its bitstream, and its top-level,
+# long and rate scenarios. Both bitstreams' sizes go into OUTDIR/bitstreams.txt.
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=$(mkdir -p "$1" && cd "$1" && pwd)
-image=${2:-shipping}
+image=${2:-both}
 case $image in
-  shipping|upgrade) ;;
+  both|shipping|upgrade) ;;
   *) echo "release.sh: unknown image $image" >&2; exit 1 ;;
 esac
 commit=$(git -C "$root" rev-parse HEAD)
@@ -57,17 +59,43 @@ stream_w64() {
   step identity-check-w64 make identity-check BUILD="$build" WINDOW=64 SEED=$committed
   step identity-selftest make identity-selftest BUILD="$build" WINDOW=64 SEED=$committed
 }
-# the field-upgrade image, with hold and crossings, placed with nine-column regions (runs 11n and
-# 12w9). Router1 finished it only on seed 2 of d46b83f, after 17,994 s (runs/pnr/run15.md), so
-# the run is stopped after six hours.
-W128_SEED=2
+# the field-upgrade image on its committed seed and three others (Makefile SEEDS_W128), placed
+# with its own floorplan file. Router1 finished it only on seed 2 of d46b83f, after 17,994 s
+# (runs/pnr/run15.md), so each route is stopped after W128_LIMIT seconds, which leaves the stream
+# its synthesis, timing and checks within the six hours that a release run may take.
+W128_LIMIT=${W128_LIMIT:-18000}
+seeds_w128=$(make -s seeds-w128)
+committed_w128=${seeds_w128%% *}
+[ -n "$committed_w128" ] || { echo "release.sh: no seeds from make seeds-w128" >&2; exit 1; }
 stream_w128() {
   # a build folder of its own, so that its synthesis stage log is not the shipping image's
   local b=$build/w128
-  step pnr-w128 env SCLK_REGION_COLUMNS=9 TIME_LIMIT=21600 make pnr BUILD="$b" WINDOW=128 SEED=$W128_SEED
-  step sta-w128 make sta BUILD="$b" WINDOW=128 SEED=$W128_SEED STA_DIR="$b/sta/w128_$W128_SEED"
-  step cdc-w128 make cdc BUILD="$b" WINDOW=128 SEED=$W128_SEED STA_DIR="$b/sta/w128_$W128_SEED"
-  step bitstream-w128 ecppack --compress "$b/synth/w128/tse_top_$W128_SEED.config" "$b/synth/w128/tse_top_$W128_SEED.bit"
+  step pnr-w128 env TIME_LIMIT=$W128_LIMIT make pnr-seeds BUILD="$b" WINDOW=128 SEEDS="$seeds_w128"
+  for seed in $seeds_w128; do
+    step "census-w128-$seed" make census BUILD="$b" WINDOW=128 SEED=$seed STA_DIR="$b/sta/w128_$seed"
+    step "cdc-w128-$seed" make cdc BUILD="$b" WINDOW=128 SEED=$seed STA_DIR="$b/sta/w128_$seed"
+    # same pins, I/O settings and clocks as the shipping release, on every seed
+    step "identity-pins-w128-$seed" make identity-pins BUILD="$b" WINDOW=128 SEED=$seed IDENTITY="$b/identity/w128_$seed"
+  done
+  step bitstream-w128 ecppack --compress "$b/synth/w128/tse_top_$committed_w128.config" "$b/synth/w128/tse_top_$committed_w128.bit"
+}
+# the upgrade image's top-level, long and rate scenarios, after the shipping image's simulations
+stream_sim_w128() {
+  step test-top-w128 make test-top-w128 BUILD="$build"
+  step signoff-scenarios-w128 make signoff-scenarios-w128 BUILD="$build"
+  step rates-w128 make rates-w128 BUILD="$build"
+}
+# both bitstreams' sizes, for the board's flash layout
+sizes() {
+  local ship=$build/synth/w64/tse_top_$committed.bit up=$build/w128/synth/w128/tse_top_$committed_w128.bit
+  for bit in $ship $up; do
+    [ -f "$bit" ] || { echo "no bitstream $bit"; return 1; }
+  done
+  {
+    echo "bitstream sizes of the release run of $commit (ecppack --compress)"
+    echo "shipping image, window 64, seed $committed: $(stat -c %s "$ship") bytes, sha256 $(sha256sum "$ship" | cut -d' ' -f1)"
+    echo "upgrade image, window 128, seed $committed_w128: $(stat -c %s "$up") bytes, sha256 $(sha256sum "$up" | cut -d' ' -f1)"
+  } | tee "$out/bitstreams.txt"
 }
 stream_units() {
   step ooc make ooc BUILD="$build"
@@ -83,17 +111,36 @@ stream_sim() {
   # when only the place and route shares the machine.
   step model make model BUILD="$build"
 }
-if [ "$image" = shipping ]; then
-  stream_checks & stream_w64 & stream_units & stream_sim &
-  wait
-  steps="ci model sta-selftest pnr-w64 fourstate-image bitstream-w64 identity-w64 identity-check-w64 identity-selftest ooc coverage gatesim fourstate signoff-scenarios rates"
+shipping_steps() {
+  steps="$steps ci model sta-selftest pnr-w64 fourstate-image bitstream-w64 identity-w64 identity-check-w64 identity-selftest ooc coverage gatesim fourstate signoff-scenarios rates"
   for seed in $seeds; do
     steps="$steps census-w64-$seed cdc-w64-$seed"
   done
-else
-  stream_w128
-  steps="pnr-w128 sta-w128 cdc-w128 bitstream-w128"
-fi
+}
+upgrade_steps() {
+  steps="$steps pnr-w128 bitstream-w128 test-top-w128 signoff-scenarios-w128 rates-w128"
+  for seed in $seeds_w128; do
+    steps="$steps census-w128-$seed cdc-w128-$seed identity-pins-w128-$seed"
+  done
+}
+steps=""
+case $image in
+  both)
+    stream_checks & stream_w64 & stream_w128 & stream_units & { stream_sim; stream_sim_w128; } &
+    wait
+    step sizes sizes
+    shipping_steps
+    upgrade_steps
+    steps="$steps sizes" ;;
+  shipping)
+    stream_checks & stream_w64 & stream_units & stream_sim &
+    wait
+    shipping_steps ;;
+  upgrade)
+    stream_w128 & stream_sim_w128 &
+    wait
+    upgrade_steps ;;
+esac
 grep -q '^FAIL' "$out/summary.txt" && status=1
 # every step must have reported
 for name in $steps; do
