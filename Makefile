@@ -7,16 +7,16 @@ RESULTS  = $(abspath $(BUILD))/results
 
 RTL := $(shell cat rtl/files.f 2>/dev/null)
 
-.PHONY: seeds seeds-w128 release-shipping ci ci-stages lint test test-model test-unit test-top signoff-scenarios test-top-w128 signoff-scenarios-w128 synth pack mutation pnr pnr-seeds ooc model rates rates-w128 release release-w128 clean coverage gate-netlist gate-models gatesim fourstate fourstate-image signoff sta sta-selftest census cdc identity identity-check identity-pins identity-selftest
+.PHONY: seeds seeds-w128 release-shipping ci ci-stages lint test test-model test-unit test-top signoff-scenarios test-top-w128 signoff-scenarios-w128 test-top-w128-short synth pack mutation pnr pnr-seeds ooc model rates rates-w128 release release-w128 clean coverage coverage-w128 gate-netlist gate-models gatesim fourstate fourstate-image signoff sta sta-selftest census cdc identity identity-check identity-pins identity-selftest
 
-# CI: lint, unit and model tests, short top-level scenarios, synthesis and
-# packing, run side by side, then one closing count
+# CI: lint, unit and model tests, short top-level scenarios at both windows,
+# synthesis and packing, run side by side, then one closing count
 ci:
 	rm -rf $(RESULTS)
 	-$(MAKE) -k -j6 ci-stages
 	flow/ci_summary.sh $(RESULTS)
 
-ci-stages: lint test pack mutation
+ci-stages: lint test pack mutation test-top-w128-short
 
 lint:
 	flow/stage.sh lint $(RESULTS) verilator --lint-only -Wall -f rtl/lint.f -f rtl/files.f --top-module tse_top
@@ -44,6 +44,15 @@ test-top-w128:
 
 signoff-scenarios-w128:
 	MAKEFLAGS_TB=WINDOW=128 tb/run_scenarios.sh $(TB_W128) signoff
+
+# The scenarios that move the window or flip bits of its replay entry words,
+# in CI. The build takes a model library of its own, because test-model and
+# test-top already build theirs side by side in build/model.
+W128_SHORT = replay ecc_state reset_core
+
+test-top-w128-short:
+	flow/stage.sh top_w128 $(RESULTS) env MAKEFLAGS_TB="WINDOW=128 MODEL_BUILD=$(TB_W128)/model" \
+	  tb/run_scenarios.sh $(TB_W128) $(W128_SHORT)
 
 synth: $(BUILD)/synth/w$(WINDOW)/tse_top.json
 
@@ -96,6 +105,13 @@ rates-w128:
 # sign-off runs, outside CI
 coverage:
 	flow/coverage.sh $(BUILD)/signoff/coverage
+
+# at the upgrade's window, then the lines that depend on it counted apart
+COVERAGE_W128 = $(BUILD)/signoff/coverage_w128
+
+coverage-w128:
+	flow/coverage.sh $(COVERAGE_W128) 90 128; status=$$?; \
+	  python3 flow/coverage_window.py $(COVERAGE_W128)/merged.dat $(COVERAGE_W128)/window.txt && exit $$status
 
 gate-netlist:
 	tests/gate/netlist.sh $(BUILD)/signoff/netlist 64 16

@@ -8,7 +8,7 @@ misses=$root/tests/known_misses.txt
 passed=0
 failed=0
 missing=0
-for stage in lint model unit top synth resets pins pack mutation; do
+for stage in lint model unit top top_w128 synth resets pins pack mutation; do
   file=$results/$stage.count
   if [ ! -f "$file" ]; then
     echo "stage $stage: did not run"
@@ -38,6 +38,15 @@ for name in $unlisted; do echo "unlisted failure: $name"; done
 stage_failures=0
 for stage in lint synth resets pins pack; do
   [ -f "$results/$stage.count" ] && grep -q " [1-9][0-9]* failed" "$results/$stage.count" && stage_failures=$((stage_failures + 1))
+done
+
+# A top-level testbench that did not build fails its scenarios without
+# naming them, so more failures than FAIL lines fail the run.
+for stage in top top_w128; do
+  [ -f "$results/$stage.count" ] || continue
+  read -r _ _ f _ < "$results/$stage.count"
+  named=$(grep -cE '^FAIL [^ :]+' "$results/$stage.log" 2>/dev/null)
+  [ "$f" -gt "${named:-0}" ] && stage_failures=$((stage_failures + 1))
 done
 
 echo "$passed passed, $failed failed"

@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
-# Line coverage of the RTL by every top-level scenario; usage: flow/coverage.sh BUILD [THRESHOLD]
+# Line coverage of the RTL by every top-level scenario; usage: flow/coverage.sh BUILD [THRESHOLD [WINDOW]]
 set -uo pipefail
 # physical path, as make and Verilator write it into the coverage data
 root=$(cd "$(dirname "$0")/.." && pwd -P)
 build=$(mkdir -p "$1" && cd "$1" && pwd)
 threshold=${2:-90}
+window=${3:-64}
 cd "$root"
 
 # scenario list of the testbench driver, unless given
@@ -17,12 +18,13 @@ if [ -z "${COVERAGE_MERGE_ONLY:-}" ]; then
 # build with line coverage
 mkdir -p "$build/logs" "$build/data"
 rm -f "$build"/data/*.dat "$build"/logs/*.log
-if ! VERILATOR="verilator --coverage-line" make -C tb BUILD="$build" >"$build/logs/build.log" 2>&1; then
+if ! VERILATOR="verilator --coverage-line" make -C tb BUILD="$build" WINDOW="$window" >"$build/logs/build.log" 2>&1; then
   tail -30 "$build/logs/build.log"
   echo "coverage build failed, see $build/logs/build.log" >&2
   exit 1
 fi
 grep -q -- "--coverage-line" "$build/logs/build.log" || { echo "build did not use --coverage-line" >&2; exit 1; }
+grep -q -- "-GWINDOW=$window " "$build/logs/build.log" || { echo "build did not use WINDOW=$window" >&2; exit 1; }
 
 # scenarios, two at a time, one coverage file each
 run_one() {

@@ -44,9 +44,11 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs side by side the lint of the whole design, the reference model's
-tests, the unit tests, the top-level scenarios, synthesis of the whole design
-with `synth_ecp5`, the reset-structure, pin-plan and packing checks, and the
-planted faults of `tests/mutation/table.tsv`, then prints one count. The run
+tests, the unit tests, the top-level scenarios, three of them again at
+`WINDOW=128` (replay, ecc_state and reset_core, with a testbench build of
+their own in `tb_w128`), synthesis of the whole design with `synth_ecp5`,
+the reset-structure, pin-plan and packing checks, and the planted faults of
+`tests/mutation/table.tsv`, then prints one count. The run
 passes only when every failing test is listed, with its reason, in
 `tests/known_misses.txt`; the listed misses still run and still show as
 failed. At 7ad811f it took 15 minutes on a clean clone of the 15-core build
@@ -55,7 +57,11 @@ clone and 19 minutes inside the release run of 6f0c84d, each beside four
 place-and-route runs and other simulations, which is just within the
 twenty-minute aim. The top-level scenarios are the longest stage (1,159 and
 1,125 s), beside synthesis (821 and 813 s) and the unit tests (530 and 551
-s).
+s). The window-128 stage was timed on the sources of bfd2e3f beside the
+top-level stage alone, with five place-and-route runs on the machine: 682 s,
+of which 621 s is its testbench build, against 1,029 s for the top-level
+stage. It ends well before the longest stage but adds two busy cores for
+about eleven minutes, and a whole CI run with it has not yet been timed.
 
 Full-size runs are separate targets:
 
@@ -72,8 +78,9 @@ Full-size runs are separate targets:
 | `make rates` | full-rate runs in Verilator, results in `runs/rates/results.md` |
 | `make test-top-w128`, `make signoff-scenarios-w128`, `make rates-w128` | the top-level scenarios, the longer ones and the full-rate runs at `WINDOW=128`, in build folders of their own (`tb_w128`, `rates_w128`), results in `runs/rates/results_w128.md` |
 | `make coverage`, `make gatesim`, `make fourstate`, `make fourstate-image` | line coverage, the smoke scenario on the netlist and the four-state runs |
-| `make release` | every full-size result of the shipping image from a clean checkout of HEAD (`flow/release.sh`) |
-| `make release-w128` | the field-upgrade image's place and route, timing, crossings and bitstream (seed 2, stopped after six hours) |
+| `make coverage-w128` | line coverage of the top-level scenarios at `WINDOW=128` in a build folder of its own (`signoff/coverage_w128`), then the lines that depend on the window counted apart, with each one not covered listed (`flow/coverage_window.py`, runs/signoff/coverage_w128.txt) |
+| `make release` | every full-size result of both images from a clean checkout of HEAD, and both bitstreams' sizes (`flow/release.sh`) |
+| `make release-shipping`, `make release-w128` | the same for one image; the upgrade's routes are each stopped after 18,000 s |
 
 The top-level testbench trains the links with `LOCK_DWELL` 16 words per
 delay setting instead of the specification's 256, a simulation setting that
