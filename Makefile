@@ -48,7 +48,7 @@ signoff-scenarios-w128:
 # The scenarios that move the window or flip bits of its replay entry words,
 # in CI. The build takes a model library of its own, because test-model and
 # test-top already build theirs side by side in build/model.
-W128_SHORT = replay ecc_state reset_core
+W128_SHORT = replay ecc_state reset_core split_sender
 
 test-top-w128-short:
 	flow/stage.sh top_w128 $(RESULTS) env MAKEFLAGS_TB="WINDOW=128 MODEL_BUILD=$(TB_W128)/model" \

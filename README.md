@@ -44,9 +44,9 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs side by side the lint of the whole design, the reference model's
-tests, the unit tests, the top-level scenarios, three of them again at
-`WINDOW=128` (replay, ecc_state and reset_core, with a testbench build of
-their own in `tb_w128`), synthesis of the whole design with `synth_ecp5`,
+tests, the unit tests, the top-level scenarios, four of them again at
+`WINDOW=128` (replay, ecc_state, reset_core and split_sender, with a
+testbench build of their own in `tb_w128`), synthesis of the whole design with `synth_ecp5`,
 the reset-structure, pin-plan and packing checks, and the planted faults of
 `tests/mutation/table.tsv`, then prints one count. The run
 passes only when every failing test is listed, with its reason, in
