@@ -7,7 +7,7 @@ RESULTS  = $(abspath $(BUILD))/results
 
 RTL := $(shell cat rtl/files.f 2>/dev/null)
 
-.PHONY: seeds seeds-w128 release-shipping ci ci-stages lint test test-model test-unit test-top signoff-scenarios test-top-w128 signoff-scenarios-w128 test-top-w128-short synth pack mutation pnr pnr-seeds ooc model rates rates-w128 release release-w128 clean coverage coverage-w128 gate-netlist gate-models gatesim fourstate fourstate-image signoff sta sta-selftest census cdc identity identity-check identity-pins identity-selftest
+.PHONY: seeds seeds-w128 release-shipping ci ci-stages ci-images lint test test-model test-unit test-top signoff-scenarios test-top-w128 signoff-scenarios-w128 test-top-w128-short test-images synth pack mutation pnr pnr-seeds ooc model rates rates-w128 release release-w128 clean coverage coverage-w128 gate-netlist gate-models gatesim fourstate fourstate-image signoff sta sta-selftest census cdc identity identity-check identity-pins identity-selftest
 
 # CI: lint, unit and model tests, short top-level scenarios at both windows,
 # synthesis and packing, run side by side, then one closing count
@@ -16,7 +16,7 @@ ci:
 	-$(MAKE) -k -j6 ci-stages
 	flow/ci_summary.sh $(RESULTS)
 
-ci-stages: lint test pack mutation test-top-w128-short
+ci-stages: lint test pack mutation test-top-w128-short ci-images
 
 lint:
 	flow/stage.sh lint $(RESULTS) verilator --lint-only -Wall -f rtl/lint.f -f rtl/files.f --top-module tse_top
@@ -53,6 +53,14 @@ W128_SHORT = replay ecc_state reset_core split_sender
 test-top-w128-short:
 	flow/stage.sh top_w128 $(RESULTS) env MAKEFLAGS_TB="WINDOW=128 MODEL_BUILD=$(TB_W128)/model" \
 	  tb/run_scenarios.sh $(TB_W128) $(W128_SHORT)
+
+# shipping image, upgrade and fallback in turn, with the host's state carried across
+test-images:
+	tb/run_images.sh $(abspath $(BUILD))/tb $(TB_W128)
+
+# in CI, once both testbenches are built
+ci-images: test-top test-top-w128-short
+	flow/stage.sh images $(RESULTS) tb/run_images.sh $(abspath $(BUILD))/tb $(TB_W128)
 
 synth: $(BUILD)/synth/w$(WINDOW)/tse_top.json
 

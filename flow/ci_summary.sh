@@ -8,7 +8,7 @@ misses=$root/tests/known_misses.txt
 passed=0
 failed=0
 missing=0
-for stage in lint model unit top top_w128 synth resets pins pack mutation; do
+for stage in lint model unit top top_w128 images synth resets pins pack mutation; do
   file=$results/$stage.count
   if [ ! -f "$file" ]; then
     echo "stage $stage: did not run"

@@ -699,12 +699,13 @@ module tb_top;
   `include "scenarios_rate.svh"
   `include "scenarios_review.svh"
   `include "scenarios_upgrade.svh"
+  `include "scenarios_images.svh"
 
   // ------------------------------------------------------------------
   // selection and verdict
 
   task automatic run(string name);
-    bit configured = !(name inside {"spi_timing", "sender_id", "registers", "read_lag"});
+    bit configured = !(name inside {"spi_timing", "sender_id", "registers", "read_lag", "images"});
     bring_up();
     if (configured) configure();
     case (name)
@@ -741,6 +742,7 @@ module tb_top;
       "reset_sweep_256":   reset_sweep_256();
       "table_reload":      table_reload();
       "split_sender":      split_sender();
+      "images":            images();
       "rate_256":     rate_256();
       "rate_4k":      rate_4k();
       "rate_mix":     rate_mix();

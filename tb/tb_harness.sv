@@ -444,6 +444,52 @@ module tb_harness #(
   endfunction
 
   // ------------------------------------------------------------------
+  // replay monitor on the host output
+
+  // A scenario that names sealed line frames by key and nonce (key/nonce in
+  // hex, as in seen_pair) has every opened frame of those names checked
+  // against the ones accepted before. Frames without a name are not checked.
+  string accept_name[int];
+  int    accepted_seen[string];
+  int    accepted_count;
+
+  function automatic void monitor_accept(tb_frame frame);
+    string name;
+    if (!accept_name.exists(frame.tag)) return;
+    name = accept_name[frame.tag];
+    accepted_count++;
+    if (accepted_seen.exists(name))
+      fail($sformatf("frame tag %0d accepted again: key and nonce %s (first accepted as number %0d, 0 for an earlier image)",
+                     frame.tag, name, accepted_seen[name]));
+    else accepted_seen[name] = accepted_count;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // checker state carried across configurations, one record a line
+
+  function automatic void save_checks(ref string lines[$]);
+    foreach (seen_pair[pair]) lines.push_back({"pair ", pair});
+    foreach (accepted_seen[name]) lines.push_back({"accepted ", name});
+  endfunction
+
+  // 256-bit key, a slash and the 96-bit nonce, in lowercase hex
+  function automatic bit pair_name(string text);
+    if (text.len() != 89 || text[64] != 8'h2F) return 1'b0;
+    for (int i = 0; i < text.len(); i++)
+      if (i != 64 && !(text[i] inside {[8'h30:8'h39], [8'h61:8'h66]})) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // one record, refused when its kind is not a checker's or its name is malformed
+  function automatic bit load_check(string kind, string value);
+    if (!pair_name(value)) return 1'b0;
+    if (kind == "pair") seen_pair[value] = 0;
+    else if (kind == "accepted") accepted_seen[value] = 0;
+    else return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // ------------------------------------------------------------------
   // scoreboards, one per direction, matched by tag and in order
 
   function automatic void match_output(int direction, tb_frame frame);
@@ -485,6 +531,7 @@ module tb_harness #(
         found = i;
         break;
       end
+    if (direction == LINE) monitor_accept(frame);
     if (found < 0) begin
       fail($sformatf("%s output: unexpected frame, %0d bytes, tag %0d: %s", side, frame.length(),
                      frame.tag, tb_lib::hex_bytes(frame.data, 0, 48)));

@@ -28,6 +28,7 @@ the engine that they use is listed once, at the top of `scenarios_signoff.svh`.
 | `copy_checks.sv` | checkers bound into the engine that compare the registered copies of control flags |
 | `frame_checks.sv` | checker bound into each link receive core that stops the run when a CRC entry is taken without the data entries of its frame |
 | `run_rates.sh`, `rates_report.py` | run the full-rate scenarios and write their results file |
+| `scenarios_images.svh`, `run_images.sh` | the shipping image, the upgrade and the fallback in turn, with the host's and the checkers' state carried in a file |
 
 The constants in `tb_pkg.sv` are typed in from the interface document rather
 than imported from the RTL package, so a wrong address in the design is not
@@ -307,6 +308,83 @@ duplicate and behind-window counters must equal the copies sent.
 
 `rate_latency` uses the same measure as the size scenarios (first bit out
 after the frame's CRC word has fully arrived) and fails above 2 µs.
+
+## Across images
+
+A configuration clears every memory of the engine, so the rules that keep a
+(key, nonce) pair unique and a frame from being accepted twice across
+configurations are the host's (specification, After a configuration). The
+`images` scenario runs the shipping image, the upgrade and the fallback with
+the host keeping those rules. Verilator fixes `WINDOW` when it builds, so each
+image is a run of its own with the build of its window, and the engine starts
+from zeros as after loading a bitstream. `tb/run_images.sh BUILD64 BUILD128`
+(or `make test-images`) builds both testbenches where needed, runs the three
+images in turn with `+images_phase=shipping|upgrade|fallback` and
+`+images_state=PATH`, and prints one pass or fail for each. The three runs
+take about 75 s of wall time after the builds.
+
+The state file carries what the host, the peer engine and the checkers
+must remember. That is the keys installed, our highest sequence number and
+the peer's for each group and key, every (key, nonce) pair that the key and
+nonce monitor has seen, every pair that the engine has accepted from the
+line, a few accepted frames to send again byte for byte, and the next frame
+tag. Its last line gives the number of lines before it and their CRC-32. A
+run fails when the file is missing, was written by another image than the
+one before, or has a line that does not parse or does not match the last
+line. The driver also fails a run that leaves no whole file.
+
+In every image the host follows the interface document's sequence after a
+configuration. Group A gets key A0 again each time. Its send counter is set
+to our highest sequence number under A0, and the peer's entry is initialized
+with a mark of the peer's highest sequence number under A0 plus the window
+that CONFIG reports. For example, after a shipping image in which the peer
+sent up to 89, the upgrade sets the mark to 217. Group B gets a key never
+installed before, and its counter and mark stay at zero. Each image then
+sends, in this order:
+
+1. Every frame kept from the earlier images, up to 127 behind the newest of
+   its image. Those of group A must be dropped as behind the window (counter
+   45), and those of group B for a bad tag under the new key (counter 42).
+2. Sealed and clear frames both ways, at about a quarter of the line rate.
+3. `WINDOW` + 1 fresh frames of group A, the newest first, then the one a
+   whole window behind it (dropped as behind the window), the one
+   `WINDOW` − 1 behind (accepted), the others from newest to oldest, and a
+   duplicate (counter 46).
+
+Note that the peer's fresh frame whose sequence number equals the mark (217
+in the example) is dropped as a duplicate, because INIT marks the mark itself
+as seen. The specification's rule costs one frame of each reinstalled key
+in this way, and the scenario expects it in counter 46.
+
+Besides the scoreboards and the counters against the model, the key and
+nonce monitor fails on a pair that any earlier image used, and the replay
+monitor in `tb_harness.sv` on any frame of the line that is accepted a second
+time, in this image or an earlier one. A pair or frame that an earlier image
+recorded is reported as first seen or accepted as number 0. The three drop
+counters and both send counters are also checked against what was sent,
+without the model.
+
+Bitmap bits 64 to 127 of an entry are never set in the upgrade. INIT sets
+only the mark's own bit and no command writes a bitmap, so a window cannot be
+carried bit for bit into another image. The mark of the peer's highest
+sequence number plus the window drops every frame from before the
+configuration, including frames still in flight then, which the scenario
+does not send.
+
+`tb/run_images.sh BUILD64 BUILD128 --plant NAME` runs the three images with
+one fault planted, and passes only when a run fails with that fault's
+message. `--plant all` runs every one in turn. With the mark plant the
+upgrade accepts seven kept frames again, among them the one that was 70
+behind the shipping image's newest frame.
+
+| Plant | Fault | Caught by |
+|---|---|---|
+| counter | group A's counter left at zero under its reinstalled key | key and nonce monitor |
+| mark | the peer's entry initialized at its highest sequence number, without the window | replay monitor |
+| window | in the upgrade, the mark 64 above the peer's highest (the shipping image's window) | replay monitor |
+| missing_state | the state file removed before the upgrade | loading the state |
+| corrupt_state | the last digit of a send-counter record changed | the CRC-32 of the last line |
+| truncated_state | the last line removed | loading the state |
 
 ## Limits
 
