@@ -78,8 +78,13 @@ def links(unit):
 
 
 keys = blocks("u_key_epoch.u_rows")
-replay = blocks("u_replay_tracker.g_bank[1].u_entries") + \
-         blocks("u_replay_tracker.g_bank[0].u_entries")
+# The replay blocks go in pairs, the same data slice of both banks side by side, so that each
+# bit's bank select and each write bit's two loads stay between neighbouring blocks. Bank 1 in
+# row 22 and bank 0 in rows 46 and 82 had put every one of them 24 to 60 rows apart, and the
+# replay tracker's nets were routed 6.3 times each in router1's first 900,000 arcs, the most of
+# any unit (runs/pnr/run17.md).
+replay = [name for pair in zip(blocks("u_replay_tracker.g_bank[1].u_entries"),
+                               blocks("u_replay_tracker.g_bank[0].u_entries")) for name in pair]
 half = len(keys) // 2
 
 # Two of the key store's six SECDED words (16 blocks) stand in row 82 after the open cipher's
