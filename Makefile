@@ -7,7 +7,7 @@ RESULTS  = $(abspath $(BUILD))/results
 
 RTL := $(shell cat rtl/files.f 2>/dev/null)
 
-.PHONY: seeds seeds-w128 release-shipping ci ci-stages ci-images lint test test-model test-unit test-top signoff-scenarios test-top-w128 signoff-scenarios-w128 test-top-w128-short test-images synth pack mutation pnr pnr-seeds ooc model rates rates-w128 release release-w128 clean coverage coverage-w128 gate-netlist gate-models gatesim fourstate fourstate-image signoff sta sta-selftest census cdc identity identity-check identity-pins identity-selftest
+.PHONY: tb-build seeds seeds-w128 release-shipping ci ci-stages ci-images lint test test-model test-unit test-top signoff-scenarios test-top-w128 signoff-scenarios-w128 test-top-w128-short test-images synth pack mutation pnr pnr-seeds ooc model rates rates-w128 release release-w128 clean coverage coverage-w128 gate-netlist gate-models gatesim fourstate fourstate-image signoff sta sta-selftest census cdc identity identity-check identity-pins identity-selftest
 
 # CI: lint, unit and model tests, short top-level scenarios at both windows,
 # synthesis and packing, run side by side, then one closing count
@@ -29,7 +29,11 @@ test-model:
 test-unit:
 	flow/stage.sh unit $(RESULTS) tests/unit/all.sh $(abspath $(BUILD))/unit
 
-test-top:
+# the window-64 testbench, built once for the scenarios and the images run
+tb-build:
+	$(MAKE) -C tb BUILD=$(abspath $(BUILD))/tb
+
+test-top: tb-build
 	flow/stage.sh top $(RESULTS) tb/run_scenarios.sh $(abspath $(BUILD))/tb
 
 # the longer top-level scenarios, outside CI
@@ -58,8 +62,8 @@ test-top-w128-short:
 test-images:
 	tb/run_images.sh $(abspath $(BUILD))/tb $(TB_W128)
 
-# in CI, once both testbenches are built
-ci-images: test-top test-top-w128-short
+# in CI, once both testbenches are built, beside the window-64 scenarios
+ci-images: tb-build test-top-w128-short
 	flow/stage.sh images $(RESULTS) tb/run_images.sh $(abspath $(BUILD))/tb $(TB_W128)
 
 synth: $(BUILD)/synth/w$(WINDOW)/tse_top.json
