@@ -15,9 +15,9 @@
 # that the open cipher ends at the right with its GHASH in a corner of its band. (With the open
 # cipher running right to left its GHASH landed among the units in the middle of the die and
 # routed worst of all.) The key store
-# has six SECDED words of eight blocks: one in the centre of row 46, three in the centre of row
-# 70 and, unlike the shipping image, two in row 82 after the open cipher's S-boxes. The seal-side
-# units and the hold buffer are at the left, and the replay tracker fills the sites left over in each row from the right-hand end of its groups. The link FIFOs
+# takes the centre of rows 46 and 70, three SECDED words of eight blocks in each, between the
+# two ciphers. The seal-side units and the hold buffer are at the left, and the replay tracker
+# fills the sites left over in each row from the right-hand end of its groups. The link FIFOs
 # take the outermost sites of rows 70 (host, left) and 82 (line, right), next to their banks,
 # so that the 150 MHz read and write sides stay near the gearing (runs/pnr/run8.md).
 
@@ -78,20 +78,9 @@ def links(unit):
 
 
 keys = blocks("u_key_epoch.u_rows")
-# The replay blocks go in pairs, the same data slice of both banks side by side, so that each
-# bit's bank select and each write bit's two loads stay between neighbouring blocks. Bank 1 in
-# row 22 and bank 0 in rows 46 and 82 had put every one of them 24 to 60 rows apart, and the
-# replay tracker's nets were routed 6.3 times each in router1's first 900,000 arcs, the most of
-# any unit (runs/pnr/run17.md).
-replay = [name for pair in zip(blocks("u_replay_tracker.g_bank[1].u_entries"),
-                               blocks("u_replay_tracker.g_bank[0].u_entries")) for name in pair]
+replay = blocks("u_replay_tracker.g_bank[1].u_entries") + \
+         blocks("u_replay_tracker.g_bank[0].u_entries")
 half = len(keys) // 2
-
-# Two of the key store's six SECDED words (16 blocks) stand in row 82 after the open cipher's
-# S-boxes, where the shipping image has replay blocks, so that every replay block is in rows 22
-# and 46 beside the replay tracker's logic. Left in row 82, 16 replay blocks of each entry were
-# read and written from logic about 60 rows away, across the open cipher's corner.
-MOVED = 16
 
 # The seal cipher's keystream buffer and delay line start at site SEAL_END of row 22 in either
 # image, where seven rounds of S-box blocks end, so that its GHASH keeps its place at the end
@@ -108,15 +97,15 @@ ROWS = {
         + blocks("u_seal_pipe.u_gcm.delay_line.u_ram") + blocks("u_seal_pipe.u_gcm.keystream_fifo.u_ram")
         + [FILL],
     46: blocks("u_seal_store.u_ram") + blocks("u_seal_classifier.u_table")
-        + blocks("u_send_counters.u_table") + keys[MOVED:half]
+        + blocks("u_send_counters.u_table") + keys[:half]
         + blocks("u_key_epoch.u_seal_state") + blocks("u_key_epoch.u_open_state")
-        + [FILL] + blocks("u_open_pipe.u_classifier.u_table"),
+        + blocks("u_open_pipe.u_classifier.u_table") + [FILL],
     70: links("host")
         + [name for bank in range(2) for name in blocks("u_hold_buffer.g_bank[%d].u_memory" % bank)]
         + keys[half:]
         + blocks("u_statistics.g_side[0].u_counts")
         + blocks("u_statistics.g_side[1].u_counts") + [FILL],
-    82: sbox_rounds("open", range(1, 15)) + keys[:MOVED] + [FILL]
+    82: sbox_rounds("open", range(1, 15)) + [FILL]
         + blocks("u_open_pipe.u_gcm.delay_line.u_ram") + blocks("u_open_pipe.u_gcm.keystream_fifo.u_ram")
         + links("line"),
 }
