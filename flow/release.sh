@@ -70,7 +70,8 @@ committed_w128=${seeds_w128%% *}
 stream_w128() {
   # a build folder of its own, so that its synthesis stage log is not the shipping image's
   local b=$build/w128
-  step pnr-w128 env TIME_LIMIT=$W128_LIMIT make pnr-seeds BUILD="$b" WINDOW=128 SEEDS="$seeds_w128"
+  # three placer threads as in run 15, whose seed-2 placement this reproduces (run 17q)
+  step pnr-w128 env TIME_LIMIT=$W128_LIMIT THREADS=3 make pnr-seeds BUILD="$b" WINDOW=128 SEEDS="$seeds_w128"
   for seed in $seeds_w128; do
     step "census-w128-$seed" make census BUILD="$b" WINDOW=128 SEED=$seed STA_DIR="$b/sta/w128_$seed"
     step "cdc-w128-$seed" make cdc BUILD="$b" WINDOW=128 SEED=$seed STA_DIR="$b/sta/w128_$seed"
