@@ -722,8 +722,9 @@ design as context: the replay memory at window 128, the block count, the
 seal cipher with four rounds back in logic, the read-modify-write against
 the 256-byte frame budget, latency, the window's edges, key roll, a lost
 clock, mixed images in one network and image detection through CONFIG all
-held. Four cases failed. Rows 18 and the shipping half of 17 are covered at
-release 1.0; the rest comes with the upgrade.
+held. Four cases failed. V2 was fixed in release 1.0. V1 and V3 now have
+their top-level scenarios, run on the design as it stands, and V4 its check
+on every upgrade seed that make release routes.
 
 .. list-table::
    :header-rows: 1
@@ -751,10 +752,19 @@ release 1.0; the rest comes with the upgrade.
        the mark's own bit and a bitmap cannot be written; peers re-initialize
        their entries for this sender. The engine cannot check key freshness,
        and says so.
-     - The top-level scenario shipping image, upgrade, fallback, with the
-       host keeping these rules and the key and nonce monitor running across
-       all three, is not written yet.
-     - open
+     - Top-level scenario images (make test-images, and in CI): shipping
+       image, upgrade and fallback as three simulations of their own builds,
+       every memory at zero in each, with the key and nonce monitor, the
+       accepted frames, the keys and the counters carried in a checked state
+       file. A reinstalled key with its counter raised repeats no nonce, and
+       frames replayed byte for byte from earlier images are dropped (8 and 18
+       under the reinstalled key, 3 and 6 under the new one). Seen failing
+       with the counter left at zero, the mark at the highest number plus 0
+       (a frame 70 behind accepted again, the case above) or plus 64 in the
+       upgrade, and a missing, changed or cut state file. Bits 64 to 127 of a
+       carried window are never set, because no command writes a bitmap; the
+       scenario keeps the mark rule instead.
+     - fixed by the host's rules; the bitmap cannot be carried
    * - V2
      - The plan said resets are asserted asynchronously. A reset between the
        copies of a row's write strobe would write the high-water mark and not
@@ -779,9 +789,13 @@ release 1.0; the rest comes with the upgrade.
      - The specification (Replay window) states the window in sequence
        numbers with its reach in packets (127, 63 and 31 at one, two and
        four receivers in turn), and the README lists it.
-     - A top-level scenario splitting one sender's numbers between two
-       receivers, reordered to the window's edge; not written yet.
-     - open
+     - Top-level scenario split_sender, at both windows (test-top,
+       test-top-w128 and in CI at 128): the engine gets every second number
+       of a sender and a second receiver the others. At 128 it accepts a
+       frame 126 numbers (63 of its own packets) behind and drops one 128
+       numbers (64 packets) behind; duplicates are dropped and counted. Seen
+       failing when frames 128 behind are expected to be accepted.
+     - documented; limit of the requirement's wording (known issue 33)
    * - V4
      - The pin and clock check compared the upgrade with a rebuild of the
        shipping image from the same files. With shared floorplan files, a
@@ -795,5 +809,5 @@ release 1.0; the rest comes with the upgrade.
        identity-selftest, which plants LVCMOS25 on one LVDS pad and passes
        only when the check names it. make identity-pins compares the census
        alone: the routed window-128 image of d46b83f, seed 2, passes it
-       against release 1.0. It is to be run on every upgrade seed of record.
-     - open for the upgrade
+       against release 1.0. make release runs it on every upgrade seed.
+     - fixed; upgrade seeds other than 2 not yet routed

@@ -424,8 +424,11 @@ Host sequence after a configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 After every configuration all memories are zero, and the engine cannot
-check whether a key or a sequence number was used before. The host brings
-it up in this order (specification, After a configuration):
+check whether a key or a sequence number was used before. The host first
+reads CONFIG, whose bits [7:0] tell the images apart: 64 in the shipping
+image, which boards also boot when an upgrade fails, and 128 in the field
+upgrade. The register map is otherwise the same in both. The host then
+brings the engine up in this order (specification, After a configuration):
 
 1. Write the sender identifier, low word then high word.
 2. For each group that will seal under a key that may have been installed

@@ -490,7 +490,11 @@ link) on the right edge, both in the lower half. The floorplan is applied
 before placement by ``flow/floorplan_w64.py`` for the shipping image and
 ``flow/floorplan_w128.py`` for the upgrade. Each image has a file of its
 own, so that floorplan changes for the upgrade leave the released shipping
-image alone. The two files are still the same apart from their first lines.
+image alone. The two files are still the same apart from their first
+lines. Three other floorplans for the upgrade (the statistics out of the
+open cipher's corner, every replay block in rows 22 and 46, and the two
+replay banks' blocks in pairs) routed no faster in the early part of the
+route and were not kept (``runs/pnr/run17.md``).
 The floorplan pins every block RAM to a site,
 because the placer left to itself spread one unit's block RAMs over the
 whole die, and it keeps each link's 150 MHz logic in a region beside its
@@ -516,8 +520,8 @@ had met the core clock on one seed of four (``runs/pnr/run11.md``,
 ``run13.md``, ``run14.md``). The field-upgrade image, at 88 % of the logic
 cells, did not legalise without the regions on any seed tried since
 2478e98, and with
-nine columns it legalised on seeds 7, 1 and 2 at d46b83f, so
-``flow/release.sh`` places it with nine columns on seed 7.
+nine columns it legalised on seeds 7, 1 and 2 at d46b83f and routed on
+seed 2 (``runs/pnr/run15.md``), which is its committed seed.
 
 ======= ===================================================================
 Row     Block RAMs, left to right
@@ -528,8 +532,8 @@ Row     Block RAMs, left to right
 46      seal store, seal classifier, send counters, the first three SECDED
         words of the key store, the epoch state, open classifier, then
         replay tracker
-70      hold buffer, host link FIFOs, the last three words of the key store,
-        statistics, then replay tracker
+70      host link FIFOs, hold buffer, the last three words of the key store,
+        statistics
 82      open cipher S-boxes of rounds 1 to 7 in round order, replay tracker,
         the open cipher's delay line and keystream buffer, line link FIFOs
 ======= ===================================================================

@@ -555,8 +555,11 @@ repeating and a frame from being accepted twice across configurations.
   the window *W* of the image now running, because INIT marks only the mark
   itself as seen and a frame up to *W* − 1 behind it is accepted. For example,
   a peer that had sent up to 1,000 gets a mark of 1,064 in the shipping image
-  and 1,128 in the upgrade. Under keys never installed before, frames from
-  before the configuration fail their tag, and any mark will do.
+  and 1,128 in the upgrade. Since the mark counts as seen, the peer's frame
+  that carries the mark's own number is dropped and counted as a duplicate,
+  one frame per peer and reinstalled key, which the transport resends. Under
+  keys never installed before, frames from before the configuration fail
+  their tag, and any mark will do.
 * Peers. This engine's sequence numbers continue from the counters that its
   host sets, so each peer's host initializes its replay entry for this
   sender again when the counters were set lower than before. A peer lowers

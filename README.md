@@ -137,9 +137,14 @@ Place-and-route figures name the netlist's commit and the run record in
 | Item | Figure | Commit |
 |---|---|---|
 | Top-level scenarios, longer scenarios and rate runs at `WINDOW=128` (`make test-top-w128`, `signoff-scenarios-w128`, `rates-w128`) | 27 of 27, 5 of 5 and 7 of 7 pass; reordering to 127 behind accepted and copies 128 or more behind dropped at full rate; 4.651, 4.790 and 4.776 Gb/s out, 218 of 218 duplicates and 168 of 168 copies behind the window counted, latency at most 780.3 ns seal and 1,505.1 ns open (runs/rates/results_w128.md) | efe8d4b |
+| One sender's numbers split between two receivers, reordered to the window's edge (`split_sender`, review V3) | passes at both windows: at 128 a frame 126 numbers (63 of the engine's own packets) behind accepted, 128 numbers (64 packets) behind dropped, 127 behind accepted after the other receiver misses a turn; 28 of 28 top-level scenarios at 64 and at 128 with it | 5d2b858 |
+| Shipping image, upgrade and fallback in turn (`make test-images`, review V1) | 3 of 3 images pass with the host's rules: no (key, nonce) pair repeated across the three, 8 and 18 frames replayed from earlier images under a reinstalled key and 3 and 6 under a new one all dropped, window edges 127/128 and 63/64; 6 of 6 planted faults caught (`tb/run_images.sh --plant all`) | 22f10f7 |
+| CI with the window-128 stage and the images scenario (`.ci/run`, clean clone) | 2,983 passed, 0 failed, no listed miss; 1,308 s (21.8 minutes) beside four place-and-route runs and other simulations (known issue 35) | 22f10f7 |
+| Line coverage at window 128 (`make coverage-w128`, runs/signoff/coverage_w128.txt) | 97.4 % of 3,675 lines; 71 of the 76 lines that depend on the window covered, the five others a function that runs only at elaboration | bfd2e3f |
 | Routed image (d46b83f, seed 2, run 15, checked in run 16) | every clock met in OpenSTA with the clock uncertainty: core 95.55 MHz (nextpnr 97.89) against 93.76, receive SCLKs 190.66 and 185.91, transmit SCLKs 212.18 and 196.70 MHz against 150.01; worst hold 0.059 ns; census empty; every crossing within its bound; I/O and clock census equal to release 1.0's (`make identity-pins`) | d46b83f |
-| Closure | not met: one seed routed, after 17,994 s of router1; other seeds had tens of thousands of arcs left after 2.5 hours (known issue 5) | d46b83f |
-| Across images, window in sequence numbers (review V1, V3) | the host's rules and the window arithmetic are in the specification; neither scenario is written | b895823, e817ffc |
+| Closure | not met: one seed routed, after 17,994 s of router1; the other seeds of run 15's netlist had tens of thousands of arcs left after 2.5 hours; three floorplans (run 17) and a trim of 462 logic cells were each no faster than seed spread in the first 600,000 to 900,000 router1 steps, and none was routed to the end (known issue 5, runs/pnr/run17.md) | d46b83f; run 17 at bfd2e3f to ef7596f |
+| Shipping image unchanged | the window-64 netlist synthesized in CI at 22f10f7 has release 1.0's digest (378988d0…), and no file that its place and route reads (floorplan_w64.py, the LPF, pnr.sh, synth.sh, rtl/) changed since 6f0c84d; the routed identity check was not rerun | 22f10f7 |
+| `make release` of both images | written (both bitstreams and their sizes, the upgrade on four seeds with census, crossings and the pin check on each); not run (known issue 26) | dfccb33 |
 
 ### Open
 
@@ -272,8 +277,25 @@ and each failing test in `tests/known_misses.txt`.
    shorten the queue. The statistics are the largest unit in the congested
    corner in both images (1,402 of its cells at window 128 and 1,427 at
    64), and the corner holds only 7 % more LUTs at window 128 (run 16), so
-   its extra overuse seems to come from nets passing through it; moving the
-   statistics out of it was not tried. Before d46b83f the image last routed
+   its extra overuse seems to come from nets passing through it. Run 17
+   counted router1's queue on a repeat of that seed-2 route with
+   `--debug-router` (`flow/router1_queue.py`): per arc of its nets, the
+   replay tracker (7.9 times in the first 1.1 million arcs), its check stage
+   (8.1) and the line transmit stage (7.1) were routed most often, and after
+   the first million the queue is held by a few hundred control nets of 60
+   to 570 loads (the tracker's bank select, stage enables and block
+   addresses, the check stage's skid flags, the key store's read strobes,
+   the open pipe's feed_ready and a unit reset). Three floorplans were tried
+   against it on three or four seeds each: the statistics moved out of the
+   corner (12 to 15 % more arcs left at 300,000 iterations, reverted), every
+   replay block in rows 22 and 46 (no better), and the two banks' blocks in
+   pairs (no better either; the committed floorplan is still run 15's).
+   None was run to the end of the route, each stopped at 600,000 to 900,000
+   iterations. The next levers are register copies of those control nets
+   placed beside their loads, and a replay tracker whose bank select and
+   stage enables reach fewer loads. A trim of
+   window-128-only logic (runs/pnr/run17_cells.diff) packs 462 fewer logic
+   cells and was not placed. Before d46b83f the image last routed
    at 4acc7ba, without regions (run 8w, 6,451 s): core 75.87 MHz, receive
    SCLKs 140.81 (host) and 116.17 MHz (line), transmit SCLKs met.
 6. **No spare block RAM.** Both images use all 208 blocks, against 132 and
@@ -452,15 +474,18 @@ and each failing test in `tests/known_misses.txt`.
    events by forcing each unit's event output and measures to the register
    bus's request, one cycle after the SPI port's synchronizer. staging (S5)
    takes its steps after a core reset with the board reset.
-26. **`make release` covers the shipping image only.** It rebuilds every
+26. **`make release` of both images has not been run.** Since dfccb33 it
+   builds both images, the upgrade on four seeds with each route stopped
+   after 18,000 s, so that the run fits six hours; run 15's seed 2 needed
+   about 19,300 s with its placement, so the upgrade's route step is
+   expected to fail until the route is shorter (item 5).
+   `make release-shipping` rebuilds every
    full-size result of the shipping image from a clean checkout of HEAD in
    four parallel streams. The run of 6f0c84d, release 1.0, passed all
    23 of its steps in 3 hours 52 minutes (runs/signoff/release.txt). An
    earlier run of 906734c failed its model step (the message model's
    five-minute limit, known issue 16) and was ended by hand after 30
-   minutes; 6f0c84d is 906734c with that fixed. The window-128 steps now run
-   as `make release-w128`, which has not been run; until the upgrade closes
-   its route needs about five hours on the one seed that has routed (item 5).
+   minutes; 6f0c84d is 906734c with that fixed.
 27. **Reset inside the open pipe.** Each sub-unit of the open pipe takes
    its own copy of the core reset, a cycle after the rest of the core; its
    ports stay idle through both cycles. A classifier table write already
@@ -508,8 +533,15 @@ and each failing test in `tests/known_misses.txt`.
    which drops frames that were still in flight, reordered, from before the
    configuration. The rule for giving an entry to a new sender was corrected
    the same way (plus the window); it had allowed a frame up to 63 numbers
-   behind the mark to be accepted again. No scenario runs a configuration
-   with the host keeping these rules; that comes with the upgrade.
+   behind the mark to be accepted again. The `images` scenario runs the
+   shipping image, the upgrade and the fallback with the host keeping these
+   rules. Because INIT counts the mark as seen, the peer's frame that
+   carries the mark's number is dropped as a duplicate, one per peer and
+   reinstalled key (specification, After a configuration). The scenario
+   sends no frame that is in flight across a configuration, has one peer
+   sender, never lowers a counter (so the peers' re-initialization is not
+   exercised), and its replay check covers only the frames it names; its
+   frame tags are 16 bits and would wrap after 65,536 frames.
 32. **What the identity check rests on.** The netlist digest includes
    Yosys's generated cell and net names, so another Yosys version or a
    source edit that shifts that numbering changes it with the logic
@@ -522,8 +554,11 @@ and each failing test in `tests/known_misses.txt`.
    second number of a sender accepts a frame at most 63 of its own packets
    late in the upgrade (127 numbers), and 31 in the shipping image
    (specification, Replay window). The requirement's 128 packets hold only
-   where one receiver gets all of a sender's frames of the group. No
-   scenario splits a sender between two receivers yet.
+   where one receiver gets all of a sender's frames of the group. The
+   `split_sender` scenario shows it at both windows. In strict turns every
+   number that one receiver holds has the same parity, so the scenario lets
+   the other receiver miss one turn to put a frame exactly 127 numbers
+   behind; its frames go in small batches, not at full rate.
 34. **Injected errors in the replay entry at window 64.** `ecc_state`
    injects single and double errors into the replay entry's words 0 and 1
    only, so at window 64 the word that holds bitmap bits 21 to 63 never gets
@@ -532,5 +567,21 @@ and each failing test in `tests/known_misses.txt`.
    words 2 and 3). The tracker's unit case `replay_ecc` does flip a bit of
    that word (stored bit 150), a single error only. The window-64 scenario
    was left as it is in release 1.0.
-   The `replay` scenario reorders by one frame only, so the window's edges
-   are checked in the rate runs alone.
+   The `replay` scenario reorders by one frame only; the window's edges are
+   checked in the rate runs, `split_sender` and `images`.
+35. **CI time.** On a clean clone of 22f10f7, beside three to five
+   place-and-route runs and other simulations, `.ci/run` took 1,308 s, over the
+   twenty-minute aim. The top-level stage (28 scenarios, 1,230 s) and then
+   the images scenario (78 s, after both testbenches are built) are the
+   longest path; the window-128 stage took 793 s beside it. Since then the
+   images run starts as soon as both testbenches are built, beside the
+   window-64 scenarios.
+36. **Limits of the window-dependent coverage count.** `flow/coverage_window.py`
+   selects lines by the names that WINDOW reaches in the source, with a
+   small parser of its own that stops on a construct it does not know.
+   Verilator keeps one coverage point for all instances with the same
+   parameters, so 33 of the 76 lines also count hits from instances that do
+   not depend on the window. The rule does not follow the window through
+   ports or one-bit flags, so the replay verdict branches are not in the
+   list, and the tracker's INVALIDATE lines are uncovered at both windows.
+
