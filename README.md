@@ -280,22 +280,25 @@ and each failing test in `tests/known_misses.txt`.
    its extra overuse seems to come from nets passing through it. Run 17
    counted router1's queue on a repeat of that seed-2 route with
    `--debug-router` (`flow/router1_queue.py`): per arc of its nets, the
-   replay tracker (7.9 times in the first 1.1 million arcs), its check stage
-   (8.1) and the line transmit stage (7.1) were routed most often, and after
+   replay tracker and its check stage (11.9 times each in the first 1.7
+   million arcs) and the line transmit stage (10.2) were routed most often, and after
    the first million the queue is held by a few hundred control nets of 60
    to 570 loads (the tracker's bank select, stage enables and block
-   addresses, the check stage's skid flags, the key store's read strobes,
-   the open pipe's feed_ready and a unit reset). Three floorplans were tried
+   addresses, the check stage's skid flags, the key store's command capture
+   and read strobes, both cipher cores' feed_ready and a unit reset). Three floorplans were tried
    against it on three or four seeds each: the statistics moved out of the
-   corner (12 to 15 % more arcs left at 300,000 iterations, reverted), every
+   corner (10 to 15 % more arcs left at 300,000 iterations, reverted), every
    replay block in rows 22 and 46 (no better), and the two banks' blocks in
    pairs (no better either; the committed floorplan is still run 15's).
    None was run to the end of the route, each stopped at 600,000 to 900,000
    iterations. The next levers are register copies of those control nets
    placed beside their loads, and a replay tracker whose bank select and
    stage enables reach fewer loads. A trim of
-   window-128-only logic (runs/pnr/run17_cells.diff) packs 462 fewer logic
-   cells and was not placed. Before d46b83f the image last routed
+   window-128-only logic (runs/pnr/run17_cells.diff, kept out of the RTL so
+   that HEAD's window-128 netlist stays the routed one) packs 462 fewer
+   logic cells; on seed 1 it left the fewest arcs of any run at each step
+   to 600,000 (97,229) and on seed 2 more than run 15's seed 2 (103,721
+   against 99,209), which is within the seeds' spread. Before d46b83f the image last routed
    at 4acc7ba, without regions (run 8w, 6,451 s): core 75.87 MHz, receive
    SCLKs 140.81 (host) and 116.17 MHz (line), transmit SCLKs met.
 6. **No spare block RAM.** Both images use all 208 blocks, against 132 and
