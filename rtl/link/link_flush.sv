@@ -39,6 +39,8 @@ module link_flush_ctrl #(
     pending = 1'b0;
     lost = '0;
     rst_q = 1'b1;
+    req_hold = 1'b1;
+    req_clear = 1'b0;
   end
 
   sync_bit u_held    (.clk(clk), .arst(1'b0), .d(peer_held),    .q(peer_held_sync));
@@ -80,12 +82,15 @@ module link_flush_ctrl #(
     endcase
 
     if (ev_valid) pending <= 1'b0;
+
+    // Both requests cross to the peer's clock, so they leave from flip-flops.
+    // Decoded straight from the state, they could glitch while its bits change.
+    req_hold  <= (state != S_RUN) && (state != S_RELEASE);
+    req_clear <= (state == S_CLEAR);
   end
 
   assign hold      = (state != S_RUN);
   assign clear     = (state == S_CLEAR);
-  assign req_hold  = (state != S_RUN) && (state != S_RELEASE);
-  assign req_clear = (state == S_CLEAR);
   assign ev_valid  = pending && !rst && !rst_q && (state == S_UNCLEAR);
   assign ev_frames = lost;
 

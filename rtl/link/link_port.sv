@@ -368,13 +368,21 @@ module link_port
   logic        tx_xoff_request;
   logic        rx_xoff;
 
-  assign rx_xoff = buffer_xoff || rxf_wr_hold;
+  // XOFF terms are merged in their own domains before they cross
+  logic core_xoff;
+
+  // The receive clock can stop, so the merged term is preset with the
+  // receive reset as the hold it merges is.
+  always_ff @(posedge rx_sclk or posedge rx_rst[4])
+    if (rx_rst[4]) rx_xoff <= 1'b1;
+    else           rx_xoff <= buffer_xoff || rxf_wr_hold;
+  always_ff @(posedge core_clk) core_xoff <= xoff_request;
 
   sync_bit u_tx_lock    (.clk(tx_sclk), .arst(1'b0), .d(rx_lock),      .q(tx_rx_locked));
   sync_bit u_tx_partner (.clk(tx_sclk), .arst(1'b0), .d(partner_seen), .q(tx_partner_locked));
   sync_bit #(.RESET_VALUE(1'b1)) u_tx_pause (.clk(tx_sclk), .arst(1'b0), .d(partner_xoff), .q(tx_partner_xoff));
   sync_bit u_tx_buffer  (.clk(tx_sclk), .arst(1'b0), .d(rx_xoff),      .q(tx_buffer_xoff));
-  sync_bit u_tx_request (.clk(tx_sclk), .arst(1'b0), .d(xoff_request), .q(tx_xoff_request));
+  sync_bit u_tx_request (.clk(tx_sclk), .arst(1'b0), .d(core_xoff),    .q(tx_xoff_request));
 
   link_tx_serial u_tx_serial (
     .clk            (tx_sclk),

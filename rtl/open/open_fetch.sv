@@ -17,6 +17,9 @@ module open_fetch
   output logic         tuple_pop,
   input  logic [127:0] tuple,
 
+  // open side's malformed default
+  input  logic [1:0]   malformed_action,
+
   // key_epoch open port
   output logic         open_req_valid,
   input  logic         open_req_ready,
@@ -71,6 +74,8 @@ module open_fetch
   logic        length_ok;
   logic [13:0] out_length;
   logic [12:0] end_required;
+  logic [16:0] datagram_end;
+  logic [12:0] ip_end;
   logic [15:0] checksum_new;
   logic [15:0] ip_length_open;
   logic [15:0] udp_length_open;
@@ -88,6 +93,10 @@ module open_fetch
   assign checksum_old = be16(captured[127:112]);
   assign checksum_sum = {1'b0, ~checksum_old} + 17'h0FFD7;
 
+  // End of the IPv4 datagram in the frame. No frame is 8,191 bytes long,
+  // so a larger end saturates there and still reads as short.
+  assign datagram_end = 17'd14 + (desc.vlan ? 17'd4 : 17'd0) + 17'(desc.ip_length);
+
   always_ff @(posedge clk)
     if (state == ARITH) begin
       lane6           <= udp_offset[2];
@@ -96,12 +105,27 @@ module open_fetch
       length_ok       <= udp_length >= 16'd48 && udp_length <= 16'(HOST_MAX_BYTES + 48);
       out_length      <= 14'(udp_offset) + 14'(udp_length) - 14'd40;
       end_required    <= 13'(udp_offset) + 13'(udp_length);
+      ip_end          <= datagram_end[16:13] != '0 ? 13'h1FFF : datagram_end[12:0];
       checksum_new    <= ~(checksum_sum[15:0] + 16'(checksum_sum[16]));
       ip_length_open  <= desc.ip_length - 16'(SEAL_OVERHEAD);
       udp_length_open <= udp_length - 16'(SEAL_OVERHEAD);
     end
 
   assign out_padded = out_length < 14'(MIN_FRAME_BYTES) ? 14'(MIN_FRAME_BYTES) : out_length;
+
+  // A frame that the classifier let through before its end is checked
+  // against its IPv4 total length when it ends, and then takes the
+  // malformed default: a drop counts it as malformed, a seal as clear
+  // policy, a clear passes it. A wrong checksum stays ahead of a seal
+  // default. A sealed frame that is being opened cannot be passed in clear,
+  // so it is dropped whatever the default.
+  logic malformed_drop;
+  logic malformed_seal;
+  logic checksum_drop;
+
+  assign malformed_drop = malformed_action != ACT_CLEAR && malformed_action != ACT_SEAL;
+  assign malformed_seal = malformed_action == ACT_SEAL;
+  assign checksum_drop  = desc.drop && desc.drop_index == DROP_OPEN_IP_CHECKSUM;
 
   always_comb begin
     next_job = '0;
@@ -115,10 +139,14 @@ module open_fetch
     next_job.words          = 10'((length + 13'd7) >> 3);
     next_job.tag_word       = length[12:3];
     next_job.tag_shift      = length[2:0];
-    next_job.end_required   = end_required;
+    next_job.end_required   = desc.sealed ? end_required : ip_end;
     next_job.out_beats      = 10'((out_padded + 14'd7) >> 3);
     next_job.out_last_bytes = out_padded[2:0] - 3'd1;
     next_job.policy_ok      = desc.action == ACT_SEAL && desc.group == desc.header_group;
+    next_job.short_drop     = desc.ihl != '0 &&
+                              (malformed_drop || malformed_seal && !checksum_drop ||
+                               desc.sealed && !desc.drop);
+    next_job.short_refused  = malformed_seal;
     next_job.replay_index   = desc.replay_index;
     next_job.group          = desc.header_group;
     next_job.sender         = desc.sender;

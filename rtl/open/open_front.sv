@@ -160,7 +160,8 @@ module open_front
   assign verdict_push           = step && need_verdict;
   assign verdict.opened         = opened;
   assign verdict.bad            = bad;
-  assign verdict.truncated      = opened && short;
+  assign verdict.truncated      = short && job.short_drop;
+  assign verdict.refused        = job.short_refused;
   assign verdict.policy_ok      = job.policy_ok;
   assign verdict.tag_shift      = job.tag_shift;
   // The tag starts at most seven bytes into its first word, so the last
@@ -257,9 +258,13 @@ module open_front
             end
             if (to_tag) tag_left <= tag_left - 1'b1;
             if (real_last) ended <= 1'b1;
+            // The position state is cleared at the job's end, so the
+            // patch selects stay exclusive while the next job starts.
             if (finishing) begin
-              ev_valid <= job.kind == JOB_DROP && !bad;
-              state    <= IDLE;
+              ev_valid    <= job.kind == JOB_DROP && !bad;
+              early_beat  <= '0;
+              header_left <= '0;
+              state       <= IDLE;
             end
           end
 
@@ -301,7 +306,9 @@ module open_front
       ended_bad   <= beat_error;
       ended_short <= end_position < job.end_required;
     end
-    if (step && finishing) ev_index <= job.drop_index;
+    if (step && finishing)
+      ev_index <= !(short && job.short_drop) ? job.drop_index :
+                  job.short_refused ? DROP_OPEN_CLEAR_POLICY : DROP_OPEN_MALFORMED;
   end
 
 endmodule

@@ -222,6 +222,9 @@ module open_pipe
   logic         job_pop;
   job_t         job;
   logic [1:0]   unused_job_level;
+  logic [1:0]   malformed_action;
+
+  always_ff @(posedge clk) malformed_action <= default_action[1][11:10];
 
   open_fetch u_fetch (
     .clk,
@@ -232,6 +235,7 @@ module open_pipe
     .tuple_valid,
     .tuple_pop,
     .tuple,
+    .malformed_action,
     .open_req_valid (request_valid),
     .open_req_ready,
     .open_req_group,

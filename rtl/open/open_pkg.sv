@@ -26,6 +26,8 @@ package open_pkg;
     logic [9:0]  out_beats;
     logic [2:0]  out_last_bytes;  // bytes in the last output beat, minus one
     logic        policy_ok;
+    logic        short_drop;      // a frame that ends before end_required is dropped
+    logic        short_refused;   // and counted as clear policy, not malformed
     logic [11:0] replay_index;
     logic [9:0]  group;
     logic [47:0] sender;
@@ -46,7 +48,8 @@ package open_pkg;
   typedef struct packed {
     logic         opened;
     logic         bad;            // link error on the last beat
-    logic         truncated;
+    logic         truncated;      // ended before its datagram, malformed default drops it
+    logic         refused;        // truncated, counted as clear policy
     logic         policy_ok;
     logic [2:0]   tag_shift;
     logic [183:0] tag_window;     // the three tag words, the last without its top byte

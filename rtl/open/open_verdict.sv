@@ -51,6 +51,7 @@ module open_verdict
   logic [4:0]   frames_written;
   logic         current_bad;
   logic         current_truncated;
+  logic         current_refused;
   logic         current_policy_ok;
   logic [183:0] window;
   logic [2:0]   shift;
@@ -93,6 +94,7 @@ module open_verdict
     if (idle[0]) begin
       current_bad       <= verdict.bad;
       current_truncated <= verdict.truncated;
+      current_refused   <= verdict.refused;
       current_policy_ok <= verdict.policy_ok;
       shift             <= verdict.tag_shift;
     end else if (state == ALIGN && shift != '0) begin
@@ -133,9 +135,10 @@ module open_verdict
             if (verdict.opened) state <= ALIGN;
             else begin
               commit_valid <= 1'b1;
-              commit_keep  <= !verdict.bad;
+              commit_keep  <= !verdict.bad && !verdict.truncated;
               ev_valid     <= !verdict.bad;
-              ev_index     <= COUNT_OPEN_CLEAR;
+              ev_index     <= !verdict.truncated ? COUNT_OPEN_CLEAR :
+                              verdict.refused    ? DROP_OPEN_CLEAR_POLICY : DROP_OPEN_MALFORMED;
             end
           end
 
@@ -147,7 +150,8 @@ module open_verdict
             commit_valid <= 1'b1;
             commit_keep  <= 1'b0;
             ev_valid     <= !current_bad;
-            ev_index     <= current_truncated ? DROP_OPEN_MALFORMED :
+            ev_index     <= current_truncated && current_refused ? DROP_OPEN_CLEAR_POLICY :
+                            current_truncated ? DROP_OPEN_MALFORMED :
                             !tag_match        ? DROP_OPEN_TAG : DROP_OPEN_POLICY;
             state        <= IDLE;
           end else begin
