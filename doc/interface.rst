@@ -120,9 +120,9 @@ command always sees its result.
 Error bits
 ~~~~~~~~~~
 
-=== ================ ======================================================
+=== ================ ==========================================================================
 Bit Name             Set when
-=== ================ ======================================================
+=== ================ ==========================================================================
 0   BUSY_WRITE       a write arrived while the register bus was busy
 1   STAGING          INSTALL with key staging words not all written
 2   EPOCH_REFUSED    an epoch command was refused by the slot rules
@@ -130,9 +130,9 @@ Bit Name             Set when
 4   SENDER_REFUSED   a SENDER_HI write while an epoch slot was valid
 5   ENABLE_REFUSED   transmit enable before the sender identifier was written
 6   ECC_ALARM        an uncorrectable error in a send counter or statistics word
-7   EXHAUSTED        a send counter reached 2^48 − 1
+7   EXHAUSTED        a frame took sequence number 2^48 − 1 or was dropped as exhausted
 8   ECC_CORRECTED    a single-bit error was corrected in any memory
-=== ================ ======================================================
+=== ================ ==========================================================================
 
 Counters
 ~~~~~~~~
@@ -292,8 +292,9 @@ counter SET                                      The bus first reads the group's
                                                  issued, and since the host is the only source of
                                                  INSTALL, no slot can become valid between the
                                                  check and the write.
-write in the first cycle after a core reset      Refused, because the scrub starts with the reset
-                                                 and runs 1,024 core cycles.
+write in the first cycle after a core reset      Refused, because the scrub runs from the start of
+                                                 the reset until 1,024 core cycles after its
+                                                 release.
 ================================================ =====================================================
 
 Error bits and read results
@@ -345,8 +346,8 @@ Epoch state against fetches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The epoch-state block takes one request at a time, in this order of
-priority: a transmit disable from the send counters (exhausted counter or
-uncorrectable counter word), then a host command (INSTALL, SET_TX, TX_OFF,
+priority: a transmit disable from the send counters (an uncorrectable
+counter word), then a host command (INSTALL, SET_TX, TX_OFF,
 RETIRE, EPOCH_QUERY, or the slot check of a counter SET), then the seal and
 open fetches. A fetch that has been taken completes before any command, and
 a command or disable that waits stops new fetches from being taken until it

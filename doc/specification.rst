@@ -124,7 +124,7 @@ receive path up to 4,136 bytes (4,096 plus the 40 bytes that sealing adds),
 CRC excluded. When a frame's byte count would pass its limit, the frame is
 ended bad there and counted as oversize, and every further word up to and
 including the next CRC or ABORT word is discarded. A frame of under 14 bytes
-is delivered to the core like any other and dropped there as malformed.
+is delivered to the core like any other and classified there as malformed.
 
 XOFF
 ~~~~
@@ -161,8 +161,8 @@ M      0x00FFFFFF       ``4'b0111``   1, 1, 1, 0
 Here *s* is 1 when the sender's own receiver is locked. A T word is an ABORT
 code whose data is the training pattern, and an M word is a LAST4 code, so a
 receiver that is already in normal operation recognises training as an ABORT
-word with the data 0x0000FFFF. M words seen between training words are
-ignored.
+word with the data 0x0000FFFF. An M word right after a training word is
+itself taken as training, whatever follows it.
 
 A receiver locks each of its nine lanes in three steps:
 
@@ -336,14 +336,14 @@ the write. The host install, switch and retire sequence for a key roll is:
 3. retire the old slot everywhere, after the longest time a frame can spend
    in flight through the network.
 
-========== =============== =============== ====================================
-Command    Slot before     Slot after      Refused when
-========== =============== =============== ====================================
-INSTALL    invalid         valid           slot valid, or staging incomplete
-SET_TX     valid           transmit slot   slot invalid
-TX_OFF     any             unchanged       never
-RETIRE     valid           invalid         slot is the transmit slot and transmit is enabled
-========== =============== =============== ====================================
+========== =============== ===================================== ==============================================================
+Command    Slot before     Slot after                            Refused when
+========== =============== ===================================== ==============================================================
+INSTALL    invalid         valid                                 slot valid, or staging incomplete
+SET_TX     valid           transmit slot, transmit enabled       slot invalid
+TX_OFF     any             unchanged, transmit disabled          never
+RETIRE     valid           invalid                               slot invalid, or slot is the transmit slot and transmit is enabled
+========== =============== ===================================== ==============================================================
 
 The staging registers are complete when every one of the twelve words has
 been written since the last core reset or the last accepted INSTALL. A
@@ -456,12 +456,14 @@ On the open side, a frame that is IPv4/UDP to the sealed-transport port
 and not malformed or a fragment is a sealed frame. Its lookup key is built
 from the restored five-tuple, with the original destination port from the
 security header. The frame passes the receive policy only when that lookup
-gives seal under the group in the header; a miss fails the policy, and the
-miss default does not apply to it. The security header is good (header_ok)
+gives seal under the group in the header; a miss fails the policy, and so
+does any other lookup result, a drop or clear rule included. The miss
+default does not apply to it. The security header is good (header_ok)
 when the version is 1, the zero fields are zero, the UDP checksum is zero and
 the UDP length is at least 48 bytes (UDP header, security header and tag). A clear frame whose action is
 seal is dropped, counted as clear policy. Clear frames with action clear go
-to the host, in order with the opened frames.
+to the host, in order with the opened frames. Sealed and clear frames leave
+for the line in the order in which they arrived from the host.
 
 Opened frames
 ~~~~~~~~~~~~~
@@ -484,7 +486,7 @@ wrong.
 A frame that fails several checks is counted once, by the first in this
 order: link (CRC, abort, oversize, overflow, flush, scrub), non-IPv4,
 malformed, IPv4 checksum, fragment, lookup action (rule drop, not UDP, clear
-policy, miss), bad header, no epoch, uncorrectable ECC, exhausted counter,
+policy, miss; clear frames only), bad header, no epoch, uncorrectable ECC, exhausted counter,
 tag, receive policy, replay.
 
 Resets
@@ -505,7 +507,8 @@ core            Every frame in flight is discarded. Both FIFOs of each link are 
                 taken from a receive FIFO and not yet written into a transmit FIFO is
                 counted as flushed by the link it arrived on, or by the transmit link
                 once it was counted as forwarded. The epoch state is scrubbed
-                in 1,024 cycles, during which the receive ports drop and count frames,
+                from the start of the reset until 1,024 cycles after its release,
+                during which the receive ports drop and count frames,
                 XOFF is asserted on both links and the register bus answers busy.
                 Control and configuration registers return to their reset values.
                 Key rows, send counters, replay entries, classifier tables, statistics,
