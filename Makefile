@@ -7,16 +7,19 @@ RESULTS  = $(abspath $(BUILD))/results
 
 RTL := $(shell cat rtl/files.f 2>/dev/null)
 
-.PHONY: tb-build seeds seeds-w128 release-shipping ci ci-stages ci-images lint test test-model test-unit test-top signoff-scenarios test-top-w128 signoff-scenarios-w128 test-top-w128-short test-images synth pack mutation pnr pnr-seeds ooc model rates rates-w128 release release-w128 clean coverage coverage-w128 gate-netlist gate-models gatesim fourstate fourstate-image signoff sta sta-selftest census cdc identity identity-check identity-pins identity-selftest
+.PHONY: tb-build seeds seeds-w128 release-shipping ci ci-stages ci-images lint test test-model test-unit test-top signoff-scenarios test-top-w128 signoff-scenarios-w128 test-top-w128-short test-images synth pack mutation summary-selftest pnr pnr-seeds ooc model rates rates-w128 release release-w128 clean coverage coverage-w128 gate-netlist gate-models gatesim fourstate fourstate-image signoff sta sta-selftest census cdc identity identity-check identity-pins identity-selftest
 
 # CI: lint, unit and model tests, short top-level scenarios at both windows,
-# synthesis and packing, run side by side, then one closing count
+# synthesis and packing, run side by side, then one closing count. Every
+# flow/stage.sh call below is a CI stage. The summary expects a count from
+# each one and fails on any other count, so a new stage needs only its
+# recipe and its target in ci-stages.
 ci:
 	rm -rf $(RESULTS)
 	-$(MAKE) -k -j6 ci-stages
 	flow/ci_summary.sh $(RESULTS)
 
-ci-stages: lint test pack mutation test-top-w128-short ci-images
+ci-stages: lint test pack mutation test-top-w128-short ci-images summary-selftest
 
 lint:
 	flow/stage.sh lint $(RESULTS) verilator --lint-only -Wall -f rtl/lint.f -f rtl/files.f --top-module tse_top
@@ -81,6 +84,10 @@ pack: synth
 mutation: synth
 	flow/stage.sh mutation $(RESULTS) env SYNTH_JSON=$(abspath $(BUILD))/synth/w$(WINDOW)/tse_top.json \
 	  python3 tests/mutation/run.py --build $(abspath $(BUILD)) --jobs 4
+
+# the closing summary, fed with results folders whose verdict is known
+summary-selftest:
+	flow/stage.sh selftest $(RESULTS) flow/selftest/summary.sh $(abspath $(BUILD))/selftest
 
 # full-size runs, outside CI
 pnr: synth

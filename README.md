@@ -47,11 +47,10 @@ It runs side by side the lint of the whole design, the reference model's
 tests, the unit tests, the top-level scenarios, four of them again at
 `WINDOW=128` (replay, ecc_state, reset_core and split_sender, with a
 testbench build of their own in `tb_w128`), synthesis of the whole design with `synth_ecp5`,
-the reset-structure, pin-plan and packing checks, and the planted faults of
-`tests/mutation/table.tsv`, then prints one count. The run
-passes only when every failing test is listed, with its reason, in
-`tests/known_misses.txt`; the listed misses still run and still show as
-failed. At 7ad811f it took 15 minutes on a clean clone of the 15-core build
+the reset-structure, pin-plan, pin-table and packing checks, the shipping
+image, upgrade and fallback in turn, the planted faults of
+`tests/mutation/table.tsv` and a self-test of the closing count, then prints
+one count. At 7ad811f it took 15 minutes on a clean clone of the 15-core build
 machine with little else running. At efe8d4b it took 19 minutes on a clean
 clone and 19 minutes inside the release run of 6f0c84d, each beside four
 place-and-route runs and other simulations, which is just within the
@@ -62,6 +61,29 @@ top-level stage alone, with five place-and-route runs on the machine: 682 s,
 of which 621 s is its testbench build, against 1,029 s for the top-level
 stage. It ends well before the longest stage but adds two busy cores for
 about eleven minutes, and a whole CI run with it has not yet been timed.
+
+Each stage is one `flow/stage.sh NAME` call in the Makefile, which keeps the
+stage's log and writes its count (`N passed, M failed`) to
+`build/results/NAME.count`. The closing count, `flow/ci_summary.sh`, takes
+its list of stages from those calls, so a new stage needs only its recipe
+and its target in `ci-stages`. The run fails on a stage that did not run, on
+a count that does not parse or that ran no test, on a count that no stage
+of the Makefile writes, and on every failure that is not a listed miss. A
+failure is a listed miss only when a `FAIL name` line in the log of the same
+stage names a test that `tests/known_misses.txt` lists with its reason.
+Listed misses still run and still show as failed. A failure that names no
+test, such as a testbench that did not build or a planted fault that
+survived, can never be listed, so it always fails the run.
+
+The `selftest` stage (`flow/selftest/summary.sh`) feeds the summary small
+results folders whose verdict is known, and fails unless every verdict comes
+out right. They include a surviving planted fault beside a failed pin-table
+check, an images testbench that did not build, a clean folder, a folder
+whose only failure is a listed miss, each stage missing in turn and failing
+without a name in turn, a count that no stage writes, counts that do not
+parse or ran nothing, and a known miss or stage name that cannot be read.
+Run against the summary of 01a3413, the self-test fails 18 of its 40 cases,
+and that summary passes the first two folders as clean runs.
 
 Full-size runs are separate targets:
 
