@@ -7,7 +7,7 @@ RESULTS  = $(abspath $(BUILD))/results
 
 RTL := $(shell cat rtl/files.f 2>/dev/null)
 
-.PHONY: tb-build seeds seeds-w128 release-shipping ci ci-stages ci-images lint test test-model test-unit test-top signoff-scenarios test-top-w128 signoff-scenarios-w128 test-top-w128-short test-images synth pack mutation summary-selftest pnr pnr-seeds ooc model rates rates-w128 release release-w128 clean coverage coverage-w128 gate-netlist gate-models gatesim fourstate fourstate-image signoff sta sta-selftest census cdc identity identity-check identity-pins identity-selftest
+.PHONY: tb-build seeds seeds-w128 release-shipping ci ci-stages ci-images lint test test-model test-unit test-top signoff-scenarios test-top-w128 signoff-scenarios-w128 test-top-w128-short test-images synth pack mutation summary-selftest pnr pnr-seeds ooc model rates rates-w128 release release-w128 clean coverage coverage-w128 gate-netlist gate-models gatesim fourstate fourstate-image signoff sta sta-selftest spi-delays census cdc crossings crossings-selftest identity identity-check identity-pins identity-selftest
 
 # CI: lint, unit and model tests, short top-level scenarios at both windows,
 # synthesis and packing, run side by side, then one closing count. Every
@@ -19,7 +19,7 @@ ci:
 	-$(MAKE) -k -j6 ci-stages
 	flow/ci_summary.sh $(RESULTS)
 
-ci-stages: lint test pack mutation test-top-w128-short ci-images summary-selftest
+ci-stages: lint test pack crossings crossings-selftest mutation test-top-w128-short ci-images summary-selftest
 
 lint:
 	flow/stage.sh lint $(RESULTS) verilator --lint-only -Wall -f rtl/lint.f -f rtl/files.f --top-module tse_top
@@ -79,6 +79,13 @@ pack: synth
 	flow/stage.sh pins $(RESULTS) python3 flow/check_lpf.py constraints/tse.lpf
 	flow/stage.sh pintable $(RESULTS) python3 flow/pintable.py --check constraints/tse.lpf doc/pin_table.rst
 	flow/stage.sh pack $(RESULTS) env WINDOW=$(WINDOW) flow/pnr.sh $(BUILD)/synth/w$(WINDOW) $(SEED) --pack-only
+
+# every clock crossing of the synthesized netlist, found from its structure
+crossings: synth
+	flow/stage.sh crossings $(RESULTS) python3 flow/cdc_struct.py $(BUILD)/synth/w$(WINDOW)/tse_top.json flow/tse.sdc
+
+crossings-selftest:
+	flow/stage.sh crossings_selftest $(RESULTS) flow/cdc_struct_selftest.sh $(abspath $(BUILD))/crossings_selftest
 
 # planted faults of tests/mutation/table.tsv, each of which its check must catch
 mutation: synth
@@ -151,7 +158,8 @@ fourstate-image: synth
 
 signoff: coverage gatesim fourstate fourstate-image ooc
 
-# timing of a routed run (routed_$(SEED).json and pnr_$(SEED).log in ROUTED)
+# timing of a routed run (routed_$(SEED).json and pnr_$(SEED).log in ROUTED); the
+# crossing structure is checked in the synthesized netlist that the run placed
 ROUTED  ?= $(BUILD)/synth/w$(WINDOW)
 STA_DIR ?= $(BUILD)/sta/$(notdir $(ROUTED))_$(SEED)
 
@@ -161,11 +169,17 @@ sta:
 sta-selftest:
 	flow/sta_selftest.sh
 
+# the routed part of each SPI port path in a timed run, for the SPI budget
+spi-delays:
+	python3 flow/spi_delays.py $(STA_DIR)
+
 census:
 	python3 flow/census.py $(STA_DIR) $(ROUTED)/routed_$(SEED).json $(notdir $(STA_DIR))
 
 cdc:
-	python3 flow/cdc.py $(STA_DIR) $(ROUTED)/routed_$(SEED).json flow/tse.sdc $(notdir $(STA_DIR))
+	python3 flow/cdc.py $(STA_DIR) $(ROUTED)/routed_$(SEED).json flow/tse.sdc $(notdir $(STA_DIR)); status=$$?; \
+	  python3 flow/cdc_struct.py $(ROUTED)/tse_top.json flow/tse.sdc > $(STA_DIR)/cdc_struct.txt; \
+	  structure=$$?; grep -E '^FAIL|passed|^CDC' $(STA_DIR)/cdc_struct.txt; [ $$status -eq 0 ] && [ $$structure -eq 0 ]
 
 # both images; either image alone
 release:

@@ -196,6 +196,60 @@ of a held bus before its handshake can act on it.
 | SPI busy level                                        | core → ``spi_sck``   | level, two flops             | sampled once per read          |
 +-------------------------------------------------------+----------------------+------------------------------+--------------------------------+
 
+Crossing structure
+~~~~~~~~~~~~~~~~~~
+
+A signal that enters a synchronizer must come straight from a flip-flop of
+its own clock. Logic in front of the synchronizer can glitch while its inputs
+change, and the first synchronizer flop can capture the glitch. For example,
+a flush hold request decoded from the 3-bit state of ``link_flush_ctrl`` is
+low in both S_RELEASE (101) and S_RUN (000), but can pulse high between them
+if the state passes through 001 or 100. A gray pointer follows the same rule
+for each of its bits, because a binary count converted to gray code by logic
+in front of the synchronizer can change several bits at once.
+
+``flow/cdc_struct.py`` checks this on the synthesized netlist
+(``make crossings``, in CI). It finds the crossings from the structure of the
+netlist and uses names only to report them and to match them with the list
+that ``flow/cdc.py`` keeps. We trace the clock of every flip-flop, block RAM,
+distributed RAM and I/O register back through DCCA, ECLKSYNCB and CLKDIVF to
+an input pad or a PLL output. A divided clock stays in the group of its edge
+clock, because the two are in phase, and the groups take their names from
+``flow/tse.sdc``. A clock that meets any other cell on the way back (a LUT or
+a flip-flop), or that is constant, cannot be traced and fails the check.
+
+The fan-in of every data, enable and reset input is then followed through
+LUT4, CCU2C, PFUMX, L6MUX21, DELAYF and the read address of distributed RAM,
+back to the registers, input ports and hard-block outputs that feed it. An
+input that is reached from a register of another clock group is a crossing.
+Input ports and hard-block outputs (the LOCK pin of each PLL) are not clock
+domains. The report lists the hard-block outputs as allowed sources.
+
++----------------------------------+----------------------------------------------------------+
+| Kind of crossing                 | Rule                                                     |
++==================================+==========================================================+
+| level or toggle (``sync_bit``)   | the input net is driven by a flip-flop of the source     |
+|                                  | clock                                                    |
++----------------------------------+----------------------------------------------------------+
+| gray pointer or count            | each bit is driven by a flip-flop of the source clock    |
++----------------------------------+----------------------------------------------------------+
+| held bus (SPI)                   | logic is allowed, because the bus is stable before its   |
+|                                  | handshake is seen, and is reported as for resets         |
++----------------------------------+----------------------------------------------------------+
+| reset request, edge-clock stop   | logic is allowed, and the report counts the inputs fed   |
+| and divider reset                | through logic and names their source registers           |
++----------------------------------+----------------------------------------------------------+
+| any input on no documented entry | fails, whatever drives it                                |
++----------------------------------+----------------------------------------------------------+
+
+The check also fails when a documented crossing is not found, when the
+netlist is missing or has no flip-flops, and when it holds a cell type that
+the check does not model. ``make crossings-selftest`` synthesizes the small
+designs of ``tests/cases/cdc_struct`` with one planted fault each (a decoded
+request, a gray code made by logic, a gated clock, an undocumented crossing)
+and fails unless the check names every fault. ``make cdc`` runs the same
+check on the synthesized netlist of the routed run.
+
 The pulse synchronizer ``sync_pulse`` of ``rtl/common/sync.sv`` is not used
 at the top level. No multicycle or false path is set inside any clock
 domain, and the LPF has no BLOCK statement, because nextpnr reads them

@@ -4,14 +4,16 @@ I/O timing budgets
 Every external interface of the engine has a budget here: the period or
 window it must fit, each contribution to it, and the margin that is left.
 nextpnr-ecp5 does not time paths to and from pins against the board, so
-these budgets are worked by hand from three kinds of figure:
+these budgets are worked by hand, and the sign-off timing checks the SPI
+budgets on every route (Management SPI). They are worked from three kinds
+of figure:
 
 * delays of the I/O cells from the Trellis timing database for speed grade 8
   (the ``IOLOGIC`` and ``PIO`` cells), given as the largest of its three
   corner values;
 * routed delays from the nextpnr log of run 7t (seed 7, timing-driven
   placement, router1, netlist of 49f4d52; ``runs/pnr/run7.md``), which change
-  from run to run because nothing constrains these paths;
+  from run to run because place and route does not see these budgets;
 * assumed figures, marked *assumed* in the tables, each with the reason.
   Where the ECP5 and ECP5-5G Family Data Sheet or the ECP5 and ECP5-5G
   High-Speed I/O Interface technical note gives a figure it is cited by
@@ -170,7 +172,68 @@ The master drives MOSI on the falling edge and samples MISO on the rising
 edge, and the engine shifts MOSI in on the rising edge and drives MISO from
 a register clocked on the falling edge. Each direction therefore has half an
 SCK period. A master's duty cycle of 45 % is assumed, so the half period is
-18 ns.
+18 ns. CS_n is bound instead by the specification's 20 ns from CS_n low to
+the first rising SCK edge.
+
+Unlike the other budgets here, these are checked on every routed image.
+``flow/tse.sdc`` gives the SPI ports input and output delays against
+spi_sck that hold the external part of each budget, and OpenSTA times the
+rest from nextpnr's SDF: the routing, the clock-to-output and setup times of
+the registers, and the 0.25 ns that nextpnr charges from the SCK pad cell to
+its DCCA. The setup uncertainty of 0.2 ns on spi_sck (Clock uncertainty,
+below) is charged too. ``make sta`` and ``make pnr-seeds`` therefore fail
+when a route breaks one of these budgets. nextpnr still places and routes
+these paths without seeing the delays, so a new route can move the MISO
+register away from its pin, and only the sign-off will notice.
+
+The delays are set from the figures of the tables below, in these terms:
+
+* spi_sck is defined at the fabric pin of its pad cell, after the input
+  buffer, and the data delays are taken at the fabric pins of their own pad
+  cells. The SDF holds no delay for the LVCMOS33 buffers, nor for the global
+  network beyond the DCCA, so the delays carry both.
+* The SDC keeps spi_sck at 50 % duty. The 2 ns that a 45 % master takes from
+  the half period is added to the MOSI and MISO delays instead. CS_n's figure
+  is given against the rising edge and needs none.
+* A hold value takes the short half period and the late global network
+  where they hurt, and none of the delays that would help it.
+
++----------------------+---------+-------+----------------------------------------------------------+
+| Delay                | Edge    | ns    | Made of                                                  |
++======================+=========+=======+==========================================================+
+| spi_mosi input, max  | falling | 10.00 | 8.0 master to MOSI valid, 1.0 board skew and 2.0 short   |
+|                      |         |       | half period, less 1.0 of earliest global network; the    |
+|                      |         |       | two input buffers cancel                                 |
++----------------------+---------+-------+----------------------------------------------------------+
+| spi_mosi input, min  | falling | −6.97 | less 1.0 SCK flight, 0.97 SCK buffer, 3.0 latest global  |
+|                      |         |       | network and 2.0 short half period, with the master       |
+|                      |         |       | changing MOSI at its falling edge (*assumed*, as no      |
+|                      |         |       | minimum figure is known)                                 |
++----------------------+---------+-------+----------------------------------------------------------+
+| spi_cs_n input, max  | falling | −1.00 | CS_n 20 ns before the rising edge is 0 after the falling |
+|                      |         |       | one, less 1.0 of earliest global network                 |
++----------------------+---------+-------+----------------------------------------------------------+
+| spi_miso output, max | rising  | 15.16 | 1.0 SCK flight, 0.97 SCK buffer, 3.0 latest global       |
+|                      |         |       | network, 2.19 output buffer, 1.0 MISO flight, 5.0        |
+|                      |         |       | master setup and 2.0 short half period                   |
++----------------------+---------+-------+----------------------------------------------------------+
+| spi_miso output, min | rising  | −7.00 | less 5.0 master hold and 2.0 short half period           |
++----------------------+---------+-------+----------------------------------------------------------+
+
+As an example, MISO leaves its register on the falling edge at 20 ns in
+OpenSTA's terms and must be at its pad cell by 40 − 15.16 − 0.2 = 24.64 ns,
+so the SCK network inside the SDF, the clock-to-output and the route to the
+pad cell share 4.64 ns. The master's hold time has no figure anywhere, so the
+5.0 ns is *assumed*, equal to its setup.
+
+CS_n has no hold check. A rising CS_n clears the shift register and bit
+counter, which does no harm at any time, and a falling one is the setup
+check above. The path from CS_n to the MISO enable is not timed either,
+because MISO carries zeros until the status byte, 32 edges after CS_n falls.
+
+``make spi-delays STA_DIR=...`` prints the routed part of every SPI path of
+a timed run, with where the registers sit, and those figures replace run
+7t's in the tables below once a new image is routed.
 
 MOSI and CS_n
 ~~~~~~~~~~~~~
@@ -184,17 +247,25 @@ MOSI and CS_n
 +---------------------------------------------+-------+-----------------------------------------------+
 | Board skew of MOSI against SCK              | −1.0  | *assumed*                                     |
 +---------------------------------------------+-------+-----------------------------------------------+
-| MOSI input buffer, LVCMOS33                 | −0.97 | Trellis, PIO LVCMOS33, PAD to PADDI           |
+| MOSI and SCK input buffers, LVCMOS33        | 0     | Trellis, PIO LVCMOS33, PAD to PADDI, 0.97     |
+|                                             |       | each                                          |
++---------------------------------------------+-------+-----------------------------------------------+
+| Global network beyond the DCCA, earliest    | +1.0  | *assumed*: the SDF gives it no delay          |
++---------------------------------------------+-------+-----------------------------------------------+
+| SCK pad cell to its DCCA                    | +0.25 | nextpnr's SDF, the same on every route        |
++---------------------------------------------+-------+-----------------------------------------------+
+| Setup uncertainty of spi_sck                | −0.2  | *assumed*, Clock uncertainty                  |
 +---------------------------------------------+-------+-----------------------------------------------+
 | Pin to the first SCK register, routed       | −3.78 | run 7t, worst ``<async>`` to ``spi_sck`` path |
 |                                             |       | (CS_n to the reset of a shift flop, setup     |
-|                                             |       | included)                                     |
+|                                             |       | included), which bounds MOSI's path as well   |
 +---------------------------------------------+-------+-----------------------------------------------+
-| SCK input buffer and global clock, earliest | +1.97 | 0.97 Trellis, and 1.0 *assumed* for the       |
-|                                             |       | global network, which nextpnr does not report |
+| Setup margin                                | 6.27  |                                               |
 +---------------------------------------------+-------+-----------------------------------------------+
-| Setup margin                                | 6.2   |                                               |
-+---------------------------------------------+-------+-----------------------------------------------+
+
+CS_n keeps far more, because the specification gives it 20 ns before the
+rising edge where MOSI has 18 − 8 − 1 = 9 ns. With the same routed 3.78 ns
+its margin is 20 + 1.0 + 0.25 − 0.2 − 3.78 = 17.27 ns.
 
 Hold is not at risk, because MOSI changes only at the next falling edge,
 half a period after the sampling edge. CS_n reaches the asynchronous clear
@@ -214,10 +285,12 @@ MISO
 +-------------------------------------------+-------+-----------------------------------------------+
 | SCK input buffer, LVCMOS33                | −0.97 | Trellis, PIO LVCMOS33                         |
 +-------------------------------------------+-------+-----------------------------------------------+
-| Global clock network to the MISO register | −3.0  | *assumed*: nextpnr does not report clock      |
-|                                           |       | insertion, and no data sheet figure was found |
+| SCK pad cell to its DCCA                  | −0.25 | nextpnr's SDF, the same on every route        |
 +-------------------------------------------+-------+-----------------------------------------------+
-| MISO register to the output pin, routed   | −3.45 | run 7t, ``negedge spi_sck`` to ``<async>``    |
+| Global network beyond the DCCA to the     | −3.0  | *assumed*: the SDF gives it no delay, and no  |
+| MISO register                             |       | data sheet figure was found                   |
++-------------------------------------------+-------+-----------------------------------------------+
+| MISO register to its pad cell, routed     | −3.45 | run 7t, ``negedge spi_sck`` to ``<async>``    |
 |                                           |       | (0.40 clock to output, 3.05 routing)          |
 +-------------------------------------------+-------+-----------------------------------------------+
 | Output buffer, LVCMOS33                   | −2.19 | Trellis, PIO LVCMOS33, PADDO to PAD, at the   |
@@ -227,14 +300,17 @@ MISO
 +-------------------------------------------+-------+-----------------------------------------------+
 | Master's input setup                      | −5.0  | *assumed*: a typical controller figure        |
 +-------------------------------------------+-------+-----------------------------------------------+
-| Margin                                    | 1.4   |                                               |
+| Setup uncertainty of spi_sck              | −0.2  | *assumed*, Clock uncertainty                  |
++-------------------------------------------+-------+-----------------------------------------------+
+| Margin                                    | 0.94  |                                               |
 +-------------------------------------------+-------+-----------------------------------------------+
 
 The margin is small because the MISO register sits with the rest of the SPI
 logic, 38 rows from its pin (run 7t places it at X85/Y38 and the pin is at
-X78/Y0), and nothing constrains that route. Moving the register into the
-pin's output flip-flop would take the 3.05 ns of routing out of the budget.
-At 20 MHz the margin grows to 5.9 ns with the same figures.
+X78/Y0). A route of the MISO register that is 0.94 ns longer than run 7t's
+fails the sign-off. Moving the register into the pin's output flip-flop
+would take the 3.05 ns of routing out of the budget. At 20 MHz the margin
+grows to 5.4 ns with the same figures, but the SDC checks 25 MHz.
 
 MISO is enabled from CS_n through one LUT, 2.16 ns routed in run 7t plus
 2.54 ns for the output enable of the LVCMOS33 buffer (Trellis, PADDT to PAD)
@@ -356,6 +432,34 @@ doc/interface.rst), so the pin is high from then on, before the core PLL has
 locked. What the pin does
 before configuration depends on the board's pull-up.
 
+Ports in the sign-off timing
+----------------------------
+
+Only the SPI data ports carry I/O delays. Every other port is a clock source
+or has a budget that is not a clocked path, and the sign-off report lists it
+with the reason below. ``make sta`` fails on any port that has no timed path
+and is neither a clock source nor in this table, and on any unconstrained
+endpoint behind such a port.
+
++----------------------------------------------+------------------------------------------------+
+| Ports                                        | Why they have no I/O delay                     |
++==============================================+================================================+
+| ref_clk, spi_sck, host_rx_clk, line_rx_clk   | clock sources, defined at their pad cells      |
++----------------------------------------------+------------------------------------------------+
+| rst_n                                        | asynchronous to every clock and synchronized   |
+|                                              | in each domain; its budget is a minimum pulse  |
+|                                              | (Reset and interrupt)                          |
++----------------------------------------------+------------------------------------------------+
+| irq_n                                        | a level that no clock at the board takes       |
+|                                              | (Reset and interrupt)                          |
++----------------------------------------------+------------------------------------------------+
+| host_rx_data, host_rx_frame, line_rx_data,   | source-synchronous LVDS, taken by IDDRX2F at a |
+| line_rx_frame                                | trained delay (LVDS receive eye)               |
++----------------------------------------------+------------------------------------------------+
+| host_tx_clk, host_tx_data, host_tx_frame,    | source-synchronous LVDS, sent by ODDRX2F edge- |
+| line_tx_clk, line_tx_data, line_tx_frame     | aligned with its clock (LVDS transmit)         |
++----------------------------------------------+------------------------------------------------+
+
 Clock uncertainty
 -----------------
 
@@ -411,8 +515,9 @@ and on the assumed DELAYF step and drift. The ones that matter most are:
   the receiver retrains only after a lost clock or a reset;
 * the partner's jitter and lane skew, which must come from the transport
   ASIC and the MAC;
-* the global clock insertion delay and the MISO route, for the 1.4 ns of
-  SPI margin;
+* the global clock insertion beyond the DCCA (1.0 ns earliest and 3.0 ns
+  latest) and the master's figures (MOSI valid after its falling edge, and
+  its setup and hold for MISO), for the 0.94 ns of MISO margin;
 * the PLL's VCO range, input jitter limit and output duty cycle, from the
   data sheet's sysCLOCK PLL timing;
 * the PLL output jitter and the skew of the primary and edge clock

@@ -128,9 +128,10 @@ def main():
                     or (".u_decode." in instance and not LINK_DECODER.match(instance))
                     or "secded" in cell.get("attributes", {}).get("src", "")):
                 kinds.add("secded")
-        # path points alternate driver pin, sink pin; a sink follows its driver
+        # Path points alternate driver pin, sink pin; a sink follows its driver. A port's own
+        # point has no net, and its link to the pad cell is not routed.
         for driver, sink in zip(path, path[1:]):
-            if driver["net"] != sink["net"] or driver["instance"] == sink["instance"]:
+            if "net" not in driver or driver["net"] != sink.get("net") or driver["instance"] == sink["instance"]:
                 continue
             bit = int(driver["net"][1:]) if re.fullmatch(r"n\d+", driver["net"]) else None
             key = (clock, driver["pin"])

@@ -4,7 +4,9 @@
 Passes when every clock of the design is reported in every run and, on the committed seed and on
 at least one of the others, every clock meets setup and hold in flow/sta.sh's report
 (STA_PREFIX_SEED/report.txt, OpenSTA with the SDC's clock uncertainty) and setup in nextpnr's log
-(RUNDIR/pnr_SEED.log, without uncertainty), which is shown beside it."""
+(RUNDIR/pnr_SEED.log, without uncertainty), which is shown beside it. The report's verdict also
+takes in the ports: every SPI port path timed against the SDC's I/O delays with no negative
+slack, and every other port a clock or listed as untimed."""
 import os
 import re
 import sys
@@ -33,18 +35,21 @@ def clocks_of(log):
 
 
 def sta_of(prefix, seed):
-    """{SDC clock: (setup WNS, setup failing, hold WNS, hold failing, MHz)} and the verdict of
-    flow/sta_report.py's table, or None when the run has no report."""
+    """{SDC clock: (setup WNS, setup failing, hold WNS, hold failing, MHz)}, the worst port
+    slacks and the verdict of flow/sta_report.py's report, or None when the run has no report."""
     path = "%s_%s/report.txt" % (prefix, seed)
     if not os.path.exists(path):
         return None
     text = open(path).read()
     rows = re.findall(r"^(\S+) +[0-9.]+ +[0-9.]+ / [0-9.]+ +(-?[0-9.]+) +(\d+) +(-?[0-9.]+) +(\d+) +(\S+) ", text, re.M)
     verdict = re.search(r"^STA (PASS|FAIL)", text, re.M)
-    if not rows or not verdict:
+    ports = re.search(r"^Timed ports: (?:worst setup (-?[0-9.]+) ns \(\S+\), worst hold (-?[0-9.]+|-) ns|none$)",
+                      text, re.M)
+    if not rows or not verdict or not ports:
         raise SystemExit("unparsed STA report %s" % path)
     table = {name: (float(ws), int(fs), float(wh), int(fh), mhz) for name, ws, fs, wh, fh, mhz in rows}
-    return table, verdict.group(1) == "PASS"
+    port_slack = "%s / %s ns" % ports.group(1, 2) if ports.group(1) else "none"
+    return table, port_slack, verdict.group(1) == "PASS"
 
 
 def main():
@@ -54,8 +59,8 @@ def main():
     met = {}
     print("Each cell: OpenSTA MHz with the uncertainty (nextpnr MHz without it) against the target.")
     print()
-    print("| Seed | " + " | ".join(CLOCKS) + " | worst hold | STA |")
-    print("|---" * (len(CLOCKS) + 3) + "|")
+    print("| Seed | " + " | ".join(CLOCKS) + " | worst hold | ports, setup / hold | STA |")
+    print("|---" * (len(CLOCKS) + 4) + "|")
     for seed in [committed] + others:
         log = os.path.join(run, "pnr_%s.log" % seed)
         if not os.path.exists(log):
@@ -72,7 +77,7 @@ def main():
             print("| %s | no OpenSTA report |" % seed)
             met[seed] = False
             continue
-        table, sta_pass = sta
+        table, port_slack, sta_pass = sta
         cells = []
         good = sta_pass
         for label, (net, sdc_name) in CLOCKS.items():
@@ -87,6 +92,7 @@ def main():
             good &= clock_met
         worst_hold = min(row[2] for row in table.values())
         cells.append("%.3f ns" % worst_hold)
+        cells.append(port_slack)
         cells.append("PASS" if sta_pass else "FAIL")
         met[seed] = good
         print("| %s | %s |" % (seed, " | ".join(cells)))

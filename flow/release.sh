@@ -52,6 +52,8 @@ stream_w64() {
   for seed in $seeds; do
     step "census-w64-$seed" make census BUILD="$build" WINDOW=64 SEED=$seed STA_DIR="$build/sta/w64_$seed"
     step "cdc-w64-$seed" make cdc BUILD="$build" WINDOW=64 SEED=$seed STA_DIR="$build/sta/w64_$seed"
+    # the routed SPI figures for the budget, in the step's log
+    step "spi-delays-w64-$seed" make spi-delays BUILD="$build" STA_DIR="$build/sta/w64_$seed"
   done
   step bitstream-w64 ecppack --compress "$build/synth/w64/tse_top_$committed.config" "$build/synth/w64/tse_top_$committed.bit"
   # the image against release 1.0's committed identity, and the check against a planted change
@@ -75,6 +77,7 @@ stream_w128() {
   for seed in $seeds_w128; do
     step "census-w128-$seed" make census BUILD="$b" WINDOW=128 SEED=$seed STA_DIR="$b/sta/w128_$seed"
     step "cdc-w128-$seed" make cdc BUILD="$b" WINDOW=128 SEED=$seed STA_DIR="$b/sta/w128_$seed"
+    step "spi-delays-w128-$seed" make spi-delays BUILD="$b" STA_DIR="$b/sta/w128_$seed"
     # same pins, I/O settings and clocks as the shipping release, on every seed
     step "identity-pins-w128-$seed" make identity-pins BUILD="$b" WINDOW=128 SEED=$seed IDENTITY="$b/identity/w128_$seed"
   done
@@ -115,13 +118,13 @@ stream_sim() {
 shipping_steps() {
   steps="$steps ci model sta-selftest pnr-w64 fourstate-image bitstream-w64 identity-w64 identity-check-w64 identity-selftest ooc coverage gatesim fourstate signoff-scenarios rates"
   for seed in $seeds; do
-    steps="$steps census-w64-$seed cdc-w64-$seed"
+    steps="$steps census-w64-$seed cdc-w64-$seed spi-delays-w64-$seed"
   done
 }
 upgrade_steps() {
   steps="$steps pnr-w128 bitstream-w128 test-top-w128 signoff-scenarios-w128 rates-w128"
   for seed in $seeds_w128; do
-    steps="$steps census-w128-$seed cdc-w128-$seed identity-pins-w128-$seed"
+    steps="$steps census-w128-$seed cdc-w128-$seed spi-delays-w128-$seed identity-pins-w128-$seed"
   done
 }
 steps=""

@@ -32,6 +32,28 @@ if {[llength $iologic] > 0} {
   report_checks -path_delay min_max -from $iologic -format end -digits 3
 }
 
+# worst setup and hold slack of the paths from each input and to each output, "-" where none is timed
+puts "== ports"
+proc port_slack {side port delay} {
+  set worst "-"
+  foreach path_end [find_timing_paths $side $port -path_delay $delay] {
+    set slack [get_property $path_end slack]
+    if {$worst == "-" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst == "-"} {
+    return $worst
+  }
+  return [format %.3f $worst]
+}
+foreach port [all_inputs] {
+  puts "port [get_full_name $port] in [port_slack -from $port max] [port_slack -from $port min]"
+}
+foreach port [all_outputs] {
+  puts "port [get_full_name $port] out [port_slack -to $port max] [port_slack -to $port min]"
+}
+
 report_checks -path_delay max -group_path_count 1 -format end -digits 3 > $dir/worst_setup.txt
 report_checks -path_delay min -group_path_count 1 -format end -digits 3 > $dir/worst_hold.txt
 report_checks -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \

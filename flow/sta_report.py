@@ -28,6 +28,19 @@ NEXTPNR_CLOCKS = {
 # of the I/O gearing, where nextpnr's SDF has no check
 NO_ENDPOINTS = {"host_rx_clk", "line_rx_clk", "host_tx_eclk", "line_tx_eclk"}
 
+# Ports that carry no I/O delay on purpose, by name without the bit index. Every
+# other port that is not a clock source must have a timed path.
+LVDS_RX = "source-synchronous LVDS, taken by IDDRX2F on its forwarded clock at a trained delay"
+LVDS_TX = "source-synchronous LVDS, sent by ODDRX2F edge-aligned with its forwarded clock"
+UNTIMED_PORTS = {
+    "rst_n": "board reset, asynchronous to every clock and synchronized in each domain",
+    "irq_n": "a level held until the host clears it over SPI, taken by no clock at the board",
+    "host_rx_data": LVDS_RX, "host_rx_frame": LVDS_RX,
+    "line_rx_data": LVDS_RX, "line_rx_frame": LVDS_RX,
+    "host_tx_clk": LVDS_TX, "host_tx_data": LVDS_TX, "host_tx_frame": LVDS_TX,
+    "line_tx_clk": LVDS_TX, "line_tx_data": LVDS_TX, "line_tx_frame": LVDS_TX,
+}
+
 problems = []
 
 
@@ -60,6 +73,15 @@ def sdc_clocks(path):
         if m:
             clocks[m.group(1)] = clocks[m.group(2)] * int(m.group(3))
     return clocks
+
+
+def sdc_ports(path):
+    """Ports that source a clock, and ports whose hold is false-pathed."""
+    text = open(path).read().replace("\\\n", " ")
+    clock_ports = set(re.findall(r"create_clock .*\[get_pins \{(\S+)\$tr_io/O\}\]", text))
+    clock_ports |= set(re.findall(r"create_clock .*\[get_ports \{?([^}\]\s]+)\}?\]", text))
+    no_hold = set(re.findall(r"^set_false_path -hold -from \[get_ports \{?([^}\]\s]+)\}?\]$", text, re.M))
+    return clock_ports, no_hold
 
 
 def sdc_uncertainty(path, clocks):
@@ -123,9 +145,11 @@ def full_paths(lines):
 
 
 def classify_unconstrained(out, routed_path, pins):
-    """Sort unconstrained endpoints by what drives them. A register in the
-    fan-in of one means that a clock or a check is missing."""
-    cells = json.load(open(routed_path))["modules"]["top"]["cells"]
+    """Sort unconstrained endpoints by what drives them, and name the ports
+    among them and in their fan-in. A register in the fan-in of one means that
+    a clock or a check is missing."""
+    module = json.load(open(routed_path))["modules"]["top"]
+    cells = module["cells"]
     arcs = json.load(open(out + "/arcs.json"))
     variant = dict(line.split("\t")[:3:2] for line in open(out + "/cells.tsv"))
     driver = {}
@@ -133,10 +157,16 @@ def classify_unconstrained(out, routed_path, pins):
         for pin, bits in cell["connections"].items():
             if cell["port_directions"].get(pin) == "output" and bits and isinstance(bits[0], int):
                 driver[bits[0]] = (name, pin)
+    port_of_bit = {}
+    for port, info in module["ports"].items():
+        for index, bit in enumerate(info["bits"]):
+            port_of_bit[bit] = port if len(info["bits"]) == 1 else "%s[%d]" % (port, index)
     kinds = Counter()
+    ports = set()
     for endpoint in pins:
         if "/" not in endpoint:
             kinds["output port"] += 1
+            ports.add(endpoint)
             continue
         name, pin = endpoint.rsplit("/", 1)
         if name not in cells:
@@ -150,6 +180,8 @@ def classify_unconstrained(out, routed_path, pins):
                 continue
             if bits[0] not in driver:
                 kind = "input port" if kind == "constant" else kind
+                if bits[0] in port_of_bit:
+                    ports.add(port_of_bit[bits[0]])
                 continue
             source, out_pin = driver[bits[0]]
             if (source, out_pin) in seen:
@@ -166,7 +198,76 @@ def classify_unconstrained(out, routed_path, pins):
         if kind == "register":
             fail("unconstrained endpoint %s is driven by a register" % endpoint)
         kinds[kind] += 1
-    return kinds
+    return kinds, ports
+
+
+def port_lines(lines):
+    """{port: (direction, setup slack, hold slack)} from the ports section, None where untimed."""
+    ports = {}
+    for line in lines:
+        if not line.strip():
+            continue
+        m = re.match(r"port (\S+) (in|out) (-?[0-9.]+|-) (-?[0-9.]+|-)$", line)
+        if not m:
+            fail("unparsed port line: " + line.strip())
+            continue
+        slack = [None if value == "-" else float(value) for value in m.group(3, 4)]
+        ports[m.group(1)] = (m.group(2), slack[0], slack[1])
+    return ports
+
+
+def untimed_reason(port):
+    return UNTIMED_PORTS.get(re.sub(r"\[\d+\]$", "", port))
+
+
+def check_ports(ports, clock_ports, no_hold, routed_path):
+    """Report lines for the ports. Every port sources a clock, is listed in
+    UNTIMED_PORTS or has timed paths with no negative slack."""
+    if not ports:
+        fail("OpenSTA listed no ports")
+    if routed_path:
+        expected = set()
+        for port, info in json.load(open(routed_path))["modules"]["top"]["ports"].items():
+            bits = info["bits"]
+            expected |= {port} if len(bits) == 1 else {"%s[%d]" % (port, i) for i in range(len(bits))}
+        for port in sorted(expected - set(ports)):
+            fail("port %s of the netlist is missing from the ports section" % port)
+    lines = ["Ports with timed paths, worst slack (the SDC's I/O delays):",
+             "  Port              Dir   Setup     Hold"]
+    timed_setup, timed_hold = [], []
+    untimed = {}
+    for port, (direction, setup, hold) in sorted(ports.items()):
+        if port in clock_ports:
+            untimed.setdefault("clock source", []).append(port)
+            continue
+        reason = untimed_reason(port)
+        if reason and setup is None and hold is None:
+            untimed.setdefault(reason, []).append(port)
+            continue
+        if setup is None:
+            fail("port %s has no timed path and is not listed as untimed" % port)
+        elif setup < 0:
+            fail("port %s setup slack %.3f ns" % (port, setup))
+        if hold is None and port not in no_hold and setup is not None:
+            fail("port %s has no hold check and no hold false path" % port)
+        elif hold is not None and hold < 0:
+            fail("port %s hold slack %.3f ns" % (port, hold))
+        if setup is not None:
+            timed_setup.append((setup, port))
+        if hold is not None:
+            timed_hold.append((hold, port))
+        lines.append("  %-16s  %-4s  %7s  %7s" % (
+            port, direction, "-" if setup is None else "%.3f" % setup, "-" if hold is None else "%.3f" % hold))
+    for reason, names in sorted(untimed.items()):
+        lines.append("Untimed, %s: %s" % (reason, ", ".join(names)))
+    if timed_setup:
+        setup, setup_port = min(timed_setup)
+        hold, hold_port = min(timed_hold) if timed_hold else (None, "-")
+        lines.append("Timed ports: worst setup %.3f ns (%s), worst hold %s ns (%s)" % (
+            setup, setup_port, "-" if hold is None else "%.3f" % hold, hold_port))
+    else:
+        lines.append("Timed ports: none")
+    return lines
 
 
 def main():
@@ -178,7 +279,7 @@ def main():
         sys.exit("sta_report: %s" % error)
     parts = sections(text)
     for needed in ("setup check", "unconstrained", "min period", "worst setup",
-                   "worst hold", "I/O registers", "done"):
+                   "worst hold", "I/O registers", "ports", "done"):
         if needed not in parts:
             fail("OpenSTA log has no section '%s'" % needed)
     for line in parts.get("load", []):
@@ -273,10 +374,16 @@ def main():
         lines.append("")
         if not io_lines:
             fail("no IOLOGIC path was timed")
+    clock_ports, no_hold = sdc_ports(sdc)
+    lines.extend(check_ports(port_lines(parts.get("ports", [])), clock_ports, no_hold, routed_path))
+    lines.append("")
     if routed_path:
-        kinds = classify_unconstrained(out, routed_path, unconstrained_pins)
+        kinds, ports = classify_unconstrained(out, routed_path, unconstrained_pins)
         lines.append("Unconstrained endpoints: %d (%s)" % (
             unconstrained, ", ".join("%s %d" % item for item in sorted(kinds.items()))))
+        for port in sorted(ports):
+            if port not in clock_ports and not untimed_reason(port):
+                fail("unconstrained endpoints at or behind port %s, which is not listed as untimed" % port)
     else:
         lines.append("Unconstrained endpoints: %d, not classified" % unconstrained)
     if hold_misses:

@@ -40,3 +40,22 @@ set_clock_groups -asynchronous \
   -group {ref_clk} -group {spi_sck} -group {core_clk} \
   -group {host_rx_clk host_rx_sclk} -group {line_rx_clk line_rx_sclk} \
   -group {host_tx_eclk host_tx_sclk} -group {line_tx_eclk line_tx_sclk}
+
+# Management SPI, mode 0. The master launches MOSI and CS_n on its falling edge
+# and we take them on the rising edge. MISO leaves our falling-edge register and
+# the master takes it on its rising edge. Each delay is taken at the pad cell's
+# fabric pin against spi_sck after its input buffer, so it carries the master, the
+# board, both LVCMOS33 buffers and the part of the global network beyond its DCCA,
+# none of which nextpnr's SDF holds (I/O timing budgets, Management SPI).
+set_input_delay -clock spi_sck -clock_fall -max 10.000 [get_ports spi_mosi]
+set_input_delay -clock spi_sck -clock_fall -min -6.970 [get_ports spi_mosi]
+set_input_delay -clock spi_sck -clock_fall -max -1.000 [get_ports spi_cs_n]
+set_output_delay -clock spi_sck -max 15.160 [get_ports spi_miso]
+set_output_delay -clock spi_sck -min -7.000 [get_ports spi_miso]
+
+# A rising CS_n clears the shifter, which is harmless at any time, and a falling one
+# comes at least 20 ns before the first rising edge, which the setup check holds.
+# CS_n therefore has no hold check. Its path to the MISO enable is never sampled,
+# because MISO carries zeros until the status byte, 32 edges after CS_n falls.
+set_false_path -hold -from [get_ports spi_cs_n]
+set_false_path -from [get_ports spi_cs_n] -to [get_ports spi_miso]

@@ -47,10 +47,11 @@ It runs side by side the lint of the whole design, the reference model's
 tests, the unit tests, the top-level scenarios, four of them again at
 `WINDOW=128` (replay, ecc_state, reset_core and split_sender, with a
 testbench build of their own in `tb_w128`), synthesis of the whole design with `synth_ecp5`,
-the reset-structure, pin-plan, pin-table and packing checks, the shipping
-image, upgrade and fallback in turn, the planted faults of
-`tests/mutation/table.tsv` and a self-test of the closing count, then prints
-one count. At 7ad811f it took 15 minutes on a clean clone of the 15-core build
+the reset-structure, pin-plan, pin-table and packing checks, the
+crossing-structure check of the synthesized netlist (`make crossings`) and
+its planted faults (`make crossings-selftest`), the shipping image, upgrade
+and fallback in turn, the planted faults of `tests/mutation/table.tsv` and a
+self-test of the closing count, then prints one count. At 7ad811f it took 15 minutes on a clean clone of the 15-core build
 machine with little else running. At efe8d4b it took 19 minutes on a clean
 clone and 19 minutes inside the release run of 6f0c84d, each beside four
 place-and-route runs and other simulations, which is just within the
@@ -92,9 +93,10 @@ Full-size runs are separate targets:
 | `make model` | the Murphi models, and their broken variants, which must fail |
 | `make ooc` | out-of-context timing of the critical units |
 | `make pnr` | full-device place and route of the committed seed (3) with the real LPF and the image's own floorplan (`flow/floorplan_w64.py` or `flow/floorplan_w128.py`; block RAMs pinned, each link's 150 MHz logic in a region nine columns wide beside its bank with the core's flip-flops kept out), timing-driven placement and router1, stopped if its log stays still for `STALL_LIMIT` seconds (2,700) or runs longer than `TIME_LIMIT` seconds (`SEED`, `WINDOW=128`, `PLACER`, `ROUTER=router2` with `ROUTER2_WEIGHTS=default`, `ROUTER2_ESTIMATE` and `ROUTER2_BB_MARGIN`, `TMG_RIPUP=1` for router1's timing-driven rip-up, `THREADS`, `FLOORPLAN=none`, `SCLK_REGIONS=0` for no regions, `SCLK_REGION_COLUMNS` for their width, `TIMING_DRIVEN=0` for wire-length placement, and `HEATMAP` for router2's congestion maps choose otherwise) |
-| `make pnr-seeds` | the committed seed (3) and seeds 1, 2 and 4 side by side, then OpenSTA setup and hold on each with the clock uncertainty of `flow/tse.sdc`; fails unless every clock meets setup and hold in OpenSTA (and setup in nextpnr's own report) on the committed seed and on one of the others (`flow/check_seeds.py`) |
-| `make sta`, `make census`, `make cdc` | for one routed run (`ROUTED`, `SEED`): setup and hold of every clock in OpenSTA from nextpnr's SDF, the failing endpoints counted by unit and cause, and every clock crossing against its bound in the routed delays |
-| `make sta-selftest` | the timing check on a small routed probe, which must fail hold with a planted short path and setup with planted uncertainty |
+| `make pnr-seeds` | the committed seed (3) and seeds 1, 2 and 4 side by side, then OpenSTA setup and hold on each with the clock uncertainty of `flow/tse.sdc`; fails unless every clock meets setup and hold in OpenSTA (and setup in nextpnr's own report) and the OpenSTA report passes, its port check included, on the committed seed and on one of the others (`flow/check_seeds.py`) |
+| `make sta`, `make census`, `make cdc` | for one routed run (`ROUTED`, `SEED`): setup and hold of every clock in OpenSTA from nextpnr's SDF, with the SPI ports timed against the I/O delays of `flow/tse.sdc` and every other port a clock source or listed as untimed with its reason (`flow/sta_report.py`), the failing endpoints counted by unit and cause, and every clock crossing against its bound in the routed delays, with the crossing structure of the synthesized netlist that the run placed |
+| `make sta-selftest` | the timing check on two small routed probes: the hold probe must fail hold with a planted short path and setup with planted uncertainty; the SPI probe (the engine's `spi_port` on its own pins, with the SPI section of `flow/tse.sdc`) must pass, and fail with the MISO output delay or the MOSI input delay raised 0.1 ns past its slack, and with the MISO output delay dropped |
+| `make spi-delays` | the routed part of each SPI port path of a timed run (`STA_DIR`): MISO clock to pad cell, MOSI and CS_n pad cell to register with setup and hold, the CS_n to MISO enable route and where the registers sit, for the SPI budget in `doc/io_timing.rst` |
 | `make identity`, `make identity-check`, `make identity-selftest` | the netlist and bitstream digests and the I/O and clock census of a routed image (`ROUTED`, `SEED`), compared with `release/shipping-1.0`; the self-test plants a changed I/O standard, which the check must name |
 | `make signoff-scenarios` | the longer top-level scenarios (every register read back, overflow, a transmit reset with an access right after it, the core reset swept over a minimum and a 256-byte frame) |
 | `make rates` | full-rate runs in Verilator, results in `runs/rates/results.md` |
@@ -482,8 +484,15 @@ and each failing test in `tests/known_misses.txt`.
    the first core clock edge. The PLLs carry no charge-pump or loop-filter
    attributes, so the tools' defaults apply.
 23. **SPI read timing has little margin.** The MISO register is placed 38
-    rows from its pin; at 25 MHz the MISO budget keeps 1.4 ns with an assumed
-    3 ns global clock insertion and 5 ns master setup (doc/io_timing.rst).
+    rows from its pin in run 7t; at 25 MHz the MISO budget keeps 0.94 ns with
+    an assumed 3 ns of global clock network beyond the DCCA, 5 ns master setup
+    and the 0.2 ns of setup uncertainty on spi_sck (doc/io_timing.rst). The
+    sign-off timing now checks the SPI ports against input and output delays
+    in `flow/tse.sdc`, so a longer MISO route fails `make sta` and
+    `make pnr-seeds`, but place and route does not see those delays. The check
+    has run on the SPI probe of `make sta-selftest` only: no routed image has
+    been timed with it yet, and the budget's routed figures are still run
+    7t's until `make spi-delays` is run on a new route.
 24. **Counter stalls below 256 bytes.** With the stall rule a counter fetch
     takes 7 cycles and a replay check 9, against 8 and 11 cycles for the
     smallest frames; minimum-size frames stay correct and counted, as the
