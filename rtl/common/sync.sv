@@ -59,6 +59,34 @@ module reset_sync #(
 
 endmodule
 
+// Reset from active-low levels that have no clock (a pin, a PLL lock). Each
+// level has its own two flops, and the reset is their merge, so no logic sits
+// in front of a synchronizer.
+module reset_sync_n #(
+  parameter int INPUTS = 1
+) (
+  input  logic              clk,
+  input  logic [INPUTS-1:0] run,
+  output logic              rst
+);
+
+  // starts asserted from configuration, since there is no earlier reset
+  /* verilator lint_off PROCASSINIT */
+  (* keep *) logic [INPUTS-1:0] first = '0;
+  (* keep *) logic [INPUTS-1:0] second = '0;
+  (* keep *) logic              merged = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    first  <= run;
+    second <= first;
+    merged <= !(&second);
+  end
+
+  assign rst = merged;
+
+endmodule
+
 // Pulse in one domain, pulse in the other; pulses must be at least
 // three destination cycles apart
 module sync_pulse (

@@ -46,7 +46,7 @@ module tse_clocks (
   );
 
   // resets
-  reset_sync u_ref_reset  (.clk(ref_clk),  .rst_in(!rst_n),              .rst(ref_rst));
-  reset_sync u_core_reset (.clk(core_clk), .rst_in(!rst_n || !core_lock), .rst(core_rst));
+  reset_sync_n #(.INPUTS(1)) u_ref_reset  (.clk(ref_clk),  .run(rst_n),              .rst(ref_rst));
+  reset_sync_n #(.INPUTS(2)) u_core_reset (.clk(core_clk), .run({rst_n, core_lock}), .rst(core_rst));
 
 endmodule
