@@ -167,6 +167,21 @@ with open(os.environ.get("FLOORPLAN_OUT", "/dev/stdout"), "w") as out:
 # such groups. Keeping the core's carry chains and PFUMX pairs out of the regions as well
 # stalled that legaliser on all eight placements tried, and SCLK_REGION_LUTS=0, which keeps
 # every core LUT out, on both.
+# The MISO register sits beside its pin (A14, column 78 of the top edge) and its CS_n clear
+# (B13). Placed freely it landed 38 rows away, and that route alone took most of the SPI read
+# budget at 25 MHz (I/O timing budgets, Management SPI).
+PIN_REGISTERS = {"u_spi.miso_q_TRELLIS_FF_Q": (75, 1, 81, 3)}
+
+
+def pin_registers():
+    for name, (x0, y0, x1, y1) in PIN_REGISTERS.items():
+        if name not in dict(ctx.cells):
+            raise RuntimeError("floorplan: pin register %s not in the netlist" % name)
+        ctx.createRectangularRegion("pin_" + name, x0, y0, x1, y1)
+        ctx.constrainCellToRegion(name, "pin_" + name)
+    print("floorplan: %d pin registers beside their pins" % len(PIN_REGISTERS))
+
+
 def sclk_regions():
     width = int(os.environ.get("SCLK_REGION_COLUMNS", "9"))
     REGIONS = {"host": (2, 40, 1 + width, 93), "line": (125 - width, 40, 124, 93)}
@@ -216,7 +231,7 @@ def sclk_regions():
 
     kept_out = 0
     for name, cell in ctx.cells:
-        if name in members:
+        if name in members or name in PIN_REGISTERS:
             continue
         lut_ram = cell.type == "TRELLIS_COMB" and connected(cell, "WRE")
         core_lut = cell.type == "TRELLIS_COMB" and os.environ.get("SCLK_REGION_LUTS", "1") == "0"
@@ -229,3 +244,4 @@ def sclk_regions():
 
 if os.environ.get("SCLK_REGIONS", "1") == "1":
     sclk_regions()
+pin_registers()
