@@ -226,10 +226,13 @@ so the SCK network inside the SDF, the clock-to-output and the route to the
 pad cell share 4.64 ns. The master's hold time has no figure anywhere, so the
 5.0 ns is *assumed*, equal to its setup.
 
-CS_n has no hold check. A rising CS_n clears the shift register and bit
-counter, which does no harm at any time, and a falling one is the setup
-check above. The path from CS_n to the MISO enable is not timed either,
-because MISO carries zeros until the status byte, 32 edges after CS_n falls.
+CS_n is the asynchronous clear of the SPI registers, MISO's among them, and
+it has no hold check. Its rise may meet any SCK edge, because the clear holds
+the registers while CS_n is high. Its fall comes with SCK low and at least
+20 ns before the next rising edge, which the setup check holds and which the
+testbench's SPI master checks at the pins in every scenario. Its path
+through one LUT to the MISO enable is timed, since the enable must be on by
+the master's first sample.
 
 ``make spi-delays STA_DIR=...`` prints the routed part of every SPI path of
 a timed run, with where the registers sit, and those figures replace run

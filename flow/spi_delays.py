@@ -47,10 +47,8 @@ def main():
     ]
     for port, direction in PORTS:
         side = "-to" if direction == "out" else "-from"
-        script.append("report_checks %s [get_ports %s] -path_delay min_max -format json > %s/%s.json"
+        script.append("report_checks %s [get_ports %s] -path_delay min_max -group_path_count 100 -endpoint_path_count 1 -format json > %s/%s.json"
                       % (side, port, work, port))
-    # the enable is false-pathed in the SDC; we lift that here only to measure it
-    script.append("unset_path_exceptions -from [get_ports spi_cs_n] -to [get_ports spi_miso]")
     script.append("report_checks -from [get_ports spi_cs_n] -to [get_ports spi_miso] -path_delay max "
                   "-format json > %s/enable.json" % work)
     with open(os.path.join(work, "delays.tcl"), "w") as f:
@@ -78,7 +76,9 @@ def main():
     for port, direction in PORTS:
         checks = json.load(open(os.path.join(work, port + ".json")))["checks"]
         for bound in ("max", "min"):
-            found = [c for c in checks if c["path_type"] == bound]
+            # register paths only; the CS_n to MISO enable path is printed below
+            register_side = "source_clock_path" if direction == "out" else "target_clock_path"
+            found = [c for c in checks if c["path_type"] == bound and register_side in c]
             if not found:
                 if (port, bound) in delays:
                     missing.append("%s %s" % (port, bound))

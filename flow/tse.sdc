@@ -53,9 +53,9 @@ set_input_delay -clock spi_sck -clock_fall -max -1.000 [get_ports spi_cs_n]
 set_output_delay -clock spi_sck -max 15.160 [get_ports spi_miso]
 set_output_delay -clock spi_sck -min -7.000 [get_ports spi_miso]
 
-# A rising CS_n clears the shifter, which is harmless at any time, and a falling one
-# comes at least 20 ns before the first rising edge, which the setup check holds.
-# CS_n therefore has no hold check. Its path to the MISO enable is never sampled,
-# because MISO carries zeros until the status byte, 32 edges after CS_n falls.
+# CS_n is the asynchronous clear of the SPI registers. Its rise may meet any SCK
+# edge, because the clear holds them while CS_n is high, and its fall comes with
+# SCK low and 20 ns before the next rising edge, which the setup check above and
+# the pin check of the testbench's SPI master (tb/spi_master.sv) hold. CS_n
+# therefore has no hold check.
 set_false_path -hold -from [get_ports spi_cs_n]
-set_false_path -from [get_ports spi_cs_n] -to [get_ports spi_miso]

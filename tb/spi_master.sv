@@ -23,7 +23,29 @@ module spi_master (
     sck = 1'b0;
     cs_n = 1'b1;
     mosi = 1'b0;
+    // a shorter lead, only to see the pin check below fail
+    void'($value$plusargs("spi_lead_ps=%f", lead_ps));
   end
+
+  // Pin timing that the CS_n hold exception of flow/tse.sdc rests on: SCK is
+  // low when CS_n falls and rises no sooner than 20 ns later, so the release
+  // of the asynchronous clear never meets an SCK edge.
+  realtime select_time;
+
+  function automatic void pin_fail(string what);
+    string scenario;
+    if (!$value$plusargs("scenario=%s", scenario)) scenario = "spi";
+    $display("FAIL %s: SPI pin timing: %s at %0t", scenario, what, $realtime);
+    $fatal(1, "SPI pin timing");
+  endfunction
+
+  always @(negedge cs_n) begin
+    select_time = $realtime;
+    if (sck !== 1'b0) pin_fail("SCK high when CS_n fell");
+  end
+
+  always @(posedge sck)
+    if (cs_n === 1'b0 && $realtime - select_time < 20000.0) pin_fail("SCK rose under 20 ns after CS_n fell");
 
   // Shifts bits out MSB first and samples MISO on each rising edge.
   task automatic transfer(input logic [71:0] out_bits, input int count, output logic [71:0] in_bits);
