@@ -174,8 +174,11 @@ PIN_REGISTERS = {"u_spi.miso_q_TRELLIS_FF_Q": (75, 1, 81, 3)}
 
 
 def pin_registers():
+    names = set()
+    for name, cell in ctx.cells:
+        names.add(name)
     for name, (x0, y0, x1, y1) in PIN_REGISTERS.items():
-        if name not in dict(ctx.cells):
+        if name not in names:
             raise RuntimeError("floorplan: pin register %s not in the netlist" % name)
         ctx.createRectangularRegion("pin_" + name, x0, y0, x1, y1)
         ctx.constrainCellToRegion(name, "pin_" + name)
