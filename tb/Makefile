@@ -24,7 +24,9 @@ TB_SOURCES := $(TB)/link_partner.sv $(TB)/spi_master.sv $(TB)/tb_harness.sv $(TB
 TB_INCLUDES := $(wildcard $(TB)/*.svh)
 BINARY := $(BUILD)/obj/Vtb_top
 
-VFLAGS := --binary --timing -O2 --timescale 1ps/1fs -Wno-fatal -Wno-lint -Wno-style \
+# --assert keeps the unique and priority case checks and the immediate assertions on, which
+# Verilator 5.046 does by default; a failed one stops the run before its verdict line
+VFLAGS := --binary --timing --assert -O2 --timescale 1ps/1fs -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_top -GWINDOW=$(WINDOW) -I$(TB) -I$(MODEL_INC) -I$(ROOT)/rtl/common \
   $(addprefix +define+,$(DEFINES)) -CFLAGS "-O2" -MAKEFLAGS "-f $(TB)/obj_flags.mk" -j $(JOBS)
 

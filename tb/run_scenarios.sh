@@ -11,7 +11,8 @@ if [ ${#scenarios[@]} -eq 0 ]; then
   scenarios=(smoke seal_sizes open_sizes bit_flips replay key_roll min_frames classify xoff
              reset_core reset_tx reset_rx lost_clock spi_timing sender_id oversize
              reset_core_alone reset_board reset_spi lost_clock_sealed ecc_state ecc_buffers counters
-             min_back_to_back read_lag staging table_reload split_sender)
+             min_back_to_back read_lag staging table_reload split_sender
+             open_total_length seal_total_length open_total_length_rule open_runt)
 elif [ "${scenarios[*]}" = signoff ]; then
   # longer scenarios, run by make signoff-scenarios outside CI; the core reset sweeps take a few minutes each
   scenarios=(reset_tx_access overflow registers reset_sweep_min reset_sweep_256)
@@ -39,7 +40,10 @@ run_one() {
   elif [ $status -eq 124 ]; then
     echo "FAIL $name (no verdict within ${limit} s)"
   elif ! grep -q "^FAIL $name" "$log"; then
-    echo "FAIL $name (exit status $status, no verdict line)"
+    # a failed assertion (a unique case matching twice, $fatal) stops the simulator before its verdict
+    local stopped
+    stopped=$(grep -m1 -o -E '%(Error|Fatal): .*' "$log")
+    echo "FAIL $name (exit status $status, no verdict line${stopped:+: $stopped})"
   else
     echo "$(grep -m1 "^FAIL $name" "$log")"
   fi

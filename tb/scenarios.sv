@@ -700,6 +700,7 @@ module tb_top;
   `include "scenarios_review.svh"
   `include "scenarios_upgrade.svh"
   `include "scenarios_images.svh"
+  `include "scenarios_open.svh"
 
   // ------------------------------------------------------------------
   // selection and verdict
@@ -743,6 +744,10 @@ module tb_top;
       "table_reload":      table_reload();
       "split_sender":      split_sender();
       "images":            images();
+      "open_total_length": open_total_length();
+      "seal_total_length": seal_total_length();
+      "open_total_length_rule": open_total_length_rule();
+      "open_runt":         open_runt();
       "rate_256":     rate_256();
       "rate_4k":      rate_4k();
       "rate_mix":     rate_mix();

@@ -1,0 +1,250 @@
+// Frames that end before their IPv4 total length, and runts ahead of sealed frames
+
+  // ------------------------------------------------------------------
+  // counts that a scenario expects, apart from the model
+
+  int tally[64];
+
+  task automatic tally_start(input int indices[]);
+    foreach (indices[i]) read_counter(indices[i], tally[indices[i]]);
+  endtask
+
+  task automatic tally_check(string what, int index, int moved);
+    int value;
+    tally[index] += moved;
+    read_counter(index, value);
+    if (value != tally[index]) begin
+      h.fail($sformatf("%s: counter %0d is %0d, expected %0d", what, index, value, tally[index]));
+      tally[index] = value;
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // total length beyond the frame
+
+  // The IPv4 total length claims excess bytes more than the frame holds. The
+  // UDP length of a whole datagram follows it and the header checksum is
+  // recomputed, so that the length is the frame's only fault.
+  function automatic tb_frame run_short(tb_frame f, int excess, bit spoil_checksum = 1'b0);
+    int l3 = tb_lib::get16(f.data, 12) == 16'h8100 ? 18 : 14;
+    int header = 4 * int'(f.data[l3][3:0]);
+    int total = f.length() - l3 + excess;
+    bit whole = (tb_lib::get16(f.data, l3 + 6) & 16'h3FFF) == 16'h0;
+    tb_lib::put16(f.data, l3 + 2, 16'(total));
+    if (f.data[l3 + 9] == 8'd17 && whole) tb_lib::put16(f.data, l3 + header + 4, 16'(total - header));
+    tb_lib::put16(f.data, l3 + 10, tb_lib::ip_checksum(f.data, l3, header) ^ (spoil_checksum ? 16'h0101 : 16'h0));
+    return f;
+  endfunction
+
+  // One case a frame, kept in parallel queues because a class declared in
+  // tb_top moves its code out of the file that tb/obj_flags.mk compiles at -O0.
+  string       case_what[$];
+  tb_frame     case_frame[$];
+  bit          case_from_host[$];
+  int          case_counter[$];   // the one counter that the frame moves
+  bit          case_passes[$];    // the frame leaves on the other link
+  int          case_address[$];   // register written before the frame is sent, -1 for none
+  logic [31:0] case_value[$];
+
+  function automatic void add_case(string what, tb_frame frame, bit from_host, int counter, bit passes = 1'b0,
+                                   int address = -1, logic [31:0] value = '0);
+    case_what.push_back(what);
+    case_frame.push_back(frame);
+    case_from_host.push_back(from_host);
+    case_counter.push_back(counter);
+    case_passes.push_back(passes);
+    case_address.push_back(address);
+    case_value.push_back(value);
+  endfunction
+
+  // The queued cases, one frame at a time, so that every count and output
+  // belongs to its frame. The wait after the drain leaves room for a frame
+  // that should not have left.
+  task automatic run_short_cases();
+    int passing[2];
+    int delivered[2] = h.delivered;
+    foreach (case_frame[i]) begin
+      bit from_host = case_from_host[i];
+      int received = from_host ? h.line.frames_received : h.host.frames_received;
+      int left;
+      if (case_address[i] >= 0) h.write(16'(case_address[i]), case_value[i]);
+      if (from_host) begin
+        h.host.send(case_frame[i]);
+        hosts_sent++;
+      end else begin
+        h.line.send(case_frame[i]);
+        lines_sent++;
+      end
+      h.drain();
+      #(5.0e6);
+      left = (from_host ? h.line.frames_received : h.host.frames_received) - received;
+      if (left != int'(case_passes[i]))
+        h.fail($sformatf("%s: %0d frames left on the %s link, %0d expected", case_what[i], left,
+                         from_host ? "line" : "host", case_passes[i]));
+      tally_check(case_what[i], case_counter[i], 1);
+      if (case_passes[i]) passing[from_host ? 0 : 1]++;
+    end
+    if (h.delivered[0] - delivered[0] != passing[0] || h.delivered[1] - delivered[1] != passing[1])
+      h.fail($sformatf("%0d and %0d frames delivered to the line and the host, %0d and %0d expected",
+                       h.delivered[0] - delivered[0], h.delivered[1] - delivered[1], passing[0], passing[1]));
+    case_what.delete();
+    case_frame.delete();
+    case_from_host.delete();
+    case_counter.delete();
+    case_passes.delete();
+    case_address.delete();
+    case_value.delete();
+  endtask
+
+  // a flow in neither table, so that its frames take the miss default
+  function automatic tb_flow stray(bit [7:0] protocol = 8'd17, bit vlan = 1'b0, bit fragment = 1'b0);
+    tb_flow f = flow(32'h0A00_0109, 32'h0A00_0009, 16'd5009, 16'd4009);
+    f.protocol = protocol;
+    f.vlan = vlan;
+    f.more_fragments = fragment;
+    return f;
+  endfunction
+
+  function automatic tb_flow refused();
+    return flow(32'h0A00_010A, 32'h0A00_000A, 16'd5010, 16'd4010);
+  endfunction
+
+  localparam logic [31:0] TO_DROP = {20'd0, ACT_DROP, 10'd0};
+  localparam logic [31:0] TO_CLEAR = {20'd0, ACT_CLEAR, 10'd0};
+  localparam logic [31:0] TO_SEAL = {20'd0, ACT_SEAL, 10'(GROUP_A)};
+
+  task automatic open_total_length();
+    int watched[] = '{33, 37, 38, COUNT_OPENED, COUNT_OPEN_CLEAR};
+
+    // malformed drop, fragment and miss clear, and a drop rule
+    h.write(REG_OPEN_DEFAULT + 1, TO_DROP);
+    h.write(REG_OPEN_DEFAULT + 2, TO_CLEAR);
+    h.write(REG_OPEN_DEFAULT + 3, TO_CLEAR);
+    h.add_rule(1, refused(), ACT_DROP, 0);
+    tally_start(watched);
+
+    // the whole datagram passes as a miss
+    add_case("open, whole datagram", h.host_frame(stray(), 900), 1'b0, COUNT_OPEN_CLEAR, 1'b1);
+
+    // each dropped and counted as malformed; 942 bytes end with LAST2
+    add_case("open, UDP 942 bytes, 1 over", run_short(h.host_frame(stray(), 900), 1), 1'b0, 33);
+    add_case("open, TCP 942 bytes, 1 over", run_short(h.host_frame(stray(6), 888), 1), 1'b0, 33);
+    add_case("open, protocol 174, 1 over", run_short(h.host_frame(stray(174), 908), 1), 1'b0, 33);
+    add_case("open, UDP 941 bytes, 60 over", run_short(h.host_frame(stray(), 899), 60), 1'b0, 33);
+    add_case("open, UDP 944 bytes, 400 over", run_short(h.host_frame(stray(), 902), 400), 1'b0, 33);
+    add_case("open, 802.1Q tag, 1 over", run_short(h.host_frame(stray(17, 1'b1), 896), 1), 1'b0, 33);
+    add_case("open, UDP 10-byte payload, 1 over", run_short(h.host_frame(stray(), 10), 1), 1'b0, 33);
+    add_case("open, UDP 10-byte payload, 400 over", run_short(h.host_frame(stray(), 10), 400), 1'b0, 33);
+    add_case("open, TCP 10-byte payload, 1 over", run_short(h.host_frame(stray(6), 10), 1), 1'b0, 33);
+    add_case("open, fragment under a clear default", run_short(h.host_frame(stray(17, 1'b0, 1'b1), 900), 1),
+             1'b0, 33);
+    add_case("open, clear rule", run_short(h.host_frame(clear_l, 900), 1), 1'b0, 33);
+    add_case("open, clear frame on a sealed flow", run_short(h.host_frame(open_a, 900), 1), 1'b0, 33);
+    add_case("open, drop rule", run_short(h.host_frame(refused(), 900), 1), 1'b0, 33);
+    add_case("open, wrong IPv4 checksum", run_short(h.host_frame(stray(), 900), 1, 1'b1), 1'b0, 33);
+    add_case("open, sealed frame", run_short(h.line_frame(open_a, 900), 1), 1'b0, 33);
+
+    // malformed default clear, then seal
+    add_case("open, malformed clear", run_short(h.host_frame(stray(), 900), 1), 1'b0, COUNT_OPEN_CLEAR, 1'b1,
+             REG_OPEN_DEFAULT + 1, TO_CLEAR);
+    add_case("open, malformed clear, wrong IPv4 checksum", run_short(h.host_frame(stray(), 900), 1, 1'b1),
+             1'b0, 38);
+    add_case("open, malformed seal", run_short(h.host_frame(stray(), 900), 1), 1'b0, 37, 1'b0,
+             REG_OPEN_DEFAULT + 1, TO_SEAL);
+
+    add_case("open, sealed frame after", h.line_frame(open_a, 900), 1'b0, COUNT_OPENED, 1'b1,
+             REG_OPEN_DEFAULT + 1, TO_DROP);
+    run_short_cases();
+  endtask
+
+  // The seal side gives the same frames its malformed default.
+  task automatic seal_total_length();
+    int watched[] = '{17, 21, COUNT_SEALED, COUNT_SEAL_CLEAR};
+    h.write(REG_SEAL_DEFAULT + 2, TO_CLEAR);
+    h.write(REG_SEAL_DEFAULT + 3, TO_CLEAR);
+    h.add_rule(0, refused(), ACT_DROP, 0);
+    tally_start(watched);
+
+    add_case("seal, whole datagram", h.host_frame(stray(), 900), 1'b1, COUNT_SEAL_CLEAR, 1'b1);
+    add_case("seal, UDP 942 bytes, 1 over", run_short(h.host_frame(stray(), 900), 1), 1'b1, 17);
+    add_case("seal, TCP 942 bytes, 1 over", run_short(h.host_frame(stray(6), 888), 1), 1'b1, 17);
+    add_case("seal, protocol 174, 1 over", run_short(h.host_frame(stray(174), 908), 1), 1'b1, 17);
+    add_case("seal, UDP 944 bytes, 400 over", run_short(h.host_frame(stray(), 902), 400), 1'b1, 17);
+    add_case("seal, 802.1Q tag, 1 over", run_short(h.host_frame(stray(17, 1'b1), 896), 1), 1'b1, 17);
+    add_case("seal, UDP 10-byte payload, 1 over", run_short(h.host_frame(stray(), 10), 1), 1'b1, 17);
+    add_case("seal, fragment under a clear default", run_short(h.host_frame(stray(17, 1'b0, 1'b1), 900), 1),
+             1'b1, 17);
+    add_case("seal, seal rule", run_short(h.host_frame(seal_a, 900), 1), 1'b1, 17);
+    add_case("seal, clear rule", run_short(h.host_frame(clear_h, 900), 1), 1'b1, 17);
+    add_case("seal, drop rule", run_short(h.host_frame(refused(), 900), 1), 1'b1, 17);
+    add_case("seal, wrong IPv4 checksum", run_short(h.host_frame(stray(), 900), 1, 1'b1), 1'b1, 17);
+    add_case("seal, malformed clear", run_short(h.host_frame(stray(), 900), 1), 1'b1, COUNT_SEAL_CLEAR, 1'b1,
+             REG_SEAL_DEFAULT + 1, TO_CLEAR);
+    add_case("seal, malformed seal", run_short(h.host_frame(stray(), 900), 1), 1'b1, 21, 1'b0,
+             REG_SEAL_DEFAULT + 1, TO_SEAL);
+    add_case("seal, sealed frame after", h.host_frame(seal_a, 900), 1'b1, COUNT_SEALED, 1'b1,
+             REG_SEAL_DEFAULT + 1, TO_DROP);
+    run_short_cases();
+  endtask
+
+  // A frame on a drop rule that runs short takes the malformed default
+  // whatever the rule said, because malformed comes first in the drop
+  // precedence, so it leaves when that default is clear.
+  task automatic open_total_length_rule();
+    int watched[] = '{36, 37, COUNT_OPEN_CLEAR};
+    h.add_rule(1, refused(), ACT_DROP, 0);
+    tally_start(watched);
+
+    add_case("open, drop rule, whole datagram", h.host_frame(refused(), 900), 1'b0, 36);
+    add_case("open, drop rule, malformed clear", run_short(h.host_frame(refused(), 900), 1), 1'b0,
+             COUNT_OPEN_CLEAR, 1'b1, REG_OPEN_DEFAULT + 1, TO_CLEAR);
+    add_case("open, drop rule, malformed seal", run_short(h.host_frame(refused(), 900), 1), 1'b0, 37, 1'b0,
+             REG_OPEN_DEFAULT + 1, TO_SEAL);
+    run_short_cases();
+  endtask
+
+  // ------------------------------------------------------------------
+  // runts and aborted frames followed by a sealed frame
+
+  task automatic open_runt();
+    int runt_bytes[5] = '{9, 9, 0, 0, 13};
+    realtime gap[5] = '{0.0, 20.0e6, 0.0, 20.0e6, 0.0};
+    int sealed_bytes[5] = '{256, 256, 256, 256, 60};
+    int watched[] = '{9, 33, COUNT_OPENED};
+    tally_start(watched);
+
+    // a runt of n bytes (DATA, DATA, LAST1 for 9), or an ABORT after three words when n is 0
+    for (int i = 0; i < 5; i++) begin
+      tb_frame runt;
+      int counter;
+      int delivered = h.delivered[1];
+      if (runt_bytes[i] > 0) begin
+        runt = new;
+        runt.data = new[runt_bytes[i]];
+        foreach (runt.data[k]) runt.data[k] = 8'(8'hA0 + k);
+        counter = 33;
+      end else begin
+        runt = h.line_frame(open_a, payload_for(256));
+        runt.abort_at = 3;
+        counter = 9;
+      end
+      h.line.send(runt);
+      lines_sent++;
+      if (gap[i] > 0.0) begin
+        while (h.line.tx_backlog() > 0) #(1.0e6);
+        #(gap[i]);
+      end
+      begin
+        tb_frame sealed = h.line_frame(open_a, payload_for(sealed_bytes[i]));
+        sealed.crc_bad = planted("open_runt");
+        h.line.send(sealed);
+        lines_sent++;
+      end
+      h.drain();
+      #(5.0e6);
+      tally_check($sformatf("runt %0d", i), counter, 1);
+      tally_check($sformatf("runt %0d", i), COUNT_OPENED, 1);
+      if (h.delivered[1] != delivered + 1)
+        h.fail($sformatf("runt %0d: the sealed frame after it was not delivered", i));
+    end
+  endtask

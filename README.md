@@ -619,3 +619,11 @@ and each failing test in `tests/known_misses.txt`.
    ports or one-bit flags, so the replay verdict branches are not in the
    list, and the tracker's INVALIDATE lines are uncovered at both windows.
 
+37. **A frame on an open drop rule that runs short is counted as a rule
+   drop.** A frame from the line whose IPv4 total length runs past its end
+   is malformed, and malformed comes before the lookup action in the drop
+   precedence, so it must take the malformed default. When that default is
+   clear the engine still drops such a frame on a drop rule and counts it in
+   counter 36, where the specification and the model forward it and count
+   it in 52 (`open_total_length_rule`). With the default at drop or seal the
+   engine counts it as the specification does (33 and 37).

@@ -200,6 +200,10 @@ not, because the netlist has none of these modules.
 | staging | INSTALL with 11 of the 12 staging words written, then with all 12, against the specification's outcome |
 | table_reload | classifier rows removed and written back over SPI under traffic; every frame classified by a whole entry and every frame in between counted once |
 | split_sender | one sender's numbers of a group go in turn to the engine and to a second receiver; the engine's frames arrive reordered to the window's edges and duplicated, and its replay entry is read back (see below) |
+| open_total_length | frames from the line whose IPv4 total length runs 1 to 400 bytes past their end (UDP, TCP, protocol 174, 802.1Q, 10-byte payloads, a fragment, clear, seal and drop rules, a wrong IPv4 checksum, a sealed frame), one at a time under each malformed default (see below) |
+| seal_total_length | the same kinds of frames from the host, which the seal side gives its malformed default |
+| open_total_length_rule | a frame on an open drop rule that runs short, under the malformed defaults clear and seal |
+| open_runt | a 9-byte and a 13-byte frame and a frame ended by ABORT after three words, each followed by a sealed frame at once or 20 µs later |
 | reset_sweep_min (sign-off) | a core reset at each cycle offset of a minimum frame's passage (every cycle for offsets 0 to 23, then every 8), each followed by traffic that must be exact and counted |
 | reset_sweep_256 (sign-off) | the same across a 256-byte frame |
 
@@ -207,6 +211,8 @@ not, because the netlist has none of these modules.
 input of those scenarios on purpose, so that each check is seen to fail.
 `+plant=split_sender` expects the frames exactly `WINDOW` numbers behind to
 be accepted, one past the window, and the scenario must then fail on each.
+`+plant=open_runt` spoils the CRC of each sealed frame after a runt, so that
+its opened count and delivery checks fail.
 
 The five marked sign-off run with `make signoff-scenarios` (or
 `tb/run_scenarios.sh BUILD signoff`) rather than in CI. The register
@@ -222,6 +228,23 @@ model has already sealed, which leaves the model a number ahead, so
 above and keeps sealed traffic on.
 After a core reset the send counters are read back over SPI, checked against
 the frames sealed before the reset, and written into the model.
+
+`open_total_length` sends its frames one at a time with a miss default of
+clear, so that a frame wrongly taken as whole would leave. The classifier can
+only find a total length beyond the frame at the frame's end, after it has
+answered for the headers, and the frame must then take the malformed default
+after all. Besides the model's counters, each frame must move exactly its
+own counter by one, and the frames that leave on the other link are counted.
+With the malformed default at drop every case counts 33, including the frame
+on a drop rule (malformed comes first in the drop precedence) and the one with
+a wrong IPv4 checksum. At clear the frame leaves (52), and a wrong checksum
+then drops it as counter 38. At seal it is dropped as a clear frame on a
+sealed flow (37). `seal_total_length` sends the same kinds from the host,
+which give 17, 51 or 21 (not UDP). `open_total_length_rule` expects a frame
+on a drop rule to leave (52) when the malformed default is clear and to count
+37 when it is seal, as the drop precedence orders it. `open_runt` checks that
+a runt or an aborted frame (33 or 9) leaves the sealed frame behind it opened
+and counted (50).
 
 `split_sender` shows that the replay window counts a group's sequence
 numbers, not the packets that one receiver gets. The peer seals group A and
@@ -262,7 +285,10 @@ verdict line as a failure. `SCENARIO_JOBS` (default 2) scenarios run at a
 time. `MAKEFLAGS_TB` passes settings to the build (for example `WINDOW=128`
 for the upgraded image) and `SCENARIO_ARGS` passes plusargs to every run.
 `+no_skew` removes the lane skews, and `+heartbeat` prints progress every
-10 µs.
+10 µs. The build keeps Verilator's assertions on (`--assert`), so a `unique`
+or `priority` case that matches twice, or a `$fatal` in the RTL, stops the run
+with an `%Error` or `%Fatal` line, and the driver reports that line as the
+failure.
 
 ## Full-rate runs
 
