@@ -78,7 +78,7 @@ Resets
 
 Every reset comes from rst_n, from a PLL's lock, from the clock monitor of a
 link or from CS_n. In the core and transmit domains a reset asserts and
-releases on the clock (``reset_sync``), so it can never race a memory write.
+releases on the clock (``reset_sync``, ``reset_sync_n``), so it can never race a memory write.
 The receive and SPI domains reset asynchronously and release on their
 clock, because their clocks can stop.
 
@@ -86,12 +86,12 @@ clock, because their clocks can stop.
 | Reset        | Asserted                               | Released                               | Resets (and keeps)                             |
 +==============+========================================+========================================+================================================+
 | ``ref_rst``  | rst_n low, through a three-flop        | three ref cycles after rst_n rises;    | the clock monitors and the transmit start-up   |
-|              | ``reset_sync``; asserted from          | the chain starts asserted, so it also  | of both links, which in turn reset the link    |
+|              | ``reset_sync_n``; asserted from        | the chain starts asserted, so it also  | of both links, which in turn reset the link    |
 |              | configuration                          | covers the first cycles after          | domains                                        |
 |              |                                        | configuration                          |                                                |
 +--------------+----------------------------------------+----------------------------------------+------------------------------------------------+
 | ``core_rst`` | rst_n low or the core PLL unlocked,    | three core cycles after both are       | every frame in flight, the epoch state (scrub  |
-|              | through a three-flop ``reset_sync``;   | clear                                  | of 1,024 cycles, with the receive ports        |
+|              | through a three-flop ``reset_sync_n``; | clear                                  | of 1,024 cycles, with the receive ports        |
 |              | asserted from configuration            |                                        | dropping and counting frames, XOFF on both     |
 |              |                                        |                                        | links and the register bus busy), control and  |
 |              |                                        |                                        | configuration registers, and a flush of both   |
@@ -183,7 +183,9 @@ of a held bus before its handshake can act on it.
 | edge-clock stop and divider reset                     | ref → gearing        | none                         | applied while the edge clock   |
 |                                                       |                      |                              | is stopped                     |
 +-------------------------------------------------------+----------------------+------------------------------+--------------------------------+
-| rst_n and core PLL lock                               | pin → ref and core   | ``reset_sync``, three flops  | synchronous assertion          |
+| rst_n and core PLL lock                               | pin → ref and core   | ``reset_sync_n``, two flops  | synchronous assertion          |
+|                                                       |                      | for each level, then their   |                                |
+|                                                       |                      | merge in a third             |                                |
 +-------------------------------------------------------+----------------------+------------------------------+--------------------------------+
 | SPI request toggle, held address, data and write flag | ``spi_sck`` → core   | toggle, two flops            | held: the bus holds for 16 SCK |
 |                                                       |                      | (``spi_port``)               | periods or more                |
@@ -206,7 +208,11 @@ a flush hold request decoded from the 3-bit state of ``link_flush_ctrl`` is
 low in both S_RELEASE (101) and S_RUN (000), but can pulse high between them
 if the state passes through 001 or 100. A gray pointer follows the same rule
 for each of its bits, because a binary count converted to gray code by logic
-in front of the synchronizer can change several bits at once.
+in front of the synchronizer can change several bits at once. So the flush
+requests leave ``link_flush_ctrl`` from flip-flops, the XOFF terms of each
+link are merged in a register of their own domain before they cross, and
+rst_n and the core PLL lock each have their own synchronizer in
+``reset_sync_n``, merged only after it.
 
 ``flow/cdc_struct.py`` checks this on the synthesized netlist
 (``make crossings``, in CI). It finds the crossings from the structure of the
@@ -251,9 +257,11 @@ and fails unless the check names every fault. ``make cdc`` runs the same
 check on the synthesized netlist of the routed run.
 
 The pulse synchronizer ``sync_pulse`` of ``rtl/common/sync.sv`` is not used
-at the top level. No multicycle or false path is set inside any clock
-domain, and the LPF has no BLOCK statement, because nextpnr reads them
-without applying them.
+at the top level. No multicycle path is set, and the one false path inside
+a clock domain is the hold check from the CS_n pin, whose reason and
+testbench check are in the I/O timing budgets (Management SPI). That false
+path is in ``flow/tse.sdc``, which only OpenSTA reads. The LPF has no BLOCK
+or multicycle statement, because nextpnr reads them without applying them.
 
 Hold timing of these crossings and the gray and held bounds are checked on a
 routed run by ``make sta`` and ``make cdc``. No record of either on the

@@ -354,7 +354,11 @@ open_pipe
 on it, fetches the epoch state and key for sealed frames, drives its
 ``gcm_core``, rebuilds the frame and writes it into the hold buffer. At the
 frame's end it decides, runs the replay check when every other check has
-passed, and commits or discards the frame in the hold buffer.
+passed, and commits or discards the frame in the hold buffer. As on the seal
+side, the classifier answers before a long frame has ended, so every frame
+with an IPv4 header is compared with its total length when it ends, and one
+that runs short takes the malformed default there, which the pipeline
+takes from ``default_action`` through a register of its own.
 
 hold_buffer
 ~~~~~~~~~~~
