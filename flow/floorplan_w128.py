@@ -219,8 +219,12 @@ def sclk_regions():
     for name, side in members.items():
         ctx.constrainCellToRegion(name, "sclk_" + side)
 
+    # The pin registers' regions are kept clear of the core's flip-flops as well. With core
+    # flip-flops in their slices the strict legaliser searched without end for a site for the
+    # MISO register on three seeds of four.
     def inside(loc):
-        return any(x0 <= loc.x <= x1 and y0 <= loc.y <= y1 for x0, y0, x1, y1 in REGIONS.values())
+        kept = list(REGIONS.values()) + list(PIN_REGISTERS.values())
+        return any(x0 <= loc.x <= x1 and y0 <= loc.y <= y1 for x0, y0, x1, y1 in kept)
 
     # the rest of the die for every other flip-flop and LUT RAM cell, whose clock and reset
     # would otherwise share the regions' slices
