@@ -99,8 +99,15 @@ awk -v threshold="$threshold" -v root="$root/" -v uncovered="$build/uncovered.tx
   }' rtl/files.f "$build/merged.info" | tee "$build/coverage.txt"
 status=${PIPESTATUS[0]}
 
-if grep -q "^FAIL" "$build/logs/scenarios.txt"; then
-  echo "some scenarios failed, see $build/logs" >&2
-  status=1
-fi
+# A scenario that fails fails the run unless tests/known_misses.txt lists it,
+# as in CI; a listed one still counts its lines and is named here.
+listed=$(grep -v '^#' tests/known_misses.txt | cut -f1)
+while read -r name; do
+  if echo "$listed" | grep -qx "$name"; then
+    echo "listed miss: $name"
+  else
+    echo "unlisted failure: $name" >&2
+    status=1
+  fi
+done < <(grep -E '^FAIL [^ :]+' "$build/logs/scenarios.txt" | sed -E 's/^FAIL ([^ :]+).*/\1/')
 exit $status
