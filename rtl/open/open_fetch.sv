@@ -113,19 +113,26 @@ module open_fetch
 
   assign out_padded = out_length < 14'(MIN_FRAME_BYTES) ? 14'(MIN_FRAME_BYTES) : out_length;
 
-  // A frame that the classifier let through before its end is checked
-  // against its IPv4 total length when it ends, and then takes the
-  // malformed default: a drop counts it as malformed, a seal as clear
-  // policy, a clear passes it. A wrong checksum stays ahead of a seal
-  // default. A sealed frame that is being opened cannot be passed in clear,
-  // so it is dropped whatever the default.
+  // A frame that the classifier answered before its end is checked against
+  // its IPv4 total length when it ends, and then takes the malformed
+  // default: a drop counts it as malformed, a seal as clear policy, a clear
+  // passes it. A wrong checksum stays ahead of a seal default. A sealed
+  // frame that is being opened cannot be passed in clear, so it is dropped
+  // whatever the default. Under a clear default an early drop for fragment,
+  // lookup or policy could still be overturned, so we carry that frame as a
+  // held clear frame and drop it at its end only if it did not run short.
   logic malformed_drop;
   logic malformed_seal;
   logic checksum_drop;
+  logic overturnable;
+  logic held;
 
   assign malformed_drop = malformed_action != ACT_CLEAR && malformed_action != ACT_SEAL;
   assign malformed_seal = malformed_action == ACT_SEAL;
   assign checksum_drop  = desc.drop && desc.drop_index == DROP_OPEN_IP_CHECKSUM;
+  assign overturnable   = desc.drop_index == DROP_OPEN_FRAGMENT || desc.drop_index == DROP_OPEN_MISS ||
+                          desc.drop_index == DROP_OPEN_RULE || desc.drop_index == DROP_OPEN_CLEAR_POLICY;
+  assign held           = desc.drop && overturnable && desc.ihl != '0 && malformed_action == ACT_CLEAR;
 
   always_comb begin
     next_job = '0;
@@ -147,6 +154,7 @@ module open_fetch
                               (malformed_drop || malformed_seal && !checksum_drop ||
                                desc.sealed && !desc.drop);
     next_job.short_refused  = malformed_seal;
+    next_job.held           = held;
     next_job.replay_index   = desc.replay_index;
     next_job.group          = desc.header_group;
     next_job.sender         = desc.sender;
@@ -226,11 +234,12 @@ module open_fetch
   always_ff @(posedge clk)
     if (deciding[0]) begin
       job.drop_index <= '0;
-      if (desc.drop) begin
+      if (desc.drop && !held) begin
         job.kind       <= JOB_DROP;
         job.drop_index <= desc.drop_index;
-      end else if (!desc.sealed) begin
-        job.kind <= JOB_CLEAR;
+      end else if (!desc.sealed || held) begin
+        job.kind       <= JOB_CLEAR;
+        job.drop_index <= desc.drop_index;
       end else if (!desc.header_ok || !length_ok) begin
         job.kind       <= JOB_DROP;
         job.drop_index <= DROP_OPEN_BAD_HEADER;

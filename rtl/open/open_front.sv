@@ -162,6 +162,8 @@ module open_front
   assign verdict.bad            = bad;
   assign verdict.truncated      = short && job.short_drop;
   assign verdict.refused        = job.short_refused;
+  assign verdict.dropped        = job.held && !short;
+  assign verdict.drop_index     = job.drop_index;
   assign verdict.policy_ok      = job.policy_ok;
   assign verdict.tag_shift      = job.tag_shift;
   // The tag starts at most seven bytes into its first word, so the last

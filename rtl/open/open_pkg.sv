@@ -28,6 +28,7 @@ package open_pkg;
     logic        policy_ok;
     logic        short_drop;      // a frame that ends before end_required is dropped
     logic        short_refused;   // and counted as clear policy, not malformed
+    logic        held;            // an early drop kept as clear, since running short would pass it
     logic [11:0] replay_index;
     logic [9:0]  group;
     logic [47:0] sender;
@@ -50,6 +51,8 @@ package open_pkg;
     logic         bad;            // link error on the last beat
     logic         truncated;      // ended before its datagram, malformed default drops it
     logic         refused;        // truncated, counted as clear policy
+    logic         dropped;        // a held frame that did not run short keeps its early drop
+    logic [6:0]   drop_index;
     logic         policy_ok;
     logic [2:0]   tag_shift;
     logic [183:0] tag_window;     // the three tag words, the last without its top byte

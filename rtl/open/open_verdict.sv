@@ -1,5 +1,6 @@
 // Decides every frame written into the hold buffer, in frame order. A clear
-// frame is kept when the link said good. An opened frame is checked for its
+// frame is kept when the link said good, unless it was held for its end and
+// keeps its early drop. An opened frame is checked for its
 // link status, tag and receive policy, and only then asks the replay tracker,
 // whose accept is the commit. The received tag is aligned one byte per cycle
 // while the cipher's tag is still on its way.
@@ -135,9 +136,10 @@ module open_verdict
             if (verdict.opened) state <= ALIGN;
             else begin
               commit_valid <= 1'b1;
-              commit_keep  <= !verdict.bad && !verdict.truncated;
+              commit_keep  <= !verdict.bad && !verdict.truncated && !verdict.dropped;
               ev_valid     <= !verdict.bad;
-              ev_index     <= !verdict.truncated ? COUNT_OPEN_CLEAR :
+              ev_index     <= verdict.dropped    ? verdict.drop_index :
+                              !verdict.truncated ? COUNT_OPEN_CLEAR :
                               verdict.refused    ? DROP_OPEN_CLEAR_POLICY : DROP_OPEN_MALFORMED;
             end
           end
