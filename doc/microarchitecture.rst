@@ -357,8 +357,15 @@ frame's end it decides, runs the replay check when every other check has
 passed, and commits or discards the frame in the hold buffer. As on the seal
 side, the classifier answers before a long frame has ended, so every frame
 with an IPv4 header is compared with its total length when it ends, and one
-that runs short takes the malformed default there, which the pipeline
-takes from ``default_action`` through a register of its own.
+that runs short takes the malformed default there (a sealed frame is
+dropped). The pipeline takes that default from ``default_action`` through a
+register of its own. Under a clear malformed default, a frame that the
+early answer drops as a fragment, miss, rule drop or clear policy could
+still leave, so the fetch stage makes it a clear job marked held. It goes
+into the hold buffer like any clear frame, and the verdict stage keeps it
+only if it ran short and otherwise discards it under its early drop index.
+A wrong IPv4 checksum is never held, since it drops the frame whatever its
+class.
 
 hold_buffer
 ~~~~~~~~~~~

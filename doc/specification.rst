@@ -443,7 +443,9 @@ The checks on the L4 header (its 8 bytes present, the UDP length) apply to
 unfragmented datagrams only, since a fragment other than the first carries
 no L4 header. The classifier answers once the headers have passed, before a
 long frame has ended, so a total length beyond the frame is found at the
-frame's end and the frame then takes the malformed default after all.
+frame's end and the frame then takes the malformed default after all. A
+sealed frame that runs short is dropped, counted as clear policy under a
+seal default and as malformed otherwise.
 
 An action is drop, clear or seal under a group. Action code 3 is taken as
 drop. The non-IPv4, malformed,
