@@ -747,6 +747,7 @@ module tb_top;
       "open_total_length": open_total_length();
       "seal_total_length": seal_total_length();
       "open_total_length_rule": open_total_length_rule();
+      "open_total_length_early": open_total_length_early();
       "open_runt":         open_runt();
       "rate_256":     rate_256();
       "rate_4k":      rate_4k();

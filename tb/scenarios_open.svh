@@ -4,9 +4,14 @@
   // counts that a scenario expects, apart from the model
 
   int tally[64];
+  int tally_watched[$];
 
   task automatic tally_start(input int indices[]);
-    foreach (indices[i]) read_counter(indices[i], tally[indices[i]]);
+    tally_watched.delete();
+    foreach (indices[i]) begin
+      read_counter(indices[i], tally[indices[i]]);
+      tally_watched.push_back(indices[i]);
+    end
   endtask
 
   task automatic tally_check(string what, int index, int moved);
@@ -16,6 +21,20 @@
     if (value != tally[index]) begin
       h.fail($sformatf("%s: counter %0d is %0d, expected %0d", what, index, value, tally[index]));
       tally[index] = value;
+    end
+  endtask
+
+  // After a case that failed, the watched counters that it moved are named
+  // and taken as they stand, so that the next case is not charged with them.
+  task automatic tally_recount(string what);
+    foreach (tally_watched[i]) begin
+      int index = tally_watched[i];
+      int value;
+      read_counter(index, value);
+      if (value != tally[index]) begin
+        h.fail($sformatf("%s: counter %0d moved by %0d", what, index, value - tally[index]));
+        tally[index] = value;
+      end
     end
   endtask
 
@@ -59,13 +78,16 @@
 
   // The queued cases, one frame at a time, so that every count and output
   // belongs to its frame. The wait after the drain leaves room for a frame
-  // that should not have left.
+  // that should not have left. The drain gives up after 20 us without
+  // progress rather than 200, so that a design that holds back many of the
+  // frames still reaches its verdict within the scenario's time limit.
   task automatic run_short_cases();
     int passing[2];
     int delivered[2] = h.delivered;
     foreach (case_frame[i]) begin
       bit from_host = case_from_host[i];
       int received = from_host ? h.line.frames_received : h.host.frames_received;
+      int errors = h.total_errors();
       int left;
       if (case_address[i] >= 0) h.write(16'(case_address[i]), case_value[i]);
       if (from_host) begin
@@ -75,14 +97,18 @@
         h.line.send(case_frame[i]);
         lines_sent++;
       end
-      h.drain();
+      h.drain(20.0e6);
       #(5.0e6);
       left = (from_host ? h.line.frames_received : h.host.frames_received) - received;
       if (left != int'(case_passes[i]))
         h.fail($sformatf("%s: %0d frames left on the %s link, %0d expected", case_what[i], left,
                          from_host ? "line" : "host", case_passes[i]));
       tally_check(case_what[i], case_counter[i], 1);
+      if (h.total_errors() != errors) tally_recount(case_what[i]);
       if (case_passes[i]) passing[from_host ? 0 : 1]++;
+
+      // one line a case, since the harness prints only its first 40 errors
+      $display("[%s] case %0d, %s: %s", h.scenario, i, case_what[i], h.total_errors() == errors ? "pass" : "FAIL");
     end
     if (h.delivered[0] - delivered[0] != passing[0] || h.delivered[1] - delivered[1] != passing[1])
       h.fail($sformatf("%0d and %0d frames delivered to the line and the host, %0d and %0d expected",
@@ -200,6 +226,114 @@
              COUNT_OPEN_CLEAR, 1'b1, REG_OPEN_DEFAULT + 1, TO_CLEAR);
     add_case("open, drop rule, malformed seal", run_short(h.host_frame(refused(), 900), 1), 1'b0, 37, 1'b0,
              REG_OPEN_DEFAULT + 1, TO_SEAL);
+    run_short_cases();
+  endtask
+
+  // A flow of its own for each rule of open_total_length_early
+  function automatic tb_flow early_flow(int index, bit [7:0] protocol = 8'd17);
+    tb_flow f = flow(32'h0A00_0200 + 32'(index), 32'h0A00_0300 + 32'(index), 16'(6000 + index), 16'(7000 + index));
+    f.protocol = protocol;
+    return f;
+  endfunction
+
+  // The same addresses and protocol under other ports
+  function automatic tb_flow other_ports(tb_flow f);
+    tb_flow moved = flow(f.src_ip, f.dst_ip, f.src_port + 16'd1000, f.dst_port + 16'd1000);
+    moved.protocol = f.protocol;
+    return moved;
+  endfunction
+
+  // UDP and TCP frames of 942 bytes 1 over and 944 bytes 400 over, each expected to leave
+  function automatic void add_short_leaving(string row, tb_flow udp, tb_flow tcp);
+    add_case({row, ", UDP 1 over"}, run_short(h.host_frame(udp, 900), 1), 1'b0, COUNT_OPEN_CLEAR, 1'b1);
+    add_case({row, ", UDP 400 over"}, run_short(h.host_frame(udp, 902), 400), 1'b0, COUNT_OPEN_CLEAR, 1'b1);
+    add_case({row, ", TCP 1 over"}, run_short(h.host_frame(tcp, 888), 1), 1'b0, COUNT_OPEN_CLEAR, 1'b1);
+    add_case({row, ", TCP 400 over"}, run_short(h.host_frame(tcp, 890), 400), 1'b0, COUNT_OPEN_CLEAR, 1'b1);
+  endfunction
+
+  // The classifier has answered for the headers of a long frame before the
+  // frame's end shows that it runs short. Whatever that early answer was, the
+  // frame is malformed, and under a malformed default of clear it must leave
+  // on the host link. Each row first sends the frame whole, which its early
+  // answer drops, then short.
+  task automatic open_total_length_early();
+    int watched[] = '{33, 34, 35, 36, 37, 38, COUNT_OPENED, COUNT_OPEN_CLEAR};
+    tb_flow drop_udp = early_flow(1);
+    tb_flow drop_tcp = early_flow(1, 8'd6);
+    tb_flow code3_udp = early_flow(2);
+    tb_flow code3_tcp = early_flow(2, 8'd6);
+    tb_flow seal_udp = early_flow(3);
+    tb_flow seal_tcp = early_flow(3, 8'd6);
+    tb_flow masked_ah = early_flow(4, 8'd51);
+    tb_flow masked_udp = early_flow(4);
+    tb_flow masked_tcp = early_flow(4, 8'd6);
+    tb_frame exact;
+
+    // rules; the masked ones key on addresses and protocol only
+    h.write(REG_OPEN_DEFAULT + 1, TO_CLEAR);
+    h.add_rule(1, drop_udp, ACT_DROP, 0);
+    h.add_rule(1, drop_tcp, ACT_DROP, 0);
+    h.add_rule(1, code3_udp, 2'd3, 0);
+    h.add_rule(1, code3_tcp, 2'd3, 0);
+    h.add_rule(1, seal_udp, ACT_SEAL, GROUP_A);
+    h.add_rule(1, seal_tcp, ACT_SEAL, GROUP_A);
+    h.add_rule(1, masked_ah, ACT_SEAL, GROUP_A, 5'h07);
+    h.add_rule(1, masked_udp, ACT_SEAL, GROUP_A, 5'h07);
+    h.add_rule(1, masked_tcp, ACT_SEAL, GROUP_A, 5'h07);
+    tally_start(watched);
+
+    // drop rule, action code 3 and seal rule
+    add_case("drop rule, whole", h.host_frame(drop_udp, 900), 1'b0, 36);
+    add_short_leaving("drop rule", drop_udp, drop_tcp);
+    add_case("action code 3, whole", h.host_frame(code3_udp, 900), 1'b0, 36);
+    add_short_leaving("action code 3", code3_udp, code3_tcp);
+    add_case("seal rule, whole", h.host_frame(seal_udp, 900), 1'b0, 37);
+    add_short_leaving("seal rule", seal_udp, seal_tcp);
+
+    // miss under each default
+    add_case("miss drop, whole", h.host_frame(stray(), 900), 1'b0, 35, 1'b0, REG_OPEN_DEFAULT + 3, TO_DROP);
+    add_short_leaving("miss drop", stray(), stray(6));
+    add_case("miss seal, whole", h.host_frame(stray(), 900), 1'b0, 37, 1'b0, REG_OPEN_DEFAULT + 3, TO_SEAL);
+    add_short_leaving("miss seal", stray(), stray(6));
+    add_case("miss clear, UDP 1 over", run_short(h.host_frame(stray(), 900), 1), 1'b0, COUNT_OPEN_CLEAR, 1'b1,
+             REG_OPEN_DEFAULT + 3, TO_CLEAR);
+
+    // fragment under each default
+    add_case("fragment drop, whole", h.host_frame(stray(17, 1'b0, 1'b1), 900), 1'b0, 34, 1'b0,
+             REG_OPEN_DEFAULT + 2, TO_DROP);
+    add_short_leaving("fragment drop", stray(17, 1'b0, 1'b1), stray(6, 1'b0, 1'b1));
+    add_case("fragment seal, whole", h.host_frame(stray(17, 1'b0, 1'b1), 900), 1'b0, 37, 1'b0,
+             REG_OPEN_DEFAULT + 2, TO_SEAL);
+    add_short_leaving("fragment seal", stray(17, 1'b0, 1'b1), stray(6, 1'b0, 1'b1));
+
+    // seal rules under OPEN_MASK 0x07, hit by frames whose ports differ from the rules'
+    add_case("mask 0x07, protocol 51, whole", h.host_frame(masked_ah, 908), 1'b0, 37, 1'b0, REG_OPEN_MASK,
+             32'h07);
+    add_case("mask 0x07, protocol 51, 1 over", run_short(h.host_frame(masked_ah, 908), 1), 1'b0,
+             COUNT_OPEN_CLEAR, 1'b1);
+    add_case("mask 0x07, protocol 51, 400 over", run_short(h.host_frame(masked_ah, 910), 400), 1'b0,
+             COUNT_OPEN_CLEAR, 1'b1);
+    add_short_leaving("mask 0x07, seal rule", other_ports(masked_udp), other_ports(masked_tcp));
+
+    // 142 bytes: IPv4 total length 129 where the frame holds 128, UDP length 109, UDP checksum 0
+    exact = run_short(h.host_frame(drop_udp, 100), 1);
+    if (exact.length() != 142 || tb_lib::get16(exact.data, 12) != 16'h0800 || exact.data[14] != 8'h45
+        || tb_lib::get16(exact.data, 16) != 16'd129 || tb_lib::get16(exact.data, 20) != 16'd0
+        || exact.data[23] != 8'd17 || tb_lib::get16(exact.data, 24) != tb_lib::ip_checksum(exact.data, 14, 20)
+        || tb_lib::get16(exact.data, 36) == h.sealed_port || tb_lib::get16(exact.data, 38) != 16'd109
+        || tb_lib::get16(exact.data, 40) != 16'd0)
+      h.fail("open_total_length_early: the 142-byte frame is not built as planned");
+    add_case("drop rule, 142 bytes, total length 129", exact, 1'b0, COUNT_OPEN_CLEAR, 1'b1, REG_OPEN_MASK, 32'h1F);
+
+    // controls on the drop rule: malformed drop and seal, then a wrong IPv4 checksum under clear
+    add_case("drop rule, malformed drop, UDP 1 over", run_short(h.host_frame(drop_udp, 900), 1), 1'b0, 33, 1'b0,
+             REG_OPEN_DEFAULT + 1, TO_DROP);
+    add_case("drop rule, malformed seal, UDP 1 over", run_short(h.host_frame(drop_udp, 900), 1), 1'b0, 37, 1'b0,
+             REG_OPEN_DEFAULT + 1, TO_SEAL);
+    add_case("drop rule, wrong IPv4 checksum, UDP 1 over", run_short(h.host_frame(drop_udp, 900), 1, 1'b1), 1'b0,
+             38, 1'b0, REG_OPEN_DEFAULT + 1, TO_CLEAR);
+
+    add_case("sealed frame after", h.line_frame(open_a, 900), 1'b0, COUNT_OPENED, 1'b1);
     run_short_cases();
   endtask
 

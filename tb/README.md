@@ -203,6 +203,7 @@ not, because the netlist has none of these modules.
 | open_total_length | frames from the line whose IPv4 total length runs 1 to 400 bytes past their end (UDP, TCP, protocol 174, 802.1Q, 10-byte payloads, a fragment, clear, seal and drop rules, a wrong IPv4 checksum, a sealed frame), one at a time under each malformed default (see below) |
 | seal_total_length | the same kinds of frames from the host, which the seal side gives its malformed default |
 | open_total_length_rule | a frame on an open drop rule that runs short, under the malformed defaults clear and seal |
+| open_total_length_early | frames from the line that run 1 or 400 bytes short under a malformed default of clear, on a drop rule, an action code 3 rule, a seal rule, a miss and a fragment under drop and seal defaults, and seal rules under OPEN_MASK 0x07; each must leave on the host link (see below) |
 | open_runt | a 9-byte and a 13-byte frame and a frame ended by ABORT after three words, each followed by a sealed frame at once or 20 µs later |
 | reset_sweep_min (sign-off) | a core reset at each cycle offset of a minimum frame's passage (every cycle for offsets 0 to 23, then every 8), each followed by traffic that must be exact and counted |
 | reset_sweep_256 (sign-off) | the same across a 256-byte frame |
@@ -242,9 +243,25 @@ then drops it as counter 38. At seal it is dropped as a clear frame on a
 sealed flow (37). `seal_total_length` sends the same kinds from the host,
 which give 17, 51 or 21 (not UDP). `open_total_length_rule` expects a frame
 on a drop rule to leave (52) when the malformed default is clear and to count
-37 when it is seal, as the drop precedence orders it. `open_runt` checks that
-a runt or an aborted frame (33 or 9) leaves the sealed frame behind it opened
-and counted (50).
+37 when it is seal, as the drop precedence orders it.
+
+`open_total_length_early` covers the other answers that the classifier can
+give for a long frame's headers before its end shows the frame short. With
+the malformed default at clear, each short frame must leave on the host link
+and count 52, whether its headers hit a drop rule, a rule of action code 3, a
+seal rule, a miss or a fragment default of drop or seal, or a seal rule under
+OPEN_MASK 0x07 (protocol 51, and UDP and TCP on other ports than the rule's).
+Every row is sent as UDP and as TCP, 1 and 400 bytes short, after the same
+frame whole, which its early answer drops (36, 37, 35 or 34). One case is a
+142-byte UDP frame with a total length of 129 on a drop rule. The controls
+are a short miss under a clear default (52), short frames on the drop rule
+under the malformed defaults drop (33) and seal (37), one with a wrong IPv4
+checksum (38), and a sealed frame at the end (50). Each case prints a pass or
+FAIL line in the log, and after a failed case the watched counters that it
+moved are named.
+
+`open_runt` checks that a runt or an aborted frame (33 or 9) leaves the
+sealed frame behind it opened and counted (50).
 
 `split_sender` shows that the replay window counts a group's sequence
 numbers, not the packets that one receiver gets. The peer seals group A and
