@@ -1,18 +1,18 @@
 # Full-rate runs
 
-Written by `make rates` on 2026-12-28 20:55 UTC from the logs in `../build/rates/logs`, commit 6f0c84d.
+Written by `make rates` on 2026-12-30 21:54 UTC from the logs in `../build/rates/logs`, commit 8f3177d, replay window 64.
 
 ## Runs
 
 | Scenario | Verdict | Simulated | Wall time (s) | Speed | Command |
 |---|---|---|---|---|---|
-| rate_256 | PASS rate_256 | 865us | 61.1 | 15.152 us/s | `../build/rates/obj/Vtb_top +scenario=rate_256 +limit_us=20000` |
-| rate_4k | PASS rate_4k | 7ms | 727.6 | 10.203 us/s | `../build/rates/obj/Vtb_top +scenario=rate_4k +limit_us=20000` |
-| rate_mix | PASS rate_mix | 4ms | 385.4 | 10.715 us/s | `../build/rates/obj/Vtb_top +scenario=rate_mix +limit_us=20000` |
-| rate_reorder | PASS rate_reorder | 875us | 64.6 | 13.592 us/s | `../build/rates/obj/Vtb_top +scenario=rate_reorder +limit_us=20000` |
-| rate_replay | PASS rate_replay | 1ms | 69.7 | 15.177 us/s | `../build/rates/obj/Vtb_top +scenario=rate_replay +limit_us=20000` |
-| rate_roll | PASS rate_roll | 865us | 62.4 | 13.944 us/s | `../build/rates/obj/Vtb_top +scenario=rate_roll +limit_us=20000` |
-| rate_latency | PASS rate_latency | 630us | 28.9 | 21.975 us/s | `../build/rates/obj/Vtb_top +scenario=rate_latency +limit_us=20000` |
+| rate_256 | PASS rate_256 | 865us | 45.8 | 18.865 us/s | `../build/rates/obj/Vtb_top +scenario=rate_256 +limit_us=20000` |
+| rate_4k | PASS rate_4k | 7ms | 569.1 | 12.894 us/s | `../build/rates/obj/Vtb_top +scenario=rate_4k +limit_us=20000` |
+| rate_mix | PASS rate_mix | 4ms | 334.8 | 12.371 us/s | `../build/rates/obj/Vtb_top +scenario=rate_mix +limit_us=20000` |
+| rate_reorder | PASS rate_reorder | 875us | 40.6 | 21.581 us/s | `../build/rates/obj/Vtb_top +scenario=rate_reorder +limit_us=20000` |
+| rate_replay | PASS rate_replay | 1ms | 53.4 | 19.735 us/s | `../build/rates/obj/Vtb_top +scenario=rate_replay +limit_us=20000` |
+| rate_roll | PASS rate_roll | 865us | 52.5 | 16.485 us/s | `../build/rates/obj/Vtb_top +scenario=rate_roll +limit_us=20000` |
+| rate_latency | PASS rate_latency | 630us | 21.7 | 29.081 us/s | `../build/rates/obj/Vtb_top +scenario=rate_latency +limit_us=20000` |
 
 ## Line rate
 
@@ -22,7 +22,7 @@ The window runs from the 20th frame delivered each way to the last frame handed 
 |---|---|---|---|---|---|---|---|---|---|---|---|---|
 | rate_256 | 4.651 | 66.04 | 66 | 0 | 100.00 | yes | 4.656 | 0 | 4.007 | 13.4 | 3.929 | 948, 949 |
 | rate_4k | 4.790 | 1,036.17 | 1,036 | 0 | 100.00 | yes | 4.790 | 0 | 4.758 | 0.7 | 4.744 | 973, 973 |
-| rate_mix | 4.776 | 552.68 | varies | 0 | 100.00 | yes | 4.785 | 0 | 4.713 | 1.4 | 4.688 | 960, 963 |
+| rate_mix | 4.779 | 546.11 | varies | 0 | 100.00 | yes | 4.781 | 0 | 4.714 | 1.4 | 4.691 | 963, 944 |
 | rate_reorder | 4.651 | 66.04 | 66 | 0 | 100.00 | no | 4.656 | 0 | 4.007 | 13.4 | 3.929 | 948, 949 |
 | rate_replay | 4.651 | 66.04 | 66 | 0 | 100.00 | no | 4.656 | 0 | 4.007 | 13.4 | 2.819 | 948, 949 |
 | rate_roll | 4.651 | 66.04 | 66 | 0 | 100.00 | no | 4.656 | 0 | 4.007 | 13.4 | 3.929 | 948, 949 |
