@@ -1,8 +1,8 @@
 # rowan-tse build and test targets
 BUILD   ?= build
 WINDOW  ?= 64
-SEED    ?= 3
-SEEDS   ?= $(SEED) 1 2 4
+SEED    ?= 2
+SEEDS   ?= $(SEED) 1 3 4
 RESULTS  = $(abspath $(BUILD))/results
 
 RTL := $(shell cat rtl/files.f 2>/dev/null)
@@ -202,7 +202,8 @@ identity: $(IMAGE)
 $(IMAGE):
 	ecppack --compress $(ROUTED)/tse_top_$(SEED).config $@
 
-REFERENCE ?= release/shipping-1.0
+# the identity of the current shipping release
+REFERENCE ?= release/shipping-1.1
 
 identity-check: identity
 	python3 flow/identity.py check $(REFERENCE) $(IDENTITY)

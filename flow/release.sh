@@ -56,7 +56,8 @@ stream_w64() {
     step "spi-delays-w64-$seed" make spi-delays BUILD="$build" STA_DIR="$build/sta/w64_$seed"
   done
   step bitstream-w64 ecppack --compress "$build/synth/w64/tse_top_$committed.config" "$build/synth/w64/tse_top_$committed.bit"
-  # the image against release 1.0's committed identity, and the check against a planted change
+  # the image against the committed identity of the shipping release (Makefile REFERENCE), and the
+  # check against a planted change
   step identity-w64 make identity BUILD="$build" WINDOW=64 SEED=$committed
   step identity-check-w64 make identity-check BUILD="$build" WINDOW=64 SEED=$committed
   step identity-selftest make identity-selftest BUILD="$build" WINDOW=64 SEED=$committed
