@@ -58,8 +58,8 @@ Clocks
 
 Both images have this clock plan. The PLLs, edge clocks and clock pins do
 not depend on the replay window, and ``make identity-pins WINDOW=128``
-compares them in the routed upgrade image with release 1.0's census (see the
-pin and bank plan).
+compares them in the routed upgrade image with the shipping release's
+census (see the pin and bank plan).
 
 The PLL instances are in ``rtl/top/tse_clocks.sv`` and the edge clocks and
 dividers in ``rtl/link/link_io.sv``. The design uses 3 of the 4 PLLs, all

@@ -11,9 +11,12 @@ of figure:
 * delays of the I/O cells from the Trellis timing database for speed grade 8
   (the ``IOLOGIC`` and ``PIO`` cells), given as the largest of its three
   corner values;
-* routed delays from the nextpnr log of run 7t (seed 7, timing-driven
-  placement, router1, netlist of 49f4d52; ``runs/pnr/run7.md``), which change
-  from run to run because place and route does not see these budgets;
+* routed delays, which change from run to run because place and route does
+  not see these budgets. The SPI budgets take theirs from the image of
+  release 1.1 (seed 2 of the release run of 8f3177d, OpenSTA on nextpnr's
+  SDF, ``make spi-delays`` and ``make cdc``; ``runs/pnr/run19.md``); the
+  other budgets take theirs from the nextpnr log of run 7t (seed 7,
+  timing-driven placement, router1, netlist of 49f4d52; ``runs/pnr/run7.md``);
 * assumed figures, marked *assumed* in the tables, each with the reason.
   Where the ECP5 and ECP5-5G Family Data Sheet or the ECP5 and ECP5-5G
   High-Speed I/O Interface technical note gives a figure it is cited by
@@ -235,8 +238,9 @@ through one LUT to the MISO enable is timed, since the enable must be on by
 the master's first sample.
 
 ``make spi-delays STA_DIR=...`` prints the routed part of every SPI path of
-a timed run, with where the registers sit, and those figures replace run
-7t's in the tables below once a new image is routed.
+a timed run, with where the registers sit. The routed figures in the tables
+below are those of the image of release 1.1 (seed 2 of the release run of
+8f3177d); the other three seeds of that run are given beside them.
 
 MOSI and CS_n
 ~~~~~~~~~~~~~
@@ -259,22 +263,24 @@ MOSI and CS_n
 +---------------------------------------------+-------+-----------------------------------------------+
 | Setup uncertainty of spi_sck                | −0.2  | *assumed*, Clock uncertainty                  |
 +---------------------------------------------+-------+-----------------------------------------------+
-| Pin to the first SCK register, routed       | −3.78 | run 7t, worst ``<async>`` to ``spi_sck`` path |
-|                                             |       | (CS_n to the reset of a shift flop, setup     |
-|                                             |       | included), which bounds MOSI's path as well   |
+| MOSI pad cell to its first SCK register,    | −2.77 | release 1.1 image, ``make spi-delays``; 3.09  |
+| routed                                      |       | to 3.90 on seeds 1, 3 and 4 of its run        |
 +---------------------------------------------+-------+-----------------------------------------------+
-| Setup margin                                | 6.27  |                                               |
+| Setup margin                                | 7.28  | the same as OpenSTA's slack on ``spi_mosi``   |
 +---------------------------------------------+-------+-----------------------------------------------+
 
 CS_n keeps far more, because the specification gives it 20 ns before the
-rising edge where MOSI has 18 − 8 − 1 = 9 ns. With the same routed 3.78 ns
-its margin is 20 + 1.0 + 0.25 − 0.2 − 3.78 = 17.27 ns.
+rising edge where MOSI has 18 − 8 − 1 = 9 ns. Its route to the clear of a
+shift flip-flop is 3.14 ns with 0.29 ns of the flip-flop's setup, so its
+margin is 20 + 1.0 + 0.25 − 0.2 − 3.14 − 0.29 = 17.62 ns (OpenSTA 17.63;
+16.64 to 17.84 on seeds 1, 3 and 4).
 
 Hold is not at risk, because MOSI changes only at the next falling edge,
-half a period after the sampling edge. CS_n reaches the asynchronous clear
-of the shift register and bit counter in at most 4.75 ns (0.97 buffer and
-3.78 routed), well inside the specification's 20 ns from CS_n low to the
-first rising SCK edge and from the last rising edge to CS_n high.
+half a period after the sampling edge; OpenSTA gives its hold 14.06 ns of
+slack. CS_n reaches the asynchronous clear of the shift register and bit
+counter in at most 4.11 ns (0.97 buffer and 3.14 routed), well inside the
+specification's 20 ns from CS_n low to the first rising SCK edge and from
+the last rising edge to CS_n high.
 
 MISO
 ~~~~
@@ -293,8 +299,9 @@ MISO
 | Global network beyond the DCCA to the     | −3.0  | *assumed*: the SDF gives it no delay, and no  |
 | MISO register                             |       | data sheet figure was found                   |
 +-------------------------------------------+-------+-----------------------------------------------+
-| MISO register to its pad cell, routed     | −3.45 | run 7t, ``negedge spi_sck`` to ``<async>``    |
-|                                           |       | (0.40 clock to output, 3.05 routing)          |
+| MISO register to its pad cell, routed     | −1.36 | release 1.1 image, ``make spi-delays``, clock |
+|                                           |       | to output included; 1.30 to 1.53 on seeds 1,  |
+|                                           |       | 3 and 4 of its run                            |
 +-------------------------------------------+-------+-----------------------------------------------+
 | Output buffer, LVCMOS33                   | −2.19 | Trellis, PIO LVCMOS33, PADDO to PAD, at the   |
 |                                           |       | database's load                               |
@@ -305,20 +312,24 @@ MISO
 +-------------------------------------------+-------+-----------------------------------------------+
 | Setup uncertainty of spi_sck              | −0.2  | *assumed*, Clock uncertainty                  |
 +-------------------------------------------+-------+-----------------------------------------------+
-| Margin                                    | 0.94  |                                               |
+| Margin                                    | 3.03  | the same as OpenSTA's slack on ``spi_miso``;  |
+|                                           |       | 2.86 to 3.09 on seeds 1, 3 and 4              |
 +-------------------------------------------+-------+-----------------------------------------------+
 
-The margin is small because the MISO register sits with the rest of the SPI
-logic, 38 rows from its pin (run 7t places it at X85/Y38 and the pin is at
-X78/Y0). A route of the MISO register that is 0.94 ns longer than run 7t's
-fails the sign-off. Moving the register into the pin's output flip-flop
-would take the 3.05 ns of routing out of the budget. At 20 MHz the margin
-grows to 5.4 ns with the same figures, but the SDC checks 25 MHz.
+The floorplan (``flow/floorplan_w64.py`` and ``flow/floorplan_w128.py``)
+gives the MISO register a region of its own beside its pin, columns 75 to 81
+and rows 1 to 3, with the pin at X78/Y0, and keeps the core's flip-flops out
+of it. All four seeds of the release run placed the register at X81/Y3. The
+margin rests on the assumed figures of the table; a route 3.03 ns longer
+fails the sign-off. At 20 MHz the margin grows to 7.5 ns with the same
+figures, but the SDC checks 25 MHz.
 
-MISO is enabled from CS_n through one LUT, 2.16 ns routed in run 7t plus
-2.54 ns for the output enable of the LVCMOS33 buffer (Trellis, PADDT to PAD)
-and 0.97 ns for the CS_n input buffer, so MISO is released 5.7 ns after
-CS_n rises, inside the specification's CS_n high time of 40 ns.
+MISO is enabled from CS_n through one LUT, 2.04 ns from the CS_n pad cell
+to the MISO pad cell's enable on the release 1.1 image (2.10 to 2.72 on
+seeds 1, 3 and 4), plus 2.54 ns for the output enable of the LVCMOS33 buffer
+(Trellis, PADDT to PAD) and 0.97 ns for the CS_n input buffer, so MISO is
+released 5.6 ns after CS_n rises, inside the specification's CS_n high time
+of 40 ns.
 
 Read turnaround
 ~~~~~~~~~~~~~~~
@@ -334,7 +345,8 @@ six SCK periods for the core.
 +==========================================+=======+===============================================+
 | Six SCK periods at 25 MHz                | 240.0 | ``spi_port``: request on edge 24, reply on 32 |
 +------------------------------------------+-------+-----------------------------------------------+
-| Request toggle to the core, routed       | −2.36 | run 7t, ``spi_sck`` to ``clk``                |
+| Request toggle to the core, routed       | −1.10 | release 1.1 image, ``make cdc``: worst of the |
+|                                          |       | SPI toggles' routes in either direction       |
 +------------------------------------------+-------+-----------------------------------------------+
 | Two-flop synchronizer, up to three core  | −32.0 | ``spi_port``, core clock 93.75 MHz            |
 | cycles with the phase                    |       |                                               |
@@ -346,9 +358,9 @@ six SCK periods for the core.
 +------------------------------------------+-------+-----------------------------------------------+
 | Done toggle register, one cycle          | −10.7 | ``spi_port``                                  |
 +------------------------------------------+-------+-----------------------------------------------+
-| Done toggle to the SCK flip-flop, routed | −1.94 | run 7t, ``clk`` to ``spi_sck``                |
+| Done toggle to the SCK flip-flop, routed | −1.10 | release 1.1 image, as above                   |
 +------------------------------------------+-------+-----------------------------------------------+
-| Margin                                   | 150.3 |                                               |
+| Margin                                   | 152.4 |                                               |
 +------------------------------------------+-------+-----------------------------------------------+
 
 The core needs about 90 ns, so reads work up to an SCK of about 66 MHz as far
@@ -501,10 +513,12 @@ tables were not retrieved), so every one is *assumed*.
 Skew enters the hold checks only, and jitter the setup checks only. Skew
 also shortens a setup path whose capture flip-flop sees its clock early.
 With the 0.300 ns of skew charged to setup as well, the core's worst setup
-slack on the committed seed would be 0.192 − 0.300 = −0.108 ns (release run
-of 7ad811f, seed 3, OpenSTA with this SDC), so that check would not pass.
-Hold keeps 0.017 to 0.059 ns on the four seeds of that run, so a real skew
-above about 0.32 ns would break hold between neighbouring flip-flops.
+slack on the image of release 1.1 would be 0.868 − 0.300 = 0.568 ns (seed 2
+of the release run of 8f3177d, OpenSTA with this SDC), while on release
+1.0's image it would be 0.192 − 0.300 = −0.108 ns (seed 3 of the release run
+of 7ad811f). Hold keeps 0.017 to 0.059 ns on the four seeds of each of those
+runs, so a real skew above about 0.32 ns would break hold between
+neighbouring flip-flops.
 
 What must be confirmed
 ----------------------
@@ -520,7 +534,7 @@ and on the assumed DELAYF step and drift. The ones that matter most are:
   ASIC and the MAC;
 * the global clock insertion beyond the DCCA (1.0 ns earliest and 3.0 ns
   latest) and the master's figures (MOSI valid after its falling edge, and
-  its setup and hold for MISO), for the 0.94 ns of MISO margin;
+  its setup and hold for MISO), for the 3.03 ns of MISO margin;
 * the PLL's VCO range, input jitter limit and output duty cycle, from the
   data sheet's sysCLOCK PLL timing;
 * the PLL output jitter and the skew of the primary and edge clock
