@@ -51,17 +51,10 @@ the reset-structure, pin-plan, pin-table and packing checks, the
 crossing-structure check of the synthesized netlist (`make crossings`) and
 its planted faults (`make crossings-selftest`), the shipping image, upgrade
 and fallback in turn, the planted faults of `tests/mutation/table.tsv` and a
-self-test of the closing count, then prints one count. At 7ad811f it took 15 minutes on a clean clone of the 15-core build
-machine with little else running. At efe8d4b it took 19 minutes on a clean
-clone and 19 minutes inside the release run of 6f0c84d, each beside four
-place-and-route runs and other simulations, which is just within the
-twenty-minute aim. The top-level scenarios are the longest stage (1,159 and
-1,125 s), beside synthesis (821 and 813 s) and the unit tests (530 and 551
-s). The window-128 stage was timed on the sources of bfd2e3f beside the
-top-level stage alone, with five place-and-route runs on the machine: 682 s,
-of which 621 s is its testbench build, against 1,029 s for the top-level
-stage. It ends well before the longest stage but adds two busy cores for
-about eleven minutes, and a whole CI run with it has not yet been timed.
+self-test of the closing count, then prints one count. On a clean clone
+of 3d8cea8 on the 15-core build machine it took 858 s, and 17 minutes
+inside the release run of 8f3177d, each beside place-and-route runs; its
+time depends on the machine's load (known issue 35).
 
 Each stage is one `flow/stage.sh NAME` call in the Makefile, which keeps the
 stage's log and writes its count (`N passed, M failed`) to
@@ -192,7 +185,7 @@ has not been placed, and its pin and clock check has not been run against
 
 | Item | Figure | Commit |
 |---|---|---|
-| Seeds that legalise with the SCLK regions and the MISO register's region | nine columns (the default): seeds 1 to 8 with the MISO register's region kept clear of core flip-flops (run 18, netlist of df2f692, floorplan of cd4b706), only seed 3 of 3, 1, 2 and 4 with that region open to them (run 18a); seeds 3, 1, 2 and 4 at 7ad811f (and at 6f0c84d, the same netlist) and abe304f, all seeds tried at 20653f0, and at window 128 seeds 7, 1, 2 and 5 at d46b83f (HeAP too, seed 2, run 15); seven columns: at abe304f not seeds 3 and 1, at 986b070 not seeds 7 and 6 (runs 11 and 13); without regions the window-128 image legalises on none of seeds 1 to 4 at abe304f, nor on seed 7 at 2478e98 (runs 14 and 12) | df2f692, 7ad811f, d46b83f, abe304f |
+| Seeds that legalise with the SCLK regions and the MISO register's region | nine columns (the default): seeds 1 to 7 at 8f3177d (run 19) and seeds 1 to 8 at df2f692 (run 18) with the MISO register's region kept clear of core flip-flops (floorplan of cd4b706), only seed 3 of 3, 1, 2 and 4 with that region open to them (run 18a); seeds 3, 1, 2 and 4 at 7ad811f (and at 6f0c84d, the same netlist) and abe304f, all seeds tried at 20653f0, and at window 128 seeds 7, 1, 2 and 5 at d46b83f (HeAP too, seed 2, run 15); seven columns: at abe304f not seeds 3 and 1, at 986b070 not seeds 7 and 6 (runs 11 and 13); without regions the window-128 image legalises on none of seeds 1 to 4 at abe304f, nor on seed 7 at 2478e98 (runs 14 and 12) | 8f3177d, df2f692, 7ad811f, d46b83f, abe304f |
 | Timing-driven routing | router2 not converged: 18,401 overused wires at iteration 77 on the shipping image's placement of record of 2478e98 (12r2); 39 % of its overuse at iteration 14 is on tile-local wires, which vanish with its input permutation off while the spans' overuse grows 2.7 times (13h, 13hn); on the shipping image's seed-3 placement of 023db15, with a search box of 8 tiles around each net instead of 3, it levels off at about 26,000 (25,211 at iteration 37, 15m); on the window-128 image of abe304f 38,379 at iteration 19 (14wr2) | 2478e98, 023db15, abe304f |
 | Core clock of the shipping image on every seed | met on seeds 2, 1, 5, 6 and 7; missed on seeds 3 and 4 (84.00 and 92.61 MHz against 93.76), one host-link receive-core path each (known issue 1, runs/pnr/run19.md) | 8f3177d |
 | Window-128 image at release 1.1's sources | not laid out; its routed figures are of d46b83f | d46b83f |
