@@ -52,7 +52,7 @@ crossing-structure check of the synthesized netlist (`make crossings`) and
 its planted faults (`make crossings-selftest`), the shipping image, upgrade
 and fallback in turn, the planted faults of `tests/mutation/table.tsv` and a
 self-test of the closing count, then prints one count. On a clean clone
-of 3d8cea8 on the 15-core build machine it took 858 s, and 17 minutes
+of 51718ae on the 15-core build machine it took 763 s, and 17 minutes
 inside the release run of 8f3177d, each beside place-and-route runs; its
 time depends on the machine's load (known issue 35).
 
@@ -136,7 +136,7 @@ Place-and-route figures name the netlist's commit and the run record in
 
 | Item | Figure | Commit |
 |---|---|---|
-| CI on a clean clone (`.ci/run`) | 3,070 passed, 0 failed, no listed miss, 858 s at 3d8cea8 (the RTL of 8f3177d with the scenario open_total_length_early), beside seven place-and-route runs | 3d8cea8 |
+| CI on a clean clone (`.ci/run`) | 3,070 passed, 0 failed, no listed miss, 763 s at 51718ae (the RTL of 8f3177d with the scenario open_total_length_early and the committed seed 2), beside a release run | 51718ae |
 | CI inside the release run (`make ci`) | 3,069 passed, 0 failed, no listed miss (17 minutes beside the other streams) | 8f3177d |
 | Reference model against the GCM paper's AES-256 cases 13 to 18, Python cryptography and engine cases | 2,784 passed, 0 failed (release run) | 8f3177d |
 | Message model (2 senders, window 2, network reordering, duplicating and dropping) | 8,931,301 states, no error, 131 s on four threads (release run); the broken variants fail | 8f3177d |
@@ -621,13 +621,13 @@ and each failing test in `tests/known_misses.txt`.
    was left as it is in release 1.0.
    The `replay` scenario reorders by one frame only; the window's edges are
    checked in the rate runs, `split_sender` and `images`.
-35. **CI time depends on the machine's load.** On a clean clone of 3d8cea8,
-   run at the lowest priority beside seven place-and-route runs and a
-   release run's simulations, `.ci/run` took 858 s, inside the
-   twenty-minute aim; its longest paths were synthesis and the planted
-   faults (480 and 159 s) and the window-128 stage with the images run after
-   it (563 and 60 s). On a clean clone of e0bab6e beside nine
-   place-and-route runs it took 2,340 s.
+35. **CI time depends on the machine's load.** On a clean clone of 51718ae,
+   run at the lowest priority beside a release run's four place-and-route
+   runs and simulations, `.ci/run` took 763 s, inside the twenty-minute
+   aim; its longest paths were the window-128 stage with the images run
+   after it (511 and 53 s) and synthesis with the planted faults (422 and
+   134 s). On a clean clone of 3d8cea8 beside seven place-and-route runs it
+   took 858 s, and on one of e0bab6e beside nine it took 2,340 s.
 36. **Limits of the window-dependent coverage count.** `flow/coverage_window.py`
    selects lines by the names that WINDOW reaches in the source, with a
    small parser of its own that stops on a construct it does not know.
