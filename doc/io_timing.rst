@@ -14,7 +14,8 @@ of figure:
 * routed delays, which change from run to run because place and route does
   not see these budgets. The SPI budgets take theirs from the image of
   release 1.1 (seed 2 of the release run of 8f3177d, OpenSTA on nextpnr's
-  SDF, ``make spi-delays`` and ``make cdc``; ``runs/pnr/run19.md``); the
+  SDF, ``make spi-delays`` and ``make cdc``; ``runs/pnr/run19.md``; the
+  release run of 6509bba gave the same figures on its seed 2); the
   other budgets take theirs from the nextpnr log of run 7t (seed 7,
   timing-driven placement, router1, netlist of 49f4d52; ``runs/pnr/run7.md``);
 * assumed figures, marked *assumed* in the tables, each with the reason.

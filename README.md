@@ -52,8 +52,8 @@ crossing-structure check of the synthesized netlist (`make crossings`) and
 its planted faults (`make crossings-selftest`), the shipping image, upgrade
 and fallback in turn, the planted faults of `tests/mutation/table.tsv` and a
 self-test of the closing count, then prints one count. On a clean clone
-of 51718ae on the 15-core build machine it took 763 s, and 17 minutes
-inside the release run of 8f3177d, each beside place-and-route runs; its
+of 51718ae on the 15-core build machine it took 763 s, and 23 minutes
+inside the release run of 6509bba, each beside place-and-route runs; its
 time depends on the machine's load (known issue 35).
 
 Each stage is one `flow/stage.sh NAME` call in the Makefile, which keeps the
@@ -106,15 +106,19 @@ shortens lock from about 0.25 ms to about 50 µs of simulated time.
 
 Release 1.1 of the shipping image (window 64) is the netlist of 8f3177d,
 laid out again on seed 2, with the committed seed and the identity
-reference set in 475d3cb. Its figures below are from the release run of
-8f3177d (`make release-shipping` on a clean checkout of that commit;
-runs/signoff/release.txt, runs/pnr/run19.md), marked "release run", and its
-identity, written from that run's seed 2, is committed in
-`release/shipping-1.1`. That run was made with seed 3 as the committed seed,
-and seed 3 missed the core clock, so its `pnr-seeds` step failed; seed 2,
-which met every clock, became the committed seed after it, with seeds 1, 3
-and 4 as the others. A second release run, of 475d3cb, has not yet
-finished. Release 1.1 changes, against release 1.0: the open side's check
+reference set in 475d3cb. The release run of 6509bba (`make
+release-shipping` on a clean checkout of that commit, whose sources,
+constraints and flow are those of 475d3cb) passed all 27 of its steps in
+3 hours 49 minutes: it laid out seeds 2, 1, 3 and 4, seed 2 and seed 1 met
+every clock, and its identity check found seed 2's image equal to
+`release/shipping-1.1` in the netlist digest, the bitstream digest and the
+census (runs/signoff/release.txt, runs/pnr/run19.md). Its figures below are
+marked "release run". The identity was first written from seed 2 of the
+release run of 8f3177d, which had seed 3 as the committed seed; seed 3
+missed the core clock there, and seed 2, which met every clock, became the
+committed seed after that run, with seeds 1, 3 and 4 as the others. The two
+runs gave the same timing on every seed. Release 1.1 changes, against
+release 1.0: the open side's check
 of a frame's IPv4 total length at its end, for clear frames and for frames
 held after an early drop under a malformed default of clear; header-patch
 selects that are exclusive in every cycle; every crossing's source
@@ -137,29 +141,29 @@ Place-and-route figures name the netlist's commit and the run record in
 | Item | Figure | Commit |
 |---|---|---|
 | CI on a clean clone (`.ci/run`) | 3,070 passed, 0 failed, no listed miss, 763 s at 51718ae (the RTL of 8f3177d with the scenario open_total_length_early and the committed seed 2), beside a release run | 51718ae |
-| CI inside the release run (`make ci`) | 3,069 passed, 0 failed, no listed miss (17 minutes beside the other streams) | 8f3177d |
-| Reference model against the GCM paper's AES-256 cases 13 to 18, Python cryptography and engine cases | 2,784 passed, 0 failed (release run) | 8f3177d |
-| Message model (2 senders, window 2, network reordering, duplicating and dropping) | 8,931,301 states, no error, 131 s on four threads (release run); the broken variants fail | 8f3177d |
-| Pipeline model, cycle by cycle with the real read path and the stall rule (runs/model/pipeline.txt) | 190,680 (open) and 414,977 (seal) states, no error; the variants without the stall and with a stall one cycle short fail (release run) | 8f3177d |
-| Unit tests (state units with injected errors, requests meeting updates in flight and the core reset at every cycle of a row write, cipher with the block-RAM S-box, key-expansion and GHASH netlist checks, seal store, block-RAM FIFO, classifier, link port with its SCLK depth check, upsets of the training state, the receive core's hand-off bench with a lone CRC entry after a reset, statistics across a reset, seal pipeline at 256-byte line frames) | 150 passed, 0 failed (release run) | 8f3177d |
-| Top-level scenarios against the model through DPI, with each reset alone, injected errors in every SECDED memory and the link FIFOs, every counter, minimum frames back to back, the read lag, incomplete staging, the classifier tables reloaded under traffic, short line frames under each malformed default, every registered flag copy checked against its master (`tb/copy_checks.sv`) and no CRC entry taken without its frame (`tb/frame_checks.sv`) | 32 passed, 0 failed (release run); 33 of 33 with open_total_length_early in CI at 3d8cea8 | 8f3177d, 3d8cea8 |
-| Longer top-level scenarios (`make signoff-scenarios`: every register read back, overflow, transmit reset with an access right after it, the core reset swept over a minimum and a 256-byte frame) | 5 passed, 0 failed (release run) | 8f3177d |
-| Full-rate runs (runs/rates/results.md): the line full both ways at 256-byte, 4 KB and mixed line frames, 1,000 frames each way, host flow-controlled | 66.04, 1,036.17 and 546.11 words a frame, no gap word; 4.651, 4.790 and 4.779 Gb/s out (release run) | 8f3177d |
-| Reordering, duplicates and frames behind the window at full rate; key roll under full load | every run passes its checks; 234 of 234 duplicates and 184 of 184 copies behind the window counted (runs/rates/results.md, release run) | 8f3177d |
-| Latency, last bit in to first bit out on an idle output, limit 2 µs | seal at most 780.3 ns, open 1,505.1 ns (rate_latency, 60 to 4,096 bytes, release run) | 8f3177d |
-| Planted faults, each caught by its check (five of them single flag copies) | 9 of 9 (release run) | 8f3177d |
-| Every port with its pin, bank, standard and clock pin (`flow/check_lpf.py`), and the generated pin table (`flow/pintable.py --check`) | 47 pins, 4 clock constraints; table matches (release run) | 8f3177d |
-| No asynchronous reset on a core-domain flip-flop (`flow/check_resets.py`) | 54,129 flip-flops checked (release run) | 8f3177d |
-| Synthesis and packing of the whole design (window 64) | 60,422 LUT4 and 57,884 flip-flops in synthesis; packed 71,369 of 83,640 logic cells (85 %) and 208 of 208 block RAMs (release run) | 8f3177d |
-| `make pnr-seeds`: every clock, setup and hold, in OpenSTA with the clock uncertainty of `flow/tse.sdc` and in nextpnr's report, on the committed seed and at least one of three others (runs/pnr/run19.md) | committed seed 2 and seed 1 meet every clock; seeds 3 and 4 miss the core clock (release run, seed 3 then committed: "committed seed 3 not met; 2 of 3 other seeds met"). Core 102.05, 100.55, 84.00 and 92.61 MHz in OpenSTA with the uncertainty (nextpnr 104.72, 103.15, 85.80 and 94.80) against 93.76 on seeds 2, 1, 3 and 4; receive SCLKs 159.06 to 190.29 and transmit SCLKs 179.57 to 212.63 MHz against 150.01; ref_clk and spi_sck met; router1 8,146, 9,187, 7,230 and 7,990 s. Seeds 5, 6 and 7 of the same netlist meet every clock (core 99.47, 101.08 and 97.43 MHz; run 19h) | 8f3177d |
-| Every clock crossing found in the routed netlist is a documented one and within its bound, and every synchronizer's input comes straight from a flip-flop of its source domain (`make cdc`) | passes on all four seeds (worst gray skew 1.649 ns against 6.666 ns, seed 2, and 1.618 ns against 10.667 ns, seed 1; release run) | 8f3177d |
-| Hold on every clock and the I/O registers, with 0.300 ns of assumed skew (`make sta`, OpenSTA on nextpnr's SDF) | met on all four seeds, worst 0.017 ns (seeds 2 and 4) with the 0.300 ns of skew; the check fails on a planted short path and on planted setup uncertainty (`make sta-selftest`, release run) | 8f3177d |
-| SPI ports timed against the budget's input and output delays in every sign-off (`make sta`, `make spi-delays`, doc/io_timing.rst) | seed 2: MISO setup slack 3.03 ns with its register at X81/Y3 beside its pin, MOSI 7.28 ns, CS_n 17.63 ns; 2.86 to 3.09 ns of MISO slack on the other three seeds (release run) | 8f3177d |
-| Failing-endpoint census (`make census`) | no failing endpoint on seeds 2 and 1; one on seeds 3 and 4, the same core path in the host link's receive core (release run) | 8f3177d |
-| Out of context (`make ooc`, seed 1, runs/signoff/ooc.txt): GHASH, cipher rounds, gcm_core, state units, link receive and transmit, classifiers, seal pipe, open pipe, hold buffer, seal store, register bus | 20 of 20 clocks met, among them link receive 240.96 MHz against 200, open pipe 134.72, seal pipe 128.88 and open classifier 136.87 MHz against 125 (release run) | 8f3177d |
-| Line coverage by the top-level scenarios (runs/signoff/coverage.txt) | 97.7 % of 3,704 lines against 90 % (release run, 32 scenarios) | 8f3177d |
-| Smoke test on the synthesized netlist with Verilator's default optimisation, and the four-state runs in Icarus (runs/signoff/gatesim.txt, fourstate.txt) | smoke PASS (DFG on); four-state 295 signals known after reset on the test netlist (release run); the shipping image's four-state step passed (release run) | 8f3177d |
-| Bitstream and identity of the shipping image (committed seed 2, `release/shipping-1.1`) | seed 2 of the release run packs (not committed); its SHA-256 (8c469c33…), the netlist digest (7fd110bf…) and the 1,557-line I/O and clock census are `release/shipping-1.1`, written from that run; the check fails on a planted LVCMOS25 pad (`make identity-selftest`, release run). The pins, I/O settings and clocks equal release 1.0's except the `hdlname` attribute of the `rst_n` pad (`make identity-pins REFERENCE=release/shipping-1.0`, which fails on that line) | 8f3177d, 475d3cb |
+| CI inside the release run (`make ci`) | 3,070 passed, 0 failed, no listed miss (23 minutes beside the other streams) | 6509bba |
+| Reference model against the GCM paper's AES-256 cases 13 to 18, Python cryptography and engine cases | 2,784 passed, 0 failed (release run) | 6509bba |
+| Message model (2 senders, window 2, network reordering, duplicating and dropping) | 8,931,301 states, no error, 151 s on four threads (release run); the broken variants fail | 6509bba |
+| Pipeline model, cycle by cycle with the real read path and the stall rule (runs/model/pipeline.txt) | 190,680 (open) and 414,977 (seal) states, no error; the variants without the stall and with a stall one cycle short fail (release run) | 6509bba |
+| Unit tests (state units with injected errors, requests meeting updates in flight and the core reset at every cycle of a row write, cipher with the block-RAM S-box, key-expansion and GHASH netlist checks, seal store, block-RAM FIFO, classifier, link port with its SCLK depth check, upsets of the training state, the receive core's hand-off bench with a lone CRC entry after a reset, statistics across a reset, seal pipeline at 256-byte line frames) | 150 passed, 0 failed (release run) | 6509bba |
+| Top-level scenarios against the model through DPI, with each reset alone, injected errors in every SECDED memory and the link FIFOs, every counter, minimum frames back to back, the read lag, incomplete staging, the classifier tables reloaded under traffic, short line frames under each malformed default, every registered flag copy checked against its master (`tb/copy_checks.sv`) and no CRC entry taken without its frame (`tb/frame_checks.sv`) | 33 passed, 0 failed, open_total_length_early among them (release run) | 6509bba |
+| Longer top-level scenarios (`make signoff-scenarios`: every register read back, overflow, transmit reset with an access right after it, the core reset swept over a minimum and a 256-byte frame) | 5 passed, 0 failed (release run) | 6509bba |
+| Full-rate runs (runs/rates/results.md): the line full both ways at 256-byte, 4 KB and mixed line frames, 1,000 frames each way, host flow-controlled | 66.04, 1,036.17 and 546.11 words a frame, no gap word; 4.651, 4.790 and 4.779 Gb/s out (release run) | 6509bba |
+| Reordering, duplicates and frames behind the window at full rate; key roll under full load | every run passes its checks; 234 of 234 duplicates and 184 of 184 copies behind the window counted (runs/rates/results.md, release run) | 6509bba |
+| Latency, last bit in to first bit out on an idle output, limit 2 µs | seal at most 780.3 ns, open 1,505.1 ns (rate_latency, 60 to 4,096 bytes, release run) | 6509bba |
+| Planted faults, each caught by its check (five of them single flag copies) | 9 of 9 (release run) | 6509bba |
+| Every port with its pin, bank, standard and clock pin (`flow/check_lpf.py`), and the generated pin table (`flow/pintable.py --check`) | 47 pins, 4 clock constraints; table matches (release run) | 6509bba |
+| No asynchronous reset on a core-domain flip-flop (`flow/check_resets.py`) | 54,129 flip-flops checked (release run) | 6509bba |
+| Synthesis and packing of the whole design (window 64) | 60,422 LUT4 and 57,884 flip-flops in synthesis; packed 71,369 of 83,640 logic cells (85 %) and 208 of 208 block RAMs (release run) | 6509bba |
+| `make pnr-seeds`: every clock, setup and hold, in OpenSTA with the clock uncertainty of `flow/tse.sdc` and in nextpnr's report, on the committed seed and at least one of three others (runs/pnr/run19.md) | committed seed 2 and seed 1 meet every clock; seeds 3 and 4 miss the core clock (release run: "committed seed 2 met; 1 of 3 other seeds met"; the release run of 8f3177d gave the same figures on each seed). Core 102.05, 100.55, 84.00 and 92.61 MHz in OpenSTA with the uncertainty (nextpnr 104.72, 103.15, 85.80 and 94.80) against 93.76 on seeds 2, 1, 3 and 4; receive SCLKs 159.06 to 190.29 and transmit SCLKs 179.57 to 212.63 MHz against 150.01; ref_clk and spi_sck met; router1 9,827, 10,856, 8,761 and 9,513 s on seeds 2, 1, 3 and 4. Seeds 5, 6 and 7 of the same netlist meet every clock (core 99.47, 101.08 and 97.43 MHz; run 19h, at 8f3177d) | 6509bba, 8f3177d |
+| Every clock crossing found in the routed netlist is a documented one and within its bound, and every synchronizer's input comes straight from a flip-flop of its source domain (`make cdc`) | passes on all four seeds (worst gray skew 1.649 ns against 6.666 ns, seed 2, and 1.618 ns against 10.667 ns, seed 1; release run) | 6509bba |
+| Hold on every clock and the I/O registers, with 0.300 ns of assumed skew (`make sta`, OpenSTA on nextpnr's SDF) | met on all four seeds, worst 0.017 ns (seeds 2 and 4) with the 0.300 ns of skew; the check fails on a planted short path and on planted setup uncertainty (`make sta-selftest`, release run) | 6509bba |
+| SPI ports timed against the budget's input and output delays in every sign-off (`make sta`, `make spi-delays`, doc/io_timing.rst) | seed 2: MISO setup slack 3.03 ns with its register at X81/Y3 beside its pin, MOSI 7.28 ns, CS_n 17.63 ns; 2.86 to 3.09 ns of MISO slack on the other three seeds (release run) | 6509bba |
+| Failing-endpoint census (`make census`) | no failing endpoint on seeds 2 and 1; one on seeds 3 and 4, the same core path in the host link's receive core (release run) | 6509bba |
+| Out of context (`make ooc`, seed 1, runs/signoff/ooc.txt): GHASH, cipher rounds, gcm_core, state units, link receive and transmit, classifiers, seal pipe, open pipe, hold buffer, seal store, register bus | 20 of 20 clocks met, among them link receive 240.96 MHz against 200, open pipe 134.72, seal pipe 128.88 and open classifier 136.87 MHz against 125 (release run) | 6509bba |
+| Line coverage by the top-level scenarios (runs/signoff/coverage.txt) | 97.7 % of 3,704 lines against 90 % (release run, 33 scenarios) | 6509bba |
+| Smoke test on the synthesized netlist with Verilator's default optimisation, and the four-state runs in Icarus (runs/signoff/gatesim.txt, fourstate.txt) | smoke PASS (DFG on); four-state 295 signals known after reset on the test netlist (release run); the shipping image's four-state step passed (release run) | 6509bba |
+| Bitstream and identity of the shipping image (committed seed 2, `release/shipping-1.1`) | seed 2 of the release run packs (not committed) and `identity-check-w64` finds it equal to `release/shipping-1.1`: SHA-256 8c469c33…, netlist digest 7fd110bf… and the 1,557-line I/O and clock census, first written from seed 2 of the release run of 8f3177d; the check fails on a planted LVCMOS25 pad (`make identity-selftest`, release run). The pins, I/O settings and clocks equal release 1.0's except the `hdlname` attribute of the `rst_n` pad (`make identity-pins REFERENCE=release/shipping-1.0`, which fails on that line) | 6509bba, 475d3cb |
 
 ### Field upgrade (window 128)
 
@@ -187,7 +191,7 @@ has not been placed, and its pin and clock check has not been run against
 |---|---|---|
 | Seeds that legalise with the SCLK regions and the MISO register's region | nine columns (the default): seeds 1 to 7 at 8f3177d (run 19) and seeds 1 to 8 at df2f692 (run 18) with the MISO register's region kept clear of core flip-flops (floorplan of cd4b706), only seed 3 of 3, 1, 2 and 4 with that region open to them (run 18a); seeds 3, 1, 2 and 4 at 7ad811f (and at 6f0c84d, the same netlist) and abe304f, all seeds tried at 20653f0, and at window 128 seeds 7, 1, 2 and 5 at d46b83f (HeAP too, seed 2, run 15); seven columns: at abe304f not seeds 3 and 1, at 986b070 not seeds 7 and 6 (runs 11 and 13); without regions the window-128 image legalises on none of seeds 1 to 4 at abe304f, nor on seed 7 at 2478e98 (runs 14 and 12) | 8f3177d, df2f692, 7ad811f, d46b83f, abe304f |
 | Timing-driven routing | router2 not converged: 18,401 overused wires at iteration 77 on the shipping image's placement of record of 2478e98 (12r2); 39 % of its overuse at iteration 14 is on tile-local wires, which vanish with its input permutation off while the spans' overuse grows 2.7 times (13h, 13hn); on the shipping image's seed-3 placement of 023db15, with a search box of 8 tiles around each net instead of 3, it levels off at about 26,000 (25,211 at iteration 37, 15m); on the window-128 image of abe304f 38,379 at iteration 19 (14wr2) | 2478e98, 023db15, abe304f |
-| Core clock of the shipping image on every seed | met on seeds 2, 1, 5, 6 and 7; missed on seeds 3 and 4 (84.00 and 92.61 MHz against 93.76), one host-link receive-core path each (known issue 1, runs/pnr/run19.md) | 8f3177d |
+| Core clock of the shipping image on every seed | met on seeds 2, 1, 5, 6 and 7; missed on seeds 3 and 4 (84.00 and 92.61 MHz against 93.76), one host-link receive-core path each, in both release runs (known issue 1, runs/pnr/run19.md) | 8f3177d, 6509bba |
 | Window-128 image at release 1.1's sources | not laid out; its routed figures are of d46b83f | d46b83f |
 | Field-upgrade closure | see above and known issue 5 | d46b83f |
 | Out of context on seeds other than 1 | seal pipe 118.34 MHz on seed 2 against 125 (5558f62; 129.77 and 134.14 on seeds 3 and 4 at 7ad811f); open pipe 126.14 MHz on seed 2 (c335a6f), runs/signoff/ooc.txt | 5558f62, 7ad811f, c335a6f |
@@ -528,9 +532,12 @@ and each failing test in `tests/known_misses.txt`.
    seed 3, then the committed seed, missed the core clock, and
    `identity-check-w64` failed, as it must, against release 1.0's identity
    (runs/signoff/release.txt). The committed seed and the identity
-   reference were then set from that run's seed 2 (475d3cb) without a
-   further layout. The run of 6f0c84d, release 1.0, passed all 23 of its
-   steps in 3 hours 52 minutes.
+   reference were then set from that run's seed 2 (475d3cb). `make
+   release-shipping` of 6509bba, with those settings and the same sources,
+   passed all 27 of its steps in 3 hours 49 minutes, router1 taking 8,761
+   to 10,856 s a seed against 7,230 to 9,187 s in the run of 8f3177d, which
+   ran on a different machine. The run of 6f0c84d, release 1.0,
+   passed all 23 of its steps in 3 hours 52 minutes.
 27. **Reset inside the open pipe.** Each sub-unit of the open pipe takes
    its own copy of the core reset, a cycle after the rest of the core; its
    ports stay idle through both cycles. A classifier table write already
@@ -599,8 +606,10 @@ and each failing test in `tests/known_misses.txt`.
    pin and its settings unchanged. `make identity-pins` compares the census
    alone, for the upgrade; the one routed window-128 image (d46b83f, seed 2)
    passes it against release 1.0, and none has been routed against release
-   1.1. Release 1.1's identity was written from one layout of 8f3177d and
-   has not yet been reproduced by a second layout from a clean checkout.
+   1.1. Release 1.1's identity, written from a layout of 8f3177d, was
+   found again bit for bit by the release run of 6509bba, a second layout
+   from a clean checkout with the same tool versions (Yosys 0.69,
+   nextpnr-ecp5 0.11); another tool version is expected to change it.
 33. **The window is counted in sequence numbers.** A sender's counter is
    shared by every receiver of a group, so a receiver that gets every
    second number of a sender accepts a frame at most 63 of its own packets

@@ -74,6 +74,23 @@ seeds 1, 3 and 4 as the three others (475d3cb). Its identity was written from th
 `u_clocks.u_ref_reset` (`make identity-pins REFERENCE=release/shipping-1.0`, which fails on that
 line).
 
+## 19r: release run of 6509bba, seeds 2, 1, 3 and 4
+
+`make release-shipping` on a clean clone of 6509bba (the sources, constraints and flow of 475d3cb,
+with seed 2 committed) synthesized the same netlist (canonical digest 7fd110bf…) and placed and
+routed seeds 2, 1, 3 and 4 side by side on a different machine from run 19. Router1 took 9,827,
+10,856, 8,761 and 9,513 s on seeds 2, 1, 3 and 4. `flow/check_seeds.py` gave the same figures in
+every cell of the table above, seed for seed, and printed:
+
+```
+committed seed 2 met; 1 of 3 other seeds met
+```
+
+Census, crossings and SPI delays passed on all four seeds, with the same SPI figures on seed 2 as
+below. The bitstream packed from seed 2 and `identity-check-w64` printed "identity check passed:
+… matches release/shipping-1.1" (netlist, bitstream and census). All 27 steps of the run passed
+(runs/signoff/release.txt).
+
 ## The SPI ports of the release 1.1 image (seed 2, `make spi-delays`)
 
 ```

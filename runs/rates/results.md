@@ -1,18 +1,18 @@
 # Full-rate runs
 
-Written by `make rates` on 2026-12-30 21:54 UTC from the logs in `../build/rates/logs`, commit 8f3177d, replay window 64.
+Written by `make rates` on 2026-12-31 08:05 UTC from the logs in `../build/rates/logs`, commit 6509bba, replay window 64.
 
 ## Runs
 
 | Scenario | Verdict | Simulated | Wall time (s) | Speed | Command |
 |---|---|---|---|---|---|
-| rate_256 | PASS rate_256 | 865us | 45.8 | 18.865 us/s | `../build/rates/obj/Vtb_top +scenario=rate_256 +limit_us=20000` |
-| rate_4k | PASS rate_4k | 7ms | 569.1 | 12.894 us/s | `../build/rates/obj/Vtb_top +scenario=rate_4k +limit_us=20000` |
-| rate_mix | PASS rate_mix | 4ms | 334.8 | 12.371 us/s | `../build/rates/obj/Vtb_top +scenario=rate_mix +limit_us=20000` |
-| rate_reorder | PASS rate_reorder | 875us | 40.6 | 21.581 us/s | `../build/rates/obj/Vtb_top +scenario=rate_reorder +limit_us=20000` |
-| rate_replay | PASS rate_replay | 1ms | 53.4 | 19.735 us/s | `../build/rates/obj/Vtb_top +scenario=rate_replay +limit_us=20000` |
-| rate_roll | PASS rate_roll | 865us | 52.5 | 16.485 us/s | `../build/rates/obj/Vtb_top +scenario=rate_roll +limit_us=20000` |
-| rate_latency | PASS rate_latency | 630us | 21.7 | 29.081 us/s | `../build/rates/obj/Vtb_top +scenario=rate_latency +limit_us=20000` |
+| rate_256 | PASS rate_256 | 865us | 58.5 | 14.788 us/s | `../build/rates/obj/Vtb_top +scenario=rate_256 +limit_us=20000` |
+| rate_4k | PASS rate_4k | 7ms | 754.4 | 9.727 us/s | `../build/rates/obj/Vtb_top +scenario=rate_4k +limit_us=20000` |
+| rate_mix | PASS rate_mix | 4ms | 372.2 | 11.127 us/s | `../build/rates/obj/Vtb_top +scenario=rate_mix +limit_us=20000` |
+| rate_reorder | PASS rate_reorder | 875us | 80.9 | 10.818 us/s | `../build/rates/obj/Vtb_top +scenario=rate_reorder +limit_us=20000` |
+| rate_replay | PASS rate_replay | 1ms | 86.3 | 12.226 us/s | `../build/rates/obj/Vtb_top +scenario=rate_replay +limit_us=20000` |
+| rate_roll | PASS rate_roll | 865us | 78.7 | 10.989 us/s | `../build/rates/obj/Vtb_top +scenario=rate_roll +limit_us=20000` |
+| rate_latency | PASS rate_latency | 630us | 29.1 | 21.676 us/s | `../build/rates/obj/Vtb_top +scenario=rate_latency +limit_us=20000` |
 
 ## Line rate
 
