@@ -214,6 +214,8 @@ module classifier
     logic [17:0] beat_sum;
     logic [17:0] part;
     logic        part_valid;
+    logic        header_first;
+    logic        part_first;
     logic        total_fresh;
     logic [20:0] total;
     logic [16:0] folded;
@@ -237,7 +239,11 @@ module classifier
 
     // Halfwords and their mask, the masked sum, then the running total, one
     // stage each. The mask is applied in the sum, because as a clear on the
-    // beat register it reached the flip-flops' reset pins.
+    // beat register it reached the flip-flops' reset pins. A frame's first
+    // beat travels down the same stages as a mark, and the total restarts
+    // where the mark reaches it, so that the halfwords of the frame before,
+    // still in the stages when the next frame starts, go into the total of
+    // their own frame and never into the next one's.
     always_ff @(posedge clk) begin
       header_beat <= s_data;
       header_mask <= in_header;
@@ -245,15 +251,18 @@ module classifier
       csum_good <= folded == 17'h0FFFF || folded == 17'h1FFFE;
       if (rst) begin
         header_valid <= 1'b0;
+        header_first <= 1'b0;
         part_valid   <= 1'b0;
+        part_first   <= 1'b0;
         total_fresh  <= 1'b0;
         total        <= '0;
       end else begin
         header_valid <= beat && in_header != '0;
+        header_first <= first;
         part_valid   <= header_valid;
+        part_first   <= header_first;
         total_fresh  <= part_valid;
-        if (first)           total <= '0;
-        else if (part_valid) total <= total + {3'd0, part};
+        total        <= (part_first ? 21'd0 : total) + (part_valid ? {3'd0, part} : 21'd0);
       end
     end
 
