@@ -315,7 +315,11 @@ ahead, so the final stage starts from flip-flops and not from the RAM and
 its read pointer. That stage settles the outcome of each class in parallel
 and lets the class pick one. The IPv4 header checksum masks each halfword
 with a constant table over the beat index, the tag and the IHL, and
-``tap_ready`` between frames depends only on registered state.
+``tap_ready`` between frames depends only on registered state. The sum runs
+in three stages, and a frame's first beat travels down them as a mark that
+restarts the total. A frame may follow a short one in the next cycle while
+the short frame's last halfwords are still in the stages, and they then
+still go into the short frame's total and never into the next one's.
 
 seal_store
 ~~~~~~~~~~

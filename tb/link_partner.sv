@@ -112,6 +112,11 @@ module link_partner #(
         word_data.push_back('0);
         word_type.push_back(3'd0);
       end
+      if (k == frame.pause_after && k != words - 1)
+        repeat (frame.pause_words) begin
+          word_data.push_back('0);
+          word_type.push_back(3'd0);
+        end
     end
     if (!frame.omit_crc && !frame.omit_end) begin
       word_data.push_back(frame.crc_bad ? ~crc : crc);
@@ -135,7 +140,7 @@ module link_partner #(
     last_end = $realtime;
     sent_q.push_back(current);
     frames_sent++;
-    gap_due = !was_cut && !current.omit_crc && !current.omit_end;
+    gap_due = !was_cut && !current.omit_crc && !current.omit_end && !current.no_gap;
     current = null;
   endfunction
 

@@ -749,6 +749,7 @@ module tb_top;
       "open_total_length_rule": open_total_length_rule();
       "open_total_length_early": open_total_length_early();
       "open_runt":         open_runt();
+      "open_checksum_after_short": open_checksum_after_short();
       "rate_256":     rate_256();
       "rate_4k":      rate_4k();
       "rate_mix":     rate_mix();

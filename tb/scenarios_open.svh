@@ -382,3 +382,147 @@
         h.fail($sformatf("runt %0d: the sealed frame after it was not delivered", i));
     end
   endtask
+
+  // ------------------------------------------------------------------
+  // a good IPv4 frame straight after a short frame
+
+  int short_seed = 1;
+
+  function automatic byte unsigned draw(int pair, int index);
+    return tb_lib::payload_byte(32'h5000 + pair, index, short_seed);
+  endfunction
+
+  // A short frame from the line whose parse ends early. Kind 0 is ARP or
+  // IPv6, kind 1 the same behind an 802.1Q tag, and kind 2 IPv4 of version
+  // 6 with IHL 15. Where an IPv4 header would start, kinds 0 and 1 carry 0x45
+  // to 0x4F, which the checksum logic reads as an IHL.
+  function automatic tb_frame short_frame(int pair, int kind, int length);
+    tb_frame f = new;
+    int l3 = kind == 1 ? 18 : 14;
+    f.data = new[length];
+    for (int i = 0; i < length; i++) f.data[i] = draw(pair, 100 + i);
+    for (int i = 0; i < 6; i++) begin
+      f.data[i] = 8'(8'h02 + i);
+      f.data[6 + i] = 8'(8'h12 + i);
+    end
+    if (kind == 1) begin
+      tb_lib::put16(f.data, 12, 16'h8100);
+      tb_lib::put16(f.data, 14, 16'h0064);
+    end
+    if (kind == 2) begin
+      tb_lib::put16(f.data, l3 - 2, 16'h0800);
+      f.data[l3] = 8'h6F;
+    end else begin
+      tb_lib::put16(f.data, l3 - 2, draw(pair, 1) % 2 == 1 ? 16'h86DD : 16'h0806);
+      f.data[l3] = 8'(8'h45 + draw(pair, 2) % 11);
+    end
+    return f;
+  endfunction
+
+  // a fixed 39-byte ARP frame, whose byte 14 (0x45) the checksum logic reads as IHL 5
+  function automatic tb_frame first_short_frame();
+    byte unsigned tail[25] = '{8'h45, 8'h4b, 8'h00, 8'h19, 8'h97, 8'h26, 8'h00, 8'h00, 8'hee, 8'h01, 8'h99,
+                               8'h42, 8'hcb, 8'h0f, 8'hd9, 8'h8c, 8'hea, 8'h64, 8'h0d, 8'h2f, 8'h2c, 8'hce,
+                               8'h10, 8'h08, 8'h0d};
+    tb_frame f = new;
+    f.data = new[39];
+    for (int i = 0; i < 6; i++) begin
+      f.data[i] = 8'(8'h02 + i);
+      f.data[6 + i] = 8'(8'h12 + i);
+    end
+    tb_lib::put16(f.data, 12, 16'h0806);
+    foreach (tail[i]) f.data[14 + i] = tail[i];
+    f.no_gap = 1'b1;
+    return f;
+  endfunction
+
+  int short_pairs;
+  int short_losses;
+
+  // Sends the pair with nothing queued ahead of it, so that the second frame
+  // starts on the link in the word after the first frame's CRC word, or one
+  // IDLE word later. The second frame either leaves as it came (52) or is
+  // dropped by its own class, and never as IPv4 checksum (38).
+  task automatic run_pair(string what, tb_frame short_one, int short_counter, tb_frame good, bit fragment);
+    int moved[64];
+    int received = h.host.frames_received;
+    int errors = h.total_errors();
+    int checksum_count = tally[38];
+    int left;
+    bit lost;
+
+    while (h.line.tx_backlog() > 0) #(1.0e6);
+    h.line.send(short_one);
+    h.line.send(good);
+    lines_sent += 2;
+    h.drain(20.0e6);
+    #(5.0e6);
+
+    left = h.host.frames_received - received;
+    if (left != int'(!fragment))
+      h.fail($sformatf("%s: %0d frames left on the host link, %0d expected", what, left, int'(!fragment)));
+    moved[short_counter]++;
+    moved[fragment ? 37 : COUNT_OPEN_CLEAR]++;
+    foreach (tally_watched[i]) tally_check(what, tally_watched[i], moved[tally_watched[i]]);
+
+    lost = left != int'(!fragment) || tally[38] != checksum_count;
+    short_pairs++;
+    if (lost) short_losses++;
+    if (h.total_errors() == errors) $display("[%s] %s: pass", h.scenario, what);
+    else if (lost) $display("[%s] %s: FAIL, second frame lost", h.scenario, what);
+    else $display("[%s] %s: FAIL", h.scenario, what);
+  endtask
+
+  // A conditional between string literals pads the shorter one with spaces in %s, so each part is set by if
+  function automatic string pair_name(int pair, tb_frame short_one, int kind, int good_length, bit fragment);
+    string kind_name = "ARP or IPv6";
+    string gap = "one IDLE";
+    string pause = "no pause";
+    string second = "UDP";
+    if (kind == 1) kind_name = "802.1Q";
+    if (kind == 2) kind_name = "version 6, IHL 15";
+    if (short_one.no_gap) gap = "no gap";
+    if (short_one.pause_after >= 0)
+      pause = $sformatf("%0d IDLE after word %0d", short_one.pause_words, short_one.pause_after);
+    if (fragment) second = "fragment";
+    return $sformatf("pair %0d, %0d-byte %s, %s, %s, %0d-byte %s", pair, short_one.length(), kind_name, pause, gap,
+                     good_length, second);
+  endfunction
+
+  task automatic open_checksum_after_short();
+    int watched[] = '{32, 33, 37, 38, COUNT_OPEN_CLEAR};
+    int plain_lengths[8] = '{36, 37, 38, 39, 44, 45, 46, 47};
+    int tag_lengths[7] = '{38, 39, 43, 44, 45, 46, 47};
+    int version_6_lengths[3] = '{60, 68, 76};
+    void'($value$plusargs("seed=%d", short_seed));
+
+    // non-IPv4 and malformed drop, fragment seal, miss clear
+    h.write(REG_OPEN_DEFAULT + 0, TO_DROP);
+    h.write(REG_OPEN_DEFAULT + 1, TO_DROP);
+    h.write(REG_OPEN_DEFAULT + 2, TO_SEAL);
+    h.write(REG_OPEN_DEFAULT + 3, TO_CLEAR);
+    tally_start(watched);
+
+    run_pair("39-byte ARP, no gap, UDP", first_short_frame(), 32, h.host_frame(stray(), payload_for(80)), 1'b0);
+    run_pair("39-byte ARP, no gap, fragment", first_short_frame(), 32,
+             h.host_frame(stray(17, 1'b0, 1'b1), payload_for(80)), 1'b1);
+
+    for (int pair = 2; pair < 52; pair++) begin
+      int kind = pair % 3;
+      int length = kind == 0 ? plain_lengths[draw(pair, 3) % 8]
+                 : kind == 1 ? tag_lengths[draw(pair, 3) % 7] : version_6_lengths[draw(pair, 3) % 3];
+      int good_length = 62 + draw(pair, 4) % 60;
+      bit fragment = pair % 10 == 0;
+      tb_frame short_one = short_frame(pair, kind, length);
+      tb_frame good = h.host_frame(stray(17, 1'b0, fragment), payload_for(good_length));
+      short_one.no_gap = draw(pair, 5) % 2 == 1;
+      if (draw(pair, 6) % 3 != 0) begin
+        short_one.pause_after = 3 + draw(pair, 7) % ((length + 3) / 4 - 4);
+        short_one.pause_words = 1 + draw(pair, 8) % 6;
+      end
+      run_pair(pair_name(pair, short_one, kind, good_length, fragment), short_one, kind == 2 ? 33 : 32, good,
+               fragment);
+    end
+
+    $display("[%s] %0d of %0d second frames lost", h.scenario, short_losses, short_pairs);
+  endtask

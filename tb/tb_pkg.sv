@@ -301,6 +301,9 @@ package tb_pkg;
     bit omit_crc;            // LAST word, then straight into the next frame
     bit omit_end;            // neither LAST nor CRC, so the next frame joins this one
     int idle_every;          // an IDLE word after every this many data words
+    int pause_after = -1;    // pause_words IDLE words after this data word
+    int pause_words;
+    bit no_gap;              // no IDLE word after the CRC word, so the next frame follows at once
 
     // outcome of an injected memory error, which the model cannot see
     int expect_drop = -1;    // counter that drops the frame, given to the model as its link drop

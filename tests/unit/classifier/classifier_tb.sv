@@ -27,6 +27,7 @@ module classifier_bench #(
   localparam int MODE_BACK_TO_BACK = 1;
   localparam int MODE_BACKPRESSURE = 2;
   localparam int MODE_RESET = 3;
+  localparam int MODE_PAIRS = 4;
 
   logic             rst = 1'b1;
   logic             s_valid = 1'b0;
@@ -87,6 +88,11 @@ module classifier_bench #(
     return text;
   endfunction
 
+  // a drop as IPv4 checksum where the expected result was none or another drop
+  function automatic bit checksum_loss(frame_desc_t got, frame_desc_t want);
+    return got.drop && got.drop_index == DROP_OPEN_IP_CHECKSUM && !(want.drop && want.drop_index == DROP_OPEN_IP_CHECKSUM);
+  endfunction
+
   int  errors;
   int  table_errors;
   int  cycle;
@@ -118,6 +124,7 @@ module classifier_bench #(
   bit  result_seen;
   bit  in_frame;
   int  keep_up_misses;
+  int  checksum_losses;
   bit  tap_fell;
   int  worst_latency;
   int  beats_taken;
@@ -158,6 +165,7 @@ module classifier_bench #(
             error($sformatf("frame %0d %s (%0d bytes):%s", result_index, frames[result_index].name,
                             frames[result_index].length,
                             differences(res, frames[result_index].want, frames[result_index].care)));
+          if (checksum_loss(res, frames[result_index].want)) checksum_losses++;
         end
         result_index++;
       end
@@ -206,15 +214,24 @@ module classifier_bench #(
     endcase
   end
 
+  task automatic pause(int cycles);
+    repeat (cycles) begin
+      s_valid = 1'b0;
+      s_data  = {$urandom, $urandom};
+      @(negedge clk);
+    end
+  endtask
+
   task automatic send_frames(int gap_percent);
     foreach (frames[i]) begin
       classifier_frame f;
       f = frames[i];
       foreach (f.beats[b]) begin
-        while ($urandom_range(99) < 32'(gap_percent)) begin
-          s_valid = 1'b0;
-          s_data  = {$urandom, $urandom};
-          @(negedge clk);
+        // pauses inside the first frame of a pair; the second is offered in the cycle after the first ends
+        if (mode == MODE_PAIRS) begin
+          if (i % 2 == 0 && (b == 0 || $urandom_range(99) < 40)) pause($urandom_range(5, b == 0 ? 2 : 1));
+        end else begin
+          while ($urandom_range(99) < 32'(gap_percent)) pause(1);
         end
         s_valid = 1'b1;
         s_data  = f.beats[b];
@@ -241,6 +258,7 @@ module classifier_bench #(
     result_seen = 1'b0;
     in_frame = 1'b0;
     keep_up_misses = 0;
+    checksum_losses = 0;
     tap_fell = 1'b0;
     worst_latency = 0;
     backpressure_until = cycle + 400;
@@ -300,6 +318,8 @@ module classifier_bench #(
         error($sformatf("tap_ready low in %0d cycles of back-to-back frames", keep_up_misses));
       detail = $sformatf(" (%0d frames, worst result latency %0d beats, %0d cycles with tap_ready low)",
                          frames.size(), worst_latency, keep_up_misses);
+    end else if (name == "short_then_ipv4") begin
+      detail = $sformatf(" (%0d pairs, %0d frames dropped as IPv4 checksum)", frames.size() / 2, checksum_losses);
     end else if (name == "result_backpressure") begin
       if (!tap_fell) error("the result queue never pushed back on the stream");
       detail = $sformatf(" (%0d frames, %0d cycles with tap_ready low)", frames.size(), keep_up_misses);

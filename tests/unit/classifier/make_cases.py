@@ -11,7 +11,7 @@ import expected  # noqa: E402
 from expected import CLEAR, DROP, SEAL, TCP, UDP  # noqa: E402
 
 SEALED_PORT = 4791
-MODE_STALLS, MODE_BACK_TO_BACK, MODE_BACKPRESSURE, MODE_RESET = 0, 1, 2, 3
+MODE_STALLS, MODE_BACK_TO_BACK, MODE_BACKPRESSURE, MODE_RESET, MODE_PAIRS = 0, 1, 2, 3, 4
 
 
 def action(kind, group=0):
@@ -373,6 +373,49 @@ def random_frames(side, count, mode, length=None):
     side.run()
 
 
+def early_short(rand, kind, length):
+    """A short frame whose parse ends early: ARP or IPv6 (kind 0), the same behind an 802.1Q tag (1), or
+    IPv4 of version 6 with IHL 15 (2). Where an IPv4 header would start, kinds 0 and 1 carry 0x45 to 0x4F,
+    which the checksum logic reads as an IHL."""
+    frame = bytearray(rand.getrandbits(8) for _ in range(length))
+    frame[0:12] = bytes([2, 3, 4, 5, 6, 7, 0x12, 0x13, 0x14, 0x15, 0x16, 0x17])
+    l3 = 18 if kind == 1 else 14
+    if kind == 1:
+        frame[12:16] = bytes([0x81, 0x00, 0x00, 0x64])
+    if kind == 2:
+        frame[l3 - 2:l3 + 1] = bytes([0x08, 0x00, 0x6F])
+    else:
+        frame[l3 - 2:l3] = rand.choice([0x0806, 0x86DD]).to_bytes(2, "big")
+        frame[l3] = rand.randrange(0x45, 0x50)
+    return bytes(frame)
+
+
+# a fixed 39-byte ARP frame, whose byte 14 (0x45) the checksum logic reads as IHL 5
+FIRST_SHORT = bytes([2, 3, 4, 5, 6, 7, 0x12, 0x13, 0x14, 0x15, 0x16, 0x17, 0x08, 0x06]) + bytes.fromhex(
+    "45 4b 00 19 97 26 00 00 ee 01 99 42 cb 0f d9 8c ea 64 0d 2f 2c ce 10 08 0d")
+
+
+def short_then_ipv4(side, count):
+    """Pairs of a short frame and a good IPv4/UDP frame that misses, every tenth second frame a fragment."""
+    rand = side.rand
+    side.phase("short_then_ipv4", MODE_PAIRS, defaults=(action(DROP), action(DROP), action(SEAL, 3), action(CLEAR)))
+    plain = (36, 37, 38, 39, 44, 45, 46, 47)
+    tagged = (38, 39, 43, 44, 45, 46, 47)
+    version_6 = (60, 68, 76)
+    for pair in range(count):
+        kind = pair % 3
+        if pair == 0:
+            short = FIRST_SHORT
+        else:
+            short = early_short(rand, kind, rand.choice((plain, tagged, version_6)[kind]))
+        flow = random_flow(rand, UDP, rand.randrange(1, SEALED_PORT))
+        fragment = pair % 10 == 9
+        good = build(rand, flow, payload_length=rand.randrange(20, 80), flags=0x2000 if fragment else 0, pad_to=0)
+        side.frame("pair_%d_short_%d" % (pair, len(short)), short)
+        side.frame("pair_%d_%s_%d" % (pair, "fragment" if fragment else "udp", len(good)), good)
+    side.run()
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("output")
@@ -396,6 +439,7 @@ def main():
     for i, flow in enumerate(side.kept_flows):
         side.frame("kept_row_%d" % i, build(side.rand, flow, payload_length=20 + i))
     side.run()
+    short_then_ipv4(side, 60)
     side.lines.append("end")
 
     temporary = args.output + ".part"

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# classifier, seal and open side: parser classes, checksums, sealed headers, both hash rows, masks, defaults, table read-back, stalls, back-to-back 256-byte frames, result back-pressure, reset in mid-traffic
+# classifier, seal and open side: parser classes, checksums, sealed headers, both hash rows, masks, defaults, table read-back, stalls, back-to-back 256-byte frames, result back-pressure, reset in mid-traffic, good IPv4 frames straight after short ones
 set -u
 
 build=${1:?usage: run.sh BUILD_DIR}
@@ -11,7 +11,7 @@ rtl=${CLASSIFIER_RTL:-$root/rtl/classify}
 status=0
 
 phases="reset directed defaults defaults_clear mask_03 mask_10 mask_00 random_stalls back_to_back_256
-result_backpressure reset_mid_traffic after_reset table_readback"
+result_backpressure reset_mid_traffic after_reset short_then_ipv4 table_readback"
 
 fail() {
   echo "FAIL $1"

@@ -205,6 +205,7 @@ not, because the netlist has none of these modules.
 | open_total_length_rule | a frame on an open drop rule that runs short, under the malformed defaults clear and seal |
 | open_total_length_early | frames from the line that run 1 or 400 bytes short under a malformed default of clear, on a drop rule, an action code 3 rule, a seal rule, a miss and a fragment under drop and seal defaults, and seal rules under OPEN_MASK 0x07; each must leave on the host link (see below) |
 | open_runt | a 9-byte and a 13-byte frame and a frame ended by ABORT after three words, each followed by a sealed frame at once or 20 µs later |
+| open_checksum_after_short | 52 pairs from the line: a short frame whose parse ends early, then a good IPv4 frame in the next word or one IDLE word later; the second frame must leave or take its own drop, never IPv4 checksum (see below) |
 | reset_sweep_min (sign-off) | a core reset at each cycle offset of a minimum frame's passage (every cycle for offsets 0 to 23, then every 8), each followed by traffic that must be exact and counted |
 | reset_sweep_256 (sign-off) | the same across a 256-byte frame |
 
@@ -262,6 +263,22 @@ moved are named.
 
 `open_runt` checks that a runt or an aborted frame (33 or 9) leaves the
 sealed frame behind it opened and counted (50).
+
+`open_checksum_after_short` sends pairs of frames from the line, one pair at
+a time. The first frame of a pair is short and its parse ends early: ARP or
+IPv6 of 36 to 39 or 44 to 47 bytes, the same behind an 802.1Q tag (38, 39
+and 43 to 47 bytes), or IPv4 of version 6 with IHL 15 (60, 68 or 76 bytes).
+The byte where an IPv4 header would start holds 0x45 to 0x4F. About two in
+three first frames carry a run of 1 to 6 IDLE words after their fourth word
+or a later one, and the second frame starts in the word after the first
+frame's CRC word or one IDLE word later (`no_gap` of the frame). The second
+frame is a good IPv4/UDP frame of 62 to 121 bytes that misses under a miss
+default of clear, or in one pair of ten a fragment under a fragment default
+of seal. The first two pairs are a fixed 39-byte ARP frame, followed by a UDP
+frame and by a fragment. With the non-IPv4 and malformed defaults at drop,
+each pair must count 32 or 33 for its first frame and 52 or 37 for its
+second, and counter 38 must not move. The frames come from `+seed=N` (1 by
+default).
 
 `split_sender` shows that the replay window counts a group's sequence
 numbers, not the packets that one receiver gets. The peer seals group A and
