@@ -167,16 +167,18 @@ Place-and-route figures name the netlist's commit and the run record in
 
 ### Field upgrade (window 128)
 
-The window-128 figures below are of the commits named, all before the
-repairs of release 1.1. Those repairs change the window-128 netlist too,
-and it has not been laid out again since: no routed window-128 image has
-the sources of release 1.1, the MISO register's region in its floorplan
-has not been placed, and its pin and clock check has not been run against
-`release/shipping-1.1`.
+The window-128 image shares the shipping image's sources, and its
+simulations below are of the current ones. Its layout figures are of the
+commits named, all before the repairs of release 1.1 and the checksum
+restart of c5ab0f9, which change its netlist too: no routed window-128
+image has the current sources, the MISO register's region in its
+floorplan has not been placed, and its pin and clock check has not been
+run against the current shipping release.
 
 | Item | Figure | Commit |
 |---|---|---|
-| Top-level scenarios, longer scenarios and rate runs at `WINDOW=128` (`make test-top-w128`, `signoff-scenarios-w128`, `rates-w128`) | 27 of 27, 5 of 5 and 7 of 7 pass; reordering to 127 behind accepted and copies 128 or more behind dropped at full rate; 4.651, 4.790 and 4.776 Gb/s out, 218 of 218 duplicates and 168 of 168 copies behind the window counted, latency at most 780.3 ns seal and 1,505.1 ns open (runs/rates/results_w128.md) | efe8d4b |
+| Top-level scenarios and rate runs at `WINDOW=128` (`make test-top-w128`, `rates-w128`, runs/rates/results_w128.md) | 34 of 34 and 7 of 7 pass, open_checksum_after_short among them; reordering to 127 behind accepted and copies 128 or more behind dropped at full rate; 4.651, 4.790 and 4.779 Gb/s out (66.04, 1,036.17 and 546.11 words a frame), 218 of 218 duplicates and 168 of 168 copies behind the window counted, latency at most 780.3 ns seal and 1,505.1 ns open | 1ddbc88 |
+| Longer scenarios at `WINDOW=128` (`make signoff-scenarios-w128`) | 5 of 5 pass | c5ab0f9 |
 | One sender's numbers split between two receivers, reordered to the window's edge (`split_sender`, review V3) | passes at both windows: at 128 a frame 126 numbers (63 of the engine's own packets) behind accepted, 128 numbers (64 packets) behind dropped, 127 behind accepted after the other receiver misses a turn; 28 of 28 top-level scenarios at 64 and at 128 with it | 5d2b858 |
 | Shipping image, upgrade and fallback in turn (`make test-images`, review V1) | 3 of 3 images pass with the host's rules: no (key, nonce) pair repeated across the three, 8 and 18 frames replayed from earlier images under a reinstalled key and 3 and 6 under a new one all dropped, window edges 127/128 and 63/64; 6 of 6 planted faults caught (`tb/run_images.sh --plant all`) | 22f10f7 |
 | CI with the window-128 stage and the images scenario (`.ci/run`, clean clone) | 2,983 passed, 0 failed, no listed miss; 1,308 s (21.8 minutes) beside four place-and-route runs and other simulations (known issue 35) | 22f10f7 |
@@ -657,3 +659,23 @@ and each failing test in `tests/known_misses.txt`.
    frame by its whole length, as malformed and so not sealed, and would
    pass it under a clear default. No scenario sends one under that default,
    so the two have not met.
+38. **The seal store's queue of ended frames can overflow on one-word
+   frames.** `u_ended` in `rtl/seal/seal_store.sv` holds the length facts
+   of each frame that has ended on the host link until the classifier's
+   result pairs with it, and it is 16 deep with its push not held back
+   when full. A frame is admitted while the store holds fewer than 32, and
+   the classifier can have 16 results outstanding and the result stage 4
+   more, so with one-word host frames (8 bytes or less) and the seal
+   pipeline stalled by XOFF, 20 frames can end before their results pair.
+   The 17th push then overwrites an entry, and the frames after it are
+   paired with another frame's words, link error and length limits. A
+   probe of the classifier, result stage and seal store alone, with the
+   consumer stalled for 2,000 cycles and 60 one-word frames under a seal
+   malformed default of clear, reached a queue level of 20; with the link
+   error on frame 38 that frame left and good frame 22 was dropped, and
+   with it on frame 45 good frame 29 was dropped too. Two-word and
+   eight-word frames peaked at 16 and 14 and came out right. Only
+   one-word frames passed as clear under that default are exposed, since
+   the default drop of malformed frames drops them. It has not been run at
+   the top level, and no test or repair is in the tree; holding a first
+   word back while the queue is full, or a queue 32 deep, would mend it.

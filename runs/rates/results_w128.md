@@ -1,18 +1,18 @@
 # Full-rate runs
 
-Written by `make rates-w128` on 2026-12-28 20:48 UTC from the logs in `../b/rates_w128/logs`, commit efe8d4b, replay window 128.
+Written by `make rates-w128` on 2027-01-01 00:51 UTC from the logs in `../w128b/rates_w128/logs`, commit 1ddbc88, replay window 128.
 
 ## Runs
 
 | Scenario | Verdict | Simulated | Wall time (s) | Speed | Command |
 |---|---|---|---|---|---|
-| rate_256 | PASS rate_256 | 865us | 61.5 | 14.081 us/s | `../b/rates_w128/obj/Vtb_top +scenario=rate_256 +limit_us=20000` |
-| rate_4k | PASS rate_4k | 7ms | 691.9 | 10.674 us/s | `../b/rates_w128/obj/Vtb_top +scenario=rate_4k +limit_us=20000` |
-| rate_mix | PASS rate_mix | 4ms | 378.5 | 10.933 us/s | `../b/rates_w128/obj/Vtb_top +scenario=rate_mix +limit_us=20000` |
-| rate_reorder | PASS rate_reorder | 875us | 58.0 | 15.174 us/s | `../b/rates_w128/obj/Vtb_top +scenario=rate_reorder +limit_us=20000` |
-| rate_replay | PASS rate_replay | 1ms | 70.1 | 14.867 us/s | `../b/rates_w128/obj/Vtb_top +scenario=rate_replay +limit_us=20000` |
-| rate_roll | PASS rate_roll | 865us | 59.2 | 14.742 us/s | `../b/rates_w128/obj/Vtb_top +scenario=rate_roll +limit_us=20000` |
-| rate_latency | PASS rate_latency | 630us | 28.3 | 22.327 us/s | `../b/rates_w128/obj/Vtb_top +scenario=rate_latency +limit_us=20000` |
+| rate_256 | PASS rate_256 | 865us | 88.0 | 10.155 us/s | `../w128b/rates_w128/obj/Vtb_top +scenario=rate_256 +limit_us=20000` |
+| rate_4k | PASS rate_4k | 7ms | 889.9 | 8.308 us/s | `../w128b/rates_w128/obj/Vtb_top +scenario=rate_4k +limit_us=20000` |
+| rate_mix | PASS rate_mix | 4ms | 523.9 | 7.935 us/s | `../w128b/rates_w128/obj/Vtb_top +scenario=rate_mix +limit_us=20000` |
+| rate_reorder | PASS rate_reorder | 875us | 88.6 | 9.950 us/s | `../w128b/rates_w128/obj/Vtb_top +scenario=rate_reorder +limit_us=20000` |
+| rate_replay | PASS rate_replay | 1ms | 78.0 | 13.338 us/s | `../w128b/rates_w128/obj/Vtb_top +scenario=rate_replay +limit_us=20000` |
+| rate_roll | PASS rate_roll | 865us | 65.1 | 13.282 us/s | `../w128b/rates_w128/obj/Vtb_top +scenario=rate_roll +limit_us=20000` |
+| rate_latency | PASS rate_latency | 630us | 32.5 | 19.386 us/s | `../w128b/rates_w128/obj/Vtb_top +scenario=rate_latency +limit_us=20000` |
 
 ## Line rate
 
@@ -22,7 +22,7 @@ The window runs from the 20th frame delivered each way to the last frame handed 
 |---|---|---|---|---|---|---|---|---|---|---|---|---|
 | rate_256 | 4.651 | 66.04 | 66 | 0 | 100.00 | yes | 4.656 | 0 | 4.007 | 13.4 | 3.929 | 948, 949 |
 | rate_4k | 4.790 | 1,036.17 | 1,036 | 0 | 100.00 | yes | 4.790 | 0 | 4.758 | 0.7 | 4.744 | 973, 973 |
-| rate_mix | 4.776 | 552.68 | varies | 0 | 100.00 | yes | 4.785 | 0 | 4.713 | 1.4 | 4.688 | 960, 963 |
+| rate_mix | 4.779 | 546.11 | varies | 0 | 100.00 | yes | 4.781 | 0 | 4.714 | 1.4 | 4.691 | 963, 944 |
 | rate_reorder | 4.651 | 66.04 | 66 | 0 | 100.00 | no | 4.656 | 0 | 4.007 | 13.4 | 3.929 | 948, 949 |
 | rate_replay | 4.651 | 66.04 | 66 | 0 | 100.00 | no | 4.656 | 0 | 4.007 | 13.4 | 2.906 | 948, 949 |
 | rate_roll | 4.651 | 66.04 | 66 | 0 | 100.00 | no | 4.656 | 0 | 4.007 | 13.4 | 3.929 | 948, 949 |
