@@ -45,9 +45,11 @@ def main():
         "read_sdf %s/timing.sdf" % out,
         "read_sdc %s" % sdc,
     ]
+    # Several paths per endpoint, because the worst one to MISO can be the CS_n enable path, which
+    # has no register, and the register path must still be found behind it.
     for port, direction in PORTS:
         side = "-to" if direction == "out" else "-from"
-        script.append("report_checks %s [get_ports %s] -path_delay min_max -group_path_count 100 -endpoint_path_count 1 -format json > %s/%s.json"
+        script.append("report_checks %s [get_ports %s] -path_delay min_max -group_path_count 100 -endpoint_path_count 10 -format json > %s/%s.json"
                       % (side, port, work, port))
     script.append("report_checks -from [get_ports spi_cs_n] -to [get_ports spi_miso] -path_delay max "
                   "-format json > %s/enable.json" % work)
