@@ -562,16 +562,15 @@ window 64 and 60 at window 128. Every block of the device is in use.
 With this floorplan and router1 the shipping image routes. With the SCLK
 regions above and the MISO register's region beside its pin
 (``flow/floorplan_w64.py``; I/O timing budgets, Management SPI) the
-netlist of release 1.1 meets every
-clock on the committed seed 2 and on seeds 1, 5, 6 and 7, and misses the
-core clock on seeds 3 and 4 on one path of the host link's receive core
-(``runs/pnr/run19.md``).
+netlist of release 1.2 meets every
+clock on the committed seed 2 and on seeds 1, 3 and 4
+(``runs/pnr/run20.md``).
 
 Logic as placed
 ~~~~~~~~~~~~~~~
 
-The logic follows its block RAMs. ``runs/pnr/run19_placement.png`` shows
-the placement of release 1.1, seed 2 of 8f3177d with nine-column regions,
+The logic follows its block RAMs. ``runs/pnr/run20_placement.png`` shows
+the placement of release 1.2, seed 2 of c5ab0f9 with nine-column regions,
 coloured by unit as the run-7 record describes; the rest of this section
 describes and counts run 7t, before the regions. The seal
 cipher fills the band above row 22 and spills into the band below it. The

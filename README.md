@@ -31,7 +31,7 @@ timing budgets in `doc/io_timing.rst`.
 | `murphi/` | protocol models of the replay window, epochs and counters |
 | `flow/` | synthesis, place-and-route and check scripts |
 | `runs/` | records of the runs that decided something |
-| `release/` | the identity of each released shipping image (`release/shipping-1.1`, the current one, and `release/shipping-1.0`), written by `flow/identity.py` |
+| `release/` | the identity of each released shipping image (`release/shipping-1.2`, the current one, `release/shipping-1.1` and `release/shipping-1.0`), written by `flow/identity.py` |
 
 ## Building and testing
 
@@ -52,8 +52,8 @@ crossing-structure check of the synthesized netlist (`make crossings`) and
 its planted faults (`make crossings-selftest`), the shipping image, upgrade
 and fallback in turn, the planted faults of `tests/mutation/table.tsv` and a
 self-test of the closing count, then prints one count. On a clean clone
-of 51718ae on the 15-core build machine it took 763 s, and 23 minutes
-inside the release run of 6509bba, each beside place-and-route runs; its
+of 1ddbc88 on the 15-core build machine it took 1,584 s, and 28 minutes
+inside the release run of c5ab0f9, each beside place-and-route runs; its
 time depends on the machine's load (known issue 35).
 
 Each stage is one `flow/stage.sh NAME` call in the Makefile, which keeps the
@@ -88,7 +88,7 @@ Full-size runs are separate targets:
 | `make sta`, `make census`, `make cdc` | for one routed run (`ROUTED`, `SEED`): setup and hold of every clock in OpenSTA from nextpnr's SDF, with the SPI ports timed against the I/O delays of `flow/tse.sdc` and every other port a clock source or listed as untimed with its reason (`flow/sta_report.py`), the failing endpoints counted by unit and cause, and every clock crossing against its bound in the routed delays, with the crossing structure of the synthesized netlist that the run placed |
 | `make sta-selftest` | the timing check on two small routed probes: the hold probe must fail hold with a planted short path and setup with planted uncertainty; the SPI probe (the engine's `spi_port` on its own pins, with the SPI section of `flow/tse.sdc`) must pass, and fail with the MISO output delay or the MOSI input delay raised 0.1 ns past its slack, and with the MISO output delay dropped |
 | `make spi-delays` | the routed part of each SPI port path of a timed run (`STA_DIR`): MISO clock to pad cell, MOSI and CS_n pad cell to register with setup and hold, the CS_n to MISO enable route and where the registers sit, for the SPI budget in `doc/io_timing.rst` |
-| `make identity`, `make identity-check`, `make identity-selftest` | the netlist and bitstream digests and the I/O and clock census of a routed image (`ROUTED`, `SEED`), compared with the current release's (`REFERENCE`, `release/shipping-1.1`); the self-test plants a changed I/O standard, which the check must name |
+| `make identity`, `make identity-check`, `make identity-selftest` | the netlist and bitstream digests and the I/O and clock census of a routed image (`ROUTED`, `SEED`), compared with the current release's (`REFERENCE`, `release/shipping-1.2`); the self-test plants a changed I/O standard, which the check must name |
 | `make signoff-scenarios` | the longer top-level scenarios (every register read back, overflow, a transmit reset with an access right after it, the core reset swept over a minimum and a 256-byte frame) |
 | `make rates` | full-rate runs in Verilator, results in `runs/rates/results.md` |
 | `make test-top-w128`, `make signoff-scenarios-w128`, `make rates-w128` | the top-level scenarios, the longer ones and the full-rate runs at `WINDOW=128`, in build folders of their own (`tb_w128`, `rates_w128`), results in `runs/rates/results_w128.md` |
@@ -104,66 +104,63 @@ shortens lock from about 0.25 ms to about 50 µs of simulated time.
 
 ## Status
 
-Release 1.1 of the shipping image (window 64) is the netlist of 8f3177d,
-laid out again on seed 2, with the committed seed and the identity
-reference set in 475d3cb. The release run of 6509bba (`make
-release-shipping` on a clean checkout of that commit, whose sources,
-constraints and flow are those of 475d3cb) passed all 27 of its steps in
-3 hours 49 minutes: it laid out seeds 2, 1, 3 and 4, seed 2 and seed 1 met
-every clock, and its identity check found seed 2's image equal to
-`release/shipping-1.1` in the netlist digest, the bitstream digest and the
-census (runs/signoff/release.txt, runs/pnr/run19.md). Its figures below are
-marked "release run". The identity was first written from seed 2 of the
-release run of 8f3177d, which had seed 3 as the committed seed; seed 3
-missed the core clock there, and seed 2, which met every clock, became the
-committed seed after that run, with seeds 1, 3 and 4 as the others. The two
-runs gave the same timing on every seed. Release 1.1 changes, against
-release 1.0: the open side's check
-of a frame's IPv4 total length at its end, for clear frames and for frames
-held after an early drop under a malformed default of clear; header-patch
-selects that are exclusive in every cycle; every crossing's source
-registered in its own domain; the CI verdict read from every stage's count;
-and SPI port timing in the sign-off. No ECO was made: the image was laid
-out again, and no ECO scripts or patches exist for either image.
+Release 1.2 of the shipping image (window 64) is the netlist of c5ab0f9
+laid out on the committed seed 2. It differs from release 1.1 in the open
+classifier's IPv4 checksum, whose running total now restarts where the
+next frame's first beat reaches it, so that a good IPv4 frame straight
+after a short frame is no longer dropped as IPv4 checksum. The release run
+of c5ab0f9 (`make release-shipping` on a clean checkout) took 4 hours: it
+laid out seeds 2, 1, 3 and 4 and every seed met every clock, setup and
+hold (runs/pnr/run20.md). 25 of its 27 steps passed. The SPI delay step
+failed on seed 4 because `flow/spi_delays.py` did not get the MISO
+register's path behind the CS_n enable path; the script was mended in
+0e82316 and, run by hand on that run's timing folders, passes on all four
+seeds. The identity check failed against release 1.1, as it must for a
+changed netlist, with the census equal; seed 2's identity from that run is
+`release/shipping-1.2` (0e82316), and no second run has found it again
+(runs/signoff/release.txt). Figures marked "release run" below are from
+that run. No ECO was made for any release, so no ECO scripts or patches
+exist.
 
-Release 1.0 is commit 6f0c84d, with its identity in `release/shipping-1.0`;
-its release run passed all 23 of its steps (runs/signoff/release.txt).
-Later commits must leave release 1.1's identity alone (review V4), and a
-change that moves it is a new shipping release.
+Release 1.1 is the netlist of 8f3177d on seed 2, with its identity in
+`release/shipping-1.1`, and release 1.0 is commit 6f0c84d, with its
+identity in `release/shipping-1.0`; their release runs are in
+runs/signoff/release.txt. Later commits must leave release 1.2's identity
+alone (review V4), and a change that moves it is a new shipping release.
 
 Other figures name the commit whose sources they measured. CI figures are
 from a run of `.ci/run` on a clean clone of the commit named.
 Place-and-route figures name the netlist's commit and the run record in
 `runs/pnr/`.
 
-### Met (release 1.1)
+### Met (release 1.2)
 
 | Item | Figure | Commit |
 |---|---|---|
-| CI on a clean clone (`.ci/run`) | 3,070 passed, 0 failed, no listed miss, 763 s at 51718ae (the RTL of 8f3177d with the scenario open_total_length_early and the committed seed 2), beside a release run | 51718ae |
-| CI inside the release run (`make ci`) | 3,070 passed, 0 failed, no listed miss (23 minutes beside the other streams) | 6509bba |
-| Reference model against the GCM paper's AES-256 cases 13 to 18, Python cryptography and engine cases | 2,784 passed, 0 failed (release run) | 6509bba |
-| Message model (2 senders, window 2, network reordering, duplicating and dropping) | 8,931,301 states, no error, 151 s on four threads (release run); the broken variants fail | 6509bba |
-| Pipeline model, cycle by cycle with the real read path and the stall rule (runs/model/pipeline.txt) | 190,680 (open) and 414,977 (seal) states, no error; the variants without the stall and with a stall one cycle short fail (release run) | 6509bba |
-| Unit tests (state units with injected errors, requests meeting updates in flight and the core reset at every cycle of a row write, cipher with the block-RAM S-box, key-expansion and GHASH netlist checks, seal store, block-RAM FIFO, classifier, link port with its SCLK depth check, upsets of the training state, the receive core's hand-off bench with a lone CRC entry after a reset, statistics across a reset, seal pipeline at 256-byte line frames) | 150 passed, 0 failed (release run) | 6509bba |
-| Top-level scenarios against the model through DPI, with each reset alone, injected errors in every SECDED memory and the link FIFOs, every counter, minimum frames back to back, the read lag, incomplete staging, the classifier tables reloaded under traffic, short line frames under each malformed default, every registered flag copy checked against its master (`tb/copy_checks.sv`) and no CRC entry taken without its frame (`tb/frame_checks.sv`) | 33 passed, 0 failed, open_total_length_early among them (release run) | 6509bba |
-| Longer top-level scenarios (`make signoff-scenarios`: every register read back, overflow, transmit reset with an access right after it, the core reset swept over a minimum and a 256-byte frame) | 5 passed, 0 failed (release run) | 6509bba |
-| Full-rate runs (runs/rates/results.md): the line full both ways at 256-byte, 4 KB and mixed line frames, 1,000 frames each way, host flow-controlled | 66.04, 1,036.17 and 546.11 words a frame, no gap word; 4.651, 4.790 and 4.779 Gb/s out (release run) | 6509bba |
-| Reordering, duplicates and frames behind the window at full rate; key roll under full load | every run passes its checks; 234 of 234 duplicates and 184 of 184 copies behind the window counted (runs/rates/results.md, release run) | 6509bba |
-| Latency, last bit in to first bit out on an idle output, limit 2 µs | seal at most 780.3 ns, open 1,505.1 ns (rate_latency, 60 to 4,096 bytes, release run) | 6509bba |
-| Planted faults, each caught by its check (five of them single flag copies) | 9 of 9 (release run) | 6509bba |
-| Every port with its pin, bank, standard and clock pin (`flow/check_lpf.py`), and the generated pin table (`flow/pintable.py --check`) | 47 pins, 4 clock constraints; table matches (release run) | 6509bba |
-| No asynchronous reset on a core-domain flip-flop (`flow/check_resets.py`) | 54,129 flip-flops checked (release run) | 6509bba |
-| Synthesis and packing of the whole design (window 64) | 60,422 LUT4 and 57,884 flip-flops in synthesis; packed 71,369 of 83,640 logic cells (85 %) and 208 of 208 block RAMs (release run) | 6509bba |
-| `make pnr-seeds`: every clock, setup and hold, in OpenSTA with the clock uncertainty of `flow/tse.sdc` and in nextpnr's report, on the committed seed and at least one of three others (runs/pnr/run19.md) | committed seed 2 and seed 1 meet every clock; seeds 3 and 4 miss the core clock (release run: "committed seed 2 met; 1 of 3 other seeds met"; the release run of 8f3177d gave the same figures on each seed). Core 102.05, 100.55, 84.00 and 92.61 MHz in OpenSTA with the uncertainty (nextpnr 104.72, 103.15, 85.80 and 94.80) against 93.76 on seeds 2, 1, 3 and 4; receive SCLKs 159.06 to 190.29 and transmit SCLKs 179.57 to 212.63 MHz against 150.01; ref_clk and spi_sck met; router1 9,827, 10,856, 8,761 and 9,513 s on seeds 2, 1, 3 and 4. Seeds 5, 6 and 7 of the same netlist meet every clock (core 99.47, 101.08 and 97.43 MHz; run 19h, at 8f3177d) | 6509bba, 8f3177d |
-| Every clock crossing found in the routed netlist is a documented one and within its bound, and every synchronizer's input comes straight from a flip-flop of its source domain (`make cdc`) | passes on all four seeds (worst gray skew 1.649 ns against 6.666 ns, seed 2, and 1.618 ns against 10.667 ns, seed 1; release run) | 6509bba |
-| Hold on every clock and the I/O registers, with 0.300 ns of assumed skew (`make sta`, OpenSTA on nextpnr's SDF) | met on all four seeds, worst 0.017 ns (seeds 2 and 4) with the 0.300 ns of skew; the check fails on a planted short path and on planted setup uncertainty (`make sta-selftest`, release run) | 6509bba |
-| SPI ports timed against the budget's input and output delays in every sign-off (`make sta`, `make spi-delays`, doc/io_timing.rst) | seed 2: MISO setup slack 3.03 ns with its register at X81/Y3 beside its pin, MOSI 7.28 ns, CS_n 17.63 ns; 2.86 to 3.09 ns of MISO slack on the other three seeds (release run) | 6509bba |
-| Failing-endpoint census (`make census`) | no failing endpoint on seeds 2 and 1; one on seeds 3 and 4, the same core path in the host link's receive core (release run) | 6509bba |
-| Out of context (`make ooc`, seed 1, runs/signoff/ooc.txt): GHASH, cipher rounds, gcm_core, state units, link receive and transmit, classifiers, seal pipe, open pipe, hold buffer, seal store, register bus | 20 of 20 clocks met, among them link receive 240.96 MHz against 200, open pipe 134.72, seal pipe 128.88 and open classifier 136.87 MHz against 125 (release run) | 6509bba |
-| Line coverage by the top-level scenarios (runs/signoff/coverage.txt) | 97.7 % of 3,704 lines against 90 % (release run, 33 scenarios) | 6509bba |
-| Smoke test on the synthesized netlist with Verilator's default optimisation, and the four-state runs in Icarus (runs/signoff/gatesim.txt, fourstate.txt) | smoke PASS (DFG on); four-state 295 signals known after reset on the test netlist (release run); the shipping image's four-state step passed (release run) | 6509bba |
-| Bitstream and identity of the shipping image (committed seed 2, `release/shipping-1.1`) | seed 2 of the release run packs (not committed) and `identity-check-w64` finds it equal to `release/shipping-1.1`: SHA-256 8c469c33…, netlist digest 7fd110bf… and the 1,557-line I/O and clock census, first written from seed 2 of the release run of 8f3177d; the check fails on a planted LVCMOS25 pad (`make identity-selftest`, release run). The pins, I/O settings and clocks equal release 1.0's except the `hdlname` attribute of the `rst_n` pad (`make identity-pins REFERENCE=release/shipping-1.0`, which fails on that line) | 6509bba, 475d3cb |
+| CI on a clean clone (`.ci/run`) | 3,073 passed, 0 failed, no listed miss, 1,584 s at 1ddbc88 (the RTL of c5ab0f9 with the scenario open_checksum_after_short and the unit phase short_then_ipv4), at the lowest priority beside a release run's four place-and-route runs | 1ddbc88 |
+| CI inside the release run (`make ci`) | 3,070 passed, 0 failed, no listed miss (28 minutes beside the other streams) | c5ab0f9 |
+| Reference model against the GCM paper's AES-256 cases 13 to 18, Python cryptography and engine cases | 2,784 passed, 0 failed (release run) | c5ab0f9 |
+| Message model (2 senders, window 2, network reordering, duplicating and dropping) | 8,931,301 states, no error, 123 s on four threads (release run); the broken variants fail | c5ab0f9 |
+| Pipeline model, cycle by cycle with the real read path and the stall rule (runs/model/pipeline.txt) | 190,680 (open) and 414,977 (seal) states, no error; the variants without the stall and with a stall one cycle short fail (release run) | c5ab0f9 |
+| Unit tests (state units with injected errors, requests meeting updates in flight and the core reset at every cycle of a row write, cipher with the block-RAM S-box, key-expansion and GHASH netlist checks, seal store, block-RAM FIFO, classifier, link port with its SCLK depth check, upsets of the training state, the receive core's hand-off bench with a lone CRC entry after a reset, statistics across a reset, seal pipeline at 256-byte line frames) | 150 passed, 0 failed (release run); 152 with the classifier phase short_then_ipv4 and its seal-side twin (CI of 1ddbc88) | c5ab0f9, 1ddbc88 |
+| Top-level scenarios against the model through DPI, with each reset alone, injected errors in every SECDED memory and the link FIFOs, every counter, minimum frames back to back, the read lag, incomplete staging, the classifier tables reloaded under traffic, short line frames under each malformed default, every registered flag copy checked against its master (`tb/copy_checks.sv`) and no CRC entry taken without its frame (`tb/frame_checks.sv`) | 33 passed, 0 failed (release run); 34 with open_checksum_after_short (CI of 1ddbc88), a scenario that fails on the RTL before c5ab0f9 with 48 of 52 second frames lost | c5ab0f9, 1ddbc88 |
+| Longer top-level scenarios (`make signoff-scenarios`: every register read back, overflow, transmit reset with an access right after it, the core reset swept over a minimum and a 256-byte frame) | 5 passed, 0 failed (release run) | c5ab0f9 |
+| Full-rate runs (runs/rates/results.md): the line full both ways at 256-byte, 4 KB and mixed line frames, 1,000 frames each way, host flow-controlled | 66.04, 1,036.17 and 546.11 words a frame, no gap word; 4.651, 4.790 and 4.779 Gb/s out (release run) | c5ab0f9 |
+| Reordering, duplicates and frames behind the window at full rate; key roll under full load | every run passes its checks; 234 of 234 duplicates and 184 of 184 copies behind the window counted (runs/rates/results.md, release run) | c5ab0f9 |
+| Latency, last bit in to first bit out on an idle output, limit 2 µs | seal at most 780.3 ns, open 1,505.1 ns (rate_latency, 60 to 4,096 bytes, release run) | c5ab0f9 |
+| Planted faults, each caught by its check (five of them single flag copies) | 9 of 9 (release run) | c5ab0f9 |
+| Every port with its pin, bank, standard and clock pin (`flow/check_lpf.py`), and the generated pin table (`flow/pintable.py --check`) | 47 pins, 4 clock constraints; table matches (release run) | c5ab0f9 |
+| No asynchronous reset on a core-domain flip-flop (`flow/check_resets.py`) | 54,131 flip-flops checked (release run) | c5ab0f9 |
+| Synthesis and packing of the whole design (window 64) | 60,574 LUT4 and 57,886 flip-flops in synthesis; 71,511 of 83,640 logic cells (85 %) and 208 of 208 block RAMs placed on seed 2 (release run) | c5ab0f9 |
+| `make pnr-seeds`: every clock, setup and hold, in OpenSTA with the clock uncertainty of `flow/tse.sdc` and in nextpnr's report, on the committed seed and at least one of three others (runs/pnr/run20.md) | every seed meets every clock (release run: "committed seed 2 met; 3 of 3 other seeds met"). Core 95.18, 103.41, 99.60 and 102.55 MHz in OpenSTA with the uncertainty (nextpnr 97.50, 106.16, 102.15 and 105.25) against 93.76 on seeds 2, 1, 3 and 4; receive SCLKs 175.25 to 203.58 and transmit SCLKs 173.40 to 219.68 MHz against 150.01; ref_clk and spi_sck met; router1 8,040, 9,131, 10,805 and 9,065 s (runs/pnr/run20.md) | c5ab0f9 |
+| Every clock crossing found in the routed netlist is a documented one and within its bound, and every synchronizer's input comes straight from a flip-flop of its source domain (`make cdc`) | passes on all four seeds (worst gray skew 1.200 ns against 6.666 ns, seed 4, and 1.195 ns against 10.667 ns, seed 1; release run) | c5ab0f9 |
+| Hold on every clock and the I/O registers, with 0.300 ns of assumed skew (`make sta`, OpenSTA on nextpnr's SDF) | met on all four seeds, worst 0.017 ns (seed 4) with the 0.300 ns of skew; the check fails on a planted short path and on planted setup uncertainty (`make sta-selftest`, release run) | c5ab0f9 |
+| SPI ports timed against the budget's input and output delays in every sign-off (`make sta`, `make spi-delays`, doc/io_timing.rst) | seed 2: MISO setup slack 3.03 ns with its register at X81/Y3 beside its pin, MOSI 7.08 ns, CS_n 17.56 ns; 3.02 to 3.09 ns of MISO slack on the other three seeds (release run; seed 4's MISO register path by `flow/spi_delays.py` of 0e82316 on that run's timing folder, since the run's own step did not find it) | c5ab0f9, 0e82316 |
+| Failing-endpoint census (`make census`) | no failing endpoint on any of the four seeds (release run) | c5ab0f9 |
+| Out of context (`make ooc`, seed 1, runs/signoff/ooc.txt): GHASH, cipher rounds, gcm_core, state units, link receive and transmit, classifiers, seal pipe, open pipe, hold buffer, seal store, register bus | 20 of 20 clocks met, among them link receive 240.96 MHz against 200, open pipe 131.65, seal pipe 128.88 and open classifier 137.67 MHz against 125 (release run) | c5ab0f9 |
+| Line coverage by the top-level scenarios (runs/signoff/coverage.txt) | 97.7 % of 3,707 lines against 90 % (release run, 33 scenarios) | c5ab0f9 |
+| Smoke test on the synthesized netlist with Verilator's default optimisation, and the four-state runs in Icarus (runs/signoff/gatesim.txt, fourstate.txt) | smoke PASS (DFG on); four-state 295 signals known after reset on the test netlist (release run); the shipping image's four-state step passed (release run) | c5ab0f9 |
+| Bitstream and identity of the shipping image (committed seed 2, `release/shipping-1.2`) | seed 2 of the release run packs (1,965,217 bytes, not committed); its identity, SHA-256 2345d5ca…, netlist digest 6be3cdda… and the 1,557-line I/O and clock census, is `release/shipping-1.2`, written from that run after it (not yet found again by a second run); `identity-check-w64` against release 1.1 names the two digests, as it must, and finds the census equal, and `flow/identity.py pins` against `release/shipping-1.1` passes; the check fails on a planted LVCMOS25 pad (`make identity-selftest`, release run) | c5ab0f9, 0e82316 |
 
 ### Field upgrade (window 128)
 
@@ -191,10 +188,10 @@ run against the current shipping release.
 
 | Item | Figure | Commit |
 |---|---|---|
-| Seeds that legalise with the SCLK regions and the MISO register's region | nine columns (the default): seeds 1 to 7 at 8f3177d (run 19) and seeds 1 to 8 at df2f692 (run 18) with the MISO register's region kept clear of core flip-flops (floorplan of cd4b706), only seed 3 of 3, 1, 2 and 4 with that region open to them (run 18a); seeds 3, 1, 2 and 4 at 7ad811f (and at 6f0c84d, the same netlist) and abe304f, all seeds tried at 20653f0, and at window 128 seeds 7, 1, 2 and 5 at d46b83f (HeAP too, seed 2, run 15); seven columns: at abe304f not seeds 3 and 1, at 986b070 not seeds 7 and 6 (runs 11 and 13); without regions the window-128 image legalises on none of seeds 1 to 4 at abe304f, nor on seed 7 at 2478e98 (runs 14 and 12) | 8f3177d, df2f692, 7ad811f, d46b83f, abe304f |
+| Seeds that legalise with the SCLK regions and the MISO register's region | nine columns (the default): seeds 2, 1, 3 and 4 at c5ab0f9 (run 20), seeds 1 to 7 at 8f3177d (run 19) and seeds 1 to 8 at df2f692 (run 18) with the MISO register's region kept clear of core flip-flops (floorplan of cd4b706), only seed 3 of 3, 1, 2 and 4 with that region open to them (run 18a); seeds 3, 1, 2 and 4 at 7ad811f (and at 6f0c84d, the same netlist) and abe304f, all seeds tried at 20653f0, and at window 128 seeds 7, 1, 2 and 5 at d46b83f (HeAP too, seed 2, run 15); seven columns: at abe304f not seeds 3 and 1, at 986b070 not seeds 7 and 6 (runs 11 and 13); without regions the window-128 image legalises on none of seeds 1 to 4 at abe304f, nor on seed 7 at 2478e98 (runs 14 and 12) | c5ab0f9, 8f3177d, df2f692, 7ad811f, d46b83f, abe304f |
 | Timing-driven routing | router2 not converged: 18,401 overused wires at iteration 77 on the shipping image's placement of record of 2478e98 (12r2); 39 % of its overuse at iteration 14 is on tile-local wires, which vanish with its input permutation off while the spans' overuse grows 2.7 times (13h, 13hn); on the shipping image's seed-3 placement of 023db15, with a search box of 8 tiles around each net instead of 3, it levels off at about 26,000 (25,211 at iteration 37, 15m); on the window-128 image of abe304f 38,379 at iteration 19 (14wr2) | 2478e98, 023db15, abe304f |
-| Core clock of the shipping image on every seed | met on seeds 2, 1, 5, 6 and 7; missed on seeds 3 and 4 (84.00 and 92.61 MHz against 93.76), one host-link receive-core path each, in both release runs (known issue 1, runs/pnr/run19.md) | 8f3177d, 6509bba |
-| Window-128 image at release 1.1's sources | not laid out; its routed figures are of d46b83f | d46b83f |
+| Core margin of the committed seed | 95.18 MHz against 93.76 (0.161 ns, 1.5 %) on seed 2, the least of the four seeds of the release run, on the host link receive core's path to `verdict_code` (known issue 1, runs/pnr/run20.md) | c5ab0f9 |
+| Window-128 image at the current sources | not laid out; its routed figures are of d46b83f | d46b83f |
 | Field-upgrade closure | see above and known issue 5 | d46b83f |
 | Out of context on seeds other than 1 | seal pipe 118.34 MHz on seed 2 against 125 (5558f62; 129.77 and 134.14 on seeds 3 and 4 at 7ad811f); open pipe 126.14 MHz on seed 2 (c335a6f), runs/signoff/ooc.txt | 5558f62, 7ad811f, c335a6f |
 | Clock uncertainty | every figure assumed (doc/io_timing.rst); skew charged to hold only (known issue 4) | 6f0c84d |
@@ -205,24 +202,27 @@ Each item is also in `doc/design_review.rst` where it is a review finding,
 and each failing test in `tests/known_misses.txt`.
 
 1. **The core's margin is small, and the committed seed was chosen from
-   the runs.** On the netlist of release 1.1 (8f3177d) the core meets in
-   OpenSTA with the clock uncertainty on seeds 2, 1, 5, 6 and 7 (102.05,
-   100.55, 99.47, 101.08 and 97.43 MHz against 93.76, 8.8 % on the
-   committed seed 2) and misses on seeds 3 and 4 (84.00 and 92.61 MHz;
-   runs/pnr/run19.md). Both misses are one endpoint on the same path, the
-   host link receive core's `v_word` through the `v_aborted`, `h_error`,
-   `v_dropping` and `v_reason` terms (seven LUT levels) to the clock enable
-   of `verdict_code`, and seed 1's worst core path is the same path in the
-   line link. The LUTs stay beside the link, but the `verdict_code`
-   flip-flop is placed 33 to 74 tiles (Manhattan) from the last LUT on
-   seeds 2, 3 and 4, and that last hop alone took 3.38 ns on seed 3. Registering that enable term or
+   the runs.** On the netlist of release 1.2 (c5ab0f9) the core meets in
+   OpenSTA with the clock uncertainty on all four seeds of the release run,
+   95.18, 103.41, 99.60 and 102.55 MHz against 93.76 on seeds 2, 1, 3 and
+   4, and the committed seed 2 has the least margin, 0.161 ns (1.5 %;
+   runs/pnr/run20.md). Its worst core path, and seed 3's, is the host link
+   receive core's `v_word` through the `v_aborted`, `h_error`,
+   `v_dropping` and `v_reason` terms (seven LUT levels) to the clock
+   enable of `verdict_code`. On release 1.1's netlist (8f3177d) the same
+   path missed the core clock on seeds 3 and 4 (84.00 and 92.61 MHz) while
+   seed 2 reached 102.05 MHz (run 19), so this path's slack moves by
+   several nanoseconds with the placement alone: the LUTs stay beside the
+   link, but the `verdict_code` flip-flop was placed 33 to 74 tiles
+   (Manhattan) from the last LUT on seeds 2, 3 and 4 of run 19, and that
+   last hop alone took 3.38 ns on seed 3. Registering that enable term or
    keeping the flip-flop beside its logic is the next change; it moves the
    shipping netlist or floorplan and has not been made or run. Seed 3 was
    the committed seed of release 1.0, and seed 2 became the committed seed
    after the release run of 8f3177d had shown which seeds meet. Nine-column
    SCLK regions have legalised every seed tried since run 13, on every
    netlist. The history of the closure attempts is in runs/pnr/run8.md to
-   run19.md: output registers and SECDED in its own cycle, GHASH in two
+   run20.md: output registers and SECDED in its own cycle, GHASH in two
    accumulators and registered unit boundaries took the routed core from
    58.85 to 85.77 MHz (8d), the fan-out copies with a region per link to
    97.15 MHz (11a), the receive training and classifier to 101.32 to
@@ -269,11 +269,12 @@ and each failing test in `tests/known_misses.txt`.
    networks (0.100 on the edge clocks). None of these figures was found in
    the documentation search, so all are assumed (doc/io_timing.rst, Clock
    uncertainty). With them, hold keeps 0.017 to 0.059 ns on the four seeds of the
-   release run of 8f3177d, so a real skew above about 0.32 ns between
+   release run of c5ab0f9, so a real skew above about 0.32 ns between
    neighbouring flip-flops would break hold. Skew is charged to hold only:
    charged to setup as well, the core's worst setup slack on the committed
-   seed 2 would be 0.868 − 0.300 = 0.568 ns, and on seed 3 of release 1.0
-   0.192 − 0.300 = −0.108 ns. The SDF has no check inside the
+   seed 2 of release 1.2 would be 0.161 − 0.300 = −0.139 ns, a miss (0.868
+   − 0.300 = 0.568 ns on seed 2 of release 1.1), and on seed 3 of release
+   1.0 0.192 − 0.300 = −0.108 ns. The SDF has no check inside the
    IOLOGIC, so the ECLK-to-SCLK transfer of the gearing is not timed (the
    fabric paths into and out of it are). The gate-level and four-state runs
    do not model timing.
@@ -349,7 +350,7 @@ and each failing test in `tests/known_misses.txt`.
    each cipher before), so its image has 3,105 LUT4 more than the shipping
    one (63,486 against 60,381, review finding B3).
 7. **Units below their out-of-context targets on seed 2.** In the release
-   run of 8f3177d (`make ooc`, seed 1, runs/signoff/ooc.txt) every clock
+   run of c5ab0f9 (`make ooc`, seed 1, runs/signoff/ooc.txt) every clock
    meets. The open pipe of c335a6f reaches 126.14 MHz on seed 2 against
    125. The seal pipe misses on seed 2: 118.34 MHz against 125 at 5558f62,
    its path in gcm_core's hash FIFO, with 129.77 and 134.14 MHz on seeds 3
@@ -500,8 +501,8 @@ and each failing test in `tests/known_misses.txt`.
     the external part of each budget, so a route that breaks one fails
     `make sta` and `make pnr-seeds`; place and route itself does not see
     those delays. The floorplan keeps the MISO register in a region beside
-    its pin, and on the four seeds of the release run of 8f3177d it sat at
-    X81/Y3 with 2.86 to 3.09 ns of setup slack at 25 MHz (3.03 ns on the
+    its pin, and on the four seeds of the release run of c5ab0f9 it sat at
+    X81/Y3 with 3.02 to 3.09 ns of setup slack at 25 MHz (3.03 ns on the
     committed seed 2; doc/io_timing.rst, Management SPI). That slack rests
     on an assumed 3 ns of global clock network beyond the DCCA, 5 ns of
     master setup, 1 ns of board flight each way and 0.2 ns of setup
@@ -538,8 +539,13 @@ and each failing test in `tests/known_misses.txt`.
    release-shipping` of 6509bba, with those settings and the same sources,
    passed all 27 of its steps in 3 hours 49 minutes, router1 taking 8,761
    to 10,856 s a seed against 7,230 to 9,187 s in the run of 8f3177d, which
-   ran on a different machine. The run of 6f0c84d, release 1.0,
-   passed all 23 of its steps in 3 hours 52 minutes.
+   ran on a different machine. `make release-shipping` of c5ab0f9, release
+   1.2, passed 25 of its 27 steps in 4 hours: `spi-delays-w64-4` failed
+   because the script did not find seed 4's MISO register path (mended in
+   0e82316 and run by hand on that run's files, not in a release run), and
+   `identity-check-w64` failed, as it must, against release 1.1's identity.
+   The run of 6f0c84d, release 1.0, passed all 23 of its steps in 3 hours
+   52 minutes.
 27. **Reset inside the open pipe.** Each sub-unit of the open pipe takes
    its own copy of the core reset, a cycle after the rest of the core; its
    ports stay idle through both cycles. A classifier table write already
@@ -578,7 +584,10 @@ and each failing test in `tests/known_misses.txt`.
    whose IP version is not 4 or whose header length is under five words
    (classifier.sv lines 328 to 330), which the specification treats as
    malformed, and on the open side a bad IPv4 checksum that is not the
-   first reason found (lines 728 to 730).
+   first reason found (lines 728 to 730). In the release run of c5ab0f9
+   it has 92.4 % (280 of 303 lines). The scenario open_checksum_after_short,
+   added after that run, sends EtherType 0x0800 frames of version 6, and
+   the coverage with it has not been measured.
 31. **Replay entries after a configuration.** INIT sets an entry's bitmap to
    the mark alone, and no command writes a bitmap, so a window cannot be
    carried across a configuration (the plan's bitmap bits 64 to 127 set).
@@ -605,13 +614,16 @@ and each failing test in `tests/known_misses.txt`.
    netlist may place them elsewhere. The census also holds each I/O cell's
    `hdlname` attribute, so release 1.1's census differs from release 1.0's
    in the `rst_n` pad's, which now feeds `u_clocks.u_ref_reset`, with the
-   pin and its settings unchanged. `make identity-pins` compares the census
-   alone, for the upgrade; the one routed window-128 image (d46b83f, seed 2)
-   passes it against release 1.0, and none has been routed against release
-   1.1. Release 1.1's identity, written from a layout of 8f3177d, was
+   pin and its settings unchanged. Release 1.2's census equals release
+   1.1's line for line. `make identity-pins` compares the census alone,
+   for the upgrade; the one routed window-128 image (d46b83f, seed 2)
+   passes it against release 1.0, and none has been routed against a later
+   release. Release 1.1's identity, written from a layout of 8f3177d, was
    found again bit for bit by the release run of 6509bba, a second layout
    from a clean checkout with the same tool versions (Yosys 0.69,
    nextpnr-ecp5 0.11); another tool version is expected to change it.
+   Release 1.2's identity was written from the release run of c5ab0f9 and
+   has not yet been found again by a second run.
 33. **The window is counted in sequence numbers.** A sender's counter is
    shared by every receiver of a group, so a receiver that gets every
    second number of a sender accepts a frame at most 63 of its own packets
@@ -638,7 +650,11 @@ and each failing test in `tests/known_misses.txt`.
    aim; its longest paths were the window-128 stage with the images run
    after it (511 and 53 s) and synthesis with the planted faults (422 and
    134 s). On a clean clone of 3d8cea8 beside seven place-and-route runs it
-   took 858 s, and on one of e0bab6e beside nine it took 2,340 s.
+   took 858 s, and on one of e0bab6e beside nine it took 2,340 s. On a
+   clean clone of 1ddbc88, at the lowest priority beside the release run
+   of c5ab0f9 and the window-128 simulations, it took 1,584 s, over the
+   aim; its longest paths were the window-128 stage (941 s) and the
+   top-level scenarios (790 s).
 36. **Limits of the window-dependent coverage count.** `flow/coverage_window.py`
    selects lines by the names that WINDOW reaches in the source, with a
    small parser of its own that stops on a construct it does not know.
