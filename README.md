@@ -105,10 +105,8 @@ shortens lock from about 0.25 ms to about 50 µs of simulated time.
 ## Status
 
 Release 1.2 of the shipping image (window 64) is the netlist of c5ab0f9
-laid out on the committed seed 2. It differs from release 1.1 in the open
-classifier's IPv4 checksum, whose running total now restarts where the
-next frame's first beat reaches it, so that a good IPv4 frame straight
-after a short frame is no longer dropped as IPv4 checksum. The release run
+laid out on the committed seed 2. Its RTL differs from release 1.1's
+only in the open classifier's IPv4 checksum stages. The release run
 of c5ab0f9 (`make release-shipping` on a clean checkout) took 4 hours: it
 laid out seeds 2, 1, 3 and 4 and every seed met every clock, setup and
 hold (runs/pnr/run20.md). 25 of its 27 steps passed. The SPI delay step
