@@ -52,9 +52,10 @@ crossing-structure check of the synthesized netlist (`make crossings`) and
 its planted faults (`make crossings-selftest`), the shipping image, upgrade
 and fallback in turn, the planted faults of `tests/mutation/table.tsv` and a
 self-test of the closing count, then prints one count. On a clean clone
-of 1ddbc88 on the 15-core build machine it took 1,584 s, and 28 minutes
-inside the release run of c5ab0f9, each beside place-and-route runs; its
-time depends on the machine's load (known issue 35).
+of 0e82316 on the 15-core build machine, with nothing else running, it
+took 1,201 s; beside place-and-route runs it took 1,584 s (1ddbc88) and 28
+minutes inside the release run of c5ab0f9, since its time depends on the
+machine's load (known issue 35).
 
 Each stage is one `flow/stage.sh NAME` call in the Makefile, which keeps the
 stage's log and writes its count (`N passed, M failed`) to
@@ -135,7 +136,7 @@ Place-and-route figures name the netlist's commit and the run record in
 
 | Item | Figure | Commit |
 |---|---|---|
-| CI on a clean clone (`.ci/run`) | 3,073 passed, 0 failed, no listed miss, 1,584 s at 1ddbc88 (the RTL of c5ab0f9 with the scenario open_checksum_after_short and the unit phase short_then_ipv4), at the lowest priority beside a release run's four place-and-route runs | 1ddbc88 |
+| CI on a clean clone (`.ci/run`) | 3,073 passed, 0 failed, no listed miss, 1,201 s at 0e82316 (the RTL of c5ab0f9 with the scenario open_checksum_after_short, the unit phase short_then_ipv4 and the identity of release 1.2) with nothing else running; 1,584 s at 1ddbc88 beside a release run | 0e82316, 1ddbc88 |
 | CI inside the release run (`make ci`) | 3,070 passed, 0 failed, no listed miss (28 minutes beside the other streams) | c5ab0f9 |
 | Reference model against the GCM paper's AES-256 cases 13 to 18, Python cryptography and engine cases | 2,784 passed, 0 failed (release run) | c5ab0f9 |
 | Message model (2 senders, window 2, network reordering, duplicating and dropping) | 8,931,301 states, no error, 123 s on four threads (release run); the broken variants fail | c5ab0f9 |
@@ -652,7 +653,9 @@ and each failing test in `tests/known_misses.txt`.
    clean clone of 1ddbc88, at the lowest priority beside the release run
    of c5ab0f9 and the window-128 simulations, it took 1,584 s, over the
    aim; its longest paths were the window-128 stage (941 s) and the
-   top-level scenarios (790 s).
+   top-level scenarios (790 s). On a clean clone of 0e82316 with nothing
+   else running it took 1,201 s, at the aim; its longest path was the
+   window-128 stage (855 s).
 36. **Limits of the window-dependent coverage count.** `flow/coverage_window.py`
    selects lines by the names that WINDOW reaches in the source, with a
    small parser of its own that stops on a construct it does not know.
