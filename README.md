@@ -654,8 +654,9 @@ and each failing test in `tests/known_misses.txt`.
    of c5ab0f9 and the window-128 simulations, it took 1,584 s, over the
    aim; its longest paths were the window-128 stage (941 s) and the
    top-level scenarios (790 s). On a clean clone of 0e82316 with nothing
-   else running it took 1,201 s, at the aim; its longest path was the
-   window-128 stage (855 s).
+   else running it took 1,201 s, at the aim, and on one of 405684b (the
+   same code, with the records of release 1.2) 1,261 s, a minute over it;
+   the longest path was the window-128 stage (855 s in the first).
 36. **Limits of the window-dependent coverage count.** `flow/coverage_window.py`
    selects lines by the names that WINDOW reaches in the source, with a
    small parser of its own that stops on a construct it does not know.
