@@ -825,9 +825,11 @@ module classifier
     else     outstanding <= outstanding + {4'd0, first} - {4'd0, result_taken};
   end
 
-  // A frame may start once the last one has queued its fields and a result
-  // slot is free in every queue. Between frames ended is set, so done_cond is
-  // csum_settled there, which keeps the parse logic out of tap_ready.
+  // A frame may start once the last one has queued its fields and fewer than
+  // QUEUE_DEPTH frames wait for their result to be taken. Each frame pushes one
+  // entry into u_parsed and one into u_lookup, so neither queue can overflow.
+  // Between frames ended is set, so done_cond is csum_settled there, which
+  // keeps the parse logic out of tap_ready.
   assign tap_ready = alive &&
                      (in_frame || (outstanding < 5'(QUEUE_DEPTH) && (done_fired || csum_settled)));
 

@@ -89,6 +89,14 @@ module classify_queue #(
       $error("classify_queue: registered empty or full flag out of step");
   end
 
+  // a push into a full queue would move the write pointer over an unwritten entry
+  always @(posedge clk) begin
+    if (reset_seen && !rst && push && full)
+      $fatal(1, "classify_queue: push into a full queue");
+    if (reset_seen && !rst && pop && empty)
+      $fatal(1, "classify_queue: pop from an empty queue");
+  end
+
   if (REGISTERED_HEAD) begin : g_head_check
     logic [WIDTH-1:0] stored_head;
 

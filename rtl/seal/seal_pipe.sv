@@ -320,8 +320,11 @@ module seal_pipe
   // the cipher command leaves from the job register as soon as the job is
   // complete, so the keystream of a frame is ready before its header is read
   assign cmd_valid   = job_valid && job_kind == JOB_SEAL && !job_cmd_done;
+  // A sealed frame pushes its link status when its input ends, and its tag pops it much later.
+  // A job is taken only while that queue has room, and one frame is read at a time, so the push
+  // at its end always finds the room.
   assign job_take    = input_state == I_IDLE && job_valid && !job_taken && header_left == '0 &&
-                       !out_job_full;
+                       !out_job_full && !error_full;
   assign job_release = job_taken && (job_kind != JOB_SEAL || job_cmd_done);
 
   assign out_job_push  = job_take && job_kind != JOB_DROP;
@@ -792,7 +795,7 @@ module seal_pipe
   assign tx_valid = tx_held && alive;
 
   logic unused;
-  assign unused = &{1'b0, direct_full, out_job_full, error_full, desc.drop, prev[15:0],
+  assign unused = &{1'b0, desc.drop, prev[15:0],
                     desc.drop_index, desc.sealed, desc.header_ok, desc.slot, desc.header_group,
                     desc.replay_index, desc.original_port, desc.sender, desc.sequence_number};
 

@@ -75,7 +75,10 @@ module seal_store
   logic [5:0]  frames_held;
   logic        frame_retired;
 
-  assign in_ready = alive && tap_ready && used < 11'(WORDS) && frames_held < 6'(FRAME_LIMIT);
+  // A frame starts only while the queue of ended frames has room for it. Only one frame is
+  // written at a time, so that room is still there at the frame's end.
+  assign in_ready = alive && tap_ready && used < 11'(WORDS) && frames_held < 6'(FRAME_LIMIT) &&
+                    (in_frame || !ended_full);
   assign accept   = in_valid && in_ready;
 
   always_ff @(posedge clk) begin
@@ -359,6 +362,7 @@ module seal_store
   assign out_entry.bytes = flight_bytes[3];
   assign out_entry.error = flight_last[3] && frame_bad;
 
+  // reads stop at OUT_DEPTH words not yet taken, so this queue never holds more than 8
   classify_queue #(.WIDTH($bits(beat_t)), .DEPTH(16)) u_out (
     .clk, .rst,
     .push(flight_valid[3]), .push_data(out_entry),
@@ -389,6 +393,6 @@ module seal_store
   end
 
   logic unused;
-  assign unused = &{1'b0, ended_full, out_full};
+  assign unused = &{1'b0, out_full};
 
 endmodule
