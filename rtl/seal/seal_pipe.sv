@@ -320,11 +320,14 @@ module seal_pipe
   // the cipher command leaves from the job register as soon as the job is
   // complete, so the keystream of a frame is ready before its header is read
   assign cmd_valid   = job_valid && job_kind == JOB_SEAL && !job_cmd_done;
-  // A sealed frame pushes its link status when its input ends, and its tag pops it much later.
-  // A job is taken only while that queue has room, and one frame is read at a time, so the push
-  // at its end always finds the room.
+  // A sealed frame pushes its link status into u_error when its input ends, and its tag pops it
+  // much later. Sealing counts the sealed frames from their job to their tag, which is never
+  // fewer than the entries, and a job waits while 16 are in flight so that no push finds the
+  // queue full. The queue's own full flag would put the input beat on that path.
+  logic [4:0] sealing;
+
   assign job_take    = input_state == I_IDLE && job_valid && !job_taken && header_left == '0 &&
-                       !out_job_full && !error_full;
+                       !out_job_full && !sealing[4];
   assign job_release = job_taken && (job_kind != JOB_SEAL || job_cmd_done);
 
   assign out_job_push  = job_take && job_kind != JOB_DROP;
@@ -645,6 +648,19 @@ module seal_pipe
     endcase
   end
 
+  // the count falls a cycle after the tag, to keep the packer's ready off it
+  logic tag_passed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sealing    <= '0;
+      tag_passed <= 1'b0;
+    end else begin
+      tag_passed <= tag_done;
+      sealing    <= sealing + 5'(job_take && job_kind == JOB_SEAL) - 5'(tag_passed);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (out_job_pop) begin
       current     <= out_job_head;
@@ -795,7 +811,7 @@ module seal_pipe
   assign tx_valid = tx_held && alive;
 
   logic unused;
-  assign unused = &{1'b0, desc.drop, prev[15:0],
+  assign unused = &{1'b0, error_full, desc.drop, prev[15:0],
                     desc.drop_index, desc.sealed, desc.header_ok, desc.slot, desc.header_group,
                     desc.replay_index, desc.original_port, desc.sender, desc.sequence_number};
 

@@ -74,6 +74,7 @@ module seal_store
   logic [10:0] released;
   logic [5:0]  frames_held;
   logic        frame_retired;
+  logic        ended_full;
 
   // A frame starts only while the queue of ended frames has room for it. Only one frame is
   // written at a time, so that room is still there at the frame's end.
@@ -127,7 +128,6 @@ module seal_store
   ended_t ended_entry;
   ended_t ended_head;
   logic   ended_empty;
-  logic   ended_full;
   logic   schedule;
 
   logic [12:0] frame_bytes;
