@@ -13,7 +13,7 @@ if [ ${#scenarios[@]} -eq 0 ]; then
              reset_core_alone reset_board reset_spi lost_clock_sealed ecc_state ecc_buffers counters
              min_back_to_back read_lag staging table_reload split_sender
              open_total_length seal_total_length open_total_length_rule open_total_length_early open_runt
-             open_checksum_after_short)
+             open_checksum_after_short short_frames_xoff)
 elif [ "${scenarios[*]}" = signoff ]; then
   # longer scenarios, run by make signoff-scenarios outside CI; the core reset sweeps take a few minutes each
   scenarios=(reset_tx_access overflow registers reset_sweep_min reset_sweep_256)

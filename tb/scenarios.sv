@@ -701,6 +701,7 @@ module tb_top;
   `include "scenarios_upgrade.svh"
   `include "scenarios_images.svh"
   `include "scenarios_open.svh"
+  `include "scenarios_store.svh"
 
   // ------------------------------------------------------------------
   // selection and verdict
@@ -750,6 +751,7 @@ module tb_top;
       "open_total_length_early": open_total_length_early();
       "open_runt":         open_runt();
       "open_checksum_after_short": open_checksum_after_short();
+      "short_frames_xoff": short_frames_xoff();
       "rate_256":     rate_256();
       "rate_4k":      rate_4k();
       "rate_mix":     rate_mix();

@@ -492,12 +492,17 @@ module tb_harness #(
   // ------------------------------------------------------------------
   // scoreboards, one per direction, matched by tag and in order
 
+  // line output in arrival order, for a scenario that checks it against its own list
+  bit      keep_line_output;
+  tb_frame line_output[$];
+
   function automatic void match_output(int direction, tb_frame frame);
     int found = -1;
     tb_expect entry;
     bit same, same_alt;
     string side = direction == HOST ? "line" : "host";
 
+    if (direction == HOST && keep_line_output) line_output.push_back(frame);
     if (direction == HOST) monitor_nonce(frame);
     if (frame.bad) begin
       // the data of a frame ended bad by an uncorrectable word is not to be trusted, tag included

@@ -28,6 +28,7 @@ the engine that they use is listed once, at the top of `scenarios_signoff.svh`.
 | `copy_checks.sv` | checkers bound into the engine that compare the registered copies of control flags |
 | `frame_checks.sv` | checker bound into each link receive core that stops the run when a CRC entry is taken without the data entries of its frame |
 | `run_rates.sh`, `rates_report.py` | run the full-rate scenarios and write their results file |
+| `scenarios_store.svh` | the scenario of one-word host frames held in the seal store behind the line's XOFF |
 | `scenarios_images.svh`, `run_images.sh` | the shipping image, the upgrade and the fallback in turn, with the host's and the checkers' state carried in a file |
 
 The constants in `tb_pkg.sv` are typed in from the interface document rather
@@ -206,6 +207,7 @@ not, because the netlist has none of these modules.
 | open_total_length_early | frames from the line that run 1 or 400 bytes short under a malformed default of clear, on a drop rule, an action code 3 rule, a seal rule, a miss and a fragment under drop and seal defaults, and seal rules under OPEN_MASK 0x07; each must leave on the host link (see below) |
 | open_runt | a 9-byte and a 13-byte frame and a frame ended by ABORT after three words, each followed by a sealed frame at once or 20 µs later |
 | open_checksum_after_short | 52 pairs from the line: a short frame whose parse ends early, then a good IPv4 frame in the next word or one IDLE word later; the second frame must leave or take its own drop, never IPv4 checksum (see below) |
+| short_frames_xoff | 400 host frames of 5 to 8 bytes back to back while the line partner holds XOFF for 60 µs, passed in the clear by the malformed default, then the same with one bad CRC; every frame must leave as sent and in order (see below) |
 | reset_sweep_min (sign-off) | a core reset at each cycle offset of a minimum frame's passage (every cycle for offsets 0 to 23, then every 8), each followed by traffic that must be exact and counted |
 | reset_sweep_256 (sign-off) | the same across a 256-byte frame |
 
@@ -279,6 +281,28 @@ frame and by a fragment. With the non-IPv4 and malformed defaults at drop,
 each pair must count 32 or 33 for its first frame and 52 or 37 for its
 second, and counter 38 must not move. The frames come from `+seed=N` (1 by
 default).
+
+`short_frames_xoff` fills the seal store with frames that each take one core
+word, the case in which the most frames end while their classifier results
+are still on the way. Frames under 14 bytes are malformed, and
+SEAL_DEFAULT_1 at 0x400 passes them in the clear. The line partner sets XOFF in every word from the start
+of each phase, and 2 µs later the host partner is given 400 frames of 5 to 8
+random bytes, each a DATA, a LAST and a CRC word with no IDLE word between
+frames. The host partner obeys the engine's XOFF 31 words after it arrives,
+and `+host_xoff_delay=N` sets that to N + 1 words. The engine must have held
+the host partner with XOFF in each phase. At 62 µs the line partner
+releases XOFF. Besides the model's scoreboard, which matches these untagged
+frames in order, every frame that leaves on the line is looked up in the list
+of frames sent, so the log names the frames lost and those that left changed.
+Counter 51 must stand at 400 after the first phase and at 799 after the
+second, and every seal-side drop counter at zero, except counter 0, which
+counts the second phase's bad frame. That frame is drawn from the second
+half, and it and the frames come from `+seed=N` (1 by default). When the seal store's queue of ended frames was
+pushed without a full check, seeds 1 to 4 each sent 58 to 71 frames of the
+first phase out changed, from the 303rd frame on, and the first of them had
+another frame's length. Seed 1 gave the same figures with the host partner
+reacting in 8 words. In the second phase of seed 2 a good frame was lost
+as well and counter 51 stood at 798.
 
 `split_sender` shows that the replay window counts a group's sequence
 numbers, not the packets that one receiver gets. The peer seals group A and
