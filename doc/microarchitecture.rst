@@ -338,8 +338,12 @@ address and UDP destination port, as byte strings in frame order. The seal
 pipeline uses them to start the cipher command, whose AAD needs them, before
 the frame's header has been read again from the store.
 It counts the classifier's drops (``ev_*``) and requests XOFF
-(``xoff_request``) below 1 KB free, releasing above 2 KB. An uncorrectable
-word marks the output frame's last beat with ``error``.
+(``xoff_request``) below 1 KB free or at 16 frames held, releasing above
+2 KB and below 8 frames. A frame's first word waits while the store holds
+32 frames or while 16 ended frames wait for their classifier result, since
+the partner may still send 31 words after XOFF and one-word frames would
+otherwise overrun the queue of ended frames. An uncorrectable word marks
+the output frame's last beat with ``error``.
 
 seal_pipe
 ~~~~~~~~~
