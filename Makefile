@@ -203,7 +203,7 @@ $(IMAGE):
 	ecppack --compress $(ROUTED)/tse_top_$(SEED).config $@
 
 # the identity of the current shipping release
-REFERENCE ?= release/shipping-1.2
+REFERENCE ?= release/shipping-1.3
 
 identity-check: identity
 	python3 flow/identity.py check $(REFERENCE) $(IDENTITY)
