@@ -803,10 +803,10 @@ on every upgrade seed that make release routes.
        the LPF would pass the check.
      - low
      - flow/floorplan_w64.py and flow/floorplan_w128.py, one per image.
-       release/shipping-1.2, release/shipping-1.1 and release/shipping-1.0
-       hold each shipping release's netlist and bitstream digests and its
+       release/shipping-1.3, release/shipping-1.2, release/shipping-1.1 and
+       release/shipping-1.0 hold each shipping release's netlist and bitstream digests and its
        I/O and clock census, written by flow/identity.py.
-     - make identity-check against release/shipping-1.2, and make
+     - make identity-check against release/shipping-1.3, and make
        identity-selftest, which plants LVCMOS25 on one LVDS pad and passes
        only when the check names it. make identity-pins compares the census
        alone: the routed window-128 image of d46b83f, seed 2, passes it

@@ -13,8 +13,8 @@ of figure:
   corner values;
 * routed delays, which change from run to run because place and route does
   not see these budgets. The SPI budgets take theirs from the image of
-  release 1.2 (seed 2 of the release run of c5ab0f9, OpenSTA on nextpnr's
-  SDF, ``make spi-delays`` and ``make cdc``; ``runs/pnr/run20.md``); the
+  release 1.3 (seed 2 of the release run of 2fe6c84, OpenSTA on nextpnr's
+  SDF, ``make spi-delays`` and ``make cdc``; ``runs/pnr/run21.md``); the
   other budgets take theirs from the nextpnr log of run 7t (seed 7,
   timing-driven placement, router1, netlist of 49f4d52; ``runs/pnr/run7.md``);
 * assumed figures, marked *assumed* in the tables, each with the reason.
@@ -239,8 +239,8 @@ the master's first sample.
 
 ``make spi-delays STA_DIR=...`` prints the routed part of every SPI path of
 a timed run, with where the registers sit. The routed figures in the tables
-below are those of the image of release 1.2 (seed 2 of the release run of
-c5ab0f9); the other three seeds of that run are given beside them.
+below are those of the image of release 1.3 (seed 2 of the release run of
+2fe6c84); the other three seeds of that run are given beside them.
 
 MOSI and CS_n
 ~~~~~~~~~~~~~
@@ -263,22 +263,22 @@ MOSI and CS_n
 +---------------------------------------------+-------+-----------------------------------------------+
 | Setup uncertainty of spi_sck                | −0.2  | *assumed*, Clock uncertainty                  |
 +---------------------------------------------+-------+-----------------------------------------------+
-| MOSI pad cell to its first SCK register,    | −2.97 | release 1.2 image, ``make spi-delays``; 2.78  |
-| routed                                      |       | to 4.39 on seeds 1, 3 and 4 of its run        |
+| MOSI pad cell to its first SCK register,    | −2.96 | release 1.3 image, ``make spi-delays``; 3.21  |
+| routed                                      |       | to 4.16 on seeds 1, 3 and 4 of its run        |
 +---------------------------------------------+-------+-----------------------------------------------+
-| Setup margin                                | 7.08  | the same as OpenSTA's slack on ``spi_mosi``   |
+| Setup margin                                | 7.09  | the same as OpenSTA's slack on ``spi_mosi``   |
 +---------------------------------------------+-------+-----------------------------------------------+
 
 CS_n keeps far more, because the specification gives it 20 ns before the
 rising edge where MOSI has 18 − 8 − 1 = 9 ns. Its route to the clear of a
-shift flip-flop is 3.20 ns with 0.29 ns of the flip-flop's setup, so its
-margin is 20 + 1.0 + 0.25 − 0.2 − 3.20 − 0.29 = 17.56 ns (OpenSTA 17.56;
-15.97 to 17.10 on seeds 1, 3 and 4).
+shift flip-flop is 4.05 ns with 0.29 ns of the flip-flop's setup, so its
+margin is 20 + 1.0 + 0.25 − 0.2 − 4.05 − 0.29 = 16.71 ns (OpenSTA 16.71;
+16.90 to 17.43 on seeds 1, 3 and 4).
 
 Hold is not at risk, because MOSI changes only at the next falling edge,
-half a period after the sampling edge; OpenSTA gives its hold 14.38 ns of
+half a period after the sampling edge; OpenSTA gives its hold 14.47 ns of
 slack. CS_n reaches the asynchronous clear of the shift register and bit
-counter in at most 4.17 ns (0.97 buffer and 3.20 routed), well inside the
+counter in at most 5.02 ns (0.97 buffer and 4.05 routed), well inside the
 specification's 20 ns from CS_n low to the first rising SCK edge and from
 the last rising edge to CS_n high.
 
@@ -299,8 +299,8 @@ MISO
 | Global network beyond the DCCA to the     | −3.0  | *assumed*: the SDF gives it no delay, and no  |
 | MISO register                             |       | data sheet figure was found                   |
 +-------------------------------------------+-------+-----------------------------------------------+
-| MISO register to its pad cell, routed     | −1.36 | release 1.2 image, ``make spi-delays``, clock |
-|                                           |       | to output included; 1.30 to 1.37 on seeds 1,  |
+| MISO register to its pad cell, routed     | −1.37 | release 1.3 image, ``make spi-delays``, clock |
+|                                           |       | to output included; 1.36 to 1.38 on seeds 1,  |
 |                                           |       | 3 and 4 of its run                            |
 +-------------------------------------------+-------+-----------------------------------------------+
 | Output buffer, LVCMOS33                   | −2.19 | Trellis, PIO LVCMOS33, PADDO to PAD, at the   |
@@ -312,23 +312,23 @@ MISO
 +-------------------------------------------+-------+-----------------------------------------------+
 | Setup uncertainty of spi_sck              | −0.2  | *assumed*, Clock uncertainty                  |
 +-------------------------------------------+-------+-----------------------------------------------+
-| Margin                                    | 3.03  | the same as OpenSTA's slack on ``spi_miso``;  |
-|                                           |       | 3.02 to 3.09 on seeds 1, 3 and 4              |
+| Margin                                    | 3.02  | the same as OpenSTA's slack on ``spi_miso``;  |
+|                                           |       | 3.01 to 3.03 on seeds 1, 3 and 4              |
 +-------------------------------------------+-------+-----------------------------------------------+
 
 The floorplan (``flow/floorplan_w64.py`` and ``flow/floorplan_w128.py``)
 gives the MISO register a region of its own beside its pin, columns 75 to 81
 and rows 1 to 3, with the pin at X78/Y0, and keeps the core's flip-flops out
 of it. All four seeds of the release run placed the register at X81/Y3. The
-margin rests on the assumed figures of the table; a route 3.03 ns longer
+margin rests on the assumed figures of the table; a route 3.02 ns longer
 fails the sign-off. At 20 MHz the margin grows to 7.5 ns with the same
 figures, but the SDC checks 25 MHz.
 
-MISO is enabled from CS_n through one LUT, 2.04 ns from the CS_n pad cell
-to the MISO pad cell's enable on the release 1.2 image (2.02 to 2.56 on
+MISO is enabled from CS_n through one LUT, 2.56 ns from the CS_n pad cell
+to the MISO pad cell's enable on the release 1.3 image (2.14 to 2.25 on
 seeds 1, 3 and 4), plus 2.54 ns for the output enable of the LVCMOS33 buffer
 (Trellis, PADDT to PAD) and 0.97 ns for the CS_n input buffer, so MISO is
-released 5.6 ns after CS_n rises, inside the specification's CS_n high time
+released 6.1 ns after CS_n rises, inside the specification's CS_n high time
 of 40 ns.
 
 Read turnaround
@@ -345,7 +345,7 @@ six SCK periods for the core.
 +==========================================+=======+===============================================+
 | Six SCK periods at 25 MHz                | 240.0 | ``spi_port``: request on edge 24, reply on 32 |
 +------------------------------------------+-------+-----------------------------------------------+
-| Request toggle to the core, routed       | −1.12 | release 1.2 image, ``make cdc``: worst of the |
+| Request toggle to the core, routed       | −0.94 | release 1.3 image, ``make cdc``: worst of the |
 |                                          |       | SPI toggles' routes in either direction       |
 +------------------------------------------+-------+-----------------------------------------------+
 | Two-flop synchronizer, up to three core  | −32.0 | ``spi_port``, core clock 93.75 MHz            |
@@ -358,9 +358,9 @@ six SCK periods for the core.
 +------------------------------------------+-------+-----------------------------------------------+
 | Done toggle register, one cycle          | −10.7 | ``spi_port``                                  |
 +------------------------------------------+-------+-----------------------------------------------+
-| Done toggle to the SCK flip-flop, routed | −1.12 | release 1.2 image, as above                   |
+| Done toggle to the SCK flip-flop, routed | −0.94 | release 1.3 image, as above                   |
 +------------------------------------------+-------+-----------------------------------------------+
-| Margin                                   | 152.4 |                                               |
+| Margin                                   | 152.7 |                                               |
 +------------------------------------------+-------+-----------------------------------------------+
 
 The core needs about 90 ns, so reads work up to an SCK of about 66 MHz as far
@@ -513,11 +513,12 @@ tables were not retrieved), so every one is *assumed*.
 Skew enters the hold checks only, and jitter the setup checks only. Skew
 also shortens a setup path whose capture flip-flop sees its clock early.
 With the 0.300 ns of skew charged to setup as well, the core's worst setup
-slack on the image of release 1.2 would be 0.161 − 0.300 = −0.139 ns (seed 2
-of the release run of c5ab0f9, OpenSTA with this SDC), a miss, as on release
-1.0's image, −0.108 ns (seed 3 of the release run of 7ad811f), where release
-1.1's kept 0.568 ns (seed 2 of 8f3177d). Hold keeps 0.017 to 0.059 ns on the
-four seeds of each of those runs, so a real skew above about 0.32 ns would break hold between
+slack on the image of release 1.3 would be 0.783 − 0.300 = 0.483 ns (seed 2
+of the release run of 2fe6c84, OpenSTA with this SDC), still met, but seed 1
+of the same run would miss by 0.179 ns, as would release 1.2's image,
+−0.139 ns (seed 2 of c5ab0f9), and release 1.0's, −0.108 ns (seed 3 of
+7ad811f). Hold keeps 0.017 to 0.059 ns on the four seeds of each of those
+runs, so a real skew above about 0.32 ns would break hold between
 neighbouring flip-flops.
 
 What must be confirmed

@@ -566,15 +566,15 @@ window 64 and 60 at window 128. Every block of the device is in use.
 With this floorplan and router1 the shipping image routes. With the SCLK
 regions above and the MISO register's region beside its pin
 (``flow/floorplan_w64.py``; I/O timing budgets, Management SPI) the
-netlist of release 1.2 meets every
+netlist of release 1.3 meets every
 clock on the committed seed 2 and on seeds 1, 3 and 4
-(``runs/pnr/run20.md``).
+(``runs/pnr/run21.md``).
 
 Logic as placed
 ~~~~~~~~~~~~~~~
 
-The logic follows its block RAMs. ``runs/pnr/run20_placement.png`` shows
-the placement of release 1.2, seed 2 of c5ab0f9 with nine-column regions,
+The logic follows its block RAMs. ``runs/pnr/run21_placement.png`` shows
+the placement of release 1.3, seed 2 of 2fe6c84 with nine-column regions,
 coloured by unit as the run-7 record describes; the rest of this section
 describes and counts run 7t, before the regions. The seal
 cipher fills the band above row 22 and spills into the band below it. The

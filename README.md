@@ -31,7 +31,7 @@ timing budgets in `doc/io_timing.rst`.
 | `murphi/` | protocol models of the replay window, epochs and counters |
 | `flow/` | synthesis, place-and-route and check scripts |
 | `runs/` | records of the runs that decided something |
-| `release/` | the identity of each released shipping image (`release/shipping-1.2`, the current one, `release/shipping-1.1` and `release/shipping-1.0`), written by `flow/identity.py` |
+| `release/` | the identity of each released shipping image (`release/shipping-1.3`, the current one, `release/shipping-1.2`, `release/shipping-1.1` and `release/shipping-1.0`), written by `flow/identity.py` |
 
 ## Building and testing
 
@@ -53,9 +53,9 @@ its planted faults (`make crossings-selftest`), the shipping image, upgrade
 and fallback in turn, the planted faults of `tests/mutation/table.tsv` and a
 self-test of the closing count, then prints one count. On a clean clone
 of 0e82316 on the 15-core build machine, with nothing else running, it
-took 1,201 s; beside place-and-route runs it took 1,584 s (1ddbc88) and 28
-minutes inside the release run of c5ab0f9, since its time depends on the
-machine's load (known issue 35).
+took 1,201 s; beside the release run of 2fe6c84 it took 1,573 s on a clean
+clone of 1a22fee and 26 minutes inside that run, since its time depends on
+the machine's load (known issue 35).
 
 Each stage is one `flow/stage.sh NAME` call in the Makefile, which keeps the
 stage's log and writes its count (`N passed, M failed`) to
@@ -89,7 +89,7 @@ Full-size runs are separate targets:
 | `make sta`, `make census`, `make cdc` | for one routed run (`ROUTED`, `SEED`): setup and hold of every clock in OpenSTA from nextpnr's SDF, with the SPI ports timed against the I/O delays of `flow/tse.sdc` and every other port a clock source or listed as untimed with its reason (`flow/sta_report.py`), the failing endpoints counted by unit and cause, and every clock crossing against its bound in the routed delays, with the crossing structure of the synthesized netlist that the run placed |
 | `make sta-selftest` | the timing check on two small routed probes: the hold probe must fail hold with a planted short path and setup with planted uncertainty; the SPI probe (the engine's `spi_port` on its own pins, with the SPI section of `flow/tse.sdc`) must pass, and fail with the MISO output delay or the MOSI input delay raised 0.1 ns past its slack, and with the MISO output delay dropped |
 | `make spi-delays` | the routed part of each SPI port path of a timed run (`STA_DIR`): MISO clock to pad cell, MOSI and CS_n pad cell to register with setup and hold, the CS_n to MISO enable route and where the registers sit, for the SPI budget in `doc/io_timing.rst` |
-| `make identity`, `make identity-check`, `make identity-selftest` | the netlist and bitstream digests and the I/O and clock census of a routed image (`ROUTED`, `SEED`), compared with the current release's (`REFERENCE`, `release/shipping-1.2`); the self-test plants a changed I/O standard, which the check must name |
+| `make identity`, `make identity-check`, `make identity-selftest` | the netlist and bitstream digests and the I/O and clock census of a routed image (`ROUTED`, `SEED`), compared with the current release's (`REFERENCE`, `release/shipping-1.3`); the self-test plants a changed I/O standard, which the check must name |
 | `make signoff-scenarios` | the longer top-level scenarios (every register read back, overflow, a transmit reset with an access right after it, the core reset swept over a minimum and a 256-byte frame) |
 | `make rates` | full-rate runs in Verilator, results in `runs/rates/results.md` |
 | `make test-top-w128`, `make signoff-scenarios-w128`, `make rates-w128` | the top-level scenarios, the longer ones and the full-rate runs at `WINDOW=128`, in build folders of their own (`tb_w128`, `rates_w128`), results in `runs/rates/results_w128.md` |
@@ -105,26 +105,26 @@ shortens lock from about 0.25 ms to about 50 µs of simulated time.
 
 ## Status
 
-Release 1.2 of the shipping image (window 64) is the netlist of c5ab0f9
-laid out on the committed seed 2. Its RTL differs from release 1.1's
-only in the open classifier's IPv4 checksum stages. The release run
-of c5ab0f9 (`make release-shipping` on a clean checkout) took 4 hours: it
+Release 1.3 of the shipping image (window 64) is the netlist of 2fe6c84
+laid out on the committed seed 2. Its RTL differs from release 1.2's only
+in the seal store, which holds a frame's first word while its queue of
+ended frames is full, and in the seal pipe, which takes a job only while
+fewer than 16 sealed frames wait for their tag. The release run of 2fe6c84
+(`make release-shipping` on a clean checkout) took 4 hours 1 minute: it
 laid out seeds 2, 1, 3 and 4 and every seed met every clock, setup and
-hold (runs/pnr/run20.md). 25 of its 27 steps passed. The SPI delay step
-failed on seed 4 because `flow/spi_delays.py` did not get the MISO
-register's path behind the CS_n enable path; the script was mended in
-0e82316 and, run by hand on that run's timing folders, passes on all four
-seeds. The identity check failed against release 1.1, as it must for a
-changed netlist, with the census equal; seed 2's identity from that run is
-`release/shipping-1.2` (0e82316), and no second run has found it again
+hold (runs/pnr/run21.md). 26 of its 27 steps passed. The identity check
+failed against release 1.2, as it must for a changed netlist, with the
+census equal; seed 2's identity from that run is `release/shipping-1.3`
+(724d3bb), and no second run has found it again
 (runs/signoff/release.txt). Figures marked "release run" below are from
 that run. No ECO was made for any release, so no ECO scripts or patches
 exist.
 
-Release 1.1 is the netlist of 8f3177d on seed 2, with its identity in
-`release/shipping-1.1`, and release 1.0 is commit 6f0c84d, with its
-identity in `release/shipping-1.0`; their release runs are in
-runs/signoff/release.txt. Later commits must leave release 1.2's identity
+Release 1.2 is the netlist of c5ab0f9 on seed 2, with its identity in
+`release/shipping-1.2`, release 1.1 the netlist of 8f3177d on seed 2, in
+`release/shipping-1.1`, and release 1.0 commit 6f0c84d, in
+`release/shipping-1.0`; their release runs are in
+runs/signoff/release.txt. Later commits must leave release 1.3's identity
 alone (review V4), and a change that moves it is a new shipping release.
 
 Other figures name the commit whose sources they measured. CI figures are
@@ -132,49 +132,51 @@ from a run of `.ci/run` on a clean clone of the commit named.
 Place-and-route figures name the netlist's commit and the run record in
 `runs/pnr/`.
 
-### Met (release 1.2)
+### Met (release 1.3)
 
 | Item | Figure | Commit |
 |---|---|---|
-| CI on a clean clone (`.ci/run`) | 3,073 passed, 0 failed, no listed miss, 1,201 s at 0e82316 (the RTL of c5ab0f9 with the scenario open_checksum_after_short, the unit phase short_then_ipv4 and the identity of release 1.2) with nothing else running; 1,584 s at 1ddbc88 beside a release run | 0e82316, 1ddbc88 |
-| CI inside the release run (`make ci`) | 3,070 passed, 0 failed, no listed miss (28 minutes beside the other streams) | c5ab0f9 |
-| Reference model against the GCM paper's AES-256 cases 13 to 18, Python cryptography and engine cases | 2,784 passed, 0 failed (release run) | c5ab0f9 |
-| Message model (2 senders, window 2, network reordering, duplicating and dropping) | 8,931,301 states, no error, 123 s on four threads (release run); the broken variants fail | c5ab0f9 |
-| Pipeline model, cycle by cycle with the real read path and the stall rule (runs/model/pipeline.txt) | 190,680 (open) and 414,977 (seal) states, no error; the variants without the stall and with a stall one cycle short fail (release run) | c5ab0f9 |
-| Unit tests (state units with injected errors, requests meeting updates in flight and the core reset at every cycle of a row write, cipher with the block-RAM S-box, key-expansion and GHASH netlist checks, seal store, block-RAM FIFO, classifier, link port with its SCLK depth check, upsets of the training state, the receive core's hand-off bench with a lone CRC entry after a reset, statistics across a reset, seal pipeline at 256-byte line frames) | 150 passed, 0 failed (release run); 152 with the classifier phase short_then_ipv4 and its seal-side twin (CI of 1ddbc88) | c5ab0f9, 1ddbc88 |
-| Top-level scenarios against the model through DPI, with each reset alone, injected errors in every SECDED memory and the link FIFOs, every counter, minimum frames back to back, the read lag, incomplete staging, the classifier tables reloaded under traffic, short line frames under each malformed default, every registered flag copy checked against its master (`tb/copy_checks.sv`) and no CRC entry taken without its frame (`tb/frame_checks.sv`) | 33 passed, 0 failed (release run); 34 with open_checksum_after_short (CI of 1ddbc88), a scenario that fails on the RTL before c5ab0f9 with 48 of 52 second frames lost | c5ab0f9, 1ddbc88 |
-| Longer top-level scenarios (`make signoff-scenarios`: every register read back, overflow, transmit reset with an access right after it, the core reset swept over a minimum and a 256-byte frame) | 5 passed, 0 failed (release run) | c5ab0f9 |
-| Full-rate runs (runs/rates/results.md): the line full both ways at 256-byte, 4 KB and mixed line frames, 1,000 frames each way, host flow-controlled | 66.04, 1,036.17 and 546.11 words a frame, no gap word; 4.651, 4.790 and 4.779 Gb/s out (release run) | c5ab0f9 |
-| Reordering, duplicates and frames behind the window at full rate; key roll under full load | every run passes its checks; 234 of 234 duplicates and 184 of 184 copies behind the window counted (runs/rates/results.md, release run) | c5ab0f9 |
-| Latency, last bit in to first bit out on an idle output, limit 2 µs | seal at most 780.3 ns, open 1,505.1 ns (rate_latency, 60 to 4,096 bytes, release run) | c5ab0f9 |
-| Planted faults, each caught by its check (five of them single flag copies) | 9 of 9 (release run) | c5ab0f9 |
-| Every port with its pin, bank, standard and clock pin (`flow/check_lpf.py`), and the generated pin table (`flow/pintable.py --check`) | 47 pins, 4 clock constraints; table matches (release run) | c5ab0f9 |
-| No asynchronous reset on a core-domain flip-flop (`flow/check_resets.py`) | 54,131 flip-flops checked (release run) | c5ab0f9 |
-| Synthesis and packing of the whole design (window 64) | 60,574 LUT4 and 57,886 flip-flops in synthesis; 71,511 of 83,640 logic cells (85 %) and 208 of 208 block RAMs placed on seed 2 (release run) | c5ab0f9 |
-| `make pnr-seeds`: every clock, setup and hold, in OpenSTA with the clock uncertainty of `flow/tse.sdc` and in nextpnr's report, on the committed seed and at least one of three others (runs/pnr/run20.md) | every seed meets every clock (release run: "committed seed 2 met; 3 of 3 other seeds met"). Core 95.18, 103.41, 99.60 and 102.55 MHz in OpenSTA with the uncertainty (nextpnr 97.50, 106.16, 102.15 and 105.25) against 93.76 on seeds 2, 1, 3 and 4; receive SCLKs 175.25 to 203.58 and transmit SCLKs 173.40 to 219.68 MHz against 150.01; ref_clk and spi_sck met; router1 8,040, 9,131, 10,805 and 9,065 s (runs/pnr/run20.md) | c5ab0f9 |
-| Every clock crossing found in the routed netlist is a documented one and within its bound, and every synchronizer's input comes straight from a flip-flop of its source domain (`make cdc`) | passes on all four seeds (worst gray skew 1.200 ns against 6.666 ns, seed 4, and 1.195 ns against 10.667 ns, seed 1; release run) | c5ab0f9 |
-| Hold on every clock and the I/O registers, with 0.300 ns of assumed skew (`make sta`, OpenSTA on nextpnr's SDF) | met on all four seeds, worst 0.017 ns (seed 4) with the 0.300 ns of skew; the check fails on a planted short path and on planted setup uncertainty (`make sta-selftest`, release run) | c5ab0f9 |
-| SPI ports timed against the budget's input and output delays in every sign-off (`make sta`, `make spi-delays`, doc/io_timing.rst) | seed 2: MISO setup slack 3.03 ns with its register at X81/Y3 beside its pin, MOSI 7.08 ns, CS_n 17.56 ns; 3.02 to 3.09 ns of MISO slack on the other three seeds (release run; seed 4's MISO register path by `flow/spi_delays.py` of 0e82316 on that run's timing folder, since the run's own step did not find it) | c5ab0f9, 0e82316 |
-| Failing-endpoint census (`make census`) | no failing endpoint on any of the four seeds (release run) | c5ab0f9 |
-| Out of context (`make ooc`, seed 1, runs/signoff/ooc.txt): GHASH, cipher rounds, gcm_core, state units, link receive and transmit, classifiers, seal pipe, open pipe, hold buffer, seal store, register bus | 20 of 20 clocks met, among them link receive 240.96 MHz against 200, open pipe 131.65, seal pipe 128.88 and open classifier 137.67 MHz against 125 (release run) | c5ab0f9 |
-| Line coverage by the top-level scenarios (runs/signoff/coverage.txt) | 97.7 % of 3,707 lines against 90 % (release run, 33 scenarios) | c5ab0f9 |
-| Smoke test on the synthesized netlist with Verilator's default optimisation, and the four-state runs in Icarus (runs/signoff/gatesim.txt, fourstate.txt) | smoke PASS (DFG on); four-state 295 signals known after reset on the test netlist (release run); the shipping image's four-state step passed (release run) | c5ab0f9 |
-| Bitstream and identity of the shipping image (committed seed 2, `release/shipping-1.2`) | seed 2 of the release run packs (1,965,217 bytes, not committed); its identity, SHA-256 2345d5ca…, netlist digest 6be3cdda… and the 1,557-line I/O and clock census, is `release/shipping-1.2`, written from that run after it (not yet found again by a second run); `identity-check-w64` against release 1.1 names the two digests, as it must, and finds the census equal, and `flow/identity.py pins` against `release/shipping-1.1` passes; the check fails on a planted LVCMOS25 pad (`make identity-selftest`, release run) | c5ab0f9, 0e82316 |
+| CI on a clean clone (`.ci/run`) | 3,074 passed, 0 failed, no listed miss, 1,573 s at 1a22fee (the RTL of 2fe6c84 with the scenario short_frames_xoff) beside the release run of 2fe6c84 (known issue 35) | 1a22fee |
+| CI inside the release run (`make ci`) | 3,073 passed, 0 failed, no listed miss (26 minutes beside the other streams) | 2fe6c84 |
+| Reference model against the GCM paper's AES-256 cases 13 to 18, Python cryptography and engine cases | 2,784 passed, 0 failed (release run) | 2fe6c84 |
+| Message model (2 senders, window 2, network reordering, duplicating and dropping) | 8,931,301 states, no error, 152 s on four threads (release run); the broken variants fail | 2fe6c84 |
+| Pipeline model, cycle by cycle with the real read path and the stall rule (runs/model/pipeline.txt) | 190,680 (open) and 414,977 (seal) states, no error; the variants without the stall and with a stall one cycle short fail (release run) | 2fe6c84 |
+| Unit tests (state units with injected errors, requests meeting updates in flight and the core reset at every cycle of a row write, cipher with the block-RAM S-box, key-expansion and GHASH netlist checks, seal store, block-RAM FIFO, classifier, link port with its SCLK depth check, upsets of the training state, the receive core's hand-off bench with a lone CRC entry after a reset, statistics across a reset, seal pipeline at 256-byte line frames) | 152 passed, 0 failed (release run) | 2fe6c84 |
+| Top-level scenarios against the model through DPI, with each reset alone, injected errors in every SECDED memory and the link FIFOs, every counter, minimum frames back to back, the read lag, incomplete staging, the classifier tables reloaded under traffic, short line frames under each malformed default, every registered flag copy checked against its master (`tb/copy_checks.sv`) and no CRC entry taken without its frame (`tb/frame_checks.sv`) | 34 passed, 0 failed (release run); 35 with short_frames_xoff (CI of 1a22fee), a scenario that fails on the RTL before 19d167b with 71 of 400 one-word frames lost or changed (seed 1); open_checksum_after_short fails on the RTL before c5ab0f9 with 48 of 52 second frames lost | 2fe6c84, 1a22fee |
+| Longer top-level scenarios (`make signoff-scenarios`: every register read back, overflow, transmit reset with an access right after it, the core reset swept over a minimum and a 256-byte frame) | 5 passed, 0 failed (release run) | 2fe6c84 |
+| Full-rate runs (runs/rates/results.md): the line full both ways at 256-byte, 4 KB and mixed line frames, 1,000 frames each way, host flow-controlled | 66.04, 1,036.17 and 546.11 words a frame, no gap word; 4.651, 4.790 and 4.779 Gb/s out (release run) | 2fe6c84 |
+| Reordering, duplicates and frames behind the window at full rate; key roll under full load | every run passes its checks; 234 of 234 duplicates and 184 of 184 copies behind the window counted (runs/rates/results.md, release run) | 2fe6c84 |
+| Latency, last bit in to first bit out on an idle output, limit 2 µs | seal at most 780.3 ns, open 1,505.1 ns (rate_latency, 60 to 4,096 bytes, release run) | 2fe6c84 |
+| Planted faults, each caught by its check (five of them single flag copies) | 9 of 9 (release run) | 2fe6c84 |
+| Every port with its pin, bank, standard and clock pin (`flow/check_lpf.py`), and the generated pin table (`flow/pintable.py --check`) | 47 pins, 4 clock constraints; table matches (release run) | 2fe6c84 |
+| No asynchronous reset on a core-domain flip-flop (`flow/check_resets.py`) | 54,137 flip-flops checked (release run) | 2fe6c84 |
+| Synthesis and packing of the whole design (window 64) | 60,584 LUT4 and 57,892 flip-flops in synthesis; 71,541 of 83,640 logic cells (85 %) and 208 of 208 block RAMs placed on seed 2 (release run) | 2fe6c84 |
+| `make pnr-seeds`: every clock, setup and hold, in OpenSTA with the clock uncertainty of `flow/tse.sdc` and in nextpnr's report, on the committed seed and at least one of three others (runs/pnr/run21.md) | every seed meets every clock (release run: "committed seed 2 met; 3 of 3 other seeds met"). Core 101.17, 94.82, 103.01 and 99.53 MHz in OpenSTA with the uncertainty (nextpnr 103.80, 97.13, 105.73 and 102.07) against 93.76 on seeds 2, 1, 3 and 4; receive SCLKs 178.79 to 194.14 and transmit SCLKs 177.09 to 214.87 MHz against 150.01; ref_clk and spi_sck met; router1 8,019, 10,933, 7,859 and 8,788 s (runs/pnr/run21.md) | 2fe6c84 |
+| Every clock crossing found in the routed netlist is a documented one and within its bound, and every synchronizer's input comes straight from a flip-flop of its source domain (`make cdc`) | passes on all four seeds (worst gray skew 1.511 ns against 6.666 ns, seed 2, and 1.491 ns against 10.667 ns, seed 1; release run) | 2fe6c84 |
+| Hold on every clock and the I/O registers, with 0.300 ns of assumed skew (`make sta`, OpenSTA on nextpnr's SDF) | met on all four seeds, worst 0.017 ns (seed 3) with the 0.300 ns of skew; the check fails on a planted short path and on planted setup uncertainty (`make sta-selftest`, release run) | 2fe6c84 |
+| SPI ports timed against the budget's input and output delays in every sign-off (`make sta`, `make spi-delays`, doc/io_timing.rst) | seed 2: MISO setup slack 3.02 ns with its register at X81/Y3 beside its pin, MOSI 7.09 ns, CS_n 16.71 ns; 3.01 to 3.03 ns of MISO slack on the other three seeds (release run) | 2fe6c84 |
+| Failing-endpoint census (`make census`) | no failing endpoint on any of the four seeds (release run) | 2fe6c84 |
+| Out of context (`make ooc`, seed 1, runs/signoff/ooc.txt): GHASH, cipher rounds, gcm_core, state units, link receive and transmit, classifiers, seal pipe, open pipe, hold buffer, seal store, register bus | 20 of 20 clocks met, among them link receive 240.96 MHz against 200, open pipe 131.65, seal pipe 127.73, seal store 132.12 and open classifier 137.67 MHz against 125 (release run) | 2fe6c84 |
+| Line coverage by the top-level scenarios (runs/signoff/coverage.txt) | 97.8 % of 3,717 lines against 90 % (release run, 34 scenarios; short_frames_xoff not in it) | 2fe6c84 |
+| Smoke test on the synthesized netlist with Verilator's default optimisation, and the four-state runs in Icarus (runs/signoff/gatesim.txt, fourstate.txt) | smoke PASS (DFG on); four-state 295 signals known after reset on the test netlist (release run); the shipping image's four-state step passed (release run) | 2fe6c84 |
+| Bitstream and identity of the shipping image (committed seed 2, `release/shipping-1.3`) | seed 2 of the release run packs (1,966,957 bytes, not committed); its identity, SHA-256 3478f31a…, netlist digest d5ee24af… and the 1,557-line I/O and clock census, is `release/shipping-1.3`, written from that run after it (not yet found again by a second run); `identity-check-w64` against release 1.2 names the two digests, as it must, and finds the census equal, and `flow/identity.py pins` against `release/shipping-1.2` passes; the check fails on a planted LVCMOS25 pad (`make identity-selftest`, release run) | 2fe6c84, 724d3bb |
 
 ### Field upgrade (window 128)
 
 The window-128 image shares the shipping image's sources, and its
 simulations below are of the current ones. Its layout figures are of the
-commits named, all before the repairs of release 1.1 and the checksum
-restart of c5ab0f9, which change its netlist too: no routed window-128
+commits named, all before the repairs of release 1.1, the checksum
+restart of c5ab0f9 and the seal-side queue bounds of 2fe6c84, which change
+its netlist too: no routed window-128
 image has the current sources, the MISO register's region in its
 floorplan has not been placed, and its pin and clock check has not been
 run against the current shipping release.
 
 | Item | Figure | Commit |
 |---|---|---|
-| Top-level scenarios and rate runs at `WINDOW=128` (`make test-top-w128`, `rates-w128`, runs/rates/results_w128.md) | 34 of 34 and 7 of 7 pass, open_checksum_after_short among them; reordering to 127 behind accepted and copies 128 or more behind dropped at full rate; 4.651, 4.790 and 4.779 Gb/s out (66.04, 1,036.17 and 546.11 words a frame), 218 of 218 duplicates and 168 of 168 copies behind the window counted, latency at most 780.3 ns seal and 1,505.1 ns open | 1ddbc88 |
-| Longer scenarios at `WINDOW=128` (`make signoff-scenarios-w128`) | 5 of 5 pass | c5ab0f9 |
+| Top-level scenarios at `WINDOW=128` (`make test-top-w128`) | 35 of 35 pass, short_frames_xoff and open_checksum_after_short among them | 3d57489 |
+| Rate runs at `WINDOW=128` (`make rates-w128`, runs/rates/results_w128.md) | 7 of 7 pass; reordering to 127 behind accepted and copies 128 or more behind dropped at full rate; 4.651, 4.790 and 4.779 Gb/s out (66.04, 1,036.17 and 546.11 words a frame), 218 of 218 duplicates and 168 of 168 copies behind the window counted, latency at most 780.3 ns seal and 1,505.1 ns open, the same figures as at 1ddbc88 | 2fe6c84 |
+| Longer scenarios at `WINDOW=128` (`make signoff-scenarios-w128`) | 5 of 5 pass | 2fe6c84 |
 | One sender's numbers split between two receivers, reordered to the window's edge (`split_sender`, review V3) | passes at both windows: at 128 a frame 126 numbers (63 of the engine's own packets) behind accepted, 128 numbers (64 packets) behind dropped, 127 behind accepted after the other receiver misses a turn; 28 of 28 top-level scenarios at 64 and at 128 with it | 5d2b858 |
 | Shipping image, upgrade and fallback in turn (`make test-images`, review V1) | 3 of 3 images pass with the host's rules: no (key, nonce) pair repeated across the three, 8 and 18 frames replayed from earlier images under a reinstalled key and 3 and 6 under a new one all dropped, window edges 127/128 and 63/64; 6 of 6 planted faults caught (`tb/run_images.sh --plant all`) | 22f10f7 |
 | CI with the window-128 stage and the images scenario (`.ci/run`, clean clone) | 2,983 passed, 0 failed, no listed miss; 1,308 s (21.8 minutes) beside four place-and-route runs and other simulations (known issue 35) | 22f10f7 |
@@ -187,12 +189,12 @@ run against the current shipping release.
 
 | Item | Figure | Commit |
 |---|---|---|
-| Seeds that legalise with the SCLK regions and the MISO register's region | nine columns (the default): seeds 2, 1, 3 and 4 at c5ab0f9 (run 20), seeds 1 to 7 at 8f3177d (run 19) and seeds 1 to 8 at df2f692 (run 18) with the MISO register's region kept clear of core flip-flops (floorplan of cd4b706), only seed 3 of 3, 1, 2 and 4 with that region open to them (run 18a); seeds 3, 1, 2 and 4 at 7ad811f (and at 6f0c84d, the same netlist) and abe304f, all seeds tried at 20653f0, and at window 128 seeds 7, 1, 2 and 5 at d46b83f (HeAP too, seed 2, run 15); seven columns: at abe304f not seeds 3 and 1, at 986b070 not seeds 7 and 6 (runs 11 and 13); without regions the window-128 image legalises on none of seeds 1 to 4 at abe304f, nor on seed 7 at 2478e98 (runs 14 and 12) | c5ab0f9, 8f3177d, df2f692, 7ad811f, d46b83f, abe304f |
+| Seeds that legalise with the SCLK regions and the MISO register's region | nine columns (the default): seeds 2, 1, 3 and 4 at 2fe6c84 (run 21) and at c5ab0f9 (run 20), seeds 1 to 7 at 8f3177d (run 19) and seeds 1 to 8 at df2f692 (run 18) with the MISO register's region kept clear of core flip-flops (floorplan of cd4b706), only seed 3 of 3, 1, 2 and 4 with that region open to them (run 18a); seeds 3, 1, 2 and 4 at 7ad811f (and at 6f0c84d, the same netlist) and abe304f, all seeds tried at 20653f0, and at window 128 seeds 7, 1, 2 and 5 at d46b83f (HeAP too, seed 2, run 15); seven columns: at abe304f not seeds 3 and 1, at 986b070 not seeds 7 and 6 (runs 11 and 13); without regions the window-128 image legalises on none of seeds 1 to 4 at abe304f, nor on seed 7 at 2478e98 (runs 14 and 12) | 2fe6c84, c5ab0f9, 8f3177d, df2f692, 7ad811f, d46b83f, abe304f |
 | Timing-driven routing | router2 not converged: 18,401 overused wires at iteration 77 on the shipping image's placement of record of 2478e98 (12r2); 39 % of its overuse at iteration 14 is on tile-local wires, which vanish with its input permutation off while the spans' overuse grows 2.7 times (13h, 13hn); on the shipping image's seed-3 placement of 023db15, with a search box of 8 tiles around each net instead of 3, it levels off at about 26,000 (25,211 at iteration 37, 15m); on the window-128 image of abe304f 38,379 at iteration 19 (14wr2) | 2478e98, 023db15, abe304f |
-| Core margin of the committed seed | 95.18 MHz against 93.76 (0.161 ns, 1.5 %) on seed 2, the least of the four seeds of the release run, on the host link receive core's path to `verdict_code` (known issue 1, runs/pnr/run20.md) | c5ab0f9 |
+| Core margin | 101.17 MHz against 93.76 (0.783 ns, 7.9 %) on the committed seed 2, on the line link receive core's path to `verdict_code`; 94.82 MHz (0.121 ns, 1.1 %) on seed 1 of the same run, on the host link receive core's path to it (known issue 1, runs/pnr/run21.md) | 2fe6c84 |
 | Window-128 image at the current sources | not laid out; its routed figures are of d46b83f | d46b83f |
 | Field-upgrade closure | see above and known issue 5 | d46b83f |
-| Out of context on seeds other than 1 | seal pipe 118.34 MHz on seed 2 against 125 (5558f62; 129.77 and 134.14 on seeds 3 and 4 at 7ad811f); open pipe 126.14 MHz on seed 2 (c335a6f), runs/signoff/ooc.txt | 5558f62, 7ad811f, c335a6f |
+| Out of context on seeds other than 1 | seal pipe 127.55 and 135.26 MHz on seeds 2 and 3 against 125, seal store 127.84 MHz on seed 2 (2fe6c84, by hand); open pipe 126.14 MHz on seed 2 (c335a6f); other units not run on other seeds, runs/signoff/ooc.txt | 2fe6c84, c335a6f |
 | Clock uncertainty | every figure assumed (doc/io_timing.rst); skew charged to hold only (known issue 4) | 6f0c84d |
 
 ## Known issues
@@ -201,12 +203,14 @@ Each item is also in `doc/design_review.rst` where it is a review finding,
 and each failing test in `tests/known_misses.txt`.
 
 1. **The core's margin is small, and the committed seed was chosen from
-   the runs.** On the netlist of release 1.2 (c5ab0f9) the core meets in
+   the runs.** On the netlist of release 1.3 (2fe6c84) the core meets in
    OpenSTA with the clock uncertainty on all four seeds of the release run,
-   95.18, 103.41, 99.60 and 102.55 MHz against 93.76 on seeds 2, 1, 3 and
-   4, and the committed seed 2 has the least margin, 0.161 ns (1.5 %;
-   runs/pnr/run20.md). Its worst core path, and seed 3's, is the host link
-   receive core's `v_word` through the `v_aborted`, `h_error`,
+   101.17, 94.82, 103.01 and 99.53 MHz against 93.76 on seeds 2, 1, 3 and
+   4 (runs/pnr/run21.md). The committed seed 2 has 0.783 ns (7.9 %), on
+   the line link receive core's path to `verdict_code`, and seed 1 the
+   least, 0.121 ns (1.1 %), on the host link receive core's. At c5ab0f9
+   seed 2 had 0.161 ns on the host link's path (run 20). That path runs
+   from the receive core's `v_word` through the `v_aborted`, `h_error`,
    `v_dropping` and `v_reason` terms (seven LUT levels) to the clock
    enable of `verdict_code`. On release 1.1's netlist (8f3177d) the same
    path missed the core clock on seeds 3 and 4 (84.00 and 92.61 MHz) while
@@ -221,7 +225,7 @@ and each failing test in `tests/known_misses.txt`.
    after the release run of 8f3177d had shown which seeds meet. Nine-column
    SCLK regions have legalised every seed tried since run 13, on every
    netlist. The history of the closure attempts is in runs/pnr/run8.md to
-   run20.md: output registers and SECDED in its own cycle, GHASH in two
+   run21.md: output registers and SECDED in its own cycle, GHASH in two
    accumulators and registered unit boundaries took the routed core from
    58.85 to 85.77 MHz (8d), the fan-out copies with a region per link to
    97.15 MHz (11a), the receive training and classifier to 101.32 to
@@ -268,12 +272,13 @@ and each failing test in `tests/known_misses.txt`.
    networks (0.100 on the edge clocks). None of these figures was found in
    the documentation search, so all are assumed (doc/io_timing.rst, Clock
    uncertainty). With them, hold keeps 0.017 to 0.059 ns on the four seeds of the
-   release run of c5ab0f9, so a real skew above about 0.32 ns between
+   release run of 2fe6c84, so a real skew above about 0.32 ns between
    neighbouring flip-flops would break hold. Skew is charged to hold only:
    charged to setup as well, the core's worst setup slack on the committed
-   seed 2 of release 1.2 would be 0.161 − 0.300 = −0.139 ns, a miss (0.868
-   − 0.300 = 0.568 ns on seed 2 of release 1.1), and on seed 3 of release
-   1.0 0.192 − 0.300 = −0.108 ns. The SDF has no check inside the
+   seed 2 of release 1.3 would be 0.783 − 0.300 = 0.483 ns, still met,
+   but on seed 1 of the same run 0.121 − 0.300 = −0.179 ns, a miss; on
+   seed 2 of release 1.2 it would have been 0.161 − 0.300 = −0.139 ns, and
+   on seed 3 of release 1.0 0.192 − 0.300 = −0.108 ns. The SDF has no check inside the
    IOLOGIC, so the ECLK-to-SCLK transfer of the gearing is not timed (the
    fabric paths into and out of it are). The gate-level and four-state runs
    do not model timing.
@@ -348,12 +353,14 @@ and each failing test in `tests/known_misses.txt`.
    logic, rounds 4 to 7 of the seal cipher since d46b83f (rounds 6 and 7 of
    each cipher before), so its image has 3,105 LUT4 more than the shipping
    one (63,486 against 60,381, review finding B3).
-7. **Units below their out-of-context targets on seed 2.** In the release
-   run of c5ab0f9 (`make ooc`, seed 1, runs/signoff/ooc.txt) every clock
-   meets. The open pipe of c335a6f reaches 126.14 MHz on seed 2 against
-   125. The seal pipe misses on seed 2: 118.34 MHz against 125 at 5558f62,
-   its path in gcm_core's hash FIFO, with 129.77 and 134.14 MHz on seeds 3
-   and 4 at 7ad811f. The seed-2 run was not repeated. The release run of 2478e98 had a Yosys
+7. **Out-of-context margins on other seeds.** In the release run of
+   2fe6c84 (`make ooc`, seed 1, runs/signoff/ooc.txt) every clock meets,
+   the seal pipe with the least margin (127.73 MHz against 125). The open
+   pipe of c335a6f reaches 126.14 MHz on seed 2. The seal pipe of 2fe6c84
+   reaches 127.55 and 135.26 MHz on seeds 2 and 3 (by hand); at 5558f62 it
+   missed on seed 2 with 118.34 MHz, its path in gcm_core's hash FIFO.
+   Seed 4 and the other units on seeds other than 1 were not run at
+   2fe6c84. The release run of 2478e98 had a Yosys
    segmentation fault synthesizing the seal pipe that did not repeat, and
    its cause was not found. Nets of 100 loads or more remain inside gcm_core
    (issue_start 375, next_empty 361, feed_ready 526) and the seal pipe
@@ -500,8 +507,8 @@ and each failing test in `tests/known_misses.txt`.
     the external part of each budget, so a route that breaks one fails
     `make sta` and `make pnr-seeds`; place and route itself does not see
     those delays. The floorplan keeps the MISO register in a region beside
-    its pin, and on the four seeds of the release run of c5ab0f9 it sat at
-    X81/Y3 with 3.02 to 3.09 ns of setup slack at 25 MHz (3.03 ns on the
+    its pin, and on the four seeds of the release run of 2fe6c84 it sat at
+    X81/Y3 with 3.01 to 3.03 ns of setup slack at 25 MHz (3.02 ns on the
     committed seed 2; doc/io_timing.rst, Management SPI). That slack rests
     on an assumed 3 ns of global clock network beyond the DCCA, 5 ns of
     master setup, 1 ns of board flight each way and 0.2 ns of setup
@@ -543,8 +550,11 @@ and each failing test in `tests/known_misses.txt`.
    because the script did not find seed 4's MISO register path (mended in
    0e82316 and run by hand on that run's files, not in a release run), and
    `identity-check-w64` failed, as it must, against release 1.1's identity.
-   The run of 6f0c84d, release 1.0, passed all 23 of its steps in 3 hours
-   52 minutes.
+   `make release-shipping` of 2fe6c84, release 1.3, passed 26 of its 27
+   steps in 4 hours 1 minute, the SPI delay step of 0e82316 among them on
+   every seed, and `identity-check-w64` failed, as it must, against release
+   1.2's identity. The run of 6f0c84d, release 1.0, passed all 23 of its
+   steps in 3 hours 52 minutes.
 27. **Reset inside the open pipe.** Each sub-unit of the open pipe takes
    its own copy of the core reset, a cycle after the rest of the core; its
    ports stay idle through both cycles. A classifier table write already
@@ -583,10 +593,9 @@ and each failing test in `tests/known_misses.txt`.
    whose IP version is not 4 or whose header length is under five words
    (classifier.sv lines 328 to 330), which the specification treats as
    malformed, and on the open side a bad IPv4 checksum that is not the
-   first reason found (lines 728 to 730). In the release run of c5ab0f9
-   it has 92.4 % (280 of 303 lines). The scenario open_checksum_after_short,
-   added after that run, sends EtherType 0x0800 frames of version 6, and
-   the coverage with it has not been measured.
+   first reason found (lines 728 to 730). In the release run of 2fe6c84,
+   with the scenario open_checksum_after_short, it has 93.4 % (283 of 303
+   lines); which lines that scenario added was not looked at.
 31. **Replay entries after a configuration.** INIT sets an entry's bitmap to
    the mark alone, and no command writes a bitmap, so a window cannot be
    carried across a configuration (the plan's bitmap bits 64 to 127 set).
@@ -613,16 +622,17 @@ and each failing test in `tests/known_misses.txt`.
    netlist may place them elsewhere. The census also holds each I/O cell's
    `hdlname` attribute, so release 1.1's census differs from release 1.0's
    in the `rst_n` pad's, which now feeds `u_clocks.u_ref_reset`, with the
-   pin and its settings unchanged. Release 1.2's census equals release
-   1.1's line for line. `make identity-pins` compares the census alone,
+   pin and its settings unchanged. The censuses of releases 1.3 and 1.2
+   equal release 1.1's line for line. `make identity-pins` compares the census alone,
    for the upgrade; the one routed window-128 image (d46b83f, seed 2)
    passes it against release 1.0, and none has been routed against a later
    release. Release 1.1's identity, written from a layout of 8f3177d, was
    found again bit for bit by the release run of 6509bba, a second layout
    from a clean checkout with the same tool versions (Yosys 0.69,
    nextpnr-ecp5 0.11); another tool version is expected to change it.
-   Release 1.2's identity was written from the release run of c5ab0f9 and
-   has not yet been found again by a second run.
+   The identities of releases 1.2 and 1.3 were each written from one
+   release run (of c5ab0f9 and of 2fe6c84) and have not yet been found
+   again by a second run.
 33. **The window is counted in sequence numbers.** A sender's counter is
    shared by every receiver of a group, so a receiver that gets every
    second number of a sender accepts a frame at most 63 of its own packets
@@ -657,6 +667,10 @@ and each failing test in `tests/known_misses.txt`.
    else running it took 1,201 s, at the aim, and on one of 405684b (the
    same code, with the records of release 1.2) 1,261 s, a minute over it;
    the longest path was the window-128 stage (855 s in the first).
+   On a clean clone of 1a22fee, with short_frames_xoff (about 40 s more of
+   top-level scenarios), beside the release run of 2fe6c84, it took
+   1,573 s, over the aim; its longest paths were the window-128 stage
+   (1,051 s) and the top-level scenarios (682 s).
 36. **Limits of the window-dependent coverage count.** `flow/coverage_window.py`
    selects lines by the names that WINDOW reaches in the source, with a
    small parser of its own that stops on a construct it does not know.
@@ -677,23 +691,17 @@ and each failing test in `tests/known_misses.txt`.
    frame by its whole length, as malformed and so not sealed, and would
    pass it under a clear default. No scenario sends one under that default,
    so the two have not met.
-38. **The seal store's queue of ended frames can overflow on one-word
-   frames.** `u_ended` in `rtl/seal/seal_store.sv` holds the length facts
-   of each frame that has ended on the host link until the classifier's
-   result pairs with it, and it is 16 deep with its push not held back
-   when full. A frame is admitted while the store holds fewer than 32, and
-   the classifier can have 16 results outstanding and the result stage 4
-   more, so with one-word host frames (8 bytes or less) and the seal
-   pipeline stalled by XOFF, 20 frames can end before their results pair.
-   The 17th push then overwrites an entry, and the frames after it are
-   paired with another frame's words, link error and length limits. A
-   probe of the classifier, result stage and seal store alone, with the
-   consumer stalled for 2,000 cycles and 60 one-word frames under a seal
-   malformed default of clear, reached a queue level of 20; with the link
-   error on frame 38 that frame left and good frame 22 was dropped, and
-   with it on frame 45 good frame 29 was dropped too. Two-word and
-   eight-word frames peaked at 16 and 14 and came out right. Only
-   one-word frames passed as clear under that default are exposed, since
-   the default drop of malformed frames drops them. It has not been run at
-   the top level, and no test or repair is in the tree; holding a first
-   word back while the queue is full, or a queue 32 deep, would mend it.
+38. **Limits of the seal-side queue bounds and their test.** Since 2fe6c84
+   every queue of the seal store, the seal pipe and the classifier
+   (`classify_queue`) either gates its push on its full flag or has a bound
+   stated at the queue, and a simulation check stops any run that pushes
+   into a full one or pops an empty one. short_frames_xoff reaches the
+   seal store's hold on a full queue of ended frames, but no test is known
+   to reach the seal pipe's hold at 16 sealed frames awaiting their tag;
+   that term was read, not run. In short_frames_xoff every frame has
+   entered the engine before the line's XOFF clears, so the host partner's
+   reaction to XOFF (31 or 8 words) does not change the outcome, and
+   counter 51 showed the fault on one of four seeds only; the frame-by-frame
+   checks are what fail. The open side's queues (`open_fifo`, the hold
+   buffer) and `gcm_fifo`, which has no full flag, were not read for the
+   same fault and carry no such simulation check.

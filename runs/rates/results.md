@@ -1,18 +1,18 @@
 # Full-rate runs
 
-Written by `make rates` on 2027-01-01 01:05 UTC from the logs in `../build/rates/logs`, commit c5ab0f9, replay window 64.
+Written by `make rates` on 2027-01-01 09:50 UTC from the logs in `../build/rates/logs`, commit 2fe6c84, replay window 64.
 
 ## Runs
 
 | Scenario | Verdict | Simulated | Wall time (s) | Speed | Command |
 |---|---|---|---|---|---|
-| rate_256 | PASS rate_256 | 865us | 65.3 | 13.273 us/s | `../build/rates/obj/Vtb_top +scenario=rate_256 +limit_us=20000` |
-| rate_4k | PASS rate_4k | 7ms | 756.2 | 9.708 us/s | `../build/rates/obj/Vtb_top +scenario=rate_4k +limit_us=20000` |
-| rate_mix | PASS rate_mix | 4ms | 427.6 | 9.689 us/s | `../build/rates/obj/Vtb_top +scenario=rate_mix +limit_us=20000` |
-| rate_reorder | PASS rate_reorder | 875us | 71.4 | 12.261 us/s | `../build/rates/obj/Vtb_top +scenario=rate_reorder +limit_us=20000` |
-| rate_replay | PASS rate_replay | 1ms | 73.8 | 14.282 us/s | `../build/rates/obj/Vtb_top +scenario=rate_replay +limit_us=20000` |
-| rate_roll | PASS rate_roll | 865us | 59.5 | 14.527 us/s | `../build/rates/obj/Vtb_top +scenario=rate_roll +limit_us=20000` |
-| rate_latency | PASS rate_latency | 630us | 29.0 | 21.726 us/s | `../build/rates/obj/Vtb_top +scenario=rate_latency +limit_us=20000` |
+| rate_256 | PASS rate_256 | 865us | 66.2 | 13.063 us/s | `../build/rates/obj/Vtb_top +scenario=rate_256 +limit_us=20000` |
+| rate_4k | PASS rate_4k | 7ms | 812.4 | 9.033 us/s | `../build/rates/obj/Vtb_top +scenario=rate_4k +limit_us=20000` |
+| rate_mix | PASS rate_mix | 4ms | 449.0 | 9.227 us/s | `../build/rates/obj/Vtb_top +scenario=rate_mix +limit_us=20000` |
+| rate_reorder | PASS rate_reorder | 875us | 74.2 | 11.798 us/s | `../build/rates/obj/Vtb_top +scenario=rate_reorder +limit_us=20000` |
+| rate_replay | PASS rate_replay | 1ms | 90.1 | 11.710 us/s | `../build/rates/obj/Vtb_top +scenario=rate_replay +limit_us=20000` |
+| rate_roll | PASS rate_roll | 865us | 71.4 | 12.116 us/s | `../build/rates/obj/Vtb_top +scenario=rate_roll +limit_us=20000` |
+| rate_latency | PASS rate_latency | 630us | 29.5 | 21.356 us/s | `../build/rates/obj/Vtb_top +scenario=rate_latency +limit_us=20000` |
 
 ## Line rate
 

@@ -1,18 +1,18 @@
 # Full-rate runs
 
-Written by `make rates-w128` on 2027-01-01 00:51 UTC from the logs in `../w128b/rates_w128/logs`, commit 1ddbc88, replay window 128.
+Written by `make rates-w128` on 2027-01-01 08:37 UTC from the logs in `../../var/cache/rowan-tse/build-w128/rates_w128/logs`, commit 2fe6c84, replay window 128.
 
 ## Runs
 
 | Scenario | Verdict | Simulated | Wall time (s) | Speed | Command |
 |---|---|---|---|---|---|
-| rate_256 | PASS rate_256 | 865us | 88.0 | 10.155 us/s | `../w128b/rates_w128/obj/Vtb_top +scenario=rate_256 +limit_us=20000` |
-| rate_4k | PASS rate_4k | 7ms | 889.9 | 8.308 us/s | `../w128b/rates_w128/obj/Vtb_top +scenario=rate_4k +limit_us=20000` |
-| rate_mix | PASS rate_mix | 4ms | 523.9 | 7.935 us/s | `../w128b/rates_w128/obj/Vtb_top +scenario=rate_mix +limit_us=20000` |
-| rate_reorder | PASS rate_reorder | 875us | 88.6 | 9.950 us/s | `../w128b/rates_w128/obj/Vtb_top +scenario=rate_reorder +limit_us=20000` |
-| rate_replay | PASS rate_replay | 1ms | 78.0 | 13.338 us/s | `../w128b/rates_w128/obj/Vtb_top +scenario=rate_replay +limit_us=20000` |
-| rate_roll | PASS rate_roll | 865us | 65.1 | 13.282 us/s | `../w128b/rates_w128/obj/Vtb_top +scenario=rate_roll +limit_us=20000` |
-| rate_latency | PASS rate_latency | 630us | 32.5 | 19.386 us/s | `../w128b/rates_w128/obj/Vtb_top +scenario=rate_latency +limit_us=20000` |
+| rate_256 | PASS rate_256 | 865us | 66.5 | 13.008 us/s | `../../var/cache/rowan-tse/build-w128/rates_w128/obj/Vtb_top +scenario=rate_256 +limit_us=20000` |
+| rate_4k | PASS rate_4k | 7ms | 797.2 | 9.222 us/s | `../../var/cache/rowan-tse/build-w128/rates_w128/obj/Vtb_top +scenario=rate_4k +limit_us=20000` |
+| rate_mix | PASS rate_mix | 4ms | 439.9 | 9.434 us/s | `../../var/cache/rowan-tse/build-w128/rates_w128/obj/Vtb_top +scenario=rate_mix +limit_us=20000` |
+| rate_reorder | PASS rate_reorder | 875us | 62.6 | 13.983 us/s | `../../var/cache/rowan-tse/build-w128/rates_w128/obj/Vtb_top +scenario=rate_reorder +limit_us=20000` |
+| rate_replay | PASS rate_replay | 1ms | 81.1 | 12.881 us/s | `../../var/cache/rowan-tse/build-w128/rates_w128/obj/Vtb_top +scenario=rate_replay +limit_us=20000` |
+| rate_roll | PASS rate_roll | 865us | 65.9 | 13.176 us/s | `../../var/cache/rowan-tse/build-w128/rates_w128/obj/Vtb_top +scenario=rate_roll +limit_us=20000` |
+| rate_latency | PASS rate_latency | 630us | 38.6 | 16.347 us/s | `../../var/cache/rowan-tse/build-w128/rates_w128/obj/Vtb_top +scenario=rate_latency +limit_us=20000` |
 
 ## Line rate
 
