@@ -106,10 +106,11 @@ shortens lock from about 0.25 ms to about 50 µs of simulated time.
 ## Status
 
 Release 1.3 of the shipping image (window 64) is the netlist of 2fe6c84
-laid out on the committed seed 2. Its RTL differs from release 1.2's only
-in the seal store, which holds a frame's first word while its queue of
-ended frames is full, and in the seal pipe, which takes a job only while
-fewer than 16 sealed frames wait for their tag. The release run of 2fe6c84
+laid out on the committed seed 2. Its logic differs from release 1.2's
+only in the seal store, which holds a frame's first word while its queue
+of ended frames is full, and in the seal pipe, which takes a job only
+while fewer than 16 sealed frames wait for their tag; the other RTL
+changes are simulation checks and comments. The release run of 2fe6c84
 (`make release-shipping` on a clean checkout) took 4 hours 1 minute: it
 laid out seeds 2, 1, 3 and 4 and every seed met every clock, setup and
 hold (runs/pnr/run21.md). 26 of its 27 steps passed. The identity check
@@ -142,7 +143,7 @@ Place-and-route figures name the netlist's commit and the run record in
 | Message model (2 senders, window 2, network reordering, duplicating and dropping) | 8,931,301 states, no error, 152 s on four threads (release run); the broken variants fail | 2fe6c84 |
 | Pipeline model, cycle by cycle with the real read path and the stall rule (runs/model/pipeline.txt) | 190,680 (open) and 414,977 (seal) states, no error; the variants without the stall and with a stall one cycle short fail (release run) | 2fe6c84 |
 | Unit tests (state units with injected errors, requests meeting updates in flight and the core reset at every cycle of a row write, cipher with the block-RAM S-box, key-expansion and GHASH netlist checks, seal store, block-RAM FIFO, classifier, link port with its SCLK depth check, upsets of the training state, the receive core's hand-off bench with a lone CRC entry after a reset, statistics across a reset, seal pipeline at 256-byte line frames) | 152 passed, 0 failed (release run) | 2fe6c84 |
-| Top-level scenarios against the model through DPI, with each reset alone, injected errors in every SECDED memory and the link FIFOs, every counter, minimum frames back to back, the read lag, incomplete staging, the classifier tables reloaded under traffic, short line frames under each malformed default, every registered flag copy checked against its master (`tb/copy_checks.sv`) and no CRC entry taken without its frame (`tb/frame_checks.sv`) | 34 passed, 0 failed (release run); 35 with short_frames_xoff (CI of 1a22fee), a scenario that fails on the RTL before 19d167b with 71 of 400 one-word frames lost or changed (seed 1); open_checksum_after_short fails on the RTL before c5ab0f9 with 48 of 52 second frames lost | 2fe6c84, 1a22fee |
+| Top-level scenarios against the model through DPI, with each reset alone, injected errors in every SECDED memory and the link FIFOs, every counter, minimum frames back to back, the read lag, incomplete staging, the classifier tables reloaded under traffic, short line frames under each malformed default, every registered flag copy checked against its master (`tb/copy_checks.sv`) and no CRC entry taken without its frame (`tb/frame_checks.sv`) | 34 passed, 0 failed (release run); 35 with short_frames_xoff (CI of 1a22fee), a scenario that fails on the RTL before 19d167b with 71 of its first 400 frames not leaving as sent (seed 1); open_checksum_after_short fails on the RTL before c5ab0f9 with 48 of 52 second frames lost | 2fe6c84, 1a22fee |
 | Longer top-level scenarios (`make signoff-scenarios`: every register read back, overflow, transmit reset with an access right after it, the core reset swept over a minimum and a 256-byte frame) | 5 passed, 0 failed (release run) | 2fe6c84 |
 | Full-rate runs (runs/rates/results.md): the line full both ways at 256-byte, 4 KB and mixed line frames, 1,000 frames each way, host flow-controlled | 66.04, 1,036.17 and 546.11 words a frame, no gap word; 4.651, 4.790 and 4.779 Gb/s out (release run) | 2fe6c84 |
 | Reordering, duplicates and frames behind the window at full rate; key roll under full load | every run passes its checks; 234 of 234 duplicates and 184 of 184 copies behind the window counted (runs/rates/results.md, release run) | 2fe6c84 |
