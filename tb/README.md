@@ -297,12 +297,7 @@ of frames sent, so the log names the frames lost and those that left changed.
 Counter 51 must stand at 400 after the first phase and at 799 after the
 second, and every seal-side drop counter at zero, except counter 0, which
 counts the second phase's bad frame. That frame is drawn from the second
-half, and it and the frames come from `+seed=N` (1 by default). When the seal store's queue of ended frames was
-pushed without a full check, seeds 1 to 4 each sent 58 to 71 frames of the
-first phase out changed, from the 303rd frame on, and the first of them had
-another frame's length. Seed 1 gave the same figures with the host partner
-reacting in 8 words. In the second phase of seed 2 a good frame was lost
-as well and counter 51 stood at 798.
+half, and it and the frames come from `+seed=N` (1 by default).
 
 `split_sender` shows that the replay window counts a group's sequence
 numbers, not the packets that one receiver gets. The peer seals group A and
