@@ -696,7 +696,9 @@ and each failing test in `tests/known_misses.txt`.
    every queue of the seal store, the seal pipe and the classifier
    (`classify_queue`) either gates its push on its full flag or has a bound
    stated at the queue, and a simulation check stops any run that pushes
-   into a full one or pops an empty one. short_frames_xoff reaches the
+   into a full one or pops an empty one (each was seen to stop a 16-deep
+   queue pushed 17 times and one popped while empty, in Icarus by hand;
+   no committed test plants either). short_frames_xoff reaches the
    seal store's hold on a full queue of ended frames, but no test is known
    to reach the seal pipe's hold at 16 sealed frames awaiting their tag;
    that term was read, not run. In short_frames_xoff every frame has
