@@ -53,9 +53,10 @@ its planted faults (`make crossings-selftest`), the shipping image, upgrade
 and fallback in turn, the planted faults of `tests/mutation/table.tsv` and a
 self-test of the closing count, then prints one count. On a clean clone
 of 0e82316 on the 15-core build machine, with nothing else running, it
-took 1,201 s; beside the release run of 2fe6c84 it took 1,573 s on a clean
-clone of 1a22fee and 26 minutes inside that run, since its time depends on
-the machine's load (known issue 35).
+took 1,201 s, and one of 724d3bb, with short_frames_xoff, 1,528 s; beside
+the release run of 2fe6c84 it took 1,573 s on a clean clone of 1a22fee and
+26 minutes inside that run, since its time depends on the machine's load
+(known issue 35).
 
 Each stage is one `flow/stage.sh NAME` call in the Makefile, which keeps the
 stage's log and writes its count (`N passed, M failed`) to
@@ -137,7 +138,7 @@ Place-and-route figures name the netlist's commit and the run record in
 
 | Item | Figure | Commit |
 |---|---|---|
-| CI on a clean clone (`.ci/run`) | 3,074 passed, 0 failed, no listed miss, 1,573 s at 1a22fee (the RTL of 2fe6c84 with the scenario short_frames_xoff) beside the release run of 2fe6c84 (known issue 35) | 1a22fee |
+| CI on a clean clone (`.ci/run`) | 3,074 passed, 0 failed, no listed miss, 1,528 s at 724d3bb (the RTL of 2fe6c84 with the scenario short_frames_xoff and the identity of release 1.3) with nothing else running, over the twenty-minute aim; 1,573 s at 1a22fee beside the release run of 2fe6c84 (known issue 35) | 724d3bb, 1a22fee |
 | CI inside the release run (`make ci`) | 3,073 passed, 0 failed, no listed miss (26 minutes beside the other streams) | 2fe6c84 |
 | Reference model against the GCM paper's AES-256 cases 13 to 18, Python cryptography and engine cases | 2,784 passed, 0 failed (release run) | 2fe6c84 |
 | Message model (2 senders, window 2, network reordering, duplicating and dropping) | 8,931,301 states, no error, 152 s on four threads (release run); the broken variants fail | 2fe6c84 |
@@ -671,7 +672,12 @@ and each failing test in `tests/known_misses.txt`.
    On a clean clone of 1a22fee, with short_frames_xoff (about 40 s more of
    top-level scenarios), beside the release run of 2fe6c84, it took
    1,573 s, over the aim; its longest paths were the window-128 stage
-   (1,051 s) and the top-level scenarios (682 s).
+   (1,051 s) and the top-level scenarios (682 s). On a clean clone of
+   724d3bb with nothing else running it took 1,528 s, also over the aim,
+   with the window-128 stage at 981 s, synthesis at 737 s and the
+   top-level scenarios at 708 s; this machine was set up anew since the
+   run of 0e82316, and why the run is 327 s longer than that one was not
+   found.
 36. **Limits of the window-dependent coverage count.** `flow/coverage_window.py`
    selects lines by the names that WINDOW reaches in the source, with a
    small parser of its own that stops on a construct it does not know.
