@@ -675,9 +675,9 @@ and each failing test in `tests/known_misses.txt`.
    (1,051 s) and the top-level scenarios (682 s). On a clean clone of
    724d3bb with nothing else running it took 1,528 s, also over the aim,
    with the window-128 stage at 981 s, synthesis at 737 s and the
-   top-level scenarios at 708 s; this machine was set up anew since the
-   run of 0e82316, and why the run is 327 s longer than that one was not
-   found.
+   top-level scenarios at 708 s; the machine's build cache had been
+   emptied since the run of 0e82316, so it may be another machine, and why
+   the run is 327 s longer than that one was not found.
 36. **Limits of the window-dependent coverage count.** `flow/coverage_window.py`
    selects lines by the names that WINDOW reaches in the source, with a
    small parser of its own that stops on a construct it does not know.
